@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show. Each finding below has its failing case, its
+severity, the fix now in the plan, and the test or run that covers it. A run
+named ``bench: x`` is the testbench run ``+test=x``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The indices lived only in slot flops and a save copied the SRAM rows, so
+       memory kept the indices from map time. A queue dispatched packets 0 to 99,
+       was preempted, was remapped at read index 0 and dispatched 0 to 99 again.
+     - serious
+     - A save merges the slot's write index, read index and quantum remaining
+       into the staged beats through the staging write mask; a restore loads them.
+     - bench: preempt (preempt mid-ring, remap, no packet repeated or skipped,
+       descriptor indices checked in memory)
+   * - O2
+     - The request address was ring base plus index times 64 with absolute
+       indices, so packet 1,024 of a 1,024-packet ring lay past the ring's end.
+     - serious
+     - Power-of-two rings, address ``base + ((index & (size - 1)) << 6)``, index
+       comparisons modulo 2\ :sup:`32`.
+     - bench: wrap (ring wrap and 32-bit index wrap)
+   * - O3
+     - One update bus carried exactly the input rate, so after a five-doorbell
+       burst to one bank every later doorbell of that bank took 23 cycles, and a
+       late doorbell reached a victim slot after a fixed drain had freed it.
+     - serious
+     - Two update buses, oldest first; the drain waits until no FIFO entry, SRAM
+       stage, result or bus register holds the victim's queue.
+     - bench: latency (burst to one bank, then spread traffic); the Murphi
+       pipeline model with two banks
+   * - O4
+     - Every grant read ``desc_lo`` and each swap used that port twice, so
+       dispatch fell to 86% with swaps running.
+     - serious
+     - Dispatch fields held in both descriptor SRAMs; the engine uses one a cycle
+       and the pick reads the other.
+     - bench: workload (dispatch rate 100% with swaps running)
+   * - O5
+     - The SRAM read was drawn as one edge. It takes two, so one spare stage
+       remained, not two.
+     - minor
+     - Stage table redrawn with the two-edge read (8 cycles).
+     - bench: latency
+   * - L1
+     - Registering ``axi_wready`` at the pin while advancing the burst on the
+       registered copy sent beat 0 twice or skipped it.
+     - serious
+     - Each incoming ready drives only the hold of its output register; the
+       stages behind see a registered copy and a skid buffer.
+     - bench: toggle (every ready toggled each cycle)
+   * - L2
+     - A fixed four-cycle drain lost a doorbell that sat behind a bank backlog of
+       four.
+     - serious
+     - As O3: the drain is tracked.
+     - as O3
+   * - L3
+     - The table SRAMs keep their words through ``rst_n``, so a doorbell in the
+       first cycle after reset read a stale mapped word for a slot that the reset
+       had cleared, and the queue was never mapped again.
+     - serious
+     - The table is cleared after ``rst_n`` before ``db_ready`` rises.
+     - bench: reset_core (doorbell in the first cycle after release)
+   * - L4
+     - Synchronous-reset ready registers cleared on the same edge as the logic
+       behind them, so ``db_ready`` stayed high one cycle into reset and a
+       doorbell was lost.
+     - serious
+     - Port registers take a reset that asserts one cycle before the core's and
+       releases with it.
+     - bench: reset_core (transfers on each edge around ``rst_n``)
+   * - L5
+     - A core reset alone left AXI4 transactions open: a stale read response with
+       a reused ID became another queue's descriptor, a cut write burst took the
+       next burst's beats, and a cut configuration packet's tail was read as a
+       header.
+     - serious
+     - ``axi_aresetn`` for the port's own state; owed write beats finished and
+       pre-reset responses dropped; a header bit in configuration beats; a reset
+       epoch in requests and returns.
+     - bench: reset_core and reset_axi, each mid-traffic with a transfer in the
+       first cycle after
+   * - B1
+     - The request needs the slot's dispatch index from up to 180 um away and a
+       two-edge SRAM read, so seven cycles were really nine.
+     - serious
+     - Arbitration folded into the bank result stage; the slot returns its index
+       while the SRAM reads; 8 cycles.
+     - bench: latency; placed timing of these stages
+   * - B2
+     - The final revision's logic goes into the slots, which all sat in the
+       flanks at 59%, rising over 70% after repair.
+     - serious
+     - Slots spread over flanks, ends and centre; every region keeps room for the
+       deadline counters; density checked for both revisions.
+     - placement run with the region density report, base and final
+   * - B3
+     - The centre could not hold both descriptor SRAMs and the staging pair with
+       18 um channels.
+     - serious
+     - Macros re-cut into one row along the strip with channels of about 19 um.
+     - floorplan check script (keep-outs and channel widths)
+   * - B4
+     - With ``scan_en`` held at 1 in the flow, the clock gates pass no edge in
+       OpenSTA, so shift hold on the gated flops was never repaired.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free; only the sign-off modes hold it.
+     - ``signoff run`` timing in ``shift`` at FF
+   * - B5
+     - The staging pair has one write and one read port, so an overlapping save
+       and fetch run the AXI4 port at 50% at most.
+     - minor
+     - The plan states 8 staging cycles per swap; no swap rate is required.
+     - none needed
+
+The reviewers also worked through, and found sound, the bank hash (a
+bijection), the grants-in-flight count with saturated pending reports, the tick
+crossing, the port budgets, the macro sizes against the 50% and 54% figures,
+the SLVT cap, the IR estimate and the scan chain lengths.

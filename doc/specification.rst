@@ -1,0 +1,335 @@
+Rotondo-HQS specification
+=========================
+
+Rotondo-HQS is the hardware queue scheduler of one compute partition of a GPU's
+compute front end. Each of the GPU's eight partitions carries one copy. The
+block is built flat in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) as a
+6:1 strip between the command processor to the north and the workgroup
+dispatcher to the south. What is seen at the ports is in *Rotondo-HQS
+interface*. This document is the plan: units, pipeline, internal interfaces,
+memories, clocking, floorplan and the sizes and margins derived from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - unit
+     - module
+     - contents
+   * - doorbell intake
+     - ``hqs_doorbell_intake``
+     - port register, bank hash, broadcast to the banks, ``db_ready``, the two
+       update-bus registers and their oldest-first arbitration
+   * - doorbell table
+     - ``hqs_doorbell_bank`` x8
+     - 256x64 SRAM (one word per queue), 4-entry FIFO with merging, SRAM
+       sequencer, result register, 256-bit vector of unmapped queues with work,
+       the engine's table port, the clear after reset
+   * - slot state
+     - ``hqs_slot`` x ``NUM_SLOTS``
+     - queue, write, dispatch and read index, priority, quantum count, state
+   * - dispatch pick
+     - ``hqs_dispatch_pick``
+     - grant loop, grants in flight, stop acknowledge, descriptor SRAM read,
+       request assembly, skid buffer, output register, return intake
+   * - map engine
+     - ``hqs_map_engine``
+     - configuration decoder and responses, victim choice, save/restore
+       sequencer, staging SRAMs, AXI4 master on ``axi_aresetn``
+   * - reference timer
+     - ``hqs_ref_timer``
+     - ``ref_clk`` divider that toggles a tick bit every 1 us
+   * - wrappers
+     - ``hqs_sram_256x64``, ``hqs_sram_64x256``, ``hqs_sram_2p_128x64``,
+       ``hqs_clock_gate``, ``hqs_sync``, ``hqs_reset_sync``
+     - macros, the clock gate cell and the synchronizers
+
+``hqs_pkg`` holds ``NUM_SLOTS``, the field widths and the packed types below.
+The descriptor SRAMs sit in ``rotondo_hqs`` and are shared by the pick and the
+engine.
+
+Reset and clock domains
+-----------------------
+
+Every functional flop has a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. Three reset domains exist inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - signal (active high)
+     - source and use
+   * - ``port_rst``
+     - ``rst_n`` through a two-flop synchronizer on ``clk``. Held while either
+       ``port_rst_early`` or ``core_rst`` is active, so it asserts one cycle
+       before the core and releases with it. Used by the port ready and valid
+       registers (``db_ready``, ``cfg_req_ready``, ``disp_valid``,
+       ``cfg_rsp_valid``).
+   * - ``core_rst``
+     - ``port_rst_early`` delayed by one register. Used by all other core logic.
+   * - ``axi_rst``
+     - ``axi_aresetn`` through its own two-flop synchronizer on ``clk``. Used by
+       the AXI4 port registers and their outstanding-transaction state only.
+   * - ``ref_rst``
+     - ``ref_rst_n`` through a synchronizer on ``ref_clk``. Used by the timer.
+
+With ``test_mode`` high every synchronizer is bypassed and the pin drives the
+reset directly, so scan capture controls the resets. The reset epoch
+(2 bits, in ``rotondo_hqs``) has no reset. It advances once on the first cycle
+of each ``core_rst`` pulse.
+
+The timer's tick bit crosses into ``clk`` through a two-flop synchronizer and
+an edge detector, which gives one ``tick`` pulse a microsecond. The first tick
+after ``core_rst`` is ignored. At 1 us a tick bit holds each value for 100
+``ref_clk`` periods, more than 900 core cycles, so no toggle is missed.
+
+Doorbell to dispatch
+--------------------
+
+A doorbell to a mapped queue costs its bank one SRAM read. A doorbell to an
+unmapped queue costs a read and a write-back. Bank results go onto two update
+buses, oldest first, so a bank that fell behind after a burst or an engine
+access catches up.
+
+.. list-table:: Stage table (edge n is the n-th rising edge after the doorbell's transfer)
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - edge
+     - register
+     - where
+   * - 0
+     - doorbell in the intake port register
+     - north centre
+   * - 1
+     - the bank's SRAM takes the address (FIFO bypassed when empty)
+     - each bank
+   * - 2
+     - SRAM word decoded, arbitrated, in an update-bus register
+     - centre
+   * - 3
+     - the slot matches, writes its write index, updates its pending report
+     - each slot
+   * - 4
+     - pending report in the pick's input register
+     - centre
+   * - 5
+     - grant register
+     - centre
+   * - 6
+     - slot advances its dispatch index and drives the old one back;
+       descriptor SRAM takes the slot address
+     - slot, centre
+   * - 7
+     - dispatch index and descriptor word in the request register
+     - centre
+   * - 8
+     - packet address added, request in the output register (``disp_valid``)
+     - south centre
+
+The plan raises ``disp_valid`` 8 cycles after the doorbell, against the
+required 9. The spare stage is kept for timing closure.
+
+Internal interfaces
+-------------------
+
+All signals are registered at their source unless marked *comb*. Slot numbers
+are 6 bits (``SLOT_W``), queues 11 bits, indices 32 bits.
+
+Update buses (intake to slots)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two buses, ``upd[0]`` and ``upd[1]``, each with ``valid``, ``slot``, ``queue``
+and ``windex``. Bus 0 carries the older result when both are valid. A slot
+whose state is mapped and whose slot number and queue match takes the later of
+its write index and the bus value. When both buses match one slot, it takes the
+latest of the three.
+
+Table port (engine to banks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tbl_req_valid``, ``tbl_req_ready`` (comb from the target bank's state is not
+allowed: it is registered), ``tbl_req_queue``, and the update fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - values
+   * - ``windex_op``
+     - 0 keep, 1 take the later of the table's (when valid) and ``windex`` and
+       set valid, 2 clear the write index and its valid bit
+   * - ``map_op``
+     - 0 keep, 1 set mapped and slot to ``mapped``, ``slot``
+   * - ``attr_op``
+     - 0 keep, 1 set registered, priority and process
+   * - ``vec_op``
+     - 0 keep, 1 set the queue's work bit, 2 clear it
+   * - ``windex``, ``mapped``, ``slot``, ``registered``, ``priority``, ``process``
+     - operands
+
+The bank executes a request as one SRAM read and, unless every op is keep, one
+write on the next cycle, with no doorbell between them. It answers with
+``tbl_rsp_valid`` and ``tbl_rsp_word`` (the word before the update), one
+response per request, in order. An engine request takes the bank's SRAM ahead of
+the bank's FIFO.
+
+Table word
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - write index recorded while unmapped
+   * - 32
+     - write index valid
+   * - 38:33
+     - slot
+   * - 39
+     - mapped
+   * - 40
+     - registered
+   * - 44:41
+     - priority
+   * - 48:45
+     - process
+   * - 63:49
+     - zero
+
+A doorbell that reads a word with ``mapped`` clear writes back the later write
+index with valid set and, when ``registered`` is set, sets the queue's work
+bit. A doorbell that reads ``mapped`` set is sent to the update buses with the
+word's slot.
+
+Drain query (engine to intake and banks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine drives ``drain_queue``. ``drain_busy`` is high while any bank FIFO
+entry, SRAM read stage, bank result register, update-bus register or the intake
+port register holds that queue. It is valid on the third edge after
+``drain_queue`` changes, and the engine only samples it from then on.
+
+Work candidates (banks to engine)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank offers the lowest-numbered queue whose work bit is set. A rotating
+selector in the intake presents one of them as ``work_valid`` and
+``work_queue``, moving to the next bank with work when ``work_take`` is pulsed
+or every cycle that the current bank has none.
+
+Slot control (engine to slots and pick)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``stop[s]``
+     - level from the engine; the pick grants slot *s* no more
+   * - ``quiet[s]``
+     - from the pick: ``stop[s]`` is seen and no grant of slot *s* is in flight
+       (every grant has reached the slot's dispatch index)
+   * - ``load_valid``, ``load_slot``, ``load_queue``, ``load_windex``,
+       ``load_rindex``, ``load_priority``, ``load_quantum``
+     - one cycle: the slot becomes mapped with dispatch and read index
+       ``load_rindex``; the pick clears its grants in flight and takes the
+       priority
+   * - ``free_valid``, ``free_slot``
+     - one cycle: the slot becomes free and its stop clears
+   * - ``sel_slot``
+     - the slot whose fields the engine reads
+   * - ``sel_queue``, ``sel_windex``, ``sel_dindex``, ``sel_rindex``,
+       ``sel_quantum``, ``sel_priority``
+     - that slot's fields, valid on the third edge after ``sel_slot`` changes
+   * - ``slot_mapped[s]``, ``slot_idle[s]``, ``slot_expired[s]``,
+       ``slot_priority[s]``, ``slot_returned[s]``
+     - per-slot state: mapped; mapped with write, dispatch and read index
+       equal; quantum at zero; priority; read index equal to dispatch index
+
+Descriptor port (engine to descriptor SRAMs)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``desc_req_valid``, ``desc_req_hi`` (0 ``desc_lo``, 1 ``desc_hi``),
+``desc_req_write``, ``desc_req_slot``, ``desc_req_wdata`` (256 bits). A read's
+data is ``desc_rdata`` on the second edge after the request. The engine uses at
+most one of the two SRAMs in a cycle and has priority on it. The pick reads the
+other one in that cycle, so a swap never costs a dispatch cycle.
+
+Descriptor SRAM rows
+~~~~~~~~~~~~~~~~~~~~
+
+``desc_lo`` row *s* holds descriptor bits 255:0 of the queue in slot *s*, and
+``desc_hi`` row *s* holds bits 511:256, except that ``desc_hi`` bits 255:192
+(descriptor bits 511:448) hold a copy of descriptor bits 63:0. The dispatch
+fields (ring base, ring size, process, priority) are therefore bits 63:0 of a
+``desc_lo`` row and bits 255:192 of a ``desc_hi`` row, in the same layout. The
+index and quantum fields of the rows are stale while mapped, because they live
+in the slot flops.
+
+Slot
+----
+
+A slot holds its queue (11 bits), write, dispatch and read index (32 bits
+each), priority (4), quantum count (16), mapped bit and a 2-bit pending report.
+The pending report is ``min(windex - dindex, 3)``, registered at edge 3 and
+again at the pick at edge 4. A grant at edge 5 advances the dispatch index at
+edge 6, and the slot drives the old dispatch index to the pick's request
+register. A return for the slot sets the read index to the extended value.
+On a tick the quantum count decreases by one while it is not zero, the
+reload value is not zero, and the slot has packets pending or outstanding.
+
+Dispatch pick
+-------------
+
+The pick keeps, for each slot, the number of grants in flight (0 to 2): grants
+made whose effect has not yet reached the pending report in its input register.
+A slot is eligible while its report exceeds its grants in flight, it is not
+stopped, and the request path has room. A single busy slot is then granted every
+cycle and never past its write index.
+
+Each cycle the loop finds the highest priority level with an eligible slot,
+then the next eligible slot after that level's round-robin pointer, and
+updates the pointer and the count, in one cycle. It must close with at least
+80 ps of setup slack in the base revision, because the deadline class adds a
+level above priority 15 in the final revision.
+
+Each incoming ready drives only the hold of its output register. The pick's
+grant stage sees a registered ``disp_ready``. A skid buffer after the request
+register holds the requests that are already in the pipe when the output
+stalls, and the pick stops granting while the skid buffer cannot take every
+request that could still arrive.
+
+Map engine
+----------
+
+The engine takes one configuration packet at a time, and between packets
+starts swaps of its own when a queue waits with work and a victim exists. A
+swap is the save of the victim (if it holds a queue) followed by the fetch and
+restore of the new queue, in the order given in the interface's *Map and
+unmap*. The two staging SRAMs are used side by side as 128 entries of 128 bits,
+32 four-beat descriptor buffers. A save reads both descriptor rows and the
+slot's fields, and writes the staged beats with the slot's write index, read
+index and quantum remaining merged in through the staging write mask. A fetch
+writes the four AXI4 read beats into staging, and a restore reads them into the
+two descriptor rows and the slot. A swap takes 8 cycles on each staging port.
+
+AXI4 port
+~~~~~~~~~
+
+The port's registers run on ``axi_rst``. Each incoming ready
+(``axi_awready``, ``axi_wready``, ``axi_arready``) drives only the hold of its
+output register, and the stages behind see a registered copy and a skid
+buffer. ``axi_rready`` and ``axi_bready`` come from registers, with room for
+the beats already in flight. Each outstanding transaction has an ID (0 to 3 per
+direction) and an epoch flag, so that responses to transactions issued before
+``core_rst`` are dropped. A write burst whose address was issued is finished
+from staging even while the core is in reset.

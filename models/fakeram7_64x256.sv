@@ -1,0 +1,24 @@
+// Simulation model of the kit's fakeram7_64x256, which ships only an empty stub.
+// Ports follow the kit's LEF and Liberty. A read returns the word before a write to the
+// same address; rd_out holds between reads.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [0:63];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
