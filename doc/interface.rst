@@ -488,8 +488,11 @@ registered, unmapped and has work (a doorbell beyond its read index), and a
 victim can be found. The victim is a free slot if there is one, else a mapped
 slot with no packets pending and none outstanding, else the lowest-priority slot
 whose quantum has expired (the lowest slot number among equals). If there is no
-victim, the queue waits for the next expiry. The block looks for waiting queues
-in a rotating order over the banks.
+victim, the queue waits for the next expiry or for a slot to go idle. A map
+packet waits in the same way, and the packets behind it wait with it, so the
+command processor should not map a queue while every slot is busy and
+preemption is off. The block looks for waiting queues in a rotating order over
+the banks.
 
 A mapped slot's quantum counts down one tick (1 us of the reference clock) at a
 time while the slot has packets pending or outstanding. At zero the slot has
@@ -506,8 +509,10 @@ doorbell and a return can meet on it in one cycle:
 3. The block waits until the read index equals the dispatch index, so every
    return has come back.
 4. The table keeps the later of its own and the slot's write index, the
-   descriptor is written back, and the slot is freed. If the queue still has
-   work, it becomes a candidate for mapping again.
+   descriptor is written back, and the slot is freed. A preempted queue that
+   still has work stays a candidate for mapping. An unmapped queue is mapped
+   again on its own only after a doorbell that arrives once the save has
+   started.
 
 Register ordering
 -----------------

@@ -173,7 +173,13 @@ allowed: it is registered), ``tbl_req_queue``, and the update fields:
      - operands
 
 The bank executes a request as one SRAM read and, unless every op is keep, one
-write on the next cycle, with no doorbell between them. It answers with
+write on the next cycle, with no doorbell between them. A request that sets
+``mapped`` also sends the old word's write index, when valid, to the update
+buses for the new slot, as if a doorbell had read the new word. The engine
+loads the slot before this request and clears the table's write index with it,
+so a doorbell recorded in the table between the engine's first read and the
+update still reaches the slot, and a write index left in the table from before
+the mapping can never look later than the slot's. It answers with
 ``tbl_rsp_valid`` and ``tbl_rsp_word`` (the word before the update), one
 response per request, in order. An engine request takes the bank's SRAM ahead of
 the bank's FIFO.
@@ -211,10 +217,14 @@ word's slot.
 Drain query (engine to intake and banks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine drives ``drain_queue``. ``drain_busy`` is high while any bank FIFO
-entry, SRAM read stage, bank result register, update-bus register or the intake
-port register holds that queue. It is valid on the third edge after
-``drain_queue`` changes, and the engine only samples it from then on.
+The engine drives ``drain_queue``. ``drain_busy`` is high while a bank's SRAM
+read stage, a bank result register or an update-bus register holds that queue.
+It is valid on the third edge after ``drain_queue`` changes, and the engine only
+samples it from then on, after the table write that cleared the mapped bit.
+The architecture's drain also waited on the bank FIFOs and the intake port
+register. Here the engine's table access goes ahead of the FIFO, so those
+doorbells read the cleared bit and are recorded in the table. Waiting on them
+would let a queue that is rung every cycle hold a save forever.
 
 Work candidates (banks to engine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -100,4 +100,17 @@ package hqs_pkg;
     return q[2:0] ^ q[5:3] ^ q[8:6];
   endfunction
 
+  // doorbell intake, table and reference timer
+  localparam int DB_SEQ_W     = 6;
+  localparam int FIFO_DEPTH   = 4;
+  localparam int FIFO_COUNT_W = $clog2(FIFO_DEPTH + 1);
+  localparam int RESULT_DEPTH = 2;
+  localparam int TABLE_ADDR_W = 8;
+  localparam int REF_TICK_DIV = 100;
+
+  // queue number from its bank and table word address, inverse of bank_of
+  function automatic logic [QUEUE_W-1:0] queue_of(input logic [BANK_W-1:0] bank, input logic [TABLE_ADDR_W-1:0] addr);
+    return {addr, bank ^ addr[2:0] ^ addr[5:3]};
+  endfunction
+
 endpackage

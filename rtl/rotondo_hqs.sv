@@ -63,4 +63,752 @@ module rotondo_hqs (
   input  logic [31:0]   rtn_data
 );
 
+  import hqs_pkg::*;
+
+  logic                                   port_rst_early;
+  logic                                   core_rst_delayed;
+  logic                                   core_rst;
+  logic                                   port_rst;
+  logic                                   axi_rst;
+  logic                                   ref_rst;
+  logic [EPOCH_W-1:0]                     epoch;
+  logic                                   tick;
+
+  // intake and banks
+  logic [1:0]                             upd_valid;
+  logic [1:0][SLOT_W-1:0]                 upd_slot;
+  logic [1:0][QUEUE_W-1:0]                upd_queue;
+  logic [1:0][INDEX_W-1:0]                upd_windex;
+  logic                                   clear_active;
+  logic [TABLE_ADDR_W-1:0]                clear_addr;
+  logic [NUM_BANKS-1:0]                   bank_db_valid;
+  logic [TABLE_ADDR_W-1:0]                bank_db_addr;
+  logic [INDEX_W-1:0]                     bank_db_windex;
+  logic [DB_SEQ_W-1:0]                    bank_db_seq;
+  logic [NUM_BANKS-1:0][FIFO_COUNT_W-1:0] bank_fifo_count;
+  logic [NUM_BANKS-1:0][1:0]              bank_res_count;
+  logic [NUM_BANKS-1:0]                   bank_rd_valid;
+  logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0] bank_rd_addr;
+  logic [NUM_BANKS-1:0][INDEX_W-1:0]      bank_rd_windex;
+  logic [NUM_BANKS-1:0][DB_SEQ_W-1:0]     bank_rd_seq;
+  logic [NUM_BANKS-1:0]                   bank_tbl_rd_valid;
+  logic [NUM_BANKS-1:0][63:0]             bank_table_word;
+  logic [NUM_BANKS-1:0]                   bank_tbl_valid;
+  logic [TABLE_ADDR_W-1:0]                bank_tbl_addr;
+  logic [1:0]                             bank_tbl_windex_op;
+  logic [INDEX_W-1:0]                     bank_tbl_windex;
+  logic                                   bank_tbl_map_op;
+  logic                                   bank_tbl_mapped;
+  logic [SLOT_W-1:0]                      bank_tbl_slot;
+  logic                                   bank_tbl_attr_op;
+  logic                                   bank_tbl_registered;
+  logic [PRIO_W-1:0]                      bank_tbl_priority;
+  logic [PROC_W-1:0]                      bank_tbl_process;
+  logic [1:0]                             bank_tbl_vec_op;
+  logic [QUEUE_W-1:0]                     bank_drain_queue;
+  logic [NUM_BANKS-1:0]                   bank_drain_match;
+  logic [NUM_BANKS-1:0]                   bank_work_valid;
+  logic [NUM_BANKS-1:0][QUEUE_W-1:0]      bank_work_queue;
+
+  // engine to table
+  logic                                   tbl_req_valid;
+  logic                                   tbl_req_ready;
+  logic [QUEUE_W-1:0]                     tbl_req_queue;
+  logic [1:0]                             tbl_req_windex_op;
+  logic [INDEX_W-1:0]                     tbl_req_windex;
+  logic                                   tbl_req_map_op;
+  logic                                   tbl_req_mapped;
+  logic [SLOT_W-1:0]                      tbl_req_slot;
+  logic                                   tbl_req_attr_op;
+  logic                                   tbl_req_registered;
+  logic [PRIO_W-1:0]                      tbl_req_priority;
+  logic [PROC_W-1:0]                      tbl_req_process;
+  logic [1:0]                             tbl_req_vec_op;
+  logic                                   tbl_rsp_valid;
+  logic [63:0]                            tbl_rsp_word;
+  logic [QUEUE_W-1:0]                     drain_queue;
+  logic                                   drain_busy;
+  logic                                   work_valid;
+  logic [QUEUE_W-1:0]                     work_queue;
+  logic                                   work_take;
+
+  // engine to slots and pick
+  logic [NUM_SLOTS-1:0]                   stop;
+  logic [NUM_SLOTS-1:0]                   quiet;
+  logic                                   load_valid;
+  logic [SLOT_W-1:0]                      load_slot;
+  logic [QUEUE_W-1:0]                     load_queue;
+  logic [INDEX_W-1:0]                     load_windex;
+  logic [INDEX_W-1:0]                     load_rindex;
+  logic [PRIO_W-1:0]                      load_priority;
+  logic [QUANTUM_W-1:0]                   load_quantum;
+  logic                                   free_valid;
+  logic [SLOT_W-1:0]                      free_slot;
+  logic [QUANTUM_W-1:0]                   quantum_reload;
+  logic [SLOT_W-1:0]                      sel_slot;
+  logic [QUEUE_W-1:0]                     sel_queue;
+  logic [INDEX_W-1:0]                     sel_windex;
+  logic [INDEX_W-1:0]                     sel_rindex;
+  logic [QUANTUM_W-1:0]                   sel_quantum;
+
+  // slot state
+  logic [NUM_SLOTS-1:0]                   slot_mapped;
+  logic [NUM_SLOTS-1:0]                   slot_idle;
+  logic [NUM_SLOTS-1:0]                   slot_expired;
+  logic [NUM_SLOTS-1:0]                   slot_returned;
+  logic [NUM_SLOTS-1:0][PRIO_W-1:0]       slot_priority;
+  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]      slot_queue;
+  logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_windex;
+  logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_rindex;
+  logic [NUM_SLOTS-1:0][QUANTUM_W-1:0]    slot_quantum;
+  logic [NUM_SLOTS-1:0][1:0]              slot_pending;
+  logic [NUM_SLOTS-1:0]                   grant;
+  logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_dindex;
+  logic                                   return_valid;
+  logic [SLOT_W-1:0]                      return_slot;
+  logic [INDEX_W-1:0]                     return_rindex;
+
+  // descriptor SRAMs
+  logic                                   desc_req_valid;
+  logic                                   desc_req_hi;
+  logic                                   desc_req_write;
+  logic [SLOT_W-1:0]                      desc_req_slot;
+  logic [255:0]                           desc_req_wdata;
+  logic [255:0]                           desc_rdata;
+  logic                                   desc_lo_ce;
+  logic                                   desc_lo_we;
+  logic [SLOT_W-1:0]                      desc_lo_addr;
+  logic [255:0]                           desc_lo_rdata;
+  logic                                   desc_hi_ce;
+  logic                                   desc_hi_we;
+  logic [SLOT_W-1:0]                      desc_hi_addr;
+  logic [255:0]                           desc_hi_rdata;
+
+  // resets
+  // Port ready and valid registers take port_rst, which asserts a cycle ahead of core_rst and releases
+  // with it, so no port accepts a transfer while the logic behind it is in reset.
+  hqs_reset_sync u_rst_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst       (port_rst_early)
+  );
+
+  always_ff @(posedge clk) begin
+    core_rst_delayed <= port_rst_early;
+  end
+
+  assign core_rst = test_mode ? port_rst_early : core_rst_delayed;
+  assign port_rst = port_rst_early || core_rst;
+
+  hqs_reset_sync u_axi_rst_sync (
+    .clk       (clk),
+    .rst_n     (axi_aresetn),
+    .test_mode (test_mode),
+    .rst       (axi_rst)
+  );
+
+  hqs_reset_sync u_ref_rst_sync (
+    .clk       (ref_clk),
+    .rst_n     (ref_rst_n),
+    .test_mode (test_mode),
+    .rst       (ref_rst)
+  );
+
+  // reset epoch
+  // No reset, so that returns to requests from before a core reset can be told apart and dropped.
+  always_ff @(posedge clk) begin
+    if (port_rst_early && !core_rst_delayed) begin
+      epoch <= epoch + 1'b1;
+    end
+  end
+
+  // reference timer
+  hqs_ref_timer u_timer (
+    .ref_clk  (ref_clk),
+    .ref_rst  (ref_rst),
+    .clk      (clk),
+    .core_rst (core_rst),
+    .tick     (tick)
+  );
+
+  // doorbell intake
+  hqs_doorbell_intake u_intake (
+    .clk                 (clk),
+    .core_rst            (core_rst),
+    .port_rst            (port_rst),
+    .db_valid            (db_valid),
+    .db_ready            (db_ready),
+    .db_data             (db_data),
+    .upd_valid           (upd_valid),
+    .upd_slot            (upd_slot),
+    .upd_queue           (upd_queue),
+    .upd_windex          (upd_windex),
+    .tbl_req_valid       (tbl_req_valid),
+    .tbl_req_ready       (tbl_req_ready),
+    .tbl_req_queue       (tbl_req_queue),
+    .tbl_req_windex_op   (tbl_req_windex_op),
+    .tbl_req_windex      (tbl_req_windex),
+    .tbl_req_map_op      (tbl_req_map_op),
+    .tbl_req_mapped      (tbl_req_mapped),
+    .tbl_req_slot        (tbl_req_slot),
+    .tbl_req_attr_op     (tbl_req_attr_op),
+    .tbl_req_registered  (tbl_req_registered),
+    .tbl_req_priority    (tbl_req_priority),
+    .tbl_req_process     (tbl_req_process),
+    .tbl_req_vec_op      (tbl_req_vec_op),
+    .tbl_rsp_valid       (tbl_rsp_valid),
+    .tbl_rsp_word        (tbl_rsp_word),
+    .drain_queue         (drain_queue),
+    .drain_busy          (drain_busy),
+    .work_valid          (work_valid),
+    .work_queue          (work_queue),
+    .work_take           (work_take),
+    .clear_active        (clear_active),
+    .clear_addr          (clear_addr),
+    .bank_db_valid       (bank_db_valid),
+    .bank_db_addr        (bank_db_addr),
+    .bank_db_windex      (bank_db_windex),
+    .bank_db_seq         (bank_db_seq),
+    .bank_fifo_count     (bank_fifo_count),
+    .bank_res_count      (bank_res_count),
+    .bank_rd_valid       (bank_rd_valid),
+    .bank_rd_addr        (bank_rd_addr),
+    .bank_rd_windex      (bank_rd_windex),
+    .bank_rd_seq         (bank_rd_seq),
+    .bank_tbl_rd_valid   (bank_tbl_rd_valid),
+    .bank_table_word     (bank_table_word),
+    .bank_tbl_valid      (bank_tbl_valid),
+    .bank_tbl_addr       (bank_tbl_addr),
+    .bank_tbl_windex_op  (bank_tbl_windex_op),
+    .bank_tbl_windex     (bank_tbl_windex),
+    .bank_tbl_map_op     (bank_tbl_map_op),
+    .bank_tbl_mapped     (bank_tbl_mapped),
+    .bank_tbl_slot       (bank_tbl_slot),
+    .bank_tbl_attr_op    (bank_tbl_attr_op),
+    .bank_tbl_registered (bank_tbl_registered),
+    .bank_tbl_priority   (bank_tbl_priority),
+    .bank_tbl_process    (bank_tbl_process),
+    .bank_tbl_vec_op     (bank_tbl_vec_op),
+    .bank_drain_queue    (bank_drain_queue),
+    .bank_drain_match    (bank_drain_match),
+    .bank_work_valid     (bank_work_valid),
+    .bank_work_queue     (bank_work_queue)
+  );
+
+  // doorbell table
+  hqs_doorbell_bank #(
+    .BANK (BANK_W'(0))
+  ) u_bank_0 (
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .db_valid       (bank_db_valid[0]),
+    .db_addr        (bank_db_addr),
+    .db_windex      (bank_db_windex),
+    .db_seq         (bank_db_seq),
+    .fifo_count     (bank_fifo_count[0]),
+    .res_count      (bank_res_count[0]),
+    .rd_valid       (bank_rd_valid[0]),
+    .rd_addr        (bank_rd_addr[0]),
+    .rd_windex      (bank_rd_windex[0]),
+    .rd_seq         (bank_rd_seq[0]),
+    .tbl_rd_valid   (bank_tbl_rd_valid[0]),
+    .table_word     (bank_table_word[0]),
+    .tbl_valid      (bank_tbl_valid[0]),
+    .tbl_addr       (bank_tbl_addr),
+    .tbl_windex_op  (bank_tbl_windex_op),
+    .tbl_windex     (bank_tbl_windex),
+    .tbl_map_op     (bank_tbl_map_op),
+    .tbl_mapped     (bank_tbl_mapped),
+    .tbl_slot       (bank_tbl_slot),
+    .tbl_attr_op    (bank_tbl_attr_op),
+    .tbl_registered (bank_tbl_registered),
+    .tbl_priority   (bank_tbl_priority),
+    .tbl_process    (bank_tbl_process),
+    .tbl_vec_op     (bank_tbl_vec_op),
+    .clear_active   (clear_active),
+    .clear_addr     (clear_addr),
+    .drain_queue    (bank_drain_queue),
+    .drain_match    (bank_drain_match[0]),
+    .work_valid     (bank_work_valid[0]),
+    .work_queue     (bank_work_queue[0])
+  );
+
+  hqs_doorbell_bank #(
+    .BANK (BANK_W'(1))
+  ) u_bank_1 (
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .db_valid       (bank_db_valid[1]),
+    .db_addr        (bank_db_addr),
+    .db_windex      (bank_db_windex),
+    .db_seq         (bank_db_seq),
+    .fifo_count     (bank_fifo_count[1]),
+    .res_count      (bank_res_count[1]),
+    .rd_valid       (bank_rd_valid[1]),
+    .rd_addr        (bank_rd_addr[1]),
+    .rd_windex      (bank_rd_windex[1]),
+    .rd_seq         (bank_rd_seq[1]),
+    .tbl_rd_valid   (bank_tbl_rd_valid[1]),
+    .table_word     (bank_table_word[1]),
+    .tbl_valid      (bank_tbl_valid[1]),
+    .tbl_addr       (bank_tbl_addr),
+    .tbl_windex_op  (bank_tbl_windex_op),
+    .tbl_windex     (bank_tbl_windex),
+    .tbl_map_op     (bank_tbl_map_op),
+    .tbl_mapped     (bank_tbl_mapped),
+    .tbl_slot       (bank_tbl_slot),
+    .tbl_attr_op    (bank_tbl_attr_op),
+    .tbl_registered (bank_tbl_registered),
+    .tbl_priority   (bank_tbl_priority),
+    .tbl_process    (bank_tbl_process),
+    .tbl_vec_op     (bank_tbl_vec_op),
+    .clear_active   (clear_active),
+    .clear_addr     (clear_addr),
+    .drain_queue    (bank_drain_queue),
+    .drain_match    (bank_drain_match[1]),
+    .work_valid     (bank_work_valid[1]),
+    .work_queue     (bank_work_queue[1])
+  );
+
+  hqs_doorbell_bank #(
+    .BANK (BANK_W'(2))
+  ) u_bank_2 (
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .db_valid       (bank_db_valid[2]),
+    .db_addr        (bank_db_addr),
+    .db_windex      (bank_db_windex),
+    .db_seq         (bank_db_seq),
+    .fifo_count     (bank_fifo_count[2]),
+    .res_count      (bank_res_count[2]),
+    .rd_valid       (bank_rd_valid[2]),
+    .rd_addr        (bank_rd_addr[2]),
+    .rd_windex      (bank_rd_windex[2]),
+    .rd_seq         (bank_rd_seq[2]),
+    .tbl_rd_valid   (bank_tbl_rd_valid[2]),
+    .table_word     (bank_table_word[2]),
+    .tbl_valid      (bank_tbl_valid[2]),
+    .tbl_addr       (bank_tbl_addr),
+    .tbl_windex_op  (bank_tbl_windex_op),
+    .tbl_windex     (bank_tbl_windex),
+    .tbl_map_op     (bank_tbl_map_op),
+    .tbl_mapped     (bank_tbl_mapped),
+    .tbl_slot       (bank_tbl_slot),
+    .tbl_attr_op    (bank_tbl_attr_op),
+    .tbl_registered (bank_tbl_registered),
+    .tbl_priority   (bank_tbl_priority),
+    .tbl_process    (bank_tbl_process),
+    .tbl_vec_op     (bank_tbl_vec_op),
+    .clear_active   (clear_active),
+    .clear_addr     (clear_addr),
+    .drain_queue    (bank_drain_queue),
+    .drain_match    (bank_drain_match[2]),
+    .work_valid     (bank_work_valid[2]),
+    .work_queue     (bank_work_queue[2])
+  );
+
+  hqs_doorbell_bank #(
+    .BANK (BANK_W'(3))
+  ) u_bank_3 (
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .db_valid       (bank_db_valid[3]),
+    .db_addr        (bank_db_addr),
+    .db_windex      (bank_db_windex),
+    .db_seq         (bank_db_seq),
+    .fifo_count     (bank_fifo_count[3]),
+    .res_count      (bank_res_count[3]),
+    .rd_valid       (bank_rd_valid[3]),
+    .rd_addr        (bank_rd_addr[3]),
+    .rd_windex      (bank_rd_windex[3]),
+    .rd_seq         (bank_rd_seq[3]),
+    .tbl_rd_valid   (bank_tbl_rd_valid[3]),
+    .table_word     (bank_table_word[3]),
+    .tbl_valid      (bank_tbl_valid[3]),
+    .tbl_addr       (bank_tbl_addr),
+    .tbl_windex_op  (bank_tbl_windex_op),
+    .tbl_windex     (bank_tbl_windex),
+    .tbl_map_op     (bank_tbl_map_op),
+    .tbl_mapped     (bank_tbl_mapped),
+    .tbl_slot       (bank_tbl_slot),
+    .tbl_attr_op    (bank_tbl_attr_op),
+    .tbl_registered (bank_tbl_registered),
+    .tbl_priority   (bank_tbl_priority),
+    .tbl_process    (bank_tbl_process),
+    .tbl_vec_op     (bank_tbl_vec_op),
+    .clear_active   (clear_active),
+    .clear_addr     (clear_addr),
+    .drain_queue    (bank_drain_queue),
+    .drain_match    (bank_drain_match[3]),
+    .work_valid     (bank_work_valid[3]),
+    .work_queue     (bank_work_queue[3])
+  );
+
+  hqs_doorbell_bank #(
+    .BANK (BANK_W'(4))
+  ) u_bank_4 (
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .db_valid       (bank_db_valid[4]),
+    .db_addr        (bank_db_addr),
+    .db_windex      (bank_db_windex),
+    .db_seq         (bank_db_seq),
+    .fifo_count     (bank_fifo_count[4]),
+    .res_count      (bank_res_count[4]),
+    .rd_valid       (bank_rd_valid[4]),
+    .rd_addr        (bank_rd_addr[4]),
+    .rd_windex      (bank_rd_windex[4]),
+    .rd_seq         (bank_rd_seq[4]),
+    .tbl_rd_valid   (bank_tbl_rd_valid[4]),
+    .table_word     (bank_table_word[4]),
+    .tbl_valid      (bank_tbl_valid[4]),
+    .tbl_addr       (bank_tbl_addr),
+    .tbl_windex_op  (bank_tbl_windex_op),
+    .tbl_windex     (bank_tbl_windex),
+    .tbl_map_op     (bank_tbl_map_op),
+    .tbl_mapped     (bank_tbl_mapped),
+    .tbl_slot       (bank_tbl_slot),
+    .tbl_attr_op    (bank_tbl_attr_op),
+    .tbl_registered (bank_tbl_registered),
+    .tbl_priority   (bank_tbl_priority),
+    .tbl_process    (bank_tbl_process),
+    .tbl_vec_op     (bank_tbl_vec_op),
+    .clear_active   (clear_active),
+    .clear_addr     (clear_addr),
+    .drain_queue    (bank_drain_queue),
+    .drain_match    (bank_drain_match[4]),
+    .work_valid     (bank_work_valid[4]),
+    .work_queue     (bank_work_queue[4])
+  );
+
+  hqs_doorbell_bank #(
+    .BANK (BANK_W'(5))
+  ) u_bank_5 (
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .db_valid       (bank_db_valid[5]),
+    .db_addr        (bank_db_addr),
+    .db_windex      (bank_db_windex),
+    .db_seq         (bank_db_seq),
+    .fifo_count     (bank_fifo_count[5]),
+    .res_count      (bank_res_count[5]),
+    .rd_valid       (bank_rd_valid[5]),
+    .rd_addr        (bank_rd_addr[5]),
+    .rd_windex      (bank_rd_windex[5]),
+    .rd_seq         (bank_rd_seq[5]),
+    .tbl_rd_valid   (bank_tbl_rd_valid[5]),
+    .table_word     (bank_table_word[5]),
+    .tbl_valid      (bank_tbl_valid[5]),
+    .tbl_addr       (bank_tbl_addr),
+    .tbl_windex_op  (bank_tbl_windex_op),
+    .tbl_windex     (bank_tbl_windex),
+    .tbl_map_op     (bank_tbl_map_op),
+    .tbl_mapped     (bank_tbl_mapped),
+    .tbl_slot       (bank_tbl_slot),
+    .tbl_attr_op    (bank_tbl_attr_op),
+    .tbl_registered (bank_tbl_registered),
+    .tbl_priority   (bank_tbl_priority),
+    .tbl_process    (bank_tbl_process),
+    .tbl_vec_op     (bank_tbl_vec_op),
+    .clear_active   (clear_active),
+    .clear_addr     (clear_addr),
+    .drain_queue    (bank_drain_queue),
+    .drain_match    (bank_drain_match[5]),
+    .work_valid     (bank_work_valid[5]),
+    .work_queue     (bank_work_queue[5])
+  );
+
+  hqs_doorbell_bank #(
+    .BANK (BANK_W'(6))
+  ) u_bank_6 (
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .db_valid       (bank_db_valid[6]),
+    .db_addr        (bank_db_addr),
+    .db_windex      (bank_db_windex),
+    .db_seq         (bank_db_seq),
+    .fifo_count     (bank_fifo_count[6]),
+    .res_count      (bank_res_count[6]),
+    .rd_valid       (bank_rd_valid[6]),
+    .rd_addr        (bank_rd_addr[6]),
+    .rd_windex      (bank_rd_windex[6]),
+    .rd_seq         (bank_rd_seq[6]),
+    .tbl_rd_valid   (bank_tbl_rd_valid[6]),
+    .table_word     (bank_table_word[6]),
+    .tbl_valid      (bank_tbl_valid[6]),
+    .tbl_addr       (bank_tbl_addr),
+    .tbl_windex_op  (bank_tbl_windex_op),
+    .tbl_windex     (bank_tbl_windex),
+    .tbl_map_op     (bank_tbl_map_op),
+    .tbl_mapped     (bank_tbl_mapped),
+    .tbl_slot       (bank_tbl_slot),
+    .tbl_attr_op    (bank_tbl_attr_op),
+    .tbl_registered (bank_tbl_registered),
+    .tbl_priority   (bank_tbl_priority),
+    .tbl_process    (bank_tbl_process),
+    .tbl_vec_op     (bank_tbl_vec_op),
+    .clear_active   (clear_active),
+    .clear_addr     (clear_addr),
+    .drain_queue    (bank_drain_queue),
+    .drain_match    (bank_drain_match[6]),
+    .work_valid     (bank_work_valid[6]),
+    .work_queue     (bank_work_queue[6])
+  );
+
+  hqs_doorbell_bank #(
+    .BANK (BANK_W'(7))
+  ) u_bank_7 (
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .db_valid       (bank_db_valid[7]),
+    .db_addr        (bank_db_addr),
+    .db_windex      (bank_db_windex),
+    .db_seq         (bank_db_seq),
+    .fifo_count     (bank_fifo_count[7]),
+    .res_count      (bank_res_count[7]),
+    .rd_valid       (bank_rd_valid[7]),
+    .rd_addr        (bank_rd_addr[7]),
+    .rd_windex      (bank_rd_windex[7]),
+    .rd_seq         (bank_rd_seq[7]),
+    .tbl_rd_valid   (bank_tbl_rd_valid[7]),
+    .table_word     (bank_table_word[7]),
+    .tbl_valid      (bank_tbl_valid[7]),
+    .tbl_addr       (bank_tbl_addr),
+    .tbl_windex_op  (bank_tbl_windex_op),
+    .tbl_windex     (bank_tbl_windex),
+    .tbl_map_op     (bank_tbl_map_op),
+    .tbl_mapped     (bank_tbl_mapped),
+    .tbl_slot       (bank_tbl_slot),
+    .tbl_attr_op    (bank_tbl_attr_op),
+    .tbl_registered (bank_tbl_registered),
+    .tbl_priority   (bank_tbl_priority),
+    .tbl_process    (bank_tbl_process),
+    .tbl_vec_op     (bank_tbl_vec_op),
+    .clear_active   (clear_active),
+    .clear_addr     (clear_addr),
+    .drain_queue    (bank_drain_queue),
+    .drain_match    (bank_drain_match[7]),
+    .work_valid     (bank_work_valid[7]),
+    .work_queue     (bank_work_queue[7])
+  );
+
+  // slots
+  for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
+    hqs_slot #(
+      .SLOT (slot)
+    ) u_slot (
+      .clk            (clk),
+      .core_rst       (core_rst),
+      .scan_en        (scan_en),
+      .tick           (tick),
+      .quantum_reload (quantum_reload),
+      .upd_valid      (upd_valid),
+      .upd_slot       (upd_slot),
+      .upd_queue      (upd_queue),
+      .upd_windex     (upd_windex),
+      .grant          (grant[slot]),
+      .pending        (slot_pending[slot]),
+      .return_valid   (return_valid),
+      .return_slot    (return_slot),
+      .return_rindex  (return_rindex),
+      .load_valid     (load_valid),
+      .load_slot      (load_slot),
+      .load_queue     (load_queue),
+      .load_windex    (load_windex),
+      .load_rindex    (load_rindex),
+      .load_priority  (load_priority),
+      .load_quantum   (load_quantum),
+      .free_valid     (free_valid),
+      .free_slot      (free_slot),
+      .mapped         (slot_mapped[slot]),
+      .idle           (slot_idle[slot]),
+      .expired        (slot_expired[slot]),
+      .returned       (slot_returned[slot]),
+      .priority_level (slot_priority[slot]),
+      .queue_id       (slot_queue[slot]),
+      .windex         (slot_windex[slot]),
+      .dindex         (slot_dindex[slot]),
+      .rindex         (slot_rindex[slot]),
+      .quantum        (slot_quantum[slot])
+    );
+  end
+
+  hqs_slot_select u_slot_select (
+    .clk          (clk),
+    .sel_slot     (sel_slot),
+    .slot_queue   (slot_queue),
+    .slot_windex  (slot_windex),
+    .slot_rindex  (slot_rindex),
+    .slot_quantum (slot_quantum),
+    .sel_queue    (sel_queue),
+    .sel_windex   (sel_windex),
+    .sel_rindex   (sel_rindex),
+    .sel_quantum  (sel_quantum)
+  );
+
+  // dispatch pick
+  hqs_dispatch_pick u_pick (
+    .clk              (clk),
+    .core_rst         (core_rst),
+    .port_rst         (port_rst),
+    .scan_en          (scan_en),
+    .epoch            (epoch),
+    .slot_pending     (slot_pending),
+    .grant            (grant),
+    .slot_dindex      (slot_dindex),
+    .slot_queue       (slot_queue),
+    .return_valid     (return_valid),
+    .return_slot      (return_slot),
+    .return_rindex    (return_rindex),
+    .stop             (stop),
+    .quiet            (quiet),
+    .load_valid       (load_valid),
+    .load_slot        (load_slot),
+    .load_priority    (load_priority),
+    .desc_req_valid   (desc_req_valid),
+    .desc_req_hi      (desc_req_hi),
+    .desc_req_write   (desc_req_write),
+    .desc_req_slot    (desc_req_slot),
+    .desc_rdata       (desc_rdata),
+    .desc_lo_ce       (desc_lo_ce),
+    .desc_lo_we       (desc_lo_we),
+    .desc_lo_addr     (desc_lo_addr),
+    .desc_lo_rdata    (desc_lo_rdata),
+    .desc_hi_ce       (desc_hi_ce),
+    .desc_hi_we       (desc_hi_we),
+    .desc_hi_addr     (desc_hi_addr),
+    .desc_hi_rdata    (desc_hi_rdata),
+    .disp_valid       (disp_valid),
+    .disp_ready       (disp_ready),
+    .disp_data        (disp_data),
+    .rtn_valid        (rtn_valid),
+    .rtn_data         (rtn_data)
+  );
+
+  // descriptor SRAMs
+  hqs_sram_64x256 u_desc_lo (
+    .clk   (clk),
+    .ce    (desc_lo_ce),
+    .we    (desc_lo_we),
+    .addr  (desc_lo_addr),
+    .wdata (desc_req_wdata),
+    .rdata (desc_lo_rdata)
+  );
+
+  hqs_sram_64x256 u_desc_hi (
+    .clk   (clk),
+    .ce    (desc_hi_ce),
+    .we    (desc_hi_we),
+    .addr  (desc_hi_addr),
+    .wdata (desc_req_wdata),
+    .rdata (desc_hi_rdata)
+  );
+
+  // map engine
+  hqs_map_engine u_engine (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .core_rst           (core_rst),
+    .port_rst           (port_rst),
+    .axi_rst            (axi_rst),
+    .clear_active       (clear_active),
+    .cfg_req_valid      (cfg_req_valid),
+    .cfg_req_ready      (cfg_req_ready),
+    .cfg_req_data       (cfg_req_data),
+    .cfg_req_last       (cfg_req_last),
+    .cfg_rsp_valid      (cfg_rsp_valid),
+    .cfg_rsp_ready      (cfg_rsp_ready),
+    .cfg_rsp_data       (cfg_rsp_data),
+    .cfg_rsp_last       (cfg_rsp_last),
+    .axi_awvalid        (axi_awvalid),
+    .axi_awready        (axi_awready),
+    .axi_awid           (axi_awid),
+    .axi_awaddr         (axi_awaddr),
+    .axi_awlen          (axi_awlen),
+    .axi_awsize         (axi_awsize),
+    .axi_awburst        (axi_awburst),
+    .axi_wvalid         (axi_wvalid),
+    .axi_wready         (axi_wready),
+    .axi_wdata          (axi_wdata),
+    .axi_wlast          (axi_wlast),
+    .axi_bvalid         (axi_bvalid),
+    .axi_bready         (axi_bready),
+    .axi_bid            (axi_bid),
+    .axi_bresp          (axi_bresp),
+    .axi_arvalid        (axi_arvalid),
+    .axi_arready        (axi_arready),
+    .axi_arid           (axi_arid),
+    .axi_araddr         (axi_araddr),
+    .axi_arlen          (axi_arlen),
+    .axi_arsize         (axi_arsize),
+    .axi_arburst        (axi_arburst),
+    .axi_rvalid         (axi_rvalid),
+    .axi_rready         (axi_rready),
+    .axi_rid            (axi_rid),
+    .axi_rdata          (axi_rdata),
+    .axi_rresp          (axi_rresp),
+    .axi_rlast          (axi_rlast),
+    .tbl_req_valid      (tbl_req_valid),
+    .tbl_req_ready      (tbl_req_ready),
+    .tbl_req_queue      (tbl_req_queue),
+    .tbl_req_windex_op  (tbl_req_windex_op),
+    .tbl_req_windex     (tbl_req_windex),
+    .tbl_req_map_op     (tbl_req_map_op),
+    .tbl_req_mapped     (tbl_req_mapped),
+    .tbl_req_slot       (tbl_req_slot),
+    .tbl_req_attr_op    (tbl_req_attr_op),
+    .tbl_req_registered (tbl_req_registered),
+    .tbl_req_priority   (tbl_req_priority),
+    .tbl_req_process    (tbl_req_process),
+    .tbl_req_vec_op     (tbl_req_vec_op),
+    .tbl_rsp_valid      (tbl_rsp_valid),
+    .tbl_rsp_word       (tbl_rsp_word),
+    .drain_queue        (drain_queue),
+    .drain_busy         (drain_busy),
+    .work_valid         (work_valid),
+    .work_queue         (work_queue),
+    .work_take          (work_take),
+    .stop               (stop),
+    .quiet              (quiet),
+    .load_valid         (load_valid),
+    .load_slot          (load_slot),
+    .load_queue         (load_queue),
+    .load_windex        (load_windex),
+    .load_rindex        (load_rindex),
+    .load_priority      (load_priority),
+    .load_quantum       (load_quantum),
+    .free_valid         (free_valid),
+    .free_slot          (free_slot),
+    .sel_slot           (sel_slot),
+    .sel_queue          (sel_queue),
+    .sel_windex         (sel_windex),
+    .sel_rindex         (sel_rindex),
+    .sel_quantum        (sel_quantum),
+    .slot_mapped        (slot_mapped),
+    .slot_idle          (slot_idle),
+    .slot_expired       (slot_expired),
+    .slot_returned      (slot_returned),
+    .slot_priority      (slot_priority),
+    .quantum_reload     (quantum_reload),
+    .desc_req_valid     (desc_req_valid),
+    .desc_req_hi        (desc_req_hi),
+    .desc_req_write     (desc_req_write),
+    .desc_req_slot      (desc_req_slot),
+    .desc_req_wdata     (desc_req_wdata),
+    .desc_rdata         (desc_rdata)
+  );
+
+  // scan chains
+  // The chains are stitched after placement, which rewires these outputs.
+  assign scan_out = '0;
+
 endmodule

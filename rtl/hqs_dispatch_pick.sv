@@ -1,0 +1,308 @@
+// Dispatch pick: grant loop, descriptor read, request queue and the dispatch and return ports. A grant reads the
+// slot's dispatch fields from whichever descriptor SRAM the engine leaves free, while the slot sends back its
+// advanced dispatch index, and the request enters a four-entry queue two edges after the grant. The output
+// register takes the queue head with its packet address, and disp_ready drives only that register's hold, so
+// the queue pops one edge later from a registered copy. The loop grants only while the queue can take every
+// request already in flight, and returns are extended here before they go to the slots.
+module hqs_dispatch_pick
+  import hqs_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 core_rst,
+  input  logic                                 port_rst,
+  input  logic                                 scan_en,
+  input  logic [EPOCH_W-1:0]                   epoch,
+
+  input  logic [NUM_SLOTS-1:0][1:0]            slot_pending,
+  output logic [NUM_SLOTS-1:0]                 grant,
+  input  logic [NUM_SLOTS-1:0][INDEX_W-1:0]    slot_dindex,
+  input  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]    slot_queue,
+  output logic                                 return_valid,
+  output logic [SLOT_W-1:0]                    return_slot,
+  output logic [INDEX_W-1:0]                   return_rindex,
+
+  input  logic [NUM_SLOTS-1:0]                 stop,
+  output logic [NUM_SLOTS-1:0]                 quiet,
+  input  logic                                 load_valid,
+  input  logic [SLOT_W-1:0]                    load_slot,
+  input  logic [PRIO_W-1:0]                    load_priority,
+  input  logic                                 desc_req_valid,
+  input  logic                                 desc_req_hi,
+  input  logic                                 desc_req_write,
+  input  logic [SLOT_W-1:0]                    desc_req_slot,
+  output logic [255:0]                         desc_rdata,
+
+  output logic                                 desc_lo_ce,
+  output logic                                 desc_lo_we,
+  output logic [SLOT_W-1:0]                    desc_lo_addr,
+  input  logic [255:0]                         desc_lo_rdata,
+  output logic                                 desc_hi_ce,
+  output logic                                 desc_hi_we,
+  output logic [SLOT_W-1:0]                    desc_hi_addr,
+  input  logic [255:0]                         desc_hi_rdata,
+
+  output logic                                 disp_valid,
+  input  logic                                 disp_ready,
+  output logic [127:0]                         disp_data,
+  input  logic                                 rtn_valid,
+  input  logic [31:0]                          rtn_data
+);
+
+  localparam int DEPTH = 4;
+  localparam int LINE_W = ADDR_W - 6;
+  localparam int RING_W = 24;
+  localparam int COPY = DS_COPY_LSB - 256;
+
+  typedef struct packed {
+    logic [LINE_W-1:0]      base;
+    logic [DS_LOG2SZ_W-1:0] log2_size;
+    logic [INDEX_W-1:0]     index;
+    logic [QUEUE_W-1:0]     queue_id;
+    logic [SLOT_W-1:0]      slot;
+    logic [PROC_W-1:0]      process;
+    logic [PRIO_W-1:0]      level;
+  } request_t;
+
+  // grant loop
+  logic room;
+  logic grant_any;
+
+  hqs_pick_arbiter u_arbiter (
+    .clk           (clk),
+    .core_rst      (core_rst),
+    .slot_pending  (slot_pending),
+    .stop          (stop),
+    .room          (room),
+    .load_valid    (load_valid),
+    .load_slot     (load_slot),
+    .load_priority (load_priority),
+    .grant         (grant),
+    .grant_any     (grant_any),
+    .quiet         (quiet)
+  );
+
+  logic [SLOT_W-1:0] grant_slot;
+
+  always_comb begin
+    grant_slot = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (grant[s]) begin
+        grant_slot = grant_slot | SLOT_W'(s);
+      end
+    end
+  end
+
+  // descriptor SRAMs
+  // The engine keeps the SRAM it names, and the grant reads the other one.
+  logic engine_lo;
+  logic engine_hi;
+
+  assign engine_lo = desc_req_valid && !desc_req_hi;
+  assign engine_hi = desc_req_valid && desc_req_hi;
+
+  assign desc_lo_ce = engine_lo || grant_any;
+  assign desc_lo_we = engine_lo && desc_req_write;
+  assign desc_lo_addr = engine_lo ? desc_req_slot : grant_slot;
+  assign desc_hi_ce = engine_hi || (grant_any && engine_lo);
+  assign desc_hi_we = engine_hi && desc_req_write;
+  assign desc_hi_addr = engine_hi ? desc_req_slot : grant_slot;
+
+  logic                 read_valid_q;
+  logic [NUM_SLOTS-1:0] read_onehot_q;
+  logic [SLOT_W-1:0]    read_slot_q;
+  logic                 read_hi_q;
+  logic                 engine_hi_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= grant_any;
+    end
+    read_onehot_q <= grant;
+    read_slot_q <= grant_slot;
+    read_hi_q <= engine_lo;
+    engine_hi_q <= desc_req_hi;
+  end
+
+  assign desc_rdata = engine_hi_q ? desc_hi_rdata : desc_lo_rdata;
+
+  // request assembly
+  // The granted slot's dispatch index has already advanced past the packet. The dispatch fields are descriptor
+  // bits 63:0, which desc_hi also holds in its top quarter.
+  logic [INDEX_W-1:0] advanced_index;
+  logic [QUEUE_W-1:0] granted_queue;
+  request_t           incoming;
+
+  always_comb begin
+    advanced_index = '0;
+    granted_queue = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      advanced_index = advanced_index | ({INDEX_W{read_onehot_q[s]}} & slot_dindex[s]);
+      granted_queue = granted_queue | ({QUEUE_W{read_onehot_q[s]}} & slot_queue[s]);
+    end
+  end
+
+  assign incoming.base = read_hi_q ? desc_hi_rdata[COPY+DS_BASE_LSB+6 +: LINE_W]
+                                   : desc_lo_rdata[DS_BASE_LSB+6 +: LINE_W];
+  assign incoming.log2_size = read_hi_q ? desc_hi_rdata[COPY+DS_LOG2SZ_LSB +: DS_LOG2SZ_W]
+                                        : desc_lo_rdata[DS_LOG2SZ_LSB +: DS_LOG2SZ_W];
+  assign incoming.index = advanced_index - 1'b1;
+  assign incoming.queue_id = granted_queue;
+  assign incoming.slot = read_slot_q;
+  assign incoming.process = read_hi_q ? desc_hi_rdata[COPY+DS_PROC_LSB +: PROC_W]
+                                      : desc_lo_rdata[DS_PROC_LSB +: PROC_W];
+  assign incoming.level = read_hi_q ? desc_hi_rdata[COPY+DS_PRIO_LSB +: PRIO_W]
+                                    : desc_lo_rdata[DS_PRIO_LSB +: PRIO_W];
+
+  // request queue
+  logic [1:0]           write_q;
+  logic [1:0]           read_q;
+  logic [2:0]           count_q;
+  request_t [DEPTH-1:0] entry_q;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic clk_entry;
+
+    hqs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_valid_q && write_q == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    request_t entry;
+
+    always_ff @(posedge clk_entry) begin
+      entry <= incoming;
+    end
+
+    assign entry_q[i] = entry;
+  end
+
+  // output register
+  // taken means the head went into the output register on the last edge.
+  logic       ready_q;
+  logic       shown_q;
+  logic       offered_q;
+  logic       taken;
+  logic [1:0] head_ptr;
+  logic       offer;
+  request_t   head;
+
+  assign taken = offered_q && (!shown_q || ready_q);
+  assign head_ptr = read_q + {1'b0, taken};
+  assign offer = count_q > {2'b00, taken};
+  assign head = entry_q[head_ptr];
+
+  logic [RING_W-1:0] ring_mask;
+  logic [LINE_W-1:0] packet_line;
+  logic [127:0]      request_word;
+
+  for (genvar i = 0; i < RING_W; i++) begin : g_ring_mask
+    assign ring_mask[i] = head.log2_size > DS_LOG2SZ_W'(i);
+  end
+
+  assign packet_line = head.base + LINE_W'(head.index[RING_W-1:0] & ring_mask);
+
+  always_comb begin
+    request_word = '0;
+    request_word[RQ_ADDR_LSB +: ADDR_W] = {packet_line, 6'b000000};
+    request_word[RQ_QUEUE_LSB +: QUEUE_W] = head.queue_id;
+    request_word[RQ_DINDEX_LSB +: INDEX_W] = head.index;
+    request_word[RQ_SLOT_LSB +: SLOT_W] = head.slot;
+    request_word[RQ_EPOCH_LSB +: EPOCH_W] = epoch;
+    request_word[RQ_PROC_LSB +: PROC_W] = head.process;
+    request_word[RQ_PRIO_LSB +: PRIO_W] = head.level;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      disp_valid <= 1'b0;
+    end else if (!disp_valid || disp_ready) begin
+      disp_valid <= offer;
+    end
+    if (!disp_valid || disp_ready) begin
+      disp_data <= request_word;
+    end
+  end
+
+  // queue bookkeeping from the registered ready
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ready_q <= 1'b0;
+      shown_q <= 1'b0;
+      offered_q <= 1'b0;
+      write_q <= '0;
+      read_q <= '0;
+      count_q <= '0;
+    end else begin
+      ready_q <= disp_ready;
+      shown_q <= disp_valid;
+      offered_q <= offer;
+      write_q <= write_q + {1'b0, read_valid_q};
+      read_q <= head_ptr;
+      count_q <= count_q + {2'b00, read_valid_q} - {2'b00, taken};
+    end
+  end
+
+  // grant throttle
+  // A grant made now lands in the queue two edges later, behind the reads and grant already made, and the
+  // queue may never be popped again before then.
+  logic [2:0] committed;
+
+  assign committed = count_q - {2'b00, taken} + {2'b00, read_valid_q} + {2'b00, grant_any};
+  assign room = committed < 3'(DEPTH);
+
+  // return intake
+  logic        rtn_valid_q;
+  logic [31:0] rtn_data_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      rtn_valid_q <= 1'b0;
+    end else begin
+      rtn_valid_q <= rtn_valid;
+    end
+    rtn_data_q <= rtn_data;
+  end
+
+  // return extension
+  // The 24 returned bits are extended against the slot's dispatch index, read one cycle after the return
+  // arrived. That index may have advanced since, but it is still at or past the return and less than 2^24
+  // ahead of it, which is all the extension needs.
+  logic [SLOT_W-1:0]      rtn_slot;
+  logic [RT_RINDEX_W-1:0] rtn_low;
+  logic [INDEX_W-1:0]     rtn_dindex;
+  logic                   rtn_behind;
+
+  assign rtn_slot = rtn_data_q[RT_SLOT_LSB +: SLOT_W];
+  assign rtn_low = rtn_data_q[RT_RINDEX_LSB +: RT_RINDEX_W];
+
+  always_comb begin
+    rtn_dindex = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      rtn_dindex = rtn_dindex | ({INDEX_W{rtn_slot == SLOT_W'(s)}} & slot_dindex[s]);
+    end
+  end
+
+  assign rtn_behind = rtn_low > rtn_dindex[RT_RINDEX_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= rtn_valid_q && rtn_data_q[RT_EPOCH_LSB +: EPOCH_W] == epoch;
+    end
+    return_slot <= rtn_slot;
+    return_rindex <= {rtn_dindex[INDEX_W-1:RT_RINDEX_W] - (INDEX_W-RT_RINDEX_W)'(rtn_behind), rtn_low};
+  end
+
+  // the queue never overflows
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      assert (count_q + {2'b00, read_valid_q} - {2'b00, taken} <= 3'(DEPTH));
+    end
+  end
+
+endmodule
