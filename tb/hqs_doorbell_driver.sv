@@ -1,0 +1,76 @@
+// Host doorbell writer: queued doorbells first, else a stream over the banks
+module hqs_doorbell_driver
+  import hqs_model_pkg::*;
+  import hqs_tb_pkg::*;
+(
+  input  logic          clk,
+  output logic          db_valid,
+  input  logic          db_ready,
+  output logic [63:0]   db_data
+);
+
+  bit         have;
+  doorbell_t  current;
+
+  initial begin
+    db_valid = 0;
+    db_data = 0;
+    have = 0;
+    current.queue = 0;
+    current.windex = 0;
+  end
+
+  // packets written and not yet requested
+  function automatic longint backlog(int queue);
+    return longint'(host_written[queue] - q_next[queue]);
+  endfunction
+
+  always @(posedge clk) begin
+    int bank;
+    int queue;
+
+    if ($isunknown(db_ready) && !core_in_reset)
+      model::fail("db_unknown", "unknown db_ready");
+
+    // transfer
+    if (db_valid && db_ready) begin
+      doorbells++;
+      last_doorbell_cycle[current.queue] = cycle;
+      if (!core_reset_pin_low)
+        model::on_doorbell(current.queue, current.windex);
+      have = 0;
+    end
+
+    // next offer
+    if (!have) begin
+      if (doorbell_queue.size() > 0) begin
+        current = doorbell_queue.pop_front();
+        have = 1;
+      end else if (stream_enable) begin
+        for (int i = 0; i < NUM_BANKS && !have; i++) begin
+          bank = (stream_bank + i) % NUM_BANKS;
+          if (stream_count[bank] > 0) begin
+            queue = stream_list[bank][stream_next[bank] % stream_count[bank]];
+            stream_next[bank]++;
+            if (stream_balance)
+              for (int k = 0; k < stream_count[bank]; k++)
+                if (backlog(stream_list[bank][k]) < backlog(queue))
+                  queue = stream_list[bank][k];
+            current.queue = queue;
+            current.windex = host_written[queue] + 32'(stream_increment);
+            host_written[queue] = current.windex;
+            have = 1;
+            stream_bank = (bank + 1) % NUM_BANKS;
+          end
+        end
+      end
+    end
+    doorbell_offered = have;
+
+    // reserved and deadline bits are random, since the base revision ignores them
+    db_valid <= have;
+    if (have && !(db_valid && !db_ready))
+      db_data <= {$urandom_range(511, 0) & 9'h1ff, 12'($urandom), 11'(current.queue), current.windex};
+  end
+
+endmodule

@@ -1,0 +1,1464 @@
+// Self-checking top-level bench of rotondo_hqs
+module hqs_tb;
+
+  import hqs_model_pkg::*;
+  import hqs_tb_pkg::*;
+
+  // clocks and resets
+  logic          clk;
+  logic          ref_clk;
+  logic          rst_n;
+  logic          ref_rst_n;
+  logic          axi_aresetn;
+  real           period_ns;
+
+  // ports
+  logic [15:0]   scan_out;
+  logic          db_valid;
+  logic          db_ready;
+  logic [63:0]   db_data;
+  logic          cfg_req_valid;
+  logic          cfg_req_ready;
+  logic [63:0]   cfg_req_data;
+  logic          cfg_req_last;
+  logic          cfg_rsp_valid;
+  logic          cfg_rsp_ready;
+  logic [63:0]   cfg_rsp_data;
+  logic          cfg_rsp_last;
+  logic          axi_awvalid;
+  logic          axi_awready;
+  logic [3:0]    axi_awid;
+  logic [47:0]   axi_awaddr;
+  logic [7:0]    axi_awlen;
+  logic [2:0]    axi_awsize;
+  logic [1:0]    axi_awburst;
+  logic          axi_wvalid;
+  logic          axi_wready;
+  logic [127:0]  axi_wdata;
+  logic          axi_wlast;
+  logic          axi_bvalid;
+  logic          axi_bready;
+  logic [3:0]    axi_bid;
+  logic [1:0]    axi_bresp;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [3:0]    axi_arid;
+  logic [47:0]   axi_araddr;
+  logic [7:0]    axi_arlen;
+  logic [2:0]    axi_arsize;
+  logic [1:0]    axi_arburst;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic [3:0]    axi_rid;
+  logic [127:0]  axi_rdata;
+  logic [1:0]    axi_rresp;
+  logic          axi_rlast;
+  logic          disp_valid;
+  logic          disp_ready;
+  logic [127:0]  disp_data;
+  logic          rtn_valid;
+  logic [31:0]   rtn_data;
+
+  rotondo_hqs dut (
+    .clk            (clk),
+    .ref_clk        (ref_clk),
+    .rst_n          (rst_n),
+    .ref_rst_n      (ref_rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out),
+    .db_valid       (db_valid),
+    .db_ready       (db_ready),
+    .db_data        (db_data),
+    .cfg_req_valid  (cfg_req_valid),
+    .cfg_req_ready  (cfg_req_ready),
+    .cfg_req_data   (cfg_req_data),
+    .cfg_req_last   (cfg_req_last),
+    .cfg_rsp_valid  (cfg_rsp_valid),
+    .cfg_rsp_ready  (cfg_rsp_ready),
+    .cfg_rsp_data   (cfg_rsp_data),
+    .cfg_rsp_last   (cfg_rsp_last),
+    .axi_aresetn    (axi_aresetn),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .disp_valid     (disp_valid),
+    .disp_ready     (disp_ready),
+    .disp_data      (disp_data),
+    .rtn_valid      (rtn_valid),
+    .rtn_data       (rtn_data)
+  );
+
+  hqs_axi_memory u_memory (
+    .clk      (clk),
+    .aresetn  (axi_aresetn),
+    .awvalid  (axi_awvalid),
+    .awready  (axi_awready),
+    .awid     (axi_awid),
+    .awaddr   (axi_awaddr),
+    .awlen    (axi_awlen),
+    .awsize   (axi_awsize),
+    .awburst  (axi_awburst),
+    .wvalid   (axi_wvalid),
+    .wready   (axi_wready),
+    .wdata    (axi_wdata),
+    .wlast    (axi_wlast),
+    .bvalid   (axi_bvalid),
+    .bready   (axi_bready),
+    .bid      (axi_bid),
+    .bresp    (axi_bresp),
+    .arvalid  (axi_arvalid),
+    .arready  (axi_arready),
+    .arid     (axi_arid),
+    .araddr   (axi_araddr),
+    .arlen    (axi_arlen),
+    .arsize   (axi_arsize),
+    .arburst  (axi_arburst),
+    .rvalid   (axi_rvalid),
+    .rready   (axi_rready),
+    .rid      (axi_rid),
+    .rdata    (axi_rdata),
+    .rresp    (axi_rresp),
+    .rlast    (axi_rlast)
+  );
+
+  hqs_dispatcher u_dispatcher (
+    .clk         (clk),
+    .disp_valid  (disp_valid),
+    .disp_ready  (disp_ready),
+    .disp_data   (disp_data),
+    .rtn_valid   (rtn_valid),
+    .rtn_data    (rtn_data)
+  );
+
+  hqs_doorbell_driver u_doorbells (
+    .clk       (clk),
+    .db_valid  (db_valid),
+    .db_ready  (db_ready),
+    .db_data   (db_data)
+  );
+
+  hqs_config_port u_config (
+    .clk            (clk),
+    .cfg_req_valid  (cfg_req_valid),
+    .cfg_req_ready  (cfg_req_ready),
+    .cfg_req_data   (cfg_req_data),
+    .cfg_req_last   (cfg_req_last),
+    .cfg_rsp_valid  (cfg_rsp_valid),
+    .cfg_rsp_ready  (cfg_rsp_ready),
+    .cfg_rsp_data   (cfg_rsp_data),
+    .cfg_rsp_last   (cfg_rsp_last)
+  );
+
+  // run state
+  string         test_name;
+  longint        watchdog_cycles;
+
+  // clocks: the core from +period_ns, the timer at 100 MHz with its own phase
+  initial begin
+    clk = 0;
+    ref_clk = 0;
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #3.7;
+        forever #5.0 ref_clk = ~ref_clk;
+      end
+    join_none
+  end
+
+  always @(negedge clk)
+    cycle++;
+
+  always @(posedge ref_clk)
+    if (ref_rst_n)
+      ref_cycles++;
+
+  // watchdog
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      model::fail("watchdog", $sformatf("run %s still going after %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // reset table of the core reset
+  int     core_low_edges;
+  int     core_high_edges;
+  bit     core_wait_ready;
+  bit     db_ready_rose;
+  bit     cfg_ready_rose;
+
+  initial begin
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_wait_ready = 0;
+    db_ready_rose = 0;
+    cfg_ready_rose = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_low_edges >= 3 && (db_ready || cfg_req_ready || disp_valid || cfg_rsp_valid))
+        model::fail("reset_ports", $sformatf("%0d edges into rst_n: db_ready %0d cfg_req_ready %0d disp_valid %0d cfg_rsp_valid %0d",
+                                      core_low_edges, db_ready, cfg_req_ready, disp_valid, cfg_rsp_valid));
+      core_low_edges <= core_low_edges + 1;
+      core_high_edges <= 0;
+      core_wait_ready <= 1;
+      db_ready_rose <= 0;
+      cfg_ready_rose <= 0;
+    end else if (core_wait_ready) begin
+      core_low_edges <= 0;
+      core_high_edges <= core_high_edges + 1;
+      if (db_ready && !db_ready_rose) begin
+        db_ready_rose <= 1;
+        if (core_high_edges - 1 < 256 || core_high_edges - 1 > 270)
+          model::fail("reset_ready_time", $sformatf("db_ready rose %0d cycles after rst_n, expected 256 to 270", core_high_edges - 1));
+      end
+      if (cfg_req_ready && !cfg_ready_rose) begin
+        cfg_ready_rose <= 1;
+        if (core_high_edges - 1 < 256 || core_high_edges - 1 > 270)
+          model::fail("reset_ready_time", $sformatf("cfg_req_ready rose %0d cycles after rst_n, expected 256 to 270", core_high_edges - 1));
+      end
+      if (!(db_ready_rose || db_ready) || !(cfg_ready_rose || cfg_req_ready)) begin
+        if (disp_valid || cfg_rsp_valid)
+          model::fail("reset_ports", "disp_valid or cfg_rsp_valid high before the table was clear");
+        if (core_high_edges > 275)
+          model::fail("reset_ready_time", "db_ready or cfg_req_ready still low 275 cycles after rst_n");
+      end
+      if ((db_ready_rose || db_ready) && (cfg_ready_rose || cfg_req_ready)) begin
+        core_wait_ready <= 0;
+        core_in_reset = 0;
+      end
+    end
+  end
+
+  // unknown values on control outputs once out of reset
+  always @(posedge clk)
+    if (!core_in_reset && rst_n && $isunknown({db_ready, cfg_req_ready, cfg_rsp_valid, disp_valid, axi_awvalid,
+                                               axi_wvalid, axi_arvalid, axi_bready, axi_rready}))
+      model::fail("unknown_output", "unknown control output after reset");
+
+  // scenario steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // pins change between edges, since they are asynchronous
+  task automatic core_reset_assert();
+    @(negedge clk);
+    #0.2;
+    rst_n = 0;
+    core_reset_pin_low = 1;
+    core_in_reset = 1;
+    model::on_core_reset();
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge clk);
+    #0.2;
+    rst_n = 1;
+    core_reset_pin_low = 0;
+  endtask
+
+  task automatic wait_core_ready();
+    int limit;
+    limit = 400;
+    while (core_in_reset && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    if (core_in_reset)
+      model::fail("reset_ready_time", "ports did not come out of reset");
+  endtask
+
+  task automatic reset_all();
+    rst_n = 0;
+    ref_rst_n = 0;
+    axi_aresetn = 0;
+    core_reset_pin_low = 1;
+    core_in_reset = 1;
+    wait_cycles(60);
+    @(negedge clk);
+    #0.3;
+    axi_aresetn = 1;
+    ref_rst_n = 1;
+    core_reset_release();
+    wait_core_ready();
+  endtask
+
+  task automatic wait_tag(int tag, int limit = 20000);
+    while (!tag_done[tag] && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    if (!tag_done[tag])
+      model::fail("cfg_response", $sformatf("no response to tag %0d", tag));
+  endtask
+
+  task automatic wait_cfg_idle(int limit = 20000);
+    while ((cfg_beats.size() > 0 || cfg_expect.size() > 0 || cfg_req_valid) && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    if (limit == 0)
+      model::fail("cfg_response", $sformatf("%0d packets still without a response", cfg_expect.size()));
+  endtask
+
+  task automatic set_base(bit [47:0] base);
+    int tag;
+    bit [63:0] beats [$];
+    tag = host::new_tag();
+    beats.push_back(host::header(OP_SET_BASE, 0, tag, 0, 0, 0));
+    beats.push_back({16'h0000, base});
+    host::send_packet(beats, 1, host::make_expect(OP_SET_BASE, 0, tag, host::status_set(ST_DONE), RSP_PLAIN));
+    wait_tag(tag);
+    desc_base = {base[47:6], 6'd0};
+  endtask
+
+  task automatic set_quantum(bit [15:0] value);
+    int tag;
+    tag = host::cfg_simple(OP_SET_QUANTUM, 0, host::status_set(ST_DONE), RSP_PLAIN, {16'($urandom), value});
+    wait_tag(tag);
+    reload = value;
+    if (value != 0)
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (q_phase[q] == MAPPED)
+          q_reload_live[q] = 1;
+  endtask
+
+  task automatic wait_doorbells(int limit = 5000);
+    while ((doorbell_queue.size() > 0 || (db_valid && !stream_enable)) && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    if (limit == 0)
+      model::fail("doorbell_port", "doorbells not taken");
+  endtask
+
+  task automatic wait_drained(int limit, bit returns_held = 0);
+    while (host::idle_misses(returns_held) > 0 && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    if (limit == 0) begin
+      void'(model::drain_misses(1));
+      if (pending_returns > 0 && !returns_held)
+        model::fail("drain", $sformatf("%0d returns never sent", pending_returns));
+      if (!axi_idle)
+        model::fail("drain", "AXI4 transactions still open");
+      if (cfg_expect.size() > 0)
+        model::fail("drain", $sformatf("%0d configuration packets without a response", cfg_expect.size()));
+    end
+  endtask
+
+  task automatic register_all(bit [3:0] priority_fixed = 0, bit random_priority = 1);
+    foreach (run_queues[i])
+      void'(host::cfg_register(run_queues[i], random_priority ? 4'($urandom) : priority_fixed, 4'($urandom)));
+    wait_cfg_idle();
+  endtask
+
+  task automatic bring_up(bit [15:0] quantum);
+    reset_all();
+    base_address = 48'h0a5c_0000_0000 | (48'($urandom) << 12);
+    set_base(base_address);
+    if (quantum != 16'd100)
+      set_quantum(quantum);
+  endtask
+
+  // request latency of a doorbell to a mapped queue
+  task automatic measure_latency(int queue, string label, output int latency);
+    bit [31:0] first;
+    longint rung;
+    first = host_written[queue];
+    watch_queue = queue;
+    watch_index = first;
+    watch_cycle = -1;
+    rung = last_doorbell_cycle[queue];
+    host::ring_add(queue, 1);
+    for (int i = 0; i < 100 && (watch_cycle < 0 || last_doorbell_cycle[queue] == rung); i++)
+      @(posedge clk);
+    latency = watch_cycle < 0 ? 999 : int'(watch_cycle - 1 - last_doorbell_cycle[queue]);
+    $display("latency %s: queue %0d index %h doorbell at %0d, disp_valid from %0d: %0d cycles", label, queue, first,
+             last_doorbell_cycle[queue], watch_cycle - 1, latency);
+    if (latency > 9)
+      model::fail("latency", $sformatf("%s: %0d cycles from doorbell to disp_valid, at most 9", label, latency));
+    watch_queue = -1;
+  endtask
+
+  task automatic finish_run();
+    wait_drained(20000);
+    if (core_in_reset)
+      model::fail("reset_ready_time", "run ended in reset");
+    $display("summary: %0d doorbells, %0d requests, %0d returns, %0d fetches, %0d saves, %0d responses, %0d cycles",
+             doorbells, requests, returns_sent, fetches, saves, responses, cycle);
+    $display("across resets: %0d read and %0d write responses of older transactions, %0d returns of an older epoch, %0d AXI4 transactions dropped",
+             stale_reads, stale_writes, stale_returns, bursts_dropped);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // workload run
+
+  longint window_cycles;
+  longint window_doorbells;
+  longint window_requests;
+  longint window_host_idle;
+  longint window_idle_with_work;
+  longint window_starved;
+  bit     window_active;
+
+  initial begin
+    window_active = 0;
+    window_cycles = 0;
+    window_doorbells = 0;
+    window_requests = 0;
+    window_host_idle = 0;
+    window_idle_with_work = 0;
+    window_starved = 0;
+  end
+
+  always @(posedge clk)
+    if (window_active) begin
+      window_cycles++;
+      if (db_valid && db_ready)
+        window_doorbells++;
+      if (!db_valid)
+        window_host_idle++;
+      if (disp_valid && disp_ready)
+        window_requests++;
+      if (host::mapped_with_work() == 0)
+        window_starved++;
+      if (!(disp_valid && disp_ready)) begin
+        if (host::mapped_with_work() > 0)
+          window_idle_with_work++;
+        if (window_cycles - window_requests < 12)
+          $display("no request at cycle %0d: disp_valid %0d, %0d mapped queues with work", cycle, disp_valid,
+                   host::mapped_with_work());
+      end
+    end
+
+  task automatic test_workload();
+    int list [$];
+    int queue;
+    int tag;
+    real doorbell_rate;
+    real dispatch_rate;
+    real start_ns;
+    longint window_saves;
+    longint window_fetches;
+    watchdog_cycles = 40000;
+    disp_ready_mode = READY_ALWAYS;
+    bring_up(16'd1);
+
+    // 96 queues, 12 in each bank
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, 12, 16 + b * 3, list);
+    foreach (list[i])
+      host::new_queue(list[i], 4'(2 + $urandom % 10), 10 + $urandom % 7, $urandom);
+    register_all();
+
+    // backlog, then a doorbell every cycle to the least-loaded queue of the next bank
+    foreach (list[i])
+      host::ring_add(list[i], 64);
+    host::stream_clear();
+    foreach (list[i])
+      host::stream_add(list[i]);
+    stream_increment = 1;
+    stream_balance = 1;
+    stream_enable = 1;
+    wait_doorbells();
+    for (int i = 0; i < 8000 && host::mapped_count() < NUM_SLOTS; i++)
+      @(posedge clk);
+    if (host::mapped_count() < NUM_SLOTS)
+      model::fail("workload_setup", $sformatf("only %0d queues mapped before the window", host::mapped_count()));
+    wait_cycles(200);
+
+    start_ns = $realtime;
+    window_saves = saves;
+    window_fetches = fetches;
+    window_active = 1;
+    for (int step = 0; step < 6; step++) begin
+      wait_cycles(200);
+      queue = host::any_mapped();
+      if (queue >= 0) begin
+        tag = host::cfg_unmap(queue, host::status_set(ST_DONE, ST_NOT_MAPPED));
+        wait_cycles(200);
+        tag = host::cfg_map(queue, host::status_set(ST_DONE, ST_ALREADY_MAPPED));
+      end else
+        wait_cycles(200);
+    end
+    window_active = 0;
+    stream_enable = 0;
+    window_saves = saves - window_saves;
+    window_fetches = fetches - window_fetches;
+
+    doorbell_rate = 100.0 * real'(window_doorbells) / real'(window_cycles);
+    dispatch_rate = 100.0 * real'(window_requests) / real'(window_cycles);
+    $display("window: %0d cycles, %0d doorbells, %0d requests, %0d cycles without a host doorbell", window_cycles,
+             window_doorbells, window_requests, window_host_idle);
+    $display("window: %0d cycles without a request while mapped queues had work", window_idle_with_work);
+    $display("FIGURE doorbell_rate_pct %0.2f", doorbell_rate);
+    $display("FIGURE dispatch_rate_pct %0.2f", dispatch_rate);
+    $display("FIGURE window_saves %0d", window_saves);
+    $display("FIGURE window_fetches %0d", window_fetches);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (window_host_idle > 0)
+      model::fail("workload_host", "the bench left cycles without a doorbell in the window");
+    if (window_starved > 0)
+      model::fail("workload_host", $sformatf("the bench left %0d cycles with no mapped queue holding work", window_starved));
+    if (window_doorbells < window_cycles)
+      model::fail("doorbell_rate", $sformatf("doorbell rate %0.2f%%, required 100", doorbell_rate));
+    if (window_requests < window_cycles)
+      model::fail("dispatch_rate", $sformatf("dispatch rate %0.2f%%, required 100", dispatch_rate));
+    if (window_saves < 2 || window_fetches < 2)
+      model::fail("workload_swaps", $sformatf("%0d saves and %0d fetches in the window, swaps were not running",
+                                              window_saves, window_fetches));
+    finish_run();
+  endtask
+
+  // latency run
+
+  // round-robin and priority of the pick
+  int     policy_a;
+  int     policy_b;
+  int     policy_high;
+  int     policy_last;
+  int     policy_run;
+  bit     policy_seen_a;
+  bit     policy_seen_b;
+  bit     policy_high_seen;
+  longint policy_checked;
+
+  initial begin
+    policy_a = -1;
+    policy_b = -1;
+    policy_high = -1;
+    policy_last = -1;
+    policy_run = 0;
+    policy_seen_a = 0;
+    policy_seen_b = 0;
+    policy_high_seen = 0;
+    policy_checked = 0;
+  end
+
+  always @(posedge clk)
+    if (disp_valid && disp_ready && !core_reset_pin_low) begin
+      int queue;
+      int other;
+      queue = int'(disp_data[58:48]);
+      if (policy_a >= 0 && (queue == policy_a || queue == policy_b)) begin
+        other = queue == policy_a ? policy_b : policy_a;
+        policy_run = policy_last == queue ? policy_run + 1 : 1;
+        if (policy_run > 4 && host::remaining(other) > 3)
+          model::fail("pick_round_robin", $sformatf("queue %0d served %0d times in a row while queue %0d of its level waits",
+                                                    queue, policy_run, other));
+        if (policy_seen_a && policy_seen_b && policy_last == queue && host::remaining(other) > 3) begin
+          model::fail("pick_round_robin", $sformatf("queue %0d twice in a row while queue %0d of its level waits with %0d",
+                                             queue, other, host::remaining(other)));
+        end
+        policy_checked++;
+        if (queue == policy_a)
+          policy_seen_a = 1;
+        else
+          policy_seen_b = 1;
+      end
+      if (policy_high >= 0) begin
+        if (queue == policy_high)
+          policy_high_seen = 1;
+        else if (policy_high_seen && host::remaining(policy_high) > 0)
+          model::fail("pick_priority", $sformatf("queue %0d served while queue %0d of higher priority waits with %0d",
+                                          queue, policy_high, host::remaining(policy_high)));
+      end
+      policy_last = queue;
+    end
+
+  task automatic test_latency();
+    int bank2 [$];
+    int others [$];
+    int spread [$];
+    int a;
+    int b;
+    int c;
+    int d;
+    int tag;
+    int latency;
+    int worst;
+    watchdog_cycles = 20000;
+    return_delay_min = 2;
+    return_delay_max = 8;
+    bring_up(16'd0);
+
+    host::bank_queues(2, 10, 100, bank2);
+    host::bank_queues(5, 1, 300, others);
+    host::bank_queues(6, 1, 400, others);
+    a = bank2[0];
+    b = bank2[1];
+    c = others[0];
+    d = others[1];
+    host::new_queue(a, 4'd8, 12, $urandom);
+    host::new_queue(b, 4'd8, 12, $urandom);
+    host::new_queue(c, 4'd3, 12, $urandom);
+    host::new_queue(d, 4'd12, 12, $urandom);
+    register_all();
+    foreach (run_queues[i])
+      void'(host::cfg_map(run_queues[i]));
+    wait_cfg_idle();
+    worst = 0;
+
+    // alone
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(30);
+      measure_latency(a, "alone", latency);
+      worst = latency > worst ? latency : worst;
+    end
+
+    // after a burst to the same bank, once the backlog has drained
+    for (int i = 2; i < 8; i++)
+      host::ring(bank2[i], 32'(100 + i));
+    host::ring_add(b, 1);
+    wait_doorbells();
+    wait_cycles(16);
+    measure_latency(a, "after a bank burst", latency);
+    worst = latency > worst ? latency : worst;
+
+    // the same with doorbells to the other banks in every cycle
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      if (bank != 2)
+        host::bank_queues(bank, 2, 600, spread);
+    host::stream_clear();
+    foreach (spread[i])
+      host::stream_add(spread[i]);
+    stream_enable = 1;
+    for (int i = 2; i < 8; i++)
+      host::ring(bank2[i], 32'(200 + i));
+    wait_doorbells();
+    wait_cycles(16);
+    measure_latency(a, "after a bank burst, other banks busy", latency);
+    worst = latency > worst ? latency : worst;
+    stream_enable = 0;
+    wait_doorbells();
+    wait_cycles(40);
+
+    // a lower-priority slot busy
+    host::ring_add(c, 300);
+    wait_cycles(40);
+    measure_latency(a, "lower priority busy", latency);
+    worst = latency > worst ? latency : worst;
+    measure_latency(d, "higher priority", latency);
+    worst = latency > worst ? latency : worst;
+    wait_drained(2000);
+    $display("FIGURE latency_cycles %0d", worst);
+
+    // two busy slots of one level alternate, a higher one takes every cycle
+    policy_a = a;
+    policy_b = b;
+    host::ring_add(a, 60);
+    host::ring_add(b, 60);
+    wait_cycles(40);
+    policy_high = d;
+    host::ring_add(d, 30);
+    wait_drained(2000);
+    if (policy_checked < 100 || !policy_high_seen)
+      model::fail("pick_round_robin", "the pick was not exercised");
+    policy_a = -1;
+    policy_high = -1;
+    finish_run();
+  endtask
+
+  // toggle run
+
+  task automatic test_toggle();
+    int list [$];
+    int queue;
+    int tag;
+    watchdog_cycles = 60000;
+    bring_up(16'd1);
+    disp_ready_mode = READY_TOGGLE;
+    axi_ready_mode = READY_TOGGLE;
+    cfg_rsp_ready_mode = READY_TOGGLE;
+    rvalid_gap_pct = 30;
+    bvalid_gap_pct = 30;
+    return_gap_pct = 25;
+    cfg_req_gap_pct = 30;
+
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, 10, 40 + b, list);
+    foreach (list[i])
+      host::new_queue(list[i], 4'(1 + $urandom % 6), 4 + $urandom % 12, $urandom);
+    register_all();
+    foreach (list[i])
+      host::ring_add(list[i], 16);
+    host::stream_clear();
+    foreach (list[i])
+      host::stream_add(list[i]);
+    stream_increment = 1;
+    stream_enable = 1;
+    for (int step = 0; step < 10; step++) begin
+      wait_cycles(250);
+      queue = host::any_mapped();
+      if (queue >= 0) begin
+        void'(host::cfg_unmap(queue, host::status_set(ST_DONE, ST_NOT_MAPPED)));
+        void'(host::cfg_read_status(queue, 0));
+        void'(host::cfg_map(queue, host::status_set(ST_DONE, ST_ALREADY_MAPPED)));
+      end
+    end
+    stream_enable = 0;
+    if (saves < 4)
+      model::fail("toggle_swaps", $sformatf("only %0d saves, swaps were not running", saves));
+    finish_run();
+  endtask
+
+  // wrap run
+
+  function automatic bit wraps_has(int wraps [$], int queue);
+    foreach (wraps[i])
+      if (wraps[i] == queue)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic test_wrap();
+    int list [$];
+    int wraps [$];
+    int queue;
+    int tag;
+    watchdog_cycles = 60000;
+    bring_up(16'd1);
+    return_delay_min = 10;
+    return_delay_max = 60;
+
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, 9, 700 + b * 5, list);
+    for (int i = 0; i < 6; i++)
+      wraps.push_back(list[i * 9]);
+
+    // rings of 2 to 2^24 packets across 2^24, 2^31 and 2^32
+    host::new_queue(wraps[0], 4'd7, 1, 32'hffff_fff0);
+    host::new_queue(wraps[1], 4'd7, 3, 32'hffff_ff00);
+    host::new_queue(wraps[2], 4'd6, 24, 32'h00ff_fff0, 0, 0, 48'hffff_c000_0000);
+    host::new_queue(wraps[3], 4'd6, 5, 32'h7fff_fff0);
+    host::new_queue(wraps[4], 4'd5, 2, 32'hffff_fffe, 6);
+    host::new_queue(wraps[5], 4'd5, 24, 32'hfeff_fff8, 0, 0, 48'h0000_0000_0040);
+    foreach (list[i])
+      if (!q_active[list[i]])
+        host::new_queue(list[i], 4'(1 + $urandom % 5), 6 + $urandom % 8, $urandom);
+    register_all();
+
+    foreach (wraps[i])
+      void'(host::cfg_map(wraps[i]));
+    wait_cfg_idle();
+    foreach (list[i])
+      if (!wraps_has(wraps, list[i]))
+        host::ring_add(list[i], 12);
+
+    // each wrap queue saved and restored just short of its boundary, then just past it
+    for (int step = 0; step < 2; step++) begin
+      if (step == 1) begin
+        set_quantum(16'd0);
+        hold_queue = wraps[0];
+        hold_index = 32'hffff_fffe;
+      end
+      foreach (wraps[i])
+        host::ring_add(wraps[i], 12);
+      wait_cycles(120);
+
+      // a read index short of 2^32 returned while the dispatch index is past it
+      if (step == 1) begin
+        wait_cycles(100);
+        tag = host::cfg_read_status(wraps[0], 0);
+        wait_tag(tag);
+        if (tag_beat2[tag][31:0] != hold_index)
+          model::fail("wrap_return", $sformatf("queue %0d read index %h, last return %h with dispatch index %h",
+                                               wraps[0], tag_beat2[tag][31:0], hold_index, q_next[wraps[0]]));
+        hold_queue = -1;
+        set_quantum(16'd1);
+      end
+      foreach (wraps[i])
+        void'(host::cfg_unmap(wraps[i], host::status_set(ST_DONE, ST_NOT_MAPPED)));
+      wait_cfg_idle();
+      foreach (wraps[i])
+        void'(host::cfg_map(wraps[i], host::status_set(ST_DONE, ST_ALREADY_MAPPED)));
+      wait_cfg_idle();
+    end
+
+    // then small steps, with preemption around them
+    for (int round = 0; round < 12; round++) begin
+      foreach (wraps[i])
+        host::ring_add(wraps[i], 3 + $urandom % 6);
+      if (round % 4 == 3) begin
+        queue = wraps[$urandom % wraps.size()];
+        void'(host::cfg_unmap(queue, host::status_set(ST_DONE, ST_NOT_MAPPED)));
+        wait_cycles(100);
+        void'(host::cfg_map(queue, host::status_set(ST_DONE, ST_ALREADY_MAPPED)));
+      end
+      wait_cycles(150);
+    end
+    wait_drained(30000);
+    foreach (wraps[i])
+      $display("wrap queue %0d: read index now %h, %0d requests, %0d saves", wraps[i], q_next[wraps[i]],
+               q_requests[wraps[i]], q_saves[wraps[i]]);
+    if (q_next[wraps[0]] > 32'h1000 || q_next[wraps[4]] > 32'h1000)
+      model::fail("wrap_scenario", "the 32-bit wrap was not crossed");
+    finish_run();
+  endtask
+
+  // preempt run
+
+  task automatic test_preempt();
+    int list [$];
+    int fill [$];
+    int low;
+    int waiting;
+    int queue;
+    int tag;
+    int first_saves;
+    int lowest_slot;
+    int expected;
+    watchdog_cycles = 60000;
+    bring_up(16'd1);
+
+    // more queues than slots, quantum of one tick
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, 9, 900 + b * 7, list);
+    foreach (list[i])
+      host::new_queue(list[i], 4'(3 + $urandom % 4), 8 + $urandom % 4, $urandom, 0,
+                      i % 2 ? 16'(300 + $urandom % 600) : 16'd0);
+    register_all();
+    foreach (list[i])
+      host::ring_add(list[i], 30);
+    for (int step = 0; step < 8; step++) begin
+      wait_cycles(250);
+      for (int i = 0; i < 10; i++)
+        host::ring_add(list[$urandom % list.size()], 1 + $urandom % 8);
+      queue = host::any_mapped();
+      if (queue >= 0) begin
+        host::ring_add(queue, 20);
+        wait_doorbells();
+        void'(host::cfg_unmap(queue, host::status_set(ST_DONE, ST_NOT_MAPPED)));
+        wait_cycles(120);
+        void'(host::cfg_map(queue, host::status_set(ST_DONE, ST_ALREADY_MAPPED)));
+      end
+    end
+    wait_drained(30000);
+    if (saves < 10)
+      model::fail("preempt_swaps", $sformatf("only %0d saves", saves));
+    foreach (list[i])
+      void'(host::cfg_unmap(list[i], host::status_set(ST_DONE, ST_NOT_MAPPED)));
+    wait_cfg_idle();
+    wait_drained(5000);
+
+    // victim choice with every slot busy and expired
+    set_quantum(16'd2);
+    host::bank_queues(1, 1, 1500, fill);
+    low = fill[0];
+    host::new_queue(low, 4'd2, 8, $urandom);
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, 8, 1600 + b * 9, fill);
+    while (fill.size() > NUM_SLOTS)
+      void'(fill.pop_back());
+    for (int i = 1; i < fill.size(); i++)
+      host::new_queue(fill[i], 4'd5, 8, $urandom);
+    host::bank_queues(3, 1, 1900, fill);
+    waiting = fill[fill.size() - 1];
+    host::new_queue(waiting, 4'd7, 8, $urandom);
+    foreach (fill[i])
+      void'(host::cfg_register(fill[i], 4'($urandom), 4'($urandom)));
+    wait_cfg_idle();
+    disp_ready_mode = READY_LOW;
+    for (int i = 0; i < NUM_SLOTS; i++)
+      void'(host::cfg_map(fill[i]));
+    wait_cfg_idle();
+
+    // the low queue gets work last, so it is never granted ahead of the others
+    for (int i = 1; i < NUM_SLOTS; i++)
+      host::ring_add(fill[i], 4);
+    wait_doorbells();
+    wait_cycles(20);
+    host::ring_add(low, 4);
+    wait_doorbells();
+    wait_cycles(4 * 900 + 200);
+
+    first_saves = q_saves[low];
+    host::ring_add(waiting, 4);
+    for (int i = 0; i < 3000 && q_saves[low] == first_saves; i++)
+      @(posedge clk);
+    if (q_saves[low] == first_saves)
+      model::fail("victim_priority", $sformatf("queue %0d of the lowest priority was not the victim", low));
+    for (int i = 1; i < NUM_SLOTS; i++)
+      if (q_saves[fill[i]] != 0)
+        model::fail("victim_priority", $sformatf("queue %0d saved before the lowest-priority queue %0d", fill[i], low));
+
+    // the queue just moved out waits, so the lowest expired slot of priority 5 goes next
+    lowest_slot = NUM_SLOTS;
+    expected = -1;
+    for (int i = 1; i < NUM_SLOTS; i++)
+      if (q_slot[fill[i]] >= 0 && q_slot[fill[i]] < lowest_slot) begin
+        lowest_slot = q_slot[fill[i]];
+        expected = fill[i];
+      end
+    // the victim may still owe requests held by the low disp_ready, so let them out after it was chosen
+    wait_cycles(400);
+    disp_ready_mode = READY_ALWAYS;
+    for (int i = 0; i < 3000 && q_saves[expected] == 0; i++)
+      @(posedge clk);
+    for (int i = 1; i < NUM_SLOTS; i++)
+      if (q_saves[fill[i]] != 0 && fill[i] != expected)
+        model::fail("victim_slot", $sformatf("queue %0d saved, expected queue %0d in the lowest slot %0d", fill[i], expected,
+                                      lowest_slot));
+    if (q_saves[expected] == 0)
+      model::fail("victim_slot", $sformatf("queue %0d in the lowest slot %0d was not the victim", expected, lowest_slot));
+    disp_ready_mode = READY_ALWAYS;
+    wait_drained(30000);
+    finish_run();
+  endtask
+
+  // reset runs
+
+  task automatic traffic_start(int count, int start);
+    int list [$];
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, count, start + b * 4, list);
+    foreach (list[i])
+      host::new_queue(list[i], 4'(2 + $urandom % 5), 8 + $urandom % 6, $urandom);
+    register_all();
+    foreach (list[i])
+      host::ring_add(list[i], 24);
+    host::stream_clear();
+    foreach (list[i])
+      host::stream_add(list[i]);
+    stream_increment = 1;
+  endtask
+
+  // after a core reset, software sets the block up again from memory
+  task automatic restart_queues();
+    set_base(base_address);
+    model::resync(base_address);
+    foreach (run_queues[i])
+      if (q_active[run_queues[i]])
+        void'(host::cfg_register(run_queues[i], 4'($urandom), 4'($urandom)));
+    wait_cfg_idle();
+    foreach (run_queues[i])
+      if (q_active[run_queues[i]])
+        host::ring(run_queues[i], host_written[run_queues[i]]);
+  endtask
+
+  // a write address accepted without all of its data
+  function automatic bit write_owed();
+    return u_memory.write_addresses.size() > u_memory.write_data.size() || u_memory.beat_count > 0;
+  endfunction
+
+  task automatic test_reset_core();
+    int z;
+    int zero_queue;
+    int spare [$];
+    beat_t cut;
+    int tag;
+    longint writes;
+    bit [31:0] value;
+    bit [63:0] beats [$];
+    expect_t e;
+    watchdog_cycles = 60000;
+    bring_up(16'd1);
+    traffic_start(9, 1100);
+    stream_enable = 1;
+    wait_cycles(1500);
+
+    // a read open when the reset comes, its data held until after it
+    hold_reads = 1;
+    for (int i = 0; i < 4000 && u_memory.reads.size() == 0; i++)
+      @(posedge clk);
+    if (u_memory.reads.size() == 0)
+      model::fail("reset_scenario", "no fetch in flight to cut");
+    hold_stale_returns = 1;
+    wait_cycles(3);
+    z = host::any_mapped();
+    stream_enable = 0;
+    core_reset_assert();
+    wait_cycles(6);
+
+    // doorbell to a queue mapped before the reset, and a packet, both in the first cycle of the ports
+    value = host_written[z] + 32'd100;
+    host::ring(z, value);
+    tag = host::cfg_read_status(z, 0);
+    core_reset_release();
+    wait_core_ready();
+    if (tag_done[tag])
+      model::fail("reset_first", "response before the port came out of reset");
+    wait_tag(tag);
+    for (int i = 0; i < 300 && !axi_write_idle; i++)
+      @(posedge clk);
+    if (!axi_write_idle)
+      model::fail("reset_owed_write", "write burst owed at the reset was not finished");
+    wait_cycles(10);
+    tag = host::cfg_read_status(z, 1);
+    wait_tag(tag);
+    if (tag_beat1[tag][31:0] != value || tag_beat1[tag][39:38] != 2'b00)
+      model::fail("reset_first", $sformatf("doorbell of the first cycle to queue %0d: status beat %h", z, tag_beat1[tag]));
+
+    // descriptor base and quantum reload are back at zero and 100
+    host::bank_queues(4, 1, 1990, spare);
+    zero_queue = spare[0];
+    host::new_queue(zero_queue, 4'd9, 6, $urandom, 0, 16'd0);
+    void'(host::cfg_register(zero_queue, 4'd1, 4'd2));
+    tag = host::cfg_map(zero_queue);
+    wait_cycles(30);
+    hold_reads = 0;
+    wait_tag(tag);
+    tag = host::cfg_read_status(zero_queue, 1);
+    wait_tag(tag);
+    if (tag_beat2[tag][47:32] != 16'd100)
+      model::fail("reset_reload", $sformatf("quantum %0d after map, expected the reset reload value 100", tag_beat2[tag][47:32]));
+    tag = host::cfg_unmap(zero_queue);
+    wait_tag(tag);
+    q_registered[zero_queue] = 0;
+    q_active[zero_queue] = 0;
+
+    // software starts again
+    for (int i = 0; i < 300 && !axi_idle; i++)
+      @(posedge clk);
+    restart_queues();
+    stream_enable = 1;
+    wait_cycles(600);
+    stream_enable = 0;
+    wait_drained(20000, 1);
+
+    // returns of the old epoch come now, to slots that hold other queues
+    hold_stale_returns = 0;
+    wait_cycles(100);
+    foreach (run_queues[i])
+      if (q_phase[run_queues[i]] == MAPPED && q_slot[run_queues[i]] >= 0)
+        void'(host::cfg_read_status(run_queues[i], 1));
+    wait_cfg_idle();
+
+    // a packet cut by the reset, and a write burst owed at it
+    stream_enable = 1;
+    wait_cycles(300);
+    hold_wready = 1;
+    if (host::any_mapped() >= 0)
+      void'(host::cfg_unmap(host::any_mapped(), host::status_set(ST_DONE, ST_NOT_MAPPED)));
+    for (int i = 0; i < 4000 && !write_owed(); i++)
+      @(posedge clk);
+    if (!write_owed())
+      model::fail("reset_scenario", "no save in flight to cut");
+    cut.data = host::header(OP_SET_BASE, 0, host::new_tag(), 0, 0, 0);
+    cut.last = 0;
+    cut.has_expect = 0;
+    cfg_beats.push_back(cut);
+    while (cfg_beats.size() > 0 || cfg_req_valid)
+      @(posedge clk);
+    wait_cycles(2);
+    stream_enable = 0;
+    core_reset_assert();
+    wait_cycles(3);
+    hold_wready = 0;
+    wait_cycles(3);
+    beats.push_back({16'h0000, 48'h0000_dead_0000});
+    host::send_packet(beats, 0, e);
+    tag = host::cfg_read_status(run_queues[0], 0);
+    core_reset_release();
+    wait_core_ready();
+    wait_tag(tag);
+    for (int i = 0; i < 300 && !axi_write_idle; i++)
+      @(posedge clk);
+    if (!axi_write_idle)
+      model::fail("reset_owed_write", "write burst owed at the reset was not finished");
+    restart_queues();
+    wait_drained(20000);
+    if (stale_reads == 0 || stale_writes == 0 || stale_returns == 0)
+      model::fail("reset_scenario", "no response of before a reset was delivered after it");
+    finish_run();
+  endtask
+
+  task automatic test_reset_ref();
+    int fill [$];
+    int high;
+    int waiting;
+    int probe;
+    int tag;
+    bit [15:0] held_start;
+    bit [15:0] held_end;
+    bit [15:0] resumed;
+    longint reads;
+    longint writes;
+    longint served;
+    watchdog_cycles = 60000;
+    bring_up(16'd6);
+
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, 8, 1200 + b * 3, fill);
+    high = fill[0];
+    host::new_queue(high, 4'd15, 12, $urandom);
+    for (int i = 1; i < NUM_SLOTS; i++)
+      host::new_queue(fill[i], 4'd4, 8, $urandom);
+    host::bank_queues(0, 1, 1800, fill);
+    waiting = fill[NUM_SLOTS];
+    host::new_queue(waiting, 4'd4, 8, $urandom);
+    probe = fill[5];
+    foreach (fill[i])
+      void'(host::cfg_register(fill[i], 4'($urandom), 4'($urandom)));
+    wait_cfg_idle();
+    for (int i = 0; i < NUM_SLOTS; i++)
+      void'(host::cfg_map(fill[i]));
+    wait_cfg_idle();
+
+    // every slot has work, only the top one is served, slowly
+    disp_ready_mode = READY_RANDOM;
+    disp_ready_pct = 10;
+    host::ring_add(high, 900);
+    for (int i = 1; i < NUM_SLOTS; i++)
+      host::ring_add(fill[i], 6);
+    wait_doorbells();
+    wait_cycles(100);
+
+    // timer reset: quanta hold and no swap starts, dispatch goes on
+    @(negedge ref_clk);
+    ref_rst_n = 0;
+    wait_cycles(40);
+    tag = host::cfg_read_status(probe, 0);
+    wait_tag(tag);
+    held_start = tag_beat2[tag][47:32];
+    reads = axi_reads;
+    writes = axi_writes;
+    served = requests_seen;
+    host::ring_add(waiting, 5);
+    wait_cycles(2600);
+    tag = host::cfg_read_status(probe, 0);
+    wait_tag(tag);
+    held_end = tag_beat2[tag][47:32];
+    if (held_end != held_start)
+      model::fail("ref_reset_quantum", $sformatf("quantum of queue %0d went from %0d to %0d in the timer reset", probe, held_start,
+                                          held_end));
+    if (axi_reads != reads || axi_writes != writes)
+      model::fail("ref_reset_quantum", "a swap started while the timer was in reset");
+    if (requests_seen - served < 50)
+      model::fail("ref_reset_dispatch", "dispatch stopped in the timer reset");
+    @(negedge ref_clk);
+    ref_rst_n = 1;
+    host::ring_add(high, 1);
+    tag = host::cfg_read_status(probe, 0);
+
+    // ticks again: the quantum counts and the waiting queue gets a slot
+    wait_cycles(2500);
+    tag = host::cfg_read_status(probe, 0);
+    wait_tag(tag);
+    resumed = tag_beat2[tag][47:32];
+    $display("quantum of queue %0d: %0d before the timer reset, %0d at its end, %0d after", probe, held_start, held_end, resumed);
+    if (!(resumed < held_end && held_end - resumed <= 3))
+      model::fail("ref_reset_quantum", $sformatf("quantum went from %0d to %0d in 2.8 us after the timer reset", held_end, resumed));
+    for (int i = 0; i < 6000 && q_fetches[waiting] == 0; i++)
+      @(posedge clk);
+    if (q_fetches[waiting] == 0)
+      model::fail("ref_reset_quantum", "the waiting queue was never mapped after the timer reset");
+    disp_ready_mode = READY_ALWAYS;
+    wait_drained(20000);
+    finish_run();
+  endtask
+
+  // the fabric's holds end with its reset
+  task automatic axi_reset_pulse(int length);
+    @(negedge clk);
+    #0.4;
+    axi_aresetn = 0;
+    wait_cycles(length);
+    hold_reads = 0;
+    hold_wready = 0;
+    hold_address_ready = 0;
+    @(negedge clk);
+    #0.4;
+    axi_aresetn = 1;
+  endtask
+
+  task automatic test_reset_axi();
+    int queue;
+    int tag;
+    longint fetched;
+    watchdog_cycles = 60000;
+    bring_up(16'd1);
+    axi_ready_mode = READY_RANDOM;
+    axi_ready_pct = 50;
+    traffic_start(9, 1300);
+    stream_enable = 1;
+    wait_cycles(1200);
+
+    // cut a write burst after its second beat
+    for (int i = 0; i < 4000 && u_memory.beat_count != 2; i++)
+      @(posedge clk);
+    if (u_memory.beat_count != 2)
+      model::fail("axi_reset_scenario", "no write burst to cut");
+    hold_wready = 1;
+    hold_reads = 1;
+    hold_address_ready = 1;
+    queue = host::any_mapped();
+    if (queue >= 0)
+      tag = host::cfg_unmap(queue, host::status_set(ST_DONE, ST_NOT_MAPPED));
+    wait_cycles(20);
+    axi_reset_pulse(6);
+    wait_cycles(800);
+
+    // cut a read burst after its first beat
+    for (int i = 0; i < 4000 && !(u_memory.read_active && u_memory.read_beat >= 1); i++)
+      @(posedge clk);
+    if (!(u_memory.read_active && u_memory.read_beat >= 1))
+      model::fail("axi_reset_scenario", "no read burst to cut");
+    fetched = fetches;
+    axi_reset_pulse(5);
+    wait_cycles(600);
+    if (fetches == fetched)
+      model::fail("axi_reset_reissue", "no fetch finished after the AXI4 reset");
+
+    // reset while an address waits for its ready
+    hold_address_ready = 1;
+    for (int i = 0; i < 4000 && !axi_arvalid && !axi_awvalid; i++)
+      @(posedge clk);
+    if (!axi_arvalid && !axi_awvalid)
+      model::fail("axi_reset_scenario", "no address waiting to cut");
+    wait_cycles(2);
+    axi_reset_pulse(6);
+    wait_cycles(600);
+    stream_enable = 0;
+    wait_drained(20000);
+    finish_run();
+  endtask
+
+  // configuration run
+
+  task automatic test_config();
+    int list [$];
+    int fill [$];
+    int q1;
+    int q2;
+    int q3;
+    int q4;
+    int q5;
+    int unused;
+    int tag;
+    int slot;
+    int owners [NUM_SLOTS];
+    int owner_saves [NUM_SLOTS];
+    longint writes;
+    bit [63:0] beats [$];
+    expect_t e;
+    watchdog_cycles = 40000;
+    bring_up(16'd0);
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, 1, 50 + b * 11, list);
+    q1 = list[0];
+    q2 = list[1];
+    q3 = list[2];
+    q4 = list[3];
+    q5 = list[4];
+    unused = list[5];
+    host::new_queue(q1, 4'd3, 8, $urandom);
+    host::new_queue(q2, 4'd6, 8, $urandom, 0, 16'd777);
+    host::new_queue(q3, 4'd6, 8, $urandom, 0, 16'd0);
+    host::new_queue(q4, 4'd9, 4, $urandom);
+    host::new_queue(q5, 4'd9, 4, $urandom, 0, 16'd5);
+
+    // unsupported opcodes, including the reserved deadline threshold
+    void'(host::cfg_simple(4'd0, q1, host::status_set(ST_UNSUPPORTED), RSP_PLAIN));
+    void'(host::cfg_simple(OP_SET_DEADLINE, q1, host::status_set(ST_UNSUPPORTED), RSP_PLAIN, 32'h0000_0123));
+    void'(host::cfg_simple(4'd8, q1, host::status_set(ST_UNSUPPORTED), RSP_PLAIN));
+    void'(host::cfg_simple(4'd15, q2, host::status_set(ST_UNSUPPORTED), RSP_PLAIN));
+
+    // malformed: lengths off the table, a header bit after the first beat
+    tag = host::new_tag();
+    beats = '{host::header(OP_REGISTER, q1, tag, 4'd1, 4'd1, 0), 64'h0000_0000_0000_0001};
+    host::send_packet(beats, 1, host::make_expect(OP_REGISTER, q1, tag, host::status_set(ST_MALFORMED), RSP_PLAIN));
+    tag = host::new_tag();
+    beats = '{host::header(OP_SET_BASE, 0, tag, 0, 0, 0)};
+    host::send_packet(beats, 1, host::make_expect(OP_SET_BASE, 0, tag, host::status_set(ST_MALFORMED), RSP_PLAIN));
+    tag = host::new_tag();
+    beats = '{host::header(OP_SET_BASE, 0, tag, 0, 0, 0), 64'h0000_0bad_0000_0000, 64'h0};
+    host::send_packet(beats, 1, host::make_expect(OP_SET_BASE, 0, tag, host::status_set(ST_MALFORMED), RSP_PLAIN));
+    tag = host::new_tag();
+    beats = '{host::header(OP_SET_BASE, 0, tag, 0, 0, 0), 64'h8000_0bad_0000_0000};
+    host::send_packet(beats, 1, host::make_expect(OP_SET_BASE, 0, tag, host::status_set(ST_MALFORMED), RSP_PLAIN));
+    tag = host::new_tag();
+    beats = '{host::header(OP_READ_STATUS, q1, tag, 0, 0, 0), 64'h0};
+    host::send_packet(beats, 1, host::make_expect(OP_READ_STATUS, q1, tag, host::status_set(ST_MALFORMED), RSP_PLAIN));
+
+    // beats without a header are dropped up to their last beat
+    beats = '{64'h0000_0000_0000_0001, 64'h0000_0000_0000_0002};
+    host::send_packet(beats, 0, e);
+    beats = '{host::header(OP_REGISTER, q1, 0, 4'd1, 4'd1, 0) & ~64'h8000_0000_0000_0000};
+    host::send_packet(beats, 0, e);
+    void'(host::cfg_read_status(q1, 1));
+    wait_cfg_idle();
+
+    // unregistered queue: the doorbell is recorded, and register forgets it
+    host::ring(q1, 32'h0000_0100);
+    wait_doorbells();
+    wait_cycles(20);
+    void'(host::cfg_read_status(q1, 1));
+    void'(host::cfg_register(q1, 4'd3, 4'd5));
+    void'(host::cfg_read_status(q1, 1));
+    void'(host::cfg_read_status(unused, 1));
+
+    // refusals
+    void'(host::cfg_map(q2, host::status_set(ST_NOT_REGISTERED)));
+    void'(host::cfg_unmap(q1, host::status_set(ST_NOT_MAPPED)));
+    void'(host::cfg_unmap(q3, host::status_set(ST_NOT_MAPPED)));
+    wait_cfg_idle();
+    void'(host::cfg_register(q2, 4'd11, 4'd12));
+    wait_cfg_idle();
+    writes = axi_writes;
+    tag = host::cfg_map(q2);
+    wait_tag(tag);
+    if (axi_writes != writes)
+      model::fail("map_victim", "a save ran although free slots were left");
+    void'(host::cfg_map(q2, host::status_set(ST_ALREADY_MAPPED)));
+    void'(host::cfg_register(q2, 4'd1, 4'd1, host::status_set(ST_ALREADY_MAPPED)));
+    void'(host::cfg_read_status(q2, 1));
+    wait_cfg_idle();
+
+    // a descriptor quantum of zero loads the reload value
+    set_quantum(16'd50);
+    void'(host::cfg_register(q3, 4'd2, 4'd2));
+    void'(host::cfg_map(q3));
+    void'(host::cfg_read_status(q3, 1));
+    wait_cfg_idle();
+    set_quantum(16'd0);
+
+    // traffic, then the indices in status and in the saved descriptor
+    host::ring_add(q2, 10);
+    wait_drained(2000);
+    void'(host::cfg_read_status(q2, 1));
+    wait_cycles(SAVE_MARGIN + 10);
+    void'(host::cfg_unmap(q2));
+    void'(host::cfg_read_status(q2, 1));
+    wait_cfg_idle();
+
+    // packets that arrive during a swap wait for it
+    void'(host::cfg_register(q4, 4'd4, 4'd4));
+    wait_cfg_idle();
+    host::ring_add(q4, 5);
+    for (int i = 0; i < 500 && q_phase[q4] == UNMAPPED && u_memory.reads.size() == 0; i++)
+      @(posedge clk);
+    tag = host::cfg_read_status(q4, 0);
+    wait_tag(tag);
+    if (!tag_beat1[tag][38] || tag_beat1[tag][31:0] != host_written[q4])
+      model::fail("cfg_during_swap", $sformatf("status of queue %0d during its swap: %h", q4, tag_beat1[tag]));
+    wait_drained(2000);
+    void'(host::cfg_unmap(q4));
+    tag = host::cfg_read_status(q4, 0);
+    wait_tag(tag);
+    if (tag_beat1[tag][38])
+      model::fail("cfg_during_swap", $sformatf("queue %0d still mapped in the status after its unmap", q4));
+
+    // AXI4 error responses: done, with status 6
+    void'(host::cfg_register(q5, 4'd7, 4'd7));
+    wait_cfg_idle();
+    error_resp = 2'b11;
+    error_read_queue = q5;
+    void'(host::cfg_map(q5, host::status_set(ST_AXI_ERROR)));
+    wait_cfg_idle();
+    host::ring_add(q5, 3);
+    wait_drained(2000);
+    error_resp = 2'b10;
+    error_write_queue = q5;
+    wait_cycles(SAVE_MARGIN + 10);
+    void'(host::cfg_unmap(q5, host::status_set(ST_AXI_ERROR)));
+    wait_cfg_idle();
+
+    // every slot taken by an idle queue: the map takes one of them
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, 8, 1000 + b * 13, fill);
+    foreach (fill[i])
+      host::new_queue(fill[i], 4'(1 + $urandom % 9), 6, $urandom);
+    for (int i = 0; i < NUM_SLOTS; i++)
+      void'(host::cfg_register(fill[i], 4'd1, 4'd1));
+    wait_cfg_idle();
+    for (int i = 0; i < NUM_SLOTS - 1; i++)
+      void'(host::cfg_map(fill[i]));
+    wait_cfg_idle();
+    writes = axi_writes;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      owners[s] = slot_owner[s];
+      owner_saves[s] = owners[s] >= 0 ? q_saves[owners[s]] : 0;
+    end
+    tag = host::cfg_map(fill[NUM_SLOTS - 1]);
+    wait_tag(tag);
+    if (axi_writes == writes)
+      model::fail("map_victim", "a map with every slot taken saved no victim");
+    slot = tag_slot[tag];
+    if (owners[slot] < 0 || q_saves[owners[slot]] == owner_saves[slot])
+      model::fail("map_victim", $sformatf("slot %0d given to queue %0d before its queue %0d was saved", slot,
+                                          fill[NUM_SLOTS - 1], owners[slot]));
+    foreach (fill[i])
+      if (q_phase[fill[i]] == MAPPED && q_slot[fill[i]] >= 0)
+        void'(host::cfg_unmap(fill[i]));
+    void'(host::cfg_unmap(q3));
+    wait_cfg_idle();
+    wait_drained(5000);
+    finish_run();
+  endtask
+
+  // run selection
+
+  initial begin
+    rst_n = 0;
+    ref_rst_n = 0;
+    axi_aresetn = 0;
+    model::init();
+    tb_init();
+    watchdog_cycles = 100000;
+    base_address = '0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($test$plusargs("verbose"))
+      verbose = 1;
+    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "toggle":     test_toggle();
+      "wrap":       test_wrap();
+      "preempt":    test_preempt();
+      "reset_core": test_reset_core();
+      "reset_ref":  test_reset_ref();
+      "reset_axi":  test_reset_axi();
+      "config":     test_config();
+      default: begin
+        model::fail("bench", $sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
