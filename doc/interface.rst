@@ -335,7 +335,12 @@ swap that it started on its own.
      - Status 1, no action.
 
 A packet whose length differs from the table, or in which a beat after the
-first has bit 63 set, is malformed: it gets status 2 and no action. A beat with
+first has bit 63 set, is malformed: it gets status 2 and no action. A packet
+with an opcode outside the table gets status 1 whatever its length.
+
+The response of a map comes after the descriptor's last read beat has arrived,
+and the response of an unmap after the write response of its save, so that an
+AXI4 error can be reported in it. A beat with
 bit 63 clear where a header is expected is dropped with no response, up to and
 including its ``cfg_req_last``.
 
@@ -471,12 +476,17 @@ write index recorded in the table since the queue was registered, and sets the
 dispatch index to the descriptor's read index. A quantum remaining of zero is
 loaded as the quantum reload value. The priority and process of the descriptor
 are used while the queue is mapped (the register operation's values stay in the
-table for read status). On a save, bits 95:64, 127:96 and 143:128 hold the
-current write index, read index and quantum remaining, and every other bit is
+table for read status). On a save, bits 95:64, 127:96 and 143:128 hold the slot's write index, read
+index and quantum remaining (doorbells that reached the table after the mapped
+bit was cleared stay in the table, and the next map takes the later of the
+two), and every other bit is
 written back as it was read, except bits 511:448.
 
 AXI4 transactions use IDs 0 to 3 for reads and 0 to 3 for writes, at most four
-reads and four writes outstanding. Responses of different IDs may come in any
+reads and four writes outstanding. The present engine has one read and one
+write outstanding at a time. A queue's descriptor is never read before the
+write response of its previous save has arrived, since AXI4 does not order a
+read after a write of another ID. Responses of different IDs may come in any
 order. ``axi_rready`` and ``axi_bready`` come from registers and may be low
 while the block has no room.
 

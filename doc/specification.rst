@@ -144,10 +144,14 @@ Update buses (intake to slots)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two buses, ``upd[0]`` and ``upd[1]``, each with ``valid``, ``slot``, ``queue``
-and ``windex``. Bus 0 carries the older result when both are valid. A slot
-whose state is mapped and whose slot number and queue match takes the later of
-its write index and the bus value. When both buses match one slot, it takes the
-latest of the three.
+and ``windex``. Bus 0 carries the older result when both are valid. A mapped
+slot whose slot number matches takes the later of its write index and the bus
+value. The queue is not compared: the table points a queue at a slot only while
+it is mapped, and the save drains every result of the victim's queue before
+the slot is freed, so a matching result always carries the slot's own queue
+(an assertion in the slot checks this in simulation). Both buses never match
+one slot in a cycle, because a queue lives in one bank and a bank puts out one
+result a cycle.
 
 Table port (engine to banks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,11 +293,16 @@ Slot
 ----
 
 A slot holds its queue (11 bits), write, dispatch and read index (32 bits
-each), priority (4), quantum count (16), mapped bit and a 2-bit pending report.
-The pending report is ``min(windex - dindex, 3)``, registered at edge 3 and
-again at the pick at edge 4. A grant at edge 5 advances the dispatch index at
+each), quantum count (16), mapped bit, a pending count and a flag that the read
+index equals the dispatch index. The slot's priority is held in the pick, which
+needs it every cycle. The pending count is ``windex - dindex`` saturated at 4
+and kept up to date as doorbells and grants arrive, so that the slot needs no
+32-bit subtraction on the update path. The slot reports ``min(count, 3)``,
+registered at edge 3 and again at the pick at edge 4. A grant at edge 5 advances the dispatch index at
 edge 6, and the slot drives the old dispatch index to the pick's request
-register. A return for the slot sets the read index to the extended value.
+register. A return for the slot sets the read index to the value that the pick has
+extended against the slot's dispatch index, and the pick also tells the slot
+whether that value equals the dispatch index.
 On a tick the quantum count decreases by one while it is not zero, the
 reload value is not zero, and the slot has packets pending or outstanding.
 

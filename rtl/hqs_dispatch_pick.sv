@@ -15,14 +15,16 @@ module hqs_dispatch_pick
 
   input  logic [NUM_SLOTS-1:0][1:0]            slot_pending,
   output logic [NUM_SLOTS-1:0]                 grant,
-  input  logic [NUM_SLOTS-1:0][INDEX_W-1:0]    slot_dindex,
-  input  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]    slot_queue,
+  input  logic [NUM_SLOTS-1:0][INDEX_W-1:0]    slot_dindex_n,
+  input  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]    slot_queue_n,
   output logic                                 return_valid,
   output logic [SLOT_W-1:0]                    return_slot,
   output logic [INDEX_W-1:0]                   return_rindex,
+  output logic                                 return_same,
 
   input  logic [NUM_SLOTS-1:0]                 stop,
   output logic [NUM_SLOTS-1:0]                 quiet,
+  output logic [NUM_SLOTS-1:0][PRIO_W-1:0]     slot_priority,
   input  logic                                 load_valid,
   input  logic [SLOT_W-1:0]                    load_slot,
   input  logic [PRIO_W-1:0]                    load_priority,
@@ -70,6 +72,7 @@ module hqs_dispatch_pick
   hqs_pick_arbiter u_arbiter (
     .clk           (clk),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .slot_pending  (slot_pending),
     .stop          (stop),
     .room          (room),
@@ -78,7 +81,8 @@ module hqs_dispatch_pick
     .load_priority (load_priority),
     .grant         (grant),
     .grant_any     (grant_any),
-    .quiet         (quiet)
+    .quiet         (quiet),
+    .slot_priority (slot_priority)
   );
 
   logic [SLOT_W-1:0] grant_slot;
@@ -107,10 +111,13 @@ module hqs_dispatch_pick
   assign desc_hi_we = engine_hi && desc_req_write;
   assign desc_hi_addr = engine_hi ? desc_req_slot : grant_slot;
 
+  // The select registers come in pairs, one for each SRAM, so each data bit is a plain AND-OR.
   logic                 read_valid_q;
   logic [NUM_SLOTS-1:0] read_onehot_q;
   logic [SLOT_W-1:0]    read_slot_q;
+  logic                 read_lo_q;
   logic                 read_hi_q;
+  logic                 engine_lo_q;
   logic                 engine_hi_q;
 
   always_ff @(posedge clk) begin
@@ -121,11 +128,13 @@ module hqs_dispatch_pick
     end
     read_onehot_q <= grant;
     read_slot_q <= grant_slot;
+    read_lo_q <= !engine_lo;
     read_hi_q <= engine_lo;
+    engine_lo_q <= !desc_req_hi;
     engine_hi_q <= desc_req_hi;
   end
 
-  assign desc_rdata = engine_hi_q ? desc_hi_rdata : desc_lo_rdata;
+  assign desc_rdata = ({256{engine_hi_q}} & desc_hi_rdata) | ({256{engine_lo_q}} & desc_lo_rdata);
 
   // request assembly
   // The granted slot's dispatch index has already advanced past the packet. The dispatch fields are descriptor
@@ -138,26 +147,27 @@ module hqs_dispatch_pick
     advanced_index = '0;
     granted_queue = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      advanced_index = advanced_index | ({INDEX_W{read_onehot_q[s]}} & slot_dindex[s]);
-      granted_queue = granted_queue | ({QUEUE_W{read_onehot_q[s]}} & slot_queue[s]);
+      advanced_index = advanced_index | ({INDEX_W{read_onehot_q[s]}} & ~slot_dindex_n[s]);
+      granted_queue = granted_queue | ({QUEUE_W{read_onehot_q[s]}} & ~slot_queue_n[s]);
     end
   end
 
-  assign incoming.base = read_hi_q ? desc_hi_rdata[COPY+DS_BASE_LSB+6 +: LINE_W]
-                                   : desc_lo_rdata[DS_BASE_LSB+6 +: LINE_W];
-  assign incoming.log2_size = read_hi_q ? desc_hi_rdata[COPY+DS_LOG2SZ_LSB +: DS_LOG2SZ_W]
-                                        : desc_lo_rdata[DS_LOG2SZ_LSB +: DS_LOG2SZ_W];
+  assign incoming.base = ({LINE_W{read_hi_q}} & desc_hi_rdata[COPY+DS_BASE_LSB+6 +: LINE_W])
+                       | ({LINE_W{read_lo_q}} & desc_lo_rdata[DS_BASE_LSB+6 +: LINE_W]);
+  assign incoming.log2_size = ({DS_LOG2SZ_W{read_hi_q}} & desc_hi_rdata[COPY+DS_LOG2SZ_LSB +: DS_LOG2SZ_W])
+                            | ({DS_LOG2SZ_W{read_lo_q}} & desc_lo_rdata[DS_LOG2SZ_LSB +: DS_LOG2SZ_W]);
   assign incoming.index = advanced_index - 1'b1;
   assign incoming.queue_id = granted_queue;
   assign incoming.slot = read_slot_q;
-  assign incoming.process = read_hi_q ? desc_hi_rdata[COPY+DS_PROC_LSB +: PROC_W]
-                                      : desc_lo_rdata[DS_PROC_LSB +: PROC_W];
-  assign incoming.level = read_hi_q ? desc_hi_rdata[COPY+DS_PRIO_LSB +: PRIO_W]
-                                    : desc_lo_rdata[DS_PRIO_LSB +: PRIO_W];
+  assign incoming.process = ({PROC_W{read_hi_q}} & desc_hi_rdata[COPY+DS_PROC_LSB +: PROC_W])
+                          | ({PROC_W{read_lo_q}} & desc_lo_rdata[DS_PROC_LSB +: PROC_W]);
+  assign incoming.level = ({PRIO_W{read_hi_q}} & desc_hi_rdata[COPY+DS_PRIO_LSB +: PRIO_W])
+                        | ({PRIO_W{read_lo_q}} & desc_lo_rdata[DS_PRIO_LSB +: PRIO_W]);
 
   // request queue
-  logic [1:0]           write_q;
-  logic [1:0]           read_q;
+  // The write and read pointers are one-hot, so the head is an AND-OR of the entries.
+  logic [DEPTH-1:0]     write_q;
+  logic [DEPTH-1:0]     read_q;
   logic [2:0]           count_q;
   request_t [DEPTH-1:0] entry_q;
 
@@ -166,7 +176,7 @@ module hqs_dispatch_pick
 
     hqs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (read_valid_q && write_q == 2'(i)),
+      .enable      (read_valid_q && write_q[i]),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
@@ -182,18 +192,24 @@ module hqs_dispatch_pick
 
   // output register
   // taken means the head went into the output register on the last edge.
-  logic       ready_q;
-  logic       shown_q;
-  logic       offered_q;
-  logic       taken;
-  logic [1:0] head_ptr;
-  logic       offer;
-  request_t   head;
+  logic             ready_q;
+  logic             shown_q;
+  logic             offered_q;
+  logic             taken;
+  logic [DEPTH-1:0] head_at;
+  logic             offer;
+  request_t         head;
 
   assign taken = offered_q && (!shown_q || ready_q);
-  assign head_ptr = read_q + {1'b0, taken};
+  assign head_at = taken ? {read_q[DEPTH-2:0], read_q[DEPTH-1]} : read_q;
   assign offer = count_q > {2'b00, taken};
-  assign head = entry_q[head_ptr];
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | ({$bits(request_t){head_at[i]}} & entry_q[i]);
+    end
+  end
 
   logic [RING_W-1:0] ring_mask;
   logic [LINE_W-1:0] packet_line;
@@ -216,15 +232,29 @@ module hqs_dispatch_pick
     request_word[RQ_PRIO_LSB +: PRIO_W] = head.level;
   end
 
+  // disp_ready holds the output register through its clock gate
+  logic output_load;
+  logic clk_output;
+
+  assign output_load = !disp_valid || disp_ready;
+
+  hqs_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_output)
+  );
+
   always_ff @(posedge clk) begin
     if (port_rst) begin
       disp_valid <= 1'b0;
-    end else if (!disp_valid || disp_ready) begin
+    end else if (output_load) begin
       disp_valid <= offer;
     end
-    if (!disp_valid || disp_ready) begin
-      disp_data <= request_word;
-    end
+  end
+
+  always_ff @(posedge clk_output) begin
+    disp_data <= request_word;
   end
 
   // queue bookkeeping from the registered ready
@@ -233,15 +263,17 @@ module hqs_dispatch_pick
       ready_q <= 1'b0;
       shown_q <= 1'b0;
       offered_q <= 1'b0;
-      write_q <= '0;
-      read_q <= '0;
+      write_q <= DEPTH'(1);
+      read_q <= DEPTH'(1);
       count_q <= '0;
     end else begin
       ready_q <= disp_ready;
       shown_q <= disp_valid;
       offered_q <= offer;
-      write_q <= write_q + {1'b0, read_valid_q};
-      read_q <= head_ptr;
+      if (read_valid_q) begin
+        write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
+      end
+      read_q <= head_at;
       count_q <= count_q + {2'b00, read_valid_q} - {2'b00, taken};
     end
   end
@@ -282,11 +314,22 @@ module hqs_dispatch_pick
   always_comb begin
     rtn_dindex = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      rtn_dindex = rtn_dindex | ({INDEX_W{rtn_slot == SLOT_W'(s)}} & slot_dindex[s]);
+      rtn_dindex = rtn_dindex | ({INDEX_W{rtn_slot == SLOT_W'(s)}} & ~slot_dindex_n[s]);
     end
   end
 
   assign rtn_behind = rtn_low > rtn_dindex[RT_RINDEX_W-1:0];
+
+  // The return meets the dispatch index when it equals the index read, unless a grant of the slot, now in
+  // flight, moves that index on at the next edge. The slot keeps this instead of comparing 32 bits itself.
+  logic rtn_granted;
+
+  always_comb begin
+    rtn_granted = 1'b0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      rtn_granted = rtn_granted | (grant[s] && rtn_slot == SLOT_W'(s));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -295,6 +338,7 @@ module hqs_dispatch_pick
       return_valid <= rtn_valid_q && rtn_data_q[RT_EPOCH_LSB +: EPOCH_W] == epoch;
     end
     return_slot <= rtn_slot;
+    return_same <= rtn_low == rtn_dindex[RT_RINDEX_W-1:0] && !rtn_granted;
     return_rindex <= {rtn_dindex[INDEX_W-1:RT_RINDEX_W] - (INDEX_W-RT_RINDEX_W)'(rtn_behind), rtn_low};
   end
 

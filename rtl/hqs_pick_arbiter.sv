@@ -8,6 +8,7 @@ module hqs_pick_arbiter
 (
   input  logic                          clk,
   input  logic                          core_rst,
+  input  logic                          scan_en,
   input  logic [NUM_SLOTS-1:0][1:0]     slot_pending,
   input  logic [NUM_SLOTS-1:0]          stop,
   input  logic                          room,
@@ -16,7 +17,8 @@ module hqs_pick_arbiter
   input  logic [PRIO_W-1:0]             load_priority,
   output logic [NUM_SLOTS-1:0]          grant,
   output logic                          grant_any,
-  output logic [NUM_SLOTS-1:0]          quiet
+  output logic [NUM_SLOTS-1:0]          quiet,
+  output logic [NUM_SLOTS-1:0][PRIO_W-1:0] slot_priority
 );
 
   localparam int LEVELS = 1 << PRIO_W;
@@ -41,13 +43,25 @@ module hqs_pick_arbiter
   logic [NUM_SLOTS-1:0]             stopped_q;
   logic [NUM_SLOTS-1:0]             past_q;
 
-  // priority copies
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      priority_q <= '0;
-    end else if (load_valid) begin
-      priority_q[load_slot] <= load_priority;
+  // slot priorities
+  // No reset, because a slot's priority is read only while the slot is mapped, and a load sets it first.
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_priority
+    logic clk_priority;
+
+    hqs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_valid && load_slot == SLOT_W'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_priority)
+    );
+
+    logic [PRIO_W-1:0] level;
+
+    always_ff @(posedge clk_priority) begin
+      level <= load_priority;
     end
+
+    assign priority_q[s] = level;
   end
 
   // eligibility one cycle ahead
@@ -193,6 +207,8 @@ module hqs_pick_arbiter
 
   assign grant = grant_q;
   assign grant_any = grant_any_q;
+  assign slot_priority = priority_q;
+
   assign quiet = stopped_q & ~grant_q;
 
   // a slot is loaded only while nothing of it is in flight

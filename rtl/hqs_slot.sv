@@ -1,7 +1,7 @@
-// A slot holds the indices, priority and quantum of the queue mapped into it. It takes the later write index
-// from the update buses, advances its dispatch index on a grant and reports min(windex - dindex, 3) to the
-// pick, computed from the values after the edge so the report and the indices move together. Returns arrive
-// from the pick already extended to 32 bits.
+// A slot holds the indices and quantum of the queue mapped into it. It takes the later write index from the
+// update buses, advances its dispatch index on a grant and reports min(windex - dindex, 3) to the pick,
+// computed from the values after the edge so the report and the indices move together. Returns arrive from
+// the pick already extended to 32 bits, and the pick keeps the slot's priority.
 module hqs_slot
   import hqs_pkg::*;
 #(
@@ -10,8 +10,8 @@ module hqs_slot
   input  logic                             clk,
   input  logic                             core_rst,
   input  logic                             scan_en,
-  input  logic                             tick,
-  input  logic [QUANTUM_W-1:0]             quantum_reload,
+  input  logic                             quantum_on,
+  input  logic                             quantum_tick,
 
   input  logic [1:0]                       upd_valid,
   input  logic [1:0][SLOT_W-1:0]           upd_slot,
@@ -24,14 +24,15 @@ module hqs_slot
   input  logic                             return_valid,
   input  logic [SLOT_W-1:0]                return_slot,
   input  logic [INDEX_W-1:0]               return_rindex,
+  input  logic                             return_same,
 
   input  logic                             load_valid,
   input  logic [SLOT_W-1:0]                load_slot,
   input  logic [QUEUE_W-1:0]               load_queue,
   input  logic [INDEX_W-1:0]               load_windex,
   input  logic [INDEX_W-1:0]               load_rindex,
-  input  logic [PRIO_W-1:0]                load_priority,
   input  logic [QUANTUM_W-1:0]             load_quantum,
+  input  logic [2:0]                       load_ahead,
   input  logic                             free_valid,
   input  logic [SLOT_W-1:0]                free_slot,
 
@@ -39,31 +40,25 @@ module hqs_slot
   output logic                             idle,
   output logic                             expired,
   output logic                             returned,
-  output logic [PRIO_W-1:0]                priority_level,
-  output logic [QUEUE_W-1:0]               queue_id,
-  output logic [INDEX_W-1:0]               windex,
-  output logic [INDEX_W-1:0]               dindex,
-  output logic [INDEX_W-1:0]               rindex,
-  output logic [QUANTUM_W-1:0]             quantum
+  output logic [QUEUE_W-1:0]               queue_n,
+  output logic [INDEX_W-1:0]               windex_n,
+  output logic [INDEX_W-1:0]               dindex_n,
+  output logic [INDEX_W-1:0]               rindex_n,
+  output logic [QUANTUM_W-1:0]             quantum_n
 );
 
   localparam logic [SLOT_W-1:0] SLOT_ID = SLOT_W'(SLOT);
 
-  // min(distance, 4) of a distance known not to be negative
-  function automatic logic [2:0] saturate4(input logic [INDEX_W-1:0] distance);
-    return (distance[INDEX_W-1:2] != '0) ? 3'd4 : {1'b0, distance[1:0]};
-  endfunction
-
   logic                 mapped_q;
   logic [QUEUE_W-1:0]   queue_q;
-  logic [PRIO_W-1:0]    priority_q;
   logic [INDEX_W-1:0]   windex_q;
   logic [INDEX_W-1:0]   dindex_q;
   logic [INDEX_W-1:0]   rindex_q;
   logic [QUANTUM_W-1:0] quantum_q;
-  logic [1:0]           pending_q;
+  logic [2:0]           ahead_q;
   logic                 idle_q;
   logic                 returned_q;
+  logic                 same_q;
   logic                 expired_q;
 
   // engine commands
@@ -76,84 +71,105 @@ module hqs_slot
   assign stays_mapped = mapped_q && !load_hit && !free_hit;
 
   // update buses
-  // Each bank puts at most one result a cycle on the buses and a queue lives in one bank, so at most one bus
-  // matches a slot in a cycle. The slot compares only that bus with its write index.
+  // A bus result names a slot only while the table maps its queue there, and a save drains every result of
+  // the victim's queue before the slot is freed, so the slot number alone identifies the queue. Each bank puts
+  // at most one result a cycle on the buses and a queue lives in one bank, so at most one bus matches.
   logic [1:0]         upd_here;
-  logic [1:0]         upd_hit;
-  logic               upd_match;
-  logic [INDEX_W-1:0] upd_index;
-  logic [INDEX_W-1:0] distance;
-  logic               take;
+  logic [INDEX_W-1:0] windex_in;
 
   for (genvar b = 0; b < 2; b++) begin : g_bus
     assign upd_here[b] = upd_valid[b] && upd_slot[b] == SLOT_ID;
-    assign upd_hit[b] = mapped_q && upd_here[b] && upd_queue[b] == queue_q;
   end
 
-  // the slot number alone picks the bus, keeping the queue compare off the subtraction's path
-  assign upd_match = upd_hit != 2'b00;
-  assign upd_index = upd_here[1] ? upd_windex[1] : upd_windex[0];
-  assign distance = upd_index - windex_q;
-  assign take = upd_match && distance != '0 && !distance[INDEX_W-1];
+  // The sources of each field register never meet in one cycle, because a load only hits a free slot, which
+  // has no bus result, grant, return or quantum count. So they are ORed under their own strobes, not muxed.
+  assign windex_in = ({INDEX_W{load_hit}} & load_windex)
+                   | ({INDEX_W{upd_here[0]}} & upd_windex[0])
+                   | ({INDEX_W{upd_here[1]}} & upd_windex[1]);
 
-  // pending report after this edge
-  logic [2:0] ahead;
-  logic [2:0] step;
-  logic [3:0] total;
-  logic [1:0] pending_next;
+  // write index distance and pending packets, saturated at 4
+  // ahead_q is min(windex - dindex, 4). Below 4 it is exact and follows every step. From 4, a grant leaves 4
+  // unless windex was exactly 4 ahead, and a taken update can only move it further ahead.
+  logic [INDEX_W-1:0] distance;
+  logic               take;
+  logic [2:0]         step;
+  logic [3:0]         sum;
+  logic               four_ahead;
+  logic [2:0]         from_take;
+  logic [2:0]         from_grant;
+  logic [2:0]         ahead_next;
 
-  assign ahead = saturate4(windex_q - dindex_q);
-  assign step = take ? saturate4(distance) : 3'd0;
-  assign total = {1'b0, ahead} + {1'b0, step};
-  assign pending_next = (total >= 4'd4) ? 2'd3 : (total[1:0] - {1'b0, grant});
+  assign distance = windex_in - windex_q;
+  assign take = mapped_q && upd_here != 2'b00 && distance != '0 && !distance[INDEX_W-1];
+  assign step = (distance[INDEX_W-1:2] != '0) ? 3'd4 : {1'b0, distance[1:0]};
+  assign sum = {1'b0, ahead_q} + {1'b0, step} - {3'b000, grant};
+  assign four_ahead = windex_q == dindex_q + 32'd4;
+
+  assign from_take = (sum >= 4'd4) ? 3'd4 : sum[2:0];
+  assign from_grant = ahead_q[2] ? ((grant && four_ahead) ? 3'd3 : 3'd4) : (ahead_q - {2'b00, grant});
+  assign ahead_next = take ? from_take : from_grant;
 
   // returns
+  // same_q follows rindex == dindex. The pick compares the return with the dispatch index it extended it
+  // against, and a grant in the same cycle moves the dispatch index on.
   logic return_hit;
 
   assign return_hit = mapped_q && return_valid && return_slot == SLOT_ID;
 
   // quantum countdown
-  logic reload_on;
   logic drained;
   logic count_down;
 
-  assign reload_on = quantum_reload != '0;
-  assign drained = ahead == 3'd0 && rindex_q == dindex_q;
-  assign count_down = mapped_q && tick && reload_on && quantum_q != '0 && !drained;
+  assign drained = ahead_q == 3'd0 && same_q;
+  assign count_down = mapped_q && quantum_tick && quantum_q != '0 && !drained;
 
   // state and status
   always_ff @(posedge clk) begin
     if (core_rst) begin
       mapped_q <= 1'b0;
-      pending_q <= 2'd0;
+      ahead_q <= 3'd0;
       idle_q <= 1'b0;
       returned_q <= 1'b0;
       expired_q <= 1'b0;
+      same_q <= 1'b1;
     end else begin
       if (load_hit) begin
         mapped_q <= 1'b1;
       end else if (free_hit) begin
         mapped_q <= 1'b0;
       end
-      pending_q <= stays_mapped ? pending_next : 2'd0;
+      if (load_hit) begin
+        ahead_q <= load_ahead;
+      end else if (stays_mapped) begin
+        ahead_q <= ahead_next;
+      end else begin
+        ahead_q <= 3'd0;
+      end
       idle_q <= stays_mapped && drained;
-      returned_q <= stays_mapped && rindex_q == dindex_q;
-      expired_q <= stays_mapped && quantum_q == '0 && reload_on;
+      if (load_hit) begin
+        same_q <= 1'b1;
+      end else if (return_hit) begin
+        same_q <= return_same && !grant;
+      end else if (grant) begin
+        same_q <= 1'b0;
+      end
+      returned_q <= stays_mapped && same_q;
+      expired_q <= stays_mapped && quantum_q == '0 && quantum_on;
     end
   end
 
   // gated field registers
-  logic clk_attr;
+  logic clk_queue;
   logic clk_windex;
   logic clk_dindex;
   logic clk_rindex;
   logic clk_quantum;
 
-  hqs_clock_gate u_gate_attr (
+  hqs_clock_gate u_gate_queue (
     .clk         (clk),
     .enable      (load_hit),
     .test_enable (scan_en),
-    .gated_clk   (clk_attr)
+    .gated_clk   (clk_queue)
   );
 
   hqs_clock_gate u_gate_windex (
@@ -184,45 +200,52 @@ module hqs_slot
     .gated_clk   (clk_quantum)
   );
 
-  always_ff @(posedge clk_attr) begin
+  always_ff @(posedge clk_queue) begin
     queue_q <= load_queue;
-    priority_q <= load_priority;
   end
 
   always_ff @(posedge clk_windex) begin
-    windex_q <= load_hit ? load_windex : upd_index;
+    windex_q <= windex_in;
   end
 
   always_ff @(posedge clk_dindex) begin
-    dindex_q <= load_hit ? load_rindex : dindex_q + 1'b1;
+    dindex_q <= ({INDEX_W{load_hit}} & load_rindex) | ({INDEX_W{grant}} & (dindex_q + 1'b1));
   end
 
   always_ff @(posedge clk_rindex) begin
-    rindex_q <= load_hit ? load_rindex : return_rindex;
+    rindex_q <= ({INDEX_W{load_hit}} & load_rindex) | ({INDEX_W{return_hit}} & return_rindex);
   end
 
   always_ff @(posedge clk_quantum) begin
-    quantum_q <= load_hit ? load_quantum : quantum_q - 1'b1;
+    quantum_q <= ({QUANTUM_W{load_hit}} & load_quantum) | ({QUANTUM_W{count_down}} & (quantum_q - 1'b1));
   end
 
   // outputs
-  assign pending = pending_q;
+  assign pending = ahead_q[2] ? 2'd3 : ahead_q[1:0];
   assign mapped = mapped_q;
   assign idle = idle_q;
   assign expired = expired_q;
   assign returned = returned_q;
-  assign priority_level = priority_q;
-  assign queue_id = queue_q;
-  assign windex = windex_q;
-  assign dindex = dindex_q;
-  assign rindex = rindex_q;
-  assign quantum = quantum_q;
 
-  // never granted past the write index, never two buses at once
+  // complemented fields
+  // The library's flops have only an inverted output, so the fields leave complemented, straight from it, to
+  // save an inverter a bit. Their readers take the complement back inside their AND-OR trees.
+  assign queue_n = ~queue_q;
+  assign windex_n = ~windex_q;
+  assign dindex_n = ~dindex_q;
+  assign rindex_n = ~rindex_q;
+  assign quantum_n = ~quantum_q;
+
+  // never granted past the write index, never two sources of a field at once, never another queue's result
   always_ff @(posedge clk) begin
     if (!core_rst) begin
-      assert (!grant || (mapped_q && ahead != 3'd0));
+      assert (!grant || (mapped_q && ahead_q != 3'd0));
       assert (upd_here != 2'b11);
+      assert (!load_hit || (!mapped_q && upd_here == 2'b00 && !grant));
+      assert (!mapped_q || same_q == (rindex_q == dindex_q));
+      for (int b = 0; b < 2; b++) begin
+        assert (!(mapped_q && upd_here[b]) || upd_queue[b] == queue_q);
+      end
     end
   end
 

@@ -1,13 +1,13 @@
-// Read mux of one slot's fields for the map engine
+// Read mux of one slot's fields for the map engine, from the complemented slot outputs
 module hqs_slot_select
   import hqs_pkg::*;
 (
   input  logic                                  clk,
   input  logic [SLOT_W-1:0]                     sel_slot,
-  input  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]     slot_queue,
-  input  logic [NUM_SLOTS-1:0][INDEX_W-1:0]     slot_windex,
-  input  logic [NUM_SLOTS-1:0][INDEX_W-1:0]     slot_rindex,
-  input  logic [NUM_SLOTS-1:0][QUANTUM_W-1:0]   slot_quantum,
+  input  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]     slot_queue_n,
+  input  logic [NUM_SLOTS-1:0][INDEX_W-1:0]     slot_windex_n,
+  input  logic [NUM_SLOTS-1:0][INDEX_W-1:0]     slot_rindex_n,
+  input  logic [NUM_SLOTS-1:0][QUANTUM_W-1:0]   slot_quantum_n,
   output logic [QUEUE_W-1:0]                    sel_queue,
   output logic [INDEX_W-1:0]                    sel_windex,
   output logic [INDEX_W-1:0]                    sel_rindex,
@@ -26,10 +26,10 @@ module hqs_slot_select
     rindex_or = '0;
     quantum_or = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      queue_or = queue_or | ({QUEUE_W{chosen_q[s]}} & slot_queue[s]);
-      windex_or = windex_or | ({INDEX_W{chosen_q[s]}} & slot_windex[s]);
-      rindex_or = rindex_or | ({INDEX_W{chosen_q[s]}} & slot_rindex[s]);
-      quantum_or = quantum_or | ({QUANTUM_W{chosen_q[s]}} & slot_quantum[s]);
+      queue_or = queue_or | ({QUEUE_W{chosen_q[s]}} & ~slot_queue_n[s]);
+      windex_or = windex_or | ({INDEX_W{chosen_q[s]}} & ~slot_windex_n[s]);
+      rindex_or = rindex_or | ({INDEX_W{chosen_q[s]}} & ~slot_rindex_n[s]);
+      quantum_or = quantum_or | ({QUANTUM_W{chosen_q[s]}} & ~slot_quantum_n[s]);
     end
   end
 

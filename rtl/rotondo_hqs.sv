@@ -152,21 +152,26 @@ module rotondo_hqs (
   logic [QUANTUM_W-1:0]                   sel_quantum;
 
   // slot state
+  logic                                   quantum_on;
+  logic                                   quantum_tick;
+  logic [INDEX_W-1:0]                     load_distance;
+  logic [2:0]                             load_ahead;
   logic [NUM_SLOTS-1:0]                   slot_mapped;
   logic [NUM_SLOTS-1:0]                   slot_idle;
   logic [NUM_SLOTS-1:0]                   slot_expired;
   logic [NUM_SLOTS-1:0]                   slot_returned;
   logic [NUM_SLOTS-1:0][PRIO_W-1:0]       slot_priority;
-  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]      slot_queue;
-  logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_windex;
-  logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_rindex;
-  logic [NUM_SLOTS-1:0][QUANTUM_W-1:0]    slot_quantum;
+  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]      slot_queue_n;
+  logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_windex_n;
+  logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_rindex_n;
+  logic [NUM_SLOTS-1:0][QUANTUM_W-1:0]    slot_quantum_n;
   logic [NUM_SLOTS-1:0][1:0]              slot_pending;
   logic [NUM_SLOTS-1:0]                   grant;
-  logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_dindex;
+  logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_dindex_n;
   logic                                   return_valid;
   logic [SLOT_W-1:0]                      return_slot;
   logic [INDEX_W-1:0]                     return_rindex;
+  logic                                   return_same;
 
   // descriptor SRAMs
   logic                                   desc_req_valid;
@@ -602,6 +607,13 @@ module rotondo_hqs (
   );
 
   // slots
+  // The quantum switch and the pending count of a newly loaded slot are the same for every slot, so they are
+  // worked out once here.
+  assign quantum_on = quantum_reload != '0;
+  assign quantum_tick = tick && quantum_on;
+  assign load_distance = load_windex - load_rindex;
+  assign load_ahead = (load_distance[INDEX_W-1:2] != '0) ? 3'd4 : {1'b0, load_distance[1:0]};
+
   for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
     hqs_slot #(
       .SLOT (slot)
@@ -609,8 +621,8 @@ module rotondo_hqs (
       .clk            (clk),
       .core_rst       (core_rst),
       .scan_en        (scan_en),
-      .tick           (tick),
-      .quantum_reload (quantum_reload),
+      .quantum_on     (quantum_on),
+      .quantum_tick   (quantum_tick),
       .upd_valid      (upd_valid),
       .upd_slot       (upd_slot),
       .upd_queue      (upd_queue),
@@ -620,39 +632,39 @@ module rotondo_hqs (
       .return_valid   (return_valid),
       .return_slot    (return_slot),
       .return_rindex  (return_rindex),
+      .return_same    (return_same),
       .load_valid     (load_valid),
       .load_slot      (load_slot),
       .load_queue     (load_queue),
       .load_windex    (load_windex),
       .load_rindex    (load_rindex),
-      .load_priority  (load_priority),
       .load_quantum   (load_quantum),
+      .load_ahead     (load_ahead),
       .free_valid     (free_valid),
       .free_slot      (free_slot),
       .mapped         (slot_mapped[slot]),
       .idle           (slot_idle[slot]),
       .expired        (slot_expired[slot]),
       .returned       (slot_returned[slot]),
-      .priority_level (slot_priority[slot]),
-      .queue_id       (slot_queue[slot]),
-      .windex         (slot_windex[slot]),
-      .dindex         (slot_dindex[slot]),
-      .rindex         (slot_rindex[slot]),
-      .quantum        (slot_quantum[slot])
+      .queue_n        (slot_queue_n[slot]),
+      .windex_n       (slot_windex_n[slot]),
+      .dindex_n       (slot_dindex_n[slot]),
+      .rindex_n       (slot_rindex_n[slot]),
+      .quantum_n      (slot_quantum_n[slot])
     );
   end
 
   hqs_slot_select u_slot_select (
-    .clk          (clk),
-    .sel_slot     (sel_slot),
-    .slot_queue   (slot_queue),
-    .slot_windex  (slot_windex),
-    .slot_rindex  (slot_rindex),
-    .slot_quantum (slot_quantum),
-    .sel_queue    (sel_queue),
-    .sel_windex   (sel_windex),
-    .sel_rindex   (sel_rindex),
-    .sel_quantum  (sel_quantum)
+    .clk            (clk),
+    .sel_slot       (sel_slot),
+    .slot_queue_n   (slot_queue_n),
+    .slot_windex_n  (slot_windex_n),
+    .slot_rindex_n  (slot_rindex_n),
+    .slot_quantum_n (slot_quantum_n),
+    .sel_queue      (sel_queue),
+    .sel_windex     (sel_windex),
+    .sel_rindex     (sel_rindex),
+    .sel_quantum    (sel_quantum)
   );
 
   // dispatch pick
@@ -664,13 +676,15 @@ module rotondo_hqs (
     .epoch            (epoch),
     .slot_pending     (slot_pending),
     .grant            (grant),
-    .slot_dindex      (slot_dindex),
-    .slot_queue       (slot_queue),
+    .slot_dindex_n    (slot_dindex_n),
+    .slot_queue_n     (slot_queue_n),
     .return_valid     (return_valid),
     .return_slot      (return_slot),
     .return_rindex    (return_rindex),
+    .return_same      (return_same),
     .stop             (stop),
     .quiet            (quiet),
+    .slot_priority    (slot_priority),
     .load_valid       (load_valid),
     .load_slot        (load_slot),
     .load_priority    (load_priority),
