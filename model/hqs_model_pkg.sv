@@ -2,7 +2,7 @@
 package hqs_model_pkg;
 
   // sizes
-  localparam int NUM_SLOTS  = 64;
+  localparam int NUM_SLOTS  = 48;
   localparam int NUM_QUEUES = 2048;
   localparam int NUM_BANKS  = 8;
   localparam int HISTORY    = 16;

@@ -1,7 +1,7 @@
 package hqs_pkg;
 
   // sizing
-  localparam int NUM_SLOTS = 64;
+  localparam int NUM_SLOTS = 48;
   localparam int SLOT_W    = 6;
   localparam int NUM_BANKS = 8;
   localparam int BANK_W    = 3;

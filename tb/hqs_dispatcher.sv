@@ -18,7 +18,10 @@ module hqs_dispatcher
     longint    due;
   } return_t;
 
-  return_t    pending [NUM_SLOTS][$];
+  // One return queue for every value of the 6-bit slot field, so that no index can fall out of range. With an
+  // index that might, Verilator runs push_back and delete on a temporary that is never loaded from the element
+  // and then copies it back, which loses returns when NUM_SLOTS is not a power of two.
+  return_t    pending [64][$];
   int         next_slot;
   bit         waiting;
   bit [127:0] waiting_data;
@@ -43,7 +46,7 @@ module hqs_dispatcher
 
   always @(posedge clk) begin
     return_t entry;
-    int slot;
+    bit [5:0] slot;
     bit [31:0] value;
     bit [1:0] value_epoch;
     bit found;
@@ -68,7 +71,7 @@ module hqs_dispatcher
       requests_seen++;
       if (!core_reset_pin_low)
         model::on_request(disp_data);
-      slot = int'(disp_data[101:96]);
+      slot = disp_data[101:96];
       entry.queue = int'(disp_data[58:48]);
       entry.rindex = disp_data[95:64] + 32'd1;
       entry.epoch = disp_data[103:102];
