@@ -144,20 +144,25 @@ Update buses (intake to slots)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two buses, ``upd[0]`` and ``upd[1]``, each with ``valid``, ``slot``, ``queue``
-and ``windex``. Bus 0 carries the older result when both are valid. A mapped
-slot whose slot number matches takes the later of its write index and the bus
-value. The queue is not compared: the table points a queue at a slot only while
-it is mapped, and the save drains every result of the victim's queue before
-the slot is freed, so a matching result always carries the slot's own queue
-(an assertion in the slot checks this in simulation). Both buses never match
-one slot in a cycle, because a queue lives in one bank and a bank puts out one
-result a cycle.
+and ``windex``. Bus 0 carries the older result when both are valid. A result's
+age is the number of cycles since it came out of its bank's SRAM, and results
+of one age leave in bank order. The oldest result always leaves, so no result
+waits more than 15 cycles. A mapped slot whose slot number matches takes the
+later of its write index and the bus value. The queue is not compared: the
+table points a queue at a slot only while it is mapped, and the save drains
+every result of the victim's queue before the slot is freed, so a matching
+result always carries the slot's own queue (an assertion in the slot checks
+this in simulation). Both buses never match one slot in a cycle, because a
+queue lives in one bank and a bank puts out one result a cycle.
 
 Table port (engine to banks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tbl_req_valid``, ``tbl_req_ready`` (comb from the target bank's state is not
-allowed: it is registered), ``tbl_req_queue``, and the update fields:
+allowed: it is registered), ``tbl_req_queue``, and the update fields. The engine
+decodes the queue and the fields from the state that waits for the response
+(*comb*), so they hold from ``tbl_req_valid`` until ``tbl_rsp_valid``, and the
+banks use them without a copy in the intake.
 
 .. list-table::
    :header-rows: 1
@@ -170,23 +175,26 @@ allowed: it is registered), ``tbl_req_queue``, and the update fields:
    * - ``map_op``
      - 0 keep, 1 set mapped and slot to ``mapped``, ``slot``
    * - ``attr_op``
-     - 0 keep, 1 set registered, priority and process
+     - 0 keep, 1 set the registered bit and take priority and process
    * - ``vec_op``
      - 0 keep, 1 set the queue's work bit, 2 clear it
-   * - ``windex``, ``mapped``, ``slot``, ``registered``, ``priority``, ``process``
+   * - ``windex``, ``mapped``, ``slot``, ``priority``, ``process``
      - operands
 
 The bank executes a request as one SRAM read and, unless every op is keep, one
 write on the next cycle, with no doorbell between them. A request that sets
 ``mapped`` also sends the old word's write index, when valid, to the update
-buses for the new slot, as if a doorbell had read the new word. The engine
-loads the slot before this request and clears the table's write index with it,
-so a doorbell recorded in the table between the engine's first read and the
-update still reaches the slot, and a write index left in the table from before
-the mapping can never look later than the slot's. It answers with
-``tbl_rsp_valid`` and ``tbl_rsp_word`` (the word before the update), one
-response per request, in order. An engine request takes the bank's SRAM ahead of
-the bank's FIFO.
+buses for the new slot, as if a doorbell had read the new word. That result
+takes bus 0 in the cycle of the write, and the bank results of that cycle move
+down one bus, because only doorbells older than the mapping can have recorded
+the index. The engine loads the slot before this request and clears the table's
+write index with it, so a doorbell recorded in the table between the engine's
+first read and the update still reaches the slot, and a write index left in the
+table from before the mapping can never look later than the slot's. It answers
+with ``tbl_rsp_valid`` and ``tbl_rsp_word`` (the word before the update), one
+response per request, in order. ``tbl_rsp_word`` holds until the next response,
+so the engine reads the fields of a check there. An engine request takes the
+bank's SRAM ahead of the bank's FIFO.
 
 Table word
 ~~~~~~~~~~
@@ -221,10 +229,16 @@ word's slot.
 Drain query (engine to intake and banks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine drives ``drain_queue``. ``drain_busy`` is high while a bank's SRAM
-read stage, a bank result register or an update-bus register holds that queue.
-It is valid on the third edge after ``drain_queue`` changes, and the engine only
-samples it from then on, after the table write that cleared the mapped bit.
+The engine drives ``drain_slot``, the slot it is saving. ``drain_busy`` is
+high while a bank's SRAM read stage holds a doorbell whose word maps its queue
+to that slot, or a bank result register or an update-bus register holds a
+result for that slot. The table maps a queue to at most one slot and a slot to
+at most one queue, and no result for a slot outlives its save, so a result for
+the slot is a result for the victim's queue. A read that finds the mapped bit
+already cleared writes to the table and is not waited for. ``drain_busy`` is
+valid on the second edge after ``drain_slot`` changes, and the engine samples
+it from the fourth cycle after the response to the table write that cleared the
+mapped bit.
 The architecture's drain also waited on the bank FIFOs and the intake port
 register. Here the engine's table access goes ahead of the FIFO, so those
 doorbells read the cleared bit and are recorded in the table. Waiting on them
@@ -233,10 +247,15 @@ would let a queue that is rung every cycle hold a save forever.
 Work candidates (banks to engine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank offers the lowest-numbered queue whose work bit is set. A rotating
-selector in the intake presents one of them as ``work_valid`` and
-``work_queue``, moving to the next bank with work when ``work_take`` is pulsed
-or every cycle that the current bank has none.
+Each bank looks at one 16-bit slice of its work vector a cycle. While the
+slice has a bit set, the bank offers the lowest queue in it and stays on the
+slice, and otherwise it moves on to the next slice. A queue that cannot be
+mapped for want of a victim keeps its place, and the next queue is offered once
+its bit clears. A rotating selector in the intake presents one of the banks'
+offers as ``work_valid`` and ``work_queue``, moving to the next bank with work
+when ``work_take`` is pulsed or every cycle that the current bank has none.
+The vector has no reset of its own. The table clear after reset writes every
+bit to zero along with the SRAM words, and no offer is made until it is done.
 
 Slot control (engine to slots and pick)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +286,8 @@ Slot control (engine to slots and pick)
    * - ``slot_mapped[s]``, ``slot_idle[s]``, ``slot_expired[s]``,
        ``slot_priority[s]``, ``slot_returned[s]``
      - per-slot state: mapped; mapped with write, dispatch and read index
-       equal; quantum at zero; priority; read index equal to dispatch index
+       equal; mapped with the quantum at zero while the reload value is not
+       zero; priority; read index equal to dispatch index
 
 Descriptor port (engine to descriptor SRAMs)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,3 +372,51 @@ the beats already in flight. Each outstanding transaction has an ID (0 to 3 per
 direction) and an epoch flag, so that responses to transactions issued before
 ``core_rst`` are dropped. A write burst whose address was issued is finished
 from staging even while the core is in reset.
+
+Protocol model
+--------------
+
+The doorbell, map, unmap and return protocol was model-checked in Murphi
+before the map engine's RTL was written (``murphi/``, ``make model``). The
+message model covers the host, the table, the slots, the pick, the dispatcher's
+returns and the engine, and treats any message that a state does not expect as
+an error. The pipeline model steps the port register, two banks with their
+FIFOs and single-port SRAMs, the result registers, the update buses, the slots,
+the pick with its grants in flight and the engine's save order, cycle by cycle,
+with two queues and two slots. Both check that no doorbell is lost, that each
+queue's dispatched indices are consecutive and never reach the write index,
+that every update and return finds its slot, and that all work drains once the
+host stops.
+
+.. list-table:: Counterexamples found and where the design answers them
+   :header-rows: 1
+   :widths: 45 55
+
+   * - failing case in the plan as first written
+     - answer in this design
+   * - The table's write index stays at its value from map time while the
+       queue is mapped, so after half the index range the save's later-of
+       compare keeps the stale value and doorbells are lost.
+     - The map clears the table's write index and its valid bit, and only
+       doorbells recorded after the mapped bit is cleared set them again.
+   * - A queue preempted before any dispatch, with doorbells recorded while
+       it was unmapped, is never mapped again once the host stops ringing,
+       because only doorbells set the work bit.
+     - The save sets the work bit of a preempted queue whose write index
+       differs from its read index.
+   * - The fetch of a remapped queue overtakes the AXI4 write of its previous
+       save and reads the old read index, so a packet is dispatched twice.
+     - A queue's descriptor is never read before the write response of its
+       last save.
+   * - A third doorbell merges into the FIFO entry that is being read in the
+       same cycle, and its write index is lost.
+     - A doorbell merges only into a FIFO entry that is not being read.
+
+The models run with 3-bit indices and three-packet rings, storing each state
+with a queue's read index moved to zero, which is exact because every step is
+unchanged by shifting all of a queue's indices. They leave out priority levels,
+quanta, the deadline class, the 24-bit read-index extension, ``axi_aresetn``,
+configuration packets, the request and output registers, dispatcher
+back-pressure and the descriptor SRAMs. The message model gives each queue its
+own bank. ``make model-faults`` puts each of eleven faults back into a copy of a
+model and expects its error.

@@ -85,6 +85,8 @@ module hqs_axi_master
   logic [1:0]        ar_out_id;
   logic [ADDR_W-1:6] aw_out_addr;
   logic [ADDR_W-1:6] ar_out_addr;
+  logic              aw_clk;
+  logic              ar_clk;
 
   always_ff @(posedge clk) begin
     if (axi_rst) begin
@@ -106,22 +108,41 @@ module hqs_axi_master
     end
   end
 
+  // The IDs reset so that the port shows no unknown ID, the addresses need not.
   always_ff @(posedge clk) begin
     if (axi_rst) begin
-      aw_out_id   <= '0;
-      aw_out_addr <= '0;
-      ar_out_id   <= '0;
-      ar_out_addr <= '0;
+      aw_out_id <= '0;
+      ar_out_id <= '0;
     end else begin
       if (aw_push) begin
-        aw_out_id   <= aw_id;
-        aw_out_addr <= aw_addr;
+        aw_out_id <= aw_id;
       end
       if (ar_push) begin
-        ar_out_id   <= ar_id;
-        ar_out_addr <= ar_addr;
+        ar_out_id <= ar_id;
       end
     end
+  end
+
+  hqs_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_push),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  hqs_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_push),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_out_addr <= aw_addr;
+  end
+
+  always_ff @(posedge ar_clk) begin
+    ar_out_addr <= ar_addr;
   end
 
   assign aw_room    = !axi_awvalid && !axi_rst;
@@ -178,16 +199,13 @@ module hqs_axi_master
     end
   end
 
+  // The response fields are looked at only with r_known or b_known, so they load every cycle.
   always_ff @(posedge clk) begin
-    if (r_capture) begin
-      r_id         <= axi_rid[1:0];
-      r_resp_error <= axi_rresp[1];
-      r_last       <= axi_rlast;
-    end
-    if (b_capture) begin
-      b_id         <= axi_bid[1:0];
-      b_resp_error <= axi_bresp[1];
-    end
+    r_id         <= axi_rid[1:0];
+    r_resp_error <= axi_rresp[1];
+    r_last       <= axi_rlast;
+    b_id         <= axi_bid[1:0];
+    b_resp_error <= axi_bresp[1];
   end
 
   hqs_clock_gate u_r_gate (

@@ -94,6 +94,10 @@ module hqs_cfg_decoder
   logic [1:0]    pkt_beats;
   logic          pkt_bad;
   logic [7:0]    pkt_tag;
+  logic          header_take;
+  logic          base_take;
+  logic          header_clk;
+  logic          base_clk;
 
   assign beat_header = beat_data[CFG_HEADER_BIT];
 
@@ -123,21 +127,42 @@ module hqs_cfg_decoder
     end
   end
 
+  assign header_take = beat_take && (decode_state == D_HEAD) && beat_header;
+  assign base_take   = beat_take && (decode_state == D_BODY) && (pkt_beats == 2'd1);
+
+  hqs_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_take),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  hqs_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_take),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    pkt_opcode   <= beat_data[CFG_OP_LSB +: 4];
+    pkt_queue    <= beat_data[CFG_QUEUE_LSB +: QUEUE_W];
+    pkt_tag      <= beat_data[CFG_TAG_LSB +: 8];
+    pkt_priority <= beat_data[CFG_PRIO_LSB +: PRIO_W];
+    pkt_process  <= beat_data[CFG_PROC_LSB +: PROC_W];
+    pkt_argument <= beat_data[QUANTUM_W-1:0];
+  end
+
+  always_ff @(posedge base_clk) begin
+    pkt_base <= beat_data[ADDR_W-1:6];
+  end
+
   always_ff @(posedge clk) begin
-    if (beat_take && (decode_state == D_HEAD) && beat_header) begin
-      pkt_opcode   <= beat_data[CFG_OP_LSB +: 4];
-      pkt_queue    <= beat_data[CFG_QUEUE_LSB +: QUEUE_W];
-      pkt_tag      <= beat_data[CFG_TAG_LSB +: 8];
-      pkt_priority <= beat_data[CFG_PRIO_LSB +: PRIO_W];
-      pkt_process  <= beat_data[CFG_PROC_LSB +: PROC_W];
-      pkt_argument <= beat_data[QUANTUM_W-1:0];
-      pkt_beats    <= 2'd1;
-      pkt_bad      <= 1'b0;
+    if (header_take) begin
+      pkt_beats <= 2'd1;
+      pkt_bad   <= 1'b0;
     end
     if (beat_take && (decode_state == D_BODY)) begin
-      if (pkt_beats == 2'd1) begin
-        pkt_base <= beat_data[ADDR_W-1:6];
-      end
       if (pkt_beats != 2'd3) begin
         pkt_beats <= pkt_beats + 2'd1;
       end
@@ -209,6 +234,8 @@ module hqs_cfg_decoder
   logic [1:0]  beat_now;
   logic [1:0]  beat_final;
   logic [63:0] offer_data;
+  logic        out_load;
+  logic        out_clk;
 
   // cfg_rsp_ready only holds the output register. Whether last cycle's beat went
   // in is known one cycle later from the registered copies.
@@ -265,10 +292,17 @@ module hqs_cfg_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((cfg_rsp_ready || !cfg_rsp_valid) && offer) begin
-      cfg_rsp_data <= offer_data;
-    end
+  assign out_load = (cfg_rsp_ready || !cfg_rsp_valid) && offer;
+
+  hqs_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    cfg_rsp_data <= offer_data;
   end
 
 endmodule

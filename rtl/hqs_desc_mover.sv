@@ -1,9 +1,9 @@
 // The mover copies a descriptor between the slot's two descriptor rows and a staging
-// buffer. A save copies both rows into the four staged beats while the slot is still
-// being quieted, then writes the index and quantum fields over them through the staging
-// write mask once the sequencer has taken them from the quiet slot. A restore reads the
-// beats in the order 0, 1, 3, 2, so that the desc_hi row can take its copy of bits 63:0
-// from the low half of the row register.
+// buffer. A save reads a row once for each of its two beats and writes the half it
+// needs straight into staging while the slot is still being quieted, then writes the
+// index and quantum fields over them through the staging write mask once the sequencer
+// has taken them from the quiet slot. A restore keeps beat 0 and beat 2 in a register
+// and writes each row as its second beat comes out of staging.
 module hqs_desc_mover
   import hqs_pkg::*;
 (
@@ -15,7 +15,8 @@ module hqs_desc_mover
   input  logic                       save_start,
   input  logic                       restore_start,
   input  logic [SLOT_W-1:0]          slot,
-  input  logic [2:0]                 buffer,
+  input  logic [1:0]                 save_id,
+  input  logic [1:0]                 fetch_id,
   input  logic                       fields_go,
   input  logic [INDEX_W-1:0]         field_windex,
   input  logic [INDEX_W-1:0]         field_rindex,
@@ -51,25 +52,30 @@ module hqs_desc_mover
 
   typedef enum logic [2:0] {
     M_IDLE,
-    M_SAVE_READ,
-    M_SAVE_CAPTURE,
-    M_SAVE_BEAT,
+    M_SAVE_WAIT,
+    M_SAVE_WRITE,
     M_SAVE_FIELDS,
     M_RESTORE_READ,
-    M_RESTORE_CAPTURE,
-    M_RESTORE_WRITE
+    M_RESTORE_DATA
   } mover_state_t;
 
   mover_state_t state;
   logic [1:0]   beat;
-  logic [127:0] row_lo;
-  logic [127:0] row_hi;
-  logic         row_lo_load;
-  logic         row_hi_load;
-  logic         row_lo_clk;
-  logic         row_hi_clk;
+  logic [1:0]   beat_next;
+  logic         save_written;
+  logic [127:0] held_beat;
+  logic [63:0]  held_copy;
+  logic         held_load;
+  logic         copy_load;
+  logic         held_clk;
+  logic         copy_clk;
+
+  assign beat_next    = beat + 2'd1;
+  assign save_written = state == M_SAVE_WRITE && stage_wr_grant;
 
   // sequence
+  // A save beat that staging could not take is read again, because the row is on
+  // the SRAM output for one cycle only.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       state          <= M_IDLE;
@@ -82,38 +88,33 @@ module hqs_desc_mover
       desc_req_valid <= 1'b0;
       case (state)
         M_IDLE: begin
+          beat <= 2'd0;
           if (save_start) begin
             busy           <= 1'b1;
             desc_req_valid <= 1'b1;
             desc_req_hi    <= 1'b0;
             desc_req_write <= 1'b0;
-            state          <= M_SAVE_READ;
+            state          <= M_SAVE_WAIT;
           end else if (restore_start) begin
             busy  <= 1'b1;
-            beat  <= 2'd0;
             state <= M_RESTORE_READ;
           end
         end
 
-        M_SAVE_READ: begin
-          state <= M_SAVE_CAPTURE;
+        M_SAVE_WAIT: begin
+          state <= M_SAVE_WRITE;
         end
 
-        M_SAVE_CAPTURE: begin
-          beat  <= {desc_req_hi, 1'b0};
-          state <= M_SAVE_BEAT;
-        end
-
-        M_SAVE_BEAT: begin
-          if (stage_wr_grant) begin
-            beat <= beat + 2'd1;
-            if (beat == 2'd1) begin
-              desc_req_valid <= 1'b1;
-              desc_req_hi    <= 1'b1;
-              state          <= M_SAVE_READ;
-            end else if (beat == 2'd3) begin
-              state <= M_SAVE_FIELDS;
-            end
+        M_SAVE_WRITE: begin
+          if (save_written && beat == 2'd3) begin
+            state <= M_SAVE_FIELDS;
+          end else begin
+            desc_req_valid <= 1'b1;
+            desc_req_hi    <= save_written ? beat_next[1] : beat[1];
+            state          <= M_SAVE_WAIT;
+          end
+          if (save_written) begin
+            beat <= beat_next;
           end
         end
 
@@ -124,37 +125,22 @@ module hqs_desc_mover
           end
         end
 
+        // The second beat of each row goes out to the row in the cycle it leaves staging.
         M_RESTORE_READ: begin
           if (stage_rd_grant) begin
-            state <= M_RESTORE_CAPTURE;
+            desc_req_valid <= beat[0];
+            desc_req_hi    <= beat[1];
+            desc_req_write <= 1'b1;
+            state          <= M_RESTORE_DATA;
           end
         end
 
-        M_RESTORE_CAPTURE: begin
-          case (beat)
-            2'd0: begin
-              beat  <= 2'd1;
-              state <= M_RESTORE_READ;
-            end
-            2'd3: begin
-              beat  <= 2'd2;
-              state <= M_RESTORE_READ;
-            end
-            default: begin
-              desc_req_valid <= 1'b1;
-              desc_req_hi    <= beat == 2'd2;
-              desc_req_write <= 1'b1;
-              state          <= M_RESTORE_WRITE;
-            end
-          endcase
-        end
-
-        M_RESTORE_WRITE: begin
-          if (desc_req_hi) begin
+        M_RESTORE_DATA: begin
+          beat <= beat_next;
+          if (beat == 2'd3) begin
             busy  <= 1'b0;
             state <= M_IDLE;
           end else begin
-            beat  <= 2'd3;
             state <= M_RESTORE_READ;
           end
         end
@@ -166,77 +152,62 @@ module hqs_desc_mover
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == M_IDLE) begin
-      desc_req_slot <= slot;
-    end
-  end
+  assign desc_req_slot = slot;
 
-  assign desc_req_wdata = {row_hi, row_lo};
+  // beats 0 and 2 held for their rows, and bits 63:0 of beat 0 for the copy in the high row
+  assign held_load = state == M_RESTORE_DATA && !beat[0];
+  assign copy_load = state == M_RESTORE_DATA && beat == 2'd0;
 
-  // row register, loaded whole on a save and by halves on a restore
-  assign row_lo_load = (state == M_SAVE_CAPTURE) || ((state == M_RESTORE_CAPTURE) && !beat[0]);
-  assign row_hi_load = (state == M_SAVE_CAPTURE) || ((state == M_RESTORE_CAPTURE) && beat[0]);
-
-  hqs_clock_gate u_row_lo_gate (
+  hqs_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (row_lo_load),
+    .enable      (held_load),
     .test_enable (scan_en),
-    .gated_clk   (row_lo_clk)
+    .gated_clk   (held_clk)
   );
 
-  hqs_clock_gate u_row_hi_gate (
+  hqs_clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (row_hi_load),
+    .enable      (copy_load),
     .test_enable (scan_en),
-    .gated_clk   (row_hi_clk)
+    .gated_clk   (copy_clk)
   );
 
-  always_ff @(posedge row_lo_clk) begin
-    if (state == M_SAVE_CAPTURE) begin
-      row_lo <= desc_rdata[127:0];
-    end else begin
-      row_lo <= stage_rdata;
-    end
+  always_ff @(posedge held_clk) begin
+    held_beat <= stage_rdata;
   end
 
-  // Beat 3 carries the reserved descriptor bits 511:448, which are rebuilt from
-  // bits 63:0 of beat 0, still held in the low half at that point.
-  always_ff @(posedge row_hi_clk) begin
-    if (state == M_SAVE_CAPTURE) begin
-      row_hi <= desc_rdata[255:128];
-    end else if (beat == 2'd3) begin
-      row_hi <= {row_lo[63:0], stage_rdata[63:0]};
-    end else begin
-      row_hi <= stage_rdata;
-    end
+  always_ff @(posedge copy_clk) begin
+    held_copy <= stage_rdata[63:0];
   end
 
-  // fields of the fetched descriptor, while the row holds beats 0 and 1
-  assign restore_fields = (state == M_RESTORE_WRITE) && !desc_req_hi;
-  assign desc_windex    = row_lo[DS_WINDEX_LSB +: INDEX_W];
-  assign desc_rindex    = row_lo[DS_RINDEX_LSB +: INDEX_W];
-  assign desc_quantum   = row_hi[DS_QUANTUM_LSB-128 +: QUANTUM_W];
-  assign desc_priority  = row_lo[DS_PRIO_LSB +: PRIO_W];
+  // Descriptor bits 511:448 are rebuilt from bits 63:0 on the way into the high row.
+  assign desc_req_wdata = {desc_req_hi ? held_copy : stage_rdata[127:64], stage_rdata[63:0], held_beat};
+
+  // fields of the fetched descriptor, while beat 1 leaves staging
+  assign restore_fields = state == M_RESTORE_DATA && beat == 2'd1;
+  assign desc_windex    = held_beat[DS_WINDEX_LSB +: INDEX_W];
+  assign desc_rindex    = held_beat[DS_RINDEX_LSB +: INDEX_W];
+  assign desc_quantum   = stage_rdata[DS_QUANTUM_LSB-128 +: QUANTUM_W];
+  assign desc_priority  = held_beat[DS_PRIO_LSB +: PRIO_W];
 
   // staging reads for a restore
-  assign stage_ren   = (state == M_RESTORE_READ) && stage_rd_grant;
-  assign stage_raddr = {2'b00, buffer, beat};
+  assign stage_ren   = state == M_RESTORE_READ && stage_rd_grant;
+  assign stage_raddr = {2'b00, 1'b0, fetch_id, beat};
 
   // staging writes for a save
   always_comb begin
     stage_wen   = 2'b00;
-    stage_waddr = {{2'b00, buffer, beat}, {2'b00, buffer, beat}};
-    stage_wdata = beat[0] ? row_hi : row_lo;
+    stage_waddr = {{2'b00, 1'b1, save_id, beat}, {2'b00, 1'b1, save_id, beat}};
+    stage_wdata = beat[0] ? desc_rdata[255:128] : desc_rdata[127:0];
     stage_wmask = {64'hffff_ffff_ffff_ffff, 64'hffff_ffff_ffff_ffff};
-    if ((state == M_SAVE_BEAT) && stage_wr_grant) begin
+    if (save_written) begin
       stage_wen = 2'b11;
     end
-    if ((state == M_SAVE_FIELDS) && fields_go && stage_wr_grant) begin
+    if (state == M_SAVE_FIELDS && fields_go && stage_wr_grant) begin
       stage_wen      = 2'b11;
-      stage_waddr[0] = {2'b00, buffer, 2'd1};
-      stage_waddr[1] = {2'b00, buffer, 2'd0};
-      stage_wdata[0] = {{(64-QUANTUM_W){1'b0}}, field_quantum};
+      stage_waddr[0] = {2'b00, 1'b1, save_id, 2'd1};
+      stage_waddr[1] = {2'b00, 1'b1, save_id, 2'd0};
+      stage_wdata[0][QUANTUM_W-1:0] = field_quantum;
       stage_wdata[1] = {field_rindex, field_windex};
       stage_wmask[0] = QUANTUM_MASK;
     end

@@ -4,9 +4,7 @@
 // Engine requests go ahead of the FIFO as a read and a write on consecutive cycles, with no doorbell between.
 module hqs_doorbell_bank
   import hqs_pkg::*;
-#(
-  parameter logic [BANK_W-1:0] BANK = '0
-) (
+(
   input  logic                    clk,
   input  logic                    core_rst,
   input  logic                    scan_en,
@@ -15,7 +13,6 @@ module hqs_doorbell_bank
   input  logic                    db_valid,
   input  logic [TABLE_ADDR_W-1:0] db_addr,
   input  logic [INDEX_W-1:0]      db_windex,
-  input  logic [DB_SEQ_W-1:0]     db_seq,
   output logic [FIFO_COUNT_W-1:0] fifo_count,
   input  logic [1:0]              res_count,
 
@@ -23,11 +20,10 @@ module hqs_doorbell_bank
   output logic                    rd_valid,
   output logic [TABLE_ADDR_W-1:0] rd_addr,
   output logic [INDEX_W-1:0]      rd_windex,
-  output logic [DB_SEQ_W-1:0]     rd_seq,
   output logic                    tbl_rd_valid,
   output logic [63:0]             table_word,
 
-  // engine request, fields held by the intake until the response
+  // engine request, fields held by the engine until the response
   input  logic                    tbl_valid,
   input  logic [TABLE_ADDR_W-1:0] tbl_addr,
   input  logic [1:0]              tbl_windex_op,
@@ -36,7 +32,6 @@ module hqs_doorbell_bank
   input  logic                    tbl_mapped,
   input  logic [SLOT_W-1:0]       tbl_slot,
   input  logic                    tbl_attr_op,
-  input  logic                    tbl_registered,
   input  logic [PRIO_W-1:0]       tbl_priority,
   input  logic [PROC_W-1:0]       tbl_process,
   input  logic [1:0]              tbl_vec_op,
@@ -46,23 +41,26 @@ module hqs_doorbell_bank
   input  logic [TABLE_ADDR_W-1:0] clear_addr,
 
   // drain query and work candidate
-  input  logic [QUEUE_W-1:0]      drain_queue,
+  input  logic [SLOT_W-1:0]       drain_slot,
   output logic                    drain_match,
   output logic                    work_valid,
-  output logic [QUEUE_W-1:0]      work_queue
+  output logic [TABLE_ADDR_W-1:0] work_addr
 );
 
   localparam int TABLE_WORDS = 1 << TABLE_ADDR_W;
   localparam int PTR_W       = $clog2(FIFO_DEPTH);
+  localparam int WORD_W      = TW_PROC_LSB + PROC_W;
+  localparam int SLICE_W     = 16;
+  localparam int SLICES      = TABLE_WORDS / SLICE_W;
+  localparam int SCAN_W      = $clog2(SLICES);
+  localparam int FIRST_W     = $clog2(SLICE_W);
 
   logic [FIFO_DEPTH-1:0][TABLE_ADDR_W-1:0] fifo_addr;
   logic [FIFO_DEPTH-1:0][INDEX_W-1:0]      fifo_windex;
-  logic [FIFO_DEPTH-1:0][DB_SEQ_W-1:0]     fifo_seq;
   logic [PTR_W-1:0]                        fifo_head;
   logic [PTR_W-1:0]                        fifo_tail;
   logic [PTR_W-1:0]                        fifo_free;
   logic                                    fifo_empty;
-  logic                                    fifo_clk;
   logic                                    push;
   logic                                    pop;
   logic                                    merge;
@@ -71,36 +69,36 @@ module hqs_doorbell_bank
   logic                                    tbl_want;
   logic                                    tbl_issue;
   logic                                    tbl_write;
-  logic                                    tbl_needs_result;
+  logic                                    tbl_vec;
   logic                                    writeback;
   logic                                    port_busy;
   logic                                    result_room;
   logic                                    db_issue;
   logic [TABLE_ADDR_W-1:0]                 read_addr;
   logic [INDEX_W-1:0]                      read_windex;
-  logic [DB_SEQ_W-1:0]                     read_seq;
 
   logic [INDEX_W-1:0]                      table_windex;
   logic                                    table_wvalid;
   logic [INDEX_W-1:0]                      offered_windex;
   logic [INDEX_W-1:0]                      later_windex;
-  logic [63:0]                             writeback_word;
-  logic [63:0]                             engine_word;
+  logic                                    take_later;
+  logic                                    clear_windex;
+  logic [WORD_W-1:0]                       new_word;
 
   logic                                    sram_ce;
   logic                                    sram_we;
   logic [TABLE_ADDR_W-1:0]                 sram_addr;
-  logic [63:0]                             sram_wdata;
+  logic [WORD_W-1:0]                       sram_wdata;
 
   logic [TABLE_WORDS-1:0]                  work;
-  logic                                    work_clk;
   logic                                    vec_write;
   logic [TABLE_ADDR_W-1:0]                 vec_addr;
   logic                                    vec_value;
-  logic [TABLE_WORDS-1:0]                  find_valid;
-  logic [TABLE_WORDS-1:0][TABLE_ADDR_W-1:0] find_index;
-
-  logic                                    drain_hit;
+  logic [SLICE_W-1:0]                      vec_set;
+  logic [SLICE_W-1:0]                      vec_clear;
+  logic [SCAN_W-1:0]                       scan;
+  logic [SLICE_W-1:0]                      slice;
+  logic [FIRST_W-1:0]                      first;
 
   // table word fields
   assign table_windex = table_word[TW_WINDEX_LSB +: INDEX_W];
@@ -110,12 +108,10 @@ module hqs_doorbell_bank
   // A read starts only if its result would still find a free result register when neither this read nor
   // the one in flight wins a bus, since the word cannot be held in the SRAM.
   assign writeback        = rd_valid && !table_word[TW_MAPPED_BIT];
-  assign tbl_write        = tbl_rd_valid && (tbl_windex_op != WINDEX_KEEP || tbl_map_op || tbl_attr_op || tbl_vec_op != VEC_KEEP);
   assign port_busy        = clear_active || writeback || tbl_write;
-  assign result_room      = (res_count == 2'd0) || (res_count == 2'd1 && !rd_valid && !tbl_rd_valid);
+  assign result_room      = (res_count == 2'd0) || (res_count == 2'd1 && !rd_valid);
   assign tbl_want         = tbl_valid || tbl_pending;
-  assign tbl_needs_result = tbl_map_op && tbl_mapped;
-  assign tbl_issue        = tbl_want && !port_busy && (result_room || !tbl_needs_result);
+  assign tbl_issue        = tbl_want && !port_busy;
   assign fifo_empty       = fifo_count == '0;
   assign db_issue         = (db_valid || !fifo_empty) && !port_busy && !tbl_want && result_room;
 
@@ -128,24 +124,43 @@ module hqs_doorbell_bank
 
   assign read_addr   = fifo_empty ? db_addr : fifo_addr[fifo_head];
   assign read_windex = fifo_empty ? db_windex : fifo_windex[fifo_head];
-  assign read_seq    = fifo_empty ? db_seq : fifo_seq[fifo_head];
 
-  hqs_clock_gate u_fifo_gate (
-    .clk         (clk),
-    .enable      (push || merge),
-    .test_enable (scan_en),
-    .gated_clk   (fifo_clk)
-  );
+  // FIFO entries, a clock gate each for the address and for the write index a merge replaces
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic                    fill;
+    logic                    refresh;
+    logic                    fill_clk;
+    logic                    refresh_clk;
+    logic [TABLE_ADDR_W-1:0] addr_r;
+    logic [INDEX_W-1:0]      windex_r;
 
-  always_ff @(posedge fifo_clk) begin
-    if (push) begin
-      fifo_addr[fifo_free]   <= db_addr;
-      fifo_windex[fifo_free] <= db_windex;
-      fifo_seq[fifo_free]    <= db_seq;
+    assign fill    = push && fifo_free == PTR_W'(entry);
+    assign refresh = fill || (merge && fifo_tail == PTR_W'(entry));
+
+    hqs_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (fill),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    hqs_clock_gate u_refresh_gate (
+      .clk         (clk),
+      .enable      (refresh),
+      .test_enable (scan_en),
+      .gated_clk   (refresh_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      addr_r <= db_addr;
     end
-    if (merge) begin
-      fifo_windex[fifo_tail] <= db_windex;
+
+    always_ff @(posedge refresh_clk) begin
+      windex_r <= db_windex;
     end
+
+    assign fifo_addr[entry]   = addr_r;
+    assign fifo_windex[entry] = windex_r;
   end
 
   always_ff @(posedge clk) begin
@@ -160,73 +175,77 @@ module hqs_doorbell_bank
   end
 
   // read stage
+  // The doorbell fields are used only in the cycle after the read starts, so they load every cycle.
+  // The engine's request fields come from across the strip, so what its write will touch is
+  // registered with the read.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       rd_valid     <= 1'b0;
       tbl_rd_valid <= 1'b0;
+      tbl_write    <= 1'b0;
+      tbl_vec      <= 1'b0;
       tbl_pending  <= 1'b0;
     end else begin
       rd_valid     <= db_issue;
       tbl_rd_valid <= tbl_issue;
+      tbl_write    <= tbl_issue && (tbl_windex_op != WINDEX_KEEP || tbl_map_op || tbl_attr_op || tbl_vec_op != VEC_KEEP);
+      tbl_vec      <= tbl_issue && tbl_vec_op != VEC_KEEP;
       tbl_pending  <= tbl_want && !tbl_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (db_issue) begin
-      rd_addr   <= read_addr;
-      rd_windex <= read_windex;
-      rd_seq    <= read_seq;
-    end
+    rd_addr   <= read_addr;
+    rd_windex <= read_windex;
   end
 
   // later write index, shared by the write-back and the engine
+  // Only the sign of the difference decides, because equal indices give the same result either way.
   assign offered_windex = rd_valid ? rd_windex : tbl_windex;
-  assign later_windex   = table_wvalid && later(table_windex, offered_windex) ? table_windex : offered_windex;
+  assign later_windex   = table_wvalid && $signed(table_windex - offered_windex) >= 0 ? table_windex : offered_windex;
+
+  // SRAM write data
+  // A write-back happens only with a doorbell in the read stage and an engine write only without one, so
+  // the read stage alone tells which of the two applies. The clear after reset writes zero.
+  assign take_later = rd_valid || tbl_windex_op == WINDEX_LATER;
+  assign clear_windex = !rd_valid && tbl_windex_op == WINDEX_CLEAR;
 
   always_comb begin
-    writeback_word                           = table_word;
-    writeback_word[TW_WVALID_BIT]            = 1'b1;
-    writeback_word[TW_WINDEX_LSB +: INDEX_W] = later_windex;
+    new_word = table_word[WORD_W-1:0];
+    if (take_later) begin
+      new_word[TW_WVALID_BIT]            = 1'b1;
+      new_word[TW_WINDEX_LSB +: INDEX_W] = later_windex;
+    end
+    if (clear_windex) begin
+      new_word[TW_WVALID_BIT]            = 1'b0;
+      new_word[TW_WINDEX_LSB +: INDEX_W] = '0;
+    end
+    if (!rd_valid && tbl_map_op) begin
+      new_word[TW_MAPPED_BIT]            = tbl_mapped;
+      new_word[TW_SLOT_LSB +: SLOT_W]    = tbl_slot;
+    end
+    if (!rd_valid && tbl_attr_op) begin
+      new_word[TW_REG_BIT]               = 1'b1;
+      new_word[TW_PRIO_LSB +: PRIO_W]    = tbl_priority;
+      new_word[TW_PROC_LSB +: PROC_W]    = tbl_process;
+    end
   end
 
-  // engine update of the word it has just read
-  always_comb begin
-    engine_word = table_word;
-    if (tbl_windex_op == WINDEX_LATER) begin
-      engine_word[TW_WVALID_BIT]            = 1'b1;
-      engine_word[TW_WINDEX_LSB +: INDEX_W] = later_windex;
-    end
-    if (tbl_windex_op == WINDEX_CLEAR) begin
-      engine_word[TW_WVALID_BIT]            = 1'b0;
-      engine_word[TW_WINDEX_LSB +: INDEX_W] = '0;
-    end
-    if (tbl_map_op) begin
-      engine_word[TW_MAPPED_BIT]            = tbl_mapped;
-      engine_word[TW_SLOT_LSB +: SLOT_W]    = tbl_slot;
-    end
-    if (tbl_attr_op) begin
-      engine_word[TW_REG_BIT]               = tbl_registered;
-      engine_word[TW_PRIO_LSB +: PRIO_W]    = tbl_priority;
-      engine_word[TW_PROC_LSB +: PROC_W]    = tbl_process;
-    end
-  end
+  assign sram_wdata = clear_active ? '0 : new_word;
 
-  // SRAM
+  // SRAM port
+  assign sram_ce = clear_active || writeback || tbl_write || tbl_issue || db_issue;
+  assign sram_we = clear_active || writeback || tbl_write;
+
   always_comb begin
-    sram_ce    = clear_active || writeback || tbl_write || tbl_issue || db_issue;
-    sram_we    = clear_active || writeback || tbl_write;
-    sram_wdata = engine_word;
     if (clear_active) begin
-      sram_addr  = clear_addr;
-      sram_wdata = '0;
+      sram_addr = clear_addr;
     end else if (writeback) begin
-      sram_addr  = rd_addr;
-      sram_wdata = writeback_word;
+      sram_addr = rd_addr;
     end else if (tbl_write || tbl_issue) begin
-      sram_addr  = tbl_addr;
+      sram_addr = tbl_addr;
     end else begin
-      sram_addr  = read_addr;
+      sram_addr = read_addr;
     end
   end
 
@@ -235,69 +254,91 @@ module hqs_doorbell_bank
     .ce    (sram_ce),
     .we    (sram_we),
     .addr  (sram_addr),
-    .wdata (sram_wdata),
+    .wdata ({{(64 - WORD_W){1'b0}}, sram_wdata}),
     .rdata (table_word)
   );
 
   // work vector of unmapped registered queues
-  assign vec_write = (writeback && table_word[TW_REG_BIT]) || (tbl_rd_valid && tbl_vec_op != VEC_KEEP);
-  assign vec_addr  = writeback ? rd_addr : tbl_addr;
-  assign vec_value = writeback || tbl_vec_op == VEC_SET;
+  // It has no reset of its own, because the table clear after reset walks it to zero along with the SRAM.
+  assign vec_write = clear_active || (writeback && table_word[TW_REG_BIT]) || tbl_vec;
+  assign vec_value = !clear_active && (writeback || tbl_vec_op == VEC_SET);
 
-  hqs_clock_gate u_work_gate (
-    .clk         (clk),
-    .enable      (vec_write || core_rst),
-    .test_enable (scan_en),
-    .gated_clk   (work_clk)
-  );
-
-  always_ff @(posedge work_clk) begin
-    if (core_rst) begin
-      work <= '0;
-    end else if (vec_write) begin
-      work[vec_addr] <= vec_value;
+  always_comb begin
+    if (clear_active) begin
+      vec_addr = clear_addr;
+    end else if (writeback) begin
+      vec_addr = rd_addr;
+    end else begin
+      vec_addr = tbl_addr;
     end
   end
 
-  // lowest set bit, a tree of pairs
+  // A clock gate for each slice of the vector leaves one bit to set or clear inside the slice. The slices
+  // hold the inverted bits, because the kit's flops have only an inverted output and the update then
+  // needs no inverter in each bit's feedback.
+  for (genvar position = 0; position < SLICE_W; position++) begin : g_position
+    assign vec_set[position]   = vec_addr[FIRST_W-1:0] == FIRST_W'(position) && vec_value;
+    assign vec_clear[position] = vec_addr[FIRST_W-1:0] == FIRST_W'(position) && !vec_value;
+  end
+
+  for (genvar group = 0; group < SLICES; group++) begin : g_work
+    logic [SLICE_W-1:0] idle_bits;
+    logic               work_clk;
+
+    hqs_clock_gate u_work_gate (
+      .clk         (clk),
+      .enable      (vec_write && vec_addr[TABLE_ADDR_W-1 -: SCAN_W] == SCAN_W'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (work_clk)
+    );
+
+    always_ff @(posedge work_clk) begin
+      idle_bits <= (idle_bits & ~vec_set) | vec_clear;
+    end
+
+    assign work[group * SLICE_W +: SLICE_W] = ~idle_bits;
+  end
+
+  // work candidate, one slice of the vector a cycle
+  // The scan stays on a slice while it has work, so the lowest queue there is offered until its bit clears.
   always_comb begin
-    find_valid = work;
-    find_index = '0;
-    for (int level = 0; level < TABLE_ADDR_W; level++) begin
-      for (int node = 0; node < (TABLE_WORDS >> (level + 1)); node++) begin
-        if (find_valid[2 * node]) begin
-          find_index[node] = find_index[2 * node];
-        end else begin
-          find_index[node] = find_index[2 * node + 1] | TABLE_ADDR_W'(1 << level);
-        end
-        find_valid[node] = find_valid[2 * node] || find_valid[2 * node + 1];
+    slice = '0;
+    for (int group = 0; group < SLICES; group++) begin
+      slice |= {SLICE_W{scan == SCAN_W'(group)}} & work[group * SLICE_W +: SLICE_W];
+    end
+  end
+
+  always_comb begin
+    first = '0;
+    for (int bit_index = SLICE_W - 1; bit_index >= 0; bit_index--) begin
+      if (slice[bit_index]) begin
+        first = FIRST_W'(bit_index);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      scan       <= '0;
       work_valid <= 1'b0;
     end else begin
-      work_valid <= find_valid[0];
+      scan       <= scan + SCAN_W'(slice == '0 && !clear_active);
+      work_valid <= slice != '0 && !clear_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    work_queue <= queue_of(BANK, find_index[0]);
+    work_addr <= {scan, first};
   end
 
   // drain query over the read stage
-  // FIFO entries are left out: the engine's table write goes ahead of them, so they read the cleared
-  // mapped bit and are recorded in the table. Counting them would let a queue that is rung every cycle
-  // hold a save forever.
-  assign drain_hit = rd_valid && rd_addr == drain_queue[QUEUE_W-1 -: TABLE_ADDR_W];
-
+  // A read that finds the word mapped to the drained slot is the only one that can still reach it. FIFO
+  // entries are left out: the engine's table write goes ahead of them, so they read the cleared mapped bit.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       drain_match <= 1'b0;
     end else begin
-      drain_match <= drain_hit && bank_of(drain_queue) == BANK;
+      drain_match <= rd_valid && table_word[TW_MAPPED_BIT] && table_word[TW_SLOT_LSB +: SLOT_W] == drain_slot;
     end
   end
 

@@ -62,7 +62,6 @@ module hqs_map_engine
   output logic                              tbl_req_mapped,
   output logic [SLOT_W-1:0]                 tbl_req_slot,
   output logic                              tbl_req_attr_op,
-  output logic                              tbl_req_registered,
   output logic [PRIO_W-1:0]                 tbl_req_priority,
   output logic [PROC_W-1:0]                 tbl_req_process,
   output logic [1:0]                        tbl_req_vec_op,
@@ -70,7 +69,7 @@ module hqs_map_engine
   input  logic [63:0]                       tbl_rsp_word,
 
   // drain query and work candidates
-  output logic [QUEUE_W-1:0]                drain_queue,
+  output logic [SLOT_W-1:0]                 drain_slot,
   input  logic                              drain_busy,
   input  logic                              work_valid,
   input  logic [QUEUE_W-1:0]                work_queue,
@@ -135,11 +134,7 @@ module hqs_map_engine
   // sequencer to mover
   logic                 save_start;
   logic                 restore_start;
-  logic [2:0]           mover_buffer;
   logic                 fields_go;
-  logic [INDEX_W-1:0]   field_windex;
-  logic [INDEX_W-1:0]   field_rindex;
-  logic [QUANTUM_W-1:0] field_quantum;
   logic                 mover_busy;
   logic                 restore_fields;
   logic [INDEX_W-1:0]   desc_windex;
@@ -213,7 +208,6 @@ module hqs_map_engine
   hqs_victim_select u_victim_select (
     .clk            (clk),
     .core_rst       (core_rst),
-    .preempt_enable (quantum_reload != '0),
     .slot_mapped    (slot_mapped),
     .slot_idle      (slot_idle),
     .slot_expired   (slot_expired),
@@ -225,6 +219,7 @@ module hqs_map_engine
 
   hqs_swap_sequencer u_sequencer (
     .clk                (clk),
+    .scan_en            (scan_en),
     .core_rst           (core_rst),
     .axi_rst            (axi_rst),
     .pkt_valid          (pkt_valid),
@@ -252,13 +247,12 @@ module hqs_map_engine
     .tbl_req_mapped     (tbl_req_mapped),
     .tbl_req_slot       (tbl_req_slot),
     .tbl_req_attr_op    (tbl_req_attr_op),
-    .tbl_req_registered (tbl_req_registered),
     .tbl_req_priority   (tbl_req_priority),
     .tbl_req_process    (tbl_req_process),
     .tbl_req_vec_op     (tbl_req_vec_op),
     .tbl_rsp_valid      (tbl_rsp_valid),
     .tbl_rsp_word       (tbl_rsp_word),
-    .drain_queue        (drain_queue),
+    .drain_slot         (drain_slot),
     .drain_busy         (drain_busy),
     .work_valid         (work_valid),
     .work_queue         (work_queue),
@@ -286,11 +280,7 @@ module hqs_map_engine
     .victim_mapped      (victim_mapped),
     .save_start         (save_start),
     .restore_start      (restore_start),
-    .mover_buffer       (mover_buffer),
     .fields_go          (fields_go),
-    .field_windex       (field_windex),
-    .field_rindex       (field_rindex),
-    .field_quantum      (field_quantum),
     .mover_busy         (mover_busy),
     .restore_fields     (restore_fields),
     .desc_windex        (desc_windex),
@@ -321,11 +311,12 @@ module hqs_map_engine
     .save_start     (save_start),
     .restore_start  (restore_start),
     .slot           (load_slot),
-    .buffer         (mover_buffer),
+    .save_id        (aw_id),
+    .fetch_id       (ar_id),
     .fields_go      (fields_go),
-    .field_windex   (field_windex),
-    .field_rindex   (field_rindex),
-    .field_quantum  (field_quantum),
+    .field_windex   (sel_windex),
+    .field_rindex   (sel_rindex),
+    .field_quantum  (sel_quantum),
     .busy           (mover_busy),
     .restore_fields (restore_fields),
     .desc_windex    (desc_windex),

@@ -8,6 +8,7 @@ module hqs_swap_sequencer
   import hqs_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         scan_en,
   input  logic                         core_rst,
   input  logic                         axi_rst,
 
@@ -39,7 +40,6 @@ module hqs_swap_sequencer
   output logic                         tbl_req_mapped,
   output logic [SLOT_W-1:0]            tbl_req_slot,
   output logic                         tbl_req_attr_op,
-  output logic                         tbl_req_registered,
   output logic [PRIO_W-1:0]            tbl_req_priority,
   output logic [PROC_W-1:0]            tbl_req_process,
   output logic [1:0]                   tbl_req_vec_op,
@@ -47,7 +47,7 @@ module hqs_swap_sequencer
   input  logic [63:0]                  tbl_rsp_word,
 
   // drain query and work candidates
-  output logic [QUEUE_W-1:0]           drain_queue,
+  output logic [SLOT_W-1:0]            drain_slot,
   input  logic                         drain_busy,
   input  logic                         work_valid,
   input  logic [QUEUE_W-1:0]           work_queue,
@@ -81,11 +81,7 @@ module hqs_swap_sequencer
   // descriptor mover
   output logic                         save_start,
   output logic                         restore_start,
-  output logic [2:0]                   mover_buffer,
   output logic                         fields_go,
-  output logic [INDEX_W-1:0]           field_windex,
-  output logic [INDEX_W-1:0]           field_rindex,
-  output logic [QUANTUM_W-1:0]         field_quantum,
   input  logic                         mover_busy,
   input  logic                         restore_fields,
   input  logic [INDEX_W-1:0]           desc_windex,
@@ -114,6 +110,10 @@ module hqs_swap_sequencer
   // Cycles after a load or free before the victim, quiet and work inputs are
   // trusted again. They come from registers in the slots, pick and banks.
   localparam logic [2:0] SETTLE_CYCLES = 3'd7;
+
+  // Cycles from a change of the selected slot until its fields are valid, and
+  // from the table write that clears the mapped bit until the drain query is.
+  localparam logic [2:0] SELECT_CYCLES = 3'd3;
 
   typedef enum logic [4:0] {
     S_IDLE,
@@ -159,19 +159,21 @@ module hqs_swap_sequencer
   logic [QUEUE_W-1:0]  save_queue;
   logic [3:0]          status;
   logic                axi_error;
-  logic [2:0]          settle;
-  logic [1:0]          sel_age;
-  logic [1:0]          drain_age;
-  logic [1:0]          wait_count;
+  logic                stop_on;
+  logic [2:0]          delay;
 
-  // table word of the last check
+  // write index of the check, kept for the restore
   logic [INDEX_W-1:0]  word_windex;
   logic                word_wvalid;
-  logic [SLOT_W-1:0]   word_slot;
-  logic                word_mapped;
-  logic                word_registered;
-  logic [PRIO_W-1:0]   word_priority;
-  logic [PROC_W-1:0]   word_process;
+  logic                word_clk;
+  logic                check_done;
+
+  logic                fields_clk;
+
+  logic [ADDR_W-1:6]   base_next;
+  logic [ADDR_W-1:6]   desc_addr;
+  logic                base_load;
+  logic                base_clk;
 
   logic                rsp_mapped;
   logic                rsp_registered;
@@ -181,10 +183,14 @@ module hqs_swap_sequencer
   logic [1:0]          write_id_first;
   logic                mover_idle;
   logic                status_ready;
+  logic                unmap_packet;
 
+  // The table's response word holds until the next response, so the check and
+  // read status take its fields from there.
   assign rsp_mapped     = tbl_rsp_word[TW_MAPPED_BIT];
   assign rsp_registered = tbl_rsp_word[TW_REG_BIT];
   assign mover_idle     = !mover_busy && !save_start && !restore_start;
+  assign unmap_packet   = job_packet && pkt_opcode == OP_UNMAP;
 
   // lowest free ID in each direction
   always_comb begin
@@ -204,22 +210,66 @@ module hqs_swap_sequencer
   assign write_id_free = wr_busy != 4'hf;
 
   // AXI4 requests. A fetch waits until the write-backs left from before a core
-  // reset are done, so that it cannot overtake one of them.
-  assign ar_push = (read_state == X_PUSH) && ar_room && !wr_stale_any;
-  assign ar_addr = desc_base + {{(ADDR_W-6-QUEUE_W){1'b0}}, map_queue};
-  assign aw_push = (write_state == X_PUSH) && aw_room;
-  assign aw_addr = desc_base + {{(ADDR_W-6-QUEUE_W){1'b0}}, save_queue};
+  // reset are done, so that it cannot overtake one of them. The two directions
+  // share one address adder, and a write-back waits a cycle for a fetch.
+  assign ar_push   = (read_state == X_PUSH) && ar_room && !wr_stale_any;
+  assign aw_push   = (write_state == X_PUSH) && aw_room && !ar_push;
+  assign desc_addr = desc_base + {{(ADDR_W-6-QUEUE_W){1'b0}}, ar_push ? map_queue : save_queue};
+  assign ar_addr   = desc_addr;
+  assign aw_addr   = desc_addr;
 
   // slot control outputs follow the job
+  // At most one slot is stopped, the job's own.
   assign load_slot     = job_slot;
   assign load_queue    = map_queue;
-  assign load_windex   = field_windex;
-  assign load_rindex   = field_rindex;
-  assign load_quantum  = field_quantum;
   assign free_slot     = job_slot;
+  assign sel_slot      = job_slot;
+  assign drain_slot    = job_slot;
+
+  always_comb begin
+    stop = '0;
+    stop[job_slot] = stop_on;
+  end
+
+  // table requests
+  // A request's fields follow from the state that waits for its response, and
+  // they hold until that response as the table port requires.
+  assign tbl_req_queue     = (state == S_SAVE_CLEAR || state == S_SAVE_LATER) ? save_queue : map_queue;
+  assign tbl_req_windex    = sel_windex;
+  assign tbl_req_map_op    = state == S_SAVE_CLEAR || state == S_RESTORE_MAP;
+  assign tbl_req_mapped    = state == S_RESTORE_MAP;
+  assign tbl_req_slot      = job_slot;
+  assign tbl_req_attr_op   = state == S_REGISTER;
+  assign tbl_req_priority  = pkt_priority;
+  assign tbl_req_process   = pkt_process;
+
+  always_comb begin
+    tbl_req_windex_op = WINDEX_KEEP;
+    tbl_req_vec_op    = VEC_KEEP;
+    case (state)
+      S_REGISTER,
+      S_RESTORE_MAP: begin
+        tbl_req_windex_op = WINDEX_CLEAR;
+        tbl_req_vec_op    = VEC_CLEAR;
+      end
+      S_STALE: begin
+        tbl_req_vec_op = VEC_CLEAR;
+      end
+      // An unmapped queue waits for its next doorbell; a preempted one with work
+      // stays a candidate for mapping.
+      S_SAVE_LATER: begin
+        tbl_req_windex_op = WINDEX_LATER;
+        if (sel_windex != sel_rindex && !unmap_packet) begin
+          tbl_req_vec_op = VEC_SET;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
   // response
-  assign status_ready     = !word_mapped || (sel_age == 2'd3);
+  assign status_ready     = !rsp_mapped || delay == '0;
   assign rsp_push         = rsp_room && ((state == S_RESPOND) || ((state == S_STATUS) && status_ready));
   assign pkt_take         = rsp_push;
   assign rsp_status_beats = state == S_STATUS;
@@ -234,48 +284,83 @@ module hqs_swap_sequencer
   assign rsp_slot = ((pkt_opcode == OP_MAP) && (rsp_status == ST_DONE)) ? job_slot : '0;
 
   always_comb begin
-    rsp_beat_1 = {word_process, word_priority, word_registered, 1'b0, {SLOT_W{1'b0}}, word_windex};
+    rsp_beat_1 = {tbl_rsp_word[TW_PROC_LSB +: PROC_W], tbl_rsp_word[TW_PRIO_LSB +: PRIO_W], rsp_registered, 1'b0,
+                  {SLOT_W{1'b0}}, tbl_rsp_word[TW_WINDEX_LSB +: INDEX_W]};
     rsp_beat_2 = '0;
-    if (word_mapped) begin
-      rsp_beat_1 = {word_process, word_priority, word_registered, 1'b1, word_slot, sel_windex};
+    if (rsp_mapped) begin
+      rsp_beat_1 = {tbl_rsp_word[TW_PROC_LSB +: PROC_W], tbl_rsp_word[TW_PRIO_LSB +: PRIO_W], rsp_registered, 1'b1,
+                    job_slot, sel_windex};
       rsp_beat_2 = {sel_quantum, sel_rindex};
     end
   end
 
-  // table requests
-  task automatic table_request(input logic [QUEUE_W-1:0] queue);
-    tbl_req_valid      <= 1'b1;
-    tbl_req_queue      <= queue;
-    tbl_req_windex_op  <= WINDEX_KEEP;
-    tbl_req_map_op     <= 1'b0;
-    tbl_req_attr_op    <= 1'b0;
-    tbl_req_vec_op     <= VEC_KEEP;
-  endtask
+  // write index of the check
+  assign check_done = state == S_CHECK && tbl_rsp_valid;
+
+  hqs_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (check_done),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_windex <= tbl_rsp_word[TW_WINDEX_LSB +: INDEX_W];
+    word_wvalid <= tbl_rsp_word[TW_WVALID_BIT];
+  end
+
+  // fields of the fetched descriptor for the slot load
+  // A save merges the slot's own fields straight from the select path instead,
+  // since a drained slot with all its returns in no longer moves its indices.
+  hqs_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (restore_fields),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  // Only the sign of the difference picks the later write index, because equal
+  // ones give the same result.
+  always_ff @(posedge fields_clk) begin
+    load_windex   <= (word_wvalid && $signed(word_windex - desc_windex) >= 0) ? word_windex : desc_windex;
+    load_rindex   <= desc_rindex;
+    load_quantum  <= (desc_quantum == '0) ? quantum_reload : desc_quantum;
+    load_priority <= desc_priority;
+  end
+
+  // descriptor base
+  assign base_load = core_rst || (state == S_IDLE && delay == '0 && pkt_valid && !pkt_malformed && pkt_opcode == OP_SET_DESC_BASE);
+  assign base_next = core_rst ? '0 : pkt_base;
+
+  hqs_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_load),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    desc_base <= base_next;
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       state          <= S_IDLE;
       read_state     <= X_IDLE;
       write_state    <= X_IDLE;
-      desc_base      <= '0;
       quantum_reload <= QUANTUM_RESET;
       tbl_req_valid  <= 1'b0;
-      stop           <= '0;
+      stop_on        <= 1'b0;
       load_valid     <= 1'b0;
       free_valid     <= 1'b0;
       work_take      <= 1'b0;
       save_start     <= 1'b0;
       restore_start  <= 1'b0;
       fields_go      <= 1'b0;
-      settle         <= '0;
-      sel_age        <= '0;
-      drain_age      <= '0;
-      wait_count     <= '0;
+      delay          <= '0;
       axi_error      <= 1'b0;
-      sel_slot       <= '0;
-      drain_queue    <= '0;
       job_packet     <= 1'b0;
-      word_mapped    <= 1'b0;
+      job_slot       <= '0;
     end else begin
       load_valid    <= 1'b0;
       free_valid    <= 1'b0;
@@ -286,14 +371,8 @@ module hqs_swap_sequencer
       if (tbl_req_valid && tbl_req_ready) begin
         tbl_req_valid <= 1'b0;
       end
-      if (settle != '0) begin
-        settle <= settle - 3'd1;
-      end
-      if (sel_age != 2'd3) begin
-        sel_age <= sel_age + 2'd1;
-      end
-      if (drain_age != 2'd3) begin
-        drain_age <= drain_age + 2'd1;
+      if (delay != '0) begin
+        delay <= delay - 3'd1;
       end
 
       // transaction trackers
@@ -333,19 +412,11 @@ module hqs_swap_sequencer
         end
       endcase
 
-      // restored fields
-      if (restore_fields) begin
-        field_windex  <= (word_wvalid && later(word_windex, desc_windex)) ? word_windex : desc_windex;
-        field_rindex  <= desc_rindex;
-        field_quantum <= (desc_quantum == '0) ? quantum_reload : desc_quantum;
-        load_priority <= desc_priority;
-      end
-
       case (state)
         S_IDLE: begin
           axi_error <= 1'b0;
-          if (settle == '0) begin
-            stop <= '0;
+          if (delay == '0) begin
+            stop_on <= 1'b0;
             if (pkt_valid) begin
               job_packet <= 1'b1;
               map_queue  <= pkt_queue;
@@ -356,8 +427,7 @@ module hqs_swap_sequencer
               end else begin
                 case (pkt_opcode)
                   OP_SET_DESC_BASE: begin
-                    desc_base <= pkt_base;
-                    state     <= S_RESPOND;
+                    state <= S_RESPOND;
                   end
                   OP_SET_QUANTUM: begin
                     quantum_reload <= pkt_argument;
@@ -367,8 +437,8 @@ module hqs_swap_sequencer
                   OP_MAP,
                   OP_UNMAP,
                   OP_READ_STATUS: begin
-                    table_request(pkt_queue);
-                    state <= S_CHECK;
+                    tbl_req_valid <= 1'b1;
+                    state         <= S_CHECK;
                   end
                   default: begin
                     status <= ST_UNSUPPORTED;
@@ -377,11 +447,11 @@ module hqs_swap_sequencer
                 endcase
               end
             end else if (work_valid && victim_valid) begin
-              job_packet <= 1'b0;
-              map_queue  <= work_queue;
-              work_take  <= 1'b1;
-              table_request(work_queue);
-              state <= S_CHECK;
+              job_packet    <= 1'b0;
+              map_queue     <= work_queue;
+              work_take     <= 1'b1;
+              tbl_req_valid <= 1'b1;
+              state         <= S_CHECK;
             end
           end
         end
@@ -389,24 +459,14 @@ module hqs_swap_sequencer
         // table word of the queue decides the operation
         S_CHECK: begin
           if (tbl_rsp_valid) begin
-            word_windex     <= tbl_rsp_word[TW_WINDEX_LSB +: INDEX_W];
-            word_wvalid     <= tbl_rsp_word[TW_WVALID_BIT];
-            word_slot       <= tbl_rsp_word[TW_SLOT_LSB +: SLOT_W];
-            word_mapped     <= rsp_mapped;
-            word_registered <= rsp_registered;
-            word_priority   <= tbl_rsp_word[TW_PRIO_LSB +: PRIO_W];
-            word_process    <= tbl_rsp_word[TW_PROC_LSB +: PROC_W];
-            job_slot        <= tbl_rsp_word[TW_SLOT_LSB +: SLOT_W];
-            sel_slot        <= tbl_rsp_word[TW_SLOT_LSB +: SLOT_W];
-            sel_age         <= 2'd0;
+            job_slot <= tbl_rsp_word[TW_SLOT_LSB +: SLOT_W];
             if (!job_packet) begin
               if (rsp_registered && !rsp_mapped) begin
                 state <= S_VICTIM;
               end else begin
                 // stale candidate, whose work bit is cleared
-                table_request(map_queue);
-                tbl_req_vec_op <= VEC_CLEAR;
-                state          <= S_STALE;
+                tbl_req_valid <= 1'b1;
+                state         <= S_STALE;
               end
             end else begin
               case (pkt_opcode)
@@ -415,14 +475,8 @@ module hqs_swap_sequencer
                     status <= ST_ALREADY_MAPPED;
                     state  <= S_RESPOND;
                   end else begin
-                    table_request(map_queue);
-                    tbl_req_windex_op  <= WINDEX_CLEAR;
-                    tbl_req_attr_op    <= 1'b1;
-                    tbl_req_registered <= 1'b1;
-                    tbl_req_priority   <= pkt_priority;
-                    tbl_req_process    <= pkt_process;
-                    tbl_req_vec_op     <= VEC_CLEAR;
-                    state              <= S_REGISTER;
+                    tbl_req_valid <= 1'b1;
+                    state         <= S_REGISTER;
                   end
                 end
                 OP_MAP: begin
@@ -447,6 +501,7 @@ module hqs_swap_sequencer
                   end
                 end
                 default: begin
+                  delay <= SELECT_CYCLES;
                   state <= S_STATUS;
                 end
               endcase
@@ -462,8 +517,8 @@ module hqs_swap_sequencer
 
         S_STALE: begin
           if (tbl_rsp_valid) begin
-            settle <= SETTLE_CYCLES;
-            state  <= S_IDLE;
+            delay <= SETTLE_CYCLES;
+            state <= S_IDLE;
           end
         end
 
@@ -493,13 +548,11 @@ module hqs_swap_sequencer
               read_state <= X_PUSH;
             end
             if (job_save) begin
-              aw_id                  <= write_id_first;
-              mover_buffer           <= {1'b1, write_id_first};
-              save_start             <= 1'b1;
-              stop[job_slot]         <= 1'b1;
-              sel_slot               <= job_slot;
-              sel_age                <= 2'd0;
-              state                  <= S_SAVE_QUIET;
+              aw_id      <= write_id_first;
+              save_start <= 1'b1;
+              stop_on    <= 1'b1;
+              delay      <= SELECT_CYCLES;
+              state      <= S_SAVE_QUIET;
             end else begin
               state <= S_RESTORE_FETCH;
             end
@@ -508,27 +561,23 @@ module hqs_swap_sequencer
 
         // save step 1, slot quiet
         S_SAVE_QUIET: begin
-          if ((sel_age == 2'd3) && quiet[job_slot]) begin
-            save_queue <= sel_queue;
-            table_request(sel_queue);
-            tbl_req_map_op <= 1'b1;
-            tbl_req_mapped <= 1'b0;
-            tbl_req_slot   <= job_slot;
-            state          <= S_SAVE_CLEAR;
+          if (delay == '0 && quiet[job_slot]) begin
+            save_queue    <= sel_queue;
+            tbl_req_valid <= 1'b1;
+            state         <= S_SAVE_CLEAR;
           end
         end
 
         // save step 2, mapped bit cleared and doorbells drained
         S_SAVE_CLEAR: begin
           if (tbl_rsp_valid) begin
-            drain_queue <= save_queue;
-            drain_age   <= 2'd0;
-            state       <= S_SAVE_DRAIN;
+            delay <= SELECT_CYCLES;
+            state <= S_SAVE_DRAIN;
           end
         end
 
         S_SAVE_DRAIN: begin
-          if ((drain_age == 2'd3) && !drain_busy) begin
+          if (delay == '0 && !drain_busy) begin
             state <= S_SAVE_RETURN;
           end
         end
@@ -536,27 +585,17 @@ module hqs_swap_sequencer
         // save step 3, returns complete
         S_SAVE_RETURN: begin
           if (slot_returned[job_slot]) begin
-            wait_count <= 2'd3;
-            state      <= S_SAVE_FIELDS;
+            delay <= SELECT_CYCLES;
+            state <= S_SAVE_FIELDS;
           end
         end
 
         // save step 4, fields taken once the select path has caught up
         S_SAVE_FIELDS: begin
-          if (wait_count != 2'd0) begin
-            wait_count <= wait_count - 2'd1;
-          end else begin
-            field_windex  <= sel_windex;
-            field_rindex  <= sel_rindex;
-            field_quantum <= sel_quantum;
+          if (delay == '0) begin
             fields_go     <= 1'b1;
-            table_request(save_queue);
-            tbl_req_windex_op <= WINDEX_LATER;
-            tbl_req_windex    <= sel_windex;
-            // An unmapped queue waits for its next doorbell; a preempted one with work
-            // stays a candidate for mapping.
-            tbl_req_vec_op    <= (sel_windex != sel_rindex && !(job_packet && pkt_opcode == OP_UNMAP)) ? VEC_SET : VEC_KEEP;
-            state             <= S_SAVE_LATER;
+            tbl_req_valid <= 1'b1;
+            state         <= S_SAVE_LATER;
           end
         end
 
@@ -583,8 +622,8 @@ module hqs_swap_sequencer
             if (job_fetch) begin
               state <= S_RESTORE_FETCH;
             end else begin
-              settle <= SETTLE_CYCLES;
-              state  <= S_RESPOND;
+              delay <= SETTLE_CYCLES;
+              state <= S_RESPOND;
             end
           end
         end
@@ -592,7 +631,6 @@ module hqs_swap_sequencer
         S_RESTORE_FETCH: begin
           if (read_state == X_DONE) begin
             read_state    <= X_IDLE;
-            mover_buffer  <= {1'b0, ar_id};
             restore_start <= 1'b1;
             state         <= S_RESTORE_COPY;
           end
@@ -603,8 +641,8 @@ module hqs_swap_sequencer
         S_RESTORE_COPY: begin
           if (mover_idle) begin
             load_valid <= 1'b1;
-            stop       <= '0;
-            wait_count <= 2'd2;
+            stop_on    <= 1'b0;
+            delay      <= 3'd2;
             state      <= S_RESTORE_LOAD;
           end
         end
@@ -612,22 +650,15 @@ module hqs_swap_sequencer
         // The table forgets its write index while the queue is mapped. An old index
         // kept there could look later than the slot's after 2^31 packets.
         S_RESTORE_LOAD: begin
-          if (wait_count != 2'd0) begin
-            wait_count <= wait_count - 2'd1;
-          end else begin
-            table_request(map_queue);
-            tbl_req_windex_op <= WINDEX_CLEAR;
-            tbl_req_map_op    <= 1'b1;
-            tbl_req_mapped    <= 1'b1;
-            tbl_req_slot      <= job_slot;
-            tbl_req_vec_op    <= VEC_CLEAR;
-            state             <= S_RESTORE_MAP;
+          if (delay == '0) begin
+            tbl_req_valid <= 1'b1;
+            state         <= S_RESTORE_MAP;
           end
         end
 
         S_RESTORE_MAP: begin
           if (tbl_rsp_valid) begin
-            settle <= SETTLE_CYCLES;
+            delay <= SETTLE_CYCLES;
             if (job_packet) begin
               state <= S_RESPOND;
             end else begin

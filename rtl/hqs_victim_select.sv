@@ -9,7 +9,6 @@ module hqs_victim_select
 (
   input  logic                              clk,
   input  logic                              core_rst,
-  input  logic                              preempt_enable,
   input  logic [NUM_SLOTS-1:0]              slot_mapped,
   input  logic [NUM_SLOTS-1:0]              slot_idle,
   input  logic [NUM_SLOTS-1:0]              slot_expired,
@@ -65,8 +64,8 @@ module hqs_victim_select
     level_mask   = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       free_mask[s]    = !slot_mapped[s];
-      idle_mask[s]    = slot_mapped[s] && slot_idle[s];
-      expired_mask[s] = slot_mapped[s] && slot_expired[s] && preempt_enable;
+      idle_mask[s]    = slot_idle[s];
+      expired_mask[s] = slot_expired[s];
       level_mask[s]   = expired_mask[s] && (slot_priority[s] == sweep_level);
     end
   end

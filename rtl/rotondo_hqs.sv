@@ -84,31 +84,17 @@ module rotondo_hqs (
   logic [NUM_BANKS-1:0]                   bank_db_valid;
   logic [TABLE_ADDR_W-1:0]                bank_db_addr;
   logic [INDEX_W-1:0]                     bank_db_windex;
-  logic [DB_SEQ_W-1:0]                    bank_db_seq;
   logic [NUM_BANKS-1:0][FIFO_COUNT_W-1:0] bank_fifo_count;
   logic [NUM_BANKS-1:0][1:0]              bank_res_count;
   logic [NUM_BANKS-1:0]                   bank_rd_valid;
   logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0] bank_rd_addr;
   logic [NUM_BANKS-1:0][INDEX_W-1:0]      bank_rd_windex;
-  logic [NUM_BANKS-1:0][DB_SEQ_W-1:0]     bank_rd_seq;
   logic [NUM_BANKS-1:0]                   bank_tbl_rd_valid;
   logic [NUM_BANKS-1:0][63:0]             bank_table_word;
   logic [NUM_BANKS-1:0]                   bank_tbl_valid;
-  logic [TABLE_ADDR_W-1:0]                bank_tbl_addr;
-  logic [1:0]                             bank_tbl_windex_op;
-  logic [INDEX_W-1:0]                     bank_tbl_windex;
-  logic                                   bank_tbl_map_op;
-  logic                                   bank_tbl_mapped;
-  logic [SLOT_W-1:0]                      bank_tbl_slot;
-  logic                                   bank_tbl_attr_op;
-  logic                                   bank_tbl_registered;
-  logic [PRIO_W-1:0]                      bank_tbl_priority;
-  logic [PROC_W-1:0]                      bank_tbl_process;
-  logic [1:0]                             bank_tbl_vec_op;
-  logic [QUEUE_W-1:0]                     bank_drain_queue;
   logic [NUM_BANKS-1:0]                   bank_drain_match;
   logic [NUM_BANKS-1:0]                   bank_work_valid;
-  logic [NUM_BANKS-1:0][QUEUE_W-1:0]      bank_work_queue;
+  logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0] bank_work_addr;
 
   // engine to table
   logic                                   tbl_req_valid;
@@ -120,13 +106,12 @@ module rotondo_hqs (
   logic                                   tbl_req_mapped;
   logic [SLOT_W-1:0]                      tbl_req_slot;
   logic                                   tbl_req_attr_op;
-  logic                                   tbl_req_registered;
   logic [PRIO_W-1:0]                      tbl_req_priority;
   logic [PROC_W-1:0]                      tbl_req_process;
   logic [1:0]                             tbl_req_vec_op;
   logic                                   tbl_rsp_valid;
   logic [63:0]                            tbl_rsp_word;
-  logic [QUEUE_W-1:0]                     drain_queue;
+  logic [SLOT_W-1:0]                      drain_slot;
   logic                                   drain_busy;
   logic                                   work_valid;
   logic [QUEUE_W-1:0]                     work_queue;
@@ -239,371 +224,312 @@ module rotondo_hqs (
 
   // doorbell intake
   hqs_doorbell_intake u_intake (
-    .clk                 (clk),
-    .core_rst            (core_rst),
-    .port_rst            (port_rst),
-    .db_valid            (db_valid),
-    .db_ready            (db_ready),
-    .db_data             (db_data),
-    .upd_valid           (upd_valid),
-    .upd_slot            (upd_slot),
-    .upd_queue           (upd_queue),
-    .upd_windex          (upd_windex),
-    .tbl_req_valid       (tbl_req_valid),
-    .tbl_req_ready       (tbl_req_ready),
-    .tbl_req_queue       (tbl_req_queue),
-    .tbl_req_windex_op   (tbl_req_windex_op),
-    .tbl_req_windex      (tbl_req_windex),
-    .tbl_req_map_op      (tbl_req_map_op),
-    .tbl_req_mapped      (tbl_req_mapped),
-    .tbl_req_slot        (tbl_req_slot),
-    .tbl_req_attr_op     (tbl_req_attr_op),
-    .tbl_req_registered  (tbl_req_registered),
-    .tbl_req_priority    (tbl_req_priority),
-    .tbl_req_process     (tbl_req_process),
-    .tbl_req_vec_op      (tbl_req_vec_op),
-    .tbl_rsp_valid       (tbl_rsp_valid),
-    .tbl_rsp_word        (tbl_rsp_word),
-    .drain_queue         (drain_queue),
-    .drain_busy          (drain_busy),
-    .work_valid          (work_valid),
-    .work_queue          (work_queue),
-    .work_take           (work_take),
-    .clear_active        (clear_active),
-    .clear_addr          (clear_addr),
-    .bank_db_valid       (bank_db_valid),
-    .bank_db_addr        (bank_db_addr),
-    .bank_db_windex      (bank_db_windex),
-    .bank_db_seq         (bank_db_seq),
-    .bank_fifo_count     (bank_fifo_count),
-    .bank_res_count      (bank_res_count),
-    .bank_rd_valid       (bank_rd_valid),
-    .bank_rd_addr        (bank_rd_addr),
-    .bank_rd_windex      (bank_rd_windex),
-    .bank_rd_seq         (bank_rd_seq),
-    .bank_tbl_rd_valid   (bank_tbl_rd_valid),
-    .bank_table_word     (bank_table_word),
-    .bank_tbl_valid      (bank_tbl_valid),
-    .bank_tbl_addr       (bank_tbl_addr),
-    .bank_tbl_windex_op  (bank_tbl_windex_op),
-    .bank_tbl_windex     (bank_tbl_windex),
-    .bank_tbl_map_op     (bank_tbl_map_op),
-    .bank_tbl_mapped     (bank_tbl_mapped),
-    .bank_tbl_slot       (bank_tbl_slot),
-    .bank_tbl_attr_op    (bank_tbl_attr_op),
-    .bank_tbl_registered (bank_tbl_registered),
-    .bank_tbl_priority   (bank_tbl_priority),
-    .bank_tbl_process    (bank_tbl_process),
-    .bank_tbl_vec_op     (bank_tbl_vec_op),
-    .bank_drain_queue    (bank_drain_queue),
-    .bank_drain_match    (bank_drain_match),
-    .bank_work_valid     (bank_work_valid),
-    .bank_work_queue     (bank_work_queue)
+    .clk               (clk),
+    .core_rst          (core_rst),
+    .port_rst          (port_rst),
+    .scan_en           (scan_en),
+    .db_valid          (db_valid),
+    .db_ready          (db_ready),
+    .db_data           (db_data),
+    .upd_valid         (upd_valid),
+    .upd_slot          (upd_slot),
+    .upd_queue         (upd_queue),
+    .upd_windex        (upd_windex),
+    .tbl_req_valid     (tbl_req_valid),
+    .tbl_req_ready     (tbl_req_ready),
+    .tbl_req_queue     (tbl_req_queue),
+    .tbl_req_map_op    (tbl_req_map_op),
+    .tbl_req_mapped    (tbl_req_mapped),
+    .tbl_req_slot      (tbl_req_slot),
+    .tbl_rsp_valid     (tbl_rsp_valid),
+    .tbl_rsp_word      (tbl_rsp_word),
+    .drain_slot        (drain_slot),
+    .drain_busy        (drain_busy),
+    .work_valid        (work_valid),
+    .work_queue        (work_queue),
+    .work_take         (work_take),
+    .clear_active      (clear_active),
+    .clear_addr        (clear_addr),
+    .bank_db_valid     (bank_db_valid),
+    .bank_db_addr      (bank_db_addr),
+    .bank_db_windex    (bank_db_windex),
+    .bank_fifo_count   (bank_fifo_count),
+    .bank_res_count    (bank_res_count),
+    .bank_rd_valid     (bank_rd_valid),
+    .bank_rd_addr      (bank_rd_addr),
+    .bank_rd_windex    (bank_rd_windex),
+    .bank_tbl_rd_valid (bank_tbl_rd_valid),
+    .bank_table_word   (bank_table_word),
+    .bank_tbl_valid    (bank_tbl_valid),
+    .bank_drain_match  (bank_drain_match),
+    .bank_work_valid   (bank_work_valid),
+    .bank_work_addr    (bank_work_addr)
   );
 
   // doorbell table
-  hqs_doorbell_bank #(
-    .BANK (BANK_W'(0))
-  ) u_bank_0 (
+  // The engine holds its request fields until the response, so they reach the banks without a copy.
+  hqs_doorbell_bank u_bank_0 (
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[0]),
     .db_addr        (bank_db_addr),
     .db_windex      (bank_db_windex),
-    .db_seq         (bank_db_seq),
     .fifo_count     (bank_fifo_count[0]),
     .res_count      (bank_res_count[0]),
     .rd_valid       (bank_rd_valid[0]),
     .rd_addr        (bank_rd_addr[0]),
     .rd_windex      (bank_rd_windex[0]),
-    .rd_seq         (bank_rd_seq[0]),
     .tbl_rd_valid   (bank_tbl_rd_valid[0]),
     .table_word     (bank_table_word[0]),
     .tbl_valid      (bank_tbl_valid[0]),
-    .tbl_addr       (bank_tbl_addr),
-    .tbl_windex_op  (bank_tbl_windex_op),
-    .tbl_windex     (bank_tbl_windex),
-    .tbl_map_op     (bank_tbl_map_op),
-    .tbl_mapped     (bank_tbl_mapped),
-    .tbl_slot       (bank_tbl_slot),
-    .tbl_attr_op    (bank_tbl_attr_op),
-    .tbl_registered (bank_tbl_registered),
-    .tbl_priority   (bank_tbl_priority),
-    .tbl_process    (bank_tbl_process),
-    .tbl_vec_op     (bank_tbl_vec_op),
+    .tbl_addr       (tbl_req_queue[QUEUE_W-1 -: TABLE_ADDR_W]),
+    .tbl_windex_op  (tbl_req_windex_op),
+    .tbl_windex     (tbl_req_windex),
+    .tbl_map_op     (tbl_req_map_op),
+    .tbl_mapped     (tbl_req_mapped),
+    .tbl_slot       (tbl_req_slot),
+    .tbl_attr_op    (tbl_req_attr_op),
+    .tbl_priority   (tbl_req_priority),
+    .tbl_process    (tbl_req_process),
+    .tbl_vec_op     (tbl_req_vec_op),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr),
-    .drain_queue    (bank_drain_queue),
+    .drain_slot     (drain_slot),
     .drain_match    (bank_drain_match[0]),
     .work_valid     (bank_work_valid[0]),
-    .work_queue     (bank_work_queue[0])
+    .work_addr      (bank_work_addr[0])
   );
 
-  hqs_doorbell_bank #(
-    .BANK (BANK_W'(1))
-  ) u_bank_1 (
+  hqs_doorbell_bank u_bank_1 (
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[1]),
     .db_addr        (bank_db_addr),
     .db_windex      (bank_db_windex),
-    .db_seq         (bank_db_seq),
     .fifo_count     (bank_fifo_count[1]),
     .res_count      (bank_res_count[1]),
     .rd_valid       (bank_rd_valid[1]),
     .rd_addr        (bank_rd_addr[1]),
     .rd_windex      (bank_rd_windex[1]),
-    .rd_seq         (bank_rd_seq[1]),
     .tbl_rd_valid   (bank_tbl_rd_valid[1]),
     .table_word     (bank_table_word[1]),
     .tbl_valid      (bank_tbl_valid[1]),
-    .tbl_addr       (bank_tbl_addr),
-    .tbl_windex_op  (bank_tbl_windex_op),
-    .tbl_windex     (bank_tbl_windex),
-    .tbl_map_op     (bank_tbl_map_op),
-    .tbl_mapped     (bank_tbl_mapped),
-    .tbl_slot       (bank_tbl_slot),
-    .tbl_attr_op    (bank_tbl_attr_op),
-    .tbl_registered (bank_tbl_registered),
-    .tbl_priority   (bank_tbl_priority),
-    .tbl_process    (bank_tbl_process),
-    .tbl_vec_op     (bank_tbl_vec_op),
+    .tbl_addr       (tbl_req_queue[QUEUE_W-1 -: TABLE_ADDR_W]),
+    .tbl_windex_op  (tbl_req_windex_op),
+    .tbl_windex     (tbl_req_windex),
+    .tbl_map_op     (tbl_req_map_op),
+    .tbl_mapped     (tbl_req_mapped),
+    .tbl_slot       (tbl_req_slot),
+    .tbl_attr_op    (tbl_req_attr_op),
+    .tbl_priority   (tbl_req_priority),
+    .tbl_process    (tbl_req_process),
+    .tbl_vec_op     (tbl_req_vec_op),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr),
-    .drain_queue    (bank_drain_queue),
+    .drain_slot     (drain_slot),
     .drain_match    (bank_drain_match[1]),
     .work_valid     (bank_work_valid[1]),
-    .work_queue     (bank_work_queue[1])
+    .work_addr      (bank_work_addr[1])
   );
 
-  hqs_doorbell_bank #(
-    .BANK (BANK_W'(2))
-  ) u_bank_2 (
+  hqs_doorbell_bank u_bank_2 (
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[2]),
     .db_addr        (bank_db_addr),
     .db_windex      (bank_db_windex),
-    .db_seq         (bank_db_seq),
     .fifo_count     (bank_fifo_count[2]),
     .res_count      (bank_res_count[2]),
     .rd_valid       (bank_rd_valid[2]),
     .rd_addr        (bank_rd_addr[2]),
     .rd_windex      (bank_rd_windex[2]),
-    .rd_seq         (bank_rd_seq[2]),
     .tbl_rd_valid   (bank_tbl_rd_valid[2]),
     .table_word     (bank_table_word[2]),
     .tbl_valid      (bank_tbl_valid[2]),
-    .tbl_addr       (bank_tbl_addr),
-    .tbl_windex_op  (bank_tbl_windex_op),
-    .tbl_windex     (bank_tbl_windex),
-    .tbl_map_op     (bank_tbl_map_op),
-    .tbl_mapped     (bank_tbl_mapped),
-    .tbl_slot       (bank_tbl_slot),
-    .tbl_attr_op    (bank_tbl_attr_op),
-    .tbl_registered (bank_tbl_registered),
-    .tbl_priority   (bank_tbl_priority),
-    .tbl_process    (bank_tbl_process),
-    .tbl_vec_op     (bank_tbl_vec_op),
+    .tbl_addr       (tbl_req_queue[QUEUE_W-1 -: TABLE_ADDR_W]),
+    .tbl_windex_op  (tbl_req_windex_op),
+    .tbl_windex     (tbl_req_windex),
+    .tbl_map_op     (tbl_req_map_op),
+    .tbl_mapped     (tbl_req_mapped),
+    .tbl_slot       (tbl_req_slot),
+    .tbl_attr_op    (tbl_req_attr_op),
+    .tbl_priority   (tbl_req_priority),
+    .tbl_process    (tbl_req_process),
+    .tbl_vec_op     (tbl_req_vec_op),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr),
-    .drain_queue    (bank_drain_queue),
+    .drain_slot     (drain_slot),
     .drain_match    (bank_drain_match[2]),
     .work_valid     (bank_work_valid[2]),
-    .work_queue     (bank_work_queue[2])
+    .work_addr      (bank_work_addr[2])
   );
 
-  hqs_doorbell_bank #(
-    .BANK (BANK_W'(3))
-  ) u_bank_3 (
+  hqs_doorbell_bank u_bank_3 (
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[3]),
     .db_addr        (bank_db_addr),
     .db_windex      (bank_db_windex),
-    .db_seq         (bank_db_seq),
     .fifo_count     (bank_fifo_count[3]),
     .res_count      (bank_res_count[3]),
     .rd_valid       (bank_rd_valid[3]),
     .rd_addr        (bank_rd_addr[3]),
     .rd_windex      (bank_rd_windex[3]),
-    .rd_seq         (bank_rd_seq[3]),
     .tbl_rd_valid   (bank_tbl_rd_valid[3]),
     .table_word     (bank_table_word[3]),
     .tbl_valid      (bank_tbl_valid[3]),
-    .tbl_addr       (bank_tbl_addr),
-    .tbl_windex_op  (bank_tbl_windex_op),
-    .tbl_windex     (bank_tbl_windex),
-    .tbl_map_op     (bank_tbl_map_op),
-    .tbl_mapped     (bank_tbl_mapped),
-    .tbl_slot       (bank_tbl_slot),
-    .tbl_attr_op    (bank_tbl_attr_op),
-    .tbl_registered (bank_tbl_registered),
-    .tbl_priority   (bank_tbl_priority),
-    .tbl_process    (bank_tbl_process),
-    .tbl_vec_op     (bank_tbl_vec_op),
+    .tbl_addr       (tbl_req_queue[QUEUE_W-1 -: TABLE_ADDR_W]),
+    .tbl_windex_op  (tbl_req_windex_op),
+    .tbl_windex     (tbl_req_windex),
+    .tbl_map_op     (tbl_req_map_op),
+    .tbl_mapped     (tbl_req_mapped),
+    .tbl_slot       (tbl_req_slot),
+    .tbl_attr_op    (tbl_req_attr_op),
+    .tbl_priority   (tbl_req_priority),
+    .tbl_process    (tbl_req_process),
+    .tbl_vec_op     (tbl_req_vec_op),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr),
-    .drain_queue    (bank_drain_queue),
+    .drain_slot     (drain_slot),
     .drain_match    (bank_drain_match[3]),
     .work_valid     (bank_work_valid[3]),
-    .work_queue     (bank_work_queue[3])
+    .work_addr      (bank_work_addr[3])
   );
 
-  hqs_doorbell_bank #(
-    .BANK (BANK_W'(4))
-  ) u_bank_4 (
+  hqs_doorbell_bank u_bank_4 (
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[4]),
     .db_addr        (bank_db_addr),
     .db_windex      (bank_db_windex),
-    .db_seq         (bank_db_seq),
     .fifo_count     (bank_fifo_count[4]),
     .res_count      (bank_res_count[4]),
     .rd_valid       (bank_rd_valid[4]),
     .rd_addr        (bank_rd_addr[4]),
     .rd_windex      (bank_rd_windex[4]),
-    .rd_seq         (bank_rd_seq[4]),
     .tbl_rd_valid   (bank_tbl_rd_valid[4]),
     .table_word     (bank_table_word[4]),
     .tbl_valid      (bank_tbl_valid[4]),
-    .tbl_addr       (bank_tbl_addr),
-    .tbl_windex_op  (bank_tbl_windex_op),
-    .tbl_windex     (bank_tbl_windex),
-    .tbl_map_op     (bank_tbl_map_op),
-    .tbl_mapped     (bank_tbl_mapped),
-    .tbl_slot       (bank_tbl_slot),
-    .tbl_attr_op    (bank_tbl_attr_op),
-    .tbl_registered (bank_tbl_registered),
-    .tbl_priority   (bank_tbl_priority),
-    .tbl_process    (bank_tbl_process),
-    .tbl_vec_op     (bank_tbl_vec_op),
+    .tbl_addr       (tbl_req_queue[QUEUE_W-1 -: TABLE_ADDR_W]),
+    .tbl_windex_op  (tbl_req_windex_op),
+    .tbl_windex     (tbl_req_windex),
+    .tbl_map_op     (tbl_req_map_op),
+    .tbl_mapped     (tbl_req_mapped),
+    .tbl_slot       (tbl_req_slot),
+    .tbl_attr_op    (tbl_req_attr_op),
+    .tbl_priority   (tbl_req_priority),
+    .tbl_process    (tbl_req_process),
+    .tbl_vec_op     (tbl_req_vec_op),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr),
-    .drain_queue    (bank_drain_queue),
+    .drain_slot     (drain_slot),
     .drain_match    (bank_drain_match[4]),
     .work_valid     (bank_work_valid[4]),
-    .work_queue     (bank_work_queue[4])
+    .work_addr      (bank_work_addr[4])
   );
 
-  hqs_doorbell_bank #(
-    .BANK (BANK_W'(5))
-  ) u_bank_5 (
+  hqs_doorbell_bank u_bank_5 (
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[5]),
     .db_addr        (bank_db_addr),
     .db_windex      (bank_db_windex),
-    .db_seq         (bank_db_seq),
     .fifo_count     (bank_fifo_count[5]),
     .res_count      (bank_res_count[5]),
     .rd_valid       (bank_rd_valid[5]),
     .rd_addr        (bank_rd_addr[5]),
     .rd_windex      (bank_rd_windex[5]),
-    .rd_seq         (bank_rd_seq[5]),
     .tbl_rd_valid   (bank_tbl_rd_valid[5]),
     .table_word     (bank_table_word[5]),
     .tbl_valid      (bank_tbl_valid[5]),
-    .tbl_addr       (bank_tbl_addr),
-    .tbl_windex_op  (bank_tbl_windex_op),
-    .tbl_windex     (bank_tbl_windex),
-    .tbl_map_op     (bank_tbl_map_op),
-    .tbl_mapped     (bank_tbl_mapped),
-    .tbl_slot       (bank_tbl_slot),
-    .tbl_attr_op    (bank_tbl_attr_op),
-    .tbl_registered (bank_tbl_registered),
-    .tbl_priority   (bank_tbl_priority),
-    .tbl_process    (bank_tbl_process),
-    .tbl_vec_op     (bank_tbl_vec_op),
+    .tbl_addr       (tbl_req_queue[QUEUE_W-1 -: TABLE_ADDR_W]),
+    .tbl_windex_op  (tbl_req_windex_op),
+    .tbl_windex     (tbl_req_windex),
+    .tbl_map_op     (tbl_req_map_op),
+    .tbl_mapped     (tbl_req_mapped),
+    .tbl_slot       (tbl_req_slot),
+    .tbl_attr_op    (tbl_req_attr_op),
+    .tbl_priority   (tbl_req_priority),
+    .tbl_process    (tbl_req_process),
+    .tbl_vec_op     (tbl_req_vec_op),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr),
-    .drain_queue    (bank_drain_queue),
+    .drain_slot     (drain_slot),
     .drain_match    (bank_drain_match[5]),
     .work_valid     (bank_work_valid[5]),
-    .work_queue     (bank_work_queue[5])
+    .work_addr      (bank_work_addr[5])
   );
 
-  hqs_doorbell_bank #(
-    .BANK (BANK_W'(6))
-  ) u_bank_6 (
+  hqs_doorbell_bank u_bank_6 (
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[6]),
     .db_addr        (bank_db_addr),
     .db_windex      (bank_db_windex),
-    .db_seq         (bank_db_seq),
     .fifo_count     (bank_fifo_count[6]),
     .res_count      (bank_res_count[6]),
     .rd_valid       (bank_rd_valid[6]),
     .rd_addr        (bank_rd_addr[6]),
     .rd_windex      (bank_rd_windex[6]),
-    .rd_seq         (bank_rd_seq[6]),
     .tbl_rd_valid   (bank_tbl_rd_valid[6]),
     .table_word     (bank_table_word[6]),
     .tbl_valid      (bank_tbl_valid[6]),
-    .tbl_addr       (bank_tbl_addr),
-    .tbl_windex_op  (bank_tbl_windex_op),
-    .tbl_windex     (bank_tbl_windex),
-    .tbl_map_op     (bank_tbl_map_op),
-    .tbl_mapped     (bank_tbl_mapped),
-    .tbl_slot       (bank_tbl_slot),
-    .tbl_attr_op    (bank_tbl_attr_op),
-    .tbl_registered (bank_tbl_registered),
-    .tbl_priority   (bank_tbl_priority),
-    .tbl_process    (bank_tbl_process),
-    .tbl_vec_op     (bank_tbl_vec_op),
+    .tbl_addr       (tbl_req_queue[QUEUE_W-1 -: TABLE_ADDR_W]),
+    .tbl_windex_op  (tbl_req_windex_op),
+    .tbl_windex     (tbl_req_windex),
+    .tbl_map_op     (tbl_req_map_op),
+    .tbl_mapped     (tbl_req_mapped),
+    .tbl_slot       (tbl_req_slot),
+    .tbl_attr_op    (tbl_req_attr_op),
+    .tbl_priority   (tbl_req_priority),
+    .tbl_process    (tbl_req_process),
+    .tbl_vec_op     (tbl_req_vec_op),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr),
-    .drain_queue    (bank_drain_queue),
+    .drain_slot     (drain_slot),
     .drain_match    (bank_drain_match[6]),
     .work_valid     (bank_work_valid[6]),
-    .work_queue     (bank_work_queue[6])
+    .work_addr      (bank_work_addr[6])
   );
 
-  hqs_doorbell_bank #(
-    .BANK (BANK_W'(7))
-  ) u_bank_7 (
+  hqs_doorbell_bank u_bank_7 (
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[7]),
     .db_addr        (bank_db_addr),
     .db_windex      (bank_db_windex),
-    .db_seq         (bank_db_seq),
     .fifo_count     (bank_fifo_count[7]),
     .res_count      (bank_res_count[7]),
     .rd_valid       (bank_rd_valid[7]),
     .rd_addr        (bank_rd_addr[7]),
     .rd_windex      (bank_rd_windex[7]),
-    .rd_seq         (bank_rd_seq[7]),
     .tbl_rd_valid   (bank_tbl_rd_valid[7]),
     .table_word     (bank_table_word[7]),
     .tbl_valid      (bank_tbl_valid[7]),
-    .tbl_addr       (bank_tbl_addr),
-    .tbl_windex_op  (bank_tbl_windex_op),
-    .tbl_windex     (bank_tbl_windex),
-    .tbl_map_op     (bank_tbl_map_op),
-    .tbl_mapped     (bank_tbl_mapped),
-    .tbl_slot       (bank_tbl_slot),
-    .tbl_attr_op    (bank_tbl_attr_op),
-    .tbl_registered (bank_tbl_registered),
-    .tbl_priority   (bank_tbl_priority),
-    .tbl_process    (bank_tbl_process),
-    .tbl_vec_op     (bank_tbl_vec_op),
+    .tbl_addr       (tbl_req_queue[QUEUE_W-1 -: TABLE_ADDR_W]),
+    .tbl_windex_op  (tbl_req_windex_op),
+    .tbl_windex     (tbl_req_windex),
+    .tbl_map_op     (tbl_req_map_op),
+    .tbl_mapped     (tbl_req_mapped),
+    .tbl_slot       (tbl_req_slot),
+    .tbl_attr_op    (tbl_req_attr_op),
+    .tbl_priority   (tbl_req_priority),
+    .tbl_process    (tbl_req_process),
+    .tbl_vec_op     (tbl_req_vec_op),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr),
-    .drain_queue    (bank_drain_queue),
+    .drain_slot     (drain_slot),
     .drain_match    (bank_drain_match[7]),
     .work_valid     (bank_work_valid[7]),
-    .work_queue     (bank_work_queue[7])
+    .work_addr      (bank_work_addr[7])
   );
 
   // slots
@@ -780,13 +706,12 @@ module rotondo_hqs (
     .tbl_req_mapped     (tbl_req_mapped),
     .tbl_req_slot       (tbl_req_slot),
     .tbl_req_attr_op    (tbl_req_attr_op),
-    .tbl_req_registered (tbl_req_registered),
     .tbl_req_priority   (tbl_req_priority),
     .tbl_req_process    (tbl_req_process),
     .tbl_req_vec_op     (tbl_req_vec_op),
     .tbl_rsp_valid      (tbl_rsp_valid),
     .tbl_rsp_word       (tbl_rsp_word),
-    .drain_queue        (drain_queue),
+    .drain_slot         (drain_slot),
     .drain_busy         (drain_busy),
     .work_valid         (work_valid),
     .work_queue         (work_queue),
