@@ -82,7 +82,10 @@
       "+test=reset_core",
       "+test=reset_ref",
       "+test=reset_axi",
-      "+test=config"
+      "+test=config",
+      "+test=protocol",
+      "+test=slots",
+      "+test=banks"
     ]
   },
   "spec": "doc/specification.rst",

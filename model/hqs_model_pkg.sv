@@ -127,6 +127,18 @@ package hqs_model_pkg;
     return later(a, b) ? a : b;
   endfunction
 
+  // A queue's write index lies at most 2^31 - 1 past its dispatch index, so two of them are compared by their
+  // distance from it. A plain compare would take a far doorbell for an old one when the other value is stale.
+  function automatic bit [31:0] queue_latest(int queue, bit [31:0] a, bit [31:0] b);
+    bit [31:0] ahead_a;
+    bit [31:0] ahead_b;
+    if (!q_active[queue])
+      return latest(a, b);
+    ahead_a = a - q_next[queue];
+    ahead_b = b - q_next[queue];
+    return $signed(ahead_a) >= $signed(ahead_b) ? a : b;
+  endfunction
+
   function automatic int bank_of(int queue);
     bit [10:0] q;
     q = queue[10:0];
@@ -282,12 +294,12 @@ package hqs_model_pkg;
 
     // write index that requests must stay below
     static function bit [31:0] request_limit(int queue);
-      return q_host_valid[queue] ? latest(q_host_windex[queue], q_descw[queue]) : q_descw[queue];
+      return q_host_valid[queue] ? queue_latest(queue, q_host_windex[queue], q_descw[queue]) : q_descw[queue];
     endfunction
 
     // write index the block should reach for the queue
     static function bit [31:0] drain_target(int queue);
-      return q_table_valid[queue] ? latest(q_table_windex[queue], q_descw[queue]) : q_descw[queue];
+      return q_table_valid[queue] ? queue_latest(queue, q_table_windex[queue], q_descw[queue]) : q_descw[queue];
     endfunction
 
     // latest doorbell since register that transferred at or before a cycle
@@ -318,7 +330,7 @@ package hqs_model_pkg;
       q_hist_cycle[queue][q_hist_count[queue] % HISTORY] = cycle;
       q_hist_value[queue][q_hist_count[queue] % HISTORY] = windex;
       q_hist_count[queue]++;
-      q_table_windex[queue] = q_table_valid[queue] ? latest(q_table_windex[queue], windex) : windex;
+      q_table_windex[queue] = q_table_valid[queue] ? queue_latest(queue, q_table_windex[queue], windex) : windex;
       q_table_valid[queue] = 1;
     endfunction
 
@@ -475,13 +487,13 @@ package hqs_model_pkg;
       end
       lower = d_windex(q_desc[queue]);
       if (doorbell_before(queue, issued - SAVE_MARGIN, value))
-        lower = latest(lower, value);
+        lower = queue_latest(queue, lower, value);
       quantum_bounds(queue, q_low, q_high);
       check_saved(queue, d, q_desc[queue], q_next[queue], lower, request_limit(queue), q_low, q_high);
       q_phase[queue] = UNMAPPED;
       q_save_cycle[queue] = cycle;
       q_descw[queue] = d_windex(d);
-      q_table_windex[queue] = q_table_valid[queue] ? latest(q_table_windex[queue], d_windex(d)) : d_windex(d);
+      q_table_windex[queue] = q_table_valid[queue] ? queue_latest(queue, q_table_windex[queue], d_windex(d)) : d_windex(d);
       q_table_valid[queue] = 1;
       release_slot(queue);
       note($sformatf("queue %0d saved, read index %h write index %h quantum %0d", queue,
@@ -597,7 +609,7 @@ package hqs_model_pkg;
           p_limit[q] = request_limit(q);
           p_lower[q] = d_windex(q_desc[q]);
           if (doorbell_before(q, cycle - SAVE_MARGIN, value))
-            p_lower[q] = latest(p_lower[q], value);
+            p_lower[q] = queue_latest(q, p_lower[q], value);
           p_loaded_quantum[q] = q_loaded_quantum[q];
           p_reload_live[q] = q_reload_live[q];
         end else

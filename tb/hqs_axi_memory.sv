@@ -142,18 +142,24 @@ module hqs_axi_memory
     ar_waiting = 0;
   endfunction
 
-  // oldest due entry of a random ID, so IDs overtake each other
+  // oldest due entry of a random ID, so IDs overtake each other, or only reads of before a core reset
   function automatic int pick_read();
     int candidates [$];
+    int stale [$];
     bit seen [16];
     for (int i = 0; i < 16; i++)
       seen[i] = 0;
     for (int i = 0; i < reads.size(); i++)
       if (!seen[reads[i].id]) begin
         seen[reads[i].id] = 1;
-        if (reads[i].due <= cycle)
+        if (reads[i].due <= cycle) begin
           candidates.push_back(i);
+          if (stale_now(reads[i].stale, reads[i].resets))
+            stale.push_back(i);
+        end
       end
+    if (stale_reads_only)
+      return stale.size() > 0 ? stale[$urandom % stale.size()] : -1;
     if (candidates.size() == 0)
       return -1;
     return candidates[$urandom % candidates.size()];
@@ -175,6 +181,17 @@ module hqs_axi_memory
     return candidates[$urandom % candidates.size()];
   endfunction
 
+  // a write to the address whose response has not been delivered
+  function automatic bit write_open(bit [47:0] address);
+    foreach (write_addresses[i])
+      if (write_addresses[i].address == address)
+        return 1;
+    foreach (write_responses[i])
+      if (write_responses[i].address == address)
+        return 1;
+    return b_active && b_current.address == address;
+  endfunction
+
   function automatic void check_burst(string channel, int id, bit [47:0] address, bit [7:0] len, bit [2:0] size,
                                       bit [1:0] burst);
     if (len != 8'd3 || size != 3'd4 || burst != 2'd1)
@@ -192,7 +209,7 @@ module hqs_axi_memory
 
     // fabric reset drops everything, as the port expects
     if (!aresetn) begin
-      if (reset_edges >= 3) begin
+      if (reset_edges >= (reset_bypass ? 1 : 3)) begin
         if (awvalid || wvalid || arvalid)
           model::fail("axi_reset_valid", $sformatf("valid high in AXI4 reset: aw %0d w %0d ar %0d", awvalid, wvalid, arvalid));
       end
@@ -217,6 +234,10 @@ module hqs_axi_memory
           model::fail("axi_ar_hold", "arvalid or payload changed before arready");
         if ($isunknown({awvalid, wvalid, arvalid, rready, bready}))
           model::fail("axi_unknown", "unknown AXI4 control output");
+
+        // A read address is checked when it is first offered, because it cannot be taken back.
+        if (arvalid && !ar_waiting && write_open(araddr))
+          model::fail("axi_read_after_save", $sformatf("descriptor %h read before the write response of its save", araddr));
 
         // read address
         if (arvalid && arready) begin

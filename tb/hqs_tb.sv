@@ -10,6 +10,7 @@ module hqs_tb;
   logic          rst_n;
   logic          ref_rst_n;
   logic          axi_aresetn;
+  logic          test_mode;
   real           period_ns;
 
   // ports
@@ -65,7 +66,7 @@ module hqs_tb;
     .rst_n          (rst_n),
     .ref_rst_n      (ref_rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'd0),
     .scan_out       (scan_out),
     .db_valid       (db_valid),
@@ -1035,9 +1036,19 @@ module hqs_tb;
     zero_queue = spare[0];
     host::new_queue(zero_queue, 4'd9, 6, $urandom, 0, 16'd0);
     void'(host::cfg_register(zero_queue, 4'd1, 4'd2));
+
+    // The old read answers alone, while the new fetch waits on another ID, and must not complete it.
     tag = host::cfg_map(zero_queue);
     wait_cycles(30);
+    stale_reads_only = 1;
     hold_reads = 0;
+    for (int i = 0; i < 500 && stale_reads == 0; i++)
+      @(posedge clk);
+    wait_cycles(100);
+    if (stale_reads == 0 || tag_done[tag])
+      model::fail("reset_stale_read", $sformatf("%0d reads of before the reset answered, map of queue %0d %s", stale_reads,
+                                                zero_queue, tag_done[tag] ? "answered before its fetch" : "waiting"));
+    stale_reads_only = 0;
     wait_tag(tag);
     tag = host::cfg_read_status(zero_queue, 1);
     wait_tag(tag);
@@ -1241,15 +1252,23 @@ module hqs_tb;
     if (fetches == fetched)
       model::fail("axi_reset_reissue", "no fetch finished after the AXI4 reset");
 
-    // reset while an address waits for its ready
-    hold_address_ready = 1;
-    for (int i = 0; i < 4000 && !axi_arvalid && !axi_awvalid; i++)
-      @(posedge clk);
-    if (!axi_arvalid && !axi_awvalid)
-      model::fail("axi_reset_scenario", "no address waiting to cut");
-    wait_cycles(2);
-    axi_reset_pulse(6);
-    wait_cycles(600);
+    // reset while an address waits for its ready, the second time in test mode, where the pin acts at once
+    for (int bypass = 0; bypass < 2; bypass++) begin
+      hold_address_ready = 1;
+      for (int i = 0; i < 4000 && !axi_arvalid && !axi_awvalid; i++)
+        @(posedge clk);
+      if (!axi_arvalid && !axi_awvalid)
+        model::fail("axi_reset_scenario", "no address waiting to cut");
+      wait_cycles(2);
+      @(negedge clk);
+      test_mode = bypass;
+      reset_bypass = bypass;
+      axi_reset_pulse(6);
+      @(negedge clk);
+      test_mode = 0;
+      reset_bypass = 0;
+      wait_cycles(600);
+    end
     stream_enable = 0;
     wait_drained(20000);
     finish_run();
@@ -1428,12 +1447,525 @@ module hqs_tb;
     finish_run();
   endtask
 
+  // protocol run
+
+  // doorbell transfers of one watched queue
+  int     db_watch_queue;
+  longint db_watch_cycles [$];
+
+  initial
+    db_watch_queue = -1;
+
+  always @(posedge clk)
+    if (db_valid && db_ready && db_watch_queue >= 0 && int'(db_data[42:32]) == db_watch_queue)
+      db_watch_cycles.push_back(cycle);
+
+  // Table index older than half the index range at the save. The queue records W0 while unmapped, is mapped,
+  // returns a few packets and is then rung 2^31 - 1 past its read index, so that W0 looks later than the
+  // slot's write index. A table that kept W0 from the map would win the save's compare.
+  task automatic protocol_far_doorbell();
+    int list [$];
+    int queue;
+    int tag;
+    bit [31:0] first;
+    bit [31:0] far;
+    bit [31:0] saved_rindex;
+    bit [511:0] d;
+    int earlier_requests;
+    host::bank_queues(1, 1, 60, list);
+    queue = list[0];
+    first = $urandom;
+    host::new_queue(queue, 4'd3, 4, first);
+    void'(host::cfg_register(queue, 4'd3, 4'd1));
+    wait_cfg_idle();
+
+    // recorded while unmapped, then a few packets dispatched and returned
+    host::ring(queue, first + 32'd1);
+    wait_doorbells();
+    void'(host::cfg_map(queue, host::status_set(ST_DONE, ST_ALREADY_MAPPED)));
+    wait_cfg_idle();
+    host::ring(queue, first + 32'd4);
+    wait_drained(3000);
+    if (q_next[queue] != first + 32'd4)
+      model::fail("protocol_scenario", $sformatf("queue %0d not dispatched up to %h", queue, first + 32'd4));
+
+    // far doorbell, then the unmap once it is well inside the save's window
+    far = first + 32'd4 + 32'h7fff_ffff;
+    host::ring(queue, far);
+    wait_doorbells();
+    wait_cycles(SAVE_MARGIN + 20);
+    tag = host::cfg_unmap(queue);
+    wait_tag(tag);
+    d = model::mem_read_desc(model::desc_address(queue));
+    saved_rindex = d_rindex(d);
+    if (d_windex(d) != far)
+      model::fail("protocol_far_save", $sformatf("queue %0d saved write index %h, rung %h", queue, d_windex(d), far));
+    tag = host::cfg_read_status(queue, 1);
+    wait_tag(tag);
+    if (tag_beat1[tag][31:0] != far || tag_beat1[tag][38])
+      model::fail("protocol_far_table", $sformatf("queue %0d unmapped with table write index %h, rung %h", queue,
+                                                  tag_beat1[tag][31:0], far));
+
+    // the remap takes the far index and goes on from the saved read index
+    earlier_requests = q_requests[queue];
+    tag = host::cfg_map(queue);
+    wait_tag(tag);
+    tag = host::cfg_read_status(queue, 0);
+    wait_tag(tag);
+    if (tag_beat1[tag][31:0] != far || !tag_beat1[tag][38])
+      model::fail("protocol_far_remap", $sformatf("queue %0d remapped with write index %h, expected %h", queue,
+                                                  tag_beat1[tag][31:0], far));
+    wait_cycles(50);
+    if (q_requests[queue] - earlier_requests < 20)
+      model::fail("protocol_far_remap", $sformatf("queue %0d made %0d requests from %h after its remap", queue,
+                                                  q_requests[queue] - earlier_requests, saved_rindex));
+
+    // The queue holds 2^31 packets, so it is unmapped and left out of the drain check.
+    tag = host::cfg_unmap(queue);
+    wait_tag(tag);
+    q_active[queue] = 0;
+    wait_drained(3000);
+  endtask
+
+  // Three doorbells to one unmapped queue in consecutive cycles. The third comes while the bank reads the
+  // FIFO entry of the second, and must not be merged into it. Zero to three doorbells to other queues of the
+  // bank go first, which leaves the FIFO at each depth and moves the merge over its entries.
+  task automatic fifo_merge_round(int bank, int lead, int start, bit registered);
+    int list [$];
+    int queue;
+    int tag;
+    bit [31:0] base;
+    host::bank_queues(bank, lead + 1, start, list);
+    queue = list[0];
+    base = $urandom;
+    if (registered) begin
+      host::new_queue(queue, 4'd4, 6, base);
+      void'(host::cfg_register(queue, 4'd4, 4'd2));
+      wait_cfg_idle();
+    end
+    for (int i = 1; i <= lead; i++)
+      host::ring(list[i], $urandom);
+    db_watch_queue = queue;
+    db_watch_cycles.delete();
+    for (int i = 1; i <= 3; i++)
+      host::ring(queue, base + 32'(i));
+    wait_doorbells();
+    wait_cycles(30);
+    db_watch_queue = -1;
+    if (db_watch_cycles.size() != 3)
+      model::fail("protocol_scenario", $sformatf("%0d doorbells to queue %0d seen", db_watch_cycles.size(), queue));
+    else if (lead == 0 && (db_watch_cycles[1] != db_watch_cycles[0] + 1 || db_watch_cycles[2] != db_watch_cycles[1] + 1))
+      model::fail("protocol_scenario", $sformatf("doorbells to queue %0d at cycles %0d, %0d and %0d", queue,
+                                                 db_watch_cycles[0], db_watch_cycles[1], db_watch_cycles[2]));
+
+    // the table, or the slot of the map that follows, holds the newest index
+    if (registered) begin
+      void'(host::cfg_map(queue, host::status_set(ST_DONE, ST_ALREADY_MAPPED)));
+      wait_drained(3000);
+      if (q_next[queue] != base + 32'd3)
+        model::fail("protocol_fifo_merge", $sformatf("queue %0d dispatched up to %h after doorbells to %h", queue,
+                                                     q_next[queue], base + 32'd3));
+    end else begin
+      tag = host::cfg_read_status(queue, 1);
+      wait_tag(tag);
+      if (tag_beat1[tag][31:0] != base + 32'd3)
+        model::fail("protocol_fifo_merge", $sformatf("queue %0d table write index %h after doorbells to %h", queue,
+                                                     tag_beat1[tag][31:0], base + 32'd3));
+      for (int i = 1; i <= lead; i++)
+        void'(host::cfg_read_status(list[i], 1));
+      wait_cfg_idle();
+    end
+  endtask
+
+  task automatic protocol_fifo_merge();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int lead = 0; lead < 4; lead++)
+        fifo_merge_round(bank, lead, 1100 + lead * 64, 0);
+    fifo_merge_round(3, 0, 1400, 1);
+  endtask
+
+  // Unmap and at once map again, with the write response of the save held back. The fetch must wait for it,
+  // or it reads the read index of before the save and repeats packets.
+  task automatic protocol_save_then_fetch();
+    int list [$];
+    int queue;
+    int unmap_tag;
+    int map_tag;
+    bit [47:0] address;
+    bit saw_write;
+    host::bank_queues(6, 1, 300, list);
+    queue = list[0];
+    host::new_queue(queue, 4'd5, 5, $urandom);
+    void'(host::cfg_register(queue, 4'd5, 4'd3));
+    void'(host::cfg_map(queue));
+    wait_cfg_idle();
+    host::ring_add(queue, 40);
+    wait_drained(3000);
+    address = model::desc_address(queue);
+
+    hold_bresp = 1;
+    host::ring_add(queue, 8);
+    unmap_tag = host::cfg_unmap(queue);
+    map_tag = host::cfg_map(queue);
+    saw_write = 0;
+    for (int i = 0; i < 2000 && !saw_write; i++) begin
+      @(posedge clk);
+      foreach (u_memory.write_responses[k])
+        if (u_memory.write_responses[k].address == address)
+          saw_write = 1;
+    end
+    if (!saw_write)
+      model::fail("protocol_scenario", $sformatf("no save of queue %0d reached the memory", queue));
+
+    // nothing of the queue is read, and neither packet is answered, while the response is held
+    for (int i = 0; i < 300; i++) begin
+      @(posedge clk);
+      if (axi_arvalid && axi_araddr == address)
+        model::fail("protocol_fetch_order", $sformatf("queue %0d descriptor read with its save unanswered", queue));
+    end
+    if (tag_done[unmap_tag] || tag_done[map_tag])
+      model::fail("protocol_fetch_order", $sformatf("queue %0d unmap or map answered with its save unanswered", queue));
+    hold_bresp = 0;
+    wait_tag(unmap_tag);
+    wait_tag(map_tag);
+    host::ring_add(queue, 12);
+    wait_drained(3000);
+    if (q_next[queue] != host_written[queue])
+      model::fail("protocol_fetch_order", $sformatf("queue %0d dispatched up to %h of %h after its remap", queue,
+                                                    q_next[queue], host_written[queue]));
+  endtask
+
+  // A queue rung only while unmapped, mapped by the block and preempted before any dispatch. Nothing rings it
+  // again, so the save itself must leave it a candidate. Busy queues of a higher priority fill every slot and
+  // keep it from being granted, and quanta of one tick make it the victim.
+  task automatic protocol_preempt_unmapped();
+    int fill [$];
+    int list [$];
+    int queue;
+    int other;
+    int mapped;
+    bit [31:0] written;
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, NUM_SLOTS / NUM_BANKS, 400 + b * 40, fill);
+    foreach (fill[i])
+      host::new_queue(fill[i], 4'd6, 10, $urandom);
+    host::bank_queues(5, 1, 1700, list);
+    host::bank_queues(2, 1, 1700, list);
+    queue = list[0];
+    other = list[1];
+    host::new_queue(queue, 4'd2, 6, $urandom);
+    host::new_queue(other, 4'd6, 6, $urandom);
+    foreach (fill[i])
+      void'(host::cfg_register(fill[i], 4'd6, 4'd4));
+    void'(host::cfg_register(queue, 4'd2, 4'd5));
+    void'(host::cfg_register(other, 4'd6, 4'd5));
+    wait_cfg_idle();
+
+    // every slot busy first, with preemption off and nothing taken by the dispatcher
+    disp_ready_mode = READY_LOW;
+    foreach (fill[i])
+      host::ring_add(fill[i], 160);
+    mapped = 0;
+    for (int i = 0; i < 6000 && mapped < NUM_SLOTS; i++) begin
+      @(posedge clk);
+      mapped = 0;
+      foreach (fill[k])
+        mapped += q_phase[fill[k]] == MAPPED;
+    end
+    if (mapped < NUM_SLOTS)
+      model::fail("protocol_scenario", $sformatf("only %0d of %0d busy queues mapped", mapped, NUM_SLOTS));
+    disp_ready_mode = READY_ALWAYS;
+    set_quantum(16'd1);
+
+    // doorbells while unmapped, and none after
+    for (int i = 1; i <= 3; i++)
+      host::ring_add(queue, 2);
+    wait_doorbells();
+    written = host_written[queue];
+
+    // once the queue has a slot and its quantum of one tick has run out, another queue comes to wait
+    for (int i = 0; i < 6000 && q_phase[queue] != MAPPED; i++)
+      @(posedge clk);
+    wait_cycles(2000);
+    host::ring_add(other, 6);
+    for (int i = 0; i < 12000 && q_saves[queue] == 0; i++)
+      @(posedge clk);
+    if (q_saves[queue] == 0 || q_requests[queue] != 0)
+      model::fail("protocol_scenario", $sformatf("queue %0d: %0d saves, %0d requests before the first save", queue,
+                                                 q_saves[queue], q_requests[queue]));
+    wait_drained(20000);
+    if (q_next[queue] != written)
+      model::fail("protocol_preempted", $sformatf("queue %0d preempted before dispatch, then requested up to %h of %h",
+                                                  queue, q_next[queue], written));
+    set_quantum(16'd0);
+  endtask
+
+  task automatic test_protocol();
+    watchdog_cycles = 60000;
+    bring_up(16'd0);
+    protocol_far_doorbell();
+    protocol_fifo_merge();
+    protocol_save_then_fetch();
+    protocol_preempt_unmapped();
+    finish_run();
+  endtask
+
+  // slots run
+
+  // A request may not pass a mapped queue of a higher priority that still has packets. With no doorbell
+  // arriving, every packet of that queue was granted ahead of the request, so none may be left.
+  bit priority_watch;
+
+  initial
+    priority_watch = 0;
+
+  always @(posedge clk)
+    if (priority_watch && disp_valid && disp_ready && !core_reset_pin_low) begin
+      int queue;
+      int other;
+      queue = int'(disp_data[58:48]);
+      foreach (run_queues[i]) begin
+        other = run_queues[i];
+        if (other != queue && q_phase[other] == MAPPED && d_priority(q_desc[other]) > disp_data[111:108] &&
+            host::remaining(other) > 0)
+          model::fail("pick_priority", $sformatf("queue %0d of priority %0d requested while queue %0d of priority %0d has %0d packets",
+                                                 queue, disp_data[111:108], other, d_priority(q_desc[other]),
+                                                 host::remaining(other)));
+      end
+    end
+
+  // A mapping of the block's own finds an idle victim, and the victim's queue is rung while the table is
+  // read, so the victim is gone when the swap would start. The mapping gives up, and a read status that
+  // arrives meanwhile must answer with its own queue. Each trial registers its new queue first, and the
+  // offsets of the victim's doorbell and the packet are swept, because the window is a few cycles wide.
+  task automatic slots_lost_victim();
+    int fresh [$];
+    int probes [$];
+    int victim;
+    int queue;
+    int probe;
+    int tag;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      host::bank_queues(b, 3, 1300 + b * 40, fresh);
+      host::bank_queues(b, 3, 1700 + b * 40, probes);
+    end
+    foreach (fresh[i])
+      host::new_queue(fresh[i], 4'(1 + $urandom % 14), 6, $urandom);
+    foreach (probes[i])
+      host::ring(probes[i], $urandom);
+    wait_doorbells();
+
+    for (int trial = 0; trial < fresh.size(); trial++) begin
+      disp_ready_mode = READY_ALWAYS;
+      wait_drained(5000);
+
+      // every slot busy but one
+      disp_ready_mode = READY_LOW;
+      victim = -1;
+      foreach (run_queues[i])
+        if (run_queues[i] != fresh[trial] && q_phase[run_queues[i]] == MAPPED) begin
+          if (victim < 0)
+            victim = run_queues[i];
+          else
+            host::ring_add(run_queues[i], 2);
+        end
+      wait_doorbells();
+      wait_cycles(30);
+      queue = fresh[trial];
+      probe = probes[trial];
+      void'(host::cfg_register(queue, 4'd2, 4'd3));
+      wait_cfg_idle();
+
+      host::ring_add(queue, 2);
+      wait_doorbells();
+      wait_cycles(trial % 8);
+      host::ring_add(victim, 2);
+      wait_cycles(trial / 8 * 3);
+      tag = host::cfg_read_status(probe, 1);
+      wait_tag(tag);
+    end
+    disp_ready_mode = READY_ALWAYS;
+    wait_drained(8000);
+  endtask
+
+  task automatic test_slots();
+    int list [$];
+    int queue;
+    int mapped;
+    int tag;
+    watchdog_cycles = 40000;
+    bring_up(16'd0);
+
+    // every slot mapped, three at each priority level, with the dispatcher held
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, NUM_SLOTS / NUM_BANKS, 80 + b * 50, list);
+    foreach (list[i])
+      host::new_queue(list[i], 4'(i % 16), 8, $urandom);
+    register_all();
+    disp_ready_mode = READY_LOW;
+    foreach (list[i])
+      host::ring_add(list[i], 20);
+    mapped = 0;
+    for (int i = 0; i < 8000 && mapped < NUM_SLOTS; i++) begin
+      @(posedge clk);
+      mapped = host::mapped_count();
+    end
+    if (mapped < NUM_SLOTS)
+      model::fail("slots_scenario", $sformatf("only %0d of %0d queues mapped", mapped, NUM_SLOTS));
+
+    // the levels drain from the top, whichever slots hold them
+    disp_ready_mode = READY_RANDOM;
+    disp_ready_pct = 70;
+    wait_cycles(40);
+    priority_watch = 1;
+    wait_drained(8000);
+    priority_watch = 0;
+    disp_ready_mode = READY_ALWAYS;
+
+    // Each slot in turn is unmapped while it dispatches and its returns are slow, so that the save sees
+    // partial returns before the last one.
+    return_delay_min = 20;
+    return_delay_max = 60;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      queue = slot_owner[s];
+      if (queue < 0) begin
+        model::fail("slots_scenario", $sformatf("slot %0d holds no queue", s));
+        continue;
+      end
+      host::ring_add(queue, 40);
+      wait_doorbells();
+      wait_cycles(30);
+      if (pending_returns < 10)
+        model::fail("slots_scenario", $sformatf("slot %0d unmapped with %0d returns open", s, pending_returns));
+      tag = host::cfg_unmap(queue);
+      wait_tag(tag);
+    end
+
+    // the packets left behind by the unmaps go out after a map
+    foreach (list[i])
+      void'(host::cfg_map(list[i]));
+    wait_drained(8000);
+    slots_lost_victim();
+    finish_run();
+  endtask
+
+  // banks run
+
+  // one queue for a slice of a bank's work vector, at a varying place within it
+  function automatic int slice_queue(int bank, int slice);
+    bit [7:0] address;
+    address = {4'(slice), 4'(bank * 5 + slice)};
+    return int'({address, 3'(bank) ^ address[2:0] ^ address[5:3]});
+  endfunction
+
+  task automatic test_banks();
+    int sweep [$];
+    int mapped [$];
+    int spare [$];
+    int order [$];
+    int queue;
+    watchdog_cycles = 60000;
+    bring_up(16'd0);
+
+    // A registered queue from every slice of every bank, rung once while unmapped, must be mapped by the
+    // block and drained.
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int slice = 0; slice < 16; slice++) begin
+        queue = slice_queue(b, slice);
+        if (bank_of(queue) != b)
+          model::fail("bench", $sformatf("queue %0d is not of bank %0d", queue, b));
+        sweep.push_back(queue);
+        host::new_queue(queue, 4'(1 + $urandom % 14), 6, $urandom);
+      end
+    register_all();
+    foreach (sweep[i])
+      host::ring_add(sweep[i], 3);
+    wait_drained(30000);
+    foreach (sweep[i])
+      if (q_fetches[sweep[i]] == 0)
+        model::fail("banks_candidates", $sformatf("queue %0d of bank %0d was never mapped", sweep[i], bank_of(sweep[i])));
+    foreach (sweep[i])
+      if (q_phase[sweep[i]] == MAPPED)
+        void'(host::cfg_unmap(sweep[i]));
+    wait_cfg_idle();
+
+    // Results of several banks that meet in one cycle all reach their slots. Mapped queues get one doorbell
+    // a round, and doorbells to unregistered queues hold their banks for a write-back each.
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      host::bank_queues(b, 3, 1200 + b * 60, mapped);
+      host::bank_queues(b, 4, 1700 + b * 40, spare);
+    end
+    foreach (mapped[i])
+      host::new_queue(mapped[i], 4'(1 + $urandom % 14), 8, $urandom);
+    foreach (mapped[i]) begin
+      void'(host::cfg_register(mapped[i], 4'd1, 4'd1));
+      void'(host::cfg_map(mapped[i]));
+    end
+    wait_cfg_idle();
+
+    // Three write-backs ahead in one bank, one in a second and none in a third bring a mapped result of
+    // each out of its SRAM in the same cycle, one more than the two buses take. Results of one age leave in
+    // bank order, so every bank from 2 up is made the one that waits, in each of the three roles.
+    for (int step = 0; step < 3 * (NUM_BANKS - 2); step++) begin
+      int x;
+      int y;
+      int z;
+      int last;
+      last = 2 + step / 3;
+      case (step % 3)
+        0: begin
+          x = last;
+          y = last - 1;
+          z = last - 2;
+        end
+        1: begin
+          x = last - 2;
+          y = last;
+          z = last - 1;
+        end
+        default: begin
+          x = last - 2;
+          y = last - 1;
+          z = last;
+        end
+      endcase
+      for (int i = 0; i < 3; i++)
+        host::ring(spare[x * 4 + i], host_written[spare[x * 4 + i]] + 32'd1);
+      host::ring_add(mapped[x * 3], 1);
+      host::ring(spare[y * 4], host_written[spare[y * 4]] + 32'd1);
+      host::ring_add(mapped[y * 3], 1);
+      for (int i = 0; i < 3; i++)
+        host::ring_add(mapped[z * 3 + i], 1);
+      wait_doorbells();
+      wait_drained(3000);
+    end
+
+    // the same with random mixes
+    for (int round = 0; round < 20; round++) begin
+      order.delete();
+      foreach (mapped[i])
+        order.push_back(mapped[i]);
+      for (int i = 0; i < 24; i++)
+        order.push_back(-1 - (i % spare.size()));
+      order.shuffle();
+      foreach (order[i])
+        if (order[i] >= 0)
+          host::ring_add(order[i], 1 + $urandom % 3);
+        else
+          host::ring(spare[-1 - order[i]], host_written[spare[-1 - order[i]]] + 32'd1);
+      wait_doorbells();
+      wait_drained(3000);
+    end
+    finish_run();
+  endtask
+
   // run selection
 
   initial begin
     rst_n = 0;
     ref_rst_n = 0;
     axi_aresetn = 0;
+    test_mode = 0;
     model::init();
     tb_init();
     watchdog_cycles = 100000;
@@ -1453,6 +1985,9 @@ module hqs_tb;
       "reset_ref":  test_reset_ref();
       "reset_axi":  test_reset_axi();
       "config":     test_config();
+      "protocol":   test_protocol();
+      "slots":      test_slots();
+      "banks":      test_banks();
       default: begin
         model::fail("bench", $sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

@@ -33,6 +33,7 @@ package hqs_tb_pkg;
   bit        hold_bresp;
   bit        hold_stale_returns;
   bit        hold_address_ready;
+  bit        stale_reads_only;
   int        hold_queue;
   bit [31:0] hold_index;
 
@@ -41,9 +42,10 @@ package hqs_tb_pkg;
   int        error_write_queue;
   bit [1:0]  error_resp;
 
-  // reset state seen at the pins
+  // reset state seen at the pins, and test mode, in which a reset acts from the first edge
   bit        core_reset_pin_low;
   bit        core_in_reset;
+  bit        reset_bypass;
 
   // doorbells
   typedef struct {
@@ -123,6 +125,7 @@ package hqs_tb_pkg;
     hold_bresp = 0;
     hold_stale_returns = 0;
     hold_address_ready = 0;
+    stale_reads_only = 0;
     hold_queue = -1;
     hold_index = 0;
     error_read_queue = -1;
@@ -130,6 +133,7 @@ package hqs_tb_pkg;
     error_resp = 2'b10;
     core_reset_pin_low = 0;
     core_in_reset = 0;
+    reset_bypass = 0;
     doorbell_queue.delete();
     stream_enable = 0;
     stream_increment = 1;
