@@ -39,7 +39,8 @@ named ``bench: x`` is the testbench run ``+test=x``.
      - serious
      - Two update buses, oldest first; the drain waits until no FIFO entry, SRAM
        stage, result or bus register holds the victim's queue.
-     - bench: latency (burst to one bank, then spread traffic); the Murphi
+     - bench: latency (burst to one bank, then spread traffic) and protocol
+       (the model's counterexamples replayed at the ports); the Murphi
        pipeline model with two banks
    * - O4
      - Every grant read ``desc_lo`` and each swap used that port twice, so

@@ -1,0 +1,35 @@
+# Rotondo-HQS build: RTL checks, flow stages, sign-off and the protocol models.
+REVISION ?= base
+CONFIG   := signoff/rotondo_hqs.toml
+SIGNOFF  ?= signoff
+BUILD    := build/$(REVISION)
+
+.PHONY: all ci bench early global-place-check signoff model clean
+
+all: place
+
+include flow.mk
+-include murphi/model.mk
+
+# Checks that run on every landing: the bench, then the flow through global placement
+ci: bench global_place early global-place-check
+
+bench:
+	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(REVISION)-bench
+
+early: $(GLOBAL_PLACE_ODB)
+	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --early $(GLOBAL_PLACE_ODB) \
+	  --out build/signoff/$(REVISION)-early
+
+global-place-check: $(GLOBAL_PLACE_ODB)
+	CHECK_DB=$(GLOBAL_PLACE_ODB) NETLIST_DB=$(FLOORPLAN_ODB) $(RUN_OPENROAD) scripts/floorplan_check.tcl \
+	  > $(BUILD_DIR)/reports/global_place_check.txt; \
+	  status=$$?; cat $(BUILD_DIR)/reports/global_place_check.txt; exit $$status
+
+# Full sign-off from a clean checkout, hours long
+signoff: place
+	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION)
+
+clean:
+	rm -rf $(BUILD)
