@@ -91,6 +91,9 @@ module hqs_doorbell_bank
   logic [WORD_W-1:0]                       sram_wdata;
 
   logic [TABLE_WORDS-1:0]                  work;
+  logic                                    vec_write_next;
+  logic [TABLE_ADDR_W-1:0]                 vec_addr_next;
+  logic                                    vec_value_next;
   logic                                    vec_write;
   logic [TABLE_ADDR_W-1:0]                 vec_addr;
   logic                                    vec_value;
@@ -260,17 +263,26 @@ module hqs_doorbell_bank
 
   // work vector of unmapped registered queues
   // It has no reset of its own, because the table clear after reset walks it to zero along with the SRAM.
-  assign vec_write = clear_active || (writeback && table_word[TW_REG_BIT]) || tbl_vec;
-  assign vec_value = !clear_active && (writeback || tbl_vec_op == VEC_SET);
+  assign vec_write_next = clear_active || (writeback && table_word[TW_REG_BIT]) || tbl_vec;
+  assign vec_value_next = !clear_active && (writeback || tbl_vec_op == VEC_SET);
 
   always_comb begin
     if (clear_active) begin
-      vec_addr = clear_addr;
+      vec_addr_next = clear_addr;
     end else if (writeback) begin
-      vec_addr = rd_addr;
+      vec_addr_next = rd_addr;
     end else begin
-      vec_addr = tbl_addr;
+      vec_addr_next = tbl_addr;
     end
+  end
+
+  // The update is registered before it reaches the slices: it depends on the SRAM word, which arrives
+  // late in the cycle. Updates keep their order, and a candidate one cycle older changes nothing, since
+  // the engine checks the table word before it maps.
+  always_ff @(posedge clk) begin
+    vec_write <= vec_write_next;
+    vec_addr  <= vec_addr_next;
+    vec_value <= vec_value_next;
   end
 
   // A clock gate for each slice of the vector leaves one bit to set or clear inside the slice. The slices

@@ -123,6 +123,8 @@ module hqs_doorbell_intake
 
   logic [BANK_W-1:0]                               work_bank;
   logic [BANK_W-1:0]                               work_next;
+  logic [NUM_BANKS-1:0]                            offer_valid;
+  logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0]          offer_addr;
 
   // port register
   // The data fields load every cycle, because the banks look at them only with a valid.
@@ -415,11 +417,25 @@ module hqs_doorbell_intake
   end
 
   // work candidates, rotating over the banks
+  // The banks' offers are registered here first: they come from the ends of the strip, and a candidate
+  // one cycle older is as good, since the engine checks the table word before it maps.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      offer_valid <= '0;
+    end else begin
+      offer_valid <= bank_work_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_addr <= bank_work_addr;
+  end
+
   always_comb begin
     work_next = work_bank;
-    if (work_take || !bank_work_valid[work_bank]) begin
+    if (work_take || !offer_valid[work_bank]) begin
       for (int step = NUM_BANKS - 1; step >= 1; step--) begin
-        if (bank_work_valid[work_bank + BANK_W'(step)]) begin
+        if (offer_valid[work_bank + BANK_W'(step)]) begin
           work_next = work_bank + BANK_W'(step);
         end
       end
@@ -432,12 +448,12 @@ module hqs_doorbell_intake
       work_valid <= 1'b0;
     end else begin
       work_bank  <= work_next;
-      work_valid <= bank_work_valid[work_next];
+      work_valid <= offer_valid[work_next];
     end
   end
 
   always_ff @(posedge clk) begin
-    work_queue <= queue_of(work_next, bank_work_addr[work_next]);
+    work_queue <= queue_of(work_next, offer_addr[work_next]);
   end
 
 endmodule

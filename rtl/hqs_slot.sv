@@ -75,6 +75,7 @@ module hqs_slot
   // the victim's queue before the slot is freed, so the slot number alone identifies the queue. Each bank puts
   // at most one result a cycle on the buses and a queue lives in one bank, so at most one bus matches.
   logic [1:0]         upd_here;
+  logic [INDEX_W-1:0] bus_windex;
   logic [INDEX_W-1:0] windex_in;
 
   for (genvar b = 0; b < 2; b++) begin : g_bus
@@ -83,9 +84,9 @@ module hqs_slot
 
   // The sources of each field register never meet in one cycle, because a load only hits a free slot, which
   // has no bus result, grant, return or quantum count. So they are ORed under their own strobes, not muxed.
-  assign windex_in = ({INDEX_W{load_hit}} & load_windex)
-                   | ({INDEX_W{upd_here[0]}} & upd_windex[0])
-                   | ({INDEX_W{upd_here[1]}} & upd_windex[1]);
+  assign bus_windex = ({INDEX_W{upd_here[0]}} & upd_windex[0])
+                    | ({INDEX_W{upd_here[1]}} & upd_windex[1]);
+  assign windex_in = ({INDEX_W{load_hit}} & load_windex) | bus_windex;
 
   // write index distance and pending packets, saturated at 4
   // ahead_q is min(windex - dindex, 4). Below 4 it is exact and follows every step. From 4, a grant leaves 4
@@ -99,7 +100,9 @@ module hqs_slot
   logic [2:0]         from_grant;
   logic [2:0]         ahead_next;
 
-  assign distance = windex_in - windex_q;
+  // The distance leaves the load out: a load sets ahead_q from load_ahead, so the engine's broadcast never
+  // reaches the subtraction.
+  assign distance = bus_windex - windex_q;
   assign take = mapped_q && upd_here != 2'b00 && distance != '0 && !distance[INDEX_W-1];
   assign step = (distance[INDEX_W-1:2] != '0) ? 3'd4 : {1'b0, distance[1:0]};
   assign sum = {1'b0, ahead_q} + {1'b0, step} - {3'b000, grant};

@@ -69,6 +69,11 @@ module rotondo_hqs (
   logic                                   core_rst_delayed;
   logic                                   core_rst;
   logic                                   port_rst;
+  logic                                   intake_core_rst;
+  logic [NUM_BANKS-1:0]                   bank_core_rst;
+  logic [NUM_SLOTS-1:0]                   slot_core_rst;
+  logic                                   pick_core_rst;
+  logic                                   engine_core_rst;
   logic                                   axi_rst;
   logic                                   ref_rst;
   logic [EPOCH_W-1:0]                     epoch;
@@ -191,6 +196,47 @@ module rotondo_hqs (
   assign core_rst = test_mode ? port_rst_early : core_rst_delayed;
   assign port_rst = port_rst_early || core_rst;
 
+  // Each unit takes its own register copy of the core reset, equal in timing to core_rst, so that the
+  // reset reaches about 14,000 flops through short local nets instead of one net across the strip.
+  hqs_reset_stage u_intake_rst (
+    .clk       (clk),
+    .rst_early (port_rst_early),
+    .test_mode (test_mode),
+    .rst       (intake_core_rst)
+  );
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_rst
+    hqs_reset_stage u_rst (
+      .clk       (clk),
+      .rst_early (port_rst_early),
+      .test_mode (test_mode),
+      .rst       (bank_core_rst[bank])
+    );
+  end
+
+  for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot_rst
+    hqs_reset_stage u_rst (
+      .clk       (clk),
+      .rst_early (port_rst_early),
+      .test_mode (test_mode),
+      .rst       (slot_core_rst[slot])
+    );
+  end
+
+  hqs_reset_stage u_pick_rst (
+    .clk       (clk),
+    .rst_early (port_rst_early),
+    .test_mode (test_mode),
+    .rst       (pick_core_rst)
+  );
+
+  hqs_reset_stage u_engine_rst (
+    .clk       (clk),
+    .rst_early (port_rst_early),
+    .test_mode (test_mode),
+    .rst       (engine_core_rst)
+  );
+
   hqs_reset_sync u_axi_rst_sync (
     .clk       (clk),
     .rst_n     (axi_aresetn),
@@ -225,7 +271,7 @@ module rotondo_hqs (
   // doorbell intake
   hqs_doorbell_intake u_intake (
     .clk               (clk),
-    .core_rst          (core_rst),
+    .core_rst          (intake_core_rst),
     .port_rst          (port_rst),
     .scan_en           (scan_en),
     .db_valid          (db_valid),
@@ -270,7 +316,7 @@ module rotondo_hqs (
   // The engine holds its request fields until the response, so they reach the banks without a copy.
   hqs_doorbell_bank u_bank_0 (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (bank_core_rst[0]),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[0]),
     .db_addr        (bank_db_addr),
@@ -303,7 +349,7 @@ module rotondo_hqs (
 
   hqs_doorbell_bank u_bank_1 (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (bank_core_rst[1]),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[1]),
     .db_addr        (bank_db_addr),
@@ -336,7 +382,7 @@ module rotondo_hqs (
 
   hqs_doorbell_bank u_bank_2 (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (bank_core_rst[2]),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[2]),
     .db_addr        (bank_db_addr),
@@ -369,7 +415,7 @@ module rotondo_hqs (
 
   hqs_doorbell_bank u_bank_3 (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (bank_core_rst[3]),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[3]),
     .db_addr        (bank_db_addr),
@@ -402,7 +448,7 @@ module rotondo_hqs (
 
   hqs_doorbell_bank u_bank_4 (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (bank_core_rst[4]),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[4]),
     .db_addr        (bank_db_addr),
@@ -435,7 +481,7 @@ module rotondo_hqs (
 
   hqs_doorbell_bank u_bank_5 (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (bank_core_rst[5]),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[5]),
     .db_addr        (bank_db_addr),
@@ -468,7 +514,7 @@ module rotondo_hqs (
 
   hqs_doorbell_bank u_bank_6 (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (bank_core_rst[6]),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[6]),
     .db_addr        (bank_db_addr),
@@ -501,7 +547,7 @@ module rotondo_hqs (
 
   hqs_doorbell_bank u_bank_7 (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (bank_core_rst[7]),
     .scan_en        (scan_en),
     .db_valid       (bank_db_valid[7]),
     .db_addr        (bank_db_addr),
@@ -545,7 +591,7 @@ module rotondo_hqs (
       .SLOT (slot)
     ) u_slot (
       .clk            (clk),
-      .core_rst       (core_rst),
+      .core_rst       (slot_core_rst[slot]),
       .scan_en        (scan_en),
       .quantum_on     (quantum_on),
       .quantum_tick   (quantum_tick),
@@ -596,7 +642,7 @@ module rotondo_hqs (
   // dispatch pick
   hqs_dispatch_pick u_pick (
     .clk              (clk),
-    .core_rst         (core_rst),
+    .core_rst         (pick_core_rst),
     .port_rst         (port_rst),
     .scan_en          (scan_en),
     .epoch            (epoch),
@@ -657,7 +703,7 @@ module rotondo_hqs (
   hqs_map_engine u_engine (
     .clk                (clk),
     .scan_en            (scan_en),
-    .core_rst           (core_rst),
+    .core_rst           (engine_core_rst),
     .port_rst           (port_rst),
     .axi_rst            (axi_rst),
     .clear_active       (clear_active),
