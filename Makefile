@@ -23,7 +23,7 @@ early: $(GLOBAL_PLACE_ODB)
 	  --out build/signoff/$(REVISION)-early
 
 global-place-check: $(GLOBAL_PLACE_ODB)
-	CHECK_DB=$(GLOBAL_PLACE_ODB) NETLIST_DB=$(FLOORPLAN_ODB) $(RUN_OPENROAD) scripts/floorplan_check.tcl \
+	CHECK_STAGE=global CHECK_DB=$(GLOBAL_PLACE_ODB) NETLIST_DB=$(FLOORPLAN_ODB) $(RUN_OPENROAD) scripts/floorplan_check.tcl \
 	  > $(BUILD_DIR)/reports/global_place_check.txt; \
 	  status=$$?; cat $(BUILD_DIR)/reports/global_place_check.txt; exit $$status
 

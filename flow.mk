@@ -1,0 +1,100 @@
+# Build stages through placement, for REVISION=base (default) or final
+
+REVISION ?= base
+NUM_CORES := 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_DIR ?= rtl
+BUILD_DIR ?= build/$(REVISION)
+OPENROAD ?= openroad
+
+# Outline, 6:1, fixed at RTL freeze
+# The planned 384 x 64 um assumed 7,500 um2 of cells after scan. The 48-slot netlist measures about
+# 14,400 um2, which this outline holds at 50%.
+DIE_WIDTH ?= 486
+DIE_HEIGHT ?= 81
+
+export REVISION NUM_CORES FLOW_HOME PLATFORM_DIR BUILD_DIR DIE_WIDTH DIE_HEIGHT
+
+ifeq ($(filter base final,$(REVISION)),)
+  $(error REVISION must be base or final)
+endif
+REVISION_DEFINES_base :=
+REVISION_DEFINES_final := -DHQS_FINAL
+REVISION_DEFINES := $(REVISION_DEFINES_$(REVISION))
+
+# The platform's list plus DFFHQx4, which has no scan twin
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+ORFS_WORK = $(abspath $(BUILD_DIR)/synth/orfs)
+ORFS_NETLIST = $(ORFS_WORK)/results/asap7/rotondo_hqs/base/1_2_yosys.v
+RUN_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
+TIME = /usr/bin/time -f 'elapsed %e s, peak %M kB'
+
+SYNTH_NETLIST = $(BUILD_DIR)/synth/1_synth.v
+FLOORPLAN_ODB = $(BUILD_DIR)/floorplan/2_floorplan.odb
+GLOBAL_PLACE_ODB = $(BUILD_DIR)/place/3_1_global_place.odb
+PLACED_ODB = $(BUILD_DIR)/place/3_place.odb
+
+.PHONY: synth floorplan global_place place region-density floorplan-check FORCE
+FORCE:
+
+# A stage reruns only when the hash of its inputs and settings changes.
+define input_hash
+	@mkdir -p $(@D) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(BUILD_DIR)/synth/inputs.sha256: FORCE
+	$(call input_hash,$(RTL_FILES) flow/config.mk,$(REVISION) $(REVISION_DEFINES) $(SYNTH_DONT_USE) $(NUM_CORES))
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
+	rm -rf $(ORFS_WORK)
+	$(TIME) $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) REVISION_DEFINES="$(REVISION_DEFINES)" \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(ORFS_NETLIST) > $(BUILD_DIR)/logs/1_synth.log 2>&1
+	cp $(ORFS_NETLIST) $@
+	cp $(ORFS_WORK)/reports/asap7/rotondo_hqs/base/synth_stat.txt $(BUILD_DIR)/reports/1_synth_stat.txt
+
+# Floorplan: outline, macros, pins, taps, grid, scan swap
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libs.tcl flow/settings.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+floorplan: $(FLOORPLAN_ODB)
+
+$(BUILD_DIR)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call input_hash,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(DIE_WIDTH) $(DIE_HEIGHT) $(NUM_CORES))
+
+$(FLOORPLAN_ODB): $(BUILD_DIR)/floorplan/inputs.sha256
+	$(TIME) $(RUN_OPENROAD) flow/floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1
+
+# Global placement
+global_place: $(GLOBAL_PLACE_ODB)
+
+$(BUILD_DIR)/place/global_place.sha256: $(FLOORPLAN_ODB) FORCE
+	$(call input_hash,$(FLOORPLAN_ODB) flow/global_place.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(NUM_CORES))
+
+$(GLOBAL_PLACE_ODB): $(BUILD_DIR)/place/global_place.sha256
+	$(TIME) $(RUN_OPENROAD) flow/global_place.tcl > $(BUILD_DIR)/logs/3_1_global_place.log 2>&1
+
+# Repair at both corners and detailed placement
+place: $(PLACED_ODB)
+
+$(BUILD_DIR)/place/place.sha256: $(GLOBAL_PLACE_ODB) FORCE
+	$(call input_hash,$(GLOBAL_PLACE_ODB) flow/place.tcl flow/scan_enable_tree.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(NUM_CORES))
+
+$(PLACED_ODB): $(BUILD_DIR)/place/place.sha256
+	$(TIME) $(RUN_OPENROAD) flow/place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
+
+# Checks and reports on the placed database
+region-density: $(PLACED_ODB)
+	CHECK_DB=$(PLACED_ODB) $(RUN_OPENROAD) flow/region_density.tcl > $(BUILD_DIR)/reports/region_density.txt; \
+	  status=$$?; cat $(BUILD_DIR)/reports/region_density.txt; exit $$status
+
+floorplan-check: $(PLACED_ODB)
+	CHECK_DB=$(PLACED_ODB) NETLIST_DB=$(FLOORPLAN_ODB) $(RUN_OPENROAD) scripts/floorplan_check.tcl > $(BUILD_DIR)/reports/floorplan_check.txt; \
+	  status=$$?; cat $(BUILD_DIR)/reports/floorplan_check.txt; exit $$status

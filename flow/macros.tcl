@@ -1,0 +1,106 @@
+# Macro row, halos and pin-face blockages
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Find the SRAMs by master and name
+set banks [dict create]
+set staging {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 {
+      if {![regexp {u_bank_?\\?\[?([0-7])} $name -> number]} {
+        error "bank SRAM $name has no bank number in its name"
+      }
+      dict set banks $number $inst
+    }
+    fakeram7_64x256 {
+      if {[string match *desc_lo* $name]} {
+        set desc_lo $inst
+      } elseif {[string match *desc_hi* $name]} {
+        set desc_hi $inst
+      } else {
+        error "descriptor SRAM $name is neither desc_lo nor desc_hi"
+      }
+    }
+    fakeregfile_128x64 {
+      lappend staging $inst
+    }
+  }
+}
+if {[dict size $banks] != 8 || [llength $staging] != 2 || ![info exists desc_lo] || ![info exists desc_hi]} {
+  error "expected 8 bank SRAMs, desc_lo, desc_hi and 2 staging SRAMs"
+}
+set staging [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $staging]
+
+# Row plan, west to east
+# Every SRAM has its pins on its west edge, so R0 faces west and MY faces east. Pairs stand back to back
+# with their pins outward, and the descriptor SRAMs face the staging pair.
+set row_plan [list \
+  north [list [dict get $banks 0] R0 [dict get $banks 1] MY] \
+  north [list [dict get $banks 2] R0 [dict get $banks 3] MY] \
+  south [list $desc_lo MY] \
+  north [list [lindex $staging 0] R0 [lindex $staging 1] MY] \
+  south [list $desc_hi R0] \
+  north [list [dict get $banks 4] R0 [dict get $banks 5] MY] \
+  north [list [dict get $banks 6] R0 [dict get $banks 7] MY]]
+
+set channel_width 19.0
+set macro_width 0.0
+foreach {side group} $row_plan {
+  foreach {inst orient} $group {
+    set macro_width [expr {$macro_width + double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+}
+set channels [expr {[llength $row_plan] / 2 - 1}]
+set end_width [expr {($core_right - $core_left - $macro_width - $channels * $channel_width) / 2}]
+if {$end_width < 10} {
+  error "the macro row leaves only $end_width um at each end"
+}
+puts "macro row: [format %.2f $macro_width] um of SRAM, $channels channels of $channel_width um, ends of [format %.2f $end_width] um"
+
+# Each group starts on a placement site, and its members abut.
+set x [expr {$core_left + $end_width}]
+foreach {side group} $row_plan {
+  set x [expr {$core_left + round(($x - $core_left) / 0.054) * 0.054}]
+  foreach {inst orient} $group {
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set y [expr {$side eq "north" ? $core_top - $height : $core_bottom}]
+    place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] \
+      -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+  }
+  set x [expr {$x + $channel_width}]
+}
+
+# Halos
+# Rows stop 1.08 um short of every SRAM, where tapcell cuts them.
+set macro_halo 1.08
+
+# Pin-face blockages
+# Each SRAM face that carries pins gets a soft 3 um strip that global placement leaves empty, so the
+# pins escape on M4 and the hold buffers that the SRAM inputs need at every corner can legalize there.
+# A partial blockage would not serve: the detailed placer treats it as hard and rejects the taps in it.
+set face_depth 3.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x1 [expr {[$box xMin] - round(($macro_halo + $face_depth) * $dbu)}]
+    set x2 [expr {[$box xMin] - round($macro_halo * $dbu)}]
+  } else {
+    set x1 [expr {[$box xMax] + round($macro_halo * $dbu)}]
+    set x2 [expr {[$box xMax] + round(($macro_halo + $face_depth) * $dbu)}]
+  }
+  set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+  $blockage setSoft
+}
