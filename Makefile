@@ -4,7 +4,7 @@ CONFIG   := signoff/rotondo_hqs.toml
 SIGNOFF  ?= signoff
 BUILD    := build/$(REVISION)
 
-.PHONY: all ci bench early global-place-check signoff model clean
+.PHONY: all ci bench early global-place-check signoff model clean layout-picture
 
 all: place
 
@@ -33,3 +33,9 @@ signoff: place
 
 clean:
 	rm -rf $(BUILD)
+
+# The layout picture in runs/, drawn from the placed database
+layout-picture: $(PLACED_ODB)
+	echo "read_db $(PLACED_ODB); write_def $(BUILD_DIR)/place/3_place.def" > $(BUILD_DIR)/place/write_def.tcl
+	$(RUN_OPENROAD) $(BUILD_DIR)/place/write_def.tcl > $(BUILD_DIR)/logs/write_def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/place/3_place.def runs/layout_placed.png
