@@ -420,3 +420,53 @@ configuration packets, the request and output registers, dispatcher
 back-pressure and the descriptor SRAMs. The message model gives each queue its
 own bank. ``make model-faults`` puts each of eleven faults back into a copy of a
 model and expects its error.
+
+Sizes, floorplan and margins
+----------------------------
+
+.. list-table:: Main sizes (base revision, 48 slots)
+   :header-rows: 1
+
+   * - item
+     - figure
+     - source
+   * - cells at synthesis
+     - 104,084, of which 14,005 flops
+     - run r05
+   * - standard-cell area after scan
+     - 14,610 um2
+     - floorplan check, run r05
+   * - macro area (LEF)
+     - 9,292 um2: 8 x 16.72 x 42.00, 2 x 33.25 x 46.80, 2 x 8.36 x 33.60
+     - kit LEFs
+   * - core outside the macros at 50%
+     - 29,220 um2
+     - derived
+   * - trial outline
+     - 486 x 81 um die, core 1.08 um inside it, 6:1
+     - ``flow.mk``
+   * - pins
+     - north 611 (doorbells 66, configuration 134, AXI4 411), south 163,
+       west 38
+     - floorplan check
+
+The plan's outline of 384 x 64 um assumed 7,500 um2 of cells. The netlist has
+about twice that, so the trial outline is sized for 50% from the measured
+netlist and stays a variable of the flow until RTL freeze.
+
+The macros lie in one row along the strip, west to east: bank pairs 0-1 and
+2-3 flush north, ``desc_lo`` flush south, the staging pair flush north,
+``desc_hi`` flush south, bank pairs 4-5 and 6-7 flush north. Each pair is back
+to back with its pins outward, macros are only flipped (R0, MY), and the
+channels between groups are about 19 um wide. The ends are about 76 um each.
+The doorbell, configuration and AXI4 pins sit on the north edge over the
+centre, the dispatch and return pins on the south edge under the staging pair,
+and the clocks, resets and test pins on the west edge with ``clk`` first.
+
+Port budgets count from the mean clock arrival. For a doorbell input, 1,111 ps
+less the outside's 400 ps, 33 ps of uncertainty, about 25 ps of setup and the
+5% derate leaves about 600 ps from the pin to its register, which crosses at
+most half the strip's height and a port buffer. The grant loop must keep
+80 ps of setup slack in the base revision for the deadline level of the final
+revision. The static drop budget is 3% of 0.7 V, 21 mV per rail at TT, with
+the twelve SRAMs at 23.4 mW together (8 x 2.0, 2 x 2.5 and 2 x 1.2 mW).
