@@ -116,11 +116,12 @@ var
   db_ready: boolean;
   port: doorbell_t;
 
-  -- banks, table and buses
+  -- banks, table, buses and the slot regions' copies of the buses
   banks: array [bank_t] of bank_record_t;
   table: array [queue_t] of table_word_t;
   unmapped_work: array [queue_t] of boolean;
   buses: array [bus_t] of update_t;
+  relays: array [bus_t] of update_t;
 
   -- slots and pick
   slots: array [slot_t] of slot_record_t;
@@ -186,7 +187,8 @@ function drained(q: queue_t): boolean;
 begin
   return !fifo_holds(q)
     & !(banks[bank_of[q]].result.valid & banks[bank_of[q]].result.queue = q)
-    & forall k: bus_t do !(buses[k].valid & buses[k].queue = q) endforall;
+    & forall k: bus_t do !(buses[k].valid & buses[k].queue = q) endforall
+    & forall k: bus_t do !(relays[k].valid & relays[k].queue = q) endforall;
 end;
 
 function doorbells_in_flight(q: queue_t): boolean;
@@ -240,6 +242,9 @@ begin
   for k: bus_t do
     if buses[k].valid & buses[k].queue = q then
       buses[k].write := shifted(buses[k].write, offset);
+    endif;
+    if relays[k].valid & relays[k].queue = q then
+      relays[k].write := shifted(relays[k].write, offset);
     endif;
   endfor;
   for s: slot_t do
@@ -314,6 +319,7 @@ begin
   endfor;
   for k: bus_t do
     clear_update(buses[k]);
+    clear_update(relays[k]);
   endfor;
   for s: slot_t do
     clear_slot(s);
@@ -358,6 +364,7 @@ var pre_port: doorbell_t;
 var pre_banks: array [bank_t] of bank_record_t;
 var pre_table: array [queue_t] of table_word_t;
 var pre_buses: array [bus_t] of update_t;
+var pre_relays: array [bus_t] of update_t;
 var pre_slots: array [slot_t] of slot_record_t;
 var pre_flags: array [slot_t] of report_record_t;
 var pre_grant: grant_t;
@@ -384,6 +391,7 @@ begin
   pre_banks := banks;
   pre_table := table;
   pre_buses := buses;
+  pre_relays := relays;
   pre_slots := slots;
   pre_flags := flags;
   pre_grant := grant;
@@ -433,16 +441,18 @@ begin
     next_dispatch[q] := increment(next_dispatch[q]);
   endif;
 
-  -- slots take the update buses
+  -- slots take their region's copy of the update buses, which copies the
+  -- buses on every edge
   for k: bus_t do
-    if pre_buses[k].valid then
-      s := pre_buses[k].slot;
+    if pre_relays[k].valid then
+      s := pre_relays[k].slot;
       touched[s] := true;
-      assert pre_slots[s].state = SLOT_ACTIVE & pre_slots[s].queue = pre_buses[k].queue
+      assert pre_slots[s].state = SLOT_ACTIVE & pre_slots[s].queue = pre_relays[k].queue
              "update reaches a slot that does not hold its queue";
-      slots[s].write := later_of(slots[s].write, pre_buses[k].write);
+      slots[s].write := later_of(slots[s].write, pre_relays[k].write);
     endif;
   endfor;
+  relays := pre_buses;
 
   -- pick: flags and grants are each one cycle away from the slots
   for t: slot_t do
@@ -649,7 +659,8 @@ begin
     if !(exists i: fifo_position_t do
            i < pre_banks[b].count & pre_banks[b].fifo[i].queue = q endexists)
        & !(pre_banks[b].result.valid & pre_banks[b].result.queue = q)
-       & forall k: bus_t do !(pre_buses[k].valid & pre_buses[k].queue = q) endforall then
+       & forall k: bus_t do !(pre_buses[k].valid & pre_buses[k].queue = q) endforall
+       & forall k: bus_t do !(pre_relays[k].valid & pre_relays[k].queue = q) endforall then
       engine.state := SAVE_RETURNS;
     endif;
 

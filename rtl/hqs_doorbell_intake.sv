@@ -92,14 +92,20 @@ module hqs_doorbell_intake
   logic [NUM_BANKS-1:0]                            res_pop;
   logic [NUM_BANKS-1:0]                            res_keep;
 
-  logic [NUM_BANKS-1:0]                            cand_valid;
+  logic [NUM_BANKS-1:0]                            held;
+  logic [NUM_BANKS-1:0]                            fresh;
   logic [NUM_BANKS-1:0][SLOT_W-1:0]                cand_slot;
   logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0]          cand_addr;
   logic [NUM_BANKS-1:0][INDEX_W-1:0]               cand_windex;
-  logic [NUM_BANKS-1:0][AGE_W-1:0]                 cand_age;
+  logic [NUM_BANKS-1:0][AGE_W-1:0]                 held_age;
   logic [NUM_BANKS-1:0]                            older [NUM_BANKS];
-  logic [NUM_BANKS-1:0]                            ahead_one;
-  logic [NUM_BANKS-1:0]                            ahead_two;
+  logic [NUM_BANKS-1:0]                            held_one;
+  logic [NUM_BANKS-1:0]                            held_two;
+  logic                                            held_any;
+  logic                                            held_pair;
+  logic [NUM_BANKS-1:0]                            fresh_one;
+  logic [NUM_BANKS-1:0]                            fresh_two;
+  logic [NUM_BANKS*(NUM_BANKS-1)/2-1:0]            fresh_pairs;
   logic [NUM_BANKS-1:0]                            grant_0;
   logic [NUM_BANKS-1:0]                            grant_1;
   logic [NUM_BANKS-1:0]                            bus_0;
@@ -118,6 +124,8 @@ module hqs_doorbell_intake
   logic [WORD_W-1:0]                               answer_row;
   logic                                            answer_clk;
 
+  logic [1:0]                                      region_valid;
+  logic [1:0][SLOT_W-1:0]                          region_slot;
   logic                                            drain_hit;
   logic                                            drain_local;
 
@@ -252,20 +260,21 @@ module hqs_doorbell_intake
   end
 
   // candidates, one a bank
+  // A bank's candidate is the head of its result registers if it has one, else the result arriving from
+  // its SRAM, which is known to be mapped only late in the cycle.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (bank_res_count[bank] != '0) begin
-        cand_valid[bank]  = 1'b1;
+      held[bank]     = bank_res_count[bank] != '0;
+      fresh[bank]    = !held[bank] && arrive[bank];
+      held_age[bank] = now - res_stamp[bank];
+      if (held[bank]) begin
         cand_slot[bank]   = res_slot[bank];
         cand_addr[bank]   = res_addr[bank];
         cand_windex[bank] = res_windex[bank];
-        cand_age[bank]    = now - res_stamp[bank];
       end else begin
-        cand_valid[bank]  = arrive[bank];
         cand_slot[bank]   = arrive_slot[bank];
         cand_addr[bank]   = arrive_addr[bank];
         cand_windex[bank] = arrive_windex[bank];
-        cand_age[bank]    = '0;
       end
     end
   end
@@ -273,26 +282,49 @@ module hqs_doorbell_intake
   // oldest first
   // A result's age is the number of cycles since it reached the intake, and results of one age go in
   // bank order. The globally oldest result always leaves, so none waits more than 15 cycles, and the
-  // 4-bit ages never wrap.
+  // 4-bit ages never wrap. A held result is at least a cycle old, so it goes ahead of every arriving
+  // one. The order among held results comes from registers alone, and the late mapped bits of the
+  // arriving results only count the arrivals of lower banks, as flat AND-OR terms.
   always_comb begin
     for (int row = 0; row < NUM_BANKS; row++) begin
       older[row][row] = 1'b0;
       for (int col = row + 1; col < NUM_BANKS; col++) begin
-        older[row][col] = cand_age[row] >= cand_age[col];
+        older[row][col] = held_age[row] >= held_age[col];
         older[col][row] = !older[row][col];
       end
     end
+    held_any  = 1'b0;
+    held_pair = 1'b0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      ahead_one[bank] = 1'b0;
-      ahead_two[bank] = 1'b0;
+      held_pair = held_pair || (held_any && held[bank]);
+      held_any  = held_any || held[bank];
+      held_one[bank] = 1'b0;
+      held_two[bank] = 1'b0;
       for (int other = 0; other < NUM_BANKS; other++) begin
-        if (cand_valid[other] && older[other][bank]) begin
-          ahead_two[bank] = ahead_one[bank];
-          ahead_one[bank] = 1'b1;
+        if (held[other] && older[other][bank]) begin
+          held_two[bank] = held_one[bank];
+          held_one[bank] = 1'b1;
         end
       end
-      grant_0[bank] = cand_valid[bank] && !ahead_one[bank];
-      grant_1[bank] = cand_valid[bank] && ahead_one[bank] && !ahead_two[bank];
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      fresh_pairs = '0;
+      for (int high = 1; high < bank; high++) begin
+        for (int low = 0; low < high; low++) begin
+          fresh_pairs[high * (high - 1) / 2 + low] = fresh[high] && fresh[low];
+        end
+      end
+      fresh_one[bank] = (fresh & ((NUM_BANKS'(1) << bank) - 1'b1)) != '0;
+      fresh_two[bank] = fresh_pairs != '0;
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (held[bank]) begin
+        grant_0[bank] = !held_one[bank];
+        grant_1[bank] = held_one[bank] && !held_two[bank];
+      end else begin
+        grant_0[bank] = fresh[bank] && !held_any && !fresh_one[bank];
+        grant_1[bank] = fresh[bank] && (held_any ? !held_pair && !fresh_one[bank] : fresh_one[bank] && !fresh_two[bank]);
+      end
     end
   end
 
@@ -396,11 +428,24 @@ module hqs_doorbell_intake
 
   assign tbl_rsp_word = {{(64 - WORD_W){1'b0}}, answer_q};
 
-  // drain query over the result registers and buses
+  // the regions' copies of the buses, a cycle behind them
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      region_valid <= '0;
+    end else begin
+      region_valid <= upd_valid;
+    end
+    region_slot <= upd_slot;
+  end
+
+  // drain query over the result registers, the buses and the regions' copies
   always_comb begin
     drain_hit = res_drain != '0;
     for (int bus = 0; bus < 2; bus++) begin
       if (upd_valid[bus] && upd_slot[bus] == drain_slot) begin
+        drain_hit = 1'b1;
+      end
+      if (region_valid[bus] && region_slot[bus] == drain_slot) begin
         drain_hit = 1'b1;
       end
     end
@@ -442,18 +487,20 @@ module hqs_doorbell_intake
     end
   end
 
+  // The candidate leaves from the bank chosen on the last edge, so the rotation and the address
+  // select sit in different cycles.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       work_bank  <= '0;
       work_valid <= 1'b0;
     end else begin
       work_bank  <= work_next;
-      work_valid <= offer_valid[work_next];
+      work_valid <= offer_valid[work_bank];
     end
   end
 
   always_ff @(posedge clk) begin
-    work_queue <= queue_of(work_next, offer_addr[work_next]);
+    work_queue <= queue_of(work_bank, offer_addr[work_bank]);
   end
 
 endmodule

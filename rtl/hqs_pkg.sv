@@ -113,4 +113,8 @@ package hqs_pkg;
     return {addr, bank ^ addr[2:0] ^ addr[5:3]};
   endfunction
 
+  // slot regions, each with its own copy of the update buses and slot commands
+  localparam int REGION_SLOTS = 8;
+  localparam int NUM_REGIONS  = NUM_SLOTS / REGION_SLOTS;
+
 endpackage

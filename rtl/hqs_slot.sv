@@ -1,6 +1,7 @@
-// A slot holds the indices and quantum of the queue mapped into it. It takes the later write index from the
-// update buses, advances its dispatch index on a grant and reports min(windex - dindex, 3) to the pick,
-// computed from the values after the edge so the report and the indices move together. Returns arrive from
+// A slot holds the indices and quantum of the queue mapped into it. It takes the later write index from its
+// region's copy of the update buses, advances its dispatch index on a grant and reports min(windex - dindex, 3)
+// to the pick, computed from the values after the edge so the report and the indices move together. The region
+// has already matched the bus and command slot numbers, so each arrives here as one bit. Returns arrive from
 // the pick already extended to 32 bits, and the pick keeps the slot's priority.
 module hqs_slot
   import hqs_pkg::*;
@@ -13,9 +14,7 @@ module hqs_slot
   input  logic                             quantum_on,
   input  logic                             quantum_tick,
 
-  input  logic [1:0]                       upd_valid,
-  input  logic [1:0][SLOT_W-1:0]           upd_slot,
-  input  logic [1:0][QUEUE_W-1:0]          upd_queue,
+  input  logic [1:0]                       upd_here,
   input  logic [1:0][INDEX_W-1:0]          upd_windex,
 
   input  logic                             grant,
@@ -26,15 +25,13 @@ module hqs_slot
   input  logic [INDEX_W-1:0]               return_rindex,
   input  logic                             return_same,
 
-  input  logic                             load_valid,
-  input  logic [SLOT_W-1:0]                load_slot,
+  input  logic                             load_hit,
   input  logic [QUEUE_W-1:0]               load_queue,
   input  logic [INDEX_W-1:0]               load_windex,
   input  logic [INDEX_W-1:0]               load_rindex,
   input  logic [QUANTUM_W-1:0]             load_quantum,
   input  logic [2:0]                       load_ahead,
-  input  logic                             free_valid,
-  input  logic [SLOT_W-1:0]                free_slot,
+  input  logic                             free_hit,
 
   output logic                             mapped,
   output logic                             idle,
@@ -62,25 +59,16 @@ module hqs_slot
   logic                 expired_q;
 
   // engine commands
-  logic load_hit;
-  logic free_hit;
   logic stays_mapped;
 
-  assign load_hit = load_valid && load_slot == SLOT_ID;
-  assign free_hit = free_valid && free_slot == SLOT_ID;
   assign stays_mapped = mapped_q && !load_hit && !free_hit;
 
   // update buses
   // A bus result names a slot only while the table maps its queue there, and a save drains every result of
   // the victim's queue before the slot is freed, so the slot number alone identifies the queue. Each bank puts
   // at most one result a cycle on the buses and a queue lives in one bank, so at most one bus matches.
-  logic [1:0]         upd_here;
   logic [INDEX_W-1:0] bus_windex;
   logic [INDEX_W-1:0] windex_in;
-
-  for (genvar b = 0; b < 2; b++) begin : g_bus
-    assign upd_here[b] = upd_valid[b] && upd_slot[b] == SLOT_ID;
-  end
 
   // The sources of each field register never meet in one cycle, because a load only hits a free slot, which
   // has no bus result, grant, return or quantum count. So they are ORed under their own strobes, not muxed.
@@ -239,16 +227,13 @@ module hqs_slot
   assign rindex_n = ~rindex_q;
   assign quantum_n = ~quantum_q;
 
-  // never granted past the write index, never two sources of a field at once, never another queue's result
+  // never granted past the write index, never two sources of a field at once
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       assert (!grant || (mapped_q && ahead_q != 3'd0));
       assert (upd_here != 2'b11);
       assert (!load_hit || (!mapped_q && upd_here == 2'b00 && !grant));
       assert (!mapped_q || same_q == (rindex_q == dindex_q));
-      for (int b = 0; b < 2; b++) begin
-        assert (!(mapped_q && upd_here[b]) || upd_queue[b] == queue_q);
-      end
     end
   end
 

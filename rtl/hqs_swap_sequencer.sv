@@ -64,6 +64,7 @@ module hqs_swap_sequencer
   output logic [INDEX_W-1:0]           load_rindex,
   output logic [PRIO_W-1:0]            load_priority,
   output logic [QUANTUM_W-1:0]         load_quantum,
+  output logic [2:0]                   load_ahead,
   output logic                         free_valid,
   output logic [SLOT_W-1:0]            free_slot,
   output logic [SLOT_W-1:0]            sel_slot,
@@ -226,9 +227,16 @@ module hqs_swap_sequencer
   assign sel_slot      = job_slot;
   assign drain_slot    = job_slot;
 
-  always_comb begin
-    stop = '0;
-    stop[job_slot] = stop_on;
+  // The stop leaves as one registered bit a slot, so the pick's eligibility sees no slot number decode. It
+  // reaches the pick a cycle after stop_on, well inside the SELECT_CYCLES wait before quiet is read.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      stop <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        stop[s] <= stop_on && job_slot == SLOT_W'(s);
+      end
+    end
   end
 
   // table requests
@@ -326,6 +334,23 @@ module hqs_swap_sequencer
     load_rindex   <= desc_rindex;
     load_quantum  <= (desc_quantum == '0) ? quantum_reload : desc_quantum;
     load_priority <= desc_priority;
+  end
+
+  // pending packets of the loaded slot, min(windex - rindex, 4)
+  // Worked out a cycle after the fields, which are ready at least three cycles before the load.
+  logic [INDEX_W-1:0] load_distance;
+
+  assign load_distance = load_windex - load_rindex;
+
+  always_ff @(posedge clk) begin
+    load_ahead <= (load_distance[INDEX_W-1:2] != '0) ? 3'd4 : {1'b0, load_distance[1:0]};
+  end
+
+  // the fields have settled by the load
+  always_ff @(posedge clk) begin
+    if (!core_rst && load_valid) begin
+      assert (load_ahead == ((load_distance[INDEX_W-1:2] != '0) ? 3'd4 : {1'b0, load_distance[1:0]}));
+    end
   end
 
   // descriptor base

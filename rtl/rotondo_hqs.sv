@@ -144,7 +144,6 @@ module rotondo_hqs (
   // slot state
   logic                                   quantum_on;
   logic                                   quantum_tick;
-  logic [INDEX_W-1:0]                     load_distance;
   logic [2:0]                             load_ahead;
   logic [NUM_SLOTS-1:0]                   slot_mapped;
   logic [NUM_SLOTS-1:0]                   slot_idle;
@@ -578,13 +577,83 @@ module rotondo_hqs (
     .work_addr      (bank_work_addr[7])
   );
 
+  // slot regions
+  // Each region of REGION_SLOTS neighbouring slots gets its own registered copy of the update buses and of
+  // the engine's load and free commands, with the slot numbers already matched. This is the doorbell path's
+  // spare stage: the broadcasts cross the strip once to each region, and every slot starts from a register
+  // beside it. The drain query also covers the bus copies held here.
+  logic [NUM_SLOTS-1:0][1:0]                slot_upd_here;
+  logic [NUM_SLOTS-1:0]                     slot_load_hit;
+  logic [NUM_SLOTS-1:0]                     slot_free_hit;
+  logic [NUM_REGIONS-1:0][1:0][INDEX_W-1:0] region_windex;
+  logic [NUM_REGIONS-1:0][QUEUE_W-1:0]      region_load_queue;
+  logic [NUM_REGIONS-1:0][INDEX_W-1:0]      region_load_windex;
+  logic [NUM_REGIONS-1:0][INDEX_W-1:0]      region_load_rindex;
+  logic [NUM_REGIONS-1:0][QUANTUM_W-1:0]    region_load_quantum;
+  logic [NUM_REGIONS-1:0][2:0]              region_load_ahead;
+
+  for (genvar region = 0; region < NUM_REGIONS; region++) begin : g_region
+    localparam int FIRST = region * REGION_SLOTS;
+
+    for (genvar bus = 0; bus < 2; bus++) begin : g_bus
+      logic               bus_clk;
+      logic [INDEX_W-1:0] windex;
+
+      hqs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (upd_valid[bus]),
+        .test_enable (scan_en),
+        .gated_clk   (bus_clk)
+      );
+
+      always_ff @(posedge bus_clk) begin
+        windex <= upd_windex[bus];
+      end
+
+      assign region_windex[region][bus] = windex;
+    end
+
+    logic load_clk;
+
+    hqs_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (load_valid),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      region_load_queue[region]   <= load_queue;
+      region_load_windex[region]  <= load_windex;
+      region_load_rindex[region]  <= load_rindex;
+      region_load_quantum[region] <= load_quantum;
+      region_load_ahead[region]   <= load_ahead;
+    end
+
+    // The region's control bits take the reset copy of its first slot.
+    for (genvar member = 0; member < REGION_SLOTS; member++) begin : g_member
+      localparam int SLOT = FIRST + member;
+
+      always_ff @(posedge clk) begin
+        if (slot_core_rst[FIRST]) begin
+          slot_upd_here[SLOT] <= '0;
+          slot_load_hit[SLOT] <= 1'b0;
+          slot_free_hit[SLOT] <= 1'b0;
+        end else begin
+          for (int bus = 0; bus < 2; bus++) begin
+            slot_upd_here[SLOT][bus] <= upd_valid[bus] && upd_slot[bus] == SLOT_W'(SLOT);
+          end
+          slot_load_hit[SLOT] <= load_valid && load_slot == SLOT_W'(SLOT);
+          slot_free_hit[SLOT] <= free_valid && free_slot == SLOT_W'(SLOT);
+        end
+      end
+    end
+  end
+
   // slots
-  // The quantum switch and the pending count of a newly loaded slot are the same for every slot, so they are
-  // worked out once here.
+  // The quantum switch is the same for every slot, so it is worked out once here.
   assign quantum_on = quantum_reload != '0;
   assign quantum_tick = tick && quantum_on;
-  assign load_distance = load_windex - load_rindex;
-  assign load_ahead = (load_distance[INDEX_W-1:2] != '0) ? 3'd4 : {1'b0, load_distance[1:0]};
 
   for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
     hqs_slot #(
@@ -595,25 +664,21 @@ module rotondo_hqs (
       .scan_en        (scan_en),
       .quantum_on     (quantum_on),
       .quantum_tick   (quantum_tick),
-      .upd_valid      (upd_valid),
-      .upd_slot       (upd_slot),
-      .upd_queue      (upd_queue),
-      .upd_windex     (upd_windex),
+      .upd_here       (slot_upd_here[slot]),
+      .upd_windex     (region_windex[slot / REGION_SLOTS]),
       .grant          (grant[slot]),
       .pending        (slot_pending[slot]),
       .return_valid   (return_valid),
       .return_slot    (return_slot),
       .return_rindex  (return_rindex),
       .return_same    (return_same),
-      .load_valid     (load_valid),
-      .load_slot      (load_slot),
-      .load_queue     (load_queue),
-      .load_windex    (load_windex),
-      .load_rindex    (load_rindex),
-      .load_quantum   (load_quantum),
-      .load_ahead     (load_ahead),
-      .free_valid     (free_valid),
-      .free_slot      (free_slot),
+      .load_hit       (slot_load_hit[slot]),
+      .load_queue     (region_load_queue[slot / REGION_SLOTS]),
+      .load_windex    (region_load_windex[slot / REGION_SLOTS]),
+      .load_rindex    (region_load_rindex[slot / REGION_SLOTS]),
+      .load_quantum   (region_load_quantum[slot / REGION_SLOTS]),
+      .load_ahead     (region_load_ahead[slot / REGION_SLOTS]),
+      .free_hit       (slot_free_hit[slot]),
       .mapped         (slot_mapped[slot]),
       .idle           (slot_idle[slot]),
       .expired        (slot_expired[slot]),
@@ -771,6 +836,7 @@ module rotondo_hqs (
     .load_rindex        (load_rindex),
     .load_priority      (load_priority),
     .load_quantum       (load_quantum),
+    .load_ahead         (load_ahead),
     .free_valid         (free_valid),
     .free_slot          (free_slot),
     .sel_slot           (sel_slot),
@@ -791,6 +857,17 @@ module rotondo_hqs (
     .desc_req_wdata     (desc_req_wdata),
     .desc_rdata         (desc_rdata)
   );
+
+  // a bus result always carries the queue of the mapped slot it names
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      for (int bus = 0; bus < 2; bus++) begin
+        if (upd_valid[bus] && int'(upd_slot[bus]) < NUM_SLOTS && slot_mapped[upd_slot[bus]]) begin
+          assert (upd_queue[bus] == ~slot_queue_n[upd_slot[bus]]);
+        end
+      end
+    end
+  end
 
   // scan chains
   // The chains are stitched after placement, which rewires these outputs.
