@@ -31,6 +31,11 @@ Units
    * - slot state
      - ``hqs_slot`` x ``NUM_SLOTS``
      - queue, write, dispatch and read index, priority, quantum count, state
+   * - slot regions
+     - ``rotondo_hqs`` (``g_region``)
+     - for each group of eight slots, a registered copy of the update buses
+       and of the engine's load and free commands, with the slot numbers
+       matched
    * - dispatch pick
      - ``hqs_dispatch_pick``
      - grant loop, grants in flight, stop acknowledge, descriptor SRAM read,
@@ -112,27 +117,33 @@ access catches up.
      - SRAM word decoded, arbitrated, in an update-bus register
      - centre
    * - 3
-     - the slot matches, writes its write index, updates its pending report
-     - each slot
+     - the bus copied into the slot region's register, slot number matched
+     - each slot region
    * - 4
+     - the slot writes its write index and updates its pending report
+     - each slot
+   * - 5
      - pending report in the pick's input register
      - centre
-   * - 5
+   * - 6
      - grant register
      - centre
-   * - 6
+   * - 7
      - slot advances its dispatch index and drives the old one back;
        descriptor SRAM takes the slot address
      - slot, centre
-   * - 7
+   * - 8
      - dispatch index and descriptor word in the request register
      - centre
-   * - 8
+   * - 9
      - packet address added, request in the output register (``disp_valid``)
      - south centre
 
-The plan raises ``disp_valid`` 8 cycles after the doorbell, against the
-required 9. The spare stage is kept for timing closure.
+``disp_valid`` rises 9 cycles after the doorbell, which is the required
+limit. The first plan had 8 and kept the ninth stage spare for timing
+closure. The first placement showed the bus broadcast to 48 slots up to
+240 um away as the slowest path, so that stage became the slot regions'
+copy of the buses (edge 3).
 
 Internal interfaces
 -------------------
@@ -147,13 +158,22 @@ Two buses, ``upd[0]`` and ``upd[1]``, each with ``valid``, ``slot``, ``queue``
 and ``windex``. Bus 0 carries the older result when both are valid. A result's
 age is the number of cycles since it came out of its bank's SRAM, and results
 of one age leave in bank order. The oldest result always leaves, so no result
-waits more than 15 cycles. A mapped slot whose slot number matches takes the
-later of its write index and the bus value. The queue is not compared: the
-table points a queue at a slot only while it is mapped, and the save drains
-every result of the victim's queue before the slot is freed, so a matching
-result always carries the slot's own queue (an assertion in the slot checks
-this in simulation). Both buses never match one slot in a cycle, because a
-queue lives in one bank and a bank puts out one result a cycle.
+waits more than 15 cycles. A result waiting in a bank's result register is
+always older than one arriving from an SRAM, so the arbitration orders the
+waiting results from registers alone and only counts the arrivals of lower
+banks from the late mapped bits.
+
+The slots are grouped into regions of ``REGION_SLOTS`` (8) neighbouring slot
+numbers, six for 48 slots, and the placer keeps each group together. Each
+region registers its own copy of both buses' write indices and, for each of
+its slots, one bit a bus that says the bus names that slot. A mapped slot whose
+bit is set takes the later of its write index and the bus value on the next
+edge, two edges after the bus register. The queue is not compared: the table
+points a queue at a slot only while it is mapped, and the save drains every
+result of the victim's queue before the slot is freed, so a matching result
+always carries the slot's own queue (an assertion at the top level checks
+this on the buses in simulation). Both buses never match one slot in a cycle,
+because a queue lives in one bank and a bank puts out one result a cycle.
 
 Table port (engine to banks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,8 +251,10 @@ Drain query (engine to intake and banks)
 
 The engine drives ``drain_slot``, the slot it is saving. ``drain_busy`` is
 high while a bank's SRAM read stage holds a doorbell whose word maps its queue
-to that slot, or a bank result register or an update-bus register holds a
-result for that slot. The table maps a queue to at most one slot and a slot to
+to that slot, or a bank result register, an update-bus register or a region's
+copy of the buses holds a result for that slot. The intake keeps the buses'
+valid bits and slot numbers for one more cycle, which is what the regions
+hold, and compares those too. The table maps a queue to at most one slot and a slot to
 at most one queue, and no result for a slot outlives its save, so a result for
 the slot is a result for the victim's queue. A read that finds the mapped bit
 already cleared writes to the table and is not waited for. ``drain_busy`` is
@@ -254,6 +276,9 @@ mapped for want of a victim keeps its place, and the next queue is offered once
 its bit clears. A rotating selector in the intake presents one of the banks'
 offers as ``work_valid`` and ``work_queue``, moving to the next bank with work
 when ``work_take`` is pulsed or every cycle that the current bank has none.
+The offer presented is that of the bank chosen on the previous edge, so the
+rotation and the address select sit in different cycles. A candidate that is
+a cycle old is as good, because the engine checks the table word first.
 The vector has no reset of its own. The table clear after reset writes every
 bit to zero along with the SRAM words, and no offer is made until it is done.
 
@@ -267,17 +292,23 @@ Slot control (engine to slots and pick)
    * - signal
      - meaning
    * - ``stop[s]``
-     - level from the engine; the pick grants slot *s* no more
+     - level from the engine, one register a slot, set and cleared on the
+       edge after the engine's own stop flag; the pick grants slot *s* no
+       more
    * - ``quiet[s]``
      - from the pick: ``stop[s]`` is seen and no grant of slot *s* is in flight
        (every grant has reached the slot's dispatch index)
    * - ``load_valid``, ``load_slot``, ``load_queue``, ``load_windex``,
-       ``load_rindex``, ``load_priority``, ``load_quantum``
-     - one cycle: the slot becomes mapped with dispatch and read index
-       ``load_rindex``; the pick clears its grants in flight and takes the
-       priority
+       ``load_rindex``, ``load_priority``, ``load_quantum``, ``load_ahead``
+     - one cycle: the pick takes the priority on the next edge, and the slot
+       becomes mapped with dispatch and read index ``load_rindex`` on the
+       second edge, through its region's copy. ``load_ahead`` is
+       min(``load_windex`` - ``load_rindex``, 4), registered in the engine a
+       cycle after the fields, which are ready at least three cycles before
+       ``load_valid``
    * - ``free_valid``, ``free_slot``
-     - one cycle: the slot becomes free and its stop clears
+     - one cycle: the slot becomes free on the second edge, through its
+       region's copy
    * - ``sel_slot``
      - the slot whose fields the engine reads
    * - ``sel_queue``, ``sel_windex``, ``sel_dindex``, ``sel_rindex``,
@@ -318,9 +349,13 @@ index equals the dispatch index. The slot's priority is held in the pick, which
 needs it every cycle. The pending count is ``windex - dindex`` saturated at 4
 and kept up to date as doorbells and grants arrive, so that the slot needs no
 32-bit subtraction on the update path. The slot reports ``min(count, 3)``,
-registered at edge 3 and again at the pick at edge 4. A grant at edge 5 advances the dispatch index at
-edge 6, and the slot drives the old dispatch index to the pick's request
-register. A return for the slot sets the read index to the value that the pick has
+registered at edge 4 and again at the pick at edge 5. A grant at edge 6
+advances the dispatch index at edge 7, and the slot drives the old dispatch
+index to the pick's request register.
+
+Every bus and engine input of a slot comes from its region's registers, so the
+slot's own logic starts from a register a few tens of micrometres away. Grants
+and returns come straight from the pick's registers, one grant bit a slot. A return for the slot sets the read index to the value that the pick has
 extended against the slot's dispatch index, and the pick also tells the slot
 whether that value equals the dispatch index.
 On a tick the quantum count decreases by one while it is not zero, the
@@ -381,12 +416,12 @@ before the map engine's RTL was written (``murphi/``, ``make model``). The
 message model covers the host, the table, the slots, the pick, the dispatcher's
 returns and the engine, and treats any message that a state does not expect as
 an error. The pipeline model steps the port register, two banks with their
-FIFOs and single-port SRAMs, the result registers, the update buses, the slots,
-the pick with its grants in flight and the engine's save order, cycle by cycle,
-with two queues and two slots. Both check that no doorbell is lost, that each
-queue's dispatched indices are consecutive and never reach the write index,
-that every update and return finds its slot, and that all work drains once the
-host stops.
+FIFOs and single-port SRAMs, the result registers, the update buses, the slot
+regions' copies of the buses, the slots, the pick with its grants in flight and
+the engine's save order, cycle by cycle, with two queues and two slots. Both
+check that no doorbell is lost, that each queue's dispatched indices are
+consecutive and never reach the write index, that every update and return
+finds its slot, and that all work drains once the host stops.
 
 .. list-table:: Counterexamples found and where the design answers them
    :header-rows: 1

@@ -661,8 +661,9 @@ module hqs_swap_sequencer
           end
         end
 
-        // The slot is loaded two cycles before the table marks the queue mapped,
-        // so that doorbells which find the queue mapped also find the slot ready.
+        // The slot is loaded before the table request that marks the queue
+        // mapped, so that doorbells which find the queue mapped also find the
+        // slot ready.
         S_RESTORE_COPY: begin
           if (mover_idle) begin
             load_valid <= 1'b1;
