@@ -73,6 +73,9 @@ module hqs_doorbell_intake
   logic                                            db_transfer;
   logic [BANK_W-1:0]                               db_bank;
   logic [NUM_BANKS-1:0][FIFO_COUNT_W:0]            bank_load;
+  logic [NUM_BANKS-1:0]                            bank_full;
+  logic [NUM_BANKS-1:0]                            bank_near;
+  logic [NUM_BANKS-1:0]                            bank_hit;
   logic                                            bank_room;
   logic [AGE_W-1:0]                                now;
 
@@ -131,6 +134,8 @@ module hqs_doorbell_intake
 
   logic [BANK_W-1:0]                               work_bank;
   logic [BANK_W-1:0]                               work_next;
+  logic [NUM_BANKS-1:0]                            work_pick;
+  logic [QUEUE_W-1:0]                              work_offer;
   logic [NUM_BANKS-1:0]                            offer_valid;
   logic [NUM_BANKS-1:0][TABLE_ADDR_W-1:0]          offer_addr;
 
@@ -154,17 +159,17 @@ module hqs_doorbell_intake
   end
 
   // ready: the FIFO, the port register, this transfer and the next must all fit
+  // The counts come from registers, so each bank's two limits are known before the doorbell's bank is.
   always_comb begin
-    bank_room = 1'b1;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_load[bank] = (FIFO_COUNT_W + 1)'(bank_fifo_count[bank])
-                      + (FIFO_COUNT_W + 1)'(bank_db_valid[bank])
-                      + (FIFO_COUNT_W + 1)'(db_transfer && db_bank == BANK_W'(bank));
-      if (bank_load[bank] > (FIFO_COUNT_W + 1)'(FIFO_DEPTH - 1)) begin
-        bank_room = 1'b0;
-      end
+      bank_load[bank] = (FIFO_COUNT_W + 1)'(bank_fifo_count[bank]) + (FIFO_COUNT_W + 1)'(bank_db_valid[bank]);
+      bank_full[bank] = bank_load[bank] > (FIFO_COUNT_W + 1)'(FIFO_DEPTH - 1);
+      bank_near[bank] = bank_load[bank] > (FIFO_COUNT_W + 1)'(FIFO_DEPTH - 2);
+      bank_hit[bank]  = db_transfer && db_bank == BANK_W'(bank);
     end
   end
+
+  assign bank_room = bank_full == '0 && (bank_near & bank_hit) == '0;
 
   always_ff @(posedge clk) begin
     if (port_rst) begin
@@ -209,7 +214,9 @@ module hqs_doorbell_intake
   // A map request that sets the mapped bit also sends the recorded write index to the buses, because the
   // slot was loaded from an earlier read of the word. It takes bus 0 straight away and the bank results
   // move down a bus. Only doorbells older than the mapping can have recorded it, so it is the oldest.
-  assign inject = tbl_answer && tbl_req_map_op && tbl_req_mapped && answer_word[TW_WVALID_BIT];
+  // Bus 0 is kept for it even when the word has no valid index, so that the arbitration does not wait
+  // for the SRAM word; the bus then stays empty for that cycle.
+  assign inject = tbl_answer && tbl_req_map_op && tbl_req_mapped;
 
   // result registers, a pair for each bank
   // Every arriving result is written into the free register behind the head, and it is kept only if it
@@ -337,7 +344,7 @@ module hqs_doorbell_intake
     if (core_rst) begin
       upd_valid <= '0;
     end else begin
-      upd_valid <= {|bus_1, inject || |bus_0};
+      upd_valid <= {|bus_1, (inject && answer_word[TW_WVALID_BIT]) || |bus_0};
     end
   end
 
@@ -488,19 +495,29 @@ module hqs_doorbell_intake
   end
 
   // The candidate leaves from the bank chosen on the last edge, so the rotation and the address
-  // select sit in different cycles.
+  // select sit in different cycles. The offer registers lie towards their banks, so the choice is also
+  // kept one-hot, one select bit beside each offer.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       work_bank  <= '0;
+      work_pick  <= NUM_BANKS'(1);
       work_valid <= 1'b0;
     end else begin
       work_bank  <= work_next;
-      work_valid <= offer_valid[work_bank];
+      work_pick  <= NUM_BANKS'(1) << work_next;
+      work_valid <= (work_pick & offer_valid) != '0;
+    end
+  end
+
+  always_comb begin
+    work_offer = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      work_offer |= {QUEUE_W{work_pick[bank]}} & queue_of(BANK_W'(bank), offer_addr[bank]);
     end
   end
 
   always_ff @(posedge clk) begin
-    work_queue <= queue_of(work_bank, offer_addr[work_bank]);
+    work_queue <= work_offer;
   end
 
 endmodule
