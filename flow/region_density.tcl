@@ -2,6 +2,11 @@
 # The ends lie outside the macro row, the flanks hold the bank pairs and their channels, and the centre,
 # from desc_lo to desc_hi, splits into a north band above the descriptor SRAMs and the rest below it.
 
+if {![info exists ::env(CHECK_DB)] || ![file isfile $::env(CHECK_DB)]} {
+  puts "region density: no database at [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : {(CHECK_DB not set)}}]"
+  puts "region density: FAIL"
+  exit 1
+}
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,7 +22,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $descriptors] != 2 || [llength $macros] != 12} {
-  error "expected 12 macros with two descriptor SRAMs"
+  puts "region density: [llength $macros] macros with [llength $descriptors] descriptor SRAMs, expected 12 with two"
+  puts "region density: FAIL"
+  exit 1
 }
 set row_west [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
 set row_east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
@@ -50,10 +57,17 @@ foreach {name box} $regions {
   dict set free $name [expr {$area / $dbu / $dbu}]
   dict set used $name 0.0
 }
+set unplaced 0
+set outside 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || ![$inst isPlaced]} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
   set box [$inst getBBox]
+  set counted 0
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach {name region} $regions {
@@ -63,8 +77,12 @@ foreach inst [$block getInsts] {
       if {[regexp {g_slot\\?\[(\d+)} [$inst getName] -> slot]} {
         dict incr slot_cells "$slot $name"
       }
+      set counted 1
       break
     }
+  }
+  if {!$counted} {
+    incr outside
   }
 }
 
@@ -81,9 +99,28 @@ dict for {slot pick} $best {
   dict incr slots [lindex $pick 0]
 }
 
-puts [format "%-13s %9s %9s %8s %8s %6s" region free_um2 cells_um2 density with_8% slots]
+# Limit
+# The final revision adds about 8% to the cells of every region (54% against the base's 50%), and
+# global placement spreads cells to a target density of 70%. A region above 70% with that 8% holds
+# more than the placer gives any region, so the final revision's cells would spill out of it, away
+# from the pick.
+set limit 70.0
+set misses 0
+puts "region density: $::env(CHECK_DB), limit $limit% with the final revision's 8%"
+puts [format "%-13s %9s %9s %8s %8s %6s %s" region free_um2 cells_um2 density with_8% slots result]
 foreach {name region} $regions {
   set density [expr {100.0 * [dict get $used $name] / max(1.0, [dict get $free $name])}]
-  puts [format "%-13s %9.0f %9.0f %7.1f%% %7.1f%% %6d" $name [dict get $free $name] [dict get $used $name] \
-    $density [expr {$density * 1.08}] [expr {[dict exists $slots $name] ? [dict get $slots $name] : 0}]]
+  set final [expr {$density * 1.08}]
+  set verdict [expr {$final <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict ne "PASS"} {
+    incr misses
+  }
+  puts [format "%-13s %9.0f %9.0f %7.1f%% %7.1f%% %6d %s" $name [dict get $free $name] [dict get $used $name] \
+    $density $final [expr {[dict exists $slots $name] ? [dict get $slots $name] : 0}] $verdict]
 }
+if {$unplaced || $outside} {
+  puts "region density: $unplaced cells unplaced, $outside placed outside every region"
+  incr misses
+}
+puts "region density: [expr {$misses ? {FAIL} : {PASS}}]"
+exit [expr {$misses ? 1 : 0}]
