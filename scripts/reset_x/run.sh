@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# Reset simulation in Icarus: scripts/reset_x/run.sh OUTPUT_DIR [RTL_DIR]
+# Reset simulation in Icarus: scripts/reset_x/run.sh OUTPUT_DIR [RTL_DIR [DEFINES]]
 set -u
 
 out_dir=${1:?output folder}
 rtl_dir=${2:-rtl}
+defines=${3:-}
 bench=scripts/reset_x/hqs_reset_x_tb.sv
 mkdir -p "$out_dir"
 compile_log=$out_dir/reset_x_compile.log
@@ -27,10 +28,10 @@ for file in $(ls "$rtl_dir"/*.sv | sort); do
 done
 models=(models/*.sv)
 [ -f "${models[0]}" ] || fail "no models in models/"
-echo "reset-x: Icarus $(iverilog -V 2>&1 | head -1 | awk '{print $4}') on ${#sources[@]} files of $rtl_dir and ${#models[@]} models"
+echo "reset-x: Icarus $(iverilog -V 2>&1 | head -1 | awk '{print $4}') on ${#sources[@]} files of $rtl_dir and ${#models[@]} models${defines:+, $defines}"
 
 # Build and run
-iverilog -g2012 -o "$out_dir/reset_x.vvp" -s hqs_reset_x_tb "$bench" "${sources[@]}" "${models[@]}" > "$compile_log" 2>&1 \
+iverilog -g2012 $defines -o "$out_dir/reset_x.vvp" -s hqs_reset_x_tb "$bench" "${sources[@]}" "${models[@]}" > "$compile_log" 2>&1 \
   || { grep -v 'sorry: constant selects' "$compile_log" | head -20; fail "iverilog could not build the simulation ($compile_log)"; }
 timeout 300 vvp -n "$out_dir/reset_x.vvp" > "$sim_log" 2>&1
 status=$?
