@@ -1,0 +1,155 @@
+Own checks
+==========
+
+Sign-off measures most of the targets, but four of them fall to short scripts
+of our own: a four-state reset simulation, the Vt mix, the utilization with the
+outline it implies, and the density of each floorplan region. Each prints what
+it checked with its figures, ends on a line with PASS or FAIL, and exits
+non-zero on a miss. A missing tool, file or database, a script error and a
+line that the script cannot read all count as a miss.
+
+``make own-checks`` runs all four on the database in ``CHECK_DB``, which
+defaults to the revision's final database (``build/$(REVISION)/final/final.odb``)
+and falls back to nothing. Each check also has its own target. Reports are kept
+in ``build/$(REVISION)/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - target
+     - script
+     - reads
+     - limit
+   * - ``reset-x``
+     - ``scripts/reset_x/``
+     - the RTL, the macro and clock gate models
+     - no control output unknown
+   * - ``vt-mix``
+     - ``scripts/vt_mix.tcl``
+     - ``CHECK_DB``
+     - SLVT at most 32% of cells
+   * - ``utilization``
+     - ``scripts/utilization.tcl``
+     - ``CHECK_DB``, ``REVISION``
+     - 50% (base) or 54% (final), within 2 points
+   * - ``own-region-density``
+     - ``flow/region_density.tcl``
+     - ``CHECK_DB``
+     - 70% per region with the final revision's 8%
+
+Reset simulation
+----------------
+
+We simulate the RTL in Icarus Verilog with every flop starting unknown, the way
+silicon powers up. All three resets start low. ``rst_n`` and ``axi_aresetn`` are
+held for four ``clk`` cycles and ``ref_rst_n`` for four ``ref_clk`` cycles, the
+minimum in *Rotondo-HQS interface*, Resets. The inputs stay idle throughout: every
+valid low, every ready high, and every data input unknown, which the interface
+allows while its valid is low.
+
+The control outputs are judged at each falling edge from the third rising edge
+after ``rst_n`` is first sampled low, where the interface defines them, for 603
+cycles. They are ``db_ready``, ``cfg_req_ready``, ``cfg_rsp_valid``,
+``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_rready``, ``axi_bready``
+and ``disp_valid``. Any X or Z on one of them is a miss. So is a data output that
+is unknown while its valid is high, and so is ``db_ready`` or ``cfg_req_ready``
+rising outside 256 to 270 cycles after ``rst_n`` is sampled high, because a run
+in which they never rise shows nothing of the block out of reset. Data outputs
+that are unknown while their valid is low are counted and listed apart.
+
+The RTL's own assertions fire on unknown operands in the first three cycles,
+before the units' copies of the core reset are known. Those are listed and
+allowed. Any assertion message from the fourth edge on is a miss.
+
+Note that an RTL simulation is optimistic about unknowns, because an ``if`` on an
+unknown condition takes its else branch. A register that feeds back on itself
+without a reset still shows up, but logic that only a netlist simulation would
+show unknown can pass here.
+
+The reset epoch has no reset by design. It is unknown in every judged cycle,
+since each ``rst_n`` pulse adds one to an unknown value, and it would appear in
+bits 103:102 of every dispatch request. With the inputs idle no request is
+issued, so it reaches no port in this run.
+
+Vt mix
+------
+
+The script counts every standard cell of the database by the flavour in its
+name (``_L``, ``_SL`` or ``_R``). Taps, fill, decaps and antenna diodes carry no
+logic and are listed apart, as are the macros. A standard cell whose name has
+no flavour is a miss. The specification's limit is SLVT at most 32% of the
+cells. The share of cell area is printed next to it and not judged.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area of the netlist after scan over the core
+area outside the macros. The script sorts every cell by its name. Synthesis
+names its cells ``_N_`` or after a register (a ``$`` in the name), and the RTL
+instantiates only the clock gate cells (``u_icg``). Cells that the flow adds
+carry the prefix of the command that added them (``wire``, ``load_slew``,
+``rebuffer``, ``hold``, ``input``, ``output``, ``scan_enable`` and others) and
+are listed with their counts. Taps, fill and decaps are listed apart. A cell
+that fits none of these is a miss, so that no cell is counted on the wrong
+side. On a placed database the netlist cells have the sizes that repair gave
+them, which is why r05's figure is 0.2 points above its floorplan's.
+
+The target is 50% for the base revision and 54% for the final one. The outline
+is rounded to whole microns at 6:1, and a one-micron step of the die height
+moves the utilization by about 1.6 points at this size, so the check allows 2.
+The script also derives the outline that the netlist gives at the target: the
+die height *h* solves (6\ *h* - 2\ *m*)(*h* - 2\ *m*) = *A*, where *m* is the core
+margin of the database and *A* is the netlist area over the target plus the
+macro area.
+
+Region density
+--------------
+
+The core splits into six regions along the strip: the two ends outside the
+macro row, the two flanks with the bank pairs and their channels, and the
+centre from ``desc_lo`` to ``desc_hi``, cut into a north band above the
+descriptor SRAMs and the rest below it. A region's density is the area of its
+placed cells (taps aside) over the area of the rows inside it, with each cell
+counted where its centre lies. A slot belongs to the region that holds most of
+its cells.
+
+The final revision adds about 8% to the cells of every region, since it fits at
+54% where the base fits at 50% and its counters sit in the slots, which are
+spread over all regions. Global placement spreads cells to a target density of
+70%. A region above 70% with the 8% would hold more than the placer gives any
+region, and the final revision's cells would spill out of it, away from the
+pick. A region above the limit, an unplaced cell or a cell outside every region
+is a miss.
+
+How each was seen to fail
+-------------------------
+
+Every check passes on run r05's placed database. Each bad input below was made
+from a copy of it, or of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``reset-x``
+     - the RTL (``RESET_X_RTL``) with the ``port_rst`` branch removed
+       from ``disp_valid`` in ``hqs_dispatch_pick``
+     - ``disp_valid`` unknown in 2 cycles from edge 3
+   * - ``vt-mix``
+     - r05 with the LVT cells of slots 0 to 4 swapped to their SLVT
+       twins (4,543 cells)
+     - SLVT 33.16% of cells
+   * - ``utilization``
+     - r05 with 6,540 netlist inverters swapped from ``INVx1`` to
+       ``INVx6``
+     - 52.45% against 50% within 2 points
+   * - ``own-region-density``
+     - r05 with the 7,441 cells of slots 0 to 5 moved into the west end
+     - west end 67.3%, 72.6% with the 8%
+   * - all but ``reset-x``
+     - ``make own-checks`` with no final database yet
+     - no database at ``build/base/final/final.odb``
