@@ -9,10 +9,11 @@ BUILD    := build/$(REVISION)
 all: place
 
 include flow.mk
+include checks.mk
 -include murphi/model.mk
 
 # Checks that run on every landing: the bench, then the flow through global placement
-ci: bench global_place early global-place-check
+ci: bench reset-x global_place early global-place-check
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
