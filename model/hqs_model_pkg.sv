@@ -411,6 +411,12 @@ package hqs_model_pkg;
         return;
       if (q_phase[queue] != UNMAPPED)
         return;
+
+      // The read index in memory is where the queue's dispatch stopped. Any other value is an older copy,
+      // and the queue would repeat or skip packets from it.
+      if (d_rindex(d) != q_next[queue])
+        fail("fetch_rindex", $sformatf("queue %0d fetched with read index %h, dispatched up to %h", queue, d_rindex(d),
+                                       q_next[queue]));
       fetches++;
       q_fetches[queue]++;
       q_phase[queue] = MAPPED;

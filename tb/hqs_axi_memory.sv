@@ -35,6 +35,20 @@ module hqs_axi_memory
   output logic          rlast
 );
 
+  // Readies and valids fall as soon as the fabric's reset is asserted, as AXI4 requires, so that no beat
+  // transfers on an edge at which the memory has already dropped its transactions.
+  logic       awready_q;
+  logic       wready_q;
+  logic       arready_q;
+  logic       rvalid_q;
+  logic       bvalid_q;
+
+  assign awready = awready_q && aresetn;
+  assign wready = wready_q && aresetn;
+  assign arready = arready_q && aresetn;
+  assign rvalid = rvalid_q && aresetn;
+  assign bvalid = bvalid_q && aresetn;
+
   typedef struct {
     int         id;
     bit [47:0]  address;
@@ -43,6 +57,7 @@ module hqs_axi_memory
     longint     due;
     longint     issued;
     bit [1:0]   resp;
+    bit [511:0] data;
   } read_t;
 
   typedef struct {
@@ -91,13 +106,13 @@ module hqs_axi_memory
   bit [63:0]  ar_payload;
 
   initial begin
-    awready = 0;
-    wready = 0;
-    arready = 0;
-    bvalid = 0;
+    awready_q = 0;
+    wready_q = 0;
+    arready_q = 0;
+    bvalid_q = 0;
     bid = 0;
     bresp = 0;
-    rvalid = 0;
+    rvalid_q = 0;
     rid = 0;
     rdata = 0;
     rresp = 0;
@@ -215,11 +230,11 @@ module hqs_axi_memory
       end
       reset_edges <= reset_edges + 1;
       drop_all();
-      awready <= 0;
-      wready <= 0;
-      arready <= 0;
-      rvalid <= 0;
-      bvalid <= 0;
+      awready_q <= 0;
+      wready_q <= 0;
+      arready_q <= 0;
+      rvalid_q <= 0;
+      bvalid_q <= 0;
       enabled = 0;
     end else begin
       reset_edges <= 0;
@@ -227,11 +242,11 @@ module hqs_axi_memory
 
         // valid held and payload stable until ready
         if (aw_waiting && (!awvalid || aw_payload != {awid, awaddr, awlen, awsize, awburst}))
-          model::fail("axi_aw_hold", "awvalid or payload changed before awready");
+          model::fail("axi_aw_hold", "awvalid or payload changed before awready_q");
         if (w_waiting && (!wvalid || w_payload != {wlast, wdata}))
-          model::fail("axi_w_hold", "wvalid or payload changed before wready");
+          model::fail("axi_w_hold", "wvalid or payload changed before wready_q");
         if (ar_waiting && (!arvalid || ar_payload != {arid, araddr, arlen, arsize, arburst}))
-          model::fail("axi_ar_hold", "arvalid or payload changed before arready");
+          model::fail("axi_ar_hold", "arvalid or payload changed before arready_q");
         if ($isunknown({awvalid, wvalid, arvalid, rready, bready}))
           model::fail("axi_unknown", "unknown AXI4 control output");
 
@@ -240,7 +255,7 @@ module hqs_axi_memory
           model::fail("axi_read_after_save", $sformatf("descriptor %h read before the write response of its save", araddr));
 
         // read address
-        if (arvalid && arready) begin
+        if (arvalid && arready_q) begin
           check_burst("ar", arid, araddr, arlen, arsize, arburst);
           if (outstanding_reads >= 4)
             model::fail("axi_ar_outstanding", "fifth read outstanding");
@@ -251,6 +266,10 @@ module hqs_axi_memory
           entry.due = cycle + random_range(read_latency_min, read_latency_max);
           entry.issued = cycle;
           entry.resp = 2'b00;
+
+          // AXI4 orders a read after a write only once the write's response has been given, so the read
+          // returns memory as it stands when its address is taken, and writes land with their response.
+          entry.data = model::mem_read_desc(araddr);
           if (!entry.stale) begin
             int queue;
             if (model::queue_of_address(araddr, queue) && queue == error_read_queue) begin
@@ -265,7 +284,7 @@ module hqs_axi_memory
         end
 
         // write address
-        if (awvalid && awready) begin
+        if (awvalid && awready_q) begin
           write_t w;
           check_burst("aw", awid, awaddr, awlen, awsize, awburst);
           if (outstanding_writes >= 4)
@@ -282,7 +301,7 @@ module hqs_axi_memory
         end
 
         // write data, which may come ahead of its address
-        if (wvalid && wready) begin
+        if (wvalid && wready_q) begin
           beat_buffer[beat_count*128 +: 128] = wdata;
           if (wlast != (beat_count == 3))
             model::fail("axi_wlast", $sformatf("wlast %0d on beat %0d of a four-beat burst", wlast, beat_count + 1));
@@ -316,7 +335,7 @@ module hqs_axi_memory
         end
 
         // read data, one burst at a time
-        if (rvalid && rready) begin
+        if (rvalid_q && rready) begin
           if (read_beat == 3) begin
             if (stale_now(read_burst.stale, read_burst.resets))
               stale_reads++;
@@ -334,16 +353,16 @@ module hqs_axi_memory
             reads.delete(pick);
             read_active = 1;
             read_beat = 0;
-            read_data = model::mem_read_desc(read_burst.address);
+            read_data = read_burst.data;
           end
         end
         if (!read_active)
-          rvalid <= 0;
-        else if (!(rvalid && !rready)) begin
+          rvalid_q <= 0;
+        else if (!(rvalid_q && !rready)) begin
           if (($urandom % 100) < rvalid_gap_pct)
-            rvalid <= 0;
+            rvalid_q <= 0;
           else begin
-            rvalid <= 1;
+            rvalid_q <= 1;
             rid <= 4'(read_burst.id);
             rdata <= read_data[read_beat*128 +: 128];
             rresp <= read_burst.resp;
@@ -352,7 +371,7 @@ module hqs_axi_memory
         end
 
         // write response
-        if (bvalid && bready) begin
+        if (bvalid_q && bready) begin
           if (stale_now(b_current.stale, b_current.resets))
             stale_writes++;
           model::on_save(b_current.address, b_current.data, b_current.issued, stale_now(b_current.stale, b_current.resets));
@@ -367,26 +386,26 @@ module hqs_axi_memory
             b_active = 1;
           end
         end
-        bvalid <= b_active;
+        bvalid_q <= b_active;
         bid <= 4'(b_current.id);
         bresp <= b_current.resp;
 
         // readies
-        awready <= hold_address_ready ? 1'b0 : ready_value(axi_ready_mode, axi_ready_pct, awready);
-        arready <= hold_address_ready ? 1'b0 : ready_value(axi_ready_mode, axi_ready_pct, arready);
-        wready <= hold_wready ? 1'b0 : ready_value(axi_ready_mode, axi_ready_pct, wready);
+        awready_q <= hold_address_ready ? 1'b0 : ready_value(axi_ready_mode, axi_ready_pct, awready_q);
+        arready_q <= hold_address_ready ? 1'b0 : ready_value(axi_ready_mode, axi_ready_pct, arready_q);
+        wready_q <= hold_wready ? 1'b0 : ready_value(axi_ready_mode, axi_ready_pct, wready_q);
       end else begin
         enabled = 1;
-        awready <= 1;
-        arready <= 1;
-        wready <= 1;
+        awready_q <= 1;
+        arready_q <= 1;
+        wready_q <= 1;
       end
 
-      aw_waiting = awvalid && !awready;
+      aw_waiting = awvalid && !awready_q;
       aw_payload = {awid, awaddr, awlen, awsize, awburst};
-      w_waiting = wvalid && !wready;
+      w_waiting = wvalid && !wready_q;
       w_payload = {wlast, wdata};
-      ar_waiting = arvalid && !arready;
+      ar_waiting = arvalid && !arready_q;
       ar_payload = {arid, araddr, arlen, arsize, arburst};
     end
 

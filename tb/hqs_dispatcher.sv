@@ -108,6 +108,8 @@ module hqs_dispatcher
           end
           rtn_valid <= 1;
           rtn_data <= {value[23:0], value_epoch, 6'(slot)};
+          slot_returned[slot] = value;
+          slot_return_cycle[slot] = cycle + 1;
           returns_sent++;
           if (epoch_known && value_epoch != epoch)
             stale_returns++;

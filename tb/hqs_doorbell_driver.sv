@@ -18,6 +18,7 @@ module hqs_doorbell_driver
     have = 0;
     current.queue = 0;
     current.windex = 0;
+    current.due = 0;
   end
 
   // packets written and not yet requested
@@ -44,8 +45,10 @@ module hqs_doorbell_driver
     // next offer
     if (!have) begin
       if (doorbell_queue.size() > 0) begin
-        current = doorbell_queue.pop_front();
-        have = 1;
+        if (doorbell_queue[0].due <= cycle + 1) begin
+          current = doorbell_queue.pop_front();
+          have = 1;
+        end
       end else if (stream_enable) begin
         for (int i = 0; i < NUM_BANKS && !have; i++) begin
           bank = (stream_bank + i) % NUM_BANKS;

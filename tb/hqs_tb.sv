@@ -840,6 +840,387 @@ module hqs_tb;
 
   // preempt run
 
+  // doorbell transfers of one watched queue
+  int     db_watch_queue;
+  longint db_watch_cycles [$];
+
+  initial
+    db_watch_queue = -1;
+
+  always @(posedge clk)
+    if (db_valid && db_ready && db_watch_queue >= 0 && int'(db_data[42:32]) == db_watch_queue)
+      db_watch_cycles.push_back(cycle);
+
+  // count new queues spread over the banks, numbered from start up
+  function automatic void spread_queues(int count, int start, ref int list [$]);
+    int found [$];
+    for (int b = 0; b < NUM_BANKS; b++)
+      host::bank_queues(b, (count + NUM_BANKS - 1) / NUM_BANKS, start, found);
+    while (found.size() > count)
+      void'(found.pop_back());
+    foreach (found[i])
+      list.push_back(found[i]);
+  endfunction
+
+  task automatic register_and_map(int list [$]);
+    foreach (list[i])
+      void'(host::cfg_register(list[i], 4'($urandom), 4'($urandom)));
+    wait_cfg_idle();
+    foreach (list[i])
+      void'(host::cfg_map(list[i]));
+    wait_cfg_idle();
+  endtask
+
+  // Every slot is emptied by unmap packets once the mapped queues have no work left. Queues that wait with
+  // work take the freed slots, so the loop repeats until nothing is mapped and nothing waits.
+  task automatic clear_slots();
+    disp_ready_mode = READY_ALWAYS;
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 20000 && (host::mapped_with_work() > 0 || pending_returns > 0 || !axi_idle ||
+                                     doorbell_queue.size() > 0 || cfg_expect.size() > 0); i++)
+        @(posedge clk);
+      if (host::mapped_count() == 0 && model::drain_misses(0) == 0)
+        break;
+      foreach (run_queues[i])
+        if (q_phase[run_queues[i]] == MAPPED)
+          void'(host::cfg_unmap(run_queues[i], host::status_set(ST_DONE, ST_NOT_MAPPED)));
+      wait_cfg_idle();
+      wait_cycles(300);
+    end
+    wait_drained(20000);
+    if (host::mapped_count() != 0)
+      model::fail("scenario", $sformatf("%0d queues still mapped after the slots were emptied", host::mapped_count()));
+  endtask
+
+  // a mapped queue whose packets have all been requested and returned
+  function automatic bit queue_idle(int queue, longint since);
+    int slot;
+    slot = q_slot[queue];
+    if (q_phase[queue] != MAPPED || slot < 0)
+      return 0;
+    return q_next[queue] == model::request_limit(queue) && slot_returned[slot] == q_next[queue] &&
+           slot_return_cycle[slot] > since;
+  endfunction
+
+  // Queue Q holds packets 60 to 99 behind busier queues and has a quantum of one tick, so it is the victim
+  // for queue W, which comes to wait either before or after Q's quantum runs out. Nothing rings Q again.
+  // Queue X, with five ticks, expires later and must give its slot to Q, which then requests 60 to 99.
+  task automatic preempt_pending_remap(bit waits_first);
+    int busy [$];
+    int mapped [$];
+    int queue;
+    int later_victim;
+    int waiting;
+    bit [31:0] base;
+    longint saved;
+    bit [511:0] d;
+    clear_slots();
+    set_quantum(16'd100);
+    spread_queues(NUM_SLOTS + 1, 200, busy);
+    queue = busy.pop_back();
+    later_victim = busy.pop_back();
+    waiting = busy.pop_front();
+    foreach (busy[i])
+      host::new_queue(busy[i], 4'd6, 8, $urandom, 0, 16'd30000);
+    base = $urandom;
+    host::new_queue(queue, 4'd2, 8, base + 32'd60, 0, 16'd1);
+    host::new_queue(later_victim, 4'd3, 8, $urandom, 0, 16'd5);
+    host::new_queue(waiting, 4'd6, 8, $urandom, 0, 16'd30000);
+    mapped = busy;
+    mapped.push_back(queue);
+    mapped.push_back(later_victim);
+    void'(host::cfg_register(waiting, 4'd6, 4'd1));
+    register_and_map(mapped);
+
+    // nothing is taken, so Q is never granted
+    disp_ready_mode = READY_LOW;
+    foreach (busy[i])
+      host::ring_add(busy[i], 4);
+    host::ring_add(later_victim, 4);
+    host::ring(queue, base + 32'd100);
+    wait_doorbells();
+    if (!waits_first) begin
+      wait_cycles(1300);
+      if (q_saves[queue] != 0)
+        model::fail("preempt_pending_scenario", $sformatf("queue %0d saved before any queue waited", queue));
+    end
+    host::ring_add(waiting, 4);
+    for (int i = 0; i < 2500 && q_saves[queue] == 0; i++)
+      @(posedge clk);
+    if (q_saves[queue] == 0)
+      model::fail("preempt_pending_scenario", $sformatf("queue %0d with an expired quantum was not the victim of queue %0d",
+                                                        queue, waiting));
+    saved = cycle;
+    d = model::mem_read_desc(model::desc_address(queue));
+    if (d_windex(d) != base + 32'd100 || d_rindex(d) != base + 32'd60)
+      model::fail("preempt_pending_save", $sformatf("queue %0d saved with write index %h and read index %h, expected %h and %h",
+                                                    queue, d_windex(d), d_rindex(d), base + 32'd100, base + 32'd60));
+
+    // no doorbell from here on
+    for (int i = 0; i < 6000 && q_fetches[queue] < 2; i++)
+      @(posedge clk);
+    if (q_fetches[queue] < 2)
+      model::fail("preempt_pending_remap", $sformatf("queue %0d saved at cycle %0d with packets %h to %h left, not mapped again in %0d cycles",
+                                                     queue, saved, base + 32'd60, base + 32'd99, cycle - saved));
+    else
+      $display("preempt with packets left: queue %0d saved at cycle %0d, mapped again %0d cycles later", queue, saved,
+               q_fetch_cycle[queue] - saved);
+    disp_ready_mode = READY_ALWAYS;
+    for (int i = 0; i < 3000 && q_next[queue] != base + 32'd100; i++)
+      @(posedge clk);
+    if (q_next[queue] != base + 32'd100)
+      model::fail("preempt_pending_remap", $sformatf("queue %0d requested up to %h of %h after its preemption", queue,
+                                                     q_next[queue], base + 32'd100));
+    clear_slots();
+  endtask
+
+  // Every slot holds an idle queue, so queue W's doorbell takes one of them. The victim's slot is learnt
+  // once, and each trial rings the queue that holds it a few cycles after W. A doorbell that reaches the
+  // slot before the save leaves packets in the saved descriptor, and the queue must be mapped again with
+  // no further doorbell.
+  task automatic preempt_idle_victim_rung();
+    int fill [$];
+    int waiting;
+    int victim;
+    int victim_slot;
+    int moved;
+    int hits;
+    int tag;
+    int saves_before [NUM_SLOTS];
+    int slots_before [NUM_SLOTS];
+    string hit_delays;
+    bit [511:0] d;
+    clear_slots();
+    set_quantum(16'd0);
+    spread_queues(NUM_SLOTS + 1, 260, fill);
+    waiting = fill.pop_back();
+    foreach (fill[i])
+      host::new_queue(fill[i], 4'd4, 8, $urandom);
+    host::new_queue(waiting, 4'd4, 8, $urandom);
+    void'(host::cfg_register(waiting, 4'd4, 4'd1));
+    register_and_map(fill);
+    victim_slot = -1;
+    hits = 0;
+    hit_delays = "";
+
+    for (int delay = 0; delay <= 45; delay++) begin
+      wait_drained(5000);
+      foreach (fill[i]) begin
+        saves_before[i] = q_saves[fill[i]];
+        slots_before[i] = q_slot[fill[i]];
+      end
+
+      // the first trial rings W alone and finds the victim's slot
+      victim = victim_slot >= 0 ? slot_owner[victim_slot] : -1;
+      host::ring_add(waiting, 2, cycle + 3);
+      if (victim >= 0)
+        host::ring_add(victim, 2, cycle + 3 + delay);
+      wait_doorbells();
+      for (int i = 0; i < 2000 && q_phase[waiting] != MAPPED; i++)
+        @(posedge clk);
+      if (q_phase[waiting] != MAPPED)
+        model::fail("idle_victim_scenario", $sformatf("queue %0d not mapped with every slot idle", waiting));
+      moved = -1;
+      for (int i = 0; i < 2000 && moved < 0; i++) begin
+        @(posedge clk);
+        foreach (fill[k])
+          if (q_saves[fill[k]] != saves_before[k] && moved < 0) begin
+            moved = fill[k];
+            if (victim_slot < 0)
+              victim_slot = slots_before[k];
+          end
+      end
+
+      // a victim saved with packets left is mapped again on its own
+      if (victim >= 0 && moved == victim) begin
+        d = model::mem_read_desc(model::desc_address(victim));
+        if (d_windex(d) != d_rindex(d)) begin
+          hits++;
+          hit_delays = {hit_delays, $sformatf(" %0d", delay)};
+        end
+      end
+      for (int i = 0; i < 3000 && model::drain_misses(0) > 0; i++)
+        @(posedge clk);
+      if (victim >= 0 && q_next[victim] != host_written[victim])
+        model::fail("idle_victim_remap", $sformatf("queue %0d rung %0d cycles after queue %0d, saved from slot %0d with %0d packets left, not mapped again",
+                                                   victim, delay, waiting, victim_slot, host_written[victim] - q_next[victim]));
+
+      // W leaves, unless it went idle and was moved out itself, and the queue it moved out comes back
+      wait_drained(5000);
+      tag = host::cfg_unmap(waiting, host::status_set(ST_DONE, ST_NOT_MAPPED));
+      wait_tag(tag);
+      foreach (fill[i])
+        if (q_phase[fill[i]] == UNMAPPED)
+          void'(host::cfg_map(fill[i]));
+      wait_cfg_idle();
+    end
+    $display("idle victim rung: %0d trials with packets in the saved descriptor, at delays%s", hits, hit_delays);
+    if (hits == 0)
+      model::fail("idle_victim_scenario", "no doorbell reached the victim's slot ahead of its save");
+    clear_slots();
+  endtask
+
+  // The host rings queue Q every cycle while Q is saved for queue W. Doorbells behind the save's table
+  // write go to the table, so the save, W's fetch and a read status sent behind W's doorbell must all finish
+  // within RUNG_SAVE_BOUND cycles of that doorbell, while the port takes a doorbell every cycle.
+  localparam int RUNG_SAVE_BOUND = 400;
+  localparam int RUNG_CYCLES = 500;
+
+  task automatic preempt_rung_victim();
+    int busy [$];
+    int mapped [$];
+    int queue;
+    int waiting;
+    int tags [4];
+    longint start;
+    longint saved_at;
+    longint fetched_at;
+    longint answered_at [4];
+    int gaps;
+    clear_slots();
+    set_quantum(16'd100);
+    spread_queues(NUM_SLOTS + 1, 330, busy);
+    waiting = busy.pop_front();
+    queue = busy.pop_back();
+    foreach (busy[i])
+      host::new_queue(busy[i], 4'd6, 8, $urandom, 0, 16'd30000);
+    host::new_queue(queue, 4'd2, 12, $urandom, 0, 16'd1);
+    host::new_queue(waiting, 4'd6, 8, $urandom, 0, 16'd30000);
+    mapped = busy;
+    mapped.push_back(queue);
+    void'(host::cfg_register(waiting, 4'd6, 4'd1));
+    register_and_map(mapped);
+    disp_ready_mode = READY_LOW;
+    foreach (busy[i])
+      host::ring_add(busy[i], 4);
+    host::ring_add(queue, 8);
+    wait_doorbells();
+    wait_cycles(1300);
+
+    // W's doorbell, then one to Q in every cycle
+    start = cycle + 4;
+    host::ring_add(waiting, 4, start);
+    for (int i = 1; i <= RUNG_CYCLES; i++)
+      host::ring_add(queue, 1, start + i);
+    db_watch_queue = queue;
+    db_watch_cycles.delete();
+
+    // read status packets every 20 cycles, so that some arrive while the swap runs
+    saved_at = -1;
+    fetched_at = -1;
+    for (int i = 0; i < 4; i++)
+      answered_at[i] = -1;
+    while (cycle < start + RUNG_CYCLES + 10) begin
+      @(posedge clk);
+      if (cycle - start < 80 && (cycle - start) % 20 == 10)
+        tags[(cycle - start) / 20] = host::cfg_read_status((cycle - start) / 20 % 2 ? waiting : queue, 0);
+      if (saved_at < 0 && q_saves[queue] != 0)
+        saved_at = cycle;
+      if (fetched_at < 0 && q_fetches[waiting] != 0)
+        fetched_at = cycle;
+      for (int i = 0; i < 4; i++)
+        if (cycle - start > i * 20 + 10 && answered_at[i] < 0 && tag_done[tags[i]])
+          answered_at[i] = cycle;
+    end
+    db_watch_queue = -1;
+    $display("rung victim: doorbell of queue %0d at cycle %0d, save of queue %0d answered at %0d, fetch at %0d, read status sent at +10, +30, +50, +70 answered at %0d, %0d, %0d, %0d",
+             waiting, start, queue, saved_at, fetched_at, answered_at[0], answered_at[1], answered_at[2], answered_at[3]);
+    if (saved_at < 0 || saved_at - start > RUNG_SAVE_BOUND)
+      model::fail("rung_victim_save", $sformatf("queue %0d rung every cycle: its save not done %0d cycles after queue %0d waited",
+                                                queue, RUNG_SAVE_BOUND, waiting));
+    if (fetched_at < 0 || fetched_at - start > RUNG_SAVE_BOUND)
+      model::fail("rung_victim_swap", $sformatf("queue %0d not fetched %0d cycles after its doorbell, queue %0d rung every cycle",
+                                                waiting, RUNG_SAVE_BOUND, queue));
+    for (int i = 0; i < 4; i++)
+      if (answered_at[i] < 0 || answered_at[i] - start > RUNG_SAVE_BOUND)
+        model::fail("rung_victim_config", $sformatf("read status sent %0d cycles into the swap not answered %0d cycles after it began",
+                                                    i * 20 + 10, RUNG_SAVE_BOUND));
+    gaps = 0;
+    for (int i = 1; i < db_watch_cycles.size(); i++)
+      if (db_watch_cycles[i] != db_watch_cycles[i - 1] + 1)
+        gaps++;
+    if (db_watch_cycles.size() != RUNG_CYCLES || gaps != 0)
+      model::fail("rung_victim_port", $sformatf("%0d of %0d doorbells to queue %0d taken by cycle %0d, %0d gaps", db_watch_cycles.size(),
+                                                RUNG_CYCLES, queue, cycle, gaps));
+    clear_slots();
+  endtask
+
+  // A queue waits with every slot busy and no quantum that can expire. Once a slot goes idle, the queue
+  // must be mapped within IDLE_MAP_BOUND cycles with no other event, also with the timer held in reset.
+  localparam int IDLE_MAP_BOUND = 300;
+
+  task automatic preempt_idle_slot(bit timer_held, int start);
+    int fill [$];
+    int waiting;
+    int idle_queue;
+    int idle_count;
+    longint released;
+    longint first_idle;
+    longint mapped_at;
+    string timer_note;
+    timer_note = timer_held ? ", timer in reset" : "";
+    clear_slots();
+    set_quantum(16'd100);
+    spread_queues(NUM_SLOTS + 1, start, fill);
+    waiting = fill.pop_back();
+    foreach (fill[i])
+      host::new_queue(fill[i], 4'(3 + i % 8), 8, $urandom, 0, 16'd30000);
+    host::new_queue(waiting, 4'd5, 8, $urandom);
+    void'(host::cfg_register(waiting, 4'd5, 4'd1));
+    register_and_map(fill);
+    disp_ready_mode = READY_LOW;
+    foreach (fill[i])
+      host::ring_add(fill[i], 6);
+    wait_doorbells();
+    wait_cycles(40);
+    if (timer_held) begin
+      @(negedge ref_clk);
+      ref_rst_n = 0;
+    end
+    host::ring_add(waiting, 5);
+    wait_doorbells();
+    wait_cycles(400);
+    if (q_fetches[waiting] != 0)
+      model::fail("victim_rule", $sformatf("queue %0d mapped while every slot had packets and no quantum had expired", waiting));
+
+    // the slots drain, and the first to go idle must take the waiting queue
+    disp_ready_mode = READY_ALWAYS;
+    released = cycle;
+    first_idle = -1;
+    mapped_at = -1;
+    idle_queue = -1;
+    for (int i = 0; i < 4000 && mapped_at < 0; i++) begin
+      @(posedge clk);
+      if (first_idle < 0)
+        foreach (fill[k])
+          if (first_idle < 0 && queue_idle(fill[k], released)) begin
+            first_idle = cycle;
+            idle_queue = fill[k];
+          end
+      if (q_fetches[waiting] != 0)
+        mapped_at = cycle;
+      if (first_idle >= 0 && cycle > first_idle + IDLE_MAP_BOUND)
+        break;
+    end
+    idle_count = 0;
+    foreach (fill[k])
+      idle_count += queue_idle(fill[k], released);
+    if (first_idle < 0)
+      model::fail("idle_slot_scenario", "no slot went idle");
+    else if (mapped_at < 0)
+      model::fail("idle_slot_map", $sformatf("queue %0d waiting, not mapped %0d cycles after slot %0d (queue %0d) went idle at cycle %0d; %0d of %0d slots idle%s",
+                                             waiting, cycle - first_idle, q_slot[idle_queue], idle_queue, first_idle, idle_count,
+                                             fill.size(), timer_note));
+    else
+      $display("idle slot%s: queue %0d mapped %0d cycles after slot %0d went idle", timer_note, waiting,
+               mapped_at - first_idle, q_slot[idle_queue]);
+    if (timer_held) begin
+      @(negedge ref_clk);
+      ref_rst_n = 1;
+    end
+    clear_slots();
+  endtask
+
   task automatic test_preempt();
     int list [$];
     int fill [$];
@@ -850,7 +1231,7 @@ module hqs_tb;
     int first_saves;
     int lowest_slot;
     int expected;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     bring_up(16'd1);
 
     // more queues than slots, quantum of one tick
@@ -945,6 +1326,13 @@ module hqs_tb;
       model::fail("victim_slot", $sformatf("queue %0d in the lowest slot %0d was not the victim", expected, lowest_slot));
     disp_ready_mode = READY_ALWAYS;
     wait_drained(30000);
+
+    preempt_pending_remap(1);
+    preempt_pending_remap(0);
+    preempt_idle_victim_rung();
+    preempt_rung_victim();
+    preempt_idle_slot(0, 600);
+    preempt_idle_slot(1, 600);
     finish_run();
   endtask
 
@@ -1264,6 +1652,10 @@ module hqs_tb;
       test_mode = bypass;
       reset_bypass = bypass;
       axi_reset_pulse(6);
+
+      // Test mode ends only once the synchronizer has let the reset go as well, or the port would be reset
+      // a second time by the switch back and drop an address that the memory has already taken.
+      wait_cycles(4);
       @(negedge clk);
       test_mode = 0;
       reset_bypass = 0;
@@ -1448,17 +1840,6 @@ module hqs_tb;
   endtask
 
   // protocol run
-
-  // doorbell transfers of one watched queue
-  int     db_watch_queue;
-  longint db_watch_cycles [$];
-
-  initial
-    db_watch_queue = -1;
-
-  always @(posedge clk)
-    if (db_valid && db_ready && db_watch_queue >= 0 && int'(db_data[42:32]) == db_watch_queue)
-      db_watch_cycles.push_back(cycle);
 
   // Table index older than half the index range at the save. The queue records W0 while unmapped, is mapped,
   // returns a few packets and is then rung 2^31 - 1 past its read index, so that W0 looks later than the
@@ -1700,13 +2081,257 @@ module hqs_tb;
     set_quantum(16'd0);
   endtask
 
+  // Indices that cross 2^31 or 2^32 in one mapping while the table holds no index of the queue. A map or a
+  // save that took the table's cleared index for a write index would find it later than the slot's, and
+  // the queue would show packets that the host never wrote.
+  task automatic protocol_half_range();
+    bit [31:0] starts [3];
+    int list [$];
+    int queue;
+    int tag;
+    int earlier_requests;
+    bit [31:0] last;
+    bit [511:0] d;
+    starts = '{32'h7fff_ffc0, 32'h8000_0100, 32'hffff_ffc0};
+    foreach (starts[k]) begin
+      list.delete();
+      host::bank_queues(k + 2, 1, 1800, list);
+      queue = list[0];
+      last = starts[k] + 32'h80;
+      host::new_queue(queue, 4'd5, 10, starts[k]);
+      void'(host::cfg_register(queue, 4'd5, 4'd1));
+      tag = host::cfg_map(queue);
+      wait_tag(tag);
+      void'(host::cfg_read_status(queue, 1));
+      wait_cycles(100);
+      if (q_requests[queue] != 0)
+        model::fail("half_range_map", $sformatf("queue %0d mapped at index %h with no packets made %0d requests", queue,
+                                                starts[k], q_requests[queue]));
+
+      // across the boundary, then unmapped with no further doorbell
+      host::ring(queue, starts[k] + 32'h40);
+      host::ring(queue, last);
+      wait_drained(3000);
+      wait_cycles(SAVE_MARGIN + 10);
+      tag = host::cfg_unmap(queue);
+      wait_tag(tag);
+      d = model::mem_read_desc(model::desc_address(queue));
+      if (d_windex(d) != last || d_rindex(d) != last)
+        model::fail("half_range_save", $sformatf("queue %0d saved with write index %h and read index %h, the slot had %h",
+                                                 queue, d_windex(d), d_rindex(d), last));
+      tag = host::cfg_read_status(queue, 1);
+      wait_tag(tag);
+      if (tag_beat1[tag][31:0] != last)
+        model::fail("half_range_table", $sformatf("queue %0d unmapped with table write index %h, last doorbell %h", queue,
+                                                  tag_beat1[tag][31:0], last));
+
+      // mapped again: nothing to request
+      earlier_requests = q_requests[queue];
+      tag = host::cfg_map(queue);
+      wait_tag(tag);
+      wait_cycles(200);
+      if (q_requests[queue] != earlier_requests)
+        model::fail("half_range_phantom", $sformatf("queue %0d remapped at %h made %0d requests with no doorbell", queue, last,
+                                                    q_requests[queue] - earlier_requests));
+      tag = host::cfg_read_status(queue, 1);
+      wait_tag(tag);
+      if (tag_beat1[tag][31:0] != last || tag_beat2[tag][31:0] != last)
+        model::fail("half_range_remap", $sformatf("queue %0d remapped with write index %h and read index %h, expected %h",
+                                                  queue, tag_beat1[tag][31:0], tag_beat2[tag][31:0], last));
+      tag = host::cfg_unmap(queue);
+      wait_tag(tag);
+    end
+  endtask
+
+  // Queue Q is moved out of an idle slot at write index 100 while memory still holds read index 60, with
+  // the write response of the save held back. Q is rung as soon as the save's address is out, and the only
+  // victim left for it is the other idle queue. Memory answers a read with what it holds when the read's
+  // address is taken, so a fetch of Q ahead of the response would bring back 60.
+  task automatic protocol_fetch_behind_save();
+    int busy [$];
+    int mapped [$];
+    int idle [2];
+    int waiting;
+    int queue;
+    int other;
+    int held_reads;
+    bit [31:0] base [2];
+    bit [47:0] address [2];
+    longint evicted_at;
+    clear_slots();
+    set_quantum(16'd0);
+    spread_queues(NUM_SLOTS + 1, 500, busy);
+    waiting = busy.pop_front();
+    idle[0] = busy.pop_back();
+    idle[1] = busy.pop_back();
+    foreach (busy[i])
+      host::new_queue(busy[i], 4'd6, 8, $urandom);
+    foreach (idle[i]) begin
+      base[i] = $urandom;
+      host::new_queue(idle[i], 4'd3, 8, base[i]);
+      address[i] = model::desc_address(idle[i]);
+    end
+    host::new_queue(waiting, 4'd6, 8, $urandom);
+    mapped = busy;
+    mapped.push_back(idle[0]);
+    mapped.push_back(idle[1]);
+    void'(host::cfg_register(waiting, 4'd6, 4'd1));
+    register_and_map(mapped);
+
+    // the two idle queues take their packets 60 to 99, the others get work that is not taken
+    foreach (idle[i])
+      host::ring(idle[i], base[i] + 32'd40);
+    wait_drained(3000);
+    disp_ready_mode = READY_LOW;
+    foreach (busy[i])
+      host::ring_add(busy[i], 4);
+    wait_doorbells();
+    wait_cycles(40);
+
+    hold_bresp = 1;
+    host::ring_add(waiting, 4);
+    queue = -1;
+    for (int i = 0; i < 3000 && queue < 0; i++) begin
+      @(posedge clk);
+      foreach (idle[k]) begin
+        foreach (u_memory.write_addresses[w])
+          if (u_memory.write_addresses[w].address == address[k])
+            queue = k;
+        foreach (u_memory.write_responses[w])
+          if (u_memory.write_responses[w].address == address[k])
+            queue = k;
+      end
+    end
+    if (queue < 0) begin
+      model::fail("fetch_order_scenario", $sformatf("no idle queue saved for queue %0d", waiting));
+      hold_bresp = 0;
+      clear_slots();
+      return;
+    end
+    other = idle[1 - queue];
+    queue = idle[queue];
+    evicted_at = cycle;
+    host::ring_add(queue, 6);
+
+    // nothing of Q may be read while its response is held
+    held_reads = 0;
+    for (int i = 0; i < 1500; i++) begin
+      @(posedge clk);
+      if (axi_arvalid && axi_araddr == model::desc_address(queue))
+        held_reads++;
+    end
+    $display("fetch behind save: queue %0d saved at cycle %0d, rung, %0d cycles of reads of it offered with the response held",
+             queue, evicted_at, held_reads);
+    if (held_reads > 0)
+      model::fail("fetch_order", $sformatf("queue %0d descriptor read offered for %0d cycles before its save was answered", queue,
+                                           held_reads));
+    hold_bresp = 0;
+    for (int i = 0; i < 3000 && q_fetches[queue] < 2; i++)
+      @(posedge clk);
+    if (q_fetches[queue] < 2)
+      model::fail("fetch_order_remap", $sformatf("queue %0d rung after its save, not mapped again", queue));
+    disp_ready_mode = READY_ALWAYS;
+    clear_slots();
+    if (q_requests[queue] != 46)
+      model::fail("fetch_order", $sformatf("queue %0d made %0d requests for 46 packets", queue, q_requests[queue]));
+  endtask
+
+  // A doorbell to queue Q starts its map into a free slot, and a second doorbell follows it 1 to 72 cycles
+  // later, which sweeps it across the table write that sets the mapped bit. The memory answers in a fixed
+  // time, so each delay meets the map at the same step. The second doorbell also goes in behind two
+  // doorbells that cost their bank a write each, or between doorbells to a mapped queue of the bank.
+  localparam int DOORBELL_SWEEP = 72;
+
+  task automatic protocol_doorbell_meets_map();
+    int list [$];
+    int spare [$];
+    int queue;
+    int neighbour;
+    int tag;
+    int fetched;
+    int requests;
+    longint first;
+    longint due;
+    longint answered;
+    clear_slots();
+    set_quantum(16'd0);
+    read_latency_min = 6;
+    read_latency_max = 6;
+    axi_ready_mode = READY_ALWAYS;
+    rvalid_gap_pct = 0;
+    host::bank_queues(4, 2, 1960, list);
+    queue = list[0];
+    neighbour = list[1];
+    host::bank_queues(4, 2, 1000, spare);
+    host::new_queue(queue, 4'd5, 12, $urandom);
+    host::new_queue(neighbour, 4'd5, 12, $urandom);
+    void'(host::cfg_register(queue, 4'd5, 4'd1));
+    void'(host::cfg_register(neighbour, 4'd5, 4'd1));
+    void'(host::cfg_map(neighbour));
+    wait_cfg_idle();
+
+    // where the map falls after a lone doorbell
+    fetched = q_fetches[queue];
+    requests = q_requests[queue];
+    first = cycle + 3;
+    host::ring_add(queue, 2, first);
+    for (int i = 0; i < 1000 && q_requests[queue] == requests; i++)
+      @(posedge clk);
+    $display("doorbell meets map: lone doorbell at cycle %0d, fetched by %0d, first request at %0d", first,
+             q_fetch_cycle[queue], cycle);
+    wait_drained(3000);
+    tag = host::cfg_unmap(queue);
+    wait_tag(tag);
+
+    for (int load = 0; load < 3; load++)
+      for (int delay = 1; delay <= DOORBELL_SWEEP; delay++) begin
+        fetched = q_fetches[queue];
+        first = cycle + 4;
+        host::ring_add(queue, 2, first);
+        if (load == 1) begin
+          due = delay >= 3 ? first + delay - 2 : first - 3;
+          host::ring(spare[0], host_written[spare[0]] + 32'd1, due);
+          host::ring(spare[1], host_written[spare[1]] + 32'd1, due + 1);
+        end
+        if (load == 2)
+          for (int i = 1; i < delay; i++)
+            host::ring_add(neighbour, 1, first + i);
+        host::ring_add(queue, 3, first + delay);
+        if (load == 2)
+          for (int i = 1; i <= 4; i++)
+            host::ring_add(neighbour, 1, first + delay + i);
+        doorbell_queue.sort() with (item.due);
+        db_watch_queue = queue;
+        db_watch_cycles.delete();
+        wait_doorbells();
+        wait_cycles(2);
+        db_watch_queue = -1;
+        if (db_watch_cycles.size() != 2 || db_watch_cycles[0] != first || db_watch_cycles[1] != first + delay)
+          model::fail("doorbell_map_scenario", $sformatf("doorbells to queue %0d not at cycles %0d and %0d", queue, first,
+                                                          first + delay));
+        wait_drained(3000);
+        if (q_fetches[queue] != fetched + 1)
+          model::fail("doorbell_map", $sformatf("queue %0d fetched %0d times for one map, second doorbell %0d cycles after the first, load %0d",
+                                                queue, q_fetches[queue] - fetched, delay, load));
+        tag = host::cfg_unmap(queue);
+        wait_tag(tag);
+      end
+    read_latency_min = 4;
+    read_latency_max = 30;
+    axi_ready_mode = READY_RANDOM;
+    rvalid_gap_pct = 10;
+  endtask
+
   task automatic test_protocol();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     bring_up(16'd0);
     protocol_far_doorbell();
     protocol_fifo_merge();
     protocol_save_then_fetch();
     protocol_preempt_unmapped();
+    protocol_half_range();
+    protocol_fetch_behind_save();
+    protocol_doorbell_meets_map();
     finish_run();
   endtask
 

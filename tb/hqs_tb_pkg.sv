@@ -47,10 +47,11 @@ package hqs_tb_pkg;
   bit        core_in_reset;
   bit        reset_bypass;
 
-  // doorbells
+  // doorbells, each queued one transferred no earlier than its due cycle
   typedef struct {
     int        queue;
     bit [31:0] windex;
+    longint    due;
   } doorbell_t;
 
   doorbell_t doorbell_queue [$];
@@ -89,6 +90,8 @@ package hqs_tb_pkg;
   bit [31:0] watch_index;
   longint    watch_cycle;
   longint    pending_returns;
+  bit [31:0] slot_returned [64];
+  longint    slot_return_cycle [64];
 
   // queues of the run and the descriptor base software uses
   int        run_queues [$];
@@ -166,6 +169,10 @@ package hqs_tb_pkg;
     watch_index = 0;
     watch_cycle = -1;
     pending_returns = 0;
+    for (int s = 0; s < 64; s++) begin
+      slot_returned[s] = 0;
+      slot_return_cycle[s] = -1;
+    end
     axi_idle = 1;
     axi_write_idle = 1;
     axi_reads = 0;
@@ -314,17 +321,18 @@ package hqs_tb_pkg;
       end
     endfunction
 
-    static function void ring(int queue, bit [31:0] windex);
+    static function void ring(int queue, bit [31:0] windex, longint due = 0);
       doorbell_t d;
       d.queue = queue;
       d.windex = windex;
+      d.due = due;
       doorbell_queue.push_back(d);
       if (later(windex, host_written[queue]))
         host_written[queue] = windex;
     endfunction
 
-    static function void ring_add(int queue, int count);
-      ring(queue, host_written[queue] + 32'(count));
+    static function void ring_add(int queue, int count, longint due = 0);
+      ring(queue, host_written[queue] + 32'(count), due);
     endfunction
 
     static function void stream_clear();
