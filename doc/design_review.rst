@@ -131,3 +131,76 @@ The reviewers also worked through, and found sound, the bank hash (a
 bijection), the grants-in-flight count with saturated pending reports, the tick
 crossing, the port budgets, the macro sizes against the 50% and 54% figures,
 the SLVT cap, the IR estimate and the scan chain lengths.
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan worked six more cases through it, again without
+running anything. All six hold for the plan as written. The design already
+answered each of them, and the bench now replays every one at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Only a doorbell to an unmapped queue set its work bit. A queue preempted
+       at write index 100 and dispatch index 60 kept its bit clear, so packets
+       60 to 99 waited for a doorbell that might never come.
+     - serious
+     - The save sets the work bit of a preempted queue whose write index
+       differs from its read index, in the table write that ends the save.
+     - bench: preempt (``preempt_pending_remap`` in both orders, and
+       ``preempt_idle_victim_rung``, a doorbell reaching an idle victim just
+       before its save)
+   * - R2
+     - A fetch could overtake the save of the same queue on AXI4 and read the
+       old descriptor, repeating packets 60 to 99.
+     - serious
+     - A queue's descriptor is never read before the write response of its
+       last save.
+     - bench: protocol (``protocol_fetch_behind_save``, with the memory applying
+       a write only at its B response and the response held 1,500 cycles)
+   * - R3
+     - The table's write index stayed at its map-time value, so after 2\
+       :sup:`31` packets in one mapping the stale value won the save's
+       later-of compare and a remap saw two billion phantom packets.
+     - serious
+     - The map clears the table's write index and its valid bit, so the table
+       holds only doorbells recorded since the queue was unmapped.
+     - bench: protocol (``protocol_half_range``, indices starting at
+       ``0x7fffffc0``, ``0x80000100`` and ``0xffffffc0``)
+   * - R4
+     - A doorbell's read-modify-write of the table could straddle the engine's
+       map write, leaving the queue marked unmapped while a slot held it, or
+       losing the doorbell.
+     - serious
+     - Every bank access is one read and, if needed, one write on the next
+       cycle with nothing between, for doorbells and the engine alike. The map
+       sets the mapped bit and forwards the table's write index to the slot in
+       one such access.
+     - bench: protocol (``protocol_doorbell_meets_map``, a second doorbell swept
+       over 72 cycles after the first under three bank loads, 216 trials)
+   * - R5
+     - The save waited until no FIFO entry or result held the victim's queue,
+       so a host ringing that queue every cycle held the save, the swap and
+       every configuration packet behind it forever.
+     - serious
+     - The save waits only for results read with the mapped bit set. Later
+       doorbells read the cleared bit and are recorded in the table.
+     - bench: preempt (``preempt_rung_victim``, 500 doorbells on consecutive
+       cycles during the save; save, fetch and read status within 400 cycles)
+   * - R6
+     - A swap started only on listed events, so a waiting queue did not take a
+       slot that went idle, and waited for the next expiry or forever with
+       ``ref_rst_n`` held.
+     - serious
+     - The victim choice is evaluated every cycle, and a swap starts whenever a
+       queue waits with work and a free, idle or expired slot exists.
+     - bench: preempt (``preempt_idle_slot``, with and without ``ref_rst_n``
+       held; mapped within 300 cycles of the first idle slot)

@@ -183,6 +183,9 @@ packets of its read index.
 The block accepts one doorbell a cycle, sustained, while doorbells are spread
 over the banks and the table is not busy. ``db_ready`` falls when a bank's FIFO
 could overflow. Queue *q* belongs to bank ``q[2:0] ^ q[5:3] ^ q[8:6]``.
+Consecutive doorbells to one queue merge in its bank's FIFO, so a single queue
+rung every cycle is also taken every cycle, even while the engine uses that
+bank.
 
 A doorbell to a mapped queue reaches the dispatcher: the first request for its
 new packets has ``disp_valid`` high at most 9 cycles after the doorbell's
@@ -497,8 +500,9 @@ A queue is mapped by a map packet, or by the block itself when the queue is
 registered, unmapped and has work (a doorbell beyond its read index), and a
 victim can be found. The victim is a free slot if there is one, else a mapped
 slot with no packets pending and none outstanding, else the lowest-priority slot
-whose quantum has expired (the lowest slot number among equals). If there is no
-victim, the queue waits for the next expiry or for a slot to go idle. A map
+whose quantum has expired. Among equal candidates the lowest slot number is
+taken. The choice is made again every cycle, so a queue that waits takes the
+first slot that becomes free, idle or expired, with no other event needed. A map
 packet waits in the same way, and the packets behind it wait with it, so the
 command processor should not map a queue while every slot is busy and
 preemption is off. The block looks for waiting queues in a rotating order over
