@@ -12,6 +12,7 @@
     "rtl/hqs_map_engine.sv",
     "rtl/hqs_pick_arbiter.sv",
     "rtl/hqs_ref_timer.sv",
+    "rtl/hqs_region_mux.sv",
     "rtl/hqs_reset_stage.sv",
     "rtl/hqs_reset_sync.sv",
     "rtl/hqs_slot.sv",

@@ -15,8 +15,10 @@ module hqs_dispatch_pick
 
   input  logic [NUM_SLOTS-1:0][1:0]            slot_pending,
   output logic [NUM_SLOTS-1:0]                 grant,
-  input  logic [NUM_SLOTS-1:0][INDEX_W-1:0]    slot_dindex_n,
-  input  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]    slot_queue_n,
+  input  logic [NUM_REGIONS-1:0][INDEX_W-1:0]  region_grant_dindex,
+  input  logic [NUM_REGIONS-1:0][QUEUE_W-1:0]  region_grant_queue,
+  output logic [SLOT_W-1:0]                    rtn_slot,
+  input  logic [NUM_REGIONS-1:0][INDEX_W-1:0]  region_rtn_dindex,
   output logic                                 return_valid,
   output logic [SLOT_W-1:0]                    return_slot,
   output logic [INDEX_W-1:0]                   return_rindex,
@@ -113,7 +115,6 @@ module hqs_dispatch_pick
 
   // The select registers come in pairs, one for each SRAM, so each data bit is a plain AND-OR.
   logic                 read_valid_q;
-  logic [NUM_SLOTS-1:0] read_onehot_q;
   logic [SLOT_W-1:0]    read_slot_q;
   logic                 read_lo_q;
   logic                 read_hi_q;
@@ -126,7 +127,6 @@ module hqs_dispatch_pick
     end else begin
       read_valid_q <= grant_any;
     end
-    read_onehot_q <= grant;
     read_slot_q <= grant_slot;
     read_lo_q <= !engine_lo;
     read_hi_q <= engine_lo;
@@ -137,8 +137,9 @@ module hqs_dispatch_pick
   assign desc_rdata = ({256{engine_hi_q}} & desc_hi_rdata) | ({256{engine_lo_q}} & desc_lo_rdata);
 
   // request assembly
-  // The granted slot's dispatch index has already advanced past the packet. The dispatch fields are descriptor
-  // bits 63:0, which desc_hi also holds in its top quarter.
+  // The granted slot's dispatch index has already advanced past the packet, and its region has selected it
+  // with its own copy of the grant. The dispatch fields are descriptor bits 63:0, which desc_hi also holds in
+  // its top quarter.
   logic [INDEX_W-1:0] advanced_index;
   logic [QUEUE_W-1:0] granted_queue;
   request_t           incoming;
@@ -146,9 +147,9 @@ module hqs_dispatch_pick
   always_comb begin
     advanced_index = '0;
     granted_queue = '0;
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      advanced_index = advanced_index | ({INDEX_W{read_onehot_q[s]}} & ~slot_dindex_n[s]);
-      granted_queue = granted_queue | ({QUEUE_W{read_onehot_q[s]}} & ~slot_queue_n[s]);
+    for (int region = 0; region < NUM_REGIONS; region++) begin
+      advanced_index = advanced_index | region_grant_dindex[region];
+      granted_queue = granted_queue | region_grant_queue[region];
     end
   end
 
@@ -300,11 +301,13 @@ module hqs_dispatch_pick
   end
 
   // return extension
-  // The 24 returned bits are extended against the slot's dispatch index, read one cycle after the return
-  // arrived. That index may have advanced since, but it is still at or past the return and less than 2^24
-  // ahead of it, which is all the extension needs.
-  logic [SLOT_W-1:0]      rtn_slot;
+  // The returned slot's region registers that slot's dispatch index one edge after the return arrived, and
+  // the 24 returned bits are extended against it on the next. The index may have advanced since, but it is
+  // still at or past the return and less than 2^24 ahead of it, which is all the extension needs.
   logic [RT_RINDEX_W-1:0] rtn_low;
+  logic                   rtn_valid_q2;
+  logic [SLOT_W-1:0]      rtn_slot_q2;
+  logic [RT_RINDEX_W-1:0] rtn_low_q2;
   logic [INDEX_W-1:0]     rtn_dindex;
   logic                   rtn_behind;
 
@@ -313,33 +316,43 @@ module hqs_dispatch_pick
 
   always_comb begin
     rtn_dindex = '0;
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      rtn_dindex = rtn_dindex | ({INDEX_W{rtn_slot == SLOT_W'(s)}} & ~slot_dindex_n[s]);
+    for (int region = 0; region < NUM_REGIONS; region++) begin
+      rtn_dindex = rtn_dindex | region_rtn_dindex[region];
     end
   end
 
-  assign rtn_behind = rtn_low > rtn_dindex[RT_RINDEX_W-1:0];
+  assign rtn_behind = rtn_low_q2 > rtn_dindex[RT_RINDEX_W-1:0];
 
-  // The return meets the dispatch index when it equals the index read, unless a grant of the slot, now in
-  // flight, moves that index on at the next edge. The slot keeps this instead of comparing 32 bits itself.
+  // The return meets the dispatch index when it equals the index read, unless a grant of the slot made since
+  // the read moves that index on. Grants in the two cycles up to this register are checked here, and the
+  // slot checks the one in the cycle it takes the return, so it keeps this instead of comparing 32 bits.
   logic rtn_granted;
+  logic rtn_granted_q2;
+  logic rtn_granted_now;
 
   always_comb begin
     rtn_granted = 1'b0;
+    rtn_granted_now = 1'b0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       rtn_granted = rtn_granted | (grant[s] && rtn_slot == SLOT_W'(s));
+      rtn_granted_now = rtn_granted_now | (grant[s] && rtn_slot_q2 == SLOT_W'(s));
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      rtn_valid_q2 <= 1'b0;
       return_valid <= 1'b0;
     end else begin
-      return_valid <= rtn_valid_q && rtn_data_q[RT_EPOCH_LSB +: EPOCH_W] == epoch;
+      rtn_valid_q2 <= rtn_valid_q && rtn_data_q[RT_EPOCH_LSB +: EPOCH_W] == epoch;
+      return_valid <= rtn_valid_q2;
     end
-    return_slot <= rtn_slot;
-    return_same <= rtn_low == rtn_dindex[RT_RINDEX_W-1:0] && !rtn_granted;
-    return_rindex <= {rtn_dindex[INDEX_W-1:RT_RINDEX_W] - (INDEX_W-RT_RINDEX_W)'(rtn_behind), rtn_low};
+    rtn_slot_q2 <= rtn_slot;
+    rtn_low_q2 <= rtn_low;
+    rtn_granted_q2 <= rtn_granted;
+    return_slot <= rtn_slot_q2;
+    return_same <= rtn_low_q2 == rtn_dindex[RT_RINDEX_W-1:0] && !rtn_granted_q2 && !rtn_granted_now;
+    return_rindex <= {rtn_dindex[INDEX_W-1:RT_RINDEX_W] - (INDEX_W-RT_RINDEX_W)'(rtn_behind), rtn_low_q2};
   end
 
   // the queue never overflows

@@ -591,6 +591,14 @@ module rotondo_hqs (
   logic [NUM_REGIONS-1:0][INDEX_W-1:0]      region_load_rindex;
   logic [NUM_REGIONS-1:0][QUANTUM_W-1:0]    region_load_quantum;
   logic [NUM_REGIONS-1:0][2:0]              region_load_ahead;
+  logic [NUM_REGIONS-1:0][QUEUE_W-1:0]      region_sel_queue;
+  logic [NUM_REGIONS-1:0][INDEX_W-1:0]      region_sel_windex;
+  logic [NUM_REGIONS-1:0][INDEX_W-1:0]      region_sel_rindex;
+  logic [NUM_REGIONS-1:0][QUANTUM_W-1:0]    region_sel_quantum;
+  logic [NUM_REGIONS-1:0][INDEX_W-1:0]      region_grant_dindex;
+  logic [NUM_REGIONS-1:0][QUEUE_W-1:0]      region_grant_queue;
+  logic [NUM_REGIONS-1:0][INDEX_W-1:0]      region_rtn_dindex;
+  logic [SLOT_W-1:0]                        rtn_slot;
 
   for (genvar region = 0; region < NUM_REGIONS; region++) begin : g_region
     localparam int FIRST = region * REGION_SLOTS;
@@ -648,6 +656,28 @@ module rotondo_hqs (
         end
       end
     end
+
+    // The slots' fields go to the centre through one multiplexer a region.
+    hqs_region_mux #(
+      .FIRST (FIRST)
+    ) u_mux (
+      .clk            (clk),
+      .sel_slot       (sel_slot),
+      .grant          (grant[FIRST +: REGION_SLOTS]),
+      .rtn_slot       (rtn_slot),
+      .slot_queue_n   (slot_queue_n[FIRST +: REGION_SLOTS]),
+      .slot_windex_n  (slot_windex_n[FIRST +: REGION_SLOTS]),
+      .slot_dindex_n  (slot_dindex_n[FIRST +: REGION_SLOTS]),
+      .slot_rindex_n  (slot_rindex_n[FIRST +: REGION_SLOTS]),
+      .slot_quantum_n (slot_quantum_n[FIRST +: REGION_SLOTS]),
+      .sel_queue      (region_sel_queue[region]),
+      .sel_windex     (region_sel_windex[region]),
+      .sel_rindex     (region_sel_rindex[region]),
+      .sel_quantum    (region_sel_quantum[region]),
+      .grant_dindex   (region_grant_dindex[region]),
+      .grant_queue    (region_grant_queue[region]),
+      .rtn_dindex     (region_rtn_dindex[region])
+    );
   end
 
   // slots
@@ -693,11 +723,10 @@ module rotondo_hqs (
 
   hqs_slot_select u_slot_select (
     .clk            (clk),
-    .sel_slot       (sel_slot),
-    .slot_queue_n   (slot_queue_n),
-    .slot_windex_n  (slot_windex_n),
-    .slot_rindex_n  (slot_rindex_n),
-    .slot_quantum_n (slot_quantum_n),
+    .region_queue   (region_sel_queue),
+    .region_windex  (region_sel_windex),
+    .region_rindex  (region_sel_rindex),
+    .region_quantum (region_sel_quantum),
     .sel_queue      (sel_queue),
     .sel_windex     (sel_windex),
     .sel_rindex     (sel_rindex),
@@ -713,8 +742,10 @@ module rotondo_hqs (
     .epoch            (epoch),
     .slot_pending     (slot_pending),
     .grant            (grant),
-    .slot_dindex_n    (slot_dindex_n),
-    .slot_queue_n     (slot_queue_n),
+    .region_grant_dindex (region_grant_dindex),
+    .region_grant_queue  (region_grant_queue),
+    .rtn_slot         (rtn_slot),
+    .region_rtn_dindex   (region_rtn_dindex),
     .return_valid     (return_valid),
     .return_slot      (return_slot),
     .return_rindex    (return_rindex),
