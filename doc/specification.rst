@@ -355,9 +355,20 @@ index to the pick's request register.
 
 Every bus and engine input of a slot comes from its region's registers, so the
 slot's own logic starts from a register a few tens of micrometres away. Grants
-and returns come straight from the pick's registers, one grant bit a slot. A return for the slot sets the read index to the value that the pick has
-extended against the slot's dispatch index, and the pick also tells the slot
-whether that value equals the dispatch index.
+and returns come straight from the pick's registers, one grant bit a slot.
+
+The slot's fields travel the other way through its region's multiplexer
+(``hqs_region_mux``), so the centre receives one copy of each field a region
+rather than one a slot. The multiplexer registers the engine's ``sel_slot``
+beside the slots, so the ``sel_*`` fields keep their timing. It keeps its own
+copy of the region's grant bits, taken on the edge that advances the dispatch
+index, and passes the granted slot's advanced index and queue on to the
+request register. For a return it registers the dispatch index of the slot
+that the return names, one edge after the return reaches the pick. The pick
+extends the 24 returned bits against that index on the next edge and sends
+the slot the full read index and whether it equals the dispatch index, and
+the slot takes them on the edge after. A grant of that slot in any of those
+cycles means the two are not equal.
 On a tick the quantum count decreases by one while it is not zero, the
 reload value is not zero, and the slot has packets pending or outstanding.
 
