@@ -207,7 +207,9 @@ write on the next cycle, with no doorbell between them. A request that sets
 buses for the new slot, as if a doorbell had read the new word. That result
 takes bus 0 in the cycle of the write, and the bank results of that cycle move
 down one bus, because only doorbells older than the mapping can have recorded
-the index. The engine loads the slot before this request and clears the table's
+the index. Bus 0 is kept in that cycle even when the word holds no valid
+index, so that the arbitration waits for no SRAM bit but the arriving
+results' mapped bits. The engine loads the slot before this request and clears the table's
 write index with it, so a doorbell recorded in the table between the engine's
 first read and the update still reaches the slot, and a write index left in the
 table from before the mapping can never look later than the slot's. It answers
@@ -318,7 +320,10 @@ Slot control (engine to slots and pick)
        ``slot_priority[s]``, ``slot_returned[s]``
      - per-slot state: mapped; mapped with write, dispatch and read index
        equal; mapped with the quantum at zero while the reload value is not
-       zero; priority; read index equal to dispatch index
+       zero; priority; read index equal to dispatch index. The engine
+       registers the job slot's ``quiet`` and ``slot_returned`` bits before
+       it acts on them, since both stay set once set while the slot is
+       stopped
 
 Descriptor port (engine to descriptor SRAMs)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,8 +353,11 @@ each), quantum count (16), mapped bit, a pending count and a flag that the read
 index equals the dispatch index. The slot's priority is held in the pick, which
 needs it every cycle. The pending count is ``windex - dindex`` saturated at 4
 and kept up to date as doorbells and grants arrive, so that the slot needs no
-32-bit subtraction on the update path. The slot reports ``min(count, 3)``,
-registered at edge 4 and again at the pick at edge 5. A grant at edge 6
+32-bit subtraction on the update path. The slot reports ``min(count, 3)`` as a
+three-bit thermometer code (bit *k* set while more than *k* packets are
+pending), registered at edge 4, so that the pick's eligibility after the long
+wire is one select by the slot's grant in flight. The pick registers that
+eligibility and the two highest levels at edge 5. A grant at edge 6
 advances the dispatch index at edge 7, and the slot drives the old dispatch
 index to the pick's request register.
 
@@ -453,8 +461,12 @@ unchanged by shifting all of a queue's indices. They leave out priority levels,
 quanta, the deadline class, the 24-bit read-index extension, ``axi_aresetn``,
 configuration packets, the request and output registers, dispatcher
 back-pressure and the descriptor SRAMs. The message model gives each queue its
-own bank. ``make model-faults`` puts each of eleven faults back into a copy of a
-model and expects its error.
+own bank. In the pipeline model the second queue keeps at most two packets
+outstanding, while the first keeps the full ring. With the slot regions' stage
+and full rings for both queues, the two-bus run grew from 840,330 to 1,386,098
+states and took 318 s, past the five-minute limit; with the shorter second ring
+it has 562,236 states. ``make model-faults`` puts each of eleven faults back
+into a copy of a model and expects its error.
 
 Sizes, floorplan and margins
 ----------------------------

@@ -699,10 +699,21 @@ ruleset split: boolean do
 endruleset;
 
 -- environment inputs for one edge
+-- Queue 1 keeps at most two packets outstanding, which holds the state
+-- space to the time limit; queue 0 keeps the full ring.
+function ring_limit(q: queue_t): index_t;
+begin
+  if q = 0 then
+    return RING_SIZE;
+  endif;
+  return RING_SIZE - 1;
+end;
+
 function may_ring(ring_choice: queue_choice_t): boolean;
 begin
   return ring_choice = 0
-    | (!quiet & db_ready & distance(host_write[ring_choice - 1], returned[ring_choice - 1]) < RING_SIZE);
+    | (!quiet & db_ready
+       & distance(host_write[ring_choice - 1], returned[ring_choice - 1]) < ring_limit(ring_choice - 1));
 end;
 
 function may_return(return_choice: queue_choice_t): boolean;

@@ -13,7 +13,7 @@ module hqs_dispatch_pick
   input  logic                                 scan_en,
   input  logic [EPOCH_W-1:0]                   epoch,
 
-  input  logic [NUM_SLOTS-1:0][1:0]            slot_pending,
+  input  logic [NUM_SLOTS-1:0][2:0]            slot_report,
   output logic [NUM_SLOTS-1:0]                 grant,
   input  logic [NUM_SLOTS-1:0][INDEX_W-1:0]    slot_dindex_n,
   input  logic [NUM_SLOTS-1:0][QUEUE_W-1:0]    slot_queue_n,
@@ -73,7 +73,7 @@ module hqs_dispatch_pick
     .clk           (clk),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
-    .slot_pending  (slot_pending),
+    .slot_report   (slot_report),
     .stop          (stop),
     .room          (room),
     .load_valid    (load_valid),

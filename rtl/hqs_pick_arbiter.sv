@@ -9,7 +9,7 @@ module hqs_pick_arbiter
   input  logic                          clk,
   input  logic                          core_rst,
   input  logic                          scan_en,
-  input  logic [NUM_SLOTS-1:0][1:0]     slot_pending,
+  input  logic [NUM_SLOTS-1:0][2:0]     slot_report,
   input  logic [NUM_SLOTS-1:0]          stop,
   input  logic                          room,
   input  logic                          load_valid,
@@ -65,13 +65,14 @@ module hqs_pick_arbiter
   end
 
   // eligibility one cycle ahead
-  // grant_q is the grant that will be two edges old when the loop uses these bits.
+  // grant_q is the grant that will be two edges old when the loop uses these bits. Bit k of a slot's
+  // report says that more than k packets are pending.
   logic [NUM_SLOTS-1:0] elig_next;
   logic [NUM_SLOTS-1:0] elig_regrant_next;
 
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_elig
-    assign elig_next[s] = !stop[s] && slot_pending[s] > {1'b0, grant_q[s]};
-    assign elig_regrant_next[s] = !stop[s] && slot_pending[s] > {grant_q[s], !grant_q[s]};
+    assign elig_next[s] = !stop[s] && (grant_q[s] ? slot_report[s][1] : slot_report[s][0]);
+    assign elig_regrant_next[s] = !stop[s] && (grant_q[s] ? slot_report[s][2] : slot_report[s][1]);
   end
 
   // two highest levels with eligible slots

@@ -1,8 +1,8 @@
 // A slot holds the indices and quantum of the queue mapped into it. It takes the later write index from its
 // region's copy of the update buses, advances its dispatch index on a grant and reports min(windex - dindex, 3)
-// to the pick, computed from the values after the edge so the report and the indices move together. The region
-// has already matched the bus and command slot numbers, so each arrives here as one bit. Returns arrive from
-// the pick already extended to 32 bits, and the pick keeps the slot's priority.
+// to the pick as a thermometer code, computed from the values after the edge so the report and the indices move
+// together. The region has already matched the bus and command slot numbers, so each arrives here as one bit.
+// Returns arrive from the pick already extended to 32 bits, and the pick keeps the slot's priority.
 module hqs_slot
   import hqs_pkg::*;
 #(
@@ -18,7 +18,7 @@ module hqs_slot
   input  logic [1:0][INDEX_W-1:0]          upd_windex,
 
   input  logic                             grant,
-  output logic [1:0]                       pending,
+  output logic [2:0]                       report,
 
   input  logic                             return_valid,
   input  logic [SLOT_W-1:0]                return_slot,
@@ -53,6 +53,8 @@ module hqs_slot
   logic [INDEX_W-1:0]   rindex_q;
   logic [QUANTUM_W-1:0] quantum_q;
   logic [2:0]           ahead_q;
+  logic [2:0]           ahead_d;
+  logic [2:0]           report_q;
   logic                 idle_q;
   logic                 returned_q;
   logic                 same_q;
@@ -114,11 +116,24 @@ module hqs_slot
   assign drained = ahead_q == 3'd0 && same_q;
   assign count_down = mapped_q && quantum_tick && quantum_q != '0 && !drained;
 
+  always_comb begin
+    if (load_hit) begin
+      ahead_d = load_ahead;
+    end else if (stays_mapped) begin
+      ahead_d = ahead_next;
+    end else begin
+      ahead_d = 3'd0;
+    end
+  end
+
   // state and status
+  // The report is a thermometer of min(count, 3), registered here so that the pick's eligibility after the
+  // long wire is a single select by its grant in flight.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       mapped_q <= 1'b0;
       ahead_q <= 3'd0;
+      report_q <= 3'd0;
       idle_q <= 1'b0;
       returned_q <= 1'b0;
       expired_q <= 1'b0;
@@ -129,13 +144,8 @@ module hqs_slot
       end else if (free_hit) begin
         mapped_q <= 1'b0;
       end
-      if (load_hit) begin
-        ahead_q <= load_ahead;
-      end else if (stays_mapped) begin
-        ahead_q <= ahead_next;
-      end else begin
-        ahead_q <= 3'd0;
-      end
+      ahead_q <= ahead_d;
+      report_q <= {ahead_d >= 3'd3, ahead_d >= 3'd2, ahead_d != 3'd0};
       idle_q <= stays_mapped && drained;
       if (load_hit) begin
         same_q <= 1'b1;
@@ -212,7 +222,7 @@ module hqs_slot
   end
 
   // outputs
-  assign pending = ahead_q[2] ? 2'd3 : ahead_q[1:0];
+  assign report = report_q;
   assign mapped = mapped_q;
   assign idle = idle_q;
   assign expired = expired_q;

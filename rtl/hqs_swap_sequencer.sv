@@ -171,6 +171,10 @@ module hqs_swap_sequencer
 
   logic                fields_clk;
 
+  // the job slot's quiet and returned bits, registered
+  logic                quiet_job;
+  logic                returned_job;
+
   logic [ADDR_W-1:6]   base_next;
   logic [ADDR_W-1:6]   desc_addr;
   logic                base_load;
@@ -299,6 +303,19 @@ module hqs_swap_sequencer
       rsp_beat_1 = {tbl_rsp_word[TW_PROC_LSB +: PROC_W], tbl_rsp_word[TW_PRIO_LSB +: PRIO_W], rsp_registered, 1'b1,
                     job_slot, sel_windex};
       rsp_beat_2 = {sel_quantum, sel_rindex};
+    end
+  end
+
+  // The job slot's bits come from the pick and from slots across the strip, so the selected bit is
+  // registered first. Both stay set once they are set while the slot is stopped, and each wait
+  // takes a cycle longer.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      quiet_job    <= 1'b0;
+      returned_job <= 1'b0;
+    end else begin
+      quiet_job    <= quiet[job_slot];
+      returned_job <= slot_returned[job_slot];
     end
   end
 
@@ -586,7 +603,7 @@ module hqs_swap_sequencer
 
         // save step 1, slot quiet
         S_SAVE_QUIET: begin
-          if (delay == '0 && quiet[job_slot]) begin
+          if (delay == '0 && quiet_job) begin
             save_queue    <= sel_queue;
             tbl_req_valid <= 1'b1;
             state         <= S_SAVE_CLEAR;
@@ -609,7 +626,7 @@ module hqs_swap_sequencer
 
         // save step 3, returns complete
         S_SAVE_RETURN: begin
-          if (slot_returned[job_slot]) begin
+          if (returned_job) begin
             delay <= SELECT_CYCLES;
             state <= S_SAVE_FIELDS;
           end

@@ -154,7 +154,7 @@ module rotondo_hqs (
   logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_windex_n;
   logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_rindex_n;
   logic [NUM_SLOTS-1:0][QUANTUM_W-1:0]    slot_quantum_n;
-  logic [NUM_SLOTS-1:0][1:0]              slot_pending;
+  logic [NUM_SLOTS-1:0][2:0]              slot_report;
   logic [NUM_SLOTS-1:0]                   grant;
   logic [NUM_SLOTS-1:0][INDEX_W-1:0]      slot_dindex_n;
   logic                                   return_valid;
@@ -667,7 +667,7 @@ module rotondo_hqs (
       .upd_here       (slot_upd_here[slot]),
       .upd_windex     (region_windex[slot / REGION_SLOTS]),
       .grant          (grant[slot]),
-      .pending        (slot_pending[slot]),
+      .report         (slot_report[slot]),
       .return_valid   (return_valid),
       .return_slot    (return_slot),
       .return_rindex  (return_rindex),
@@ -711,7 +711,7 @@ module rotondo_hqs (
     .port_rst         (port_rst),
     .scan_en          (scan_en),
     .epoch            (epoch),
-    .slot_pending     (slot_pending),
+    .slot_report      (slot_report),
     .grant            (grant),
     .slot_dindex_n    (slot_dindex_n),
     .slot_queue_n     (slot_queue_n),
