@@ -209,8 +209,8 @@ takes bus 0 in the cycle of the write, and the bank results of that cycle move
 down one bus, because only doorbells older than the mapping can have recorded
 the index. Bus 0 is kept in that cycle even when the word holds no valid
 index, so that the arbitration waits for no SRAM bit but the arriving
-results' mapped bits. The engine loads the slot before this request and clears the table's
-write index with it, so a doorbell recorded in the table between the engine's
+results' mapped bits. The engine loads the slot before this request and clears
+the table's write index with it, so a doorbell recorded in the table between the engine's
 first read and the update still reaches the slot, and a write index left in the
 table from before the mapping can never look later than the slot's. It answers
 with ``tbl_rsp_valid`` and ``tbl_rsp_word`` (the word before the update), one
@@ -464,8 +464,8 @@ back-pressure and the descriptor SRAMs. The message model gives each queue its
 own bank. In the pipeline model the second queue keeps at most two packets
 outstanding, while the first keeps the full ring. With the slot regions' stage
 and full rings for both queues, the two-bus run grew from 840,330 to 1,386,098
-states and took 318 s, past the five-minute limit; with the shorter second ring
-it has 562,236 states. ``make model-faults`` puts each of eleven faults back
+states and took 318 s, past the five-minute limit. With the shorter second
+ring it has 562,236 states and takes about 105 s. ``make model-faults`` puts each of eleven faults back
 into a copy of a model and expects its error.
 
 Sizes, floorplan and margins

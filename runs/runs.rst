@@ -63,6 +63,15 @@ placement parasitics, unless the record says otherwise.
      - not routed
      - not run
      - 486 x 81 um, 50.6% util.
+   * - r06
+     - 7b5cd6a
+     - detailed placement
+     - -9.7
+     - -0.036
+     - 9.0 (FF)
+     - not routed
+     - not run
+     - 486 x 81 um, 49.9% util.
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
@@ -71,3 +80,10 @@ cycles; coverage 98.8% of lines and 97.2% of branches; mutants 29 of 30 over
 all modules and 19 of 20 in control logic. The two survivors change nothing
 that the specification fixes at the ports (a work-vector slice clocked on the
 other edge, and an ID assignment repeated in the cycle its wait ends).
+
+The same runs on commit 7b5cd6a: all twelve bench runs pass; doorbell and
+dispatch rates 100.00% over a 2,402-cycle window with 24 saves and 25 fetches;
+latency 9 cycles; coverage 98.9% of lines and 97.3% of branches; mutants 28 of
+30 over all modules and 19 of 20 in control logic. The new survivor is the
+report bit for three or more pending packets stuck at zero, which would halve
+the grant rate of a slot that is busy alone, a case that no run measures.
