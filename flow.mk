@@ -76,7 +76,7 @@ $(FLOORPLAN_ODB): $(BUILD_DIR)/floorplan/inputs.sha256
 global_place: $(GLOBAL_PLACE_ODB)
 
 $(BUILD_DIR)/place/global_place.sha256: $(FLOORPLAN_ODB) FORCE
-	$(call input_hash,$(FLOORPLAN_ODB) flow/global_place.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(NUM_CORES))
+	$(call input_hash,$(FLOORPLAN_ODB) flow/global_place.tcl flow/scan_stitch.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(NUM_CORES))
 
 $(GLOBAL_PLACE_ODB): $(BUILD_DIR)/place/global_place.sha256
 	$(TIME) $(RUN_OPENROAD) flow/global_place.tcl > $(BUILD_DIR)/logs/3_1_global_place.log 2>&1

@@ -54,4 +54,6 @@ foreach inst [$block getInsts] {
   lappend placed_macros $inst
 }
 
+source flow/scan_stitch.tcl
+
 write_db $build/place/3_1_global_place.odb

@@ -32,7 +32,7 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into 16 chains after placement"
+reason = "The RTL has no scan mux in its flops, reads no scan_in and ties scan_out low. The flops become SDFH scan flops with SE on scan_en at the floorplan, and the 16 chains from scan_in to scan_out are stitched after global placement."
