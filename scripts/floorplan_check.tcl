@@ -306,21 +306,6 @@ proc scan_load {net} {
   }
   return ""
 }
-# The net that drives this one through repair and tree buffers
-proc buffered_source {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-      return [list $net $driver]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
 proc scan_reaches {net port} {
   if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] $port] >= 0} {
     return 1
@@ -335,44 +320,104 @@ proc scan_reaches {net port} {
   return 0
 }
 
-# Every flop is a scan flop with SE on scan_en. Until the chains are stitched each SI reads its own
-# QN; once they are, 16 chains run from scan_in to scan_out and chain 15 holds the ref_clk flops alone.
+# Clock port of a clock pin's net, through clock gates, buffers and inverters, cached by net
+proc clock_root {net} {
+  global clock_roots
+  if {[info exists clock_roots($net)]} {
+    return $clock_roots($net)
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$root ne "" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set root [clock_root [[$inst findITerm CLK] getNet]]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set root [clock_root [[$inst findITerm A] getNet]]
+    }
+  }
+  set clock_roots($net) $root
+  return $root
+}
+
+# Every flop is a scan flop with SE on scan_en
+# The enable tree is walked once, down from the port through buffers, and each SE must sit on one of
+# its nets.
 result [expr {![llength $plain_flops]}] "[llength $flops] scan flops, [llength $plain_flops] flops without scan"
 foreach inst [lrange $plain_flops 0 4] {
   puts "  no scan: [$inst getName] ([[$inst getMaster] getName])"
 }
-set scan_enable [$block findNet scan_en]
+set enable_nets [dict create]
+set pending [list [$block findNet scan_en]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $enable_nets $net]} continue
+  dict set enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+}
 set off_enable 0
-set self_loops 0
 foreach inst $flops {
-  if {[lindex [buffered_source [[$inst findITerm SE] getNet]] 0] ne $scan_enable} {
+  if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
     incr off_enable
   }
-  set driver [lindex [buffered_source [[$inst findITerm SI] getNet]] 1]
-  if {$driver ne "" && [$driver getInst] eq $inst} {
-    incr self_loops
-  }
 }
-result [expr {$off_enable == 0}] "$off_enable scan flops with SE off scan_en"
-if {$self_loops == [llength $flops]} {
-  puts "INFO scan chains not stitched yet: every SI reads its own QN"
-} else {
-  set chained 0
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    while {[set next [scan_load $net]] ne ""} {
-      incr length
-      set net [[$next findITerm QN] getNet]
-      if {$length > [llength $flops]} break
+result [expr {$off_enable == 0}] "$off_enable scan flops with SE off scan_en ([dict size $enable_nets] enable nets)"
+
+# Chains
+# Chains 0 to 14 hold the clk flops, balanced within one flop, and the last chain the ref_clk flops
+# alone. No chain may end on a synchronizer's first stage (the register meta of an hqs_sync), because
+# the crossing would then feed a port as well as its second stage.
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+result [expr {$chain_count == 16}] "$chain_count scan chains by scan_in ports (16)"
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set want [expr {$chain == $chain_count - 1 ? "ref_clk" : "clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clocks [dict create]
+  set repeated 0
+  set last ""
+  while {[set next [scan_load $net]] ne ""} {
+    if {[dict exists $on_chain $next]} {
+      incr repeated
+      break
     }
-    set ends [scan_reaches $net "scan_out\[$chain\]"]
-    result $ends "chain $chain: $length flops, reaches scan_out\[$chain\]"
-    incr chained $length
+    dict set on_chain $next $chain
+    dict incr clocks [clock_root [[$next findITerm CLK] getNet]]
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
   }
-  result [expr {$chained == [llength $flops]}] "chains hold $chained of [llength $flops] scan flops"
-  puts "INFO the clock of each chain is not judged here"
+  lappend lengths $length
+  result [expr {!$repeated && [scan_reaches $net "scan_out\[$chain\]"]}] \
+    "chain $chain: $length flops from scan_in\[$chain\], reaches scan_out\[$chain\]"
+  result [expr {[dict keys $clocks] eq $want}] "chain $chain clocked by [dict keys $clocks] (only $want)"
+  if {$last ne ""} {
+    result [expr {![regexp {sync[^/]*/meta\M} [$last getName]]}] "chain $chain ends on [$last getName], no synchronizer's first stage"
+  }
 }
+set clk_lengths [lrange $lengths 0 end-1]
+if {[llength $clk_lengths]} {
+  set shortest [tcl::mathfunc::min {*}$clk_lengths]
+  set longest [tcl::mathfunc::max {*}$clk_lengths]
+  result [expr {$longest - $shortest <= 1}] "clk chains of $shortest to $longest flops (balanced within one)"
+}
+result [expr {[dict size $on_chain] == [llength $flops]}] "chains hold [dict size $on_chain] of [llength $flops] scan flops"
 
 puts "floorplan check: $misses misses"
 exit [expr {$misses ? 1 : 0}]
