@@ -463,6 +463,17 @@ The doorbell, configuration and AXI4 pins sit on the north edge over the
 centre, the dispatch and return pins on the south edge under the staging pair,
 and the clocks, resets and test pins on the west edge with ``clk`` first.
 
+The SRAMs block M1 to M4, so over them only M6 carries signals along the strip,
+and beside them M2 and M4 have only the band that the SRAM leaves (31 um beside
+a descriptor SRAM). The grid therefore keeps M6 free over the SRAMs. They have
+their own M5 straps at 2.7 um, joined straight to the M8 mesh, and the core's
+M6 straps stand at 10.8 um. A column through a descriptor SRAM then offers about
+2,500 horizontal tracks, and a column with no SRAM about 4,450. Every net with
+pins on both sides of a column needs one of them, so no more than about 2,000
+nets may cross any SRAM column if the block is to route. The first placement
+puts about 3,750 across ``desc_hi``, most of them slot fields on their way to
+the central selects.
+
 Port budgets count from the mean clock arrival. For a doorbell input, 1,111 ps
 less the outside's 400 ps, 33 ps of uncertainty, about 25 ps of setup and the
 5% derate leaves about 600 ps from the pin to its register, which crosses at

@@ -10,7 +10,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 is the only horizontal signal layer over the SRAMs and the strip's horizontal tracks run short, so
+# its straps stand at twice the M5 pitch and leave the M8 mesh to spread the current.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 12.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 24.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -18,13 +20,21 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 both run east-west, so the mesh comes down to the M5 straps by via stacks across M6 and
 # the signal-only M7. Default via arrays break the deck's V6 and V8 spacing, so both get a cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Each stack leaves an M6 landing across the M8 strap's width, so four rows of cuts keep it to about
+# five M6 tracks instead of 25.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# The SRAMs bring their supplies on M4 across their whole width; the M5 straps above them take them in.
+# The SRAMs bring their supplies on M4 across their whole width. Their own M5 straps take them in and
+# go straight up to the M8 mesh, which keeps the core's M6 straps off the SRAMs and frees M6 there for
+# signals crossing the macro row.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {1.08 1.08 1.08 1.08}
+# At the core's 5.4 um pitch a staging register file hangs on a single pair of straps and shows the
+# block's worst drop, so the SRAM straps stand at half of it.
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 
 pdngen
 
