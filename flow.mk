@@ -38,7 +38,7 @@ FLOORPLAN_ODB = $(BUILD_DIR)/floorplan/2_floorplan.odb
 GLOBAL_PLACE_ODB = $(BUILD_DIR)/place/3_1_global_place.odb
 PLACED_ODB = $(BUILD_DIR)/place/3_place.odb
 
-.PHONY: synth floorplan global_place place region-density floorplan-check FORCE
+.PHONY: synth floorplan global_place place route finish region-density floorplan-check FORCE
 FORCE:
 
 # A stage reruns only when the hash of its inputs and settings changes.
@@ -89,6 +89,30 @@ $(BUILD_DIR)/place/place.sha256: $(GLOBAL_PLACE_ODB) FORCE
 
 $(PLACED_ODB): $(BUILD_DIR)/place/place.sha256
 	$(TIME) $(RUN_OPENROAD) flow/place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
+
+# Global and detailed routing, from the clock tree's database unless ROUTE_INPUT names another
+# (a placed database can be routed while the tree is not built yet)
+CTS_ODB = $(BUILD_DIR)/cts/4_cts.odb
+ROUTE_INPUT ?= $(CTS_ODB)
+ROUTED_ODB = $(BUILD_DIR)/route/5_route.odb
+route: $(ROUTED_ODB)
+
+$(BUILD_DIR)/route/route.sha256: $(ROUTE_INPUT) FORCE
+	$(call input_hash,$(ROUTE_INPUT) flow/route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(ROUTE_INPUT) $(NUM_CORES))
+
+$(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
+	ROUTE_INPUT=$(ROUTE_INPUT) $(TIME) $(RUN_OPENROAD) flow/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
+
+# Fill, final database, netlist, DEF and GDS
+FINAL_ODB = $(BUILD_DIR)/final/final.odb
+FINAL_GDS = $(BUILD_DIR)/final/final.gds
+finish: $(FINAL_GDS)
+
+$(BUILD_DIR)/final/finish.sha256: $(ROUTED_ODB) FORCE
+	$(call input_hash,$(ROUTED_ODB) flow/finish.tcl flow/libs.tcl flow/settings.tcl,$(NUM_CORES))
+
+$(FINAL_GDS): $(BUILD_DIR)/final/finish.sha256
+	$(TIME) $(RUN_OPENROAD) flow/finish.tcl > $(BUILD_DIR)/logs/6_finish.log 2>&1
 
 # Checks and reports on the placed database
 region-density: $(PLACED_ODB)

@@ -1,0 +1,106 @@
+# Routing stage: global route, antenna and timing repair, detailed route
+
+set build $::env(BUILD_DIR)
+set input $::env(ROUTE_INPUT)
+set report_dir $build/reports
+file mkdir $build/route $report_dir
+
+read_db $input
+source flow/libs.tcl
+source flow/settings.tcl
+
+# The clock is propagated once the tree exists, which is when the clock port drives buffers only.
+# A placed database without the tree can be routed too, for a first look at detailed routing.
+set ::clock_tree_built 1
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]] &&
+      ![string match {INV*} [[[$iterm getInst] getMaster] getName]]} {
+    set ::clock_tree_built 0
+    break
+  }
+}
+puts "routing $input, clock tree built: $::clock_tree_built"
+read_sdc constraints/rotondo_hqs_flow.sdc
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+    puts [format "%s, corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner $setup $tns $hold]
+  }
+}
+
+# Layer adjustments
+# M2 carries the follow-pins and most pin access, so the global router gets half of it. The upper
+# layers keep most of their tracks for the traffic along the strip.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Global route
+# A stage with overflow left stops here with its congestion report, since detailed routing of it
+# would not converge.
+set congestion_report $report_dir/5_1_congestion.rpt
+set started [clock seconds]
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose} message]} {
+  puts "global route failed after [expr {[clock seconds] - $started}] s: $message"
+  error "global route left overflow, see $congestion_report"
+}
+puts "global route took [expr {[clock seconds] - $started}] s"
+write_guides $build/route/route.guide
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# Antennas
+# The rules come from the technology LEF. ASAP7's states none and the kit has no diode cell, so
+# repair runs only where a layer carries a rule.
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_rules
+  }
+}
+if {$antenna_rules} {
+  repair_antennas -iterations 5 -ratio_margin 20
+} else {
+  puts "antenna repair skipped: no layer of the technology LEF has an antenna rule"
+}
+
+# Timing repair at global route
+# Slew and capacitance are repaired on global-route parasitics, and hold at both corners with the
+# margin that the SRAM inputs need. Cells move only within legal sites, and their nets are rerouted.
+if {$::clock_tree_built} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp -repair_tns 0
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_corners "global route after repair"
+}
+
+# Detailed route
+# The thread count comes from the command line. The per-iteration violation count is in the log.
+set started [clock seconds]
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
+puts "detailed route took [expr {[clock seconds] - $started}] s"
+check_antennas -report_file $report_dir/5_2_antenna.rpt
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/route/5_route.odb
+
+# Reports
+report_wire_length -detailed_route -summary
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/route/5_route.spef
+# The kit has one set of extraction rules, read for each corner so that both are annotated.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route/5_route.spef
+}
+report_corners "detailed route, extracted"
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report_dir/5_route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/5_route_hold.rpt
