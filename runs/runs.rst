@@ -72,6 +72,15 @@ placement parasitics, unless the record says otherwise.
      - not routed
      - not run
      - 486 x 81 um, 49.9% util.
+   * - r09
+     - ef42e73
+     - global route (no tree)
+     - +2.7 placed, -201.6 at global route
+     - 0.0 placed, -2.9
+     - 6.4 (FF)
+     - 58,704 (r05: 534,717)
+     - not run
+     - 486 x 81 um, 65% after repair
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
