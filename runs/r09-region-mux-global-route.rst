@@ -90,6 +90,7 @@ Timing::
    corner fast: setup WNS 152.0 ps, TNS 0.0 ps, hold WNS 8.1 ps
 
 Not checked here: the power grid that frees M6 over the SRAMs (run r08) was not
-in this run, the route still overflows, and no clock tree existed. The bench,
-coverage and a placement of the merged RTL (commit 55eb383, with commit
-7b5cd6a's slot report) passed or follow in later runs.
+in this run, the route still overflows, and no clock tree existed. On the
+merged RTL (commit 55eb383, with commit 7b5cd6a's slot report) the bench and
+coverage pass, with a latency of 9 cycles and both rates at 100%; mutants were
+not run on it here.
