@@ -608,6 +608,113 @@ module hqs_tb;
       policy_last = queue;
     end
 
+  // lone busy slot
+
+  // From the first request of a burst until the queue has nothing left, every cycle must carry a request of
+  // that queue, since disp_ready is held high and no other slot has work.
+  int        lone_queue;
+  bit        lone_started;
+  longint    lone_first;
+  longint    lone_cycles;
+  longint    lone_requests;
+  longint    lone_gaps;
+  bit [31:0] lone_next;
+  real       lone_worst_rate;
+
+  initial begin
+    lone_queue = -1;
+    lone_started = 0;
+    lone_first = 0;
+    lone_cycles = 0;
+    lone_requests = 0;
+    lone_gaps = 0;
+    lone_next = 0;
+    lone_worst_rate = 100.0;
+  end
+
+  always @(posedge clk)
+    if (lone_queue >= 0 && !core_reset_pin_low) begin
+      bit hit;
+      hit = disp_valid && disp_ready && int'(disp_data[58:48]) == lone_queue;
+      if (disp_valid && disp_ready && !hit)
+        model::fail("lone_slot", $sformatf("queue %0d requested while queue %0d should be busy alone",
+                                           int'(disp_data[58:48]), lone_queue));
+      if (hit && !lone_started) begin
+        lone_started = 1;
+        lone_first = cycle;
+        lone_next = disp_data[95:64];
+      end
+      if (lone_started && later(host_written[lone_queue], lone_next)) begin
+        lone_cycles++;
+        if (hit) begin
+          lone_requests++;
+          lone_next = disp_data[95:64] + 32'd1;
+        end else begin
+          lone_gaps++;
+          if (lone_gaps == 1)
+            model::fail("lone_slot_gap", $sformatf("queue %0d: no request at cycle %0d, first request at %0d, index %h next (disp_valid %0d, disp_ready %0d)",
+                                                   lone_queue, cycle, lone_first, lone_next, disp_valid,
+                                                   disp_ready));
+        end
+      end
+    end
+
+  // One queue alone is rung with count packets. With extra above zero, a second doorbell of extra packets
+  // is rung once the first batch has had requests_before requests.
+  task automatic lone_burst(int queue, int count, int extra, int requests_before, string label);
+    longint first_doorbell;
+    longint second_doorbell;
+    longint limit;
+    real rate;
+    if (host::mapped_with_work() != 0 || doorbell_queue.size() > 0 || db_valid)
+      model::fail("lone_slot_scenario", $sformatf("%s: other work present before the burst", label));
+    lone_started = 0;
+    lone_cycles = 0;
+    lone_requests = 0;
+    lone_gaps = 0;
+    lone_queue = queue;
+    host::ring_add(queue, count);
+    for (int i = 0; i < 100 && (!lone_started || lone_requests < requests_before); i++)
+      @(posedge clk);
+    if (!lone_started)
+      model::fail("lone_slot", $sformatf("%s: no request within 100 cycles of the doorbell", label));
+    first_doorbell = last_doorbell_cycle[queue];
+
+    // The second doorbell's first request is due, at the latency limit of 9 cycles, before the first
+    // batch runs out, so the stream must not break. A later doorbell would allow a gap, and the burst then
+    // fails as a scenario fault rather than pass on a weaker check.
+    second_doorbell = -1;
+    if (extra > 0) begin
+      host::ring_add(queue, extra);
+      for (int i = 0; i < 20 && last_doorbell_cycle[queue] == first_doorbell; i++)
+        @(posedge clk);
+      second_doorbell = last_doorbell_cycle[queue];
+      if (second_doorbell == first_doorbell || second_doorbell + 1 + 9 > lone_first + count)
+        model::fail("lone_slot_scenario", $sformatf("%s: second doorbell at cycle %0d, too late for a first request at %0d and %0d packets",
+                                                    label, second_doorbell, lone_first, count));
+      else
+        $display("lone slot %s: second doorbell %0d cycles after the first request, due %0d cycles before the first batch runs out",
+                 label, second_doorbell - lone_first, lone_first + count - second_doorbell - 1 - 9);
+    end
+
+    limit = 400;
+    while (later(host_written[queue], lone_next) && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    wait_cycles(12);
+    lone_queue = -1;
+
+    rate = lone_cycles > 0 ? 100.0 * real'(lone_requests) / real'(lone_cycles) : 0.0;
+    lone_worst_rate = rate < lone_worst_rate ? rate : lone_worst_rate;
+    $display("lone slot %s: queue %0d slot %0d, first request %0d cycles after the doorbell, %0d requests in %0d cycles, %0d without one, rate %0.1f%%",
+             label, queue, q_slot[queue], lone_first - 1 - first_doorbell, lone_requests, lone_cycles, lone_gaps, rate);
+    if (lone_requests != count + extra)
+      model::fail("lone_slot", $sformatf("%s: %0d requests of %0d packets", label, lone_requests, count + extra));
+    if (lone_gaps > 0 || lone_requests != lone_cycles)
+      model::fail("lone_slot", $sformatf("%s: rate %0.1f%%, one request a cycle expected", label, rate));
+  endtask
+
   task automatic test_latency();
     int bank2 [$];
     int others [$];
@@ -698,6 +805,21 @@ module hqs_tb;
       model::fail("pick_round_robin", "the pick was not exercised");
     policy_a = -1;
     policy_high = -1;
+
+    // one slot busy alone, granted every cycle
+    wait_cycles(20);
+    lone_burst(a, 64, 0, 0, "64 packets");
+    wait_cycles(20);
+    lone_burst(d, 64, 0, 0, "64 packets, another slot");
+    for (int count = 3; count <= 5; count++) begin
+      wait_cycles(20);
+      lone_burst(a, count, 0, 0, $sformatf("%0d packets", count));
+    end
+    wait_cycles(20);
+    lone_burst(a, 16, 16, 0, "16 packets, 16 more at the first request");
+    wait_cycles(20);
+    lone_burst(a, 24, 8, 10, "24 packets, 8 more after 10 requests");
+    $display("FIGURE lone_dispatch_rate_pct %0.1f", lone_worst_rate);
     finish_run();
   endtask
 
