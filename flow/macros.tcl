@@ -65,21 +65,69 @@ if {$end_width < 10} {
 }
 puts "macro row: [format %.2f $macro_width] um of SRAM, $channels channels of $channel_width um, ends of [format %.2f $end_width] um"
 
+# Pins on the tracks
+# The SRAM pins lie on the 48 nm grid of M4 and M5 counted from the macro's origin. A macro off that
+# grid has each M4 pin between two tracks, and the detailed router then fails to reach some of them
+# (DRT-0255 on desc_hi's clock pin when it sat flush at the core's bottom edge). So every y is a
+# multiple of the M4 pitch, and each group moves east by less than one M5 pitch until every member's
+# pin face holds an M5 track.
+set pitch 48
+set track_offset 12
+proc pin_face {master orient} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set width [$master getWidth]
+        if {$orient eq "MY"} {
+          return [list [expr {$width - [$box xMax]}] [expr {$width - [$box xMin]}]]
+        }
+        return [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  error "[$master getName] has no signal pin"
+}
+proc face_on_track {low high} {
+  global pitch track_offset
+  set track [expr {$track_offset + $pitch * int(ceil(double($low + 6 - $track_offset) / $pitch))}]
+  return [expr {$track <= $high - 6}]
+}
+
 # Each group starts on a placement site, and its members abut.
 set x [expr {$core_left + $end_width}]
 foreach {side group} $row_plan {
   set x [expr {$core_left + round(($x - $core_left) / 0.054) * 0.054}]
+  set start [expr {round($x * $dbu)}]
+  for {set shift 0} {$shift < $pitch} {incr shift 2} {
+    set member_x [expr {$start + $shift}]
+    set fits 1
+    foreach {inst orient} $group {
+      lassign [pin_face [$inst getMaster] $orient] low high
+      if {![face_on_track [expr {$member_x + $low}] [expr {$member_x + $high}]]} {
+        set fits 0
+      }
+      incr member_x [[$inst getMaster] getWidth]
+    }
+    if {$fits} break
+  }
+  if {!$fits} {
+    error "no position puts the pins of [lmap {inst orient} $group {$inst getName}] on M5 tracks"
+  }
+  set member_x [expr {$start + $shift}]
   foreach {inst orient} $group {
     set master [$inst getMaster]
-    set width [expr {double([$master getWidth]) / $dbu}]
-    set height [expr {double([$master getHeight]) / $dbu}]
-    set y [expr {$side eq "north" ? $core_top - $height : $core_bottom}]
-    place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] \
+    if {$side eq "north"} {
+      set y [expr {$pitch * int(floor(double([$core yMax] - [$master getHeight]) / $pitch))}]
+    } else {
+      set y [expr {$pitch * int(ceil(double([$core yMin]) / $pitch))}]
+    }
+    place_macro -macro_name [$inst getName] -location [list [expr {double($member_x) / $dbu}] [expr {double($y) / $dbu}]] \
       -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $width}]
+    incr member_x [$master getWidth]
   }
-  set x [expr {$x + $channel_width}]
+  set x [expr {double($member_x) / $dbu + $channel_width}]
 }
 
 # Halos
