@@ -719,6 +719,7 @@ module hqs_tb;
     int bank2 [$];
     int others [$];
     int spread [$];
+    int fill [$];
     int a;
     int b;
     int c;
@@ -819,6 +820,26 @@ module hqs_tb;
     lone_burst(a, 16, 16, 0, "16 packets, 16 more at the first request");
     wait_cycles(20);
     lone_burst(a, 24, 8, 10, "24 packets, 8 more after 10 requests");
+
+    // every other slot filled by map packets, then each slot busy alone in turn
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      host::bank_queues(bank, NUM_SLOTS / NUM_BANKS, 1000, fill);
+    while (fill.size() > NUM_SLOTS - run_queues.size())
+      void'(fill.pop_back());
+    foreach (fill[i]) begin
+      host::new_queue(fill[i], 4'($urandom), 10, $urandom);
+      void'(host::cfg_register(fill[i], 4'($urandom), 4'($urandom)));
+      void'(host::cfg_map(fill[i]));
+    end
+    wait_cfg_idle();
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      if (slot_owner[slot] < 0) begin
+        model::fail("lone_slot_scenario", $sformatf("slot %0d holds no queue after %0d maps", slot, run_queues.size()));
+        continue;
+      end
+      wait_cycles(8);
+      lone_burst(slot_owner[slot], 8, 0, 0, $sformatf("8 packets in slot %0d", slot));
+    end
     $display("FIGURE lone_dispatch_rate_pct %0.1f", lone_worst_rate);
     finish_run();
   endtask
