@@ -37,8 +37,9 @@ SYNTH_NETLIST = $(BUILD_DIR)/synth/1_synth.v
 FLOORPLAN_ODB = $(BUILD_DIR)/floorplan/2_floorplan.odb
 GLOBAL_PLACE_ODB = $(BUILD_DIR)/place/3_1_global_place.odb
 PLACED_ODB = $(BUILD_DIR)/place/3_place.odb
+CTS_ODB = $(BUILD_DIR)/cts/4_cts.odb
 
-.PHONY: synth floorplan global_place place region-density floorplan-check FORCE
+.PHONY: synth floorplan global_place place cts region-density floorplan-check FORCE
 FORCE:
 
 # A stage reruns only when the hash of its inputs and settings changes.
@@ -89,6 +90,15 @@ $(BUILD_DIR)/place/place.sha256: $(GLOBAL_PLACE_ODB) FORCE
 
 $(PLACED_ODB): $(BUILD_DIR)/place/place.sha256
 	$(TIME) $(RUN_OPENROAD) flow/place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
+
+# Clock tree, then repair with the tree's latencies
+cts: $(CTS_ODB)
+
+$(BUILD_DIR)/cts/inputs.sha256: $(PLACED_ODB) FORCE
+	$(call input_hash,$(PLACED_ODB) flow/cts.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(NUM_CORES))
+
+$(CTS_ODB): $(BUILD_DIR)/cts/inputs.sha256
+	$(TIME) $(RUN_OPENROAD) flow/cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
 
 # Checks and reports on the placed database
 region-density: $(PLACED_ODB)
