@@ -6,10 +6,11 @@ BUILD    := build/$(REVISION)
 
 .PHONY: all ci bench early global-place-check signoff model clean layout-picture
 
-all: place
+all: finish
 
 include flow.mk
 include checks.mk
+include checks_scan.mk
 -include murphi/model.mk
 
 # Checks that run on every landing: the bench, then the flow through global placement
@@ -28,9 +29,15 @@ global-place-check: $(GLOBAL_PLACE_ODB)
 	  > $(BUILD_DIR)/reports/global_place_check.txt; \
 	  status=$$?; cat $(BUILD_DIR)/reports/global_place_check.txt; exit $$status
 
-# Full sign-off from a clean checkout, hours long
-signoff: place
-	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION)
+# Full sign-off from a clean checkout: every stage to GDS, the project's own checks on the final
+# database, then the sign-off run. The own checks run to the end even after a miss, and the target
+# fails if any of them or the sign-off run fails.
+signoff: finish
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory scan-shift clock-report SCAN_SHIFT_DB=$(FINAL_ODB) CLOCK_REPORT_DB=$(FINAL_ODB) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --out build/signoff/$(REVISION) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
