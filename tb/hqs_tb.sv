@@ -2503,19 +2503,21 @@ module hqs_tb;
     end
 
   // A mapping of the block's own finds an idle victim, and the victim's queue is rung while the table is
-  // read, so the victim is gone when the swap would start. The mapping gives up, and a read status that
-  // arrives meanwhile must answer with its own queue. Each trial registers its new queue first, and the
+  // read, so the victim is gone when the swap would start. The mapping gives up, and a packet that arrives
+  // meanwhile must be answered for its own queue. Every other trial sends a register of a busy mapped queue,
+  // which must be refused, ahead of the read status. Each trial registers its new queue first, and the
   // offsets of the victim's doorbell and the packet are swept, because the window is a few cycles wide.
   task automatic slots_lost_victim();
     int fresh [$];
     int probes [$];
     int victim;
+    int busy;
     int queue;
     int probe;
     int tag;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      host::bank_queues(b, 3, 1300 + b * 40, fresh);
-      host::bank_queues(b, 3, 1700 + b * 40, probes);
+      host::bank_queues(b, 8, 1300 + b * 40, fresh);
+      host::bank_queues(b, 8, 1700 + b * 40, probes);
     end
     foreach (fresh[i])
       host::new_queue(fresh[i], 4'(1 + $urandom % 14), 6, $urandom);
@@ -2530,12 +2532,15 @@ module hqs_tb;
       // every slot busy but one
       disp_ready_mode = READY_LOW;
       victim = -1;
+      busy = -1;
       foreach (run_queues[i])
         if (run_queues[i] != fresh[trial] && q_phase[run_queues[i]] == MAPPED) begin
-          if (victim < 0)
+          if (victim < 0) begin
             victim = run_queues[i];
-          else
+          end else begin
+            busy = run_queues[i];
             host::ring_add(run_queues[i], 2);
+          end
         end
       wait_doorbells();
       wait_cycles(30);
@@ -2546,9 +2551,11 @@ module hqs_tb;
 
       host::ring_add(queue, 2);
       wait_doorbells();
-      wait_cycles(trial % 8);
+      wait_cycles(trial / 2 % 8);
       host::ring_add(victim, 2);
-      wait_cycles(trial / 8 * 3);
+      wait_cycles(trial / 16 * 2);
+      if (trial % 2 == 1)
+        void'(host::cfg_register(busy, 4'($urandom), 4'($urandom), host::status_set(ST_ALREADY_MAPPED)));
       tag = host::cfg_read_status(probe, 1);
       wait_tag(tag);
     end
@@ -2561,7 +2568,7 @@ module hqs_tb;
     int queue;
     int mapped;
     int tag;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     bring_up(16'd0);
 
     // every slot mapped, three at each priority level, with the dispatcher held
