@@ -489,28 +489,30 @@ Sizes, floorplan and margins
      - figure
      - source
    * - cells at synthesis
-     - 104,084, of which 14,005 flops
-     - run r05
+     - 100,014, of which 15,588 flops
+     - synthesis of the frozen RTL (commit 55eb383)
    * - standard-cell area after scan
-     - 14,610 um2
-     - floorplan check, run r05
+     - 14,486 um2
+     - utilization check on the floorplan, same build
    * - macro area (LEF)
      - 9,292 um2: 8 x 16.72 x 42.00, 2 x 33.25 x 46.80, 2 x 8.36 x 33.60
      - kit LEFs
    * - core outside the macros at 50%
-     - 29,220 um2
+     - 28,971 um2 (28,854 um2 in the outline below, 50.2%)
      - derived
-   * - trial outline
-     - 486 x 81 um die, core 1.08 um inside it, 6:1
-     - ``flow.mk``
+   * - outline at RTL freeze
+     - 486 x 81 um die (39,366 um2), core 1.08 um inside it, 6:1
+     - utilization check, ``flow.mk``
    * - pins
      - north 611 (doorbells 66, configuration 134, AXI4 411), south 163,
        west 38
      - floorplan check
 
 The plan's outline of 384 x 64 um assumed 7,500 um2 of cells. The netlist has
-about twice that, so the trial outline is sized for 50% from the measured
-netlist and stays a variable of the flow until RTL freeze.
+about twice that. At RTL freeze the outline was derived from the frozen base
+netlist after scan: 14,486 um2 at 50% needs 28,971 um2 outside the 9,292 um2
+of macros, which at 6:1 and with the 1.08 um core margin gives a die of
+486.7 x 81.1 um, rounded to 486 x 81 um (50.2%).
 
 The macros lie in one row along the strip, west to east: bank pairs 0-1 and
 2-3 flush north, ``desc_lo`` flush south, the staging pair flush north,
