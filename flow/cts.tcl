@@ -398,8 +398,9 @@ estimate_parasitics -placement
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/4_cts_hold.rpt
 foreach corner {slow fast} {
-  report_clock_skew -clocks clk -scenes $corner -digits 1
-  report_clock_latency -clock clk -scenes $corner -digits 1
+  # report_clock_skew stops on an unset variable when given -clocks, so it reports every clock.
+  report_clock_skew -scenes $corner -digits 1
+  report_clock_latency -clocks clk -scenes $corner -digits 1
   set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
