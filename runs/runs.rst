@@ -72,6 +72,15 @@ placement parasitics, unless the record says otherwise.
      - not routed
      - not run
      - 486 x 81 um, 49.9% util.
+   * - r07
+     - 785fec0
+     - scan stitching, detailed placement (r05 netlist)
+     - see record
+     -
+     -
+     - not routed
+     - not run
+     - 16 chains, 14,005 flops
    * - r09
      - ef42e73
      - global route (no tree)
@@ -81,6 +90,15 @@ placement parasitics, unless the record says otherwise.
      - 58,704 (r05: 534,717)
      - not run
      - 486 x 81 um, 65% after repair
+   * - r10
+     - 8681874
+     - frozen RTL, global route (no tree)
+     - +21.9 placed
+     - 0.0 placed
+     - 9.1 (FF)
+     - 40,922 (5 iterations)
+     - not run
+     - 100,014 cells, 486 x 81 um
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

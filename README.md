@@ -12,13 +12,22 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 
 ![placed layout](runs/layout_placed.png)
 
-*Detailed placement of the base revision on the trial outline of 486 x 81 um
-(run r05, commit 13db0a6), drawn by `make layout-picture`.*
+*Detailed placement of the frozen base revision on its outline of 486 x 81 um
+(run r11, commit be4be28), drawn by `make layout-picture`.*
 
-**Status: not signed off.** The RTL, testbench and protocol models are
-complete; the flow runs through placement. Clock tree, routing, GDS and the
-full sign-off run are not done yet, and the items that are open are listed
-below and in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (below). The flow runs through
+scan stitching, placement and the clock tree; global routing still overflows,
+so detailed routing, GDS and the full sign-off run have not been made. The
+open items are listed below and in `signoff/pending`.
+
+## RTL freeze
+
+The base revision's RTL is frozen at commit 55eb383. From its netlist after
+scan (100,014 cells, 14,486 um2 of standard cells) the outline at 50%
+utilization and 6:1 is a die of **486 x 81 um (39,366 um2)**, core 1.08 um
+inside it, at 50.2% (`make utilization`, run r11). After freeze an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 ## Targets and measured results
 
@@ -27,25 +36,27 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.111 ns, 33 ps setup uncertainty, 5% OCV | setup WNS -147.7 ps, TNS -32.7 ns after detailed placement (not met); FF +109.0 ps | r05, 13db0a6 |
-| hold | met at FF, 8 ps uncertainty | +9.4 ps at FF, +27.6 ps at SS after placement | r05, 13db0a6 |
-| grant loop slack | at least 80 ps (base) | +179.5 ps after placement | r05, 13db0a6 |
-| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 13db0a6 |
-| dispatch rate, sustained | 100% | 100.00% over the same window | bench workload, 13db0a6 |
-| doorbell to first request | at most 9 cycles | 8 cycles | bench latency, 13db0a6 |
-| cells after scan | about 47,000 (estimate) | 104,084 at synthesis with 48 slots, 14,005 scan flops (over) | r05, 13db0a6 |
-| utilization | 50% on the base netlist | 50.6% at 486 x 81 um (trial outline, not yet frozen) | r05, 13db0a6 |
-| Vt mix | SLVT at most 32% of cells | 29.2% of placed cells | r05, 13db0a6 |
-| port budgets, drivers, loads | as the specification's table | `signoff --early`: sdc, constrained, exceptions pass | CI, 1ef4694 |
-| layers | signals M1 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r05, 13db0a6 |
+| core clock at SS (0.63 V, 100 C) | 1.111 ns, 33 ps setup uncertainty, 5% OCV | setup WNS +9.4 ps, TNS 0 after detailed placement; FF +193.6 ps | r11, be4be28 |
+| hold | met at FF, 8 ps uncertainty | +5.7 ps at FF, +21.0 ps at SS after placement | r11, be4be28 |
+| grant loop slack | at least 80 ps (base) | +518.4 ps after placement | r06, 7b5cd6a |
+| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 388811e |
+| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 388811e |
+| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 388811e |
+| cells after scan | about 47,000 (estimate) | 100,014 at synthesis, 15,588 scan flops (over the estimate, within the sign-off size bar) | r11, be4be28 |
+| utilization | 50% on the base netlist | 50.2% at 486 x 81 um | r11, be4be28 |
+| region density | room for the final revision's 8% | 53.4% to 57.5%, at most 62.1% with 8% | r11, be4be28 |
+| Vt mix | SLVT at most 32% of cells | 26.5% of placed cells | r11, be4be28 |
+| port budgets, drivers, loads | as the specification's table | `signoff --early`: sdc, constrained, exceptions pass | CI |
+| layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r11, be4be28 |
+| routing | no overflow, no DRC | global route of the placement (no tree, five overflow iterations): 40,922 overflow, down from 534,717 | r10, 8681874 |
 | static IR drop | at most 3% per rail | not run (no routed database) | |
-| coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | signoff, 13db0a6 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | signoff, 13db0a6 |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | CI dry run, bf60dca |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | CI dry run, bf60dca |
+| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make reset-x`, bf60dca |
 
 Timing figures are at placement with ideal clocks and placement parasitics,
 and rest on the SRAMs' typical-only views (derated 10%), so they are
-estimates. The region densities after placement are 56.7% to 62.7%, and at
-most 67.7% with the 8% that the final revision needs (r05).
+estimates.
 
 ## Layout of the repository
 
