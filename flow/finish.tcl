@@ -10,8 +10,9 @@ source flow/libs.tcl
 source flow/settings.tcl
 
 # Fill
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires. Each
+# Vt needs its own, since a gap beside an SLVT cell takes an SLVT filler.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
