@@ -99,6 +99,15 @@ placement parasitics, unless the record says otherwise.
      - 40,922 (5 iterations)
      - not run
      - 100,014 cells, 486 x 81 um
+   * - r11
+     - be4be28, 8b14d26
+     - clock tree
+     - +9.4 placed, -15.7 after the tree
+     - 0.0 placed, -0.022
+     - 5.7 placed, -26.6 after the tree (FF)
+     - not routed
+     - not run
+     - 486 x 81 um, 69% after the tree
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

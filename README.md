@@ -67,8 +67,8 @@ estimates.
 | `model/`, `tb/` | reference model and the self-checking testbench (top `hqs_tb`) |
 | `murphi/` | Murphi models of the doorbell, map, unmap and return protocol |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own copy |
-| `flow/`, `flow.mk` | synthesis set-up (ORFS) and the Tcl stages: floorplan, macros, pins, taps, grid, scan swap, placement |
-| `scripts/` | the floorplan check and other own checks |
+| `flow/`, `flow.mk` | synthesis set-up (ORFS) and the Tcl stages: floorplan, macros, pins, taps, grid, scan swap, global placement with scan stitching, placement, clock tree, routing, finishing |
+| `scripts/`, `checks.mk`, `checks_scan.mk` | the project's own checks: floorplan, utilization, region density, Vt mix, four-state reset, scan shift, clock skew and insertion (see `doc/own_checks.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `designs/` | the design description for each revision |
 | `doc/` | specification (the plan), interface, design review |
@@ -83,10 +83,13 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff --early` on the placed database; the floorplan check |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `make floorplan`, `make global_place`, `make place` | flow stages into `build/base/`, each rerun only when the content of its inputs changes |
-| `make model` | the Murphi models (about 10 minutes, outside CI) |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes |
+| `make signoff` | every stage to GDS, the own checks on the final database, then the full `signoff run` |
+| `make own-checks CHECK_DB=...` | utilization, region density, Vt mix and the four-state reset simulation |
+| `make scan-shift`, `make clock-report` | scan shift through every chain and skew and insertion at each corner, on the clock tree's database by default |
+| `make model` | the Murphi models (about 6 minutes, outside CI) |
 | `make REVISION=final ...` | the final revision (not yet written) |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
