@@ -46,6 +46,9 @@ Each figure names the commit and the run that produced it. Run records are in
 | utilization | 50% on the base netlist | 50.2% at 486 x 81 um | r11, be4be28 |
 | region density | room for the final revision's 8% | 53.4% to 57.5%, at most 62.1% with 8% | r11, be4be28 |
 | Vt mix | SLVT at most 32% of cells | 26.5% of placed cells | r11, be4be28 |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT | skew 66.6 ps at SS (own bound 40 ps), mean insertion 650.6 ps, clock slew 85.9 ps at TT (missed) | r11, 8b14d26 |
+| setup and hold after the tree | as above | setup -15.7 ps at SS (TNS -22 ps), hold -26.6 ps at FF (missed) | r11, 8b14d26 |
+| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; shift simulation passes 256 bits through every chain of the tree's netlist | r11, `make scan-shift`, 8b14d26 |
 | port budgets, drivers, loads | as the specification's table | `signoff --early`: sdc, constrained, exceptions pass | CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r11, be4be28 |
 | routing | no overflow, no DRC | global route of the placement (no tree, five overflow iterations): 40,922 overflow, down from 534,717 | r10, 8681874 |
@@ -98,28 +101,48 @@ CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 
 Signed-off items: none. The open items, with the run that measured them:
 
-- **Setup at SS** misses by 147.7 ps after placement (r05). The remaining
-  paths are broadcasts from the centre to slots up to 240 um away (update
-  buses, the engine's slot commands). The planned fix is a repeater register in
-  each region, which uses the spare stage of the 9-cycle latency.
-- **Cell count** is about twice the specification's estimate (r01, r03, r05),
-  with 48 slots, the lowest count that the specification accepts. Every ASAP7
-  flop has only an inverted output, which costs most flops an inverter. The
-  signoff size bar (1.5 times the specification's ceiling of 94,000) is not
-  exceeded. The outline therefore grew from the plan's 384 x 64 um to
-  486 x 81 um at 50% utilization.
-- **Routing congestion**: a first global route without overflow iterations
-  loaded M2 to 160% and M4 to 126% along the macro row (r05). The floorplan must
-  be revisited before routing.
-- **Not written yet**: scan stitching, clock tree, routing, finishing and GDS,
-  the final revision (`designs/` has the base revision only), the scan shift
-  simulation, the four-state reset simulation, `make signoff` to GDS, RTL
-  freeze.
-- **Known weaknesses**: the reset epoch has no reset by design, so a four-state simulation carries
-it as unknown, and the planned four-state reset check must allow for the epoch
-bits of requests and the returns compared against them; a map packet that finds no victim waits, and the packets behind
-  it wait too; two mutants survive with no port-visible change (r05 notes);
-  the bench does not check that a return to a free slot is dropped or that the
-  first tick after a reset is ignored.
+- **Routing congestion.** Global routing of the frozen placement still
+  overflows (40,922 after five iterations, r10), so the route stage stops
+  before detailed routing, and no GDS, extracted timing, IR drop, power or DRC
+  exists yet. The cause is horizontal demand across the SRAM columns in the
+  centre: about 2,800 nets cross the ``desc_hi`` column, which offers about
+  2,500 tracks. The slot fields, once the largest share, now reach the centre
+  through one multiplexer a region (r09). The grant loop's own logic, spread
+  towards the slots, is now the largest group there (r10).
+- **Clock tree.** Skew at the registers is 66.6 ps at SS against the own bound
+  of 40 ps, clock slew 85.9 ps at TT against sign-off's 60 ps, and hold repair
+  after the tree stopped at -26.6 ps at FF on AXI4 inputs (r11).
+- **Setup after the tree** is -15.7 ps at SS (TNS -22 ps), from the slots'
+  pending reports into the grant loop's level registers (r11).
+- **Cell count** is about twice the specification's estimate: 100,014 cells
+  at synthesis of the frozen RTL with 48 slots, the lowest count that the
+  specification accepts. Every ASAP7 flop has only an inverted output, which
+  costs most flops an inverter. The sign-off size bar (1.5 times the
+  specification's ceiling of 94,000) is not exceeded. The outline is
+  therefore 486 x 81 um instead of the plan's 384 x 64 um.
+- **Not written yet**: the final revision (`designs/` has the base revision
+  only) and the pin identity check between the revisions.
+- **Known weaknesses**:
+  - The reset epoch has no reset by design. The four-state reset simulation of
+    the RTL shows no unknown control output, but the same bench on the placed
+    netlist with the kit's cell models showed `disp_valid` unknown from cycle 12,
+    because synthesis folds a slot register's reset into logic that also reads
+    registers without a reset. This is a simulation artefact of four-state
+    gates, not run in CI.
+  - A map packet that finds no victim waits, and the packets behind it wait
+    too.
+  - Two mutants survive with no port-visible change: a work-vector slice clock
+    gate clocked on the other edge, and an AXI4 ID assignment repeated in the
+    cycle its wait ends.
+  - The trials that catch a configuration response taken for the wrong job
+    depend on the design's internal timing: an RTL change could move the
+    window and leave them passing without testing the case.
+  - The pipeline model keeps at most two packets outstanding for its second
+    queue, to fit its time limit, and the model cannot show that the drain
+    must wait on the regions' bus copies.
+  - The bench does not check that a return to a free slot is dropped or that
+    the first tick after a reset is ignored.
+  - Two `make` commands started at once in one build folder race on the stage
+    hash files; start them one after another.
 
 The open sign-off items are listed in `signoff/pending`.
