@@ -63,6 +63,15 @@ placement parasitics, unless the record says otherwise.
      - not routed
      - not run
      - 486 x 81 um, 50.6% util.
+   * - r08
+     - 5e96341
+     - global route (overflow)
+     - -147.7
+     - -32.7
+     - 9.4 (FF)
+     - 481,871 (r05: 534,717)
+     - not run
+     - 486 x 81 um, 50.6% util.
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
