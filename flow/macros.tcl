@@ -71,8 +71,9 @@ puts "macro row: [format %.2f $macro_width] um of SRAM, $channels channels of $c
 # (DRT-0255 on desc_hi's clock pin when it sat flush at the core's bottom edge). So every y is a
 # multiple of the M4 pitch, and each group moves east by less than one M5 pitch until every member's
 # pin face holds an M5 track.
-set pitch 48
-set track_offset 12
+set pitch [expr {round(0.048 * $dbu)}]
+set track_offset [expr {round(0.012 * $dbu)}]
+set track_margin [expr {round(0.006 * $dbu)}]
 proc pin_face {master orient} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} continue
@@ -89,17 +90,17 @@ proc pin_face {master orient} {
   error "[$master getName] has no signal pin"
 }
 proc face_on_track {low high} {
-  global pitch track_offset
-  set track [expr {$track_offset + $pitch * int(ceil(double($low + 6 - $track_offset) / $pitch))}]
-  return [expr {$track <= $high - 6}]
+  global pitch track_offset track_margin
+  set track [expr {$track_offset + $pitch * int(ceil(double($low + $track_margin - $track_offset) / $pitch))}]
+  return [expr {$track <= $high - $track_margin}]
 }
 
-# Each group starts on a placement site, and its members abut.
+# Each group starts within one M5 pitch of a placement site, and its members abut.
 set x [expr {$core_left + $end_width}]
 foreach {side group} $row_plan {
   set x [expr {$core_left + round(($x - $core_left) / 0.054) * 0.054}]
   set start [expr {round($x * $dbu)}]
-  for {set shift 0} {$shift < $pitch} {incr shift 2} {
+  for {set shift 0} {$shift < $pitch} {incr shift [expr {round(0.002 * $dbu)}]} {
     set member_x [expr {$start + $shift}]
     set fits 1
     foreach {inst orient} $group {
