@@ -81,6 +81,15 @@ placement parasitics, unless the record says otherwise.
      - not routed
      - not run
      - 16 chains, 14,005 flops
+   * - r08
+     - 5e96341
+     - global route (overflow)
+     - -147.7
+     - -32.7
+     - 9.4 (FF)
+     - 481,871 (r05: 534,717)
+     - not run
+     - 486 x 81 um, 50.6% util.
    * - r09
      - ef42e73
      - global route (no tree)
