@@ -122,6 +122,34 @@ region, and the final revision's cells would spill out of it, away from the
 pick. A region above the limit, an unplaced cell or a cell outside every region
 is a miss.
 
+Scan chains, scan shift and the clock tree
+------------------------------------------
+
+Three more checks cover scan and the clock. The floorplan check
+(``scripts/floorplan_check.tcl``, run by ``make ci`` on the global placement)
+follows every chain from ``scan_in[i]`` to ``scan_out[i]`` and fails unless
+there are 16 chains, chains 0 to 14 hold only ``clk`` flops and are balanced
+within one flop, chain 15 holds the ``ref_clk`` flops alone, no chain ends on a
+synchronizer's first stage, and every scan flop is on a chain.
+
+``make scan-shift`` writes the netlist of a database (the clock tree's by
+default, ``SCAN_SHIFT_DB``), simulates it in Icarus Verilog with cell models
+written by Yosys from the typical Liberty, and in shift mode pushes 256 bits
+through every chain, comparing what comes out at ``scan_out`` after the chain's
+length with the inversion of each chain accounted. The chain lengths come from
+the stitching report, not from a list in the script.
+
+``make clock-report`` measures the arrival of ``clk`` and ``ref_clk`` at every
+register at the slow, typical and fast corners (``CLOCK_REPORT_DB``), and fails
+on a clock with no tree, a skew at the registers above 40 ps, port registers
+more than 30 ps from the mean arrival, or a clock slew above 60 ps at the
+typical corner, which is the specification's limit.
+
+The chain checks and the scan shift were seen to fail on a netlist with one
+chain link moved (run r07): the floorplan check reported four misses and the
+shift simulation failed on chain 3. The clock report reports four misses on
+the first tree (run r11).
+
 How each was seen to fail
 -------------------------
 
