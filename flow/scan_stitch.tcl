@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend clock_flops $clock [list $inst \
     [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] $edge]
+    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] $edge [[$inst findITerm CLK] getNet]]
 }
 
 # Synchronizer first stages
@@ -58,22 +58,33 @@ foreach inst $first_stages {
 }
 
 # Chain order
-# Each chain takes a band of the strip by x and snakes through it in rows of about 3 um, east and west
-# in turn. The row count is even, so a chain starts and ends at its band's west side, nearest the pins.
-proc snake {flops} {
-  set ys [lmap flop $flops {lindex $flop 2}]
-  set bottom [tcl::mathfunc::min {*}$ys]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - $bottom + 1e-3}]
-  set rows [expr {2 * max(1, round($height / 6.0))}]
-  set binned [dict create]
-  foreach flop $flops {
-    dict lappend binned [expr {int(([lindex $flop 2] - $bottom) / $height * $rows)}] $flop
-  }
-  set order {}
-  for {set row 0} {$row < $rows} {incr row} {
-    if {![dict exists $binned $row]} continue
-    set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
-    lappend order {*}[lsort -real $direction -index 1 [dict get $binned $row]]
+# Each chain takes a band of the strip by x and runs from the band's westmost flop always to the nearest
+# flop left, where a flop behind another clock gate counts 3 um farther. The clock paths of two gate
+# groups part at a tap, and with their derates almost every link between groups needs a hold buffer.
+# The 3 um halves those links (8,777 to about 3,900) for about the wire of a plain snake through the band.
+proc chain_order {flops} {
+  set penalty 3.0
+  set left [lsort -real -index 1 $flops]
+  set current [lindex $left 0]
+  set left [lrange $left 1 end]
+  set order [list $current]
+  while {[llength $left]} {
+    lassign $current inst x y edge group
+    set best 0
+    set best_cost inf
+    set index 0
+    foreach flop $left {
+      lassign $flop other_inst other_x other_y other_edge other_group
+      set cost [expr {abs($other_x - $x) + abs($other_y - $y) + ($other_group eq $group ? 0.0 : $penalty)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $index
+      }
+      incr index
+    }
+    set current [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order $current
   }
   # Falling-edge flops lead their chain, so that each shift cycle moves every bit by one place.
   return [concat [lsearch -all -inline -index 3 $order L] [lsearch -all -inline -index 3 $order H]]
@@ -92,10 +103,10 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set length [expr {[llength $clk_flops] / $clk_chains + ($chain < [llength $clk_flops] % $clk_chains)}]
-  lappend chains [snake [lrange $clk_flops $start [expr {$start + $length - 1}]]]
+  lappend chains [chain_order [lrange $clk_flops $start [expr {$start + $length - 1}]]]
   incr start $length
 }
-lappend chains [snake [dict get $clock_flops ref_clk]]
+lappend chains [chain_order [dict get $clock_flops ref_clk]]
 
 # A chain that would end on a first stage ends on the flop before it instead.
 set chains [lmap order $chains {
