@@ -53,7 +53,7 @@ proc free_spot {x y} {
 }
 
 # Trunk
-# BUFx16f about every 80 um along the middle of the strip, from the clk pin at the west end to the
+# BUFx16f at most 80 um apart along the middle of the strip, from the clk pin at the west end to the
 # centre, where the last one drives the split.
 set trunk_cell BUFx16f_ASAP7_75t_L
 set middle_y [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
@@ -184,8 +184,7 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $gated_nets] clock gates"
 set reference_net [[$block findBTerm ref_clk] getNet]
 # The names go as one plain string, because the tool splits it on spaces and would keep Tcl's braces.
-# Leaf clusters are kept within 20 um, since the registers behind one gate can spread over the strip
-# and a wider cluster's wire alone gave 180 ps of slew.
+# Dummy loads are left out, because the tool finds no layout for its dummy cell here (CTS-0118).
 clock_tree_synthesis -clk_nets [join [lmap net [concat $tap_nets $gated_nets $reference_net] {$net getName}] " "] \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 \
@@ -330,7 +329,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "clock tree: $delay_stages delay stages in [llength $groups] register groups"
 
 # SRAM clock pins onto the register tree
-# Each joins the leaf net that clocks the nearest flop outside a clock gate.
+# Each SRAM gets a buffer of its own at its clock pins, of the same cell and on the same net as the
+# leaf buffer of the nearest flop outside a clock gate, so that it is clocked with that flop. On the
+# leaf net itself the two clock pins of a staging SRAM gave 77 ps of clock slew.
 proc behind_gate {net} {
   while {1} {
     set driver ""
@@ -359,10 +360,15 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
   }
 }
+set sram_groups [dict create]
+set sram_index 0
 foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found sram_x sram_y
+  dict lappend sram_groups [$iterm getInst] $iterm
+}
+dict for {sram iterms} $sram_groups {
+  lassign [[lindex $iterms 0] getAvgXY] found sram_x sram_y
   if {!$found} {
-    lassign [[$iterm getInst] getLocation] sram_x sram_y
+    lassign [$sram getLocation] sram_x sram_y
   }
   set nearest [lsort -real -index 1 [lmap flop $flops {
     lassign $flop inst x y
@@ -372,15 +378,32 @@ foreach iterm $sram_pins {
     set leaf [[[lindex $candidate 0] findITerm CLK] getNet]
     if {![behind_gate $leaf]} break
   }
-  $iterm connect $leaf
-  puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  incr sram_index
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clk_sram_$sram_index]
+  set net [odb::dbNet_create $block clk_sram_net_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $sram_x $sram_y
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: [$sram getName] beside [$leaf_buffer getName]"
 }
+global_connect
 
 write_db $build/cts/4_1_tree.odb
 
 # Timing repair with the tree
-# Port budgets follow the tree, so the SDC is read again now that the SRAMs are on it. Setup is repaired
-# at the slow corner, where it binds, and hold at both, with a margin that keeps the SRAM inputs' hold.
+# Port budgets follow the tree, so the SDC is read again now that the SRAMs are on it. Setup binds at
+# the slow corner and hold is repaired at both, with a margin that keeps the SRAM inputs' hold. Setup
+# repair stops after 50 passes, because on the clock gate enables it ran over 15 minutes without gain.
 read_sdc constraints/rotondo_hqs_flow.sdc
 estimate_parasitics -placement
 repair_design
@@ -391,6 +414,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+write_db $build/cts/4_cts.odb
+
 # Reports
 set report_dir $build/reports
 file mkdir $report_dir
@@ -398,7 +423,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/4_cts_hold.rpt
 foreach corner {slow fast} {
-  report_clock_skew -clocks clk -scenes $corner -digits 1
+  report_clock_skew -scenes $corner -digits 1
   report_clock_latency -clock clk -scenes $corner -digits 1
   set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]]
@@ -406,5 +431,3 @@ foreach corner {slow fast} {
   puts [format "corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner $setup $tns $hold]
 }
 report_design_area
-
-write_db $build/cts/4_cts.odb
