@@ -63,18 +63,19 @@ The first trees missed badly, and each miss had its own cause.
 - Clock gates were given to taps by their own position, but the tree builder
   moves every gate to the centre of its registers, up to 200 um away (325 of
   the 516 moved more than 10 um). The gate trees of the west tap then started
-  at x = 176 um, and its gated registers arrived at 716 ps against about
-  580 ps elsewhere. A gate now counts at the centre of its registers.
+  at x = 176 um, and its gated registers arrived at 716 ps against 568 to
+  635 ps at the other taps. A gate now counts at the centre of its registers.
 - The tree builder pushes a buffer whose tree point falls on a macro out to the
   macro's edge. A leaf buffer of ``u_pick`` sat 40 um from its 15 registers,
-  which gave 185 ps of clock slew at the typical corner. Every leaf-side buffer
-  is now moved onto the centre of its loads, the deepest first, and legalized.
-- About 160 registers of ``u_intake/g_result[6]`` and ``[7]`` are placed over
-  up to 190 um of the strip, and their leaf wires alone gave slews over 100 ps.
+  and with such leaves the clock slew at the typical corner reached 173 to
+  185 ps. Every leaf-side buffer is now moved onto the centre of its loads,
+  the deepest first, and legalized.
+- About 150 registers of ``u_intake/g_result[6]`` and ``[7]`` are placed over
+  up to 190 um of the strip, and their leaf wires alone gave slews over 60 ps.
   ``repair_clock_nets -max_wire_length 60`` buffers them (65 buffers in 30
   nets), and since it takes no net list, it buffers some trunk spans too.
-- Free registers arrived a clock gate and its leaf tree early (about 500 ps
-  against 580 to 660 ps at each tap). Each group of registers behind a gate,
+- Free registers arrived a clock gate and its leaf tree early (500 to 526 ps
+  against 568 to 662 ps for the gated registers of the same tap). Each group of registers behind a gate,
   and the free registers of each tap, now get BUFx4f stages in front of them
   until their mean arrival at the slow corner reaches a common target, the
   mean below which 90% of the registers lie (683.3 ps): 2,196 stages in 526
@@ -133,8 +134,8 @@ The port registers now stay within 20 to 23 ps of the mean at every corner
 (sign-off's ASAP7 window is 30 ps), and the clock slew at the typical corner
 is 43.6 ps against the specification's 60 ps. The skew is not met: the latest
 registers are the spread ``u_intake/g_result[6]`` and ``[7]`` registers (up to
-891 ps), whose groups are balanced on their mean while their own spread is
-about 120 ps. The earliest (636 ps) are free registers of one leaf.
+891 ps), whose gate groups are balanced on their mean but spread widely
+inside.
 
 Repair with the tree
 --------------------
@@ -227,11 +228,11 @@ database of ``r07-scan-chains``)::
 Open
 ----
 
-- Skew: 251 ps at the slow corner against the 40 ps bound, from the spread
+- Skew: 251 ps at the slow corner against the clock report's 40 ps, from the spread
   ``u_intake/g_result[6]`` and ``[7]`` registers. The middle 98% of the
   registers span 114 ps. Closing it needs those registers kept together in
   placement, or their gate groups split by region before the tree.
-- Insertion: 690 ps at the slow corner against the plan's 300 ps, of which
+- Insertion: 690 ps at the slow corner, of which
   225 ps is the trunk to the centre of a 486 um strip, about 200 ps the
   branches and taps, and the rest the leaf trees, gates and balancing stages.
   The derates charge a tenth of the unshared part to every path.
