@@ -81,6 +81,15 @@ placement parasitics, unless the record says otherwise.
      - not routed
      - not run
      - 16 chains, 14,005 flops
+   * - r07 (tree)
+     - c778411
+     - clock tree (r05 netlist)
+     - -309.0 after the tree
+     - -101.9
+     - 0.3 (FF)
+     - not routed
+     - not run
+     - skew 251.2 ps at SS
    * - r08
      - 5e96341
      - global route (overflow)
