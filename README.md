@@ -20,6 +20,10 @@ scan stitching, placement and the clock tree; global routing still overflows,
 so detailed routing, GDS and the full sign-off run have not been made. The
 open items are listed below and in `signoff/pending`.
 
+The chain order by nearest flop within clock-gate groups and the SRAMs' own
+clock buffers were merged after run r11 and have run only on the earlier
+netlist (run r07), not yet on the frozen one.
+
 ## RTL freeze
 
 The base revision's RTL is frozen at commit 55eb383. From its netlist after
