@@ -52,3 +52,8 @@ between an SRAM's read clock (696.8 ps) and the earliest flop (539.9 ps).
 
 Not checked here: timing with extracted parasitics, and the hold misses and
 slew that the route stage's repair may still mend.
+
+The route stage was then started on this database (commit 7f61550, eight
+threads). Its global route with thirty overflow iterations had reached
+iteration 22 after about 65 minutes when it was stopped by hand, so it gave no
+congestion report and no timing.

@@ -20,6 +20,11 @@ scan stitching, placement and the clock tree; global routing still overflows,
 so detailed routing, GDS and the full sign-off run have not been made. The
 open items are listed below and in `signoff/pending`.
 
+The route stage (thirty overflow iterations of global routing) was started on
+the clock tree's database of run r11 and stopped at iteration 22 after about
+65 minutes, before it reported, to leave the session's end clear; it decided
+nothing.
+
 The chain order by nearest flop within clock-gate groups and the SRAMs' own
 clock buffers were merged after run r11 and have run only on the earlier
 netlist (run r07), not yet on the frozen one.
