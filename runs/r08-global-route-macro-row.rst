@@ -235,7 +235,9 @@ Open
 ----
 
 Global route of the full netlist still overflows by about 480,000 gcell
-edges, so its detailed routing was not run. At the descriptor columns the demand is about 1.5 times
+edges, so its detailed routing was not run. ``make route`` on the full placed
+database was stopped by hand after 21 of its 30 overflow iterations (96
+minutes, 3.4 GB), which had grown from 2.5 to 7.5 minutes each. At the descriptor columns the demand is about 1.5 times
 the raw horizontal tracks, and even a column with no macro would run at about
 90%, so no floorplan inside the specification's outline (6:1 at about 50%)
 routes this netlist. The slot fields have to be gathered along the strip, for
