@@ -176,7 +176,8 @@ packets of its read index.
    * - 42:32
      - queue
    * - 54:43
-     - deadline (reserved in the base revision: ignored)
+     - deadline in microseconds, zero for none (see Deadline class; ignored
+       in the base revision)
    * - 63:55
      - reserved, ignored
 
@@ -219,7 +220,10 @@ Dispatch requests
      - process
    * - 111:108
      - priority
-   * - 127:112
+   * - 112
+     - deadline: granted while the slot was past the deadline threshold (zero
+       in the base revision)
+   * - 127:113
      - zero
 
 One request is issued for every packet, in index order for each queue, and no
@@ -227,7 +231,8 @@ packet is requested twice, including across an unmap, a preemption and a remap.
 Each cycle the block requests a packet of the highest-priority slot that has
 packets between its dispatch index and its write index (priority 15 is the
 highest). Slots of one priority are served round-robin, so that two busy slots
-of one level alternate. Because the pick sees a slot's work two cycles late, a
+of one level alternate. In the final revision a slot past its deadline
+threshold goes ahead of every priority (see Deadline class). Because the pick sees a slot's work two cycles late, a
 slot that has just received its first doorbell can be passed over for up to
 three cycles by slots of the same or lower priority.
 
@@ -331,7 +336,9 @@ swap that it started on its own.
    * - 7
      - set deadline threshold
      - 1
-     - Reserved in the base revision: status 1.
+     - Bits 11:0 of the argument become the deadline threshold, in
+       microseconds (see Deadline class). Zero turns the deadline class off.
+       The value after reset is 0. Reserved in the base revision: status 1.
    * - other
      - (none)
      -
@@ -415,7 +422,14 @@ Read status answers with three beats: the header, then two data beats with bit
      - 47:44
      - process
    * - 1
-     - 63:48
+     - 59:48
+     - microseconds left to the recorded due time, zero if it has passed or
+       none is recorded
+   * - 1
+     - 60
+     - due time recorded
+   * - 1
+     - 63:61
      - zero
    * - 2
      - 31:0
@@ -424,8 +438,21 @@ Read status answers with three beats: the header, then two data beats with bit
      - 47:32
      - quantum remaining (if mapped, else zero)
    * - 2
-     - 63:48
+     - 59:48
+     - deadline countdown (if mapped and armed, else zero)
+   * - 2
+     - 60
+     - countdown armed (if mapped)
+   * - 2
+     - 61
+     - past the deadline threshold (if mapped)
+   * - 2
+     - 63:62
      - zero
+
+The deadline fields (beat 1 bits 60:48, beat 2 bits 61:48) read zero in the
+base revision. A countdown or a time left can move by one between the packet
+and its response.
 
 Every other response is the header alone, with ``cfg_rsp_last`` set.
 
@@ -500,7 +527,9 @@ A queue is mapped by a map packet, or by the block itself when the queue is
 registered, unmapped and has work (a doorbell beyond its read index), and a
 victim can be found. The victim is a free slot if there is one, else a mapped
 slot with no packets pending and none outstanding, else the lowest-priority slot
-whose quantum has expired. Among equal candidates the lowest slot number is
+whose quantum has expired. In the final revision a slot past the deadline
+threshold counts as above priority 15 here, so it is preempted only when every
+expired slot is past the threshold. Among equal candidates the lowest slot number is
 taken. The choice is made again every cycle, so a queue that waits takes the
 first slot that becomes free, idle or expired, with no other event needed. A map
 packet waits in the same way, and the packets behind it wait with it, so the
@@ -528,10 +557,133 @@ doorbell and a return can meet on it in one cycle:
    again on its own only after a doorbell that arrives once the save has
    started.
 
+Deadline class
+--------------
+
+The final revision adds a deadline class for real-time work. A doorbell can
+carry a deadline, and a slot whose deadline is near is served ahead of every
+priority. The base revision ignores the doorbell's deadline field and answers
+the set deadline threshold packet with status 1. The rest of this section
+describes the final revision.
+
+Countdown
+~~~~~~~~~
+
+Each slot has a deadline countdown of 12 bits, in microseconds, and an armed
+flag. When a doorbell with a nonzero deadline field reaches the slot that holds
+its queue, on the edge at which the slot takes its write index, the countdown
+is armed with the field. If it is armed already, it keeps the smaller of the
+field and its count. A field of zero carries no deadline and leaves the
+countdown as it is. An armed count decreases by one on every tick of the
+reference timer (the 1 us tick that the quanta use, whether or not preemption
+by quantum is on) and stays at zero once there. The countdown stays armed while
+the slot has packets that have not been requested. It is disarmed on the
+second edge after the grant of the last of them, before that packet's request
+is presented. A deadline is therefore met by the
+request, not by the return.
+
+One countdown a slot holds the earliest deadline among the slot's pending
+packets. It is not tied to the packets of the doorbell that set it, so a met
+deadline still counts for packets announced after it until the slot has no
+pending packet. Tracking each doorbell's packets would need a write-index mark
+and a second countdown in every slot, about twice the logic of the class.
+
+Threshold
+~~~~~~~~~
+
+A slot is past the threshold while its countdown is armed and its count is
+below the threshold that the set deadline threshold packet wrote. One threshold
+serves every slot. For example, with a threshold of 100, a doorbell whose field
+is 500 puts its slot past the threshold on the 401st tick after it reached the
+slot, 400 to 401 us later, and a doorbell whose field is 60 puts it past the
+threshold at once. A countdown at zero is past every threshold except zero.
+
+A threshold of zero, the value after reset, turns the class off. No slot is past
+it, the deadline fields of doorbells are ignored, every countdown is disarmed,
+and no new due time is recorded (see Unmapped queues). A due time recorded
+earlier stays in the table, and a map made while the class is off clears it
+without arming the countdown. With the threshold at zero the final revision
+behaves as the base revision, apart from the status that opcode 7 returns.
+
+Pick and victim choice
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle a slot past the threshold that has packets pending is granted ahead
+of every slot that is not, whatever the priorities. Slots past the threshold
+share the grants round-robin in slot order, as the slots of one priority do,
+and their priorities do not order them. A request granted this way has bit 112
+set. We chose round-robin over earliest deadline first because finding the
+smallest of 48 counts would sit on the pick's level stage, the block's slowest
+path, while round-robin uses the grant loop as it is. A slot past the threshold
+that is stopped for a save is not granted.
+
+In the victim choice a slot past the threshold counts as above priority 15 (see
+Map and unmap). Preempting such a slot would put its queue behind every
+waiting queue while its deadline runs out.
+
+Unmapped queues
+~~~~~~~~~~~~~~~
+
+The countdown is not saved in the descriptor, whose layout does not change.
+The block keeps the pending deadline of a queue that is not mapped as a due time
+in the queue's doorbell table entry, counted in the same ticks, so the time that
+a queue spends unmapped counts against its deadline.
+
+- The save that ends an unmap or a preemption records a due time of the count
+  from the save, when the slot's countdown is armed.
+- A doorbell with a nonzero field to a queue that is not mapped records a due
+  time of the field from its arrival at the table, whether or not the queue is registered.
+- When a due time is recorded already, the earlier of the two is kept.
+- A map, by packet or by the block, arms the new slot's countdown with the
+  microseconds left to the due time, or with zero if it has passed, when the
+  queue has packets pending once mapped. The map clears the due time.
+- A register queue packet clears the due time.
+- A freed slot's countdown is disarmed and reads zero, and a map without a due
+  time starts it disarmed.
+
+Due times are kept modulo 16,384 us. A due time that has been past for more than
+12,288 us while its queue waits unmapped is therefore read as one still to come,
+at most 4,095 us ahead. A queue waiting for a slot is not mapped sooner for its
+deadline, since the block looks for waiting queues in its usual rotating order.
+The command processor is expected to keep real-time queues mapped.
+
+Timing
+~~~~~~
+
+The ticks are not visible at the ports, so a tick can fall anywhere in the
+first microsecond after a countdown is loaded. The figures below hold when
+nothing is queued ahead in the doorbell's bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - effect at the ports
+   * - doorbell with a field below the threshold to a mapped queue, with
+       ``disp_ready`` held high
+     - From the 11th edge after the doorbell's transfer, while the slot has
+       packets pending, every request is of this slot or of another slot past
+       the threshold, and has bit 112 set.
+   * - doorbell with field *D*, at least the threshold *T*, to a mapped queue
+       whose countdown is disarmed
+     - No request of the slot has bit 112 set earlier than *D* - *T*
+       microseconds after the doorbell's transfer. With ``disp_ready`` high,
+       every request of the slot from *D* - *T* + 1 microseconds and 20 cycles
+       after it has bit 112 set while the slot has packets pending.
+   * - set deadline threshold
+     - Grants from the edge at which ``cfg_rsp_valid`` rises with the response
+       use the new threshold. Up to five requests granted earlier can still
+       be in the request queue and the output register.
+   * - request for the slot's last pending packet presented
+     - The countdown is disarmed, and read status shows it disarmed from
+       then on unless another deadline doorbell arrives.
+
 Register ordering
 -----------------
 
-Requests can meet on one queue, slot or bank. The outcome is fixed in each case.
+Requests can meet on one queue, slot or bank. The outcome is fixed in each case,
+or the order is said to be free. The deadline rows apply to the final revision.
 
 .. list-table::
    :header-rows: 1
@@ -559,6 +711,37 @@ Requests can meet on one queue, slot or bank. The outcome is fixed in each case.
      - The packet is accepted and waits. It runs once the swap has finished.
    * - a doorbell in the first cycle after a reset
      - Accepted only once ``db_ready`` is high, and then handled in full.
+   * - a deadline doorbell and an unmap of one queue
+     - The doorbell either reaches the slot before the save, arms its
+       countdown and is recorded by the save as a due time, or is recorded in
+       the table as a due time itself. The earlier due time is kept, and the
+       next map takes it. If the slot requests all its packets before it
+       stops, the deadline is met and nothing is recorded.
+   * - a deadline doorbell and a map of one queue
+     - The doorbell either is recorded as a due time that the map takes, or
+       reaches the new slot. Either way the countdown is armed with the
+       earlier deadline.
+   * - two doorbells with deadlines merged in a bank FIFO
+     - The merged entry carries the smaller nonzero field, so the earlier
+       deadline wins. A zero field counts as none.
+   * - a threshold change while slots are past the threshold
+     - Every slot compares with the new threshold from the same edge. Slots
+       whose count is not below it leave the deadline level, and their
+       countdowns run on unchanged. A change to zero disarms every countdown,
+       and setting a threshold again does not bring them back.
+   * - a set deadline threshold packet and a doorbell
+     - A doorbell transferred after ``cfg_rsp_valid`` rises with the response
+       sees the new threshold. For one transferred between the packet's header
+       and its response the order is free.
+   * - a countdown reaching zero
+     - It stays at zero and armed, and the slot stays past every nonzero
+       threshold until it has no packet pending. Nothing else happens.
+   * - a deadline doorbell and a tick at one slot
+     - The countdown takes the smaller of the field and the count after the
+       tick.
+   * - a tick during a save or a map
+     - The order is free. A recorded or restored countdown can be one
+       microsecond early or late.
 
 Resets
 ------
@@ -584,13 +767,18 @@ must be held low for at least four cycles of its clock.
        transactions issued before the reset. The reset epoch, which no reset
        clears, advances by one, and returns of an older epoch are dropped. The
        descriptor base and the quantum reload value return to their reset values
-       (zero and 100). The first tick after the reset is ignored.
+       (zero and 100). The first tick after the reset is ignored. In the final
+       revision the deadline threshold returns to zero, which turns the
+       deadline class off, and every countdown and recorded due time is
+       cleared.
    * - ``ref_rst_n``
-     - Stops the ticks, so quanta hold. Nothing else changes.
+     - Stops the ticks, so quanta and deadline countdowns hold and recorded due
+       times come no nearer. Nothing else changes.
    * - ``axi_aresetn``
      - Drops the port's outstanding transactions, as the fabric does. The AXI4
        valids are low while it is asserted. The swap in progress is not lost: its
-       transactions are issued again once the port is out of reset.
+       transactions are issued again once the port is out of reset. Countdowns,
+       due times and the threshold are not affected.
 
 Clocks and modes
 ----------------
