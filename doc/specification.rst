@@ -541,3 +541,150 @@ most half the strip's height and a port buffer. The grant loop must keep
 80 ps of setup slack in the base revision for the deadline level of the final
 revision. The static drop budget is 3% of 0.7 V, 21 mV per rail at TT, with
 the twelve SRAMs at 23.4 mW together (8 x 2.0, 2 x 2.5 and 2 x 1.2 mW).
+
+Final revision
+--------------
+
+The final revision adds the deadline class of *Rotondo-HQS interface*, section
+*Deadline class*. It is built with ``make REVISION=final`` in the base
+revision's outline, with the same pin list and pin positions, the same clocks
+and constraints, and every target of the base revision. The class is not added to
+the protocol model. Its due times ride on table accesses and update results that
+the model covers, and every merge or record keeps the earlier deadline.
+
+Additions by unit
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - addition
+   * - doorbell intake
+     - The deadline field in the port register, forced to zero while the
+       engine's threshold is zero. A 14-bit microsecond time
+       (``deadline_time``), advanced by each ``tick`` and cleared by
+       ``core_rst``, for the banks and the engine. Each update bus carries the
+       12-bit field and an arm bit.
+   * - doorbell table
+     - The field in each FIFO entry, the SRAM read stage and the result
+       registers. A merge keeps the smaller nonzero field. The due time in the
+       table word (below). A doorbell that reads a word with ``mapped`` clear
+       and carries a nonzero field records a due time as ``due_op`` 1 does. A
+       map forwards the time left to the due time as the result's field, with
+       the arm bit set when a due time was recorded.
+   * - slot regions
+     - A copy of the new bus bits and of the threshold, taken on the same edge
+       in every region.
+   * - slot state
+     - Countdown (12 bits), armed flag and past flag. The past flag is
+       registered from the countdown's registered values, one edge behind
+       them. The countdown is disarmed on a load, on a free and while the
+       threshold is zero, and on any edge at which the registered pending count
+       is zero and no armed result arrives. The engine reads it as
+       ``sel_countdown``, ``sel_armed`` and ``sel_past``.
+   * - dispatch pick
+     - A register a slot for the past flags. The deadline level in the level
+       stage, above level 15, whose members are the slots with the flag set,
+       while the flag takes a slot out of its priority level. A request-queue
+       bit for a grant made at the deadline level (request bit 112). The flags
+       go to the victim choice, whose sweep runs over 17 levels with the
+       deadline level last.
+   * - map engine
+     - The threshold register (12 bits) for opcode 7, sent to the regions and,
+       as a nonzero bit, to the intake. The response of opcode 7 is pushed four
+       cycles after the write, so ``cfg_rsp_valid`` rises on the edge of the
+       first grant that uses it. Read status fields. The table access that
+       ends a save records the slot's count with ``due_op`` 1 when the slot is
+       armed, and the map's and register's accesses clear the due time with
+       ``due_op`` 2.
+
+The table port gains ``due_op`` (0 keep, 1 keep the earlier of the table's due
+time, when valid, and ``due_count`` microseconds from ``deadline_time``, and
+set valid, 2 clear) and its operand ``due_count`` (12 bits). A due time whose
+time left, ``due_time - deadline_time`` in 14 bits, is 4,096 or more has
+passed, and counts as zero time left in every comparison.
+
+.. list-table:: Table word, final revision (bits 48:0 as in the base revision)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 62:49
+     - due time, as a value of ``deadline_time``
+   * - 63
+     - due time valid
+
+Size
+~~~~
+
+The class adds about 1,750 flops and 8,400 cells, 8.4% of the frozen base
+netlist's 100,014 cells. Both figures are estimates from the additions above,
+counted at the base netlist's own proportions (an inverter for each flop,
+0.36 um2 a scan flop and about 0.1 um2 for each other cell).
+
+.. list-table:: Estimate by unit
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+   * - doorbell intake and table
+     - 714
+     - 2,000
+   * - update buses and slot regions
+     - 260
+     - 350
+   * - slots (48 x 14 flops, decrement, smaller-of, threshold compare)
+     - 672
+     - 5,300
+   * - dispatch pick and victim choice
+     - 54
+     - 450
+   * - map engine
+     - 40
+     - 300
+
+About 1,300 um2 of cells are added to the base's 14,486 um2, which gives about
+55% utilization in the base outline. Most of it sits in the slots, spread over
+every region, which is why each region keeps room for it (62.1% at most with
+8%, run r11). The new wires towards the centre are the 48 past flags and the bus
+and threshold copies, about 80 more nets (estimate) across the ``desc_hi`` column, where
+routing is already short of tracks in the base revision.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The logic lands on the pick's critical paths. The grant loop itself works on the
+masks of the two highest levels with eligible slots, whatever the number of
+levels, so the deadline level adds nothing to it. It lands on the level stage in
+front of the loop instead, which already holds the worst path of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - path (SS)
+     - base revision
+     - final revision (estimate)
+   * - grant loop, ``grant_any`` to ``past_q``
+     - +518.4 ps after placement (run r06)
+     - unchanged
+   * - slot report to the level registers
+     - -15.7 ps after the clock tree (run r11)
+     - about 30 ps more: a 17th input to the highest-level find and a select
+       on each slot's membership
+   * - past flag, slot to the pick's register
+     - none
+     - a register-to-register wire of up to about 240 um
+   * - slot update, bus copy to report
+     - within the design's +9.4 ps after placement (run r11)
+     - unchanged, because the countdown runs beside the report from the same
+       registers
+
+The pick's past-flag register keeps the flag off the report path, and the
+membership masks take it from registers only, so the report path gains only
+those two gate levels. The slack that the base revision keeps on the grant loop
+for this level is therefore needed on the level stage. The final revision
+closes only if the base revision's level stage closes with about 30 ps to spare.
