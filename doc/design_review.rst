@@ -204,3 +204,116 @@ answered each of them, and the bench now replays every one at the ports.
        queue waits with work and a free, idle or expired slot exists.
      - bench: preempt (``preempt_idle_slot``, with and without ``ref_rst_n``
        held; mapped within 300 cycles of the first idle slot)
+
+Deadline class of the final revision
+------------------------------------
+
+Working cases through the deadline class as first specified, without running
+anything, showed the faults below. The fixes are in the interface's *Deadline
+class* and the specification's *Final revision*. Every test named is a bench run
+still to be written, and none of them has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The base bench drives random values into the reserved deadline field.
+       With the class on from reset, those values would arm countdowns, and
+       the final revision would fail base runs on read status and on the order
+       of requests.
+     - serious
+     - The threshold resets to zero, and a zero threshold turns the class off:
+       fields ignored, countdowns disarmed, nothing recorded.
+     - every base run of the bench on the final revision, with opcode 7
+       expected to return status 0 there
+   * - D2
+     - Two doorbells to one queue behind a bank backlog, the first with a
+       deadline of 40 and the second with none, merged into one entry with the
+       newer fields, as the write index merges, and the 40 us deadline was
+       lost.
+     - serious
+     - A merge keeps the smaller nonzero field.
+     - bench: deadline_merge (consecutive doorbells behind a backlog of four,
+       fields 40 and 0, 0 and 40, 60 and 40)
+   * - D3
+     - A slot of priority 2 past its threshold with 20 us left had an expired
+       quantum and was the lowest-priority expired slot, so a waiting queue
+       preempted it. Its queue then waited unmapped for the next expiry, up to
+       a whole quantum, and missed its deadline.
+     - serious
+     - A slot past the threshold counts as above priority 15 in the victim
+       choice.
+     - bench: deadline_victim (two expired slots, the lower one past its
+       threshold, and a waiting queue; the other slot is the victim)
+   * - D4
+     - With the countdown only in slot flops, a preempted slot lost its
+       deadline and its remap started disarmed. Saving the count in the
+       descriptor instead stopped it while the queue waited, so the queue came
+       back with its old count, late by the time it had waited.
+     - serious
+     - A due time in the table word's spare bits, recorded by the save and by
+       deadline doorbells to unmapped queues and turned back into a count by
+       the map, so the time unmapped counts.
+     - bench: deadline_preempt (armed slot preempted, held unmapped for 50 us
+       and remapped; read status shows the count less the time unmapped, within
+       one; a deadline doorbell swept across the unmap's table write as in
+       ``protocol_doorbell_meets_map``)
+   * - D5
+     - The slot's field registers load only on a map, so a slot freed with an
+       armed countdown at 3 started the next queue mapped there past the
+       threshold.
+     - serious
+     - A free and a load disarm the countdown, and only a due time arms it on
+       a map.
+     - bench: deadline_slot_reuse (armed slot unmapped, another queue mapped
+       into it, no request with bit 112 and read status disarmed)
+   * - D6
+     - The plan kept its slack for the deadline level on the grant loop. The
+       loop works on the masks of two levels and gains nothing, while the
+       level stage in front of it gains about 30 ps and already holds the
+       worst path after the clock tree.
+     - serious
+     - Past flags are registered in the pick and kept off the report path.
+       The base revision's level stage must close with about 30 ps to spare.
+     - placement and clock tree timing of both revisions
+       (``make REVISION=final``)
+   * - D7
+     - A queue rung with a deadline of 200 for 10 packets and then without a
+       deadline for 10,000 packets keeps the countdown after its 10 packets are
+       requested. The best-effort packets then run at the deadline level,
+       ahead of every priority, until the slot drains.
+     - minor
+     - None. Tracking each doorbell's packets needs a write-index mark and a
+       second countdown in every slot, about twice the class's logic. The
+       escalation ends when the slot drains, and a slot alone at the deadline
+       level takes every grant, so it drains unless its host rings faster than
+       the dispatcher takes packets.
+     - bench: deadline_drain (escalation ends when the slot drains, and a
+       priority 15 slot is granted again)
+   * - D8
+     - A queue preempted with 100 us left and held unmapped for 13 ms reads
+       3,484 us left on its remap, so it is not past the threshold although it
+       is 12.9 ms late.
+     - minor
+     - None. The table word's 15 spare bits hold the 14-bit due time and its
+       valid bit, and a queue that late has missed its deadline by far.
+       Real-time queues are expected to stay mapped.
+     - bench: deadline_wrap (``ref_clk`` run at the core clock's rate to
+       shorten the 13 ms)
+   * - D9
+     - A deadline doorbell to a registered queue that is not mapped waits for
+       a free, idle or expired slot in the usual rotating order, so with every
+       slot busy its deadline of 50 us can pass before it is mapped.
+     - minor
+     - None in the block. A second work vector for queues with due times would
+       cost 2,048 flops, more than the whole class. The map starts the
+       countdown from the due time, so the queue is past the threshold as soon
+       as it is mapped.
+     - bench: deadline_unmapped (mapped in the usual order, and past the
+       threshold at once when its due time has passed)
