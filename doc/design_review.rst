@@ -279,8 +279,9 @@ still to be written, and none of them has run.
        level stage in front of it gains about 30 ps and already holds the
        worst path after the clock tree.
      - serious
-     - Past flags are registered in the pick and kept off the report path.
-       The base revision's level stage must close with about 30 ps to spare.
+     - Deadline flags are registered in the pick and kept off the report
+       path. The base revision's level stage must close with about 30 ps to
+       spare.
      - placement and clock tree timing of both revisions
        (``make REVISION=final``)
    * - D7

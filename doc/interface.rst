@@ -338,7 +338,9 @@ swap that it started on its own.
      - 1
      - Bits 11:0 of the argument become the deadline threshold, in
        microseconds (see Deadline class). Zero turns the deadline class off.
-       The value after reset is 0. Reserved in the base revision: status 1.
+       The value after reset is 0. The other argument bits and the queue,
+       priority and process fields are ignored. Reserved in the base revision:
+       status 1.
    * - other
      - (none)
      -
@@ -611,7 +613,10 @@ Pick and victim choice
 Each cycle a slot past the threshold that has packets pending is granted ahead
 of every slot that is not, whatever the priorities. Slots past the threshold
 share the grants round-robin in slot order, as the slots of one priority do,
-and their priorities do not order them. A request granted this way has bit 112
+and their priorities do not order them. A slot that joins or leaves the
+deadline level keeps its round-robin position, so the first grant at a level
+after such a change can skip ahead in slot order, and from then on the order
+holds while the set of slots stays. A request granted this way has bit 112
 set. We chose round-robin over earliest deadline first because finding the
 smallest of 48 counts would sit on the pick's level stage, the block's slowest
 path, while round-robin uses the grant loop as it is. A slot past the threshold
@@ -632,7 +637,8 @@ a queue spends unmapped counts against its deadline.
 - The save that ends an unmap or a preemption records a due time of the count
   from the save, when the slot's countdown is armed.
 - A doorbell with a nonzero field to a queue that is not mapped records a due
-  time of the field from its arrival at the table, whether or not the queue is registered.
+  time of the field from its arrival at the table, whether or not the queue is
+  registered.
 - When a due time is recorded already, the earlier of the two is kept.
 - A map, by packet or by the block, arms the new slot's countdown with the
   microseconds left to the due time, or with zero if it has passed, when the

@@ -548,9 +548,9 @@ Final revision
 The final revision adds the deadline class of *Rotondo-HQS interface*, section
 *Deadline class*. It is built with ``make REVISION=final`` in the base
 revision's outline, with the same pin list and pin positions, the same clocks
-and constraints, and every target of the base revision. The class is not added to
-the protocol model. Its due times ride on table accesses and update results that
-the model covers, and every merge or record keeps the earlier deadline.
+and constraints, and every target of the base revision. The class is not added
+to the protocol model. Its due times ride on table accesses and update results
+that the model covers, and every merge or record keeps the earlier deadline.
 
 Additions by unit
 ~~~~~~~~~~~~~~~~~
@@ -578,16 +578,16 @@ Additions by unit
      - A copy of the new bus bits and of the threshold, taken on the same edge
        in every region.
    * - slot state
-     - Countdown (12 bits), armed flag and past flag. The past flag is
-       registered from the countdown's registered values, one edge behind
-       them. The countdown is disarmed on a load, on a free and while the
+     - Countdown (12 bits), armed flag and deadline flag (past the
+       threshold). The deadline flag is registered from the countdown's
+       registered values, one edge behind them. The countdown is disarmed on a load, on a free and while the
        threshold is zero, and on any edge at which the registered pending count
        is zero and no armed result arrives. The engine reads it as
-       ``sel_countdown``, ``sel_armed`` and ``sel_past``.
+       ``sel_countdown``, ``sel_armed`` and ``sel_deadline``.
    * - dispatch pick
-     - A register a slot for the past flags. The deadline level in the level
-       stage, above level 15, whose members are the slots with the flag set,
-       while the flag takes a slot out of its priority level. A request-queue
+     - One register a slot for the deadline flags. The deadline level in the
+       level stage, above level 15, whose members are the slots with the flag
+       set, while the flag takes a slot out of its priority level. A request-queue
        bit for a grant made at the deadline level (request bit 112). The flags
        go to the victim choice, whose sweep runs over 17 levels with the
        deadline level last.
@@ -619,10 +619,10 @@ passed, and counts as zero time left in every comparison.
 Size
 ~~~~
 
-The class adds about 1,750 flops and 8,400 cells, 8.4% of the frozen base
-netlist's 100,014 cells. Both figures are estimates from the additions above,
-counted at the base netlist's own proportions (an inverter for each flop,
-0.36 um2 a scan flop and about 0.1 um2 for each other cell).
+The class adds about 1,750 flops and 8,400 cells, 8.4% of the cells of the
+frozen base netlist (see *Main sizes*). Both figures are estimates from the
+additions above, counted at the base netlist's own proportions (an inverter for
+each flop, 0.36 um2 a scan flop and about 0.1 um2 for each other cell).
 
 .. list-table:: Estimate by unit
    :header-rows: 1
@@ -646,12 +646,13 @@ counted at the base netlist's own proportions (an inverter for each flop,
      - 40
      - 300
 
-About 1,300 um2 of cells are added to the base's 14,486 um2, which gives about
-55% utilization in the base outline. Most of it sits in the slots, spread over
-every region, which is why each region keeps room for it (62.1% at most with
-8%, run r11). The new wires towards the centre are the 48 past flags and the bus
-and threshold copies, about 80 more nets (estimate) across the ``desc_hi`` column, where
-routing is already short of tracks in the base revision.
+About 1,300 um2 of cells are added to the base's standard-cell area, which
+gives about 55% utilization in the base outline. Most of it sits in the slots,
+spread over every region, which is why each region keeps room for it (62.1% at
+most with 8%, run r11). The new wires towards the centre are the 48 deadline
+flags and the bus and threshold copies, about 80 more nets (estimate) across
+the ``desc_hi`` column, where routing is already short of tracks in the base
+revision.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -675,7 +676,7 @@ front of the loop instead, which already holds the worst path of the design.
      - -15.7 ps after the clock tree (run r11)
      - about 30 ps more: a 17th input to the highest-level find and a select
        on each slot's membership
-   * - past flag, slot to the pick's register
+   * - deadline flag, slot to the pick's register
      - none
      - a register-to-register wire of up to about 240 um
    * - slot update, bus copy to report
@@ -683,7 +684,7 @@ front of the loop instead, which already holds the worst path of the design.
      - unchanged, because the countdown runs beside the report from the same
        registers
 
-The pick's past-flag register keeps the flag off the report path, and the
+The pick's deadline-flag register keeps the flag off the report path, and the
 membership masks take it from registers only, so the report path gains only
 those two gate levels. The slack that the base revision keeps on the grant loop
 for this level is therefore needed on the level stage. The final revision
