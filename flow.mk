@@ -28,6 +28,18 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+
+# The final revision's RTL is the base files with those of rtl/final/ copied over them, composed in its
+# build folder, so that the synthesis set-up reads one folder for either revision. The file list comes
+# from the sources, not from the composed folder, so the stage hash never sees a stale copy.
+FINAL_RTL_DIR = $(BUILD_DIR)/rtl
+FINAL_RTL_NAMES = $(sort $(notdir $(wildcard rtl/*.sv rtl/final/*.sv)))
+ifeq ($(REVISION),final)
+  RTL_DIR := $(FINAL_RTL_DIR)
+  RTL_FILES = $(addprefix $(RTL_DIR)/,$(FINAL_RTL_NAMES))
+  RTL_COMPOSE = final-rtl
+endif
+
 ORFS_WORK = $(abspath $(BUILD_DIR)/synth/orfs)
 ORFS_NETLIST = $(ORFS_WORK)/results/asap7/rotondo_hqs/base/1_2_yosys.v
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
@@ -39,7 +51,7 @@ GLOBAL_PLACE_ODB = $(BUILD_DIR)/place/3_1_global_place.odb
 PLACED_ODB = $(BUILD_DIR)/place/3_place.odb
 CTS_ODB = $(BUILD_DIR)/cts/4_cts.odb
 
-.PHONY: synth floorplan global_place place cts route finish region-density floorplan-check FORCE
+.PHONY: synth floorplan global_place place cts route finish region-density floorplan-check final-rtl FORCE
 FORCE:
 
 # A stage reruns only when the hash of its inputs and settings changes.
@@ -49,10 +61,17 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Composed RTL of the final revision, rebuilt on every run; only its content reaches the hash
+final-rtl:
+	rm -rf $(FINAL_RTL_DIR)
+	mkdir -p $(FINAL_RTL_DIR)
+	cp rtl/*.sv $(FINAL_RTL_DIR)/
+	cp rtl/final/*.sv $(FINAL_RTL_DIR)/
+
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(BUILD_DIR)/synth/inputs.sha256: FORCE
+$(BUILD_DIR)/synth/inputs.sha256: $(RTL_COMPOSE) FORCE
 	$(call input_hash,$(RTL_FILES) flow/config.mk,$(REVISION) $(REVISION_DEFINES) $(SYNTH_DONT_USE) $(NUM_CORES))
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
