@@ -40,3 +40,12 @@ own-checks:
 	test -z "$$missed" || echo "own checks missed on $(CHECK_DB):$$missed"; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Pin identity between the revisions, on their floorplan databases unless named otherwise
+PIN_BASE_DB ?= build/base/floorplan/2_floorplan.odb
+PIN_FINAL_DB ?= build/final/floorplan/2_floorplan.odb
+
+.PHONY: pin-identity
+
+pin-identity:
+	$(call own_check,env PIN_BASE_DB=$(PIN_BASE_DB) PIN_FINAL_DB=$(PIN_FINAL_DB) $(CHECK_OPENROAD) scripts/pin_identity.tcl,pin_identity)
