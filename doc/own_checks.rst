@@ -1,17 +1,19 @@
 Own checks
 ==========
 
-Sign-off measures most of the targets, but four of them fall to short scripts
+Sign-off measures most of the targets, but five of them fall to short scripts
 of our own: a four-state reset simulation, the Vt mix, the utilization with the
-outline it implies, and the density of each floorplan region. Each prints what
-it checked with its figures, ends on a line with PASS or FAIL, and exits
-non-zero on a miss. A missing tool, file or database, a script error and a
-line that the script cannot read all count as a miss.
+outline it implies, the density of each floorplan region, and the identity of
+the pins between the two revisions. Each prints what it checked with its
+figures, ends on a line with PASS or FAIL, and exits non-zero on a miss. A
+missing tool, file or database, a script error and a line that the script
+cannot read all count as a miss.
 
-``make own-checks`` runs all four on the database in ``CHECK_DB``, which
+``make own-checks`` runs the first four on the database in ``CHECK_DB``, which
 defaults to the revision's final database (``build/$(REVISION)/final/final.odb``)
-and falls back to nothing. Each check also has its own target. Reports are kept
-in ``build/$(REVISION)/checks/``.
+and falls back to nothing. Each check also has its own target. The pin identity
+check reads one database of each revision, so it runs only from its own target,
+``make pin-identity``. Reports are kept in ``build/$(REVISION)/checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +39,10 @@ in ``build/$(REVISION)/checks/``.
      - ``flow/region_density.tcl``
      - ``CHECK_DB``
      - 70% per region with the final revision's 8%
+   * - ``pin-identity``
+     - ``scripts/pin_identity.tcl``
+     - ``PIN_BASE_DB``, ``PIN_FINAL_DB`` (the floorplan databases by default)
+     - the same ports, directions, layers and pin boxes
 
 Reset simulation
 ----------------
@@ -122,6 +128,31 @@ region, and the final revision's cells would spill out of it, away from the
 pick. A region above the limit, an unplaced cell or a cell outside every region
 is a miss.
 
+Pin identity
+------------
+
+The final revision must keep the base revision's pin list and pin positions, so
+that chip integration can swap one for the other. Both revisions place their
+pins with the same script from the outline and the port names alone, and this
+check confirms the result on the databases. It reads the base and the final
+database (``PIN_BASE_DB`` and ``PIN_FINAL_DB``), lists every port of each with
+its direction, signal type and every pin box with its layer, in database units,
+and compares the two lists. The supply ports are included, since their M9
+straps are the block's supply pins. A port found in one revision only, a port
+without a pin box, and any difference in direction, type, layer or box is a
+miss. The floorplan databases are enough, because only the floorplan stage
+places pins, and the check can be run on any later pair as well.
+
+.. list-table:: Pin identity on the floorplan databases
+   :header-rows: 1
+
+   * - databases
+     - ports
+     - result
+   * - base (frozen RTL) against final (commit 6be85ed)
+     - 814 (812 signal ports, ``VDD``, ``VSS``)
+     - PASS, no port differs
+
 Scan chains, scan shift and the clock tree
 ------------------------------------------
 
@@ -153,8 +184,10 @@ the first tree (run r11).
 How each was seen to fail
 -------------------------
 
-Every check passes on run r05's placed database. Each bad input below was made
-from a copy of it, or of the RTL.
+Every check but the pin identity passes on run r05's placed database. Each bad
+input below was made from a copy of it, or of the RTL, except the pin identity
+check's, which was made from the base revision's floorplan database of the
+frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +214,9 @@ from a copy of it, or of the RTL.
    * - all but ``reset-x``
      - ``make own-checks`` with no final database yet
      - no database at ``build/base/final/final.odb``
+   * - ``pin-identity``
+     - a copy of the base revision's floorplan database (frozen RTL) with the
+       pin of ``db_data[5]`` moved one M5 track (0.048 um) east, against the
+       base revision's own
+     - ``db_data[5]`` differs, M5 at (171.456 80.808) against
+       (171.504 80.808), 1 miss
