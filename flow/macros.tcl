@@ -41,29 +41,45 @@ set staging [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 
 # Row plan, west to east
 # Every SRAM has its pins on its west edge, so R0 faces west and MY faces east. Pairs stand back to back
-# with their pins outward, and the descriptor SRAMs face the staging pair.
+# with their pins outward. The staging pair stands west of desc_lo, and the descriptor SRAMs face each
+# other across the centre.
 set row_plan [list \
   north [list [dict get $banks 0] R0 [dict get $banks 1] MY] \
   north [list [dict get $banks 2] R0 [dict get $banks 3] MY] \
-  south [list $desc_lo MY] \
   north [list [lindex $staging 0] R0 [lindex $staging 1] MY] \
+  south [list $desc_lo MY] \
   south [list $desc_hi R0] \
   north [list [dict get $banks 4] R0 [dict get $banks 5] MY] \
   north [list [dict get $banks 6] R0 [dict get $banks 7] MY]]
 
+# Channels
+# The centre between the descriptor SRAMs holds the intake, engine and pick, whose buses to both
+# flanks need the full height of the strip, so the centre stays clear of macros and sits on the
+# core's middle. The other groups leave 19 um channels outward from it.
 set channel_width 19.0
-set macro_width 0.0
-foreach {side group} $row_plan {
+set centre_width 54.72
+set gaps [list $channel_width $channel_width $channel_width $centre_width $channel_width $channel_width]
+set west_width [expr {-$centre_width / 2}]
+foreach {side group} [lrange $row_plan 0 7] gap [lrange $gaps 0 3] {
   foreach {inst orient} $group {
-    set macro_width [expr {$macro_width + double([[$inst getMaster] getWidth]) / $dbu}]
+    set west_width [expr {$west_width + double([[$inst getMaster] getWidth]) / $dbu}]
   }
+  set west_width [expr {$west_width + $gap}]
 }
-set channels [expr {[llength $row_plan] / 2 - 1}]
-set end_width [expr {($core_right - $core_left - $macro_width - $channels * $channel_width) / 2}]
-if {$end_width < 10} {
-  error "the macro row leaves only $end_width um at each end"
+set start_x [expr {($core_left + $core_right) / 2 - $west_width}]
+set east_width 0.0
+foreach {side group} [lrange $row_plan 8 end] gap [lrange $gaps 4 end] {
+  foreach {inst orient} $group {
+    set east_width [expr {$east_width + double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+  set east_width [expr {$east_width + $gap}]
 }
-puts "macro row: [format %.2f $macro_width] um of SRAM, $channels channels of $channel_width um, ends of [format %.2f $end_width] um"
+set west_end [expr {$start_x - $core_left}]
+set east_end [expr {$core_right - ($core_left + $core_right) / 2 - $centre_width / 2 - $east_width}]
+if {$west_end < 15 || $east_end < 15} {
+  error "the macro row leaves ends of $west_end and $east_end um"
+}
+puts "macro row: ends of [format %.2f $west_end] and [format %.2f $east_end] um"
 
 # Pins on the tracks
 # The SRAM pins lie on the 48 nm grid of M4 and M5 counted from the macro's origin. A macro off that
@@ -96,8 +112,8 @@ proc face_on_track {low high} {
 }
 
 # Each group starts within one M5 pitch of a placement site, and its members abut.
-set x [expr {$core_left + $end_width}]
-foreach {side group} $row_plan {
+set x $start_x
+foreach {side group} $row_plan gap $gaps {
   set x [expr {$core_left + round(($x - $core_left) / 0.054) * 0.054}]
   set start [expr {round($x * $dbu)}]
   for {set shift 0} {$shift < $pitch} {incr shift [expr {round(0.002 * $dbu)}]} {
@@ -128,7 +144,7 @@ foreach {side group} $row_plan {
     $inst setPlacementStatus FIRM
     incr member_x [$master getWidth]
   }
-  set x [expr {double($member_x) / $dbu + $channel_width}]
+  set x [expr {double($member_x) / $dbu + ($gap eq "" ? 0 : $gap)}]
 }
 
 # Halos

@@ -1,5 +1,6 @@
 # Edge pins at fixed positions
-# Positions follow from the outline and the port names alone, so base and final get the same pins.
+# Positions follow from the outline, the macro row and the port names alone, so base and final get the
+# same pins.
 
 set block [ord::get_db_block]
 
@@ -48,7 +49,12 @@ proc place_row {ports edge centre pitch} {
 set die_width $::env(DIE_WIDTH)
 set die_height $::env(DIE_HEIGHT)
 
-# North: doorbells, configuration and AXI4 over the descriptor SRAMs, west to east
+# The north and south rows are centred on the gap between the descriptor SRAMs, where the intake,
+# engine and pick sit.
+set dbu [$block getDbUnitsPerMicron]
+set gap_centre [expr {double([[[$block findInst u_desc_lo/u_sram] getBBox] xMax] + [[[$block findInst u_desc_hi/u_sram] getBBox] xMin]) / 2 / $dbu}]
+
+# North: doorbells, configuration and AXI4 over the centre and the descriptor SRAMs, west to east
 set north [ports_of $block {
   db_valid db_ready db_data
   cfg_req_valid cfg_req_ready cfg_req_data cfg_req_last cfg_rsp_valid cfg_rsp_ready cfg_rsp_data cfg_rsp_last
@@ -57,11 +63,11 @@ set north [ports_of $block {
   axi_arvalid axi_arready axi_arid axi_araddr axi_arlen axi_arsize axi_arburst
   axi_rvalid axi_rready axi_rid axi_rdata axi_rresp axi_rlast
 }]
-place_row $north north [expr {$die_width / 2.0}] 0.240
+place_row $north north $gap_centre 0.240
 
-# South: dispatch and returns under the staging pair
+# South: dispatch and returns under the centre
 set south [ports_of $block {disp_valid disp_ready disp_data rtn_valid rtn_data}]
-place_row $south south [expr {$die_width / 2.0}] 0.240
+place_row $south south $gap_centre 0.240
 
 # West, south to north: scan outputs, clocks near the middle, resets, scan controls and inputs
 set west [ports_of $block {scan_out ref_clk clk ref_rst_n rst_n scan_en test_mode scan_in}]

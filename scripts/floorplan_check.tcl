@@ -90,16 +90,16 @@ result [expr {abs($netlist_pct - $target) <= 2.0}] \
 puts "INFO utilization of this database, repair buffers included: [format %.1f $placed_pct]%"
 
 # Macro row
-# West to east: bank pairs 0-1 and 2-3 north, desc_lo south, the staging pair north, desc_hi south,
-# bank pairs 4-5 and 6-7 north. R0 puts the pins west and MY east; pairs face outward, the
-# descriptor SRAMs face the staging pair.
+# West to east: bank pairs 0-1 and 2-3 north, the staging pair north, desc_lo south, desc_hi south,
+# bank pairs 4-5 and 6-7 north. R0 puts the pins west and MY east; pairs face outward, and the
+# descriptor SRAMs face each other across the centre.
 result [expr {[llength $macros] == 12}] "[llength $macros] macros (12)"
 set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
 set plan {
   fakeram_256x64 {u_bank_?\\?\[?0} north R0   fakeram_256x64 {u_bank_?\\?\[?1} north MY
   fakeram_256x64 {u_bank_?\\?\[?2} north R0   fakeram_256x64 {u_bank_?\\?\[?3} north MY
-  fakeram7_64x256 desc_lo south MY
   fakeregfile_128x64 {} north R0   fakeregfile_128x64 {} north MY
+  fakeram7_64x256 desc_lo south MY
   fakeram7_64x256 desc_hi south R0
   fakeram_256x64 {u_bank_?\\?\[?4} north R0   fakeram_256x64 {u_bank_?\\?\[?5} north MY
   fakeram_256x64 {u_bank_?\\?\[?6} north R0   fakeram_256x64 {u_bank_?\\?\[?7} north MY
@@ -127,14 +127,19 @@ foreach {master pattern side orient} $plan {
 }
 
 # Channels and pairs
-# Pair members abut; every other neighbour leaves a channel of about 19 um.
-set pair_gaps {1 3 6 9 11}
+# Pair members abut, the descriptor SRAMs leave the centre of about 55 um between them, and every
+# other neighbour leaves a channel of about 19 um.
+set pair_gaps {1 3 5 9 11}
+set centre_gap 7
 for {set i 1} {$i < [llength $row]} {incr i} {
   set west [lindex $row [expr {$i - 1}]]
   set east [lindex $row $i]
   set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
   if {$i in $pair_gaps} {
     result [expr {abs($gap) < 0.01}] "[$west getName] and [$east getName] abut (gap [format %.3f $gap] um)"
+  } elseif {$i == $centre_gap} {
+    result [expr {$gap >= 54.0 && $gap <= 56.0}] \
+      "centre between [$west getName] and [$east getName] is [format %.2f $gap] um (54 to 56)"
   } else {
     result [expr {$gap >= 18.0 && $gap <= 21.0}] \
       "channel between [$west getName] and [$east getName] is [format %.2f $gap] um (18 to 21)"
@@ -195,9 +200,10 @@ foreach inst $macros {
 result [expr {$faces == [llength $macros]}] "pin-face blockages in front of $faces of [llength $macros] macros"
 
 # Pins
-# Doorbells, configuration and AXI4 on the north edge over the centre, dispatch and returns on the south
-# edge under the staging pair, the rest (clocks, resets, test) on the west edge.
-set desc_west [um [[[lindex $row 4] getBBox] xMin]]
+# Doorbells, configuration and AXI4 on the north edge over the centre and the descriptor SRAMs,
+# dispatch and returns on the south edge under the centre, the rest (clocks, resets, test) on the west
+# edge.
+set desc_west [um [[[lindex $row 6] getBBox] xMin]]
 set desc_east [um [[[lindex $row 7] getBBox] xMax]]
 set sides [dict create]
 set layers [dict create]
@@ -229,7 +235,7 @@ foreach bterm [$block getBTerms] {
     set inside [expr {$x >= $desc_west - 20 && $x <= $desc_east + 20}]
   } elseif {[regexp {^(disp|rtn)_} $name]} {
     set want south
-    set inside [expr {$x >= [um [[[lindex $row 5] getBBox] xMin]] - 25 && $x <= [um [[[lindex $row 6] getBBox] xMax]] + 25}]
+    set inside [expr {$x >= [um [[[lindex $row 6] getBBox] xMax]] && $x <= [um [[[lindex $row 7] getBBox] xMin]]}]
   } else {
     set want west
     set inside 1
