@@ -72,7 +72,9 @@ foreach {side group} [lrange $row_plan 8 end] gap [lrange $gaps 4 end] {
   foreach {inst orient} $group {
     set east_width [expr {$east_width + double([[$inst getMaster] getWidth]) / $dbu}]
   }
-  set east_width [expr {$east_width + $gap}]
+  if {$gap ne ""} {
+    set east_width [expr {$east_width + $gap}]
+  }
 }
 set west_end [expr {$start_x - $core_left}]
 set east_end [expr {$core_right - ($core_left + $core_right) / 2 - $centre_width / 2 - $east_width}]
