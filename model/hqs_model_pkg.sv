@@ -42,6 +42,17 @@ package hqs_model_pkg;
   localparam int RSP_UNMAP  = 2;
   localparam int RSP_STATUS = 3;
   localparam int RSP_REGISTER = 4;
+  localparam int RSP_THRESHOLD = 5;
+
+  // deadline state of a queue: its slot's countdown while mapped, its table due time while not
+  localparam int DL_OFF   = 0;
+  localparam int DL_ON    = 1;
+  localparam int DL_MAYBE = 2;
+
+  // ref_clk cycles in a microsecond tick, and the due-time range in ticks
+  localparam longint TICK = 100;
+  localparam longint DUE_RANGE = 16384;
+  localparam longint DUE_AHEAD = 4096;
 
   typedef struct {
     bit [63:0] header;
@@ -51,6 +62,8 @@ package hqs_model_pkg;
     int        queue;
     bit        quiet;
     longint    accepted;
+    longint    accepted_ref;
+    bit [31:0] argument;
     int        tag;
     bit [7:0]  attributes;
   } expect_t;
@@ -70,6 +83,16 @@ package hqs_model_pkg;
   longint     returns_sent;
   longint     responses;
   bit         verbose;
+
+  // deadline class: on in the final revision, with the threshold as the last response set it
+  bit         deadline_class;
+  bit [11:0]  threshold;
+  int         threshold_open;
+  longint     threshold_cycle;
+  real        ref_per_core = 0.1111;
+  longint     transfer_cycle [8];
+  longint     transfer_ref   [8];
+  longint     transfers;
 
   // per queue
   bit         q_active        [NUM_QUEUES];
@@ -97,6 +120,14 @@ package hqs_model_pkg;
   int         q_requests      [NUM_QUEUES];
   int         q_saves         [NUM_QUEUES];
   int         q_fetches       [NUM_QUEUES];
+  longint     q_fetch_issue   [NUM_QUEUES];
+
+  // A deadline is kept as the ref_clk cycle at which its count reaches zero, which stays the same whether the
+  // count sits in a slot or as a due time in the table. The tick phase is not known, hence a range.
+  int         q_dl_state      [NUM_QUEUES];
+  longint     q_dl_zero_early [NUM_QUEUES];
+  longint     q_dl_zero_late  [NUM_QUEUES];
+  longint     q_dl_changed    [NUM_QUEUES];
 
   // state of mapped queues at the last core reset, for saves that finish after it
   bit         p_valid         [NUM_QUEUES];
@@ -243,6 +274,14 @@ package hqs_model_pkg;
       returns_sent = 0;
       responses = 0;
       verbose = 0;
+      threshold = 0;
+      threshold_open = 0;
+      threshold_cycle = -1000;
+      transfers = 0;
+      for (int i = 0; i < 8; i++) begin
+        transfer_cycle[i] = 0;
+        transfer_ref[i] = 0;
+      end
       for (int q = 0; q < NUM_QUEUES; q++) begin
         q_active[q] = 0;
         q_registered[q] = 0;
@@ -271,6 +310,11 @@ package hqs_model_pkg;
         q_requests[q] = 0;
         q_saves[q] = 0;
         q_fetches[q] = 0;
+        q_fetch_issue[q] = -1000;
+        q_dl_state[q] = DL_OFF;
+        q_dl_zero_early[q] = 0;
+        q_dl_zero_late[q] = 0;
+        q_dl_changed[q] = -1000;
         p_valid[q] = 0;
         p_desc[q] = '0;
         p_next[q] = 0;
@@ -322,7 +366,7 @@ package hqs_model_pkg;
     endfunction
 
     // doorbell transferred
-    static function void on_doorbell(int queue, bit [31:0] windex);
+    static function void on_doorbell(int queue, bit [31:0] windex, bit [11:0] field = 0);
       if (q_host_valid[queue] && !later_eq(windex, q_host_windex[queue]))
         fail("scenario", $sformatf("queue %0d doorbell %h before %h", queue, windex, q_host_windex[queue]));
       q_host_valid[queue] = 1;
@@ -332,6 +376,10 @@ package hqs_model_pkg;
       q_hist_count[queue]++;
       q_table_windex[queue] = q_table_valid[queue] ? queue_latest(queue, q_table_windex[queue], windex) : windex;
       q_table_valid[queue] = 1;
+
+      // the intake forces the field to zero while the threshold is zero
+      if (deadline_class && field != 0 && (threshold != 0 || threshold_open > 0))
+        dl_arm(queue, field, threshold == 0 || threshold_open > 0);
     endfunction
 
     // register packet takes effect
@@ -342,6 +390,8 @@ package hqs_model_pkg;
       q_table_valid[queue] = 0;
       q_table_windex[queue] = 0;
       clear_history(queue);
+      if (q_dl_state[queue] != DL_OFF)
+        dl_set(queue, DL_OFF);
     endfunction
 
     // slot ownership
@@ -395,6 +445,7 @@ package hqs_model_pkg;
         fail("axi_fetch", $sformatf("read address %h is no descriptor (base %h)", address, desc_base));
         return;
       end
+      q_fetch_issue[queue] = cycle;
       if (!q_registered[queue] && q_register_open[queue] == 0)
         fail("axi_fetch", $sformatf("fetch of queue %0d, which is not registered", queue));
       if (q_phase[queue] != UNMAPPED)
@@ -427,6 +478,7 @@ package hqs_model_pkg;
       q_fetch_cycle[queue] = cycle;
       q_fetch_ref[queue] = ref_cycles;
       q_reload_live[queue] = reload != 0;
+      dl_map(queue, d);
       note($sformatf("queue %0d fetched, read index %h write index %h", queue, d_rindex(d), d_windex(d)));
     endfunction
 
@@ -501,6 +553,7 @@ package hqs_model_pkg;
       q_descw[queue] = d_windex(d);
       q_table_windex[queue] = q_table_valid[queue] ? queue_latest(queue, q_table_windex[queue], d_windex(d)) : d_windex(d);
       q_table_valid[queue] = 1;
+      dl_save(queue, issued);
       release_slot(queue);
       note($sformatf("queue %0d saved, read index %h write index %h quantum %0d", queue,
                      d_rindex(d), d_windex(d), d_quantum(d)));
@@ -513,11 +566,18 @@ package hqs_model_pkg;
       bit [31:0] index;
       bit [31:0] limit;
       bit [511:0] d;
+      longint first_cycle;
+      longint first_ref;
+      int past;
       queue = int'(r[58:48]);
       index = r[95:64];
       slot = int'(r[101:96]);
       requests++;
-      if (r[63:59] != 0 || r[127:112] != 0)
+      grant_window(first_cycle, first_ref);
+      transfer_cycle[transfers % 8] = cycle;
+      transfer_ref[transfers % 8] = ref_cycles;
+      transfers++;
+      if (r[63:59] != 0 || r[127:113] != 0)
         fail("request_zero", $sformatf("zero fields set in %h", r));
       if (!epoch_known) begin
         epoch_known = 1;
@@ -544,8 +604,20 @@ package hqs_model_pkg;
         fail("request_process", $sformatf("queue %0d process %0d, expected %0d", queue, r[107:104], d_process(d)));
       if (r[111:108] != d_priority(d))
         fail("request_priority", $sformatf("queue %0d priority %0d, expected %0d", queue, r[111:108], d_priority(d)));
+      past = past_expect(queue, first_cycle, first_ref);
+      if (past >= 0 && r[112] != past[0])
+        fail("request_deadline", $sformatf("queue %0d index %h bit 112 %0d, expected %0d (threshold %0d, deadline state %0d)",
+                                           queue, index, r[112], past, threshold, q_dl_state[queue]));
       q_next[queue] = index + 1;
       q_requests[queue]++;
+
+      // the countdown is disarmed once every packet of the slot is granted
+      if (q_dl_state[queue] != DL_OFF) begin
+        if (q_next[queue] == limit)
+          dl_set(queue, DL_OFF);
+        else if (q_dl_state[queue] == DL_ON && maybe_drained(queue, q_next[queue], first_cycle))
+          dl_set(queue, DL_MAYBE);
+      end
     endfunction
 
     // map response with status done
@@ -607,7 +679,12 @@ package hqs_model_pkg;
         epoch = epoch + 2'd1;
       desc_base = '0;
       reload = 16'd100;
+      threshold = 0;
+      threshold_open = 0;
+      threshold_cycle = cycle;
       for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (q_dl_state[q] != DL_OFF)
+          dl_set(q, DL_OFF);
         if (q_phase[q] != UNMAPPED) begin
           p_valid[q] = 1;
           p_desc[q] = q_desc[q];
@@ -664,6 +741,259 @@ package hqs_model_pkg;
             fail("drain", $sformatf("queue %0d left its slot and was never saved", q));
         end
       return misses;
+    endfunction
+
+    // deadline class
+
+    // ref_clk cycles of doubt in a count: where the tick falls, and the core cycles from a port to the slot
+    static function longint dl_slack();
+      return TICK + longint'(24.0 * ref_per_core) + 1;
+    endfunction
+
+    static function longint core_to_ref(longint cycles);
+      return longint'(real'(cycles) * ref_per_core) + 1;
+    endfunction
+
+    static function longint ceil_ticks(longint span);
+      return span <= 0 ? 0 : (span + TICK - 1) / TICK;
+    endfunction
+
+    static function longint count_at(longint zero_ref, longint ref_now);
+      longint count;
+      count = ceil_ticks(zero_ref - ref_now);
+      return count > 4095 ? 4095 : count;
+    endfunction
+
+    // Time left as the table reads a due time: modulo 16,384 us, and 4,096 or more counts as passed.
+    static function longint left_at(longint zero_ref, longint ref_now);
+      longint elapsed;
+      longint value;
+      if (zero_ref > ref_now)
+        return count_at(zero_ref, ref_now);
+      elapsed = (ref_now - zero_ref) / TICK;
+      value = (DUE_RANGE - elapsed % DUE_RANGE) % DUE_RANGE;
+      return value >= DUE_AHEAD ? 0 : value;
+    endfunction
+
+    static function void count_range(int queue, longint ref_first, longint ref_last, output longint low,
+                                     output longint high);
+      low = count_at(q_dl_zero_early[queue] - dl_slack(), ref_last);
+      high = count_at(q_dl_zero_late[queue] + dl_slack(), ref_first);
+    endfunction
+
+    static function void left_range(int queue, longint ref_first, longint ref_last, output longint low,
+                                    output longint high);
+      low = left_at(q_dl_zero_early[queue] - dl_slack(), ref_last);
+      high = left_at(q_dl_zero_late[queue] + dl_slack(), ref_first);
+      if (low > high) begin
+        low = 0;
+        high = 4095;
+      end
+    endfunction
+
+    static function void dl_set(int queue, int state);
+      q_dl_state[queue] = state;
+      q_dl_changed[queue] = cycle;
+    endfunction
+
+    // A field arms the countdown or records a due time, and either way keeps the earlier deadline. Where it
+    // may or may not have counted, the state becomes a maybe that covers both.
+    static function void dl_arm(int queue, bit [11:0] field, bit uncertain);
+      longint early;
+      longint late;
+      early = ref_cycles + (longint'(field) - 1) * TICK;
+      late = ref_cycles + longint'(field) * TICK;
+      case (q_dl_state[queue])
+        DL_OFF: begin
+          q_dl_zero_early[queue] = early;
+          q_dl_zero_late[queue] = late;
+          q_dl_state[queue] = uncertain ? DL_MAYBE : DL_ON;
+        end
+        DL_ON: begin
+          q_dl_zero_early[queue] = early < q_dl_zero_early[queue] ? early : q_dl_zero_early[queue];
+          if (!uncertain && late < q_dl_zero_late[queue])
+            q_dl_zero_late[queue] = late;
+        end
+        default: begin
+          q_dl_zero_early[queue] = early < q_dl_zero_early[queue] ? early : q_dl_zero_early[queue];
+          if (!uncertain) begin
+            q_dl_zero_late[queue] = late;
+            q_dl_state[queue] = DL_ON;
+          end else if (late > q_dl_zero_late[queue])
+            q_dl_zero_late[queue] = late;
+        end
+      endcase
+      q_dl_changed[queue] = cycle;
+      note($sformatf("queue %0d deadline field %0d, state %0d", queue, field, q_dl_state[queue]));
+    endfunction
+
+    static function void on_threshold_accept();
+      threshold_open++;
+    endfunction
+
+    static function void on_threshold_response(bit done, bit [11:0] value);
+      threshold_open--;
+      if (!done)
+        return;
+      threshold = value;
+      threshold_cycle = cycle;
+      if (value == 0)
+        for (int q = 0; q < NUM_QUEUES; q++)
+          if (q_phase[q] != UNMAPPED && q_dl_state[q] != DL_OFF)
+            dl_set(q, DL_OFF);
+      note($sformatf("deadline threshold %0d", value));
+    endfunction
+
+    // A map takes the due time, wrapped as the table reads it, and arms only when the queue has packets.
+    static function void dl_map(int queue, bit [511:0] d);
+      longint wrap_span;
+      longint elapsed_least;
+      longint elapsed_most;
+      bit racing;
+      if (q_dl_state[queue] == DL_OFF)
+        return;
+      if (threshold == 0) begin
+        dl_set(queue, threshold_open > 0 ? DL_MAYBE : DL_OFF);
+        return;
+      end
+      racing = q_hist_count[queue] > 0 &&
+               q_hist_cycle[queue][(q_hist_count[queue] - 1) % HISTORY] + 20 >= q_fetch_issue[queue];
+      if (drain_target(queue) == d_rindex(d)) begin
+        dl_set(queue, racing ? DL_MAYBE : DL_OFF);
+        return;
+      end
+      wrap_span = (DUE_RANGE - DUE_AHEAD) * TICK;
+      elapsed_least = ref_cycles - q_dl_zero_late[queue] - dl_slack();
+      elapsed_most = ref_cycles - q_dl_zero_early[queue] + dl_slack();
+      if (elapsed_least > wrap_span) begin
+        q_dl_zero_early[queue] += DUE_RANGE * TICK;
+        q_dl_zero_late[queue] += DUE_RANGE * TICK;
+      end else if (elapsed_most > wrap_span)
+        q_dl_zero_late[queue] += DUE_RANGE * TICK;
+      q_dl_changed[queue] = cycle;
+    endfunction
+
+    // The save records the count from its own time, so a count already at zero becomes a due time of now.
+    static function void dl_save(int queue, longint issued);
+      longint record_first;
+      if (q_dl_state[queue] == DL_OFF)
+        return;
+      record_first = ref_cycles - core_to_ref(cycle - issued + 50);
+      if (q_dl_zero_early[queue] < record_first - TICK)
+        q_dl_zero_early[queue] = record_first - TICK;
+      if (q_dl_zero_late[queue] < ref_cycles)
+        q_dl_zero_late[queue] = ref_cycles;
+      q_dl_changed[queue] = cycle;
+    endfunction
+
+    // The slot's write index at the grant may have been one the queue was rung to, with the next doorbell
+    // still on its way, and the countdown then disarmed.
+    static function bit maybe_drained(int queue, bit [31:0] value, longint first_cycle);
+      int count;
+      int first;
+      bit matched;
+      count = q_hist_count[queue];
+      first = count > HISTORY ? count - HISTORY : 0;
+      matched = value == q_descw[queue];
+      for (int i = first; i < count; i++)
+        if (q_hist_value[queue][i % HISTORY] == value)
+          matched = 1;
+      if (!matched)
+        return 0;
+      for (int i = first; i < count; i++)
+        if (q_hist_cycle[queue][i % HISTORY] + 8 >= first_cycle && later(q_hist_value[queue][i % HISTORY], value))
+          return 1;
+      return 0;
+    endfunction
+
+    // earliest cycle, and its ref_clk count, at which a request transferred now can have been granted
+    static function void grant_window(output longint first_cycle, output longint first_ref);
+      if (transfers < 8) begin
+        first_cycle = 0;
+        first_ref = 0;
+        return;
+      end
+      first_cycle = transfer_cycle[transfers % 8] - 16;
+      first_ref = transfer_ref[transfers % 8] - core_to_ref(16);
+    endfunction
+
+    // Request bit 112 where the pick's deadline flag is certain over the whole grant window: 1 or 0, else -1.
+    static function int past_expect(int queue, longint first_cycle, longint first_ref);
+      longint low;
+      longint high;
+      if (!deadline_class)
+        return 0;
+      if (threshold_open > 0 || threshold_cycle + 2 >= first_cycle)
+        return -1;
+      if (threshold == 0)
+        return 0;
+      if (q_dl_changed[queue] + 12 >= first_cycle)
+        return -1;
+      if (q_dl_state[queue] == DL_OFF)
+        return 0;
+      high = count_at(q_dl_zero_late[queue] + dl_slack(), first_ref);
+      low = count_at(q_dl_zero_early[queue] - dl_slack(), ref_cycles);
+      if (q_dl_state[queue] == DL_ON && high < threshold)
+        return 1;
+      if (low >= threshold)
+        return 0;
+      return -1;
+    endfunction
+
+    // whether a mapped queue is past the threshold now, as far as the model can tell: 1, 0 or -1
+    static function int past_now(int queue);
+      return past_expect(queue, cycle, ref_cycles);
+    endfunction
+
+    // Deadline fields of read status, beat 1 bits 60:48 and beat 2 bits 61:48. Counts are given as ranges
+    // with the field's mask bits cleared.
+    static function void deadline_status(int queue, bit quiet, longint accepted, longint accepted_ref,
+                                         inout bit [63:0] beat1, inout bit [63:0] mask1,
+                                         inout bit [63:0] beat2, inout bit [63:0] mask2,
+                                         output bit range1, output longint low1, output longint high1,
+                                         output bit range2, output longint low2, output longint high2);
+      int state;
+      bit settled;
+      range1 = 0;
+      range2 = 0;
+      low1 = 0;
+      high1 = 0;
+      low2 = 0;
+      high2 = 0;
+      beat1[63:48] = '0;
+      beat2[63:48] = '0;
+      state = q_dl_state[queue];
+      settled = q_dl_changed[queue] + 12 < accepted && threshold_cycle + 2 < accepted && threshold_open == 0;
+      if (!deadline_class || (state == DL_OFF && settled))
+        return;
+      if (!quiet || !settled || q_phase[queue] == EVICTED) begin
+        mask1[60:48] = '0;
+        mask2[61:48] = '0;
+        return;
+      end
+      if (q_phase[queue] == MAPPED) begin
+        range2 = 1;
+        mask2[59:48] = '0;
+        count_range(queue, accepted_ref, ref_cycles, low2, high2);
+        if (state == DL_MAYBE) begin
+          low2 = 0;
+          mask2[60] = 0;
+        end else
+          beat2[60] = 1;
+        if (state == DL_ON && high2 < threshold)
+          beat2[61] = 1;
+        else if (low2 < threshold)
+          mask2[61] = 0;
+      end else begin
+        range1 = 1;
+        mask1[59:48] = '0;
+        left_range(queue, accepted_ref, ref_cycles, low1, high1);
+        if (state == DL_MAYBE) begin
+          low1 = 0;
+          mask1[60] = 0;
+        end else
+          beat1[60] = 1;
+      end
     endfunction
 
   endclass

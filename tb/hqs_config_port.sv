@@ -30,6 +30,12 @@ module hqs_config_port
   bit [63:0]  status_mask2;
   bit [15:0]  quantum_low;
   bit [15:0]  quantum_high;
+  bit         left_checked;
+  longint     left_low;
+  longint     left_high;
+  bit         count_checked;
+  longint     count_low;
+  longint     count_high;
   bit         rsp_waiting;
   bit [64:0]  rsp_payload;
 
@@ -54,9 +60,12 @@ module hqs_config_port
       return;
     e = beat.expectation;
     e.accepted = cycle;
+    e.accepted_ref = ref_cycles;
     cfg_expect.push_back(e);
     if (e.kind == RSP_REGISTER)
       q_register_open[e.queue]++;
+    if (e.kind == RSP_THRESHOLD)
+      model::on_threshold_accept();
   endfunction
 
   function automatic void header_checks(bit [63:0] data, bit last);
@@ -87,6 +96,9 @@ module hqs_config_port
         model::fail("cfg_last", "read status header with cfg_rsp_last set");
       model::status_expect(rsp_expect.queue, rsp_expect.quiet, status_beat1, status_mask1, status_beat2, status_mask2,
                     quantum_low, quantum_high);
+      model::deadline_status(rsp_expect.queue, rsp_expect.quiet, rsp_expect.accepted, rsp_expect.accepted_ref,
+                             status_beat1, status_mask1, status_beat2, status_mask2, left_checked, left_low, left_high,
+                             count_checked, count_low, count_high);
       rsp_beat = 1;
       tag_done[rsp_expect.tag] = 0;
     end else begin
@@ -107,6 +119,8 @@ module hqs_config_port
       if (status == ST_DONE)
         model::on_register(rsp_expect.queue, rsp_expect.attributes[7:4], rsp_expect.attributes[3:0]);
     end
+    if (rsp_expect.kind == RSP_THRESHOLD)
+      model::on_threshold_response(status == ST_DONE, rsp_expect.argument[11:0]);
     if (rsp_expect.kind == RSP_UNMAP && (status == ST_DONE || status == ST_AXI_ERROR))
       model::on_unmap_response(rsp_expect.queue, rsp_expect.accepted);
   endfunction
@@ -119,6 +133,9 @@ module hqs_config_port
       if ((data & status_mask1) != (status_beat1 & status_mask1))
         model::fail("cfg_status_beat1", $sformatf("queue %0d beat %h, expected %h under mask %h", rsp_expect.queue, data,
                                            status_beat1, status_mask1));
+      if (left_checked && (data[59:48] < left_low || data[59:48] > left_high))
+        model::fail("cfg_status_due", $sformatf("queue %0d %0d us left to its due time, expected %0d to %0d",
+                                                rsp_expect.queue, data[59:48], left_low, left_high));
       rsp_beat = 2;
     end else begin
       tag_beat2[rsp_expect.tag] = data;
@@ -130,6 +147,9 @@ module hqs_config_port
       if (status_mask1[38] && status_beat1[38] && (data[47:32] < quantum_low || data[47:32] > quantum_high))
         model::fail("cfg_status_quantum", $sformatf("queue %0d quantum %0d, expected %0d to %0d", rsp_expect.queue,
                                              data[47:32], quantum_low, quantum_high));
+      if (count_checked && (data[59:48] < count_low || data[59:48] > count_high))
+        model::fail("cfg_status_countdown", $sformatf("queue %0d countdown %0d, expected %0d to %0d", rsp_expect.queue,
+                                                      data[59:48], count_low, count_high));
       tag_done[rsp_expect.tag] = 1;
       rsp_beat = 0;
     end

@@ -19,6 +19,7 @@ module hqs_doorbell_driver
     current.queue = 0;
     current.windex = 0;
     current.due = 0;
+    current.deadline = 0;
   end
 
   // packets written and not yet requested
@@ -38,7 +39,7 @@ module hqs_doorbell_driver
       doorbells++;
       last_doorbell_cycle[current.queue] = cycle;
       if (!core_reset_pin_low)
-        model::on_doorbell(current.queue, current.windex);
+        model::on_doorbell(current.queue, current.windex, db_data[54:43]);
       have = 0;
     end
 
@@ -61,6 +62,7 @@ module hqs_doorbell_driver
                   queue = stream_list[bank][k];
             current.queue = queue;
             current.windex = host_written[queue] + 32'(stream_increment);
+            current.deadline = 0;
             host_written[queue] = current.windex;
             have = 1;
             stream_bank = (bank + 1) % NUM_BANKS;
@@ -70,10 +72,13 @@ module hqs_doorbell_driver
     end
     doorbell_offered = have;
 
-    // reserved and deadline bits are random, since the base revision ignores them
+    // Reserved bits are always random, and so is the deadline field while the threshold is zero, since the
+    // block must ignore it then.
     db_valid <= have;
     if (have && !(db_valid && !db_ready))
-      db_data <= {$urandom_range(511, 0) & 9'h1ff, 12'($urandom), 11'(current.queue), current.windex};
+      db_data <= {$urandom_range(511, 0) & 9'h1ff,
+                  (deadline_class && (threshold != 0 || threshold_open > 0)) ? current.deadline : 12'($urandom),
+                  11'(current.queue), current.windex};
   end
 
 endmodule

@@ -4,6 +4,13 @@ module hqs_tb;
   import hqs_model_pkg::*;
   import hqs_tb_pkg::*;
 
+  // revision under test
+`ifdef HQS_FINAL
+  localparam bit FINAL_REVISION = 1;
+`else
+  localparam bit FINAL_REVISION = 0;
+`endif
+
   // clocks and resets
   logic          clk;
   logic          ref_clk;
@@ -12,6 +19,7 @@ module hqs_tb;
   logic          axi_aresetn;
   logic          test_mode;
   real           period_ns;
+  real           ref_half_ns;
 
   // ports
   logic [15:0]   scan_out;
@@ -186,15 +194,25 @@ module hqs_tb;
     clk = 0;
     ref_clk = 0;
     period_ns = 1.111;
+    ref_half_ns = 5.0;
     void'($value$plusargs("period_ns=%f", period_ns));
+    ref_per_core = period_ns / (2.0 * ref_half_ns);
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #3.7;
-        forever #5.0 ref_clk = ~ref_clk;
+        forever #(ref_half_ns) ref_clk = ~ref_clk;
       end
     join_none
   end
+
+  // The deadline scenarios run the timer faster, so that their microseconds take tens of core cycles
+  // rather than 900. The tick bit still holds each value for several core cycles.
+  task automatic set_ref_period(real ref_period_ns);
+    @(negedge ref_clk);
+    ref_half_ns = ref_period_ns / 2.0;
+    ref_per_core = period_ns / ref_period_ns;
+  endtask
 
   always @(negedge clk)
     cycle++;
@@ -1843,9 +1861,13 @@ module hqs_tb;
     host::new_queue(q4, 4'd9, 4, $urandom);
     host::new_queue(q5, 4'd9, 4, $urandom, 0, 16'd5);
 
-    // unsupported opcodes, including the reserved deadline threshold
+    // unsupported opcodes, and the deadline threshold, reserved in the base revision
     void'(host::cfg_simple(4'd0, q1, host::status_set(ST_UNSUPPORTED), RSP_PLAIN));
-    void'(host::cfg_simple(OP_SET_DEADLINE, q1, host::status_set(ST_UNSUPPORTED), RSP_PLAIN, 32'h0000_0123));
+    if (FINAL_REVISION) begin
+      void'(host::cfg_threshold(12'h123));
+      void'(host::cfg_threshold(12'h000));
+    end else
+      void'(host::cfg_simple(OP_SET_DEADLINE, q1, host::status_set(ST_UNSUPPORTED), RSP_PLAIN, 32'h0000_0123));
     void'(host::cfg_simple(4'd8, q1, host::status_set(ST_UNSUPPORTED), RSP_PLAIN));
     void'(host::cfg_simple(4'd15, q2, host::status_set(ST_UNSUPPORTED), RSP_PLAIN));
 
@@ -2743,6 +2765,7 @@ module hqs_tb;
     test_mode = 0;
     model::init();
     tb_init();
+    deadline_class = FINAL_REVISION;
     watchdog_cycles = 100000;
     base_address = '0;
     if (!$value$plusargs("test=%s", test_name))

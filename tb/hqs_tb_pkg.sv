@@ -52,6 +52,7 @@ package hqs_tb_pkg;
     int        queue;
     bit [31:0] windex;
     longint    due;
+    bit [11:0] deadline;
   } doorbell_t;
 
   doorbell_t doorbell_queue [$];
@@ -224,6 +225,8 @@ package hqs_tb_pkg;
       e.queue = queue;
       e.quiet = 0;
       e.accepted = 0;
+      e.accepted_ref = 0;
+      e.argument = 0;
       e.tag = tag;
       return e;
     endfunction
@@ -254,6 +257,22 @@ package hqs_tb_pkg;
       tag = new_tag();
       beats.push_back(header(opcode, queue, tag, 4'($urandom), 4'($urandom), argument));
       send_packet(beats, 1, make_expect(opcode, queue, tag, allowed, kind));
+      return tag;
+    endfunction
+
+    static function int cfg_threshold(bit [11:0] value, bit [15:0] allowed = 16'h0001);
+      int tag;
+      int queue;
+      bit [31:0] argument;
+      bit [63:0] beats [$];
+      expect_t e;
+      tag = new_tag();
+      queue = $urandom % NUM_QUEUES;
+      argument = {20'($urandom), value};
+      beats.push_back(header(OP_SET_DEADLINE, queue, tag, 4'($urandom), 4'($urandom), argument));
+      e = make_expect(OP_SET_DEADLINE, queue, tag, allowed, RSP_THRESHOLD);
+      e.argument = argument;
+      send_packet(beats, 1, e);
       return tag;
     endfunction
 
@@ -321,18 +340,19 @@ package hqs_tb_pkg;
       end
     endfunction
 
-    static function void ring(int queue, bit [31:0] windex, longint due = 0);
+    static function void ring(int queue, bit [31:0] windex, longint due = 0, bit [11:0] deadline = 0);
       doorbell_t d;
       d.queue = queue;
       d.windex = windex;
       d.due = due;
+      d.deadline = deadline;
       doorbell_queue.push_back(d);
       if (later(windex, host_written[queue]))
         host_written[queue] = windex;
     endfunction
 
-    static function void ring_add(int queue, int count, longint due = 0);
-      ring(queue, host_written[queue] + 32'(count), due);
+    static function void ring_add(int queue, int count, longint due = 0, bit [11:0] deadline = 0);
+      ring(queue, host_written[queue] + 32'(count), due, deadline);
     endfunction
 
     static function void stream_clear();
