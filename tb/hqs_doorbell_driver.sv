@@ -38,6 +38,7 @@ module hqs_doorbell_driver
     if (db_valid && db_ready) begin
       doorbells++;
       last_doorbell_cycle[current.queue] = cycle;
+      last_doorbell_ref[current.queue] = ref_cycles;
       if (!core_reset_pin_low)
         model::on_doorbell(current.queue, current.windex, db_data[54:43]);
       have = 0;

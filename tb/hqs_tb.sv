@@ -839,6 +839,10 @@ module hqs_tb;
     wait_cycles(20);
     lone_burst(a, 24, 8, 10, "24 packets, 8 more after 10 requests");
 
+`ifdef HQS_FINAL
+    deadline_pick();
+`endif
+
     // every other slot filled by map packets, then each slot busy alone in turn
     for (int bank = 0; bank < NUM_BANKS; bank++)
       host::bank_queues(bank, NUM_SLOTS / NUM_BANKS, 1000, fill);
@@ -996,6 +1000,9 @@ module hqs_tb;
                q_requests[wraps[i]], q_saves[wraps[i]]);
     if (q_next[wraps[0]] > 32'h1000 || q_next[wraps[4]] > 32'h1000)
       model::fail("wrap_scenario", "the 32-bit wrap was not crossed");
+`ifdef HQS_FINAL
+    deadline_wrap();
+`endif
     finish_run();
   endtask
 
@@ -1494,6 +1501,9 @@ module hqs_tb;
     preempt_rung_victim();
     preempt_idle_slot(0, 600);
     preempt_idle_slot(1, 600);
+`ifdef HQS_FINAL
+    deadline_preempt();
+`endif
     finish_run();
   endtask
 
@@ -1661,6 +1671,9 @@ module hqs_tb;
     wait_drained(20000);
     if (stale_reads == 0 || stale_writes == 0 || stale_returns == 0)
       model::fail("reset_scenario", "no response of before a reset was delivered after it");
+`ifdef HQS_FINAL
+    deadline_reset_core();
+`endif
     finish_run();
   endtask
 
@@ -1746,6 +1759,9 @@ module hqs_tb;
       model::fail("ref_reset_quantum", "the waiting queue was never mapped after the timer reset");
     disp_ready_mode = READY_ALWAYS;
     wait_drained(20000);
+`ifdef HQS_FINAL
+    deadline_reset_ref();
+`endif
     finish_run();
   endtask
 
@@ -1824,6 +1840,9 @@ module hqs_tb;
     end
     stream_enable = 0;
     wait_drained(20000);
+`ifdef HQS_FINAL
+    deadline_reset_axi();
+`endif
     finish_run();
   endtask
 
@@ -2001,6 +2020,9 @@ module hqs_tb;
     void'(host::cfg_unmap(q3));
     wait_cfg_idle();
     wait_drained(5000);
+`ifdef HQS_FINAL
+    deadline_config();
+`endif
     finish_run();
   endtask
 
@@ -2497,6 +2519,10 @@ module hqs_tb;
     protocol_half_range();
     protocol_fetch_behind_save();
     protocol_doorbell_meets_map();
+`ifdef HQS_FINAL
+    deadline_merge();
+    deadline_meets_unmap_map();
+`endif
     finish_run();
   endtask
 
@@ -2592,6 +2618,10 @@ module hqs_tb;
     int tag;
     watchdog_cycles = 80000;
     bring_up(16'd0);
+`ifdef HQS_FINAL
+    deadline_slot_reuse();
+    deadline_victim_unmapped();
+`endif
 
     // every slot mapped, three at each priority level, with the dispatcher held
     for (int b = 0; b < NUM_BANKS; b++)
@@ -2755,6 +2785,993 @@ module hqs_tb;
     end
     finish_run();
   endtask
+  // deadline class of the final revision
+
+  // The scenarios run the timer at 0.4 ns, a tick every 40 ns or 36 core cycles. The wrap scenario runs
+  // it at 0.05 ns for its 12 ms, which still holds the tick bit for four core cycles.
+  localparam real DEADLINE_REF_NS = 0.4;
+  localparam real DEADLINE_WRAP_REF_NS = 0.05;
+  localparam real NORMAL_REF_NS = 10.0;
+
+  typedef struct {
+    longint cycle;
+    longint ref_count;
+    int     queue;
+    bit     deadline;
+  } request_note_t;
+
+  request_note_t request_log [$];
+  bit            request_logging;
+
+  initial
+    request_logging = 0;
+
+  always @(posedge clk)
+    if (request_logging && disp_valid && disp_ready && !core_reset_pin_low) begin
+      request_note_t note;
+      note.cycle = cycle;
+      note.ref_count = ref_cycles;
+      note.queue = int'(disp_data[58:48]);
+      note.deadline = disp_data[112];
+      request_log.push_back(note);
+    end
+
+  task automatic set_threshold(bit [11:0] value);
+    int tag;
+    tag = host::cfg_threshold(value);
+    wait_tag(tag);
+  endtask
+
+  task automatic read_status(int queue, output bit [63:0] beat1, output bit [63:0] beat2, input bit quiet = 1);
+    int tag;
+    tag = host::cfg_read_status(queue, quiet);
+    wait_tag(tag);
+    beat1 = tag_beat1[tag];
+    beat2 = tag_beat2[tag];
+  endtask
+
+  // countdown of a mapped queue in read status; past -1 leaves the past bit to the model
+  task automatic expect_countdown(string check, int queue, bit armed, int low, int high, int past,
+                                  output int count);
+    bit [63:0] beat1;
+    bit [63:0] beat2;
+    read_status(queue, beat1, beat2);
+    count = int'(beat2[59:48]);
+    if (beat2[60] != armed || (armed && (count < low || count > high)) || (!armed && count != 0) ||
+        (past >= 0 && beat2[61] != past[0]) || beat1[60] != 0)
+      model::fail(check, $sformatf("queue %0d countdown %0d armed %0d past %0d due %0d, expected %0d to %0d armed %0d past %0d",
+                                   queue, count, beat2[60], beat2[61], beat1[60], low, high, armed, past));
+  endtask
+
+  // due time of an unmapped queue in read status
+  task automatic expect_due(string check, int queue, bit recorded, int low, int high, output int left);
+    bit [63:0] beat1;
+    bit [63:0] beat2;
+    read_status(queue, beat1, beat2);
+    left = int'(beat1[59:48]);
+    if (beat1[60] != recorded || (recorded && (left < low || left > high)) || (!recorded && left != 0) ||
+        beat2[61:48] != 0)
+      model::fail(check, $sformatf("queue %0d due time recorded %0d with %0d us left, expected %0d with %0d to %0d",
+                                   queue, beat1[60], left, recorded, low, high));
+  endtask
+
+  task automatic wait_requested(int queue, int limit, string check);
+    while (q_next[queue] != host_written[queue] && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    if (q_next[queue] != host_written[queue])
+      model::fail(check, $sformatf("queue %0d requested up to %h of %h", queue, q_next[queue], host_written[queue]));
+  endtask
+
+  task automatic wait_ticks(int ticks);
+    longint target;
+    target = ref_cycles + longint'(ticks) * TICK;
+    while (ref_cycles < target)
+      @(posedge clk);
+  endtask
+
+  // one queue rung every cycle with a backlog, so that it always has work
+  task automatic busy_start(int queue);
+    host::ring_add(queue, 64);
+    host::stream_clear();
+    host::stream_add(queue);
+    stream_increment = 1;
+    stream_balance = 0;
+    stream_enable = 1;
+  endtask
+
+  task automatic busy_stop();
+    stream_enable = 0;
+    wait_doorbells();
+  endtask
+
+  // new queues, one from each listed bank, registered and mapped
+  task automatic deadline_queues(int banks [$], int start, bit [3:0] levels [$], ref int list [$], input bit map = 1);
+    int found [$];
+    foreach (banks[i])
+      host::bank_queues(banks[i], 1, start, found);
+    foreach (found[i]) begin
+      host::new_queue(found[i], levels[i], 12, $urandom);
+      void'(host::cfg_register(found[i], levels[i], 4'd1));
+      if (map)
+        void'(host::cfg_map(found[i]));
+      list.push_back(found[i]);
+    end
+    wait_cfg_idle();
+  endtask
+
+  // Status fields and threshold changes. Queues A and U are registered, A mapped by packet and U by the
+  // block, and both are held pending with the dispatcher stopped. N and M are never registered.
+  task automatic deadline_config();
+    int list [$];
+    int a;
+    int u;
+    int n;
+    int m;
+    int value;
+    int tag;
+    watchdog_cycles += 20000;
+    set_ref_period(DEADLINE_REF_NS);
+    deadline_queues('{1, 2}, 1500, '{4'd3, 4'd3}, list, 0);
+    a = list[0];
+    u = list[1];
+    host::bank_queues(3, 1, 1500, list);
+    host::bank_queues(4, 1, 1500, list);
+    n = list[2];
+    m = list[3];
+    void'(host::cfg_map(a));
+    wait_cfg_idle();
+
+    // class on, nothing armed
+    set_threshold(12'd100);
+    expect_countdown("deadline_status", a, 0, 0, 0, 0, value);
+
+    // armed above the threshold, then the threshold moved over the count and back
+    disp_ready_mode = READY_LOW;
+    host::ring_add(a, 20, 0, 12'd300);
+    wait_doorbells();
+    wait_cycles(40);
+    expect_countdown("deadline_status", a, 1, 290, 300, 0, value);
+    set_threshold(12'd400);
+    expect_countdown("deadline_threshold_change", a, 1, 280, 300, 1, value);
+    set_threshold(12'd100);
+    expect_countdown("deadline_threshold_change", a, 1, 270, 300, 0, value);
+
+    // a due time of a queue never registered, forgotten by register
+    host::ring(n, $urandom, 0, 12'd150);
+    wait_doorbells();
+    wait_cycles(30);
+    expect_due("deadline_status_due", n, 1, 140, 150, value);
+    void'(host::cfg_register(n, 4'd3, 4'd1));
+    wait_cfg_idle();
+    expect_due("deadline_register", n, 0, 0, 0, value);
+
+    // a registered queue rung with a deadline: the block maps it and arms it from the due time
+    host::ring_add(u, 4, 0, 12'd200);
+    wait_doorbells();
+    for (int i = 0; i < 2000 && q_phase[u] != MAPPED; i++)
+      @(posedge clk);
+    wait_cycles(40);
+    expect_countdown("deadline_map_due", u, 1, 180, 200, 0, value);
+
+    // the unmap of an armed slot records its count as a due time
+    tag = host::cfg_unmap(a);
+    wait_cycles(40);
+    disp_ready_mode = READY_ALWAYS;
+    wait_tag(tag);
+    disp_ready_mode = READY_LOW;
+    wait_cycles(40);
+    expect_due("deadline_unmap_due", a, 1, 250, 300, value);
+    host::ring(m, $urandom, 0, 12'd150);
+    host::ring_add(u, 4, 0, 12'd200);
+    wait_doorbells();
+    wait_cycles(40);
+    expect_countdown("deadline_status", u, 1, 190, 200, 0, value);
+
+    // Zero turns the class off: countdowns disarmed, due times kept, and fields ignored. The driver puts
+    // random fields on doorbells while the threshold is zero.
+    set_threshold(12'd0);
+    expect_countdown("deadline_off", u, 0, 0, 0, 0, value);
+    expect_due("deadline_off_due", m, 1, 100, 150, value);
+    expect_due("deadline_off_due", a, 1, 200, 300, value);
+    host::ring_add(u, 4);
+    host::ring(m, host_written[m] + 32'd1);
+    wait_doorbells();
+    wait_cycles(40);
+    expect_countdown("deadline_off_field", u, 0, 0, 0, 0, value);
+
+    // a map while the class is off clears the due time without arming
+    tag = host::cfg_map(a);
+    wait_tag(tag);
+    wait_cycles(40);
+    expect_countdown("deadline_off_map", a, 0, 0, 0, 0, value);
+
+    // on again, nothing comes back
+    set_threshold(12'd100);
+    expect_countdown("deadline_on_again", a, 0, 0, 0, 0, value);
+    expect_countdown("deadline_on_again", u, 0, 0, 0, 0, value);
+
+    // a doorbell in the cycle after the response sees the new threshold
+    tag = host::cfg_threshold(12'd120);
+    wait_tag(tag);
+    host::ring_add(a, 4, cycle + 1, 12'd60);
+    wait_doorbells();
+    wait_cycles(40);
+    expect_countdown("deadline_threshold_order", a, 1, 54, 60, 1, value);
+
+    // the last packet requested disarms the countdown
+    disp_ready_mode = READY_ALWAYS;
+    wait_drained(3000);
+    wait_cycles(10);
+    expect_countdown("deadline_drained", a, 0, 0, 0, 0, value);
+    void'(host::cfg_unmap(a));
+    void'(host::cfg_unmap(u));
+    wait_cfg_idle();
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // Pick order with the deadline level. H is priority 15, P and R priority 8 and E priority 1.
+  task automatic deadline_pick();
+    int list [$];
+    int h;
+    int p;
+    int r;
+    int e;
+    int value;
+    int run;
+    int last;
+    int done [3];
+    int trio [3];
+    int seen_early;
+    longint rung;
+    longint rung_ref;
+    longint start;
+    longint finish;
+    longint all_from;
+    longint base_ref;
+    watchdog_cycles += 40000;
+    set_ref_period(DEADLINE_REF_NS);
+    deadline_queues('{0, 2, 4, 6}, 1800, '{4'd15, 4'd8, 4'd8, 4'd1}, list);
+    h = list[0];
+    p = list[1];
+    r = list[2];
+    e = list[3];
+    set_threshold(12'd100);
+    request_logging = 1;
+
+    // Below the threshold at once: from the 11th edge after its doorbell, every request is E's, with bit 112.
+    busy_start(h);
+    wait_cycles(30);
+    request_log.delete();
+    host::ring_add(e, 40, 0, 12'd50);
+    wait_doorbells();
+    rung = last_doorbell_cycle[e];
+    wait_requested(e, 400, "deadline_pick_scenario");
+    wait_cycles(20);
+    finish = -1;
+    foreach (request_log[i])
+      if (request_log[i].queue == e)
+        finish = request_log[i].cycle;
+    value = 0;
+    foreach (request_log[i]) begin
+      if (request_log[i].queue == e) begin
+        value++;
+        if (!request_log[i].deadline)
+          model::fail("deadline_pick_level", $sformatf("queue %0d past the threshold, request at cycle %0d without bit 112",
+                                                       e, request_log[i].cycle));
+      end else if (request_log[i].cycle >= rung + 11 && request_log[i].cycle <= finish)
+        model::fail("deadline_pick_level", $sformatf("queue %0d requested at cycle %0d, %0d after the deadline doorbell of queue %0d",
+                                                     request_log[i].queue, request_log[i].cycle, request_log[i].cycle - rung, e));
+    end
+    if (value != 40)
+      model::fail("deadline_pick_level", $sformatf("queue %0d made %0d requests for 40 packets", e, value));
+    $display("deadline pick: queue %0d of priority 1 past the threshold, %0d requests from cycle %0d to %0d after its doorbell at %0d",
+             e, value, finish - value + 1, finish, rung);
+
+    // Three slots past the threshold share the grants round-robin whatever their priorities, and H waits.
+    request_log.delete();
+    trio = '{p, r, e};
+    foreach (trio[k])
+      host::ring_add(trio[k], 60, 0, 12'd50);
+    wait_doorbells();
+    start = last_doorbell_cycle[e] + 11;
+    foreach (trio[k])
+      wait_requested(trio[k], 600, "deadline_pick_scenario");
+    done = '{0, 0, 0};
+    last = -1;
+    run = 0;
+    foreach (request_log[i]) begin
+      int k;
+      k = -1;
+      foreach (trio[j])
+        if (request_log[i].queue == trio[j])
+          k = j;
+      if (k < 0) begin
+        if (request_log[i].cycle >= start && (done[0] < 60 || done[1] < 60 || done[2] < 60))
+          model::fail("deadline_pick_level", $sformatf("queue %0d requested at cycle %0d while slots past the threshold had packets",
+                                                       request_log[i].queue, request_log[i].cycle));
+        continue;
+      end
+      done[k]++;
+      if (!request_log[i].deadline)
+        model::fail("deadline_pick_level", $sformatf("queue %0d request at cycle %0d without bit 112", trio[k],
+                                                     request_log[i].cycle));
+      run = last == k ? run + 1 : 1;
+      last = k;
+      if (request_log[i].cycle >= start + 6 && run > 1 && 60 - done[0] > 3 && 60 - done[1] > 3 && 60 - done[2] > 3)
+        model::fail("deadline_pick_round_robin", $sformatf("queue %0d granted twice in a row at cycle %0d while the other slots past the threshold wait",
+                                                           trio[k], request_log[i].cycle));
+    end
+
+    // D - T: no bit 112 before 10 us, and from 11 us and 20 cycles every request is P's with bit 112.
+    busy_stop();
+    wait_drained(3000);
+    request_log.delete();
+    busy_start(r);
+    wait_cycles(30);
+    host::ring_add(p, 600, 0, 12'd110);
+    wait_doorbells();
+    rung = last_doorbell_cycle[p];
+    rung_ref = last_doorbell_ref[p];
+    wait_requested(p, 3000, "deadline_pick_scenario");
+    busy_stop();
+    finish = last_request_cycle(p);
+    all_from = -1;
+    seen_early = 0;
+    foreach (request_log[i]) begin
+      if (request_log[i].cycle <= rung)
+        continue;
+      if (request_log[i].queue == p && !request_log[i].deadline)
+        seen_early++;
+      if (request_log[i].queue == p && request_log[i].deadline && request_log[i].ref_count < rung_ref + 10 * TICK)
+        model::fail("deadline_pick_timing", $sformatf("queue %0d request with bit 112 %0d ref_clk cycles after its doorbell of 110 us at threshold 100",
+                                                      p, request_log[i].ref_count - rung_ref));
+      if (request_log[i].ref_count >= rung_ref + 11 * TICK && all_from < 0)
+        all_from = request_log[i].cycle + 20;
+      if (all_from >= 0 && request_log[i].cycle >= all_from && request_log[i].cycle <= finish &&
+          (request_log[i].queue != p || !request_log[i].deadline))
+        model::fail("deadline_pick_timing", $sformatf("queue %0d request %0d at cycle %0d, 11 us and 20 cycles after the doorbell of queue %0d",
+                                                      request_log[i].queue, request_log[i].deadline, request_log[i].cycle, p));
+    end
+    if (seen_early < 50)
+      model::fail("deadline_pick_timing", $sformatf("queue %0d made %0d requests at its own level before its deadline", p, seen_early));
+    $display("deadline pick: queue %0d with 110 us at threshold 100, %0d requests shared with queue %0d before it went ahead",
+             p, seen_early, r);
+    wait_drained(4000);
+
+    // An escalation outlives the packets that set it and ends when the slot drains. H is served again at once.
+    busy_start(h);
+    wait_cycles(30);
+    request_log.delete();
+    host::ring_add(e, 10, 0, 12'd50);
+    host::ring_add(e, 300);
+    wait_doorbells();
+    rung = last_doorbell_cycle[e];
+    wait_requested(e, 1000, "deadline_drain_scenario");
+    wait_cycles(30);
+    finish = last_request_cycle(e);
+    value = 0;
+    start = -1;
+    foreach (request_log[i]) begin
+      if (request_log[i].queue == e) begin
+        value++;
+        if (!request_log[i].deadline)
+          model::fail("deadline_drain", $sformatf("queue %0d request at cycle %0d without bit 112 before it drained", e,
+                                                  request_log[i].cycle));
+      end else if (request_log[i].cycle >= rung + 11 && request_log[i].cycle <= finish)
+        model::fail("deadline_drain", $sformatf("queue %0d requested at cycle %0d while queue %0d still escalated",
+                                                request_log[i].queue, request_log[i].cycle, e));
+      else if (request_log[i].queue == h && request_log[i].cycle > finish && start < 0)
+        start = request_log[i].cycle;
+    end
+    if (value != 310 || start < 0 || start > finish + 20)
+      model::fail("deadline_drain", $sformatf("queue %0d made %0d of 310 requests, priority 15 served again at cycle %0d after %0d",
+                                              e, value, start, finish));
+    disp_ready_mode = READY_LOW;
+    wait_cycles(40);
+    expect_countdown("deadline_drain", e, 0, 0, 0, 0, value);
+    disp_ready_mode = READY_ALWAYS;
+
+    // rung again without a deadline, the slot stays at priority 1 behind H
+    request_log.delete();
+    host::ring_add(e, 20);
+    wait_cycles(200);
+    finish = cycle;
+    busy_stop();
+    wait_requested(e, 3000, "deadline_drain_scenario");
+    value = 0;
+    foreach (request_log[i])
+      if (request_log[i].queue == e) begin
+        if (request_log[i].deadline)
+          model::fail("deadline_drain", $sformatf("queue %0d request with bit 112 after it drained", e));
+        if (request_log[i].cycle < finish)
+          value++;
+      end
+    if (value != 0)
+      model::fail("deadline_drain", $sformatf("queue %0d of priority 1 made %0d requests while priority 15 was busy", e, value));
+    wait_drained(4000);
+
+    // A count at zero stays armed and past every nonzero threshold until the slot drains.
+    disp_ready_mode = READY_LOW;
+    host::ring_add(e, 100, 0, 12'd2);
+    wait_doorbells();
+    wait_ticks(4);
+    expect_countdown("deadline_zero", e, 1, 0, 0, 1, value);
+    set_threshold(12'd1);
+    expect_countdown("deadline_zero", e, 1, 0, 0, 1, value);
+    request_log.delete();
+    disp_ready_mode = READY_ALWAYS;
+    wait_requested(e, 1000, "deadline_zero_scenario");
+    foreach (request_log[i])
+      if (request_log[i].queue == e && !request_log[i].deadline)
+        model::fail("deadline_zero", $sformatf("queue %0d at zero, request at cycle %0d without bit 112", e, request_log[i].cycle));
+    wait_cycles(10);
+    disp_ready_mode = READY_LOW;
+    wait_cycles(30);
+    expect_countdown("deadline_zero", e, 0, 0, 0, 0, value);
+    set_threshold(12'd100);
+
+    // A deadline doorbell and a tick at one slot: the slot counts from 300 and takes a field of 200 at each
+    // offset over one tick period, counted from the same ref_clk phase, so one trial meets the tick.
+    for (int offset = 0; offset < 38; offset++) begin
+      host::ring_add(e, 2, 0, 12'd300);
+      wait_doorbells();
+      base_ref = (ref_cycles / TICK + 1) * TICK;
+      while (ref_cycles < base_ref)
+        @(posedge clk);
+      host::ring_add(e, 2, cycle + 1 + offset, 12'd200);
+      wait_doorbells();
+      wait_cycles(8);
+      expect_countdown("deadline_tick_doorbell", e, 1, 198, 200, 0, value);
+      set_threshold(12'd0);
+      set_threshold(12'd100);
+    end
+    disp_ready_mode = READY_ALWAYS;
+    wait_drained(3000);
+    request_logging = 0;
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  function automatic longint last_request_cycle(int queue);
+    longint found;
+    found = -1;
+    foreach (request_log[i])
+      if (request_log[i].queue == queue)
+        found = request_log[i].cycle;
+    return found;
+  endfunction
+
+  // D2: two deadline doorbells to one queue next to each other in a bank FIFO behind four write-backs.
+  // The merged entry must carry the smaller nonzero field, for a mapped queue and for queues not registered.
+  task automatic deadline_merge();
+    int list [$];
+    int spare [$];
+    int loose [$];
+    int queue;
+    int value;
+    bit [11:0] pairs [3][2];
+    pairs = '{'{12'd40, 12'd0}, '{12'd0, 12'd40}, '{12'd60, 12'd40}};
+    watchdog_cycles += 10000;
+    set_ref_period(DEADLINE_REF_NS);
+    deadline_queues('{5}, 1900, '{4'd4}, list);
+    host::bank_queues(5, 4, 600, spare);
+    host::bank_queues(5, 3, 1200, loose);
+    set_threshold(12'd20);
+    disp_ready_mode = READY_LOW;
+    for (int mapped = 0; mapped < 2; mapped++)
+      for (int k = 0; k < 3; k++) begin
+        queue = mapped ? list[0] : loose[k];
+        foreach (spare[i])
+          host::ring(spare[i], host_written[spare[i]] + 32'd1);
+        host::ring_add(queue, 2, 0, pairs[k][0]);
+        host::ring_add(queue, 2, 0, pairs[k][1]);
+        wait_doorbells();
+        wait_cycles(30);
+        if (mapped) begin
+          expect_countdown("deadline_merge", queue, 1, 37, 40, 0, value);
+          set_threshold(12'd0);
+          set_threshold(12'd20);
+        end else
+          expect_due("deadline_merge", queue, 1, 37, 40, value);
+      end
+    disp_ready_mode = READY_ALWAYS;
+    wait_drained(3000);
+    void'(host::cfg_unmap(list[0]));
+    wait_cfg_idle();
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // A deadline doorbell swept over the table write of an unmap, and over that of a map by the block. H keeps
+  // every other slot from the grants, so Q stays pending and armed. Either way the earlier deadline is kept
+  // and the next map arms the countdown with what is left of it.
+  localparam int UNMAP_SWEEP = 32;
+  localparam int MAP_SWEEP = 40;
+
+  task automatic deadline_meets_unmap_map();
+    int list [$];
+    int h;
+    int q;
+    int u;
+    int tag;
+    int value;
+    longint first;
+    watchdog_cycles += 40000;
+    set_ref_period(DEADLINE_REF_NS);
+    deadline_queues('{0, 3}, 1960, '{4'd15, 4'd2}, list);
+    deadline_queues('{6}, 1960, '{4'd2}, list, 0);
+    h = list[0];
+    q = list[1];
+    u = list[2];
+    set_threshold(12'd100);
+    read_latency_min = 6;
+    read_latency_max = 6;
+    axi_ready_mode = READY_ALWAYS;
+    rvalid_gap_pct = 0;
+    busy_start(h);
+
+    // The doorbell arrives after the save has started in some trials, and the block then maps Q again on
+    // its own, so the map packet may find it mapped.
+    for (int delay = 0; delay < UNMAP_SWEEP; delay++) begin
+      host::ring_add(q, 4, 0, 12'd500);
+      wait_doorbells();
+      wait_cycles(20);
+      tag = host::cfg_unmap(q);
+      host::ring_add(q, 2, cycle + 2 + delay, 12'd300);
+      wait_tag(tag);
+      tag = host::cfg_map(q, host::status_set(ST_DONE, ST_ALREADY_MAPPED));
+      wait_tag(tag);
+      wait_doorbells();
+      wait_cycles(40);
+      expect_countdown("deadline_meets_unmap", q, 1, 280, 300, 0, value);
+      set_threshold(12'd0);
+      set_threshold(12'd100);
+    end
+
+    for (int delay = 1; delay <= MAP_SWEEP; delay++) begin
+      first = cycle + 3;
+      host::ring_add(u, 2, first, 12'd400);
+      host::ring_add(u, 2, first + delay, 12'd300);
+      wait_doorbells();
+      for (int i = 0; i < 1000 && q_phase[u] != MAPPED; i++)
+        @(posedge clk);
+      wait_cycles(40);
+      expect_countdown("deadline_meets_map", u, 1, 280, 300, 0, value);
+      tag = host::cfg_unmap(u);
+      wait_tag(tag);
+      tag = host::cfg_register(u, 4'd2, 4'd1);
+      wait_tag(tag);
+    end
+    busy_stop();
+    void'(host::cfg_map(u, host::status_set(ST_DONE, ST_ALREADY_MAPPED)));
+    wait_drained(6000);
+    foreach (list[i])
+      void'(host::cfg_unmap(list[i]));
+    wait_cfg_idle();
+    read_latency_min = 4;
+    read_latency_max = 30;
+    axi_ready_mode = READY_RANDOM;
+    rvalid_gap_pct = 10;
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // D4: an armed slot unmapped, held unmapped for 50 us and mapped again. The due time read while unmapped,
+  // and the count after the map, are the count at the unmap less the time since. The timer runs at 1 ns
+  // here, so that a read status packet spans a third of a tick.
+  task automatic deadline_preempt();
+    int list [$];
+    int h;
+    int q;
+    int tag;
+    int first_count;
+    int left;
+    int after;
+    longint ref_before;
+    longint ref_left;
+    longint ref_after;
+    longint expected;
+    watchdog_cycles += 20000;
+    set_ref_period(1.0);
+    deadline_queues('{2, 5}, 1940, '{4'd15, 4'd2}, list);
+    h = list[0];
+    q = list[1];
+    set_threshold(12'd100);
+    busy_start(h);
+    host::ring_add(q, 6, 0, 12'd400);
+    wait_doorbells();
+    wait_cycles(40);
+    ref_before = ref_cycles;
+    expect_countdown("deadline_preempt", q, 1, 396, 400, 0, first_count);
+    tag = host::cfg_unmap(q);
+    wait_tag(tag);
+    busy_stop();
+    wait_ticks(50);
+    ref_left = ref_cycles;
+    expect_due("deadline_preempt", q, 1, 330, 351, left);
+    tag = host::cfg_map(q);
+    wait_tag(tag);
+    wait_cycles(20);
+    ref_after = ref_cycles;
+    expect_countdown("deadline_preempt", q, 1, 330, 351, 0, after);
+    // One for the read windows, one for a tick during the save or the map.
+    for (int k = 0; k < 2; k++) begin
+      longint mark;
+      int seen;
+      mark = k == 0 ? ref_left : ref_after;
+      seen = k == 0 ? left : after;
+      expected = longint'(first_count) - (mark - ref_before) / TICK;
+      if (longint'(seen) > expected + 2 || longint'(seen) < expected - 2)
+        model::fail("deadline_preempt", $sformatf("queue %0d counted %0d, then %0d %s %0d us later, expected %0d within two",
+                                                  q, first_count, seen, k == 0 ? "left unmapped" : "after the map",
+                                                  (mark - ref_before) / TICK, expected));
+    end
+    $display("deadline preempt: queue %0d count %0d, %0d left after %0d us unmapped, %0d after the map", q, first_count, left,
+             (ref_left - ref_before) / TICK, after);
+    wait_drained(6000);
+    foreach (list[i])
+      void'(host::cfg_unmap(list[i]));
+    wait_cfg_idle();
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // D5: a slot freed with its countdown armed near zero is given to a queue without a deadline.
+  task automatic deadline_slot_reuse();
+    int list [$];
+    int q;
+    int r;
+    int tag;
+    int slot;
+    int value;
+    watchdog_cycles += 10000;
+    set_ref_period(DEADLINE_REF_NS);
+    deadline_queues('{1, 7}, 1920, '{4'd4, 4'd4}, list, 0);
+    q = list[0];
+    r = list[1];
+    set_threshold(12'd100);
+    tag = host::cfg_map(q);
+    wait_tag(tag);
+    slot = tag_slot[tag];
+    disp_ready_mode = READY_LOW;
+    host::ring_add(q, 20, 0, 12'd3);
+    wait_doorbells();
+    wait_cycles(30);
+    expect_countdown("deadline_slot_reuse", q, 1, 0, 3, 1, value);
+
+    // the save waits for the requests already granted
+    tag = host::cfg_unmap(q);
+    wait_cycles(40);
+    disp_ready_mode = READY_ALWAYS;
+    wait_tag(tag);
+    expect_due("deadline_slot_reuse", q, 1, 0, 3, value);
+    tag = host::cfg_map(r);
+    wait_tag(tag);
+    if (tag_slot[tag] != slot)
+      model::fail("deadline_slot_reuse_scenario", $sformatf("queue %0d mapped into slot %0d, not the freed slot %0d", r,
+                                                           tag_slot[tag], slot));
+    request_logging = 1;
+    request_log.delete();
+    disp_ready_mode = READY_LOW;
+    host::ring_add(r, 10);
+    wait_doorbells();
+    wait_cycles(30);
+    expect_countdown("deadline_slot_reuse", r, 0, 0, 0, 0, value);
+    disp_ready_mode = READY_ALWAYS;
+    wait_requested(r, 500, "deadline_slot_reuse_scenario");
+    foreach (request_log[i])
+      if (request_log[i].queue == r && request_log[i].deadline)
+        model::fail("deadline_slot_reuse", $sformatf("queue %0d in the reused slot %0d, request at cycle %0d with bit 112", r,
+                                                     slot, request_log[i].cycle));
+
+    // Q comes back past the threshold at once, since its due time has passed
+    request_log.delete();
+    tag = host::cfg_map(q);
+    wait_tag(tag);
+    wait_requested(q, 1000, "deadline_slot_reuse_scenario");
+    foreach (request_log[i])
+      if (request_log[i].queue == q && !request_log[i].deadline && i >= 3)
+        model::fail("deadline_slot_reuse", $sformatf("queue %0d mapped after its due time, request at cycle %0d without bit 112",
+                                                     q, request_log[i].cycle));
+    request_logging = 0;
+    wait_drained(3000);
+    void'(host::cfg_unmap(q));
+    void'(host::cfg_unmap(r));
+    wait_cfg_idle();
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // D3 and D9. Every slot holds a queue with packets and the dispatcher is stopped. U is rung with a
+  // deadline of 20 us while unmapped and must wait. Once quanta expire, the lowest priority slot L (2) is
+  // past the threshold, so M (3) is the victim. U then comes in past the threshold at once.
+  task automatic deadline_victim_unmapped();
+    int fill [$];
+    int found [$];
+    int low;
+    int victim;
+    int waiting;
+    int value;
+    int others;
+    int first_saved;
+    longint last_deadline;
+    watchdog_cycles += 30000;
+    set_ref_period(DEADLINE_REF_NS);
+    spread_queues(NUM_SLOTS + 1, 1960 - NUM_SLOTS * 8, fill);
+    waiting = fill.pop_back();
+    low = fill[0];
+    victim = fill[1];
+    foreach (fill[i])
+      host::new_queue(fill[i], i == 0 ? 4'd2 : i == 1 ? 4'd3 : 4'd5, 8, $urandom);
+    host::new_queue(waiting, 4'd4, 8, $urandom);
+    void'(host::cfg_register(waiting, 4'd4, 4'd1));
+    register_and_map(fill);
+    set_threshold(12'd100);
+    disp_ready_mode = READY_LOW;
+    for (int i = 2; i < fill.size(); i++)
+      host::ring_add(fill[i], 4);
+    host::ring_add(low, 4, 0, 12'd20);
+    host::ring_add(victim, 4, 0, 12'd400);
+    wait_doorbells();
+
+    // D9: the due time passes while every slot is busy and no quantum can expire
+    host::ring_add(waiting, 4, 0, 12'd20);
+    wait_doorbells();
+    wait_ticks(30);
+    if (q_fetches[waiting] != 0)
+      model::fail("deadline_unmapped", $sformatf("queue %0d mapped while every slot had packets and no quantum could expire",
+                                                 waiting));
+    expect_due("deadline_unmapped", waiting, 1, 0, 0, value);
+    expect_countdown("deadline_victim", low, 1, 0, 0, 1, value);
+    expect_countdown("deadline_victim", victim, 1, 360, 400, 0, value);
+
+    // D3: every quantum runs out, and the victim is the lowest priority slot that is not past the threshold
+    set_quantum(16'd2);
+    first_saved = -1;
+    for (int i = 0; i < 3000 && first_saved < 0; i++) begin
+      @(posedge clk);
+      foreach (fill[k])
+        if (q_saves[fill[k]] != 0 && first_saved < 0)
+          first_saved = fill[k];
+    end
+    if (first_saved != victim)
+      model::fail("deadline_victim", $sformatf("queue %0d saved first, expected queue %0d of priority 3 while queue %0d of priority 2 is past the threshold",
+                                               first_saved, victim, low));
+    for (int i = 0; i < 2000 && q_phase[waiting] != MAPPED; i++)
+      @(posedge clk);
+    set_quantum(16'd0);
+    wait_cycles(60);
+    if (q_saves[low] != 0)
+      model::fail("deadline_victim", $sformatf("queue %0d past the threshold was preempted", low));
+    expect_countdown("deadline_unmapped", waiting, 1, 0, 0, 1, value);
+    if (q_phase[victim] == UNMAPPED && axi_idle)
+      expect_due("deadline_victim", victim, 1, 340, 400, value);
+
+    // the two slots past the threshold are served first once the dispatcher takes requests
+    request_logging = 1;
+    request_log.delete();
+    disp_ready_mode = READY_ALWAYS;
+    wait_requested(waiting, 1000, "deadline_unmapped_scenario");
+    wait_requested(low, 1000, "deadline_unmapped_scenario");
+    last_deadline = -1;
+    foreach (request_log[i])
+      if (request_log[i].queue == waiting || request_log[i].queue == low)
+        last_deadline = request_log[i].cycle;
+    others = 0;
+    foreach (request_log[i])
+      if (request_log[i].queue != waiting && request_log[i].queue != low && request_log[i].cycle < last_deadline)
+        others++;
+    if (others > 6)
+      model::fail("deadline_unmapped", $sformatf("%0d requests of other queues went ahead of the slots past the threshold", others));
+    request_logging = 0;
+    wait_drained(10000);
+    clear_slots();
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // D8: a queue unmapped with 100 us left and held unmapped for 12,500 us reads its due time as one still
+  // to come, 16,384 - 12,400 us ahead, and is mapped again at that count.
+  task automatic deadline_wrap();
+    int list [$];
+    int h;
+    int q;
+    int tag;
+    int value;
+    longint target;
+    watchdog_cycles += 100000;
+    set_ref_period(DEADLINE_REF_NS);
+    set_quantum(16'd0);
+    deadline_queues('{4, 7}, 1990, '{4'd15, 4'd2}, list);
+    h = list[0];
+    q = list[1];
+    set_threshold(12'd50);
+    busy_start(h);
+    host::ring_add(q, 4, 0, 12'd100);
+    wait_doorbells();
+    wait_cycles(20);
+    tag = host::cfg_unmap(q);
+    wait_tag(tag);
+    target = ref_cycles + 12500 * TICK;
+    expect_due("deadline_wrap", q, 1, 95, 100, value);
+    busy_stop();
+    wait_drained(4000);
+    set_ref_period(DEADLINE_WRAP_REF_NS);
+    while (ref_cycles < target)
+      @(posedge clk);
+    set_ref_period(DEADLINE_REF_NS);
+    expect_due("deadline_wrap", q, 1, 3960, 4000, value);
+    tag = host::cfg_map(q);
+    wait_tag(tag);
+    wait_cycles(30);
+    expect_countdown("deadline_wrap", q, 1, 3950, 4000, 0, value);
+    $display("deadline wrap: queue %0d mapped with count %0d after 12,500 us unmapped with 100 us left", q, value);
+    wait_drained(3000);
+    foreach (list[i])
+      void'(host::cfg_unmap(list[i]));
+    wait_cfg_idle();
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // Armed slot A held pending and a due time for N, never registered, ahead of each reset alone.
+  task automatic deadline_armed_pair(int start, ref int list [$]);
+    set_ref_period(DEADLINE_REF_NS);
+    deadline_queues('{3}, start, '{4'd2}, list);
+    host::bank_queues(6, 1, start, list);
+    set_threshold(12'd100);
+    disp_ready_mode = READY_LOW;
+    host::ring_add(list[0], 10, 0, 12'd300);
+    host::ring(list[1], $urandom, 0, 12'd300);
+    wait_doorbells();
+    wait_cycles(30);
+  endtask
+
+  // rst_n clears the threshold, countdowns and due times. A threshold packet taken in the first cycle
+  // of the port turns the class on again.
+  task automatic deadline_reset_core();
+    int list [$];
+    int a;
+    int n;
+    int tag;
+    int value;
+    watchdog_cycles += 20000;
+    deadline_armed_pair(1930, list);
+    a = list[0];
+    n = list[1];
+    expect_countdown("deadline_reset_core", a, 1, 290, 300, 0, value);
+    expect_due("deadline_reset_core", n, 1, 290, 300, value);
+    core_reset_assert();
+    wait_cycles(6);
+    disp_ready_mode = READY_ALWAYS;
+    tag = host::cfg_threshold(12'd100);
+    core_reset_release();
+    wait_core_ready();
+    wait_tag(tag);
+    set_base(base_address);
+    model::resync(base_address);
+    expect_due("deadline_reset_core", n, 0, 0, 0, value);
+    tag = host::cfg_register(a, 4'd2, 4'd1);
+    wait_tag(tag);
+    tag = host::cfg_map(a);
+    wait_tag(tag);
+    disp_ready_mode = READY_LOW;
+    wait_cycles(30);
+    expect_countdown("deadline_reset_core", a, 0, 0, 0, 0, value);
+    host::ring_add(a, 2, 0, 12'd50);
+    wait_doorbells();
+    wait_cycles(30);
+    expect_countdown("deadline_reset_core", a, 1, 45, 50, 1, value);
+    disp_ready_mode = READY_ALWAYS;
+    wait_requested(a, 2000, "deadline_reset_core_scenario");
+    void'(host::cfg_unmap(a));
+    wait_cfg_idle();
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // ref_rst_n holds countdowns and due times. A deadline doorbell in the first cycle after the release
+  // takes the smaller count.
+  task automatic deadline_reset_ref();
+    int list [$];
+    int a;
+    int n;
+    int held [2];
+    int frozen [2];
+    int resumed [2];
+    watchdog_cycles += 20000;
+    deadline_armed_pair(1930, list);
+    a = list[0];
+    n = list[1];
+    expect_countdown("deadline_reset_ref", a, 1, 290, 300, 0, held[0]);
+    expect_due("deadline_reset_ref", n, 1, 290, 300, held[1]);
+    @(negedge ref_clk);
+    ref_rst_n = 0;
+    wait_cycles(40 * 36);
+    expect_countdown("deadline_reset_ref", a, 1, 280, 300, 0, frozen[0]);
+    expect_due("deadline_reset_ref", n, 1, 280, 300, frozen[1]);
+    @(negedge ref_clk);
+    ref_rst_n = 1;
+    host::ring_add(a, 2, cycle + 1, 12'd250);
+    wait_doorbells();
+    wait_ticks(20);
+    expect_countdown("deadline_reset_ref", a, 1, 225, 250, 0, resumed[0]);
+    expect_due("deadline_reset_ref", n, 1, 260, 290, resumed[1]);
+    for (int k = 0; k < 2; k++)
+      if (frozen[k] > held[k] || held[k] - frozen[k] > 2 || frozen[k] - resumed[k] < 18)
+        model::fail("deadline_reset_ref", $sformatf("%s %0d before the timer reset, %0d at its end, %0d 20 us after",
+                                                    k == 0 ? "countdown" : "due time", held[k], frozen[k], resumed[k]));
+    disp_ready_mode = READY_ALWAYS;
+    wait_requested(a, 2000, "deadline_reset_ref_scenario");
+    void'(host::cfg_unmap(a));
+    wait_cfg_idle();
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // axi_aresetn in the middle of a save leaves the threshold, countdowns and due times as they were.
+  task automatic deadline_reset_axi();
+    int list [$];
+    int a;
+    int n;
+    int z;
+    int tag;
+    int value;
+    watchdog_cycles += 20000;
+    deadline_armed_pair(1930, list);
+    a = list[0];
+    n = list[1];
+    deadline_queues('{5}, 1930, '{4'd6}, list);
+    z = list[2];
+    disp_ready_mode = READY_ALWAYS;
+    host::ring_add(z, 6);
+    wait_requested(z, 500, "deadline_reset_axi_scenario");
+    disp_ready_mode = READY_LOW;
+    wait_cycles(30);
+    tag = host::cfg_unmap(z);
+    for (int i = 0; i < 500 && !axi_awvalid; i++)
+      @(posedge clk);
+    if (!axi_awvalid)
+      model::fail("deadline_reset_axi_scenario", $sformatf("no save of queue %0d to cut", z));
+    axi_reset_pulse(6);
+    wait_tag(tag);
+    wait_cycles(30);
+    expect_countdown("deadline_reset_axi", a, 1, 270, 300, 0, value);
+    expect_due("deadline_reset_axi", n, 1, 270, 300, value);
+    host::ring_add(a, 2, 0, 12'd50);
+    wait_doorbells();
+    wait_cycles(30);
+    expect_countdown("deadline_reset_axi", a, 1, 45, 50, 1, value);
+    disp_ready_mode = READY_ALWAYS;
+    wait_requested(a, 2000, "deadline_reset_axi_scenario");
+    void'(host::cfg_unmap(a));
+    wait_cfg_idle();
+    set_threshold(12'd0);
+    set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // one deadline scenario alone, for debugging; the runs above carry them all
+  task automatic test_deadline(string name);
+    watchdog_cycles = 20000;
+    bring_up(16'd0);
+    case (name)
+      "deadline_config":          deadline_config();
+      "deadline_pick":            deadline_pick();
+      "deadline_merge":           deadline_merge();
+      "deadline_meets_unmap_map": deadline_meets_unmap_map();
+      "deadline_preempt":         deadline_preempt();
+      "deadline_slot_reuse":      deadline_slot_reuse();
+      "deadline_victim_unmapped": deadline_victim_unmapped();
+      "deadline_wrap":            deadline_wrap();
+      "deadline_reset_core":      deadline_reset_core();
+      "deadline_reset_ref":       deadline_reset_ref();
+      default:                    deadline_reset_axi();
+    endcase
+    finish_run();
+  endtask
 
   // run selection
 
@@ -2786,6 +3803,12 @@ module hqs_tb;
       "protocol":   test_protocol();
       "slots":      test_slots();
       "banks":      test_banks();
+`ifdef HQS_FINAL
+      "deadline_config", "deadline_pick", "deadline_merge", "deadline_meets_unmap_map", "deadline_preempt",
+      "deadline_slot_reuse", "deadline_victim_unmapped", "deadline_wrap", "deadline_reset_core",
+      "deadline_reset_ref", "deadline_reset_axi":
+        test_deadline(test_name);
+`endif
       default: begin
         model::fail("bench", $sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

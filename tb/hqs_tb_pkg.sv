@@ -66,6 +66,7 @@ package hqs_tb_pkg;
   longint    doorbells;
   bit        doorbell_offered;
   longint    last_doorbell_cycle [NUM_QUEUES];
+  longint    last_doorbell_ref   [NUM_QUEUES];
   bit [31:0] host_written [NUM_QUEUES];
 
   // configuration packets
@@ -153,6 +154,7 @@ package hqs_tb_pkg;
     doorbell_offered = 0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       last_doorbell_cycle[q] = -1;
+      last_doorbell_ref[q] = -1;
       host_written[q] = 0;
     end
     cfg_beats.delete();
