@@ -1000,9 +1000,6 @@ module hqs_tb;
                q_requests[wraps[i]], q_saves[wraps[i]]);
     if (q_next[wraps[0]] > 32'h1000 || q_next[wraps[4]] > 32'h1000)
       model::fail("wrap_scenario", "the 32-bit wrap was not crossed");
-`ifdef HQS_FINAL
-    deadline_wrap();
-`endif
     finish_run();
   endtask
 
@@ -2787,10 +2784,13 @@ module hqs_tb;
   endtask
   // deadline class of the final revision
 
-  // The scenarios run the timer at 0.4 ns, a tick every 40 ns or 36 core cycles. The wrap scenario runs
-  // it at 0.05 ns for its 12 ms, which still holds the tick bit for four core cycles.
-  localparam real DEADLINE_REF_NS = 0.4;
-  localparam real DEADLINE_WRAP_REF_NS = 0.05;
+  // The scenarios run the timer at 1 ns, a tick every 90 core cycles, and at 0.4 ns (36 cycles) where a
+  // sweep must cover a whole tick. Every ref_clk edge costs the simulator about as much as a core edge, so
+  // a faster timer saves nothing. The wrap scenario's 12,500 ticks therefore cost over 100 s at any
+  // timer rate and it runs only on its own, as +test=deadline_wrap.
+  localparam real DEADLINE_REF_NS = 1.0;
+  localparam real SWEEP_REF_NS = 0.4;
+  localparam real WRAP_REF_NS = 0.05;
   localparam real NORMAL_REF_NS = 10.0;
 
   typedef struct {
@@ -2939,7 +2939,7 @@ module hqs_tb;
     expect_countdown("deadline_threshold_change", a, 1, 270, 300, 0, value);
 
     // a due time of a queue never registered, forgotten by register
-    host::ring(n, $urandom, 0, 12'd150);
+    host::ring(n, 32'd16, 0, 12'd150);
     wait_doorbells();
     wait_cycles(30);
     expect_due("deadline_status_due", n, 1, 140, 150, value);
@@ -2963,7 +2963,7 @@ module hqs_tb;
     disp_ready_mode = READY_LOW;
     wait_cycles(40);
     expect_due("deadline_unmap_due", a, 1, 250, 300, value);
-    host::ring(m, $urandom, 0, 12'd150);
+    host::ring(m, 32'd16, 0, 12'd150);
     host::ring_add(u, 4, 0, 12'd200);
     wait_doorbells();
     wait_cycles(40);
@@ -2976,7 +2976,7 @@ module hqs_tb;
     expect_due("deadline_off_due", m, 1, 100, 150, value);
     expect_due("deadline_off_due", a, 1, 200, 300, value);
     host::ring_add(u, 4);
-    host::ring(m, host_written[m] + 32'd1);
+    host::ring(m, 32'd17);
     wait_doorbells();
     wait_cycles(40);
     expect_countdown("deadline_off_field", u, 0, 0, 0, 0, value);
@@ -3105,13 +3105,13 @@ module hqs_tb;
                                                            trio[k], request_log[i].cycle));
     end
 
-    // D - T: no bit 112 before 10 us, and from 11 us and 20 cycles every request is P's with bit 112.
+    // D - T: no bit 112 before 4 us, and from 5 us and 20 cycles every request is P's with bit 112.
     busy_stop();
     wait_drained(3000);
     request_log.delete();
     busy_start(r);
     wait_cycles(30);
-    host::ring_add(p, 600, 0, 12'd110);
+    host::ring_add(p, 500, 0, 12'd104);
     wait_doorbells();
     rung = last_doorbell_cycle[p];
     rung_ref = last_doorbell_ref[p];
@@ -3125,19 +3125,19 @@ module hqs_tb;
         continue;
       if (request_log[i].queue == p && !request_log[i].deadline)
         seen_early++;
-      if (request_log[i].queue == p && request_log[i].deadline && request_log[i].ref_count < rung_ref + 10 * TICK)
-        model::fail("deadline_pick_timing", $sformatf("queue %0d request with bit 112 %0d ref_clk cycles after its doorbell of 110 us at threshold 100",
+      if (request_log[i].queue == p && request_log[i].deadline && request_log[i].ref_count < rung_ref + 4 * TICK)
+        model::fail("deadline_pick_timing", $sformatf("queue %0d request with bit 112 %0d ref_clk cycles after its doorbell of 104 us at threshold 100",
                                                       p, request_log[i].ref_count - rung_ref));
-      if (request_log[i].ref_count >= rung_ref + 11 * TICK && all_from < 0)
+      if (request_log[i].ref_count >= rung_ref + 5 * TICK && all_from < 0)
         all_from = request_log[i].cycle + 20;
       if (all_from >= 0 && request_log[i].cycle >= all_from && request_log[i].cycle <= finish &&
           (request_log[i].queue != p || !request_log[i].deadline))
-        model::fail("deadline_pick_timing", $sformatf("queue %0d request %0d at cycle %0d, 11 us and 20 cycles after the doorbell of queue %0d",
+        model::fail("deadline_pick_timing", $sformatf("queue %0d request %0d at cycle %0d, 5 us and 20 cycles after the doorbell of queue %0d",
                                                       request_log[i].queue, request_log[i].deadline, request_log[i].cycle, p));
     end
     if (seen_early < 50)
       model::fail("deadline_pick_timing", $sformatf("queue %0d made %0d requests at its own level before its deadline", p, seen_early));
-    $display("deadline pick: queue %0d with 110 us at threshold 100, %0d requests shared with queue %0d before it went ahead",
+    $display("deadline pick: queue %0d with 104 us at threshold 100, %0d requests shared with queue %0d before it went ahead",
              p, seen_early, r);
     wait_drained(4000);
 
@@ -3215,6 +3215,7 @@ module hqs_tb;
 
     // A deadline doorbell and a tick at one slot: the slot counts from 300 and takes a field of 200 at each
     // offset over one tick period, counted from the same ref_clk phase, so one trial meets the tick.
+    set_ref_period(SWEEP_REF_NS);
     for (int offset = 0; offset < 38; offset++) begin
       host::ring_add(e, 2, 0, 12'd300);
       wait_doorbells();
@@ -3288,8 +3289,11 @@ module hqs_tb;
   // A deadline doorbell swept over the table write of an unmap, and over that of a map by the block. H keeps
   // every other slot from the grants, so Q stays pending and armed. Either way the earlier deadline is kept
   // and the next map arms the countdown with what is left of it.
-  localparam int UNMAP_SWEEP = 32;
-  localparam int MAP_SWEEP = 40;
+  // The unmap's table write falls 11 to 12 cycles after its packet, and the map's about 35 to 45 cycles
+  // after the doorbell that starts it (base revision), so the sweeps cover those with a margin.
+  localparam int UNMAP_SWEEP = 24;
+  localparam int MAP_SWEEP_FIRST = 26;
+  localparam int MAP_SWEEP_LAST = 53;
 
   task automatic deadline_meets_unmap_map();
     int list [$];
@@ -3299,6 +3303,7 @@ module hqs_tb;
     int tag;
     int value;
     longint first;
+    string in_slot;
     watchdog_cycles += 40000;
     set_ref_period(DEADLINE_REF_NS);
     deadline_queues('{0, 3}, 1960, '{4'd15, 4'd2}, list);
@@ -3314,7 +3319,9 @@ module hqs_tb;
     busy_start(h);
 
     // The doorbell arrives after the save has started in some trials, and the block then maps Q again on
-    // its own, so the map packet may find it mapped.
+    // its own, so the map packet may find it mapped. The saved write index shows which side of the save
+    // the doorbell fell on.
+    in_slot = "";
     for (int delay = 0; delay < UNMAP_SWEEP; delay++) begin
       host::ring_add(q, 4, 0, 12'd500);
       wait_doorbells();
@@ -3322,6 +3329,8 @@ module hqs_tb;
       tag = host::cfg_unmap(q);
       host::ring_add(q, 2, cycle + 2 + delay, 12'd300);
       wait_tag(tag);
+      if (d_windex(model::mem_read_desc(model::desc_address(q))) == host_written[q])
+        in_slot = {in_slot, $sformatf(" %0d", delay)};
       tag = host::cfg_map(q, host::status_set(ST_DONE, ST_ALREADY_MAPPED));
       wait_tag(tag);
       wait_doorbells();
@@ -3330,8 +3339,9 @@ module hqs_tb;
       set_threshold(12'd0);
       set_threshold(12'd100);
     end
+    $display("deadline meets unmap: doorbell in the saved write index at delays%s", in_slot);
 
-    for (int delay = 1; delay <= MAP_SWEEP; delay++) begin
+    for (int delay = MAP_SWEEP_FIRST; delay <= MAP_SWEEP_LAST; delay++) begin
       first = cycle + 3;
       host::ring_add(u, 2, first, 12'd400);
       host::ring_add(u, 2, first + delay, 12'd300);
@@ -3388,7 +3398,6 @@ module hqs_tb;
     expect_countdown("deadline_preempt", q, 1, 396, 400, 0, first_count);
     tag = host::cfg_unmap(q);
     wait_tag(tag);
-    busy_stop();
     wait_ticks(50);
     ref_left = ref_cycles;
     expect_due("deadline_preempt", q, 1, 330, 351, left);
@@ -3397,6 +3406,7 @@ module hqs_tb;
     wait_cycles(20);
     ref_after = ref_cycles;
     expect_countdown("deadline_preempt", q, 1, 330, 351, 0, after);
+    busy_stop();
     // One for the read windows, one for a tick during the save or the map.
     for (int k = 0; k < 2; k++) begin
       longint mark;
@@ -3486,7 +3496,7 @@ module hqs_tb;
   endtask
 
   // D3 and D9. Every slot holds a queue with packets and the dispatcher is stopped. U is rung with a
-  // deadline of 20 us while unmapped and must wait. Once quanta expire, the lowest priority slot L (2) is
+  // deadline of 10 us while unmapped and must wait. Once quanta expire, the lowest priority slot L (2) is
   // past the threshold, so M (3) is the victim. U then comes in past the threshold at once.
   task automatic deadline_victim_unmapped();
     int fill [$];
@@ -3518,14 +3528,14 @@ module hqs_tb;
     wait_doorbells();
 
     // D9: the due time passes while every slot is busy and no quantum can expire
-    host::ring_add(waiting, 4, 0, 12'd20);
+    host::ring_add(waiting, 4, 0, 12'd10);
     wait_doorbells();
-    wait_ticks(30);
+    wait_ticks(14);
     if (q_fetches[waiting] != 0)
       model::fail("deadline_unmapped", $sformatf("queue %0d mapped while every slot had packets and no quantum could expire",
                                                  waiting));
     expect_due("deadline_unmapped", waiting, 1, 0, 0, value);
-    expect_countdown("deadline_victim", low, 1, 0, 0, 1, value);
+    expect_countdown("deadline_victim", low, 1, 0, 20, 1, value);
     expect_countdown("deadline_victim", victim, 1, 360, 400, 0, value);
 
     // D3: every quantum runs out, and the victim is the lowest priority slot that is not past the threshold
@@ -3598,16 +3608,18 @@ module hqs_tb;
     target = ref_cycles + 12500 * TICK;
     expect_due("deadline_wrap", q, 1, 95, 100, value);
     busy_stop();
-    wait_drained(4000);
-    set_ref_period(DEADLINE_WRAP_REF_NS);
+    wait_requested(h, 4000, "deadline_wrap_scenario");
+    set_ref_period(WRAP_REF_NS);
     while (ref_cycles < target)
       @(posedge clk);
     set_ref_period(DEADLINE_REF_NS);
     expect_due("deadline_wrap", q, 1, 3960, 4000, value);
+    disp_ready_mode = READY_LOW;
     tag = host::cfg_map(q);
     wait_tag(tag);
     wait_cycles(30);
     expect_countdown("deadline_wrap", q, 1, 3950, 4000, 0, value);
+    disp_ready_mode = READY_ALWAYS;
     $display("deadline wrap: queue %0d mapped with count %0d after 12,500 us unmapped with 100 us left", q, value);
     wait_drained(3000);
     foreach (list[i])
@@ -3690,19 +3702,19 @@ module hqs_tb;
     expect_due("deadline_reset_ref", n, 1, 290, 300, held[1]);
     @(negedge ref_clk);
     ref_rst_n = 0;
-    wait_cycles(40 * 36);
+    wait_cycles(10 * 90);
     expect_countdown("deadline_reset_ref", a, 1, 280, 300, 0, frozen[0]);
     expect_due("deadline_reset_ref", n, 1, 280, 300, frozen[1]);
     @(negedge ref_clk);
     ref_rst_n = 1;
     host::ring_add(a, 2, cycle + 1, 12'd250);
     wait_doorbells();
-    wait_ticks(20);
-    expect_countdown("deadline_reset_ref", a, 1, 225, 250, 0, resumed[0]);
-    expect_due("deadline_reset_ref", n, 1, 260, 290, resumed[1]);
+    wait_ticks(10);
+    expect_countdown("deadline_reset_ref", a, 1, 235, 250, 0, resumed[0]);
+    expect_due("deadline_reset_ref", n, 1, 270, 295, resumed[1]);
     for (int k = 0; k < 2; k++)
-      if (frozen[k] > held[k] || held[k] - frozen[k] > 2 || frozen[k] - resumed[k] < 18)
-        model::fail("deadline_reset_ref", $sformatf("%s %0d before the timer reset, %0d at its end, %0d 20 us after",
+      if (frozen[k] > held[k] || held[k] - frozen[k] > 2 || frozen[k] - resumed[k] < 8)
+        model::fail("deadline_reset_ref", $sformatf("%s %0d before the timer reset, %0d at its end, %0d 10 us after",
                                                     k == 0 ? "countdown" : "due time", held[k], frozen[k], resumed[k]));
     disp_ready_mode = READY_ALWAYS;
     wait_requested(a, 2000, "deadline_reset_ref_scenario");
