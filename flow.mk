@@ -51,7 +51,7 @@ GLOBAL_PLACE_ODB = $(BUILD_DIR)/place/3_1_global_place.odb
 PLACED_ODB = $(BUILD_DIR)/place/3_place.odb
 CTS_ODB = $(BUILD_DIR)/cts/4_cts.odb
 
-.PHONY: synth floorplan global_place place cts route finish region-density floorplan-check final-rtl FORCE
+.PHONY: synth floorplan global_place place cts global_route route finish region-density floorplan-check final-rtl FORCE
 FORCE:
 
 # A stage reruns only when the hash of its inputs and settings changes.
@@ -119,17 +119,29 @@ $(BUILD_DIR)/cts/inputs.sha256: $(PLACED_ODB) FORCE
 $(CTS_ODB): $(BUILD_DIR)/cts/inputs.sha256
 	$(TIME) $(RUN_OPENROAD) flow/cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
 
-# Global and detailed routing, from the clock tree's database unless ROUTE_INPUT names another
-# (a placed database can be routed while the tree is not built yet)
+# Global routing with antenna and timing repair, from the clock tree's database unless ROUTE_INPUT
+# names another (a placed database can be routed while the tree is not built yet)
 ROUTE_INPUT ?= $(CTS_ODB)
+GLOBAL_ROUTE_ODB = $(BUILD_DIR)/route/5_1_global_route.odb
+global_route: $(GLOBAL_ROUTE_ODB)
+
+$(BUILD_DIR)/route/global_route.sha256: $(ROUTE_INPUT) FORCE
+	$(call input_hash,$(ROUTE_INPUT) flow/global_route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(ROUTE_INPUT) $(NUM_CORES))
+
+$(GLOBAL_ROUTE_ODB): $(BUILD_DIR)/route/global_route.sha256
+	ROUTE_INPUT=$(ROUTE_INPUT) $(TIME) $(RUN_OPENROAD) flow/global_route.tcl > $(BUILD_DIR)/logs/5_1_global_route.log 2>&1
+
+# Detailed routing and extraction
+# The detailed router runs alone at the end of the flow, so it gets more threads, pinned like the rest.
+DETAIL_ROUTE_CORES := 12
 ROUTED_ODB = $(BUILD_DIR)/route/5_route.odb
 route: $(ROUTED_ODB)
 
-$(BUILD_DIR)/route/route.sha256: $(ROUTE_INPUT) FORCE
-	$(call input_hash,$(ROUTE_INPUT) flow/route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(ROUTE_INPUT) $(NUM_CORES))
+$(BUILD_DIR)/route/route.sha256: $(GLOBAL_ROUTE_ODB) FORCE
+	$(call input_hash,$(GLOBAL_ROUTE_ODB) flow/detail_route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES))
 
 $(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
-	ROUTE_INPUT=$(ROUTE_INPUT) $(TIME) $(RUN_OPENROAD) flow/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
+	$(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/detail_route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
 
 # Fill, final database, netlist, DEF and GDS
 FINAL_ODB = $(BUILD_DIR)/final/final.odb

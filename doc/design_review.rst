@@ -205,6 +205,35 @@ answered each of them, and the bench now replays every one at the ports.
      - bench: preempt (``preempt_idle_slot``, with and without ``ref_rst_n``
        held; mapped within 300 cycles of the first idle slot)
 
+Floorplan after the first global routes
+---------------------------------------
+
+The first global routes of the frozen netlist showed a fault in the macro row
+of the plan. It was worked through with the crossing counts of the placement
+and the router's own capacity, and the row was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The staging pair stood at the core's middle between the descriptor
+       SRAMs, so all three SRAM columns lay where the buses of the intake,
+       engine and pick to both flanks cross the strip. About 2,560 nets crossed
+       the staging column and 2,350 to 2,750 the ``desc_hi`` column, against
+       about 2,470 and 1,860 tracks, and global routing overflowed by 50,749
+       after five iterations.
+     - serious
+     - The staging pair moves west of ``desc_lo``, and the 54.7 um between the
+       descriptor SRAMs, on the core's middle, holds no macro. The pin rows
+       are centred on it.
+     - run r12 (global route of the new row), floorplan check in CI
+
 Deadline class of the final revision
 ------------------------------------
 

@@ -515,24 +515,30 @@ of macros, which at 6:1 and with the 1.08 um core margin gives a die of
 486.7 x 81.1 um, rounded to 486 x 81 um (50.2%).
 
 The macros lie in one row along the strip, west to east: bank pairs 0-1 and
-2-3 flush north, ``desc_lo`` flush south, the staging pair flush north,
-``desc_hi`` flush south, bank pairs 4-5 and 6-7 flush north. Each pair is back
-to back with its pins outward, macros are only flipped (R0, MY), and the
-channels between groups are about 19 um wide. The ends are about 76 um each.
-The doorbell, configuration and AXI4 pins sit on the north edge over the
-centre, the dispatch and return pins on the south edge under the staging pair,
-and the clocks, resets and test pins on the west edge with ``clk`` first.
+2-3 flush north, the staging pair flush north, ``desc_lo`` flush south, the
+centre, ``desc_hi`` flush south, bank pairs 4-5 and 6-7 flush north. Each pair
+is back to back with its pins outward, the descriptor SRAMs face each other
+across the centre, and macros are only flipped (R0, MY). The centre is 54.7 um
+wide, free of macros and on the core's middle; the other channels are about
+19 um wide, which leaves ends of 40.7 um (west) and 76.4 um (east). The
+doorbell, configuration and AXI4 pins sit on the north edge and the dispatch
+and return pins on the south edge, both rows centred on the centre, and the
+clocks, resets and test pins on the west edge with ``clk`` first.
 
 The SRAMs block M1 to M4, so over them only M6 carries signals along the strip,
 and beside them M2 and M4 have only the band that the SRAM leaves (31 um beside
 a descriptor SRAM). The grid therefore keeps M6 free over the SRAMs. They have
 their own M5 straps at 2.7 um, joined straight to the M8 mesh, and the core's
-M6 straps stand at 10.8 um. A column through a descriptor SRAM then offers about
-2,500 horizontal tracks, and a column with no SRAM about 4,450. Every net with
-pins on both sides of a column needs one of them, so no more than about 2,000
-nets may cross any SRAM column if the block is to route. The first placement
-puts about 3,750 across ``desc_hi``, most of them slot fields on their way to
-the central selects.
+M6 straps stand at 10.8 um. With the global router's layer adjustments, a
+column through a descriptor SRAM offers about 1,860 horizontal tracks (7 per
+0.57 um cell of the router's grid over the SRAM, about 23 in the band), and a
+column with no SRAM about 3,450. Every net with pins on both sides of a column
+needs one of them. The intake, engine and pick have buses to both flanks, so
+the crossings peak at about 2,900 in the middle of the strip, which only a
+column without SRAM can carry. That is why the centre is kept free of macros:
+the first plan put the staging pair at the core's middle, where about 2,560
+nets crossed its column, and a global route overflowed by 50,749 against
+27,820 with the pair moved west (run r12 of the run records).
 
 Port budgets count from the mean clock arrival. For a doorbell input, 1,111 ps
 less the outside's 400 ps, 33 ps of uncertainty, about 25 ps of setup and the

@@ -1,4 +1,4 @@
-# Routing stage: global route, antenna and timing repair, detailed route
+# Global routing stage: global route, antenna and timing repair
 
 set build $::env(BUILD_DIR)
 set input $::env(ROUTE_INPUT)
@@ -38,6 +38,16 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# Over an SRAM, M6 has no pins and no straps, so the router gets nearly all of its tracks there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] \
+    -layer M6 -adjustment 0.05
+}
+
 # Global route
 # A stage with overflow left stops here with its congestion report, since detailed routing of it
 # would not converge.
@@ -48,7 +58,6 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
   error "global route left overflow, see $congestion_report"
 }
 puts "global route took [expr {[clock seconds] - $started}] s"
-write_guides $build/route/route.guide
 estimate_parasitics -global_routing
 report_corners "global route"
 
@@ -82,25 +91,6 @@ if {$::clock_tree_built} {
   report_corners "global route after repair"
 }
 
-# Detailed route
-# The thread count comes from the command line. The per-iteration violation count is in the log.
-set started [clock seconds]
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
-puts "detailed route took [expr {[clock seconds] - $started}] s"
-check_antennas -report_file $report_dir/5_2_antenna.rpt
-
-# The database and DEF are written before extraction, which drops the router's patches.
-write_db $build/route/5_route.odb
-
-# Reports
-report_wire_length -detailed_route -summary
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/route/5_route.spef
-# The kit has one set of extraction rules, read for each corner so that both are annotated.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route/5_route.spef
-}
-report_corners "detailed route, extracted"
-report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report_dir/5_route_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/5_route_hold.rpt
+# The guides follow the repair, so they are written last, with the database.
+write_guides $build/route/route.guide
+write_db $build/route/5_1_global_route.odb
