@@ -4,7 +4,7 @@ CONFIG   := signoff/rotondo_hqs.toml
 SIGNOFF  ?= signoff
 BUILD    := build/$(REVISION)
 
-.PHONY: all ci bench early global-place-check signoff model clean layout-picture
+.PHONY: all ci bench early global-place-check signoff model clean layout-picture congestion-map
 
 all: finish
 
@@ -47,3 +47,11 @@ layout-picture: $(PLACED_ODB)
 	echo "read_db $(PLACED_ODB); write_def $(BUILD_DIR)/place/3_place.def" > $(BUILD_DIR)/place/write_def.tcl
 	$(RUN_OPENROAD) $(BUILD_DIR)/place/write_def.tcl > $(BUILD_DIR)/logs/write_def.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/place/3_place.def runs/layout_placed.png
+
+# Overflow map of a global route, from its congestion report
+CONGESTION_RPT ?= $(BUILD_DIR)/reports/5_1_congestion.rpt
+CONGESTION_DB ?= $(PLACED_ODB)
+CONGESTION_PNG ?= $(BUILD_DIR)/reports/congestion.png
+congestion-map:
+	MACRO_DB=$(CONGESTION_DB) $(RUN_OPENROAD) scripts/macro_boxes.tcl | grep -v '^\[' > $(BUILD_DIR)/reports/macro_boxes.txt
+	python3 scripts/congestion_map.py $(CONGESTION_RPT) $(BUILD_DIR)/reports/macro_boxes.txt $(CONGESTION_PNG) $(DIE_WIDTH) $(DIE_HEIGHT)

@@ -126,6 +126,15 @@ placement parasitics, unless the record says otherwise.
      - not routed
      - not run
      - 486 x 81 um, 69% after the tree
+   * - r12
+     - 1f2a1e3 (before), 11592fa (after)
+     - global route (no tree), macro row trials
+     - +11.3 placed (before), +4.3 placed (after)
+     - 0.0 placed
+     - 5.7 (before), 9.4 (after), placed (FF)
+     - 50,749 before, 27,820 after (5 iterations)
+     - not run
+     - staging pair west of ``desc_lo``, centre free
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
