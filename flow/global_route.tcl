@@ -32,21 +32,16 @@ proc report_corners {label} {
 }
 
 # Layer adjustments
-# M2 carries the follow-pins and most pin access, so the global router gets half of it. The upper
-# layers keep most of their tracks for the traffic along the strip.
+# M2 carries the follow-pins and most pin access, so the global router gets half of it. M4 and M6
+# carry the traffic along the strip and have no cell pins, only the SRAMs' M4 pins and the grid's
+# straps, which the router sees as blockages, so they keep most of their tracks. Over an SRAM only M6
+# runs along the strip.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
-
-# Over an SRAM, M6 has no pins and no straps, so the router gets nearly all of its tracks there.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] \
-    -layer M6 -adjustment 0.05
-}
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.15
 
 # Global route
 # A stage with overflow left stops here with its congestion report, since detailed routing of it
