@@ -42,6 +42,7 @@ module hqs_doorbell_driver
       if (!core_reset_pin_low)
         model::on_doorbell(current.queue, current.windex, db_data[54:43]);
       have = 0;
+      queued_offered = 0;
     end
 
     // next offer
@@ -50,6 +51,7 @@ module hqs_doorbell_driver
         if (doorbell_queue[0].due <= cycle + 1) begin
           current = doorbell_queue.pop_front();
           have = 1;
+          queued_offered = 1;
         end
       end else if (stream_enable) begin
         for (int i = 0; i < NUM_BANKS && !have; i++) begin

@@ -376,7 +376,7 @@ module hqs_tb;
   endtask
 
   task automatic wait_doorbells(int limit = 5000);
-    while ((doorbell_queue.size() > 0 || (db_valid && !stream_enable)) && limit > 0) begin
+    while ((doorbell_queue.size() > 0 || queued_offered || (db_valid && !stream_enable)) && limit > 0) begin
       @(posedge clk);
       limit--;
     end

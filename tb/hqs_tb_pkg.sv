@@ -65,6 +65,7 @@ package hqs_tb_pkg;
   int        stream_bank;
   longint    doorbells;
   bit        doorbell_offered;
+  bit        queued_offered;
   longint    last_doorbell_cycle [NUM_QUEUES];
   longint    last_doorbell_ref   [NUM_QUEUES];
   bit [31:0] host_written [NUM_QUEUES];
@@ -152,6 +153,7 @@ package hqs_tb_pkg;
     stream_bank = 0;
     doorbells = 0;
     doorbell_offered = 0;
+    queued_offered = 0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       last_doorbell_cycle[q] = -1;
       last_doorbell_ref[q] = -1;
