@@ -658,7 +658,10 @@ Timing
 
 The ticks are not visible at the ports, so a tick can fall anywhere in the
 first microsecond after a countdown is loaded. The figures below hold when
-nothing is queued ahead in the doorbell's bank.
+nothing is queued ahead in the doorbell's bank. As with the 9 cycles of a
+doorbell to its first request, a request is counted from the edge after which
+``disp_valid`` and ``disp_data`` present it, so with ``disp_ready`` high it is
+transferred on the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -668,9 +671,9 @@ nothing is queued ahead in the doorbell's bank.
      - effect at the ports
    * - doorbell with a field below the threshold to a mapped queue, with
        ``disp_ready`` held high
-     - From the 11th edge after the doorbell's transfer, while the slot has
-       packets pending, every request is of this slot or of another slot past
-       the threshold, and has bit 112 set.
+     - Every request presented from the 11th edge after the doorbell's
+       transfer, while the slot has packets pending, is of this slot or of
+       another slot past the threshold, and has bit 112 set.
    * - doorbell with field *D*, at least the threshold *T*, to a mapped queue
        whose countdown is disarmed
      - No request of the slot has bit 112 set earlier than *D* - *T*

@@ -3041,7 +3041,8 @@ module hqs_tb;
     set_threshold(12'd100);
     request_logging = 1;
 
-    // Below the threshold at once: from the 11th edge after its doorbell, every request is E's, with bit 112.
+    // Below the threshold at once: every request presented from the 11th edge after E's doorbell, and so
+    // transferred from the 12th, is E's with bit 112.
     busy_start(h);
     wait_cycles(30);
     request_log.delete();
@@ -3061,7 +3062,7 @@ module hqs_tb;
         if (!request_log[i].deadline)
           model::fail("deadline_pick_level", $sformatf("queue %0d past the threshold, request at cycle %0d without bit 112",
                                                        e, request_log[i].cycle));
-      end else if (request_log[i].cycle >= rung + 11 && request_log[i].cycle <= finish)
+      end else if (request_log[i].cycle >= rung + 12 && request_log[i].cycle <= finish)
         model::fail("deadline_pick_level", $sformatf("queue %0d requested at cycle %0d, %0d after the deadline doorbell of queue %0d",
                                                      request_log[i].queue, request_log[i].cycle, request_log[i].cycle - rung, e));
     end
@@ -3076,7 +3077,7 @@ module hqs_tb;
     foreach (trio[k])
       host::ring_add(trio[k], 60, 0, 12'd50);
     wait_doorbells();
-    start = last_doorbell_cycle[e] + 11;
+    start = last_doorbell_cycle[e] + 12;
     foreach (trio[k])
       wait_requested(trio[k], 600, "deadline_pick_scenario");
     done = '{0, 0, 0};
@@ -3160,7 +3161,7 @@ module hqs_tb;
         if (!request_log[i].deadline)
           model::fail("deadline_drain", $sformatf("queue %0d request at cycle %0d without bit 112 before it drained", e,
                                                   request_log[i].cycle));
-      end else if (request_log[i].cycle >= rung + 11 && request_log[i].cycle <= finish)
+      end else if (request_log[i].cycle >= rung + 12 && request_log[i].cycle <= finish)
         model::fail("deadline_drain", $sformatf("queue %0d requested at cycle %0d while queue %0d still escalated",
                                                 request_log[i].queue, request_log[i].cycle, e));
       else if (request_log[i].queue == h && request_log[i].cycle > finish && start < 0)
