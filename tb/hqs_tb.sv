@@ -2963,8 +2963,9 @@ module hqs_tb;
     disp_ready_mode = READY_LOW;
     wait_cycles(40);
     expect_due("deadline_unmap_due", a, 1, 250, 300, value);
+    // U drained while the unmap waited, so it is rung with more packets than the request queue takes.
     host::ring(m, 32'd16, 0, 12'd150);
-    host::ring_add(u, 4, 0, 12'd200);
+    host::ring_add(u, 8, 0, 12'd200);
     wait_doorbells();
     wait_cycles(40);
     expect_countdown("deadline_status", u, 1, 190, 200, 0, value);
@@ -3025,6 +3026,7 @@ module hqs_tb;
     int done [3];
     int trio [3];
     int seen_early;
+    bit flagged;
     longint rung;
     longint rung_ref;
     longint start;
@@ -3205,9 +3207,17 @@ module hqs_tb;
     request_log.delete();
     disp_ready_mode = READY_ALWAYS;
     wait_requested(e, 1000, "deadline_zero_scenario");
+
+    // The request queue and output register hold up to five requests granted with the dispatcher stopped,
+    // the first of them before E went past the threshold. Bit 112, once set, stays set.
+    flagged = 0;
     foreach (request_log[i])
-      if (request_log[i].queue == e && !request_log[i].deadline)
-        model::fail("deadline_zero", $sformatf("queue %0d at zero, request at cycle %0d without bit 112", e, request_log[i].cycle));
+      if (request_log[i].queue == e) begin
+        if (request_log[i].deadline)
+          flagged = 1;
+        else if (i >= 5 || flagged)
+          model::fail("deadline_zero", $sformatf("queue %0d at zero, request at cycle %0d without bit 112", e, request_log[i].cycle));
+      end
     wait_cycles(10);
     disp_ready_mode = READY_LOW;
     wait_cycles(30);
@@ -3216,7 +3226,10 @@ module hqs_tb;
 
     // A deadline doorbell and a tick at one slot: the slot counts from 300 and takes a field of 200 at each
     // offset over one tick period, counted from the same ref_clk phase, so one trial meets the tick.
+    // E is given packets enough to fill the request queue first, so that it keeps some pending and armed.
     set_ref_period(SWEEP_REF_NS);
+    host::ring_add(e, 8);
+    wait_doorbells();
     for (int offset = 0; offset < 38; offset++) begin
       host::ring_add(e, 2, 0, 12'd300);
       wait_doorbells();
@@ -3248,6 +3261,8 @@ module hqs_tb;
 
   // D2: two deadline doorbells to one queue next to each other in a bank FIFO behind four write-backs.
   // The merged entry must carry the smaller nonzero field, for a mapped queue and for queues not registered.
+  // Each doorbell brings eight packets, more than the request queue takes with the dispatcher stopped, so
+  // that the mapped queue keeps packets pending and its countdown armed.
   task automatic deadline_merge();
     int list [$];
     int spare [$];
@@ -3268,8 +3283,8 @@ module hqs_tb;
         queue = mapped ? list[0] : loose[k];
         foreach (spare[i])
           host::ring(spare[i], host_written[spare[i]] + 32'd1);
-        host::ring_add(queue, 2, 0, pairs[k][0]);
-        host::ring_add(queue, 2, 0, pairs[k][1]);
+        host::ring_add(queue, 8, 0, pairs[k][0]);
+        host::ring_add(queue, 8, 0, pairs[k][1]);
         wait_doorbells();
         wait_cycles(30);
         if (mapped) begin
