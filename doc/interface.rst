@@ -680,6 +680,13 @@ transferred on the next edge.
        microseconds after the doorbell's transfer. With ``disp_ready`` high,
        every request of the slot from *D* - *T* + 1 microseconds and 20 cycles
        after it has bit 112 set while the slot has packets pending.
+   * - map queue packet for a queue whose time left to its due time is below
+       the threshold, with ``disp_ready`` held high
+     - Every request of the slot presented from the 8th edge after the edge
+       at which ``cfg_rsp_valid`` rises with the response has bit 112 set,
+       while the slot has packets pending. The slot is loaded, and can
+       dispatch at its own priority, a few cycles before the table write that
+       arms its countdown, so its first requests can go without bit 112.
    * - set deadline threshold
      - Grants from the edge at which ``cfg_rsp_valid`` rises with the response
        use the new threshold. Up to five requests granted earlier can still

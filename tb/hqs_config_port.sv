@@ -90,6 +90,7 @@ module hqs_config_port
     tag_done[rsp_expect.tag] = 1;
     tag_status[rsp_expect.tag] = status;
     tag_slot[rsp_expect.tag] = slot;
+    tag_cycle[rsp_expect.tag] = cycle;
     rsp_beat = 0;
     if (rsp_expect.kind == RSP_STATUS && status == ST_DONE) begin
       if (last)

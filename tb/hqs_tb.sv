@@ -3250,6 +3250,14 @@ module hqs_tb;
     set_ref_period(NORMAL_REF_NS);
   endtask
 
+  // first logged request of a queue, with bit 112 if asked
+  function automatic longint first_request_cycle(int queue, bit deadline_only);
+    foreach (request_log[i])
+      if (request_log[i].queue == queue && (request_log[i].deadline || !deadline_only))
+        return request_log[i].cycle;
+    return -1;
+  endfunction
+
   function automatic longint last_request_cycle(int queue);
     longint found;
     found = -1;
@@ -3453,6 +3461,7 @@ module hqs_tb;
     int tag;
     int slot;
     int value;
+    bit flagged;
     watchdog_cycles += 10000;
     set_ref_period(DEADLINE_REF_NS);
     deadline_queues('{1, 7}, 1920, '{4'd4, 4'd4}, list, 0);
@@ -3493,15 +3502,27 @@ module hqs_tb;
         model::fail("deadline_slot_reuse", $sformatf("queue %0d in the reused slot %0d, request at cycle %0d with bit 112", r,
                                                      slot, request_log[i].cycle));
 
-    // Q comes back past the threshold at once, since its due time has passed
+    // Q comes back past the threshold, since its due time has passed. The slot is loaded and dispatches a
+    // few cycles before the table write that arms it. Every request presented from the 8th edge after
+    // cfg_rsp_valid rises with the map's response, and so transferred from the 8th edge after the
+    // response's own transfer, has bit 112.
     request_log.delete();
     tag = host::cfg_map(q);
     wait_tag(tag);
     wait_requested(q, 1000, "deadline_slot_reuse_scenario");
+    flagged = 0;
     foreach (request_log[i])
-      if (request_log[i].queue == q && !request_log[i].deadline && i >= 3)
-        model::fail("deadline_slot_reuse", $sformatf("queue %0d mapped after its due time, request at cycle %0d without bit 112",
-                                                     q, request_log[i].cycle));
+      if (request_log[i].queue == q) begin
+        if (request_log[i].deadline)
+          flagged = 1;
+        else if (request_log[i].cycle >= tag_cycle[tag] + 8 || flagged)
+          model::fail("deadline_slot_reuse", $sformatf("queue %0d mapped after its due time, request at cycle %0d without bit 112, map response at %0d",
+                                                       q, request_log[i].cycle, tag_cycle[tag]));
+      end
+    if (!flagged)
+      model::fail("deadline_slot_reuse", $sformatf("queue %0d mapped after its due time, no request with bit 112", q));
+    $display("deadline slot reuse: queue %0d mapped again, response at cycle %0d, first request at %0d, first with bit 112 at %0d",
+             q, tag_cycle[tag], first_request_cycle(q, 0), first_request_cycle(q, 1));
     request_logging = 0;
     wait_drained(3000);
     void'(host::cfg_unmap(q));

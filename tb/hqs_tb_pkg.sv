@@ -86,6 +86,7 @@ package hqs_tb_pkg;
   int        tag_slot   [256];
   bit [63:0] tag_beat1  [256];
   bit [63:0] tag_beat2  [256];
+  longint    tag_cycle  [256];
 
   // dispatcher
   longint    requests_seen;
@@ -168,6 +169,7 @@ package hqs_tb_pkg;
       tag_slot[t] = 0;
       tag_beat1[t] = 0;
       tag_beat2[t] = 0;
+      tag_cycle[t] = -1;
     end
     requests_seen = 0;
     watch_queue = -1;
