@@ -3761,25 +3761,33 @@ module hqs_tb;
     set_ref_period(NORMAL_REF_NS);
   endtask
 
-  // axi_aresetn in the middle of a save leaves the threshold, countdowns and due times as they were.
+  // axi_aresetn in the middle of a save leaves the threshold, countdowns and due times as they were. The
+  // slots are emptied first, so that no map takes an idle slot from another queue of the scenario. Z has
+  // its packets requested before A is armed, and H of priority 15 then takes every grant, so that A keeps
+  // its packets pending while the dispatcher runs for the save.
   task automatic deadline_reset_axi();
     int list [$];
+    int pair [$];
     int a;
     int n;
     int z;
+    int h;
     int tag;
     int value;
     watchdog_cycles += 20000;
-    deadline_armed_pair(1930, list);
-    a = list[0];
-    n = list[1];
-    deadline_queues('{5}, 1930, '{4'd6}, list);
-    z = list[2];
+    clear_slots();
+    set_ref_period(DEADLINE_REF_NS);
+    deadline_queues('{5, 0}, 1930, '{4'd6, 4'd15}, list);
+    z = list[0];
+    h = list[1];
     disp_ready_mode = READY_ALWAYS;
     host::ring_add(z, 6);
     wait_requested(z, 500, "deadline_reset_axi_scenario");
-    disp_ready_mode = READY_LOW;
-    wait_cycles(30);
+    busy_start(h);
+    deadline_armed_pair(1930, pair);
+    a = pair[0];
+    n = pair[1];
+    disp_ready_mode = READY_ALWAYS;
     tag = host::cfg_unmap(z);
     for (int i = 0; i < 500 && !axi_awvalid; i++)
       @(posedge clk);
@@ -3790,13 +3798,17 @@ module hqs_tb;
     wait_cycles(30);
     expect_countdown("deadline_reset_axi", a, 1, 270, 300, 0, value);
     expect_due("deadline_reset_axi", n, 1, 270, 300, value);
+    disp_ready_mode = READY_LOW;
     host::ring_add(a, 2, 0, 12'd50);
     wait_doorbells();
     wait_cycles(30);
     expect_countdown("deadline_reset_axi", a, 1, 45, 50, 1, value);
+    busy_stop();
     disp_ready_mode = READY_ALWAYS;
     wait_requested(a, 2000, "deadline_reset_axi_scenario");
+    wait_requested(h, 4000, "deadline_reset_axi_scenario");
     void'(host::cfg_unmap(a));
+    void'(host::cfg_unmap(h));
     wait_cfg_idle();
     set_threshold(12'd0);
     set_ref_period(NORMAL_REF_NS);
