@@ -3621,7 +3621,8 @@ module hqs_tb;
   endtask
 
   // D8: a queue unmapped with 100 us left and held unmapped for 12,500 us reads its due time as one still
-  // to come, 16,384 - 12,400 us ahead, and is mapped again at that count.
+  // to come, 16,384 - 12,400 us ahead, and is mapped again at that count. It brings eight packets, more
+  // than the request queue takes once it is mapped again with the dispatcher stopped.
   task automatic deadline_wrap();
     int list [$];
     int h;
@@ -3637,7 +3638,7 @@ module hqs_tb;
     q = list[1];
     set_threshold(12'd50);
     busy_start(h);
-    host::ring_add(q, 4, 0, 12'd100);
+    host::ring_add(q, 8, 0, 12'd100);
     wait_doorbells();
     wait_cycles(20);
     tag = host::cfg_unmap(q);
