@@ -230,8 +230,11 @@ still to be written, and none of them has run.
      - serious
      - The threshold resets to zero, and a zero threshold turns the class off:
        fields ignored, countdowns disarmed, nothing recorded.
-     - every base run of the bench on the final revision, with opcode 7
-       expected to return status 0 there
+     - every run of the final revision's bench (``HQS_FINAL``): the base
+       scenarios drive random deadline fields with the threshold at zero and
+       expect opcode 7 to return status 0, and bench: config
+       (``deadline_config``) checks that fields are ignored while the
+       threshold is zero
    * - D2
      - Two doorbells to one queue behind a bank backlog, the first with a
        deadline of 40 and the second with none, merged into one entry with the
@@ -239,8 +242,9 @@ still to be written, and none of them has run.
        lost.
      - serious
      - A merge keeps the smaller nonzero field.
-     - bench: deadline_merge (consecutive doorbells behind a backlog of four,
-       fields 40 and 0, 0 and 40, 60 and 40)
+     - bench: protocol (``deadline_merge``: consecutive doorbells behind a
+       backlog of four, fields 40 and 0, 0 and 40, 60 and 40, to a mapped
+       queue and to queues not registered)
    * - D3
      - A slot of priority 2 past its threshold with 20 us left had an expired
        quantum and was the lowest-priority expired slot, so a waiting queue
@@ -249,8 +253,9 @@ still to be written, and none of them has run.
      - serious
      - A slot past the threshold counts as above priority 15 in the victim
        choice.
-     - bench: deadline_victim (two expired slots, the lower one past its
-       threshold, and a waiting queue; the other slot is the victim)
+     - bench: slots (``deadline_victim_unmapped``: every quantum expired,
+       the priority 2 slot past the threshold, and the priority 3 slot is the
+       first victim)
    * - D4
      - With the countdown only in slot flops, a preempted slot lost its
        deadline and its remap started disarmed. Saving the count in the
@@ -260,10 +265,11 @@ still to be written, and none of them has run.
      - A due time in the table word's spare bits, recorded by the save and by
        deadline doorbells to unmapped queues and turned back into a count by
        the map, so the time unmapped counts.
-     - bench: deadline_preempt (armed slot preempted, held unmapped for 50 us
-       and remapped; read status shows the count less the time unmapped, within
-       one; a deadline doorbell swept across the unmap's table write as in
-       ``protocol_doorbell_meets_map``)
+     - bench: preempt (``deadline_preempt``: armed slot unmapped, held
+       unmapped for 50 us and mapped again, read status within two of the
+       count less the time unmapped) and bench: protocol
+       (``deadline_meets_unmap_map``: a deadline doorbell swept across the
+       unmap's table write and across the map's)
    * - D5
      - The slot's field registers load only on a map, so a slot freed with an
        armed countdown at 3 started the next queue mapped there past the
@@ -271,8 +277,9 @@ still to be written, and none of them has run.
      - serious
      - A free and a load disarm the countdown, and only a due time arms it on
        a map.
-     - bench: deadline_slot_reuse (armed slot unmapped, another queue mapped
-       into it, no request with bit 112 and read status disarmed)
+     - bench: slots (``deadline_slot_reuse``: armed slot unmapped, another
+       queue mapped into it, no request with bit 112 and read status
+       disarmed)
    * - D6
      - The plan kept its slack for the deadline level on the grant loop. The
        loop works on the masks of two levels and gains nothing, while the
@@ -283,7 +290,7 @@ still to be written, and none of them has run.
        path. The base revision's level stage must close with about 30 ps to
        spare.
      - placement and clock tree timing of both revisions
-       (``make REVISION=final``)
+       (``make REVISION=final``), not run yet
    * - D7
      - A queue rung with a deadline of 200 for 10 packets and then without a
        deadline for 10,000 packets keeps the countdown after its 10 packets are
@@ -295,8 +302,8 @@ still to be written, and none of them has run.
        escalation ends when the slot drains, and a slot alone at the deadline
        level takes every grant, so it drains unless its host rings faster than
        the dispatcher takes packets.
-     - bench: deadline_drain (escalation ends when the slot drains, and a
-       priority 15 slot is granted again)
+     - bench: latency (``deadline_pick``, its drain step: escalation ends
+       when the slot drains, and a priority 15 slot is granted again)
    * - D8
      - A queue preempted with 100 us left and held unmapped for 13 ms reads
        3,484 us left on its remap, so it is not past the threshold although it
@@ -305,8 +312,9 @@ still to be written, and none of them has run.
      - None. The table word's 15 spare bits hold the 14-bit due time and its
        valid bit, and a queue that late has missed its deadline by far.
        Real-time queues are expected to stay mapped.
-     - bench: deadline_wrap (``ref_clk`` run at the core clock's rate to
-       shorten the 13 ms)
+     - ``+test=deadline_wrap`` only, run stand-alone and outside the twelve
+       runs of the bench, because it takes about 100 s even with ``ref_clk``
+       at 0.05 ns to shorten the 12.5 ms unmapped
    * - D9
      - A deadline doorbell to a registered queue that is not mapped waits for
        a free, idle or expired slot in the usual rotating order, so with every
@@ -316,5 +324,7 @@ still to be written, and none of them has run.
        cost 2,048 flops, more than the whole class. The map starts the
        countdown from the due time, so the queue is past the threshold as soon
        as it is mapped.
-     - bench: deadline_unmapped (mapped in the usual order, and past the
-       threshold at once when its due time has passed)
+     - bench: slots (``deadline_victim_unmapped``: not mapped while every
+       slot is busy, then mapped with its count at zero and past the
+       threshold) and bench: slots (``deadline_slot_reuse``: bit 112 from
+       the 8th edge after the map's response)
