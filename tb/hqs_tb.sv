@@ -376,7 +376,7 @@ module hqs_tb;
   endtask
 
   task automatic wait_doorbells(int limit = 5000);
-    while ((doorbell_queue.size() > 0 || (db_valid && !stream_enable)) && limit > 0) begin
+    while ((doorbell_queue.size() > 0 || queued_offered || (db_valid && !stream_enable)) && limit > 0) begin
       @(posedge clk);
       limit--;
     end
@@ -2963,8 +2963,9 @@ module hqs_tb;
     disp_ready_mode = READY_LOW;
     wait_cycles(40);
     expect_due("deadline_unmap_due", a, 1, 250, 300, value);
+    // U drained while the unmap waited, so it is rung with more packets than the request queue takes.
     host::ring(m, 32'd16, 0, 12'd150);
-    host::ring_add(u, 4, 0, 12'd200);
+    host::ring_add(u, 8, 0, 12'd200);
     wait_doorbells();
     wait_cycles(40);
     expect_countdown("deadline_status", u, 1, 190, 200, 0, value);
@@ -3025,6 +3026,7 @@ module hqs_tb;
     int done [3];
     int trio [3];
     int seen_early;
+    bit flagged;
     longint rung;
     longint rung_ref;
     longint start;
@@ -3041,7 +3043,8 @@ module hqs_tb;
     set_threshold(12'd100);
     request_logging = 1;
 
-    // Below the threshold at once: from the 11th edge after its doorbell, every request is E's, with bit 112.
+    // Below the threshold at once: every request presented from the 11th edge after E's doorbell, and so
+    // transferred from the 12th, is E's with bit 112.
     busy_start(h);
     wait_cycles(30);
     request_log.delete();
@@ -3061,7 +3064,7 @@ module hqs_tb;
         if (!request_log[i].deadline)
           model::fail("deadline_pick_level", $sformatf("queue %0d past the threshold, request at cycle %0d without bit 112",
                                                        e, request_log[i].cycle));
-      end else if (request_log[i].cycle >= rung + 11 && request_log[i].cycle <= finish)
+      end else if (request_log[i].cycle >= rung + 12 && request_log[i].cycle <= finish)
         model::fail("deadline_pick_level", $sformatf("queue %0d requested at cycle %0d, %0d after the deadline doorbell of queue %0d",
                                                      request_log[i].queue, request_log[i].cycle, request_log[i].cycle - rung, e));
     end
@@ -3076,7 +3079,7 @@ module hqs_tb;
     foreach (trio[k])
       host::ring_add(trio[k], 60, 0, 12'd50);
     wait_doorbells();
-    start = last_doorbell_cycle[e] + 11;
+    start = last_doorbell_cycle[e] + 12;
     foreach (trio[k])
       wait_requested(trio[k], 600, "deadline_pick_scenario");
     done = '{0, 0, 0};
@@ -3160,7 +3163,7 @@ module hqs_tb;
         if (!request_log[i].deadline)
           model::fail("deadline_drain", $sformatf("queue %0d request at cycle %0d without bit 112 before it drained", e,
                                                   request_log[i].cycle));
-      end else if (request_log[i].cycle >= rung + 11 && request_log[i].cycle <= finish)
+      end else if (request_log[i].cycle >= rung + 12 && request_log[i].cycle <= finish)
         model::fail("deadline_drain", $sformatf("queue %0d requested at cycle %0d while queue %0d still escalated",
                                                 request_log[i].queue, request_log[i].cycle, e));
       else if (request_log[i].queue == h && request_log[i].cycle > finish && start < 0)
@@ -3204,9 +3207,17 @@ module hqs_tb;
     request_log.delete();
     disp_ready_mode = READY_ALWAYS;
     wait_requested(e, 1000, "deadline_zero_scenario");
+
+    // The request queue and output register hold up to five requests granted with the dispatcher stopped,
+    // the first of them before E went past the threshold. Bit 112, once set, stays set.
+    flagged = 0;
     foreach (request_log[i])
-      if (request_log[i].queue == e && !request_log[i].deadline)
-        model::fail("deadline_zero", $sformatf("queue %0d at zero, request at cycle %0d without bit 112", e, request_log[i].cycle));
+      if (request_log[i].queue == e) begin
+        if (request_log[i].deadline)
+          flagged = 1;
+        else if (i >= 5 || flagged)
+          model::fail("deadline_zero", $sformatf("queue %0d at zero, request at cycle %0d without bit 112", e, request_log[i].cycle));
+      end
     wait_cycles(10);
     disp_ready_mode = READY_LOW;
     wait_cycles(30);
@@ -3215,7 +3226,10 @@ module hqs_tb;
 
     // A deadline doorbell and a tick at one slot: the slot counts from 300 and takes a field of 200 at each
     // offset over one tick period, counted from the same ref_clk phase, so one trial meets the tick.
+    // E is given packets enough to fill the request queue first, so that it keeps some pending and armed.
     set_ref_period(SWEEP_REF_NS);
+    host::ring_add(e, 8);
+    wait_doorbells();
     for (int offset = 0; offset < 38; offset++) begin
       host::ring_add(e, 2, 0, 12'd300);
       wait_doorbells();
@@ -3236,6 +3250,14 @@ module hqs_tb;
     set_ref_period(NORMAL_REF_NS);
   endtask
 
+  // first logged request of a queue, with bit 112 if asked
+  function automatic longint first_request_cycle(int queue, bit deadline_only);
+    foreach (request_log[i])
+      if (request_log[i].queue == queue && (request_log[i].deadline || !deadline_only))
+        return request_log[i].cycle;
+    return -1;
+  endfunction
+
   function automatic longint last_request_cycle(int queue);
     longint found;
     found = -1;
@@ -3247,6 +3269,8 @@ module hqs_tb;
 
   // D2: two deadline doorbells to one queue next to each other in a bank FIFO behind four write-backs.
   // The merged entry must carry the smaller nonzero field, for a mapped queue and for queues not registered.
+  // Each doorbell brings eight packets, more than the request queue takes with the dispatcher stopped, so
+  // that the mapped queue keeps packets pending and its countdown armed.
   task automatic deadline_merge();
     int list [$];
     int spare [$];
@@ -3267,8 +3291,8 @@ module hqs_tb;
         queue = mapped ? list[0] : loose[k];
         foreach (spare[i])
           host::ring(spare[i], host_written[spare[i]] + 32'd1);
-        host::ring_add(queue, 2, 0, pairs[k][0]);
-        host::ring_add(queue, 2, 0, pairs[k][1]);
+        host::ring_add(queue, 8, 0, pairs[k][0]);
+        host::ring_add(queue, 8, 0, pairs[k][1]);
         wait_doorbells();
         wait_cycles(30);
         if (mapped) begin
@@ -3437,6 +3461,7 @@ module hqs_tb;
     int tag;
     int slot;
     int value;
+    bit flagged;
     watchdog_cycles += 10000;
     set_ref_period(DEADLINE_REF_NS);
     deadline_queues('{1, 7}, 1920, '{4'd4, 4'd4}, list, 0);
@@ -3477,15 +3502,27 @@ module hqs_tb;
         model::fail("deadline_slot_reuse", $sformatf("queue %0d in the reused slot %0d, request at cycle %0d with bit 112", r,
                                                      slot, request_log[i].cycle));
 
-    // Q comes back past the threshold at once, since its due time has passed
+    // Q comes back past the threshold, since its due time has passed. The slot is loaded and dispatches a
+    // few cycles before the table write that arms it. Every request presented from the 8th edge after
+    // cfg_rsp_valid rises with the map's response, and so transferred from the 8th edge after the
+    // response's own transfer, has bit 112.
     request_log.delete();
     tag = host::cfg_map(q);
     wait_tag(tag);
     wait_requested(q, 1000, "deadline_slot_reuse_scenario");
+    flagged = 0;
     foreach (request_log[i])
-      if (request_log[i].queue == q && !request_log[i].deadline && i >= 3)
-        model::fail("deadline_slot_reuse", $sformatf("queue %0d mapped after its due time, request at cycle %0d without bit 112",
-                                                     q, request_log[i].cycle));
+      if (request_log[i].queue == q) begin
+        if (request_log[i].deadline)
+          flagged = 1;
+        else if (request_log[i].cycle >= tag_cycle[tag] + 8 || flagged)
+          model::fail("deadline_slot_reuse", $sformatf("queue %0d mapped after its due time, request at cycle %0d without bit 112, map response at %0d",
+                                                       q, request_log[i].cycle, tag_cycle[tag]));
+      end
+    if (!flagged)
+      model::fail("deadline_slot_reuse", $sformatf("queue %0d mapped after its due time, no request with bit 112", q));
+    $display("deadline slot reuse: queue %0d mapped again, response at cycle %0d, first request at %0d, first with bit 112 at %0d",
+             q, tag_cycle[tag], first_request_cycle(q, 0), first_request_cycle(q, 1));
     request_logging = 0;
     wait_drained(3000);
     void'(host::cfg_unmap(q));
@@ -3584,7 +3621,8 @@ module hqs_tb;
   endtask
 
   // D8: a queue unmapped with 100 us left and held unmapped for 12,500 us reads its due time as one still
-  // to come, 16,384 - 12,400 us ahead, and is mapped again at that count.
+  // to come, 16,384 - 12,400 us ahead, and is mapped again at that count. It brings eight packets, more
+  // than the request queue takes once it is mapped again with the dispatcher stopped.
   task automatic deadline_wrap();
     int list [$];
     int h;
@@ -3600,7 +3638,7 @@ module hqs_tb;
     q = list[1];
     set_threshold(12'd50);
     busy_start(h);
-    host::ring_add(q, 4, 0, 12'd100);
+    host::ring_add(q, 8, 0, 12'd100);
     wait_doorbells();
     wait_cycles(20);
     tag = host::cfg_unmap(q);
@@ -3724,25 +3762,33 @@ module hqs_tb;
     set_ref_period(NORMAL_REF_NS);
   endtask
 
-  // axi_aresetn in the middle of a save leaves the threshold, countdowns and due times as they were.
+  // axi_aresetn in the middle of a save leaves the threshold, countdowns and due times as they were. The
+  // slots are emptied first, so that no map takes an idle slot from another queue of the scenario. Z has
+  // its packets requested before A is armed, and H of priority 15 then takes every grant, so that A keeps
+  // its packets pending while the dispatcher runs for the save.
   task automatic deadline_reset_axi();
     int list [$];
+    int pair [$];
     int a;
     int n;
     int z;
+    int h;
     int tag;
     int value;
     watchdog_cycles += 20000;
-    deadline_armed_pair(1930, list);
-    a = list[0];
-    n = list[1];
-    deadline_queues('{5}, 1930, '{4'd6}, list);
-    z = list[2];
+    clear_slots();
+    set_ref_period(DEADLINE_REF_NS);
+    deadline_queues('{5, 0}, 1930, '{4'd6, 4'd15}, list);
+    z = list[0];
+    h = list[1];
     disp_ready_mode = READY_ALWAYS;
     host::ring_add(z, 6);
     wait_requested(z, 500, "deadline_reset_axi_scenario");
-    disp_ready_mode = READY_LOW;
-    wait_cycles(30);
+    busy_start(h);
+    deadline_armed_pair(1930, pair);
+    a = pair[0];
+    n = pair[1];
+    disp_ready_mode = READY_ALWAYS;
     tag = host::cfg_unmap(z);
     for (int i = 0; i < 500 && !axi_awvalid; i++)
       @(posedge clk);
@@ -3753,13 +3799,17 @@ module hqs_tb;
     wait_cycles(30);
     expect_countdown("deadline_reset_axi", a, 1, 270, 300, 0, value);
     expect_due("deadline_reset_axi", n, 1, 270, 300, value);
+    disp_ready_mode = READY_LOW;
     host::ring_add(a, 2, 0, 12'd50);
     wait_doorbells();
     wait_cycles(30);
     expect_countdown("deadline_reset_axi", a, 1, 45, 50, 1, value);
+    busy_stop();
     disp_ready_mode = READY_ALWAYS;
     wait_requested(a, 2000, "deadline_reset_axi_scenario");
+    wait_requested(h, 4000, "deadline_reset_axi_scenario");
     void'(host::cfg_unmap(a));
+    void'(host::cfg_unmap(h));
     wait_cfg_idle();
     set_threshold(12'd0);
     set_ref_period(NORMAL_REF_NS);

@@ -65,6 +65,7 @@ package hqs_tb_pkg;
   int        stream_bank;
   longint    doorbells;
   bit        doorbell_offered;
+  bit        queued_offered;
   longint    last_doorbell_cycle [NUM_QUEUES];
   longint    last_doorbell_ref   [NUM_QUEUES];
   bit [31:0] host_written [NUM_QUEUES];
@@ -85,6 +86,7 @@ package hqs_tb_pkg;
   int        tag_slot   [256];
   bit [63:0] tag_beat1  [256];
   bit [63:0] tag_beat2  [256];
+  longint    tag_cycle  [256];
 
   // dispatcher
   longint    requests_seen;
@@ -152,6 +154,7 @@ package hqs_tb_pkg;
     stream_bank = 0;
     doorbells = 0;
     doorbell_offered = 0;
+    queued_offered = 0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       last_doorbell_cycle[q] = -1;
       last_doorbell_ref[q] = -1;
@@ -166,6 +169,7 @@ package hqs_tb_pkg;
       tag_slot[t] = 0;
       tag_beat1[t] = 0;
       tag_beat2[t] = 0;
+      tag_cycle[t] = -1;
     end
     requests_seen = 0;
     watch_queue = -1;
