@@ -32,72 +32,81 @@ foreach iterm $sram_pins {
 puts "clock tree: [llength $sram_pins] SRAM clock pins taken off clk"
 
 # Free spot for a tree buffer
-# A point inside a macro, its halo or its pin-face strip moves to the nearer free edge above or below.
+# The trunk runs along the strip just below the north row of SRAMs, where only the descriptor SRAMs
+# stand in its way. A point inside a macro, its halo or its pin-face strip moves to the nearer free
+# side, east or west, so the trunk keeps one height.
 set macro_boxes {}
+set trunk_y [expr {double([$core yMax]) / $dbu}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    if {[$box yMax] >= [$core yMax] - $dbu} {
+      set trunk_y [expr {min($trunk_y, double([$box yMin]) / $dbu - 5.0)}]
+    }
   }
 }
 proc free_spot {x y} {
   global macro_boxes
   set margin 4.5
-  foreach box $macro_boxes {
-    lassign $box x1 y1 x2 y2
-    if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
-      set y [expr {$y - $y1 < $y2 - $y ? $y1 - $margin : $y2 + $margin}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach box $macro_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
+        set x [expr {$x - $x1 < $x2 - $x ? $x1 - $margin : $x2 + $margin}]
+        set moved 1
+      }
     }
   }
   return [list [format %.3f $x] [format %.3f $y]]
 }
 
 # Trunk
-# BUFx16f at most 80 um apart along the middle of the strip, from the clk pin at the west end to the
-# centre, where the last one drives the split.
+# BUFx16f at most 65 um apart from the clk pin at the west end to the centre, where the last one
+# drives the split. Spans are kept short enough that no repeater is needed later, since repeaters
+# added by the tool on one side only would unbalance the branches.
 set trunk_cell BUFx16f_ASAP7_75t_L
-set middle_y [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
+set longest_span 65.0
 set centre_x [expr {($core_west + $core_east) / 2}]
 set trunk_buffers {}
 set trunk_nets {}
 set net $clock_net
-set stops [expr {int(ceil(($centre_x - $core_west) / 80.0))}]
+set stops [expr {int(ceil(($centre_x - $core_west - 2.0) / $longest_span))}]
 for {set stop 0} {$stop <= $stops} {incr stop} {
   set x [expr {$core_west + 2.0 + ($centre_x - $core_west - 2.0) * $stop / $stops}]
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_cell -net [$net getName] \
-    -location [free_spot $x $middle_y] -buffer_name clk_trunk_$stop]]
+    -location [free_spot $x $trunk_y] -buffer_name clk_trunk_$stop]]
   lappend trunk_buffers $buffer
   lappend trunk_nets $net
   set net [[$buffer findITerm Y] getNet]
 }
 
 # Branches
-# The centre splits into east and west halves, each half into quarters and each quarter into eighths,
-# so every tap sits the same wire length from the centre. Loads go to the branch whose span holds them.
+# The centre splits into east and west halves and each half into quarters. Every quarter buffer
+# drives two taps, one at the middle of each eighth of the strip, so every tap sits the same wire
+# length from the centre. Loads go to the branch whose span holds them. A span longer than 65 um
+# gets evenly spaced repeaters, placed alike on both sides.
 # Each tap is a pair of buffers side by side, one for the clock gates and one for the free registers,
 # so that the free registers can be delayed to match the gated ones once the leaf trees exist.
 set taps {}
+proc repeat_span {net pins from_x to_x name} {
+  global trunk_cell trunk_y trunk_buffers trunk_nets longest_span
+  set count [expr {int(ceil(abs($to_x - $from_x) / $longest_span)) - 1}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set x [expr {$from_x + ($to_x - $from_x) * $index / ($count + 1)}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_cell -net [$net getName] -load_pins $pins \
+      -location [free_spot $x $trunk_y] -buffer_name ${name}_repeater_$index]]
+    lappend trunk_buffers $buffer
+    lappend trunk_nets [[$buffer findITerm Y] getNet]
+    set pins [get_pins "[$buffer getName]/A"]
+  }
+}
 proc branch {net loads name west east levels} {
-  global trunk_cell middle_y trunk_buffers trunk_nets taps
+  global trunk_cell trunk_y trunk_buffers trunk_nets taps
   lappend trunk_nets $net
   set middle [expr {($west + $east) / 2}]
-  if {$levels == 0} {
-    set spot [free_spot $middle $middle_y]
-    set tap [dict create name $name]
-    foreach kind {gates registers} {
-      set pins [lmap load $loads {
-        if {([lindex $load 2] eq "ICG") != ($kind eq "gates")} continue
-        lindex $load 0
-      }]
-      if {![llength $pins]} continue
-      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_cell -net [$net getName] -load_pins $pins \
-        -location $spot -buffer_name ${name}_$kind]]
-      lappend trunk_buffers $buffer
-      dict set tap $kind [[$buffer findITerm Y] getNet]
-    }
-    lappend taps $tap
-    return
-  }
   foreach side {west east} low [list $west $middle] high [list $middle $east] {
     set half {}
     foreach load $loads {
@@ -107,10 +116,31 @@ proc branch {net loads name west east levels} {
     }
     if {![llength $half]} continue
     set child ${name}_[string index $side 0]
+    set spot [free_spot [expr {($low + $high) / 2}] $trunk_y]
+    if {$levels == 1} {
+      set tap [dict create name $child]
+      set inputs {}
+      foreach kind {gates registers} {
+        set pins [lmap load $half {
+          if {([lindex $load 2] eq "ICG") != ($kind eq "gates")} continue
+          lindex $load 0
+        }]
+        if {![llength $pins]} continue
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_cell -net [$net getName] -load_pins $pins \
+          -location $spot -buffer_name ${child}_$kind]]
+        lappend trunk_buffers $buffer
+        lappend inputs [get_pins "[$buffer getName]/A"]
+        dict set tap $kind [[$buffer findITerm Y] getNet]
+      }
+      dict set tap x [lindex $spot 0]
+      lappend taps $tap
+      repeat_span $net $inputs $middle [lindex $spot 0] $child
+      continue
+    }
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_cell -net [$net getName] \
-      -load_pins [lmap load $half {lindex $load 0}] -location [free_spot [expr {($low + $high) / 2}] $middle_y] \
-      -buffer_name $child]]
+      -load_pins [lmap load $half {lindex $load 0}] -location $spot -buffer_name $child]]
     lappend trunk_buffers $buffer
+    repeat_span $net [get_pins "[$buffer getName]/A"] $middle [lindex $spot 0] $child
     branch [[$buffer findITerm Y] getNet] $half $child $low $high [expr {$levels - 1}]
   }
 }
@@ -223,9 +253,47 @@ foreach entry [lsort -integer -decreasing -index 1 $tree_buffers] {
 }
 puts "clock tree: [llength $tree_buffers] leaf tree buffers moved onto their loads"
 
-# A few gated groups spread over the strip; their long leaf wires get buffers of their own. The trunk's
-# longer spans get some too, since the command takes no net list and stops at a dont_touch net.
-repair_clock_nets -max_wire_length 60
+# A few gated groups spread over the strip; their long leaf wires get buffers of their own. The command
+# takes no net list, so its limit stays above the longest trunk span, which it would otherwise split.
+repair_clock_nets -max_wire_length 80
+detailed_placement
+
+# SRAM clock pins
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the clock gate net of the nearest
+# tap, and is balanced below with the register groups. The SRAM inputs need 50 ps of hold, so the
+# SRAMs are clocked 20 ps before the registers at the slow corner. On a register leaf net the two
+# clock pins of a staging SRAM gave 77 ps of clock slew.
+set sram_lead 20.0
+set sram_groups [dict create]
+foreach iterm $sram_pins {
+  dict lappend sram_groups [$iterm getInst] $iterm
+}
+set sram_buffers {}
+set sram_index 0
+dict for {sram iterms} $sram_groups {
+  lassign [[lindex $iterms 0] getAvgXY] found sram_x sram_y
+  if {!$found} {
+    lassign [$sram getLocation] sram_x sram_y
+  }
+  set sram_x [expr {double($sram_x) / $dbu}]
+  set sram_y [expr {double($sram_y) / $dbu}]
+  set nearest [lindex [lsort -real -index 1 [lmap tap $taps {list $tap [expr {abs([dict get $tap x] - $sram_x)}]}]] 0 0]
+  incr sram_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_sram_$sram_index]
+  set net [odb::dbNet_create $block clk_sram_net_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [dict get $nearest gates]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lassign [free_spot $sram_x $sram_y] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $buffer [lmap iterm $iterms {get_pins "[$sram getName]/[[$iterm getMTerm] getName]"}]]
+  puts "clock tree: [$sram getName] on [dict get $nearest name] gates"
+}
+global_connect
 detailed_placement
 
 set ::clock_tree_built 1
@@ -236,9 +304,9 @@ estimate_parasitics -placement
 # Clock gates sit at different depths, and their leaf trees hold from one register to over a hundred,
 # so the groups of registers behind each gate and the free registers of each tap arrive at different
 # times. Every group below the target gets BUFx4f stages in front of it (before the gate's clock pin,
-# or below the register tap) until its mean arrival at the slow corner is within about half a stage.
-# The target is the mean arrival below which 90% of the registers lie before any stage goes in, so
-# that a few groups spread over the strip do not raise the insertion of all the others.
+# before an SRAM's buffer, or below the register tap) until its mean arrival at the slow corner is
+# within about half a stage. The target is the latest group's mean before any stage goes in. A lower
+# target left the few groups spread over the strip, whose leaf trees are deepest, up to 40 ps late.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -264,49 +332,54 @@ set groups {}
 foreach tap $taps {
   if {[dict exists $tap registers]} {
     lappend groups [dict create name [dict get $tap name]_registers net [dict get $tap registers] \
-      pins [clock_pins_below [dict get $tap registers]] step 18.0]
+      pins [clock_pins_below [dict get $tap registers]] step 18.0 lead 0.0]
   }
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set pins [clock_pins_below [[$inst findITerm GCLK] getNet]]
     if {[llength $pins]} {
-      lappend groups [dict create name [$inst getName] gate $inst pins $pins step 15.0]
+      lappend groups [dict create name [$inst getName] input [$inst findITerm CLK] pins $pins step 15.0 lead 0.0]
     }
   }
 }
+foreach entry $sram_buffers {
+  lassign $entry buffer pins
+  lappend groups [dict create name [$buffer getName] input [$buffer findITerm A] pins $pins step 18.0 lead $sram_lead]
+}
 set delay_stages 0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set weighted {}
+  set register_means {}
   set groups [lmap group $groups {
     set mean [mean_arrival [dict get $group pins]]
     if {[dict exists $group mean] && [dict get $group last] > 0} {
       dict set group step [expr {max(5.0, ($mean - [dict get $group mean]) / [dict get $group last])}]
     }
     dict set group mean $mean
-    lappend weighted [list $mean [llength [dict get $group pins]]]
+    if {[dict get $group lead] == 0.0} {
+      lappend register_means $mean
+    }
     set group
   }]
+  # The first pass rounds down, because a stage too many cannot be taken out again.
+  set rounding 0.5
   if {$pass == 0} {
-    set count 0
-    set total [tcl::mathop::+ {*}[lmap item $weighted {lindex $item 1}]]
-    foreach item [lsort -real -index 0 $weighted] {
-      lassign $item target size
-      incr count $size
-      if {$count >= 0.9 * $total} break
-    }
+    set target [tcl::mathfunc::max {*}$register_means]
+    set rounding 0.0
   }
   set added_now 0
   set groups [lmap group $groups {
-    set stages [expr {max(0, int(round(($target - [dict get $group mean]) / [dict get $group step])))}]
+    set goal [expr {$target - [dict get $group lead]}]
+    set stages [expr {max(0, int(floor(($goal - [dict get $group mean]) / [dict get $group step] + $rounding)))}]
     dict set group last $stages
     for {set stage 0} {$stage < $stages} {incr stage} {
-      if {[dict exists $group gate]} {
-        set gate [dict get $group gate]
-        lassign [$gate getLocation] x y
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[[$gate findITerm CLK] getNet] getName] \
-          -load_pins [get_pins "[$gate getName]/CLK"] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name clk_gate_delay
+      if {[dict exists $group input]} {
+        set input [dict get $group input]
+        set inst [$input getInst]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[$input getNet] getName] \
+          -load_pins [get_pins "[$inst getName]/[[$input getMTerm] getName]"] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_gate_delay
       } else {
         set net [dict get $group net]
         foreach iterm [$net getITerms] {
@@ -326,77 +399,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {!$added_now} break
   estimate_parasitics -placement
 }
-puts "clock tree: $delay_stages delay stages in [llength $groups] register groups"
-
-# SRAM clock pins onto the register tree
-# Each SRAM gets a buffer of its own at its clock pins, of the same cell and on the same net as the
-# leaf buffer of the nearest flop outside a clock gate, so that it is clocked with that flop. On the
-# leaf net itself the two clock pins of a staging SRAM gave 77 ps of clock slew.
-proc behind_gate {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-set flops {}
-foreach inst [$block getInsts] {
-  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
-  }
-}
-set sram_groups [dict create]
-set sram_index 0
-foreach iterm $sram_pins {
-  dict lappend sram_groups [$iterm getInst] $iterm
-}
-dict for {sram iterms} $sram_groups {
-  lassign [[lindex $iterms 0] getAvgXY] found sram_x sram_y
-  if {!$found} {
-    lassign [$sram getLocation] sram_x sram_y
-  }
-  set nearest [lsort -real -index 1 [lmap flop $flops {
-    lassign $flop inst x y
-    list $inst [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-  }]]
-  foreach candidate $nearest {
-    set leaf [[[lindex $candidate 0] findITerm CLK] getNet]
-    if {![behind_gate $leaf]} break
-  }
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
-  }
-  incr sram_index
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clk_sram_$sram_index]
-  set net [odb::dbNet_create $block clk_sram_net_$sram_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation $sram_x $sram_y
-  $buffer setPlacementStatus PLACED
-  puts "clock tree: [$sram getName] beside [$leaf_buffer getName]"
-}
-global_connect
+puts "clock tree: $delay_stages delay stages in [llength $groups] groups"
+detailed_placement
 
 write_db $build/cts/4_1_tree.odb
 
