@@ -332,20 +332,20 @@ set groups {}
 foreach tap $taps {
   if {[dict exists $tap registers]} {
     lappend groups [dict create name [dict get $tap name]_registers net [dict get $tap registers] \
-      pins [clock_pins_below [dict get $tap registers]] step 18.0 lead 0.0]
+      pins [clock_pins_below [dict get $tap registers]] step 20.0 lead 0.0]
   }
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set pins [clock_pins_below [[$inst findITerm GCLK] getNet]]
     if {[llength $pins]} {
-      lappend groups [dict create name [$inst getName] input [$inst findITerm CLK] pins $pins step 15.0 lead 0.0]
+      lappend groups [dict create name [$inst getName] input [$inst findITerm CLK] pins $pins step 20.0 lead 0.0]
     }
   }
 }
 foreach entry $sram_buffers {
   lassign $entry buffer pins
-  lappend groups [dict create name [$buffer getName] input [$buffer findITerm A] pins $pins step 18.0 lead $sram_lead]
+  lappend groups [dict create name [$buffer getName] input [$buffer findITerm A] pins $pins step 20.0 lead $sram_lead]
 }
 set delay_stages 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -361,7 +361,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     set group
   }]
-  # The first pass rounds down, because a stage too many cannot be taken out again.
+  # The first pass guesses 20 ps a stage, a little over a BUFx4f at the slow corner, and rounds down,
+  # because a stage too many cannot be taken out again. Later passes use the step each group measured.
   set rounding 0.5
   if {$pass == 0} {
     set target [tcl::mathfunc::max {*}$register_means]
@@ -405,7 +406,7 @@ detailed_placement
 write_db $build/cts/4_1_tree.odb
 
 # Timing repair with the tree
-# Port budgets follow the tree, so the SDC is read again now that the SRAMs are on it. Setup binds at
+# Port budgets follow the tree, so the SDC is read again now that the tree is balanced. Setup binds at
 # the slow corner and hold is repaired at both, with a margin that keeps the SRAM inputs' hold. Setup
 # repair stops after 50 passes, because on the clock gate enables it ran over 15 minutes without gain.
 read_sdc constraints/rotondo_hqs_flow.sdc
