@@ -413,6 +413,29 @@ read_sdc constraints/rotondo_hqs_flow.sdc
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 50
+
+# Input hold at the register
+# An input's hold counts from the mean clock arrival, with no common path to credit, so a port register
+# needs about 60 ps of delay at the fast corner. Some AXI4 inputs also feed an ID compare with little
+# setup slack (axi_rid into r_known, axi_bid into b_known), and the hold repair's buffers on the shared
+# net broke that setup and stopped short. Every register input reached from a port therefore gets its
+# BUFx2 stages right at its pin first, while its own setup slack allows.
+set port_endpoints [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]
+for {set pass 0} {$pass < 8} {incr pass} {
+  set added_now 0
+  foreach pin $port_endpoints {
+    if {[get_property $pin slack_min] >= 10.0 || [get_property $pin slack_max] < 40.0} continue
+    set inst [get_cells -of_objects $pin]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name input_hold
+    incr added_now
+  }
+  puts "input hold: pass $pass, $added_now buffers"
+  if {!$added_now} break
+  estimate_parasitics -placement
+}
+
 repair_timing -hold -hold_margin 10
 
 detailed_placement
