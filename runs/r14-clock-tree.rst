@@ -1,4 +1,4 @@
-r12: clock tree on the frozen netlist, balanced branches and input hold
+r14: clock tree on the frozen netlist, balanced branches and input hold
 =======================================================================
 
 The placed database of the frozen netlist with the chain order by nearest
