@@ -723,12 +723,15 @@ package hqs_model_pkg;
         end
     endfunction
 
-    // queues whose written packets have not all been requested
+    // queues whose written packets have not all been requested; without a report, one miss is enough, since
+    // the waits call this every cycle
     static function int drain_misses(bit report);
       int misses;
       misses = 0;
       for (int q = 0; q < NUM_QUEUES; q++)
         if (q_active[q] && q_registered[q] && q_next[q] != drain_target(q)) begin
+          if (!report)
+            return 1;
           misses++;
           if (report)
             fail("drain", $sformatf("queue %0d requested up to %h of %h (%s)", q, q_next[q], drain_target(q),
@@ -736,6 +739,8 @@ package hqs_model_pkg;
         end
       for (int q = 0; q < NUM_QUEUES; q++)
         if (q_phase[q] == EVICTED) begin
+          if (!report)
+            return 1;
           misses++;
           if (report)
             fail("drain", $sformatf("queue %0d left its slot and was never saved", q));

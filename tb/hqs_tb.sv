@@ -206,8 +206,11 @@ module hqs_tb;
     join_none
   end
 
-  // The deadline scenarios run the timer faster, so that their microseconds take tens of core cycles
-  // rather than 900. The tick bit still holds each value for several core cycles.
+  // Scenarios that wait for ticks run the timer faster, so that a microsecond takes 90 core cycles rather
+  // than 900. The tick bit still holds each value for several core cycles.
+  localparam real NORMAL_REF_NS = 10.0;
+  localparam real DEADLINE_REF_NS = 1.0;
+
   task automatic set_ref_period(real ref_period_ns);
     @(negedge ref_clk);
     ref_half_ns = ref_period_ns / 2.0;
@@ -1028,18 +1031,24 @@ module hqs_tb;
   endfunction
 
   task automatic register_and_map(int list [$]);
+    memory_timing_t kept;
+    kept = memory_timing_fast();
     foreach (list[i])
       void'(host::cfg_register(list[i], 4'($urandom), 4'($urandom)));
     wait_cfg_idle();
     foreach (list[i])
       void'(host::cfg_map(list[i]));
     wait_cfg_idle();
+    memory_timing_restore(kept);
   endtask
 
   // Every slot is emptied by unmap packets once the mapped queues have no work left. Queues that wait with
-  // work take the freed slots, so the loop repeats until nothing is mapped and nothing waits.
+  // work take the freed slots, so the loop repeats until nothing is mapped and nothing waits. The memory
+  // answers at once meanwhile, because the 48 saves are most of the time of a scenario.
   task automatic clear_slots();
+    memory_timing_t kept;
     disp_ready_mode = READY_ALWAYS;
+    kept = memory_timing_fast();
     for (int round = 0; round < 6; round++) begin
       for (int i = 0; i < 20000 && (host::mapped_with_work() > 0 || pending_returns > 0 || !axi_idle ||
                                      doorbell_queue.size() > 0 || cfg_expect.size() > 0); i++)
@@ -1050,9 +1059,13 @@ module hqs_tb;
         if (q_phase[run_queues[i]] == MAPPED)
           void'(host::cfg_unmap(run_queues[i], host::status_set(ST_DONE, ST_NOT_MAPPED)));
       wait_cfg_idle();
-      wait_cycles(300);
+
+      // until a waiting queue's fetch starts, or nothing waits
+      for (int i = 0; i < 300 && axi_idle && host::mapped_with_work() == 0 && model::drain_misses(0) > 0; i++)
+        @(posedge clk);
     end
     wait_drained(20000);
+    memory_timing_restore(kept);
     if (host::mapped_count() != 0)
       model::fail("scenario", $sformatf("%0d queues still mapped after the slots were emptied", host::mapped_count()));
   endtask
@@ -1105,7 +1118,8 @@ module hqs_tb;
     host::ring(queue, base + 32'd100);
     wait_doorbells();
     if (!waits_first) begin
-      wait_cycles(1300);
+      set_ref_period(DEADLINE_REF_NS);
+      wait_ticks(3);
       if (q_saves[queue] != 0)
         model::fail("preempt_pending_scenario", $sformatf("queue %0d saved before any queue waited", queue));
     end
@@ -1121,7 +1135,8 @@ module hqs_tb;
       model::fail("preempt_pending_save", $sformatf("queue %0d saved with write index %h and read index %h, expected %h and %h",
                                                     queue, d_windex(d), d_rindex(d), base + 32'd100, base + 32'd60));
 
-    // no doorbell from here on
+    // no doorbell from here on, and X's quantum decides the remap
+    set_ref_period(DEADLINE_REF_NS);
     for (int i = 0; i < 6000 && q_fetches[queue] < 2; i++)
       @(posedge clk);
     if (q_fetches[queue] < 2)
@@ -1136,6 +1151,7 @@ module hqs_tb;
     if (q_next[queue] != base + 32'd100)
       model::fail("preempt_pending_remap", $sformatf("queue %0d requested up to %h of %h after its preemption", queue,
                                                      q_next[queue], base + 32'd100));
+    set_ref_period(NORMAL_REF_NS);
     clear_slots();
   endtask
 
@@ -1260,7 +1276,9 @@ module hqs_tb;
       host::ring_add(busy[i], 4);
     host::ring_add(queue, 8);
     wait_doorbells();
-    wait_cycles(1300);
+    set_ref_period(DEADLINE_REF_NS);
+    wait_ticks(3);
+    set_ref_period(NORMAL_REF_NS);
 
     // W's doorbell, then one to Q in every cycle
     start = cycle + 4;
@@ -1458,7 +1476,9 @@ module hqs_tb;
     wait_cycles(20);
     host::ring_add(low, 4);
     wait_doorbells();
-    wait_cycles(4 * 900 + 200);
+    set_ref_period(DEADLINE_REF_NS);
+    wait_ticks(4);
+    wait_cycles(200);
 
     first_saves = q_saves[low];
     host::ring_add(waiting, 4);
@@ -1491,6 +1511,7 @@ module hqs_tb;
       model::fail("victim_slot", $sformatf("queue %0d in the lowest slot %0d was not the victim", expected, lowest_slot));
     disp_ready_mode = READY_ALWAYS;
     wait_drained(30000);
+    set_ref_period(NORMAL_REF_NS);
 
     preempt_pending_remap(1);
     preempt_pending_remap(0);
@@ -2229,7 +2250,7 @@ module hqs_tb;
     // every slot busy first, with preemption off and nothing taken by the dispatcher
     disp_ready_mode = READY_LOW;
     foreach (fill[i])
-      host::ring_add(fill[i], 160);
+      host::ring_add(fill[i], 60);
     mapped = 0;
     for (int i = 0; i < 6000 && mapped < NUM_SLOTS; i++) begin
       @(posedge clk);
@@ -2241,6 +2262,7 @@ module hqs_tb;
       model::fail("protocol_scenario", $sformatf("only %0d of %0d busy queues mapped", mapped, NUM_SLOTS));
     disp_ready_mode = READY_ALWAYS;
     set_quantum(16'd1);
+    set_ref_period(DEADLINE_REF_NS);
 
     // doorbells while unmapped, and none after
     for (int i = 1; i <= 3; i++)
@@ -2251,10 +2273,11 @@ module hqs_tb;
     // once the queue has a slot and its quantum of one tick has run out, another queue comes to wait
     for (int i = 0; i < 6000 && q_phase[queue] != MAPPED; i++)
       @(posedge clk);
-    wait_cycles(2000);
+    wait_ticks(3);
     host::ring_add(other, 6);
     for (int i = 0; i < 12000 && q_saves[queue] == 0; i++)
       @(posedge clk);
+    set_ref_period(NORMAL_REF_NS);
     if (q_saves[queue] == 0 || q_requests[queue] != 0)
       model::fail("protocol_scenario", $sformatf("queue %0d: %0d saves, %0d requests before the first save", queue,
                                                  q_saves[queue], q_requests[queue]));
@@ -2437,12 +2460,12 @@ module hqs_tb;
     longint first;
     longint due;
     longint answered;
+    memory_timing_t kept;
     clear_slots();
     set_quantum(16'd0);
+    kept = memory_timing_fast();
     read_latency_min = 6;
     read_latency_max = 6;
-    axi_ready_mode = READY_ALWAYS;
-    rvalid_gap_pct = 0;
     host::bank_queues(4, 2, 1960, list);
     queue = list[0];
     neighbour = list[1];
@@ -2500,10 +2523,7 @@ module hqs_tb;
         tag = host::cfg_unmap(queue);
         wait_tag(tag);
       end
-    read_latency_min = 4;
-    read_latency_max = 30;
-    axi_ready_mode = READY_RANDOM;
-    rvalid_gap_pct = 10;
+    memory_timing_restore(kept);
   endtask
 
   task automatic test_protocol();
@@ -2788,10 +2808,8 @@ module hqs_tb;
   // sweep must cover a whole tick. Every ref_clk edge costs the simulator about as much as a core edge, so
   // a faster timer saves nothing. The wrap scenario's 12,500 ticks therefore cost over 100 s at any
   // timer rate and it runs only on its own, as +test=deadline_wrap.
-  localparam real DEADLINE_REF_NS = 1.0;
   localparam real SWEEP_REF_NS = 0.4;
   localparam real WRAP_REF_NS = 0.05;
-  localparam real NORMAL_REF_NS = 10.0;
 
   typedef struct {
     longint cycle;
@@ -3328,6 +3346,7 @@ module hqs_tb;
     int value;
     longint first;
     string in_slot;
+    memory_timing_t kept;
     watchdog_cycles += 40000;
     set_ref_period(DEADLINE_REF_NS);
     deadline_queues('{0, 3}, 1960, '{4'd15, 4'd2}, list);
@@ -3336,10 +3355,9 @@ module hqs_tb;
     q = list[1];
     u = list[2];
     set_threshold(12'd100);
+    kept = memory_timing_fast();
     read_latency_min = 6;
     read_latency_max = 6;
-    axi_ready_mode = READY_ALWAYS;
-    rvalid_gap_pct = 0;
     busy_start(h);
 
     // The doorbell arrives after the save has started in some trials, and the block then maps Q again on
@@ -3385,10 +3403,7 @@ module hqs_tb;
     foreach (list[i])
       void'(host::cfg_unmap(list[i]));
     wait_cfg_idle();
-    read_latency_min = 4;
-    read_latency_max = 30;
-    axi_ready_mode = READY_RANDOM;
-    rvalid_gap_pct = 10;
+    memory_timing_restore(kept);
     set_threshold(12'd0);
     set_ref_period(NORMAL_REF_NS);
   endtask
@@ -3546,7 +3561,6 @@ module hqs_tb;
     int first_saved;
     longint last_deadline;
     watchdog_cycles += 30000;
-    set_ref_period(DEADLINE_REF_NS);
     spread_queues(NUM_SLOTS + 1, 1960 - NUM_SLOTS * 8, fill);
     waiting = fill.pop_back();
     low = fill[0];
@@ -3556,6 +3570,7 @@ module hqs_tb;
     host::new_queue(waiting, 4'd4, 8, $urandom);
     void'(host::cfg_register(waiting, 4'd4, 4'd1));
     register_and_map(fill);
+    set_ref_period(DEADLINE_REF_NS);
     set_threshold(12'd100);
     disp_ready_mode = READY_LOW;
     for (int i = 2; i < fill.size(); i++)
@@ -3615,9 +3630,9 @@ module hqs_tb;
       model::fail("deadline_unmapped", $sformatf("%0d requests of other queues went ahead of the slots past the threshold", others));
     request_logging = 0;
     wait_drained(10000);
+    set_ref_period(NORMAL_REF_NS);
     clear_slots();
     set_threshold(12'd0);
-    set_ref_period(NORMAL_REF_NS);
   endtask
 
   // D8: a queue unmapped with 100 us left and held unmapped for 12,500 us reads its due time as one still

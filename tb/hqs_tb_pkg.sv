@@ -190,6 +190,41 @@ package hqs_tb_pkg;
     bursts_dropped = 0;
   endfunction
 
+  // memory timing, set aside while the bench fills or empties the slots
+  typedef struct {
+    int read_min;
+    int read_max;
+    int write_min;
+    int write_max;
+    int ready_mode;
+    int rvalid_gap;
+    int bvalid_gap;
+  } memory_timing_t;
+
+  function automatic memory_timing_t memory_timing_fast();
+    memory_timing_t kept;
+    kept = '{read_latency_min, read_latency_max, write_latency_min, write_latency_max, axi_ready_mode, rvalid_gap_pct,
+             bvalid_gap_pct};
+    read_latency_min = 4;
+    read_latency_max = 4;
+    write_latency_min = 4;
+    write_latency_max = 4;
+    axi_ready_mode = READY_ALWAYS;
+    rvalid_gap_pct = 0;
+    bvalid_gap_pct = 0;
+    return kept;
+  endfunction
+
+  function automatic void memory_timing_restore(memory_timing_t kept);
+    read_latency_min = kept.read_min;
+    read_latency_max = kept.read_max;
+    write_latency_min = kept.write_min;
+    write_latency_max = kept.write_max;
+    axi_ready_mode = kept.ready_mode;
+    rvalid_gap_pct = kept.rvalid_gap;
+    bvalid_gap_pct = kept.bvalid_gap;
+  endfunction
+
   function automatic bit ready_value(int mode, int pct, bit previous);
     case (mode)
       READY_ALWAYS: return 1;
