@@ -1171,6 +1171,7 @@ module hqs_tb;
     int slots_before [NUM_SLOTS];
     string hit_delays;
     bit [511:0] d;
+    memory_timing_t kept;
     clear_slots();
     set_quantum(16'd0);
     spread_queues(NUM_SLOTS + 1, 260, fill);
@@ -1228,12 +1229,14 @@ module hqs_tb;
 
       // W leaves, unless it went idle and was moved out itself, and the queue it moved out comes back
       wait_drained(5000);
+      kept = memory_timing_fast();
       tag = host::cfg_unmap(waiting, host::status_set(ST_DONE, ST_NOT_MAPPED));
       wait_tag(tag);
       foreach (fill[i])
         if (q_phase[fill[i]] == UNMAPPED)
           void'(host::cfg_map(fill[i]));
       wait_cfg_idle();
+      memory_timing_restore(kept);
     end
     $display("idle victim rung: %0d trials with packets in the saved descriptor, at delays%s", hits, hit_delays);
     if (hits == 0)
@@ -1414,6 +1417,7 @@ module hqs_tb;
     int first_saves;
     int lowest_slot;
     int expected;
+    memory_timing_t kept;
     watchdog_cycles = 150000;
     bring_up(16'd1);
 
@@ -1442,6 +1446,7 @@ module hqs_tb;
     wait_drained(30000);
     if (saves < 10)
       model::fail("preempt_swaps", $sformatf("only %0d saves", saves));
+    kept = memory_timing_fast();
     foreach (list[i])
       void'(host::cfg_unmap(list[i], host::status_set(ST_DONE, ST_NOT_MAPPED)));
     wait_cfg_idle();
@@ -1468,6 +1473,7 @@ module hqs_tb;
     for (int i = 0; i < NUM_SLOTS; i++)
       void'(host::cfg_map(fill[i]));
     wait_cfg_idle();
+    memory_timing_restore(kept);
 
     // the low queue gets work last, so it is never granted ahead of the others
     for (int i = 1; i < NUM_SLOTS; i++)
@@ -2466,6 +2472,8 @@ module hqs_tb;
     kept = memory_timing_fast();
     read_latency_min = 6;
     read_latency_max = 6;
+    return_delay_min = 2;
+    return_delay_max = 4;
     host::bank_queues(4, 2, 1960, list);
     queue = list[0];
     neighbour = list[1];
@@ -2524,6 +2532,8 @@ module hqs_tb;
         wait_tag(tag);
       end
     memory_timing_restore(kept);
+    return_delay_min = 2;
+    return_delay_max = 24;
   endtask
 
   task automatic test_protocol();
@@ -2633,6 +2643,7 @@ module hqs_tb;
     int queue;
     int mapped;
     int tag;
+    memory_timing_t kept;
     watchdog_cycles = 80000;
     bring_up(16'd0);
 `ifdef HQS_FINAL
@@ -2686,9 +2697,11 @@ module hqs_tb;
     end
 
     // the packets left behind by the unmaps go out after a map
+    kept = memory_timing_fast();
     foreach (list[i])
       void'(host::cfg_map(list[i]));
     wait_drained(8000);
+    memory_timing_restore(kept);
     slots_lost_victim();
     finish_run();
   endtask
@@ -2804,10 +2817,11 @@ module hqs_tb;
   endtask
   // deadline class of the final revision
 
-  // The scenarios run the timer at 1 ns, a tick every 90 core cycles, and at 0.4 ns (36 cycles) where a
-  // sweep must cover a whole tick. Every ref_clk edge costs the simulator about as much as a core edge, so
-  // a faster timer saves nothing. The wrap scenario's 12,500 ticks therefore cost over 100 s at any
-  // timer rate and it runs only on its own, as +test=deadline_wrap.
+  // The scenarios run the timer at 1 ns, a tick every 90 core cycles. A sweep that must cover a whole tick,
+  // and a wait of many ticks, run it at 0.4 ns (36 cycles), and steps that only read or set fields between
+  // them go back to 10 ns. A ref_clk edge costs the simulator about as much as a core edge, so below 0.4 ns
+  // a tick gets little cheaper. The wrap scenario's 12,500 ticks therefore cost over 100 s at any timer
+  // rate and it runs only on its own, as +test=deadline_wrap.
   localparam real SWEEP_REF_NS = 0.4;
   localparam real WRAP_REF_NS = 0.05;
 
@@ -3245,18 +3259,19 @@ module hqs_tb;
     // A deadline doorbell and a tick at one slot: the slot counts from 300 and takes a field of 200 at each
     // offset over one tick period, counted from the same ref_clk phase, so one trial meets the tick.
     // E is given packets enough to fill the request queue first, so that it keeps some pending and armed.
-    set_ref_period(SWEEP_REF_NS);
     host::ring_add(e, 8);
     wait_doorbells();
     for (int offset = 0; offset < 38; offset++) begin
       host::ring_add(e, 2, 0, 12'd300);
       wait_doorbells();
+      set_ref_period(SWEEP_REF_NS);
       base_ref = (ref_cycles / TICK + 1) * TICK;
       while (ref_cycles < base_ref)
         @(posedge clk);
       host::ring_add(e, 2, cycle + 1 + offset, 12'd200);
       wait_doorbells();
       wait_cycles(8);
+      set_ref_period(NORMAL_REF_NS);
       expect_countdown("deadline_tick_doorbell", e, 1, 198, 200, 0, value);
       set_threshold(12'd0);
       set_threshold(12'd100);
@@ -3410,7 +3425,7 @@ module hqs_tb;
 
   // D4: an armed slot unmapped, held unmapped for 50 us and mapped again. The due time read while unmapped,
   // and the count after the map, are the count at the unmap less the time since. The timer runs at 1 ns
-  // here, so that a read status packet spans a third of a tick.
+  // here, so that a read status packet spans a third of a tick, and at 0.4 ns while the queue waits.
   task automatic deadline_preempt();
     int list [$];
     int h;
@@ -3437,7 +3452,9 @@ module hqs_tb;
     expect_countdown("deadline_preempt", q, 1, 396, 400, 0, first_count);
     tag = host::cfg_unmap(q);
     wait_tag(tag);
+    set_ref_period(SWEEP_REF_NS);
     wait_ticks(50);
+    set_ref_period(1.0);
     ref_left = ref_cycles;
     expect_due("deadline_preempt", q, 1, 330, 351, left);
     tag = host::cfg_map(q);
