@@ -1332,19 +1332,23 @@ module hqs_tb;
   endtask
 
   // A queue waits with every slot busy and no quantum that can expire. Once a slot goes idle, the queue
-  // must be mapped within IDLE_MAP_BOUND cycles with no other event, also with the timer held in reset.
+  // must be mapped within IDLE_MAP_BOUND cycles with no other event, then again with the timer held in
+  // reset. Between the two, W leaves and the queue it moved out comes back, so that the same queues fill
+  // every slot.
   localparam int IDLE_MAP_BOUND = 300;
 
-  task automatic preempt_idle_slot(bit timer_held, int start);
+  task automatic preempt_idle_slot(int start);
     int fill [$];
     int waiting;
     int idle_queue;
     int idle_count;
+    int fetched;
+    int tag;
     longint released;
     longint first_idle;
     longint mapped_at;
     string timer_note;
-    timer_note = timer_held ? ", timer in reset" : "";
+    memory_timing_t kept;
     clear_slots();
     set_quantum(16'd100);
     spread_queues(NUM_SLOTS + 1, start, fill);
@@ -1354,55 +1358,77 @@ module hqs_tb;
     host::new_queue(waiting, 4'd5, 8, $urandom);
     void'(host::cfg_register(waiting, 4'd5, 4'd1));
     register_and_map(fill);
-    disp_ready_mode = READY_LOW;
-    foreach (fill[i])
-      host::ring_add(fill[i], 6);
-    wait_doorbells();
-    wait_cycles(40);
-    if (timer_held) begin
-      @(negedge ref_clk);
-      ref_rst_n = 0;
-    end
-    host::ring_add(waiting, 5);
-    wait_doorbells();
-    wait_cycles(400);
-    if (q_fetches[waiting] != 0)
-      model::fail("victim_rule", $sformatf("queue %0d mapped while every slot had packets and no quantum had expired", waiting));
 
-    // the slots drain, and the first to go idle must take the waiting queue
-    disp_ready_mode = READY_ALWAYS;
-    released = cycle;
-    first_idle = -1;
-    mapped_at = -1;
-    idle_queue = -1;
-    for (int i = 0; i < 4000 && mapped_at < 0; i++) begin
-      @(posedge clk);
+    for (int timer_held = 0; timer_held < 2; timer_held++) begin
+      timer_note = timer_held ? ", timer in reset" : "";
+      if (timer_held) begin
+        wait_drained(5000);
+        kept = memory_timing_fast();
+        tag = host::cfg_unmap(waiting, host::status_set(ST_DONE, ST_NOT_MAPPED));
+        wait_tag(tag);
+        foreach (fill[i])
+          if (q_phase[fill[i]] == UNMAPPED)
+            void'(host::cfg_map(fill[i]));
+        wait_cfg_idle();
+        wait_drained(5000);
+        memory_timing_restore(kept);
+        if (host::mapped_count() != fill.size() || q_phase[waiting] != UNMAPPED)
+          model::fail("idle_slot_scenario", $sformatf("%0d queues mapped and queue %0d %s before the second round",
+                                                      host::mapped_count(), waiting,
+                                                      q_phase[waiting] == UNMAPPED ? "unmapped" : "not unmapped"));
+      end
+      fetched = q_fetches[waiting];
+      disp_ready_mode = READY_LOW;
+      foreach (fill[i])
+        host::ring_add(fill[i], 6);
+      wait_doorbells();
+      wait_cycles(40);
+      if (timer_held) begin
+        @(negedge ref_clk);
+        ref_rst_n = 0;
+      end
+      host::ring_add(waiting, 5);
+      wait_doorbells();
+      wait_cycles(400);
+      if (q_fetches[waiting] != fetched)
+        model::fail("victim_rule", $sformatf("queue %0d mapped while every slot had packets and no quantum had expired%s",
+                                             waiting, timer_note));
+
+      // the slots drain, and the first to go idle must take the waiting queue
+      disp_ready_mode = READY_ALWAYS;
+      released = cycle;
+      first_idle = -1;
+      mapped_at = -1;
+      idle_queue = -1;
+      for (int i = 0; i < 4000 && mapped_at < 0; i++) begin
+        @(posedge clk);
+        if (first_idle < 0)
+          foreach (fill[k])
+            if (first_idle < 0 && queue_idle(fill[k], released)) begin
+              first_idle = cycle;
+              idle_queue = fill[k];
+            end
+        if (q_fetches[waiting] != fetched)
+          mapped_at = cycle;
+        if (first_idle >= 0 && cycle > first_idle + IDLE_MAP_BOUND)
+          break;
+      end
+      idle_count = 0;
+      foreach (fill[k])
+        idle_count += queue_idle(fill[k], released);
       if (first_idle < 0)
-        foreach (fill[k])
-          if (first_idle < 0 && queue_idle(fill[k], released)) begin
-            first_idle = cycle;
-            idle_queue = fill[k];
-          end
-      if (q_fetches[waiting] != 0)
-        mapped_at = cycle;
-      if (first_idle >= 0 && cycle > first_idle + IDLE_MAP_BOUND)
-        break;
-    end
-    idle_count = 0;
-    foreach (fill[k])
-      idle_count += queue_idle(fill[k], released);
-    if (first_idle < 0)
-      model::fail("idle_slot_scenario", "no slot went idle");
-    else if (mapped_at < 0)
-      model::fail("idle_slot_map", $sformatf("queue %0d waiting, not mapped %0d cycles after slot %0d (queue %0d) went idle at cycle %0d; %0d of %0d slots idle%s",
-                                             waiting, cycle - first_idle, q_slot[idle_queue], idle_queue, first_idle, idle_count,
-                                             fill.size(), timer_note));
-    else
-      $display("idle slot%s: queue %0d mapped %0d cycles after slot %0d went idle", timer_note, waiting,
-               mapped_at - first_idle, q_slot[idle_queue]);
-    if (timer_held) begin
-      @(negedge ref_clk);
-      ref_rst_n = 1;
+        model::fail("idle_slot_scenario", $sformatf("no slot went idle%s", timer_note));
+      else if (mapped_at < 0)
+        model::fail("idle_slot_map", $sformatf("queue %0d waiting, not mapped %0d cycles after slot %0d (queue %0d) went idle at cycle %0d; %0d of %0d slots idle%s",
+                                               waiting, cycle - first_idle, q_slot[idle_queue], idle_queue, first_idle, idle_count,
+                                               fill.size(), timer_note));
+      else
+        $display("idle slot%s: queue %0d mapped %0d cycles after slot %0d went idle", timer_note, waiting,
+                 mapped_at - first_idle, q_slot[idle_queue]);
+      if (timer_held) begin
+        @(negedge ref_clk);
+        ref_rst_n = 1;
+      end
     end
     clear_slots();
   endtask
@@ -1523,8 +1549,7 @@ module hqs_tb;
     preempt_pending_remap(0);
     preempt_idle_victim_rung();
     preempt_rung_victim();
-    preempt_idle_slot(0, 600);
-    preempt_idle_slot(1, 600);
+    preempt_idle_slot(600);
 `ifdef HQS_FINAL
     deadline_preempt();
 `endif
@@ -3347,7 +3372,8 @@ module hqs_tb;
   // every other slot from the grants, so Q stays pending and armed. Either way the earlier deadline is kept
   // and the next map arms the countdown with what is left of it.
   // The unmap's table write falls 11 to 12 cycles after its packet, and the map's about 35 to 45 cycles
-  // after the doorbell that starts it (base revision), so the sweeps cover those with a margin.
+  // after the doorbell that starts it (base revision), so the sweeps cover those with a margin. The checks
+  // are on which deadline wins, not on the rate of the count, so the timer runs at its own 100 MHz here.
   localparam int UNMAP_SWEEP = 24;
   localparam int MAP_SWEEP_FIRST = 26;
   localparam int MAP_SWEEP_LAST = 53;
@@ -3363,7 +3389,6 @@ module hqs_tb;
     string in_slot;
     memory_timing_t kept;
     watchdog_cycles += 40000;
-    set_ref_period(DEADLINE_REF_NS);
     deadline_queues('{0, 3}, 1960, '{4'd15, 4'd2}, list);
     deadline_queues('{6}, 1960, '{4'd2}, list, 0);
     h = list[0];
@@ -3420,7 +3445,6 @@ module hqs_tb;
     wait_cfg_idle();
     memory_timing_restore(kept);
     set_threshold(12'd0);
-    set_ref_period(NORMAL_REF_NS);
   endtask
 
   // D4: an armed slot unmapped, held unmapped for 50 us and mapped again. The due time read while unmapped,
