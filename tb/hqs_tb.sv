@@ -748,6 +748,7 @@ module hqs_tb;
     int tag;
     int latency;
     int worst;
+    memory_timing_t kept;
     watchdog_cycles = 20000;
     return_delay_min = 2;
     return_delay_max = 8;
@@ -851,12 +852,14 @@ module hqs_tb;
       host::bank_queues(bank, NUM_SLOTS / NUM_BANKS, 1000, fill);
     while (fill.size() > NUM_SLOTS - run_queues.size())
       void'(fill.pop_back());
+    kept = memory_timing_fast();
     foreach (fill[i]) begin
       host::new_queue(fill[i], 4'($urandom), 10, $urandom);
       void'(host::cfg_register(fill[i], 4'($urandom), 4'($urandom)));
       void'(host::cfg_map(fill[i]));
     end
     wait_cfg_idle();
+    memory_timing_restore(kept);
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
       if (slot_owner[slot] < 0) begin
         model::fail("lone_slot_scenario", $sformatf("slot %0d holds no queue after %0d maps", slot, run_queues.size()));
@@ -1738,6 +1741,7 @@ module hqs_tb;
     longint reads;
     longint writes;
     longint served;
+    memory_timing_t kept;
     watchdog_cycles = 60000;
     bring_up(16'd6);
 
@@ -1754,9 +1758,11 @@ module hqs_tb;
     foreach (fill[i])
       void'(host::cfg_register(fill[i], 4'($urandom), 4'($urandom)));
     wait_cfg_idle();
+    kept = memory_timing_fast();
     for (int i = 0; i < NUM_SLOTS; i++)
       void'(host::cfg_map(fill[i]));
     wait_cfg_idle();
+    memory_timing_restore(kept);
 
     // every slot has work, only the top one is served, slowly
     disp_ready_mode = READY_RANDOM;
@@ -1913,6 +1919,7 @@ module hqs_tb;
     longint writes;
     bit [63:0] beats [$];
     expect_t e;
+    memory_timing_t kept;
     watchdog_cycles = 40000;
     bring_up(16'd0);
     for (int b = 0; b < NUM_BANKS; b++)
@@ -2047,9 +2054,11 @@ module hqs_tb;
     for (int i = 0; i < NUM_SLOTS; i++)
       void'(host::cfg_register(fill[i], 4'd1, 4'd1));
     wait_cfg_idle();
+    kept = memory_timing_fast();
     for (int i = 0; i < NUM_SLOTS - 1; i++)
       void'(host::cfg_map(fill[i]));
     wait_cfg_idle();
+    memory_timing_restore(kept);
     writes = axi_writes;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       owners[s] = slot_owner[s];
@@ -2262,6 +2271,7 @@ module hqs_tb;
     int other;
     int mapped;
     bit [31:0] written;
+    memory_timing_t kept;
     for (int b = 0; b < NUM_BANKS; b++)
       host::bank_queues(b, NUM_SLOTS / NUM_BANKS, 400 + b * 40, fill);
     foreach (fill[i])
@@ -2280,6 +2290,7 @@ module hqs_tb;
 
     // every slot busy first, with preemption off and nothing taken by the dispatcher
     disp_ready_mode = READY_LOW;
+    kept = memory_timing_fast();
     foreach (fill[i])
       host::ring_add(fill[i], 60);
     mapped = 0;
@@ -2289,6 +2300,7 @@ module hqs_tb;
       foreach (fill[k])
         mapped += q_phase[fill[k]] == MAPPED;
     end
+    memory_timing_restore(kept);
     if (mapped < NUM_SLOTS)
       model::fail("protocol_scenario", $sformatf("only %0d of %0d busy queues mapped", mapped, NUM_SLOTS));
     disp_ready_mode = READY_ALWAYS;
@@ -2683,6 +2695,7 @@ module hqs_tb;
       host::new_queue(list[i], 4'(i % 16), 8, $urandom);
     register_all();
     disp_ready_mode = READY_LOW;
+    kept = memory_timing_fast();
     foreach (list[i])
       host::ring_add(list[i], 20);
     mapped = 0;
@@ -2690,6 +2703,7 @@ module hqs_tb;
       @(posedge clk);
       mapped = host::mapped_count();
     end
+    memory_timing_restore(kept);
     if (mapped < NUM_SLOTS)
       model::fail("slots_scenario", $sformatf("only %0d of %0d queues mapped", mapped, NUM_SLOTS));
 
