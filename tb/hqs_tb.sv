@@ -2637,6 +2637,9 @@ module hqs_tb;
       host::ring(probes[i], $urandom);
     wait_doorbells();
 
+    // No trial holds a return open, and each begins by waiting for all of them, so returns come quickly here.
+    return_delay_min = 2;
+    return_delay_max = 4;
     for (int trial = 0; trial < fresh.size(); trial++) begin
       disp_ready_mode = READY_ALWAYS;
       wait_drained(5000);
@@ -2673,6 +2676,8 @@ module hqs_tb;
     end
     disp_ready_mode = READY_ALWAYS;
     wait_drained(8000);
+    return_delay_min = 2;
+    return_delay_max = 24;
   endtask
 
   task automatic test_slots();
