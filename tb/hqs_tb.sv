@@ -2765,6 +2765,7 @@ module hqs_tb;
     int spare [$];
     int order [$];
     int queue;
+    memory_timing_t kept;
     watchdog_cycles = 60000;
     bring_up(16'd0);
 
@@ -2779,6 +2780,7 @@ module hqs_tb;
         host::new_queue(queue, 4'(1 + $urandom % 14), 6, $urandom);
       end
     register_all();
+    kept = memory_timing_fast();
     foreach (sweep[i])
       host::ring_add(sweep[i], 3);
     wait_drained(30000);
@@ -2803,6 +2805,7 @@ module hqs_tb;
       void'(host::cfg_map(mapped[i]));
     end
     wait_cfg_idle();
+    memory_timing_restore(kept);
 
     // Three write-backs ahead in one bank, one in a second and none in a third bring a mapped result of
     // each out of its SRAM in the same cycle, one more than the two buses take. Results of one age leave in
