@@ -45,11 +45,12 @@ set_global_routing_layer_adjustment M7 0.15
 
 # Global route
 # A stage with overflow left stops here with its congestion report, since detailed routing of it
-# would not converge.
+# would not converge. The database is kept beside it for the congestion map.
 set congestion_report $report_dir/5_1_congestion.rpt
 set started [clock seconds]
 if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose} message]} {
   puts "global route failed after [expr {[clock seconds] - $started}] s: $message"
+  write_db $build/route/5_1_global_route_overflow.odb
   error "global route left overflow, see $congestion_report"
 }
 puts "global route took [expr {[clock seconds] - $started}] s"

@@ -89,10 +89,19 @@ overflowed by 27,820, all of it in the descriptor columns and the band above
    M7              828891         33105            3.99%             1 /  2 / 18
    Total          4924926       2307978           46.86%            20 / 11 / 27820
 
-The route stage also gives the router M6 over the SRAMs at an adjustment of
-0.05 instead of 0.15, since M6 there has neither pins nor straps (about 120
-more tracks in each descriptor column). What remains is the descriptor
-columns' own demand, led by the grant loop spread over the ``desc_hi`` band.
+The route stage then lowered the layer adjustments of M4 to 0.10 and of M6 to
+0.05, since neither carries cell pins and the grid's straps on them are
+blockages to the router. The same global placement then overflowed by 13,511
+after five iterations (M2 2,819, M4 3,214, M6 7,450)::
+
+   M2              502162        331198           65.95%             4 /  0 / 2819
+   M4              900097        598005           66.44%             5 /  0 / 3214
+   M6              900394        589924           65.52%             5 /  0 / 7450
+
+A region adjustment of 0.05 for M6 over the SRAMs, tried first, lowers the
+capacity instead of raising it (M6 fell from 790,414 to 755,924 derated
+resources), so it was dropped. What remains is the descriptor columns' own
+demand, led by the grant loop spread over the ``desc_hi`` band.
 
 Not run here: thirty overflow iterations on these placements, and detailed
 routing.

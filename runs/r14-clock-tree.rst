@@ -207,3 +207,32 @@ parasitics and on the SRAMs' typical-only views, and is an estimate. The
 scan shift simulation and the floorplan check were not run on the new tree,
 and the shift mode was not timed. The stage's run time was measured on a
 machine shared with other runs.
+
+On the new macro row
+--------------------
+
+The reworked script (commit cc8f44b) was then run once, end to end at eight
+threads, on the placed database of run r13 (the staging pair west of
+``desc_lo``), in a build folder of its own::
+
+   clock tree: 2784 delay stages in 554 groups
+   [INFO RSZ-0032] Inserted 4244 hold buffers.
+   corner slow: setup WNS 6.0 ps, TNS 0.0 ps, hold WNS 21.8 ps
+   corner fast: setup WNS 186.0 ps, TNS 0.0 ps, hold WNS 8.1 ps
+   Design area 26289 um^2 69% utilization.
+   elapsed 3110.84 s, peak 2689804 kB
+
+``make clock-report`` on it::
+
+   corner   clock      regs     min    mean     max   skew middle  ports port_off srams sram_off   slew buffers gates
+   slow     clk       15578   595.3   639.8   659.1   63.9   28.3    683     16.5    12    -28.5   52.2    5344   534
+   typical  clk       15578   462.6   495.2   509.8   47.2   21.8    683     12.0    12    -18.7   46.3    5344   534
+   fast     clk       15578   385.6   412.1   425.2   39.6   19.0    683     10.1    12    -14.7   44.5    5344   534
+   FAIL slow clk: skew 63.9 ps (at most 40.0)
+   FAIL typical clk: skew 47.2 ps (at most 40.0)
+
+Against the script of r11 on the same placement (r13: skew 110.6 ps, setup
+-21.0 ps, 5,537 hold buffers) setup and hold are now met with fewer hold
+buffers, and clock slew stays within 60 ps, but the skew at SS is 63.9 ps, not
+the 39.3 ps of the earlier placement. The earliest registers (595.3 ps, 44.5
+ps under the mean) have not been traced on this placement.
