@@ -135,6 +135,24 @@ placement parasitics, unless the record says otherwise.
      - 50,749 before, 27,820 after (5 iterations)
      - not run
      - staging pair west of ``desc_lo``, centre free
+   * - r13
+     - 8e21cfc, 930bdb9
+     - global route (stopped)
+     - +4.3 placed, -21.0 after the tree
+     - 0.0 placed, -0.026 after the tree
+     - 9.4 placed, 3.8 after the tree (FF)
+     - 5,558 after 30 iterations (placed, M2 at 0.40)
+     - not run
+     - 486 x 81 um, 68% after the tree
+   * - r14
+     - cc8f44b
+     - clock tree (reworked script)
+     - +6.0 after the tree
+     - 0.0
+     - 8.1 (FF)
+     - not routed
+     - not run
+     - skew 63.9 ps at SS, 4,244 hold buffers
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

@@ -12,22 +12,29 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 
 ![placed layout](runs/layout_placed.png)
 
-*Detailed placement of the frozen base revision on its outline of 486 x 81 um
-(run r11, commit be4be28), drawn by `make layout-picture`.*
+*Detailed placement of the frozen base revision on its outline of 486 x 81 um,
+with the staging pair west of `desc_lo` and the centre free of macros (run r13,
+commit 8e21cfc), drawn by `make layout-picture`.*
 
 **Status: not signed off.** The RTL is frozen (below). The flow runs through
-scan stitching, placement and the clock tree; global routing still overflows,
-so detailed routing, GDS and the full sign-off run have not been made. The
-open items are listed below and in `signoff/pending`.
+scan stitching, placement and the clock tree, and the route stage is now split
+into global routing and detailed routing. The macro row was changed after the
+first global routes overflowed in the SRAM columns at the middle of the strip
+(run r12): the staging pair now stands west of `desc_lo`, and the centre
+between the descriptor SRAMs holds no macro. That halved the overflow, and
+smaller layer adjustments on M4 and M6, which carry no cell pins, halved it
+again, but no global route has yet ended without overflow: thirty iterations
+on the placed database, with M2 at 0.40, left 5,558 in front of the
+descriptor SRAMs' pin faces (run r13). Detailed routing, GDS and the full sign-off run have therefore not
+been made.
 
-The route stage (thirty overflow iterations of global routing) was started on
-the clock tree's database of run r11 and stopped at iteration 22 after about
-65 minutes, before it reported, to leave the session's end clear; it decided
-nothing.
-
-The chain order by nearest flop within clock-gate groups and the SRAMs' own
-clock buffers were merged after run r11 and have run only on the earlier
-netlist (run r07), not yet on the frozen one.
+The final revision (deadline class) is written: its RTL in `rtl/final/` over
+the frozen base files, its design description, and bench scenarios written from
+the interface by another engineer. All twelve of its bench runs pass
+(`signoff --only design,bench` with `revision=final`, about 35 s together at a
+machine load of 8), and `make pin-identity` finds its floorplan's pins equal to
+the base's. It has not been placed: its synthesis measured 119,910 cells, 20%
+over the base instead of the 8% estimate.
 
 ## RTL freeze
 
@@ -45,26 +52,26 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.111 ns, 33 ps setup uncertainty, 5% OCV | setup WNS +9.4 ps, TNS 0 after detailed placement; FF +193.6 ps | r11, be4be28 |
-| hold | met at FF, 8 ps uncertainty | +5.7 ps at FF, +21.0 ps at SS after placement | r11, be4be28 |
+| core clock at SS (0.63 V, 100 C) | 1.111 ns, 33 ps setup uncertainty, 5% OCV | setup WNS +4.3 ps, TNS 0 after detailed placement; +6.0 ps, TNS 0 after the tree and its repair | r13, 8e21cfc; r14, cc8f44b |
+| hold | met at FF, 8 ps uncertainty | +9.4 ps at FF after placement; +8.1 ps at FF after the tree, with 4,244 hold buffers | r13, 8e21cfc; r14, cc8f44b |
 | grant loop slack | at least 80 ps (base) | +518.4 ps after placement | r06, 7b5cd6a |
-| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 388811e |
-| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 388811e |
-| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 388811e |
-| cells after scan | about 47,000 (estimate) | 100,014 at synthesis, 15,588 scan flops (over the estimate, within the sign-off size bar) | r11, be4be28 |
-| utilization | 50% on the base netlist | 50.2% at 486 x 81 um | r11, be4be28 |
-| region density | room for the final revision's 8% | 53.4% to 57.5%, at most 62.1% with 8% | r11, be4be28 |
-| Vt mix | SLVT at most 32% of cells | 26.5% of placed cells | r11, be4be28 |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT | skew 66.6 ps at SS (own bound 40 ps), mean insertion 650.6 ps, clock slew 85.9 ps at TT (missed) | r11, 8b14d26 |
-| setup and hold after the tree | as above | setup -15.7 ps at SS (TNS -22 ps), hold -26.6 ps at FF (missed) | r11, 8b14d26 |
-| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; shift simulation passes 256 bits through every chain of the tree's netlist | r11, `make scan-shift`, 8b14d26 |
+| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427 |
+| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427 |
+| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427 |
+| cells after scan | about 47,000 (estimate) | 100,014 at synthesis, 15,588 scan flops (over the estimate, within the sign-off size bar) | r13, 8e21cfc |
+| utilization | 50% on the base netlist | 50.3% at 486 x 81 um | r13, 8e21cfc |
+| region density | room for the final revision's 8% | 51.5% to 58.4%, at most 63.1% with 8% | r13, 8e21cfc |
+| Vt mix | SLVT at most 32% of cells | 26.4% of placed cells | r13, 8e21cfc |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT | reworked script: clock slew 46.3 ps at TT, skew 63.9 ps at SS (own bound 40 ps, missed), mean insertion 639.8 ps, setup +6.0 ps at SS and hold +8.1 ps at FF after its repair | r14, cc8f44b on the placement of 8e21cfc |
+| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; shift simulation passes 256 bits through every chain of the tree's netlist | r13, `make scan-shift`, 8e21cfc |
 | port budgets, drivers, loads | as the specification's table | `signoff --early`: sdc, constrained, exceptions pass | CI |
-| layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r11, be4be28 |
-| routing | no overflow, no DRC | global route of the placement (no tree, five overflow iterations): 40,922 overflow, down from 534,717 | r10, 8681874 |
+| layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
+| routing | no overflow, no DRC | global route of the placement, thirty iterations, M2 at 0.40: 5,558 overflow (534,717 in r05; 50,749 after five iterations before the macro row change); not detailed-routed | r13, placement of 8e21cfc, adjustments of 8158e65 |
 | static IR drop | at most 3% per rail | not run (no routed database) | |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | CI dry run, bf60dca |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | CI dry run, bf60dca |
-| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make reset-x`, bf60dca |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | `make bench`, 75ca427 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `make bench`, 75ca427 |
+| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make reset-x`, 75ca427 |
+| final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,910 cells at synthesis, 58.8% in the base outline (missed); pin identity check passes on the floorplan databases | final bench 503f9a9, synthesis 6be85ed |
 
 Timing figures are at placement with ideal clocks and placement parasitics,
 and rest on the SRAMs' typical-only views (derated 10%), so they are
@@ -74,7 +81,7 @@ estimates.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `hqs_pkg.sv` holds `NUM_SLOTS` and the field layouts |
+| `rtl/` | SystemVerilog, one module per file; `hqs_pkg.sv` holds `NUM_SLOTS` and the field layouts; `rtl/final/` holds the final revision's versions of the modules it changes |
 | `models/` | simulation models of the three SRAM macros and the clock-gate cell |
 | `model/`, `tb/` | reference model and the self-checking testbench (top `hqs_tb`) |
 | `murphi/` | Murphi models of the doorbell, map, unmap and return protocol |
@@ -97,12 +104,13 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 |---|---|
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes |
+| `make congestion-map` | the global router's overflow drawn over the macro outlines (`CONGESTION_RPT`, `CONGESTION_DB`, `CONGESTION_PNG`) |
 | `make signoff` | every stage to GDS, the own checks on the final database, then the full `signoff run` |
 | `make own-checks CHECK_DB=...` | utilization, region density, Vt mix and the four-state reset simulation |
 | `make scan-shift`, `make clock-report` | scan shift through every chain and skew and insertion at each corner, on the clock tree's database by default |
 | `make model` | the Murphi models (about 6 minutes, outside CI) |
-| `make REVISION=final ...` | the final revision (not yet written) |
+| `make REVISION=final ...` | the final revision: RTL in `rtl/final/` over the base files, same floorplan and pin scripts; `make pin-identity` compares its pins with the base's |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 
@@ -110,27 +118,41 @@ CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 
 Signed-off items: none. The open items, with the run that measured them:
 
-- **Routing congestion.** Global routing of the frozen placement still
-  overflows (40,922 after five iterations, r10), so the route stage stops
-  before detailed routing, and no GDS, extracted timing, IR drop, power or DRC
-  exists yet. The cause is horizontal demand across the SRAM columns in the
-  centre: about 2,800 nets cross the ``desc_hi`` column, which offers about
-  2,500 tracks. The slot fields, once the largest share, now reach the centre
-  through one multiplexer a region (r09). The grant loop's own logic, spread
-  towards the slots, is now the largest group there (r10).
-- **Clock tree.** Skew at the registers is 66.6 ps at SS against the own bound
-  of 40 ps, clock slew 85.9 ps at TT against sign-off's 60 ps, and hold repair
-  after the tree stopped at -26.6 ps at FF on AXI4 inputs (r11).
-- **Setup after the tree** is -15.7 ps at SS (TNS -22 ps), from the slots'
-  pending reports into the grant loop's level registers (r11).
+- **Routing.** No global route has ended without overflow, so the route stage
+  stops before detailed routing, and no GDS, extracted timing, IR drop, power
+  or DRC exists yet. Moving the staging pair out of the centre (r12) and
+  smaller adjustments on M4 and M6 took the overflow after five iterations
+  from 50,749 to 13,511, and M2 at 0.40 instead of 0.50 to 9,749. Thirty
+  iterations on the placed database with M2 at 0.40 left 5,558 (r13). What is
+  left sits in front of the descriptor SRAMs' pin faces, where each SRAM's
+  521 pins escape into the centre beside the through traffic, and across
+  `desc_hi`, over whose band global placement spreads the grant loop's own
+  logic (about 400 of the nets crossing that column). The effect of the
+  smaller adjustments on detailed routing is not known yet. A global route of
+  thirty iterations takes about two hours at this overflow; the route stage
+  on the tree's database was stopped after its thirty iterations, when the
+  router began thirty more without the clock nets' rules.
+- **Clock tree.** The reworked script (r14, now in `flow/cts.tcl`) met setup
+  (+6.0 ps at SS), hold (+8.1 ps at FF) and clock slew (46.3 ps at TT) on the
+  new placement with 4,244 hold buffers, but its skew at SS is 63.9 ps against
+  the own bound of 40 ps (39.3 ps on the earlier placement). Its stage takes
+  about 52 minutes. The input ports' registers need about 60 ps of hold delay
+  at FF, because their budgets count from the reference register's early
+  arrival with no common-path credit. The script of r11, used in r13, gave
+  110.6 ps of skew, -21.0 ps of setup and 5,537 hold buffers.
 - **Cell count** is about twice the specification's estimate: 100,014 cells
   at synthesis of the frozen RTL with 48 slots, the lowest count that the
   specification accepts. Every ASAP7 flop has only an inverted output, which
   costs most flops an inverter. The sign-off size bar (1.5 times the
   specification's ceiling of 94,000) is not exceeded. The outline is
   therefore 486 x 81 um instead of the plan's 384 x 64 um.
-- **Not written yet**: the final revision (`designs/` has the base revision
-  only) and the pin identity check between the revisions.
+- **Final revision.** Its synthesis measured 119,910 cells (+20% over the
+  base, against the specification's estimate of about 8%), which is 58.8%
+  utilization in the base outline against the requirement's "about 54%"; the
+  extra logic sits mostly in the banks' due-time arithmetic and the slots'
+  countdowns. D8's scenario (`+test=deadline_wrap`, about 100 s) runs only
+  stand-alone, outside the twelve runs. The revision has not been placed, and
+  coverage, mutants and gate-level runs have not been made on it.
 - **Known weaknesses**:
   - The reset epoch has no reset by design. The four-state reset simulation of
     the RTL shows no unknown control output, but the same bench on the placed
