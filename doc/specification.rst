@@ -661,6 +661,12 @@ flags and the bus and threshold copies, about 80 more nets (estimate) across
 the ``desc_hi`` column, where routing is already short of tracks in the base
 revision.
 
+The first synthesis of the final revision measured more than this estimate:
+119,910 cells against the base's 100,014 (+20%), and 16,956 um2 after scan, which
+is 58.8% in the base outline. The flops match the estimate (+1,710); the extra
+logic sits in the banks' due-time arithmetic and FIFO deadline fields (7,143
+cells) and in the slots' countdowns and compares (9,960 cells).
+
 Timing budget
 ~~~~~~~~~~~~~
 
