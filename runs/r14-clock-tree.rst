@@ -236,3 +236,7 @@ Against the script of r11 on the same placement (r13: skew 110.6 ps, setup
 buffers, and clock slew stays within 60 ps, but the skew at SS is 63.9 ps, not
 the 39.3 ps of the earlier placement. The earliest registers (595.3 ps, 44.5
 ps under the mean) have not been traced on this placement.
+
+``make cts`` in the project's build folder (commit 8158e65, same script, eight
+threads) then repeated the stage in 2,990 s with the same figures (setup +6.0
+ps and hold +21.8 ps at SS, setup +186.0 ps and hold +8.1 ps at FF, 26,289 um2).
