@@ -32,15 +32,15 @@ proc report_corners {label} {
 }
 
 # Layer adjustments
-# M2 carries the follow-pins and most pin access, so the global router gets 60% of it (at 50% the
-# same placement overflowed 39% more after five iterations). M4 and M6 carry the traffic along the
-# strip and have no cell pins, only the SRAMs' M4 pins and the grid's straps, which the router sees
-# as blockages, so they keep most of their tracks. Over an SRAM only M6 runs along the strip.
-set_global_routing_layer_adjustment M2 0.40
+# M2 carries the follow-pins and most pin access, so the global router gets 70% of it. M4 and M6 carry
+# the traffic along the strip and have no cell pins, only the SRAMs' M4 pins and the grid's straps,
+# which the router already sees as blockages, so M4 keeps 95% and M6 all of its tracks. Over an SRAM
+# only M6 runs along the strip. The vertical layers have room to spare.
+set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.00
 set_global_routing_layer_adjustment M7 0.15
 
 # Global route
