@@ -31,12 +31,26 @@ proc report_corners {label} {
   }
 }
 
+# Clock rules
+# Only the trunk keeps its double width and spacing. The tree builder gives the root net of each of
+# its trees double spacing as well, which on 1,296 nets across the strip cost the descriptor SRAMs'
+# columns the tracks they lacked.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ni {NULL {}} && [$rule getName] ne "clock_trunk"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "non-default rule removed from $released clock nets"
+
 # Layer adjustments
-# M2 carries the follow-pins and most pin access, so the global router gets 70% of it. M4 and M6 carry
+# M2 carries the follow-pins and most pin access, so the global router gets 75% of it. M4 and M6 carry
 # the traffic along the strip and have no cell pins, only the SRAMs' M4 pins and the grid's straps,
 # which the router already sees as blockages, so M4 keeps 95% and M6 all of its tracks. Over an SRAM
 # only M6 runs along the strip. The vertical layers have room to spare.
-set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.15
