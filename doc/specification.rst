@@ -530,10 +530,12 @@ and beside them M2 and M4 have only the band that the SRAM leaves (31 um beside
 a descriptor SRAM). The grid therefore keeps M6 free over the SRAMs. They have
 their own M5 straps at 2.7 um, joined straight to the M8 mesh, and the core's
 M6 straps stand at 10.8 um. M4 and M6 carry no cell pins, so the global router
-keeps 90% and 95% of their tracks, and half of M2's. A column through a
-descriptor SRAM then offers about 2,100 horizontal tracks (8 per 0.57 um cell of
-the router's grid over the SRAM, about 26 in the band), and a column with no
-SRAM about 3,600. Every net with pins on both sides of a column
+keeps 95% and all of their tracks, and 75% of M2's. With the earlier settings
+(90% of M4, 95% of M6 and half of M2) a column through a descriptor SRAM
+offered about 2,100 horizontal tracks (8 per 0.57 um cell of the router's grid
+over the SRAM, about 26 in the band), and a column with no SRAM about 3,600.
+Only the clock trunk has a non-default rule, since the tree builder's own rule
+on the root net of each of its trees took tracks from the same columns. Every net with pins on both sides of a column
 needs one of them. The intake, engine and pick have buses to both flanks, so
 the crossings peak at about 2,900 in the middle of the strip, which only a
 column without SRAM can carry. That is why the centre is kept free of macros:

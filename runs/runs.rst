@@ -153,6 +153,15 @@ placement parasitics, unless the record says otherwise.
      - not routed
      - not run
      - skew 63.9 ps at SS, 4,244 hold buffers
+   * - r15
+     - 1f989f0, cf494d1
+     - global route of the tree (stopped with overflow)
+     - +6.0 after the tree
+     - 0.0
+     - 8.1 (FF)
+     - 6,389 to 377 (placed, 5 iterations); 91 after 60 iterations (tree)
+     - not run
+     - layer adjustments and clock rules; trial floorplan not adopted
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

@@ -17,16 +17,18 @@ with the staging pair west of `desc_lo` and the centre free of macros (run r13,
 commit 8e21cfc), drawn by `make layout-picture`.*
 
 **Status: not signed off.** The RTL is frozen (below). The flow runs through
-scan stitching, placement and the clock tree, and the route stage is now split
+scan stitching, placement and the clock tree, and the route stage is split
 into global routing and detailed routing. The macro row was changed after the
 first global routes overflowed in the SRAM columns at the middle of the strip
 (run r12): the staging pair now stands west of `desc_lo`, and the centre
-between the descriptor SRAMs holds no macro. That halved the overflow, and
-smaller layer adjustments on M4 and M6, which carry no cell pins, halved it
-again, but no global route has yet ended without overflow: thirty iterations
-on the placed database, with M2 at 0.40, left 5,558 in front of the
-descriptor SRAMs' pin faces (run r13). Detailed routing, GDS and the full sign-off run have therefore not
-been made.
+between the descriptor SRAMs holds no macro. The global router now keeps all
+of M6, 95% of M4 and 75% of M2, and only the clock trunk keeps a non-default
+rule (run r15). On the placed database five iterations then leave 377 of
+overflow instead of 6,389, and the route stage on the clock tree's database
+left 91 after sixty iterations, all in one strip at the west edge of the band
+above `desc_hi` (commit cf494d1). No global route has yet ended without
+overflow, so detailed routing, GDS and the full sign-off run have not been
+made.
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
 the frozen base files, its design description, and bench scenarios written from
@@ -66,7 +68,7 @@ Each figure names the commit and the run that produced it. Run records are in
 | scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; shift simulation passes 256 bits through every chain of the tree's netlist | r13, `make scan-shift`, 8e21cfc |
 | port budgets, drivers, loads | as the specification's table | `signoff --early`: sdc, constrained, exceptions pass | CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing | no overflow, no DRC | global route of the placement, thirty iterations, M2 at 0.40: 5,558 overflow (534,717 in r05; 50,749 after five iterations before the macro row change); not detailed-routed | r13, placement of 8e21cfc, adjustments of 8158e65 |
+| routing | no overflow, no DRC | route stage on the tree's database, sixty iterations: 91 overflow (5,558 after thirty iterations on the placement in r13, 50,749 after five before the macro row change); not detailed-routed | r15, cf494d1 on the tree of r14 |
 | static IR drop | at most 3% per rail | not run (no routed database) | |
 | coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | `make bench`, 75ca427 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `make bench`, 75ca427 |
@@ -120,18 +122,17 @@ Signed-off items: none. The open items, with the run that measured them:
 
 - **Routing.** No global route has ended without overflow, so the route stage
   stops before detailed routing, and no GDS, extracted timing, IR drop, power
-  or DRC exists yet. Moving the staging pair out of the centre (r12) and
-  smaller adjustments on M4 and M6 took the overflow after five iterations
-  from 50,749 to 13,511, and M2 at 0.40 instead of 0.50 to 9,749. Thirty
-  iterations on the placed database with M2 at 0.40 left 5,558 (r13). What is
-  left sits in front of the descriptor SRAMs' pin faces, where each SRAM's
-  521 pins escape into the centre beside the through traffic, and across
-  `desc_hi`, over whose band global placement spreads the grant loop's own
-  logic (about 400 of the nets crossing that column). The effect of the
-  smaller adjustments on detailed routing is not known yet. A global route of
-  thirty iterations takes about two hours at this overflow; the route stage
-  on the tree's database was stopped after its thirty iterations, when the
-  router began thirty more without the clock nets' rules.
+  or DRC exists yet. The route stage of commit cf494d1 on the tree's database
+  (r15) ran thirty iterations, disabled the trunk rule of one net, ran thirty
+  more and stopped with 91 (M2 22, M4 37, M6 31) in a strip about 6 um wide
+  at the west edge of the band above `desc_hi`, where the grant loop's logic,
+  the AXI4 read data and the banks' table words cross into that column. A
+  trial that moved the AXI4 pins over the staging pair and removed the core
+  grid's M6 straps lowered the overflow of the placed database from 377 to
+  342 after five iterations, but its route stage had not ended after sixty
+  iterations when the session stopped (branch `trial-axi-west`). The stage
+  takes about two hours at this overflow. The effect of the smaller layer
+  adjustments on detailed routing is not known yet.
 - **Clock tree.** The reworked script (r14, now in `flow/cts.tcl`) met setup
   (+6.0 ps at SS), hold (+8.1 ps at FF) and clock slew (46.3 ps at TT) on the
   new placement with 4,244 hold buffers, but its skew at SS is 63.9 ps against
