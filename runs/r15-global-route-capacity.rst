@@ -107,10 +107,10 @@ The trial floorplan of the third row above (AXI4 pins over the staging pair,
 no M6 straps in the core grid, 4.8% more M6 for the router) was taken through
 the clock tree with the builder's rules left off (``-apply_ndr none``): setup
 +4.2 ps at SS and hold +5.3 ps at FF with 4,192 hold buffers, but skew 78.0 ps
-at SS in ``make clock-report`` (63.9 ps in r14). Its route stage disabled the
+at SS from ``scripts/clock_report.tcl`` (63.9 ps in r14). Its route stage disabled the
 rules of two trunk nets (``net5579``, ``net5586``) and was still iterating
-after sixty iterations, about 2 minutes each, when it was stopped at the end
-of the session. It gave no overflow figure, so it decides nothing, and the
+after sixty iterations, about 2 minutes each, when it was stopped by hand.
+It gave no overflow figure, so it decides nothing, and the
 main line keeps the floorplan of r13. The trial's scripts are kept on the
 branch ``trial-axi-west``.
 

@@ -130,7 +130,7 @@ Signed-off items: none. The open items, with the run that measured them:
   trial that moved the AXI4 pins over the staging pair and removed the core
   grid's M6 straps lowered the overflow of the placed database from 377 to
   342 after five iterations, but its route stage had not ended after sixty
-  iterations when the session stopped (branch `trial-axi-west`). The stage
+  iterations when it was stopped by hand (branch `trial-axi-west`). The stage
   takes about two hours at this overflow. The effect of the smaller layer
   adjustments on detailed routing is not known yet.
 - **Clock tree.** The reworked script (r14, now in `flow/cts.tcl`) met setup
