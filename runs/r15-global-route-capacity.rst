@@ -52,7 +52,12 @@ Trials
      - 0.30 / 0.05 / 0.00
      - 5
      - 342
-   * - the same, grant loop moved into the centre after global placement
+   * - placed, soft blockage 16 um wide over the west edge of the band above
+       ``desc_hi`` in global placement (trial)
+     - 0.30 / 0.05 / 0.00
+     - 5
+     - 692
+   * - AXI4 trial floorplan, grant loop moved into the centre after global placement
      - 0.30 / 0.05 / 0.00
      - 5
      - 506
@@ -78,7 +83,10 @@ Trials
      - 460
 
 Moving the grant loop into the centre made the centre itself overflow, as in
-r12, so it was dropped. The stage with every clock rule kept took about 2.5
+r12, so it was dropped. Keeping global placement out of the west edge of the
+band above ``desc_hi``, where the last overflow of the route stage lies,
+pushed the grant loop's cells further over the band and nearly doubled the
+overflow, so it was dropped too. The stage with every clock rule kept took about 2.5
 minutes an iteration and was stopped at the 55th, after the router had begun
 disabling the rules itself.
 
