@@ -85,8 +85,8 @@ Trials
 Moving the grant loop into the centre made the centre itself overflow, as in
 r12, so it was dropped. Keeping global placement out of the west edge of the
 band above ``desc_hi``, where the last overflow of the route stage lies,
-pushed the grant loop's cells further over the band and nearly doubled the
-overflow, so it was dropped too. The stage with every clock rule kept took about 2.5
+raised the overflow to 692, so it was dropped too. Where the grant loop's
+cells went instead was not measured. The stage with every clock rule kept took about 2.5
 minutes an iteration and was stopped at the 55th, after the router had begun
 disabling the rules itself.
 
