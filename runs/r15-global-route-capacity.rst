@@ -117,7 +117,7 @@ the clock tree with the builder's rules left off (``-apply_ndr none``): setup
 +4.2 ps at SS and hold +5.3 ps at FF with 4,192 hold buffers, but skew 78.0 ps
 at SS from ``scripts/clock_report.tcl`` (63.9 ps in r14). Its route stage disabled the
 rules of two trunk nets (``net5579``, ``net5586``) and was still iterating
-after sixty iterations, about 2 minutes each, when it was stopped by hand.
+after sixty iterations, about 2 minutes each, and was stopped by hand at its 75th.
 It gave no overflow figure, so it decides nothing, and the
 main line keeps the floorplan of r13. The trial's scripts are kept on the
 branch ``trial-axi-west``.
