@@ -4,7 +4,7 @@ CONFIG   := signoff/rotondo_hqs.toml
 SIGNOFF  ?= signoff
 BUILD    := build/$(REVISION)
 
-.PHONY: all ci bench early global-place-check signoff model clean layout-picture congestion-map
+.PHONY: all ci bench early global-place-check signoff model clean layout-picture layout-picture-routed congestion-map
 
 all: finish
 
@@ -47,6 +47,10 @@ layout-picture: $(PLACED_ODB)
 	echo "read_db $(PLACED_ODB); write_def $(BUILD_DIR)/place/3_place.def" > $(BUILD_DIR)/place/write_def.tcl
 	$(RUN_OPENROAD) $(BUILD_DIR)/place/write_def.tcl > $(BUILD_DIR)/logs/write_def.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/place/3_place.def runs/layout_placed.png
+
+# The routed layout picture in runs/, drawn from the final DEF with its signal wires
+layout-picture-routed: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/final/final.def runs/layout_routed.png routing
 
 # Overflow map of a global route, from its congestion report
 CONGESTION_RPT ?= $(BUILD_DIR)/reports/5_1_congestion.rpt

@@ -1,5 +1,6 @@
-# Draws a placed or routed DEF of the block to a PNG: cells, macros and pins, without the grid.
-# Run with the klayout module's Python: $PYTHON_EXE scripts/layout_picture.py DEF PNG
+# Draws a placed or routed DEF of the block to a PNG: cells, macros and pins, without the grid, and
+# the signal wires when a third argument "routing" is given.
+# Run with the klayout module's Python: $PYTHON_EXE scripts/layout_picture.py DEF PNG [routing]
 import os
 import sys
 
@@ -15,7 +16,7 @@ lefdef.lef_files = [lef_dir + name for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x64.lef", "fakeram7_64x256.lef", "fakeregfile_128x64.lef")]
 lefdef.produce_cell_outlines = True
-lefdef.produce_routing = False
+lefdef.produce_routing = len(sys.argv) > 3 and sys.argv[3] == "routing"
 lefdef.produce_special_routing = False
 
 view = lay.LayoutView()

@@ -37,6 +37,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The RTL has no scan mux in its flops, reads no scan_in and ties scan_out low. The flops become SDFH scan flops with SE on scan_en at the floorplan, and the 16 chains from scan_in to scan_out are stitched after global placement."
 
+# Ports that the final netlist ties or leaves unread, by the interface description
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+  "axi_arlen", "axi_awlen", "axi_arsize", "axi_awsize", "axi_arburst", "axi_awburst",
+  "axi_arid[2]", "axi_arid[3]", "axi_awid[2]", "axi_awid[3]"]
+reason = "Interface, Queue descriptors: a descriptor is 64 bytes at a 64-byte aligned address, moved as one INCR burst of four 128-bit beats (axlen 3, axsize 4, axburst 1); the block's transactions use IDs 0 to 3 in each direction (Specification, Map engine)"
+
+[[allow]]
+what = "constant_output"
+names = ["disp_data[0]", "disp_data[1]", "disp_data[2]", "disp_data[3]", "disp_data[4]", "disp_data[5]", "disp_data[59]", "disp_data[60]", "disp_data[61]", "disp_data[62]", "disp_data[63]", "disp_data[112]", "disp_data[113]", "disp_data[114]", "disp_data[115]", "disp_data[116]", "disp_data[117]", "disp_data[118]", "disp_data[119]", "disp_data[120]", "disp_data[121]", "disp_data[122]", "disp_data[123]", "disp_data[124]", "disp_data[125]", "disp_data[126]", "disp_data[127]"]
+reason = "Interface, Dispatch requests: the packet address is ring_base plus a multiple of 64 with ring_base bits 5:0 zero, bits 63:59 and 127:113 are zero, and bit 112 (deadline) is zero in the base revision"
+
+[[allow]]
+what = "unread_input"
+names = ["db_data[43]", "db_data[44]", "db_data[45]", "db_data[46]", "db_data[47]", "db_data[48]", "db_data[49]", "db_data[50]", "db_data[51]", "db_data[52]", "db_data[53]", "db_data[54]", "db_data[55]", "db_data[56]", "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]"]
+reason = "Interface, Doorbell word: bits 54:43 (deadline) are ignored in the base revision and bits 63:55 are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "Interface, Configuration packets: a response counts as an error when it carries SLVERR or DECERR, which bit 1 alone tells; OKAY and EXOKAY both pass"
+
+# The one clock-domain crossing of the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timer.tick_bit"]
+reason = "Specification, Reset and clock domains: the timer's tick bit on ref_clk crosses into clk through a two-flop synchronizer and an edge detector; it holds each value for more than 900 core cycles"
+
 # Supply points at the middle of each M9 strap, the block's supply pins
 [power]
 sources.VDD = [
