@@ -112,7 +112,9 @@ named ``bench: x`` is the testbench run ``+test=x``.
      - The centre could not hold both descriptor SRAMs and the staging pair with
        18 um channels.
      - serious
-     - Macros re-cut into one row along the strip with channels of about 19 um.
+     - Macros re-cut into one row along the strip with channels of about 19 um;
+       since run r16 the channels are 15 um and the centre 78.7 um, for the
+       nets that cross the descriptor SRAMs' columns.
      - floorplan check script (keep-outs and channel widths)
    * - B4
      - With ``scan_en`` held at 1 in the flow, the clock gates pass no edge in
@@ -233,6 +235,17 @@ and the router's own capacity, and the row was changed.
        descriptor SRAMs, on the core's middle, holds no macro. The pin rows
        are centred on it.
      - run r12 (global route of the new row), floorplan check in CI
+   * - P2
+     - In the 54.7 um centre the grant loop's logic spilled over the west edge
+       of ``desc_hi``'s band, where the nets between the centre and the east
+       half cross that column. The route stage stopped there with 91 after
+       sixty iterations (r15), and no setting of the router's layer and
+       region adjustments ended it (r16).
+     - serious
+     - The five channels go from 19 to 15 um, which widens the centre to
+       78.7 um on the same outline, pins and macro row.
+     - run r16 (five iterations on the placed database: 110 against 377),
+       floorplan check in CI; the route stage on it has not run yet
 
 Deadline class of the final revision
 ------------------------------------

@@ -518,9 +518,13 @@ The macros lie in one row along the strip, west to east: bank pairs 0-1 and
 2-3 flush north, the staging pair flush north, ``desc_lo`` flush south, the
 centre, ``desc_hi`` flush south, bank pairs 4-5 and 6-7 flush north. Each pair
 is back to back with its pins outward, the descriptor SRAMs face each other
-across the centre, and macros are only flipped (R0, MY). The centre is 54.7 um
-wide, free of macros and on the core's middle; the other channels are about
-19 um wide, which leaves ends of 40.7 um (west) and 76.4 um (east). The
+across the centre, and macros are only flipped (R0, MY). The centre is 78.7 um
+wide, free of macros and on the core's middle; the other channels are 15 um
+wide, which leaves ends of 40.7 um (west) and 72.4 um (east). With a centre
+of 54.7 um and 19 um channels the grant loop's logic spilled over the edge
+of ``desc_hi`` into the column where the most nets cross, and five iterations
+of global routing on the placed database left 377 of overflow against 110
+with these widths (run r16). The
 doorbell, configuration and AXI4 pins sit on the north edge and the dispatch
 and return pins on the south edge, both rows centred on the centre, and the
 clocks, resets and test pins on the west edge with ``clk`` first.

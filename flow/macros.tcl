@@ -55,9 +55,11 @@ set row_plan [list \
 # Channels
 # The centre between the descriptor SRAMs holds the intake, engine and pick, whose buses to both
 # flanks need the full height of the strip, so the centre stays clear of macros and sits on the
-# core's middle. The other groups leave 19 um channels outward from it.
-set channel_width 19.0
-set centre_width 54.72
+# core's middle. The other groups leave 15 um channels outward from it. With 19 um channels and a
+# centre of 54.72 um, five iterations of global routing on the placed database left 377 of overflow,
+# mostly where the grant loop's logic spilled over desc_hi's edge; with these widths they left 110.
+set channel_width 15.0
+set centre_width 78.72
 set gaps [list $channel_width $channel_width $channel_width $centre_width $channel_width $channel_width]
 set west_width [expr {-$centre_width / 2}]
 foreach {side group} [lrange $row_plan 0 7] gap [lrange $gaps 0 3] {

@@ -162,6 +162,15 @@ placement parasitics, unless the record says otherwise.
      - 6,389 to 377 (placed, 5 iterations); 91 after 60 iterations (tree)
      - not run
      - layer adjustments and clock rules; trial floorplan not adopted
+   * - r16
+     - 5928aa6
+     - route stage trials on the tree (not ended); sign-off pass on an unrouted finish
+     - +6.0 after the tree
+     - 0.0
+     - 8.1 (FF)
+     - 765 after 30 iterations with no clock rule; 377 to 491, 581 and 1,137 (placed, 5 iterations)
+     - not run
+     - crossing demand at the descriptor SRAMs' columns is the limit; structure and crossings listed
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

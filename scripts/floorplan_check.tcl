@@ -127,8 +127,8 @@ foreach {master pattern side orient} $plan {
 }
 
 # Channels and pairs
-# Pair members abut, the descriptor SRAMs leave the centre of about 55 um between them, and every
-# other neighbour leaves a channel of about 19 um.
+# Pair members abut, the descriptor SRAMs leave the centre of about 79 um between them, and every
+# other neighbour leaves a channel of about 15 um.
 set pair_gaps {1 3 5 9 11}
 set centre_gap 7
 for {set i 1} {$i < [llength $row]} {incr i} {
@@ -138,11 +138,11 @@ for {set i 1} {$i < [llength $row]} {incr i} {
   if {$i in $pair_gaps} {
     result [expr {abs($gap) < 0.01}] "[$west getName] and [$east getName] abut (gap [format %.3f $gap] um)"
   } elseif {$i == $centre_gap} {
-    result [expr {$gap >= 54.0 && $gap <= 56.0}] \
-      "centre between [$west getName] and [$east getName] is [format %.2f $gap] um (54 to 56)"
+    result [expr {$gap >= 78.0 && $gap <= 80.0}] \
+      "centre between [$west getName] and [$east getName] is [format %.2f $gap] um (78 to 80)"
   } else {
-    result [expr {$gap >= 18.0 && $gap <= 21.0}] \
-      "channel between [$west getName] and [$east getName] is [format %.2f $gap] um (18 to 21)"
+    result [expr {$gap >= 14.0 && $gap <= 17.0}] \
+      "channel between [$west getName] and [$east getName] is [format %.2f $gap] um (14 to 17)"
   }
 }
 set west_end [um [expr {[[[lindex $row 0] getBBox] xMin] - [$core xMin]}]]

@@ -13,8 +13,8 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 ![placed layout](runs/layout_placed.png)
 
 *Detailed placement of the frozen base revision on its outline of 486 x 81 um,
-with the staging pair west of `desc_lo` and the centre free of macros (run r13,
-commit 8e21cfc), drawn by `make layout-picture`.*
+with 15 um channels and the centre of 78.7 um between the descriptor SRAMs
+(run r16, commit COMMIT), drawn by `make layout-picture`.*
 
 **Status: not signed off.** The RTL is frozen (below). The flow runs through
 scan stitching, placement and the clock tree, and the route stage is split
@@ -26,9 +26,19 @@ of M6, 95% of M4 and 75% of M2, and only the clock trunk keeps a non-default
 rule (run r15). On the placed database five iterations then leave 377 of
 overflow instead of 6,389, and the route stage on the clock tree's database
 left 91 after sixty iterations, all in one strip at the west edge of the band
-above `desc_hi` (commit cf494d1). No global route has yet ended without
-overflow, so detailed routing, GDS and the full sign-off run have not been
-made.
+above `desc_hi` (commit cf494d1). Trials of run r16 showed that this strip
+is two full-height gcell columns under grid straps, and that more tracks for
+the router in and around the descriptor SRAMs' columns did not end the route
+within 55 to 120 iterations: with no clock rule and 13% more M2 than r15,
+thirty iterations left 765 along the edges of both descriptor SRAMs. No
+global route has yet ended without overflow, so detailed routing, GDS and
+the full sign-off run have not been made. The channels beside the macros
+are now 15 um instead of 19 um, which widens the centre from 54.7 to 78.7 um
+so that the grant loop's logic stays clear of `desc_hi`'s column: five
+iterations on the placed database leave 110 instead of 377 (r16). The route
+stage has not yet run on this floorplan. A sign-off pass on an unrouted
+finish of the tree's database (r16) ran every check once; the structure and
+crossing items that it found are now listed with their reasons.
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
 the frozen base files, its design description, and bench scenarios written from
@@ -68,7 +78,7 @@ Each figure names the commit and the run that produced it. Run records are in
 | scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; shift simulation passes 256 bits through every chain of the tree's netlist | r13, `make scan-shift`, 8e21cfc |
 | port budgets, drivers, loads | as the specification's table | `signoff --early`: sdc, constrained, exceptions pass | CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing | no overflow, no DRC | route stage on the tree's database, sixty iterations: 91 overflow (5,558 after thirty iterations on the placement in r13, 50,749 after five before the macro row change); not detailed-routed | r15, cf494d1 on the tree of r14 |
+| routing | no overflow, no DRC | route stage on the tree's database, sixty iterations: 91 overflow (5,558 after thirty iterations on the placement in r13, 50,749 after five before the macro row change); with more M2 and M4 and no clock rule, 765 after thirty; not detailed-routed | r15, cf494d1 on the tree of r14; r16 |
 | static IR drop | at most 3% per rail | not run (no routed database) | |
 | coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | `make bench`, 75ca427 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `make bench`, 75ca427 |
@@ -124,15 +134,28 @@ Signed-off items: none. The open items, with the run that measured them:
   stops before detailed routing, and no GDS, extracted timing, IR drop, power
   or DRC exists yet. The route stage of commit cf494d1 on the tree's database
   (r15) ran thirty iterations, disabled the trunk rule of one net, ran thirty
-  more and stopped with 91 (M2 22, M4 37, M6 31) in a strip about 6 um wide
-  at the west edge of the band above `desc_hi`, where the grant loop's logic,
-  the AXI4 read data and the banks' table words cross into that column. A
-  trial that moved the AXI4 pins over the staging pair and removed the core
-  grid's M6 straps lowered the overflow of the placed database from 377 to
-  342 after five iterations, but its route stage had not ended after sixty
-  iterations when it was stopped by hand (branch `trial-axi-west`). The stage
-  takes about two hours at this overflow. The effect of the smaller layer
-  adjustments on detailed routing is not known yet.
+  more and stopped with 91 (M2 22, M4 37, M6 31) in two gcell columns at the
+  west edge of `desc_hi`, each under a grid strap whose via stacks take M2,
+  M4 and M6 tracks (r16). The nets there are mostly the grant loop's, the
+  AXI4 read data and the banks' table words. In r16 the route stage with M2
+  and M4 given more tracks everywhere or across the descriptor SRAMs' columns
+  did not converge: one trial ended with 1,245 after 120 iterations (about 2
+  to 3.5 minutes each), five were stopped by hand after 55 to 103, and the
+  router gave up the trunk rule of the trunk nets that cross a descriptor
+  SRAM on M6 (`net5593`, `net5612`, `net5605`). With no clock rule
+  and M2 at 0.15, thirty iterations left 765 along the edges of both
+  descriptor SRAMs. The router's `-use_cugr` option is not usable: it
+  reported about 48,000 nets with overflow on this database at every setting
+  and raised no error. Routability-driven global placement raised the
+  placed database's overflow after five iterations from 377 to 491 (RUDY) and
+  581 (router-based), and a floorplan with the descriptor SRAMs at the strip's
+  ends raised it to 1,137. The limit is the number of nets that cross a
+  descriptor SRAM's column: about 2,000 by their pins' boxes on the placed
+  database, against about 2,500 horizontal tracks counted by pitch (before
+  the grid's blockages and the router's adjustments) in the band above the
+  SRAM and on M6 over it. A trial
+  that moved the AXI4 pins over the staging pair and removed the core grid's
+  M6 straps gave 342 against 377 (r15, branch `trial-axi-west`).
 - **Clock tree.** The reworked script (r14, now in `flow/cts.tcl`) met setup
   (+6.0 ps at SS), hold (+8.1 ps at FF) and clock slew (46.3 ps at TT) on the
   new placement with 4,244 hold buffers, but its skew at SS is 63.9 ps against
