@@ -163,7 +163,7 @@ placement parasitics, unless the record says otherwise.
      - not run
      - layer adjustments and clock rules; trial floorplan not adopted
    * - r16
-     - 5928aa6
+     - 5928aa6, 35fc3d3
      - route stage trials on the tree (not ended); sign-off pass on an unrouted finish
      - +6.0 after the tree
      - 0.0

@@ -14,7 +14,7 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 
 *Detailed placement of the frozen base revision on its outline of 486 x 81 um,
 with 15 um channels and the centre of 78.7 um between the descriptor SRAMs
-(run r16, commit COMMIT), drawn by `make layout-picture`.*
+(run r16, commit 35fc3d3), drawn by `make layout-picture`.*
 
 **Status: not signed off.** The RTL is frozen (below). The flow runs through
 scan stitching, placement and the clock tree, and the route stage is split
