@@ -201,7 +201,16 @@ x = 280 um), with the grant loop's nets first among them. This floorplan is
 adopted in ``flow/macros.tcl``, with the floorplan
 check's bounds moved to a centre of 78 to 80 um and channels of 14 to
 17 um. On the main line its placement gave the same timing (setup +4.7 ps at SS,
-hold +6.2 ps at FF); its clock tree and route stage are still to run.
+hold +6.2 ps at FF). The clock tree stage of ``flow/cts.tcl`` on it (2,465 s)
+met setup at +4.8 ps at SS and hold at +8.0 ps at FF with 3,894 hold buffers
+(r14: +6.0, +8.1 and 4,244), and ``scripts/clock_report.tcl`` measured skew
+64.6, 47.5 and 43.2 ps at SS, TT and FF (own bound 40 ps, missed as in r14),
+mean insertion 612.7 ps at SS and clock slew 45.9 ps at TT::
+
+   slow     clk       15578   580.2   612.7   644.7   64.6   41.8    683     18.8    12    -29.9   52.4    4639   534
+   fast     clk       15578   374.4   396.6   417.6   43.2   28.7    683     12.7    12    -16.2   43.5    4639   534
+
+The route stage has not run on this tree yet.
 
 Not run: detailed routing, extraction, finishing and the full sign-off run
 on a routed layout, since no global route has ended without overflow.

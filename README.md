@@ -64,8 +64,8 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.111 ns, 33 ps setup uncertainty, 5% OCV | setup WNS +4.3 ps, TNS 0 after detailed placement; +6.0 ps, TNS 0 after the tree and its repair | r13, 8e21cfc; r14, cc8f44b |
-| hold | met at FF, 8 ps uncertainty | +9.4 ps at FF after placement; +8.1 ps at FF after the tree, with 4,244 hold buffers | r13, 8e21cfc; r14, cc8f44b |
+| core clock at SS (0.63 V, 100 C) | 1.111 ns, 33 ps setup uncertainty, 5% OCV | setup WNS +4.7 ps, TNS 0 after detailed placement; +4.8 ps, TNS 0 after the tree and its repair | r16, 35fc3d3 |
+| hold | met at FF, 8 ps uncertainty | +6.2 ps at FF after placement; +8.0 ps at FF after the tree, with 3,894 hold buffers | r16, 35fc3d3 |
 | grant loop slack | at least 80 ps (base) | +518.4 ps after placement | r06, 7b5cd6a |
 | doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427 |
 | dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427 |
@@ -74,7 +74,7 @@ Each figure names the commit and the run that produced it. Run records are in
 | utilization | 50% on the base netlist | 50.3% at 486 x 81 um | r13, 8e21cfc |
 | region density | room for the final revision's 8% | 51.5% to 58.4%, at most 63.1% with 8% | r13, 8e21cfc |
 | Vt mix | SLVT at most 32% of cells | 26.4% of placed cells | r13, 8e21cfc |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT | reworked script: clock slew 46.3 ps at TT, skew 63.9 ps at SS (own bound 40 ps, missed), mean insertion 639.8 ps, setup +6.0 ps at SS and hold +8.1 ps at FF after its repair | r14, cc8f44b on the placement of 8e21cfc |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT | clock slew 45.9 ps at TT, skew 64.6 ps at SS (own bound 40 ps, missed), mean insertion 612.7 ps at SS, setup +4.8 ps at SS and hold +8.0 ps at FF after its repair | r16, script of cc8f44b on the floorplan of 35fc3d3 |
 | scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; shift simulation passes 256 bits through every chain of the tree's netlist | r13, `make scan-shift`, 8e21cfc |
 | port budgets, drivers, loads | as the specification's table | `signoff --early`: sdc, constrained, exceptions pass | CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
@@ -157,9 +157,10 @@ Signed-off items: none. The open items, with the run that measured them:
   that moved the AXI4 pins over the staging pair and removed the core grid's
   M6 straps gave 342 against 377 (r15, branch `trial-axi-west`).
 - **Clock tree.** The reworked script (r14, now in `flow/cts.tcl`) met setup
-  (+6.0 ps at SS), hold (+8.1 ps at FF) and clock slew (46.3 ps at TT) on the
-  new placement with 4,244 hold buffers, but its skew at SS is 63.9 ps against
-  the own bound of 40 ps (39.3 ps on the earlier placement). Its stage takes
+  (+4.8 ps at SS), hold (+8.0 ps at FF) and clock slew (45.9 ps at TT) on the
+  floorplan of r16 with 3,894 hold buffers, but its skew at SS is 64.6 ps
+  against the own bound of 40 ps (63.9 ps in r14, 39.3 ps on the placement of
+  r11). Its stage takes
   about 52 minutes. The input ports' registers need about 60 ps of hold delay
   at FF, because their budgets count from the reference register's early
   arrival with no common-path credit. The script of r11, used in r13, gave
