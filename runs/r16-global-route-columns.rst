@@ -210,7 +210,13 @@ mean insertion 612.7 ps at SS and clock slew 45.9 ps at TT::
    slow     clk       15578   580.2   612.7   644.7   64.6   41.8    683     18.8    12    -29.9   52.4    4639   534
    fast     clk       15578   374.4   396.6   417.6   43.2   28.7    683     12.7    12    -16.2   43.5    4639   534
 
-The route stage has not run on this tree yet.
+The route stage has not run on this tree yet. A short global route of both
+trees with the route stage's settings (builder's rules removed, trunk rule
+kept, M2 0.25 and M4 0.05; five iterations, and five more each time the
+router gave up a trunk rule) left 98 on the new tree (M2 17, M4 22, M6 58;
+two trunk rules given up, 768 s) against 307 on the tree of r14 (M2 44, M4
+60, M6 196; three given up, 996 s). The rest lies at ``desc_lo``'s edges
+(x = 170 to 190 um, 49 markers) and at ``desc_hi``'s west edge (27).
 
 Not run: detailed routing, extraction, finishing and the full sign-off run
 on a routed layout, since no global route has ended without overflow.

@@ -168,7 +168,7 @@ placement parasitics, unless the record says otherwise.
      - +6.0 after the tree
      - 0.0
      - 8.1 (FF)
-     - 765 after 30 iterations with no clock rule; 377 to 491, 581 and 1,137 (placed, 5 iterations)
+     - 765 after 30 iterations with no clock rule; 377 to 491, 581 and 1,137 (placed, 5 iterations); 110 with the wider centre, 98 on its tree (307 on r14's)
      - not run
      - crossing demand at the descriptor SRAMs' columns is the limit; structure and crossings listed
 

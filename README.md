@@ -35,8 +35,10 @@ global route has yet ended without overflow, so detailed routing, GDS and
 the full sign-off run have not been made. The channels beside the macros
 are now 15 um instead of 19 um, which widens the centre from 54.7 to 78.7 um
 so that the grant loop's logic stays clear of `desc_hi`'s column: five
-iterations on the placed database leave 110 instead of 377 (r16). The route
-stage has not yet run on this floorplan. A sign-off pass on an unrouted
+iterations on the placed database leave 110 instead of 377, and a short
+global route of its clock tree leaves 98 against 307 on the tree of r14
+with the route stage's settings (r16). The route stage has not yet run on
+this floorplan. A sign-off pass on an unrouted
 finish of the tree's database (r16) ran every check once; the structure and
 crossing items that it found are now listed with their reasons.
 
