@@ -2,6 +2,8 @@
 REVISION ?= base
 CONFIG   := signoff/rotondo_hqs.toml
 SIGNOFF  ?= signoff
+# Extra flags for the full sign-off run, such as --record to write runs/signoff.csv
+SIGNOFF_FLAGS ?=
 BUILD    := build/$(REVISION)
 
 .PHONY: all ci bench early global-place-check signoff model clean layout-picture layout-picture-routed congestion-map
@@ -36,7 +38,7 @@ signoff: finish
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-shift clock-report SCAN_SHIFT_DB=$(FINAL_ODB) CLOCK_REPORT_DB=$(FINAL_ODB) || status=1; \
-	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --out build/signoff/$(REVISION) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --out build/signoff/$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:

@@ -1,0 +1,153 @@
+# ECO stage: timing repair on the routed database with its extracted parasitics
+#
+# The routed database is timed at both corners on the detailed router's extraction. With no miss at
+# either corner (setup, hold, slew, capacitance) it is written unchanged. Otherwise the
+# resizer repairs it, only new and resized cells are legalised, the wires of every net whose pins
+# changed or moved are destroyed, and the global and detailed routers route those nets again.
+
+set build $::env(BUILD_DIR)
+set report_dir $build/reports
+set hold_margin 5
+file mkdir $build/route $report_dir
+
+read_db $build/route/5_route.odb
+source flow/libs.tcl
+source flow/settings.tcl
+set ::clock_tree_built 1
+read_sdc constraints/rotondo_hqs_flow.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route/5_route.spef
+}
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+    puts [format "%s, corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner $setup $tns $hold]
+  }
+}
+
+# Misses at both corners, counted the way the repair sees them
+proc count_misses {} {
+  set misses 0
+  foreach corner {slow fast} {
+    foreach path {max min} {
+      if {[sta::worst_slack_scene $corner $path] < 0} {
+        incr misses
+      }
+    }
+  }
+  # The fanout count is left out: sta::max_fanout_violation_count crashes this OpenROAD build, and the
+  # constraints set no fanout limit.
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "timing misses (corner and check): $misses, slew and capacitance violators: $electrical"
+  return [expr {$misses + $electrical}]
+}
+
+report_corners "detailed route, extracted"
+set block [ord::get_db_block]
+
+if {[count_misses] == 0} {
+  puts "no miss on the routed database: written unchanged"
+  write_db $build/route/5_3_eco.odb
+  file copy -force $build/route/5_route.spef $build/route/5_3_eco.spef
+  exit
+}
+
+# Signature of each net: its pins with their cells' masters, places and orientations. A net whose
+# signature changes in the repair loses its wires.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set before [dict create]
+foreach net [signal_nets $block] {
+  dict set before [$net getName] [net_signature $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+puts "signatures taken of [dict size $before] signal nets and [dict size $cells_before] cells"
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 0
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move in legalisation: every other cell is locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "cells locked for legalisation: [llength $locked]"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set changed 0
+set destroyed 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "ECO: $added cells added, $resized resized, $changed nets changed, wires of $destroyed destroyed"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+
+set started [clock seconds]
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+puts "ECO detailed route took [expr {[clock seconds] - $started}] s"
+if {![design_is_routed]} {
+  error "nets are left unrouted after the ECO's detailed route"
+}
+write_db $build/route/5_3_eco.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/route/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route/5_3_eco.spef
+}
+report_corners "after ECO, extracted"
+count_misses
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report_dir/5_3_eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/5_3_eco_hold.rpt
