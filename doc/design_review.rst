@@ -247,6 +247,37 @@ and the router's own capacity, and the row was changed.
      - run r16 (five iterations on the placed database: 110 against 377),
        floorplan check in CI; the route stage on it has not run yet
 
+Clock tree after the first tree on the full netlist
+---------------------------------------------------
+
+The clock report on the tree of run r16 measured the insertion that the
+architecture's clock section targets, and one path was read stage by stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The architecture asks for about 300 ps of insertion at SS with ``clk``
+       entering at the west end. On the path read, the trunk from the pin to
+       the strip's middle (about 243 um, five BUFx16f) arrives at 206 ps at
+       SS, the balanced branches reach the tap at 380 ps, and the delay
+       buffers that match the gated branches to the free registers add the
+       rest: the mean over 15,578 registers is 612.7 ps.
+     - moderate
+     - None yet. The trunk alone takes two thirds of the target, so the target
+       is out of reach while the pin stays at the west end; a pin at the
+       strip's middle would change the pins that both revisions share. The
+       gated branches' balancing buffers are the part the tree can still lose.
+     - ``make clock-report`` (mean insertion at SS at most 330 ps; it fails
+       with 612.7 ps), listed as ``clock_insertion`` in the sign-off pending
+       list
+
 Deadline class of the final revision
 ------------------------------------
 

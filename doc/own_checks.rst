@@ -173,13 +173,16 @@ the stitching report, not from a list in the script.
 ``make clock-report`` measures the arrival of ``clk`` and ``ref_clk`` at every
 register at the slow, typical and fast corners (``CLOCK_REPORT_DB``), and fails
 on a clock with no tree, a skew at the registers above 40 ps, port registers
-more than 30 ps from the mean arrival, or a clock slew above 60 ps at the
-typical corner, which is the specification's limit.
+more than 30 ps from the mean arrival, a mean insertion above 330 ps at the
+slow corner (the architecture's target of about 300 ps, with 10% for its
+"about"), or a clock slew above 60 ps at the typical corner, which is the
+specification's limit.
 
 The chain checks and the scan shift were seen to fail on a netlist with one
 chain link moved (run r07): the floorplan check reported four misses and the
 shift simulation failed on chain 3. The clock report reports four misses on
-the first tree (run r11).
+the first tree (run r11). The insertion bound fails on the tree of run r16
+(612.7 ps at SS).
 
 How each was seen to fail
 -------------------------

@@ -4,8 +4,9 @@
 # Limits (ps)
 # Skew among the clk registers is held to half of the 80 ps of setup slack that the grant loop keeps
 # for the final revision. Port registers stay within sign-off's ASAP7 window around the mean arrival.
-# The clock slew limit at the typical corner is the specification's. Insertion is reported only.
-set limits {skew 40.0 port 30.0 slew 60.0}
+# The clock slew limit at the typical corner is the specification's. The mean insertion at the slow
+# corner is held to the architecture's target of about 300 ps, read as at most 10% above it.
+set limits {skew 40.0 port 30.0 slew 60.0 insertion 330.0}
 
 foreach name {CLOCK_DB PLATFORM_DIR} {
   if {![info exists ::env($name)]} {
@@ -164,6 +165,10 @@ foreach row $rows {
     [expr {$buffers > 0}] "$corner $clock: $buffers tree buffers (a built tree)" \
     [expr {$skew <= [dict get $limits skew]}] "$corner $clock: skew [format %.1f $skew] ps (at most [dict get $limits skew])" \
     [expr {$port <= [dict get $limits port]}] "$corner $clock: port registers within [format %.1f $port] ps of the mean (at most [dict get $limits port])"]
+  if {$corner eq "slow"} {
+    lappend checks [expr {$mean <= [dict get $limits insertion]}] \
+      "$corner $clock: mean insertion [format %.1f $mean] ps (at most [dict get $limits insertion])"
+  }
   if {$corner eq "typical"} {
     lappend checks [expr {$slew <= [dict get $limits slew]}] \
       "$corner $clock: clock slew [format %.1f $slew] ps at the registers (at most [dict get $limits slew])"
