@@ -4,6 +4,8 @@ SCAN_SHIFT_DB ?= $(CTS_ODB)
 SCAN_SHIFT_DIR = $(BUILD_DIR)/scan_shift
 SCAN_CHAIN_REPORT = $(BUILD_DIR)/reports/scan_chains.txt
 CLOCK_REPORT_DB ?= $(CTS_ODB)
+# Parasitics for the clock report: empty for placement estimates, or the extraction of a routed database
+CLOCK_REPORT_SPEF ?=
 
 # Cell models from the typical Liberty; the clock gate and the SRAMs come from models/.
 SCAN_SHIFT_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
@@ -25,6 +27,6 @@ scan-shift: $(SCAN_SHIFT_DB)
 	  grep -qx 'scan_shift: 16 passed, 0 failed' $(SCAN_SHIFT_DIR)/scan_shift.log && exit $$status || exit 1
 
 clock-report: $(CLOCK_REPORT_DB)
-	CLOCK_DB=$(CLOCK_REPORT_DB) $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl \
+	CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl \
 	  > $(BUILD_DIR)/reports/clock_report.txt 2>&1; \
 	  status=$$?; cat $(BUILD_DIR)/reports/clock_report.txt; exit $$status

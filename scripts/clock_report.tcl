@@ -40,7 +40,16 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   set_wire_rc -clock -layer M5
   set ::clock_tree_built 1
   read_sdc constraints/rotondo_hqs_flow.sdc
-  estimate_parasitics -placement
+  # A routed database is timed on its extraction (CLOCK_SPEF), any other on placement parasitics.
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    if {![file exists $::env(CLOCK_SPEF)]} {
+      puts "FAIL no parasitics at $::env(CLOCK_SPEF)"
+      exit 1
+    }
+    read_spef $::env(CLOCK_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   set block [ord::get_db_block]
 
   # Tree cells, counted down from each clock port
@@ -83,6 +92,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     set arrivals {}
     set port_arrivals {}
     set sram_arrivals {}
+    set named {}
     set slew 0.0
     foreach pin [all_registers -clock_pins -clock $clock] {
       set cell [get_cells -of_objects $pin]
@@ -93,6 +103,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         continue
       }
       lappend arrivals $arrival
+      lappend named [list $arrival [get_full_name $cell]]
       if {[dict exists $port_registers [get_full_name $cell]]} {
         lappend port_arrivals $arrival
       }
@@ -115,6 +126,13 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     foreach arrival $sram_arrivals {
       set sram [expr {abs($arrival - $mean) > abs($sram) ? $arrival - $mean : $sram}]
     }
+    # The three earliest and three latest registers, for the skew's diagnosis
+    set named [lsort -real -index 0 $named]
+    foreach {edge entries} [list earliest [lrange $named 0 2] latest [lreverse [lrange $named end-2 end]]] {
+      foreach entry $entries {
+        puts [format "EDGE %s %s %s %.1f %s" $::env(CLOCK_CORNER) $clock $edge [lindex $entry 0] [lindex $entry 1]]
+      }
+    }
     lassign [dict get $tree $clock] buffers gates
     puts [format "ROW %s %s %d %.1f %.1f %.1f %.1f %.1f %d %.1f %d %.1f %.1f %d %d" $::env(CLOCK_CORNER) $clock \
       [llength $arrivals] $low $mean $high [expr {$high - $low}] $middle [llength $port_arrivals] $port \
@@ -125,6 +143,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 
 # All corners, each in its own session
 set rows {}
+set edges {}
 foreach corner {slow typical fast} {
   set ::env(CLOCK_CORNER) $corner
   if {[catch {exec openroad -exit -no_init -no_splash -threads 1 [info script] 2>@1} output]} {
@@ -137,6 +156,8 @@ foreach corner {slow typical fast} {
     if {[string match "ROW *" $line]} {
       lappend rows [lrange $line 1 end]
       incr found
+    } elseif {[string match "EDGE *" $line]} {
+      lappend edges [lrange $line 1 end]
     }
   }
   if {$found != 2} {
@@ -150,7 +171,12 @@ unset ::env(CLOCK_CORNER)
 # Table
 # skew is the whole spread of the register arrivals, and middle the spread of the middle 98%. port_off
 # is the largest distance of a port register from the mean, and sram_off that of an SRAM clock pin.
-puts "clock tree of $::env(CLOCK_DB) (ps, late arrivals, placement parasitics)"
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  set parasitics "parasitics of $::env(CLOCK_SPEF)"
+} else {
+  set parasitics "placement parasitics"
+}
+puts "clock tree of $::env(CLOCK_DB) (ps, late arrivals, $parasitics)"
 puts [format "%-8s %-8s %6s %7s %7s %7s %6s %6s %6s %8s %5s %8s %6s %7s %5s" \
   corner clock regs min mean max skew middle ports port_off srams sram_off slew buffers gates]
 set misses 0
@@ -180,6 +206,13 @@ foreach row $rows {
       puts "FAIL $what"
       incr misses
     }
+  }
+}
+puts "earliest and latest registers at the slow corner (ps):"
+foreach edge $edges {
+  lassign $edge corner clock which arrival name
+  if {$corner eq "slow"} {
+    puts [format "  %-8s %-8s %7.1f %s" $clock $which $arrival $name]
   }
 }
 puts "clock report: $misses misses"
