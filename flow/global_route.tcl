@@ -46,13 +46,15 @@ foreach net [[ord::get_db_block] getNets] {
 puts "non-default rule removed from $released clock nets"
 
 # Layer adjustments
-# M2 carries the follow-pins and most pin access, so the global router gets 75% of it. M4 and M6 carry
+# M2 carries the follow-pins and most pin access, so the global router gets 80% of it. M4 and M6 carry
 # the traffic along the strip and have no cell pins, only the SRAMs' M4 pins and the grid's straps,
-# which the router already sees as blockages, so M4 keeps 95% and M6 all of its tracks. Over an SRAM
-# only M6 runs along the strip. The vertical layers have room to spare.
-set_global_routing_layer_adjustment M2 0.25
+# which the router already sees as blockages, so both keep all of their tracks. Over an SRAM only M6
+# runs along the strip. The vertical layers have room to spare. With 75% of M2 and 95% of M4, thirty
+# iterations left 16 of overflow in the column of the M5 strap pair over the middle of desc_lo, in
+# the band north of it, where the straps' via stacks take M2 and M4 tracks at every row.
+set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M4 0.00
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.00
 set_global_routing_layer_adjustment M7 0.15
@@ -62,7 +64,7 @@ set_global_routing_layer_adjustment M7 0.15
 # would not converge. The database is kept beside it for the congestion map.
 set congestion_report $report_dir/5_1_congestion.rpt
 set started [clock seconds]
-if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose} message]} {
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
   puts "global route failed after [expr {[clock seconds] - $started}] s: $message"
   write_db $build/route/5_1_global_route_overflow.odb
   error "global route left overflow, see $congestion_report"
