@@ -51,7 +51,7 @@ GLOBAL_PLACE_ODB = $(BUILD_DIR)/place/3_1_global_place.odb
 PLACED_ODB = $(BUILD_DIR)/place/3_place.odb
 CTS_ODB = $(BUILD_DIR)/cts/4_cts.odb
 
-.PHONY: synth floorplan global_place place cts global_route global_route_repair route eco finish region-density floorplan-check final-rtl FORCE
+.PHONY: synth floorplan global_place place cts global_route route eco finish region-density floorplan-check final-rtl FORCE
 FORCE:
 
 # A stage reruns only when the hash of its inputs and settings changes.
@@ -131,30 +131,21 @@ $(BUILD_DIR)/route/global_route.sha256: $(ROUTE_INPUT) FORCE
 $(GLOBAL_ROUTE_ODB): $(BUILD_DIR)/route/global_route.sha256
 	ROUTE_INPUT=$(ROUTE_INPUT) $(TIME) $(RUN_OPENROAD) flow/global_route.tcl > $(BUILD_DIR)/logs/5_1_global_route.log 2>&1
 
-# Timing repair at global route, in rounds, on the route stage's database
-GLOBAL_ROUTE_REPAIR_ODB = $(BUILD_DIR)/route/5_1_repair.odb
-global_route_repair: $(GLOBAL_ROUTE_REPAIR_ODB)
-
-$(BUILD_DIR)/route/global_route_repair.sha256: $(GLOBAL_ROUTE_ODB) FORCE
-	$(call input_hash,$(GLOBAL_ROUTE_ODB) flow/global_route_repair.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(NUM_CORES))
-
-$(GLOBAL_ROUTE_REPAIR_ODB): $(BUILD_DIR)/route/global_route_repair.sha256
-	$(TIME) $(RUN_OPENROAD) flow/global_route_repair.tcl > $(BUILD_DIR)/logs/5_1_repair.log 2>&1
-
 # Detailed routing and extraction
 # The detailed router runs alone at the end of the flow, so it gets more threads, pinned like the rest.
 DETAIL_ROUTE_CORES := 12
 ROUTED_ODB = $(BUILD_DIR)/route/5_route.odb
 route: $(ROUTED_ODB)
 
-$(BUILD_DIR)/route/route.sha256: $(GLOBAL_ROUTE_REPAIR_ODB) FORCE
-	$(call input_hash,$(GLOBAL_ROUTE_REPAIR_ODB) flow/detail_route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES))
+$(BUILD_DIR)/route/route.sha256: $(GLOBAL_ROUTE_ODB) FORCE
+	$(call input_hash,$(GLOBAL_ROUTE_ODB) flow/detail_route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES))
 
 $(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
 	$(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/detail_route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
 
 # ECO on the routed database: timing repair on extracted parasitics and an incremental route of the
-# nets it changed; with no miss the database passes unchanged
+# nets it changed; with no miss the database passes unchanged. It is not yet in the chain to GDS:
+# finishing reads the detailed route's database.
 ECO_ODB = $(BUILD_DIR)/route/5_3_eco.odb
 eco: $(ECO_ODB)
 
@@ -169,8 +160,8 @@ FINAL_ODB = $(BUILD_DIR)/final/final.odb
 FINAL_GDS = $(BUILD_DIR)/final/final.gds
 finish: $(FINAL_GDS)
 
-$(BUILD_DIR)/final/finish.sha256: $(ECO_ODB) FORCE
-	$(call input_hash,$(ECO_ODB) flow/finish.tcl flow/libs.tcl flow/settings.tcl,$(NUM_CORES))
+$(BUILD_DIR)/final/finish.sha256: $(ROUTED_ODB) FORCE
+	$(call input_hash,$(ROUTED_ODB) flow/finish.tcl flow/libs.tcl flow/settings.tcl,$(NUM_CORES))
 
 $(FINAL_GDS): $(BUILD_DIR)/final/finish.sha256
 	$(TIME) $(RUN_OPENROAD) flow/finish.tcl > $(BUILD_DIR)/logs/6_finish.log 2>&1

@@ -4,10 +4,10 @@ set build $::env(BUILD_DIR)
 set report_dir $build/reports
 file mkdir $build/route $report_dir
 
-read_db $build/route/5_1_repair.odb
+read_db $build/route/5_1_global_route.odb
 source flow/libs.tcl
 source flow/settings.tcl
-read_guides $build/route/repair.guide
+read_guides $build/route/route.guide
 # The clock is propagated once the tree exists, which is when the clock port drives buffers only.
 # A placed database without the tree can be routed too, for a first look at detailed routing.
 set ::clock_tree_built 1
@@ -18,7 +18,7 @@ foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
     break
   }
 }
-puts "routing $build/route/5_1_repair.odb, clock tree built: $::clock_tree_built"
+puts "routing $build/route/5_1_global_route.odb, clock tree built: $::clock_tree_built"
 read_sdc constraints/rotondo_hqs_flow.sdc
 
 proc report_corners {label} {
