@@ -134,14 +134,16 @@ $(GLOBAL_ROUTE_ODB): $(BUILD_DIR)/route/global_route.sha256
 # Detailed routing and extraction
 # The detailed router runs alone at the end of the flow, so it gets more threads, pinned like the rest.
 DETAIL_ROUTE_CORES := 12
+# Empty: the router runs until it converges; a number stops it after that many iterations.
+DETAIL_ROUTE_END_ITER ?=
 ROUTED_ODB = $(BUILD_DIR)/route/5_route.odb
 route: $(ROUTED_ODB)
 
 $(BUILD_DIR)/route/route.sha256: $(GLOBAL_ROUTE_ODB) FORCE
-	$(call input_hash,$(GLOBAL_ROUTE_ODB) flow/detail_route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES))
+	$(call input_hash,$(GLOBAL_ROUTE_ODB) flow/detail_route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES) $(DETAIL_ROUTE_END_ITER))
 
 $(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
-	$(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/detail_route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
+	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/detail_route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
 
 # ECO on the routed database: timing repair on extracted parasitics and an incremental route of the
 # nets it changed; with no miss the database passes unchanged. It is not yet in the chain to GDS:

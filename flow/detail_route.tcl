@@ -32,8 +32,15 @@ proc report_corners {label} {
 
 # Detailed route
 # The thread count comes from the command line. The per-iteration violation count is in the log.
+# DETAIL_ROUTE_END_ITER, when set, stops the router after that many iterations, for a first look at
+# a layout whose violations are not yet repaired; unset, the router runs until it converges.
+set end_iter {}
+if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
+  puts "detailed route stops after $::env(DETAIL_ROUTE_END_ITER) iterations"
+}
 set started [clock seconds]
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1 {*}$end_iter
 puts "detailed route took [expr {[clock seconds] - $started}] s"
 check_antennas -report_file $report_dir/5_2_antenna.rpt
 
