@@ -134,7 +134,7 @@ $(GLOBAL_ROUTE_ODB): $(BUILD_DIR)/route/global_route.sha256
 # Detailed routing and extraction
 # The detailed router runs alone at the end of the flow, so it gets more threads, pinned like the rest.
 DETAIL_ROUTE_CORES := 12
-# Empty: the router runs until it converges; a number stops it after that many iterations.
+# Empty: the router runs until it converges; a number is its last iteration, counted from 0.
 DETAIL_ROUTE_END_ITER ?=
 ROUTED_ODB = $(BUILD_DIR)/route/5_route.odb
 route: $(ROUTED_ODB)

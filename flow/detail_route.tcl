@@ -32,12 +32,13 @@ proc report_corners {label} {
 
 # Detailed route
 # The thread count comes from the command line. The per-iteration violation count is in the log.
-# DETAIL_ROUTE_END_ITER, when set, stops the router after that many iterations, for a first look at
-# a layout whose violations are not yet repaired; unset, the router runs until it converges.
+# DETAIL_ROUTE_END_ITER, when set, is the router's last iteration, counted from 0 (a value of 1 still
+# runs the first optimization iteration after the 0th), for a first look at a layout whose violations
+# are not yet repaired; unset, the router runs until it converges.
 set end_iter {}
 if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) ne ""} {
   set end_iter [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
-  puts "detailed route stops after $::env(DETAIL_ROUTE_END_ITER) iterations"
+  puts "detailed route ends with iteration $::env(DETAIL_ROUTE_END_ITER)"
 }
 set started [clock seconds]
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1 {*}$end_iter
