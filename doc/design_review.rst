@@ -245,7 +245,9 @@ and the router's own capacity, and the row was changed.
      - The five channels go from 19 to 15 um, which widens the centre to
        78.7 um on the same outline, pins and macro row.
      - run r16 (five iterations on the placed database: 110 against 377),
-       floorplan check in CI; the route stage on it has not run yet
+       floorplan check in CI; run r17 (the route stage on its tree: 16
+       after thirty iterations in a strap column over ``desc_lo``, none
+       after 13 with all of M4 and 80% of M2)
 
 Clock tree after the first tree on the full netlist
 ---------------------------------------------------

@@ -171,6 +171,15 @@ placement parasitics, unless the record says otherwise.
      - 765 after 30 iterations with no clock rule; 377 to 491, 581 and 1,137 (placed, 5 iterations); 110 with the wider centre, 98 on its tree (307 on r14's)
      - not run
      - crossing demand at the descriptor SRAMs' columns is the limit; structure and crossings listed
+   * - r17
+     - e709d2a, 8597d7f
+     - global route without overflow; detailed route stopped in its second iteration
+     - -98.6 at global route
+     - -4.29
+     - -7.9 (FF)
+     - 16 after 30 iterations (95% of M4); 0 after 13 (all of M4, 80% of M2)
+     - 100,775 after the first iteration
+     - strap columns over the narrow bands hold the last overflow; detailed routing does not converge within a pass
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

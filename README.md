@@ -16,31 +16,20 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 with 15 um channels and the centre of 78.7 um between the descriptor SRAMs
 (run r16, commit 35fc3d3), drawn by `make layout-picture`.*
 
-**Status: not signed off.** The RTL is frozen (below). The flow runs through
-scan stitching, placement and the clock tree, and the route stage is split
-into global routing and detailed routing. The macro row was changed after the
-first global routes overflowed in the SRAM columns at the middle of the strip
-(run r12): the staging pair now stands west of `desc_lo`, and the centre
-between the descriptor SRAMs holds no macro. The global router now keeps all
-of M6, 95% of M4 and 75% of M2, and only the clock trunk keeps a non-default
-rule (run r15). On the placed database five iterations then leave 377 of
-overflow instead of 6,389, and the route stage on the clock tree's database
-left 91 after sixty iterations, all in one strip at the west edge of the band
-above `desc_hi` (commit cf494d1). Trials of run r16 showed that this strip
-is two full-height gcell columns under grid straps, and that more tracks for
-the router in and around the descriptor SRAMs' columns did not end the route
-within 55 to 120 iterations: with no clock rule and 13% more M2 than r15,
-thirty iterations left 765 along the edges of both descriptor SRAMs. No
-global route has yet ended without overflow, so detailed routing, GDS and
-the full sign-off run have not been made. The channels beside the macros
-are now 15 um instead of 19 um, which widens the centre from 54.7 to 78.7 um
-so that the grant loop's logic stays clear of `desc_hi`'s column: five
-iterations on the placed database leave 110 instead of 377, and a short
-global route of its clock tree leaves 98 against 307 on the tree of r14
-with the route stage's settings (r16). The route stage has not yet run on
-this floorplan. A sign-off pass on an unrouted
-finish of the tree's database (r16) ran every check once; the structure and
-crossing items that it found are now listed with their reasons.
+**Status: not signed off.** The RTL is frozen (below). The flow runs from
+synthesis through scan stitching, placement, the clock tree and global
+routing; detailed routing has not yet converged, so no GDS exists and the
+full sign-off run has not been made on a routed layout. Global routing now
+ends without overflow: with all of M4 and 80% of M2 for the router, the route
+stage converged after 13 iterations (982 s, r17), where 95% of M4 and 75% of
+M2 had left 16 in one column of grid straps over `desc_lo` after thirty.
+Timing on global-route parasitics after the route stage's repair is -98.6
+ps of setup at SS (in the grant loop) and -7.9 ps of hold at FF (r17). The
+detailed router's first iteration on that database takes 51 to 56 minutes at
+12 threads, peaks at 40 GB of the machine's 47 and leaves 100,775 violations,
+mostly on M2 and M4; both runs of it were stopped in the second iteration
+(r17). A scripted ECO stage for the routed database (`make eco`) is written
+but has not run on a routed database.
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
 the frozen base files, its design description, and bench scenarios written from
@@ -66,8 +55,8 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.111 ns, 33 ps setup uncertainty, 5% OCV | setup WNS +4.7 ps, TNS 0 after detailed placement; +4.8 ps, TNS 0 after the tree and its repair | r16, 35fc3d3 |
-| hold | met at FF, 8 ps uncertainty | +6.2 ps at FF after placement; +8.0 ps at FF after the tree, with 3,894 hold buffers | r16, 35fc3d3 |
+| core clock at SS (0.63 V, 100 C) | 1.111 ns, 33 ps setup uncertainty, 5% OCV | setup WNS +4.7 ps, TNS 0 after detailed placement; +4.8 ps, TNS 0 after the tree and its repair (placement parasitics); -98.6 ps, TNS -4.29 ns on global-route parasitics after the route stage's repair (missed) | r16, 35fc3d3; r17, e709d2a |
+| hold | met at FF, 8 ps uncertainty | +6.2 ps at FF after placement; +8.0 ps at FF after the tree, with 3,894 hold buffers; -7.9 ps at FF at global route after 688 more (missed) | r16, 35fc3d3; r17, e709d2a |
 | grant loop slack | at least 80 ps (base) | +518.4 ps after placement | r06, 7b5cd6a |
 | doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427 |
 | dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427 |
@@ -76,20 +65,19 @@ Each figure names the commit and the run that produced it. Run records are in
 | utilization | 50% on the base netlist | 50.3% at 486 x 81 um | r13, 8e21cfc |
 | region density | room for the final revision's 8% | 51.5% to 58.4%, at most 63.1% with 8% | r13, 8e21cfc |
 | Vt mix | SLVT at most 32% of cells | 26.4% of placed cells | r13, 8e21cfc |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT | clock slew 45.9 ps at TT, skew 64.6 ps at SS (own bound 40 ps, missed), mean insertion 612.7 ps at SS, setup +4.8 ps at SS and hold +8.0 ps at FF after its repair | r16, script of cc8f44b on the floorplan of 35fc3d3 |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | clock slew 45.9 ps at TT, skew 64.6 ps at SS (own bound 40 ps, missed), mean insertion 612.7 ps at SS (own bound 330 ps, missed), setup +4.8 ps at SS and hold +8.0 ps at FF after its repair | r16, script of cc8f44b on the floorplan of 35fc3d3 |
 | scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; shift simulation passes 256 bits through every chain of the tree's netlist | r13, `make scan-shift`, 8e21cfc |
 | port budgets, drivers, loads | as the specification's table | `signoff --early`: sdc, constrained, exceptions pass | CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing | no overflow, no DRC | route stage on the tree's database, sixty iterations: 91 overflow (5,558 after thirty iterations on the placement in r13, 50,749 after five before the macro row change); with more M2 and M4 and no clock rule, 765 after thirty; not detailed-routed | r15, cf494d1 on the tree of r14; r16 |
+| routing | no overflow, no DRC | global route: no overflow after 13 iterations (16 after thirty with 95% of M4; 91 after sixty in r15 before the wider centre); detailed route: 100,775 violations after the first iteration, not converged, stopped | r17, e709d2a |
 | static IR drop | at most 3% per rail | not run (no routed database) | |
 | coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | `make bench`, 75ca427 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `make bench`, 75ca427 |
 | four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make reset-x`, 75ca427 |
 | final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,910 cells at synthesis, 58.8% in the base outline (missed); pin identity check passes on the floorplan databases | final bench 503f9a9, synthesis 6be85ed |
 
-Timing figures are at placement with ideal clocks and placement parasitics,
-and rest on the SRAMs' typical-only views (derated 10%), so they are
-estimates.
+Timing figures are at placement or global route as each row says, and rest
+on the SRAMs' typical-only views (derated 10%), so they are estimates.
 
 ## Layout of the repository
 
@@ -118,11 +106,12 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 |---|---|
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0) for a first look |
+| `make eco` | the ECO stage on the routed database: timing repair on extracted parasitics and an incremental route of the changed nets; not in the chain to GDS, not yet run on a routed database |
 | `make congestion-map` | the global router's overflow drawn over the macro outlines (`CONGESTION_RPT`, `CONGESTION_DB`, `CONGESTION_PNG`) |
-| `make signoff` | every stage to GDS, the own checks on the final database, then the full `signoff run` |
+| `make signoff` | every stage to GDS, the own checks on the final database, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make own-checks CHECK_DB=...` | utilization, region density, Vt mix and the four-state reset simulation |
-| `make scan-shift`, `make clock-report` | scan shift through every chain and skew and insertion at each corner, on the clock tree's database by default |
+| `make scan-shift`, `make clock-report` | scan shift through every chain, and skew and insertion at each corner with the earliest and latest registers, on the clock tree's database by default (`CLOCK_REPORT_SPEF` for a routed one) |
 | `make model` | the Murphi models (about 6 minutes, outside CI) |
 | `make REVISION=final ...` | the final revision: RTL in `rtl/final/` over the base files, same floorplan and pin scripts; `make pin-identity` compares its pins with the base's |
 
@@ -132,37 +121,32 @@ CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 
 Signed-off items: none. The open items, with the run that measured them:
 
-- **Routing.** No global route has ended without overflow, so the route stage
-  stops before detailed routing, and no GDS, extracted timing, IR drop, power
-  or DRC exists yet. The route stage of commit cf494d1 on the tree's database
-  (r15) ran thirty iterations, disabled the trunk rule of one net, ran thirty
-  more and stopped with 91 (M2 22, M4 37, M6 31) in two gcell columns at the
-  west edge of `desc_hi`, each under a grid strap whose via stacks take M2,
-  M4 and M6 tracks (r16). The nets there are mostly the grant loop's, the
-  AXI4 read data and the banks' table words. In r16 the route stage with M2
-  and M4 given more tracks everywhere or across the descriptor SRAMs' columns
-  did not converge: one trial ended with 1,245 after 120 iterations (about 2
-  to 3.5 minutes each), five were stopped by hand after 55 to 103, and the
-  router gave up the trunk rule of the trunk nets that cross a descriptor
-  SRAM on M6 (`net5593`, `net5612`, `net5605`). With no clock rule
-  and M2 at 0.15, thirty iterations left 765 along the edges of both
-  descriptor SRAMs. The router's `-use_cugr` option is not usable: it
-  reported about 48,000 nets with overflow on this database at every setting
-  and raised no error. Routability-driven global placement raised the
-  placed database's overflow after five iterations from 377 to 491 (RUDY) and
-  581 (router-based), and a floorplan with the descriptor SRAMs at the strip's
-  ends raised it to 1,137. The limit is the number of nets that cross a
-  descriptor SRAM's column: about 2,000 by their pins' boxes on the placed
-  database, against about 2,500 horizontal tracks counted by pitch (before
-  the grid's blockages and the router's adjustments) in the band above the
-  SRAM and on M6 over it. A trial
-  that moved the AXI4 pins over the staging pair and removed the core grid's
-  M6 straps gave 342 against 377 (r15, branch `trial-axi-west`).
+- **Routing.** Global routing ends without overflow since r17 (M2 0.20 and
+  M4 0 in the route stage; 13 iterations, 982 s). Before that, the route
+  stage's last overflow always sat in the gcell columns of the core grid's
+  M5 strap pairs, whose via stacks take M2 and M4 tracks at every row, in the
+  narrowest band that the nets along the strip must use: at `desc_hi`'s west
+  edge in r15 (91 after sixty iterations), over `desc_lo` in r17 (16 after
+  thirty). Earlier trials (r16) with region adjustments, no clock rule,
+  `-use_cugr`, routability-driven placement or SRAMs at the strip's ends did
+  not converge. Detailed routing is the open part: the router's first
+  iteration on the route stage's database takes 51 to 56 minutes at 12
+  threads, peaks at 40 GB of the machine's 47 and leaves 100,775 violations
+  (M2 end-of-line keep-out and shorts above all, then M4), and both runs were
+  stopped in the second iteration, so no routed database, GDS, extraction, IR
+  drop, power or DRC exists yet (r17). A repair stage at global route (every setup endpoint,
+  then hold, then setup, with a new global route) was tried and withdrawn
+  when its global route had not converged after thirty iterations (r17).
 - **Clock tree.** The reworked script (r14, now in `flow/cts.tcl`) met setup
   (+4.8 ps at SS), hold (+8.0 ps at FF) and clock slew (45.9 ps at TT) on the
   floorplan of r16 with 3,894 hold buffers, but its skew at SS is 64.6 ps
   against the own bound of 40 ps (63.9 ps in r14, 39.3 ps on the placement of
-  r11). Its stage takes
+  r11); the earliest register (`u_bank_6/work_addr[2]`, 580.2 ps) and the
+  latest (`u_bank_3`'s idle bits behind a work-word gate, 644.7 ps) lie 32
+  ps either side of the mean, and the middle 98% spread over 41.8 ps. Its
+  mean insertion at SS is 612.7 ps against the architecture's target of
+  about 300 ps (design review C1): on one path the trunk from the west-end
+  pin reaches the middle at 206 ps and the tap at 380 ps. Its stage takes
   about 52 minutes. The input ports' registers need about 60 ps of hold delay
   at FF, because their budgets count from the reference register's early
   arrival with no common-path credit. The script of r11, used in r13, gave
