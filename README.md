@@ -186,5 +186,12 @@ Signed-off items: none. The open items, with the run that measured them:
     the first tick after a reset is ignored.
   - Two `make` commands started at once in one build folder race on the stage
     hash files; start them one after another.
+  - The ECO stage routes the changed nets with the global router's
+    incremental mode, which stopped once with GRT-0183 (heap underflow in 3D
+    maze routing) on a new two-pin net in a trial at global route (r17); the
+    ECO stage may meet the same error.
+  - The route stage repairs setup at its worst endpoint only
+    (`-repair_tns 0`), and its hold buffers and legalisation then cost setup
+    again (-29.8 to -98.6 ps at SS in r17).
 
 The open sign-off items are listed in `signoff/pending`.
