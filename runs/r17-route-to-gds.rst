@@ -86,7 +86,7 @@ quarter tap (``clk_tap_e_w``), and the launch clock arrives 37 ps later than
 the capture clock, of which about 25 ps is the 5% OCV on the 250 ps below
 the tap.
 
-A fresh session that reads the route stage's database and runs
+A fresh OpenROAD run that reads the route stage's database and runs
 ``global_route -start_incremental`` and ``-end_incremental`` with nothing
 changed loads the stage's routes in 4 s and gives the same slack (-98.59 ps),
 so later stages can time and repair on global-route parasitics.
@@ -130,8 +130,8 @@ minutes with 100,775 violations, at a peak of 39.6 GB::
    eolKeepOut           0  23538      0   4625      0   9338      0    929      0    634      0    170
 
 Its second iteration was at 10% after 4.5 minutes with the machine at 41 of
-47 GB. With iterations of this length the route cannot converge before this
-pass has to land, so it was stopped, and the route was started again with
+47 GB. With iterations of this length the route could not converge before this
+pass had to end, so it was stopped, and the route was started again with
 ``DETAIL_ROUTE_END_ITER=1`` so that the full sign-off run could judge a routed
 layout, however dirty. The router read the value as its last iteration
 counted from 0: after the 0th (56 minutes this time, the same 100,775
@@ -143,7 +143,7 @@ violations, peak 40.0 GB) it went on into the first optimization iteration::
        Completing 10% with 100775 violations.
 
 That iteration could not end, with extraction, finishing and the sign-off run
-after it, before this pass had to land, so it was stopped too. No routed
+after it, before this pass had to end, so it was stopped too. No routed
 database, GDS or full sign-off run on a routed layout exists from this pass;
 the items that need one stay in ``signoff/pending``. The flow's comment now
 gives the variable's meaning as the router reads it.
