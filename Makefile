@@ -6,7 +6,7 @@ SIGNOFF  ?= signoff
 SIGNOFF_FLAGS ?=
 BUILD    := build/$(REVISION)
 
-.PHONY: all ci bench early global-place-check signoff model clean layout-picture layout-picture-routed congestion-map
+.PHONY: all ci bench early global-place-check signoff model clean layout-picture layout-picture-routed congestion-map drc-map
 
 all: finish
 
@@ -54,6 +54,14 @@ layout-picture: $(PLACED_ODB)
 # The routed layout picture in runs/, drawn from the final DEF with its signal wires
 layout-picture-routed: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/final/final.def runs/layout_routed.png routing
+
+# Map of the detailed router's violations, from its report, with the count by layer and along the strip
+DRC_RPT ?= $(BUILD_DIR)/reports/5_2_route_drc.rpt
+DRC_DB ?= $(PLACED_ODB)
+DRC_PNG ?= $(BUILD_DIR)/reports/drc_map.png
+drc-map:
+	MACRO_DB=$(DRC_DB) $(RUN_OPENROAD) scripts/macro_boxes.tcl | grep -v '^\[' > $(BUILD_DIR)/reports/macro_boxes.txt
+	python3 scripts/drc_map.py $(DRC_RPT) $(BUILD_DIR)/reports/macro_boxes.txt $(DRC_PNG) $(DIE_WIDTH) $(DIE_HEIGHT)
 
 # Overflow map of a global route, from its congestion report
 CONGESTION_RPT ?= $(BUILD_DIR)/reports/5_1_congestion.rpt

@@ -32,10 +32,14 @@ set core [$block getCoreArea]
 
 # Sort the cells
 # Synthesis names its cells _N_ or after a register ($ in the name), and the RTL instantiates only
-# the clock gates (u_icg). The flow's own cells carry the prefix of the command that added them.
-# Anything else stops the check, so that no cell is counted on the wrong side.
+# the clock gates (u_icg). The flow's own cells carry the prefix of the command that added them, or
+# the names that the clock tree script gives its buffers (clk_trunk, clk_tap, clk_sram, clk_gate_delay,
+# clk_register_delay). Anything else stops the check, so that no cell is counted on the wrong side.
+# A name's last level is what follows its last unescaped '/': the tree builder names buffers after
+# the net that they drive, with the hierarchy's '/' escaped.
 set flow_prefixes {input output wire load_slew max_cap max_length fanout rebuffer split clone gate_clone
-  hold place scan_enable clkbuf clkload delaybuf cts}
+  hold place scan_enable clkbuf clkload delaybuf cts clk_trunk clk_tap clk_sram clk_gate_delay
+  clk_register_delay}
 set groups {netlist flow taps fill antenna}
 set area [dict create]
 set count [dict create]
@@ -58,7 +62,8 @@ foreach inst [$block getInsts] {
     incr macros
     continue
   }
-  set leaf [lindex [split [$inst getName] /] end]
+  regsub -all {\\/} [$inst getName] {|} name
+  set leaf [lindex [split $name /] end]
   if {$type eq "CORE_WELLTAP"} {
     set group taps
   } elseif {$type eq "CORE_SPACER"} {
