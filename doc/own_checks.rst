@@ -95,10 +95,15 @@ area outside the macros. The script sorts every cell by its name. Synthesis
 names its cells ``_N_`` or after a register (a ``$`` in the name), and the RTL
 instantiates only the clock gate cells (``u_icg``). Cells that the flow adds
 carry the prefix of the command that added them (``wire``, ``load_slew``,
-``rebuffer``, ``hold``, ``input``, ``output``, ``scan_enable`` and others) and
-are listed with their counts. Taps, fill and decaps are listed apart. A cell
-that fits none of these is a miss, so that no cell is counted on the wrong
-side. On a placed database the netlist cells have the sizes that repair gave
+``rebuffer``, ``hold``, ``input``, ``output``, ``scan_enable`` and others), or
+the names that the clock tree script gives its buffers (``clk_trunk``,
+``clk_tap``, ``clk_sram``, ``clk_gate_delay``, ``clk_register_delay``), and
+are listed with their counts. A name's last level follows its last unescaped
+``/``, since the tree builder names its buffers after the nets they drive,
+with the hierarchy's ``/`` escaped. Taps, fill and decaps are listed apart. A
+cell that fits none of these is a miss, so that no cell is counted on the
+wrong side; on the routed database of r18 the check first stopped on 4,213
+tree buffers that it did not know yet. On a placed database the netlist cells have the sizes that repair gave
 them, which is why r05's figure is 0.2 points above its floorplan's.
 
 The target is 50% for the base revision and 54% for the final one. The outline
