@@ -2,8 +2,8 @@ r18: detailed route with three iterations, finishing and own checks
 ===================================================================
 
 The route stage's database of r17 (l50: all of M4 and 80% of M2 for the
-global router, no overflow after 13 iterations), commit 839ab82's flow, taken
-through detailed routing with ``DETAIL_ROUTE_END_ITER=2`` (iterations 0, 1
+global router, no overflow after 13 iterations), with the flow of commit
+1183d22, taken through detailed routing with ``DETAIL_ROUTE_END_ITER=2`` (iterations 0, 1
 and 2) at 12 threads, extraction, finishing at 8 threads, the project's own
 checks on the final database and a full sign-off run. The machine was shut
 down during the sign-off run, so that run has no end and no record row; the

@@ -180,6 +180,15 @@ placement parasitics, unless the record says otherwise.
      - 16 after 30 iterations (95% of M4); 0 after 13 (all of M4, 80% of M2)
      - 100,775 after the first iteration
      - strap columns over the narrow bands hold the last overflow; detailed routing does not converge within a pass
+   * - r18
+     - 1183d22, ded40e1
+     - detailed route (3 iterations), extraction, GDS, own checks; sign-off run cut off
+     - -192.5 (extracted)
+     - -29.97
+     - -9.7 (FF)
+     - 0 (r17's route stage)
+     - 51,308 after the third iteration
+     - 50.26% utilization; the second optimization iteration removed 913 violations in an hour: along-strip capacity over the descriptor SRAMs is the limit
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
