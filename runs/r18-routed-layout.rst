@@ -53,15 +53,17 @@ hour, so more iterations would not converge. The violations crowd into the
 33 um band above ``desc_lo`` (x 170.4 to 203.6 um, y 1.1 to 47.9 um) and
 above ``desc_hi`` (x 282.4 to 315.6 um), and into the centre between them.
 In those bands the only layers that run along the strip are M2, M4 and M6
-(M7 runs across it and carries 1% of the wire), and they carry the banks'
-table words, the staging data and the update buses between the halves and
-the centre. The global router reached no overflow there only with all of M4
-and 80% of M2 given to it (r17), which left no room for the detailed router
-to resolve the pin access and end-of-line rules on those layers: the shortage
-of global routing moved into detailed routing instead of going away. The next
-floorplan change has to give the traffic along the strip more capacity over
-the descriptor SRAMs (a lower band above them, or the SRAMs moved to the
-strip's edges so the band is not narrowed), not more router iterations.
+(M7 runs across it and carries 1% of the wire); over the SRAMs themselves
+only M6 does, since the kit's SRAM views obstruct M1 to M4. These layers
+carry the banks' table words, the staging data and the update buses between
+the halves and the centre. The global router reached no overflow there only
+with all of M4 and 80% of M2 given to it (r17), which left no room for the
+detailed router to resolve the pin access and end-of-line rules on those
+layers: the shortage of global routing moved into detailed routing instead of
+going away. The next floorplan change has to give the traffic along the strip
+more room at the descriptor SRAMs' columns, or send less of it through them,
+rather than run more router iterations. This was reasoned from the map and
+the layer counts; no trial of such a change has run.
 
 Timing after detailed routing
 -----------------------------
