@@ -248,6 +248,22 @@ and the router's own capacity, and the row was changed.
        floorplan check in CI; run r17 (the route stage on its tree: 16
        after thirty iterations in a strap column over ``desc_lo``, none
        after 13 with all of M4 and 80% of M2)
+   * - P3
+     - With all of M4 and 80% of M2 given to the global router, global
+       routing ends without overflow, but detailed routing does not converge:
+       after three iterations 51,308 violations remain, and the third
+       iteration removed 913 of them in an hour. They crowd into the bands
+       above the descriptor SRAMs and the centre between them, where only M2,
+       M4 and M6 run along the strip, and only M6 over the SRAMs, whose views
+       obstruct M1 to M4.
+     - serious
+     - None yet. The traffic along the strip needs more room at the descriptor
+       SRAMs' columns, or less of it has to pass them; no trial of such a
+       change has run.
+     - run r18 (``make drc-map``: 4,435 to 7,531 violations in each 27 um
+       column over and beside the descriptor SRAMs against 293 to 2,084
+       elsewhere), listed under ``rotondo_hqs:routing`` in the sign-off
+       pending list
 
 Clock tree after the first tree on the full netlist
 ---------------------------------------------------
