@@ -411,7 +411,7 @@ write_db $build/cts/4_1_tree.odb
 # repair stops after 50 passes, because on the clock gate enables it ran over 15 minutes without gain.
 read_sdc constraints/rotondo_hqs_flow.sdc
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 50
 
 # Input hold at the register

@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
 puts "signatures taken of [dict size $before] signal nets and [dict size $cells_before] cells"
 
 global_route -start_incremental
-repair_design
+repair_design_all_nets
 repair_timing -setup -skip_last_gasp -repair_tns 0
 repair_timing -hold -hold_margin $hold_margin
 

@@ -93,7 +93,7 @@ if {$antenna_rules} {
 # margin that the SRAM inputs need. Cells move only within legal sites, and their nets are rerouted.
 if {$::clock_tree_built} {
   global_route -start_incremental
-  repair_design
+  repair_design_all_nets
   repair_timing -setup -skip_last_gasp -repair_tns 0
   repair_timing -hold -hold_margin 10
   detailed_placement

@@ -10,7 +10,7 @@ source flow/scan_enable_tree.tcl
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout
-repair_design
+repair_design_all_nets
 write_db $build/place/3_2_resized.odb
 
 # Setup at the slow corner, hold at both
