@@ -189,6 +189,15 @@ placement parasitics, unless the record says otherwise.
      - 0 (r17's route stage)
      - 51,308 after the third iteration
      - 50.26% utilization; the second optimization iteration removed 913 violations in an hour: along-strip capacity over the descriptor SRAMs is the limit
+   * - r19
+     - 839ab82
+     - rebuilt from an empty build folder to GDS (one detailed-route iteration); full sign-off run in both modes
+     - -180.2 (extracted, func SS)
+     - -26.16
+     - -9.0 (FF, func and shift)
+     - 0 after 13 iterations
+     - 100,775 after the first iteration; LVS 4,109 shorts; DRC 4,687 markers
+     - 16,841 um2 of cells, 79.0 mW, IR drop 7.87%; sign-off FAIL on stale pending rows, open routing, ir, drc, lvs, slack, clocks, electrical
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
