@@ -10,30 +10,37 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 900 MHz as a 6:1 strip with twelve SRAM macros, between the command processor
 (north) and the workgroup dispatcher (south).
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_routed.png)
 
-*Detailed placement of the frozen base revision on its outline of 486 x 81 um,
-with 15 um channels and the centre of 78.7 um between the descriptor SRAMs
-(run r16, commit 35fc3d3), drawn by `make layout-picture`.*
+*The routed base revision on its outline of 486 x 81 um (run r19, commit
+839ab82), drawn from the final DEF by `make layout-picture-routed` in
+KLayout's default layer colours: M6 along the strip covers most of the
+picture, M5 and M7 across it; the twelve SRAMs show as their M4 pin columns.
+Detailed routing stopped after its first iteration, with 100,775 violations.
+The placed picture is `runs/layout_placed.png` (r16), the violation map
+`runs/r19-route-violations.png`.*
 
-**Status: not signed off.** The RTL is frozen (below). The flow runs from
-synthesis through scan stitching, placement, the clock tree and global
-routing; detailed routing has not yet converged, so no GDS exists and the
-full sign-off run has not been made on a routed layout. Global routing now
-ends without overflow: with all of M4 and 80% of M2 for the router, the route
-stage converged after 13 iterations (982 s, r17), where 95% of M4 and 75% of
-M2 had left 16 in one column of grid straps over `desc_lo` after thirty.
-Timing on global-route parasitics after the route stage's repair is -98.6
-ps of setup at SS (in the grant loop) and -7.9 ps of hold at FF (r17). The
-detailed router's first iteration on that database takes 51 to 56 minutes at
-12 threads, peaks at 40 GB of the machine's 47 and leaves 100,775 violations,
-mostly on M2 and M4; both runs of it were stopped in the second iteration
-(r17). A scripted ECO stage for the routed database (`make eco`) is written
-but has not run on a routed database.
+**Status: not signed off.** The RTL is frozen (below). Every stage has run to
+GDS on the full-size base revision, and the full `signoff run` has been made
+on that routed layout in both modes at SS, TT and FF with extracted
+parasitics (run r19, commit 839ab82, figures below and in
+`runs/r19-routed-signoff.rst`). The layout is far from clean: global routing
+ends without overflow (13 iterations, all of M4 and 80% of M2 for the
+router), but detailed routing does not converge. Its first iteration takes
+about 50 minutes at 12 threads and 40 GB and leaves 100,775 violations; in
+r18 two more iterations left 51,308, the last removing 913 in an hour. The
+violations crowd over and between the descriptor SRAMs, where only M2, M4
+and M6 run along the strip (design review P3), and they cause most of the
+other misses: 4,109 LVS shorts, the DRC markers, and the extracted timing
+(setup -180.2 ps at SS, hold -9.0 ps at FF). The layout of r19 was routed
+with `DETAIL_ROUTE_END_ITER=0`; with the variable unset, as `make signoff`
+leaves it, the router runs until it converges, which on this floorplan it
+did not approach in three iterations of about an hour each (r18). The scripted ECO stage (`make eco`) has not
+run on a routed database.
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
 the frozen base files, its design description, and bench scenarios written from
-the interface by another engineer. All twelve of its bench runs pass
+the interface, apart from its RTL. All twelve of its bench runs pass
 (`signoff --only design,bench` with `revision=final`, about 35 s together at a
 machine load of 8), and `make pin-identity` finds its floorplan's pins equal to
 the base's. It has not been placed: its synthesis measured 119,910 cells, 20%
@@ -55,29 +62,32 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.111 ns, 33 ps setup uncertainty, 5% OCV | setup WNS +4.7 ps, TNS 0 after detailed placement; +4.8 ps, TNS 0 after the tree and its repair (placement parasitics); -98.6 ps, TNS -4.29 ns on global-route parasitics after the route stage's repair (missed) | r16, 35fc3d3; r17, e709d2a |
-| hold | met at FF, 8 ps uncertainty | +6.2 ps at FF after placement; +8.0 ps at FF after the tree, with 3,894 hold buffers; -7.9 ps at FF at global route after 688 more (missed) | r16, 35fc3d3; r17, e709d2a |
-| grant loop slack | at least 80 ps (base) | +518.4 ps after placement | r06, 7b5cd6a |
-| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427 |
-| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427 |
-| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427 |
-| cells after scan | about 47,000 (estimate) | 100,014 at synthesis, 15,588 scan flops (over the estimate, within the sign-off size bar) | r13, 8e21cfc |
-| utilization | 50% on the base netlist | 50.3% at 486 x 81 um | r13, 8e21cfc |
-| region density | room for the final revision's 8% | 51.5% to 58.4%, at most 63.1% with 8% | r13, 8e21cfc |
-| Vt mix | SLVT at most 32% of cells | 26.4% of placed cells | r13, 8e21cfc |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | clock slew 45.9 ps at TT, skew 64.6 ps at SS (own bound 40 ps, missed), mean insertion 612.7 ps at SS (own bound 330 ps, missed), setup +4.8 ps at SS and hold +8.0 ps at FF after its repair | r16, script of cc8f44b on the floorplan of 35fc3d3 |
-| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; shift simulation passes 256 bits through every chain of the tree's netlist | r13, `make scan-shift`, 8e21cfc |
-| port budgets, drivers, loads | as the specification's table | `signoff --early`: sdc, constrained, exceptions pass | CI |
+| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics: func -180.2 ps at SS (TNS -26.16 ns over 436 endpoints, missed), +77.7 ps at TT, +126.8 ps at FF; shift +953.8, +1,005.5 and +1,033.0 ps (TNS 0); earlier +4.8 ps after the tree on placement parasitics (r16) and -98.6 ps at global route (r17) | r19 sign-off run, 839ab82 |
+| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | func +10.0 ps at SS, -3.2 ps at TT (2 endpoints), -9.0 ps at FF (12 endpoints, -45.9 ps in all); shift +1.5 ps at SS, -3.8 ps at TT (5 endpoints), -9.0 ps at FF (18 endpoints, -75.1 ps in all) (missed); +8.0 ps at FF after the tree (r16) | r19 sign-off run, 839ab82 |
+| grant loop slack | at least 80 ps (base) | -180.2 ps at SS on extracted parasitics, the worst path of the block (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
+| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; r19 sign-off run, 839ab82 (same figures, 24 saves and 24 fetches in the window) |
+| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; r19 sign-off run, 839ab82 |
+| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; r19 sign-off run, 839ab82 |
+| cells after scan | about 47,000 (estimate) | 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 116,675 placed cells in the final layout with the flow's buffers, plus 4,512 taps and 393,694 fill cells | r19 sign-off run, 839ab82 |
+| utilization, area | 50% on the base netlist | 50.26%: 14,502 um2 of netlist cells over 28,854 um2 of core outside the macros (58.4% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,841 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r19, 839ab82 |
+| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 67.6%, 73.0% with 8% (missed; 60.5% after placement, 66.8% after the tree), other regions 55.0% to 63.1% | `make own-checks`, r19, 839ab82 |
+| Vt mix | SLVT at most 32% of cells | 24.16% of 116,675 cells (18.43% of cell area) in the final layout | `make own-checks`, r19, 839ab82 |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics: clock slew 74.0 ps at TT (missed, 2 of 15,588 clock pins), skew 96.2 / 77.7 / 68.5 ps at SS / TT / FF (own bound 40 ps, missed), mean insertion 620.1 ps at SS (own bound 330 ps, missed); 4,639 tree buffers; on placement parasitics after the tree slew 45.9 ps and skew 64.6 ps (r16) | `make clock-report`, sign-off clocks, r19, 839ab82 |
+| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (324 s) | `make scan-shift`, r19, 839ab82 |
+| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout (each failed only on its stale pending row) and in CI (`signoff --early`) | r19 sign-off run, 839ab82; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing | no overflow, no DRC | global route: no overflow after 13 iterations (16 after thirty with 95% of M4; 91 after sixty in r15 before the wider centre); detailed route: 100,775 violations after the first iteration, not converged, stopped | r17, e709d2a |
-| static IR drop | at most 3% per rail | not run (no routed database) | |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | `make bench`, 75ca427 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `make bench`, 75ca427 |
-| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make reset-x`, 75ca427 |
+| routing, DRC, LVS | no overflow, no DRC | global route: no overflow after 13 iterations; detailed route stopped after its first iteration with 100,775 violations (51,308 after three in r18); sign-off routing check 84,321 violations and 19,959 shorts, no open; DRC 4,687 markers in 25 rules on 89 of 441 windows; LVS 4,109 shorts, no open (missed) | r19 sign-off run, 839ab82; r18 |
+| static IR drop, power, antenna | at most 3% per rail | 7.87% on VDD (55.1 mV) and 7.26% on VSS at the staging SRAM `u_engine/u_stage_1` (missed); power 79.01 mW for the workload at TT, 58.97 mW of it in the SRAMs; antenna: no violation, but the kit has no antenna rules | r19 sign-off run, 839ab82 |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | r19 sign-off run, 839ab82 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r19 sign-off run, 839ab82 |
+| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r19, 839ab82 |
 | final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,910 cells at synthesis, 58.8% in the base outline (missed); pin identity check passes on the floorplan databases | final bench 503f9a9, synthesis 6be85ed |
 
-Timing figures are at placement or global route as each row says, and rest
-on the SRAMs' typical-only views (derated 10%), so they are estimates.
+Timing figures are on the parasitics extracted from run r19's routed layout
+unless a row says otherwise, and rest on the SRAMs' typical-only views
+(derated 10%), so they are estimates; that layout still holds the detailed
+router's violations. The figures that `signoff run --record` wrote are in
+`runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -123,35 +133,42 @@ CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 Signed-off items: none. The open items, with the run that measured them:
 
 - **Routing.** Global routing ends without overflow since r17 (M2 0.20 and
-  M4 0 in the route stage; 13 iterations, 982 s). Before that, the route
-  stage's last overflow always sat in the gcell columns of the core grid's
-  M5 strap pairs, whose via stacks take M2 and M4 tracks at every row, in the
-  narrowest band that the nets along the strip must use: at `desc_hi`'s west
-  edge in r15 (91 after sixty iterations), over `desc_lo` in r17 (16 after
-  thirty). Earlier trials (r16) with region adjustments, no clock rule,
-  `-use_cugr`, routability-driven placement or SRAMs at the strip's ends did
-  not converge. Detailed routing is the open part: the router's first
-  iteration on the route stage's database takes 51 to 56 minutes at 12
-  threads, peaks at 40 GB of the machine's 47 and leaves 100,775 violations
-  (M2 end-of-line keep-out and shorts above all, then M4), and both runs were
-  stopped in the second iteration, so no routed database, GDS, extraction, IR
-  drop, power or DRC exists yet (r17). A repair stage at global route (every setup endpoint,
-  then hold, then setup, with a new global route) was tried and withdrawn
-  when its global route had not converged after thirty iterations (r17).
-- **Clock tree.** The reworked script (r14, now in `flow/cts.tcl`) met setup
-  (+4.8 ps at SS), hold (+8.0 ps at FF) and clock slew (45.9 ps at TT) on the
-  floorplan of r16 with 3,894 hold buffers, but its skew at SS is 64.6 ps
-  against the own bound of 40 ps (63.9 ps in r14, 39.3 ps on the placement of
-  r11); the earliest register (`u_bank_6/work_addr[2]`, 580.2 ps) and the
-  latest (`u_bank_3`'s idle bits behind a work-word gate, 644.7 ps) lie 32
-  ps either side of the mean, and the middle 98% spread over 41.8 ps. Its
-  mean insertion at SS is 612.7 ps against the architecture's target of
-  about 300 ps (design review C1): on one path the trunk from the west-end
-  pin reaches the middle at 206 ps and the tap at 380 ps. Its stage takes
-  about 52 minutes. The input ports' registers need about 60 ps of hold delay
-  at FF, because their budgets count from the reference register's early
-  arrival with no common-path credit. The script of r11, used in r13, gave
-  110.6 ps of skew, -21.0 ps of setup and 5,537 hold buffers.
+  M4 0 in the route stage; 13 iterations). Detailed routing does not
+  converge: its first iteration (about 50 minutes at 12 threads, 40 GB)
+  leaves 100,775 violations, and in r18 two more iterations of an hour each
+  left 51,308. They crowd over and between the descriptor SRAMs, where only
+  M2, M4 and M6 run along the strip, and only M6 over the SRAMs, whose views
+  obstruct M1 to M4 (design review P3). The routed layout of r19, from the
+  first iteration only, carries 4,109 LVS shorts, 4,687 DRC markers on the
+  deck's 89 windows and the sign-off routing check's 84,321 violations. The
+  next pass has to change the floorplan for capacity along the strip at
+  those columns, judged at global route and on the first detailed
+  iteration's map (`make drc-map`); no trial of such a change has run.
+- **Timing on the routed layout** (r19): setup -180.2 ps at SS in the grant
+  loop (436 endpoints), hold -9.0 ps at FF in both modes (a scan path in
+  `u_bank_7`) and -3.2 to -3.8 ps at TT. The scripted ECO stage (`make
+  eco`) has not run on a routed database.
+- **Electrical** (r19): 2,610 pins over the slew limit at SS, 173 of them
+  by more than 1 ns, on `test_mode`'s net and the reset stages behind it:
+  the flow's electrical repair skipped that net because case analysis fixes
+  its value. The flow now lifts the case analysis for the repair (commit
+  after r19; none of those pins over on the placed database), not yet taken
+  to a routed layout. Two region-mux outputs are over the capacitance limit.
+- **IR drop** (r19): 7.87% on VDD and 7.26% on VSS at the staging SRAM
+  `u_engine/u_stage_1`, against 3%; the SRAMs draw 59.0 of the workload's
+  79.0 mW, by their Liberty. The grid has not been sized for them.
+- **Region density** (r19): `centre_north` reaches 67.6% in the final
+  layout, 73.0% with the final revision's 8% against 70%; the tree's clock,
+  balancing and hold buffers add 6.3 points there after placement.
+- **Clock tree.** On extracted parasitics (r19) the skew is 96.2 ps at SS,
+  77.7 at TT and 68.5 at FF against the own bound of 40 ps (64.6 ps at SS on
+  placement parasitics in r16), the mean insertion 620.1 ps at SS against
+  the architecture's target of about 300 ps (design review C1; the trunk from
+  the west-end pin reaches the middle at 206 ps and the tap at 380 ps), and
+  the clock slew 74.0 ps at TT on 2 of 15,588 clock pins against 60 ps. Its
+  stage takes about 40 minutes. The input ports' registers need about 60 ps
+  of hold delay at FF, because their budgets count from the reference
+  register's early arrival with no common-path credit.
 - **Cell count** is about twice the specification's estimate: 100,014 cells
   at synthesis of the frozen RTL with 48 slots, the lowest count that the
   specification accepts. Every ASAP7 flop has only an inverted output, which
@@ -191,6 +208,19 @@ Signed-off items: none. The open items, with the run that measured them:
     incremental mode, which stopped once with GRT-0183 (heap underflow in 3D
     maze routing) on a new two-pin net in a trial at global route (r17); the
     ECO stage may meet the same error.
+  - The utilization check first stopped on the routed database of r18, on
+    4,213 tree buffers whose names it did not know (the tree script's
+    prefixes and the tree builder's names with escaped '/'); fixed in
+    commit ded40e1. The region density check counts every cell in a region,
+    the flow's buffers included, so it passes after placement and fails on
+    the final layout.
+  - `make signoff` leaves `DETAIL_ROUTE_END_ITER` unset, so the router runs
+    until it converges, which on this floorplan it does not approach; r19
+    was routed with `DETAIL_ROUTE_END_ITER=0`. A stage's hash includes that
+    value, so later targets on the same build need the same value or the
+    route runs again.
+  - The detailed router peaks at 40 to 45 GB of the machine's 47; a swap
+    file was added on the build machine for it.
   - The route stage repairs setup at its worst endpoint only
     (`-repair_tns 0`), and its hold buffers and legalisation then cost setup
     again (-29.8 to -98.6 ps at SS in r17).
