@@ -13,11 +13,10 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 ![routed layout](runs/layout_routed.png)
 
 *The routed base revision on its outline of 486 x 81 um (run r19, commit
-839ab82), drawn from the final DEF by `make layout-picture-routed` in
-KLayout's default layer colours: M6 along the strip covers most of the
-picture, M5 and M7 across it; the twelve SRAMs show as their M4 pin columns.
-Detailed routing stopped after its first iteration, with 100,775 violations.
-The placed picture is `runs/layout_placed.png` (r16), the violation map
+839ab82), drawn with its signal wires from the final DEF by `make
+layout-picture-routed` in KLayout's default layer colours. Detailed routing
+stopped after its first iteration, with 100,775 violations. The placed
+picture is `runs/layout_placed.png` (r16), the violation map
 `runs/r19-route-violations.png`.*
 
 **Status: not signed off.** The RTL is frozen (below). Every stage has run to
@@ -35,8 +34,8 @@ other misses: 4,109 LVS shorts, the DRC markers, and the extracted timing
 (setup -180.2 ps at SS, hold -9.0 ps at FF). The layout of r19 was routed
 with `DETAIL_ROUTE_END_ITER=0`; with the variable unset, as `make signoff`
 leaves it, the router runs until it converges, which on this floorplan it
-did not approach in three iterations of about an hour each (r18). The scripted ECO stage (`make eco`) has not
-run on a routed database.
+did not approach in three iterations of about an hour each (r18). The
+scripted ECO stage (`make eco`) has not run on a routed database.
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
 the frozen base files, its design description, and bench scenarios written from
