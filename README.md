@@ -29,9 +29,10 @@ router), but detailed routing does not converge. Its first iteration takes
 about 50 minutes at 12 threads and 40 GB and leaves 100,775 violations; in
 r18 two more iterations left 51,308, the last removing 913 in an hour. The
 violations crowd over and between the descriptor SRAMs, where only M2, M4
-and M6 run along the strip (design review P3), and they cause most of the
-other misses: 4,109 LVS shorts, the DRC markers, and the extracted timing
-(setup -180.2 ps at SS, hold -9.0 ps at FF). The layout of r19 was routed
+and M6 run along the strip (design review P3). They are the source of the
+4,109 LVS shorts and the DRC markers, and timing lost ground on the routed
+wire: setup -180.2 ps at SS and hold -9.0 ps at FF, against +4.8 and +8.0
+ps after the tree on placement parasitics. The layout of r19 was routed
 with `DETAIL_ROUTE_END_ITER=0`; with the variable unset, as `make signoff`
 leaves it, the router runs until it converges, which on this floorplan it
 did not approach in three iterations of about an hour each (r18). The
