@@ -134,8 +134,11 @@ $(GLOBAL_ROUTE_ODB): $(BUILD_DIR)/route/global_route.sha256
 # Detailed routing and extraction
 # The detailed router runs alone at the end of the flow, so it gets more threads, pinned like the rest.
 DETAIL_ROUTE_CORES := 12
-# Empty: the router runs until it converges; a number is its last iteration, counted from 0.
-DETAIL_ROUTE_END_ITER ?=
+# A number is the router's last iteration, counted from 0; empty, the router runs until it converges.
+# On the base floorplan it does not converge (51,308 violations after three iterations of an hour each,
+# run r18), so the default is its first iteration, the layout that the sign-off run of r19 judged, and
+# make signoff ends in a few hours with a layout that still holds the router's violations.
+DETAIL_ROUTE_END_ITER ?= 0
 ROUTED_ODB = $(BUILD_DIR)/route/5_route.odb
 route: $(ROUTED_ODB)
 

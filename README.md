@@ -33,9 +33,10 @@ and M6 run along the strip (design review P3). They are the source of the
 4,109 LVS shorts and the DRC markers, and timing lost ground on the routed
 wire: setup -180.2 ps at SS and hold -9.0 ps at FF, against +4.8 and +8.0
 ps after the tree on placement parasitics. The layout of r19 was routed
-with `DETAIL_ROUTE_END_ITER=0`; with the variable unset, as `make signoff`
-leaves it, the router runs until it converges, which on this floorplan it
-did not approach in three iterations of about an hour each (r18). The
+with `DETAIL_ROUTE_END_ITER=0`, the router's first iteration only, which is
+now the flow's default, so that `make signoff` ends; set empty, the router
+runs until it converges, which on this floorplan it did not approach in
+three iterations of about an hour each (r18). The
 scripted ECO stage (`make eco`) has not run on a routed database.
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
@@ -116,7 +117,7 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 |---|---|
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0) for a first look |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 0, empty to run it until it converges) |
 | `make eco` | the ECO stage on the routed database: timing repair on extracted parasitics and an incremental route of the changed nets; not in the chain to GDS, not yet run on a routed database |
 | `make drc-map` | the detailed router's violations drawn over the macro outlines and counted by layer and in 27 um columns along the strip (`DRC_RPT`, `DRC_DB`, `DRC_PNG`); fails on a report line it cannot parse or an empty report |
 | `make congestion-map` | the global router's overflow drawn over the macro outlines (`CONGESTION_RPT`, `CONGESTION_DB`, `CONGESTION_PNG`) |
@@ -214,11 +215,12 @@ Signed-off items: none. The open items, with the run that measured them:
     commit ded40e1. The region density check counts every cell in a region,
     the flow's buffers included, so it passes after placement and fails on
     the final layout.
-  - `make signoff` leaves `DETAIL_ROUTE_END_ITER` unset, so the router runs
-    until it converges, which on this floorplan it does not approach; r19
-    was routed with `DETAIL_ROUTE_END_ITER=0`. A stage's hash includes that
-    value, so later targets on the same build need the same value or the
-    route runs again.
+  - `DETAIL_ROUTE_END_ITER` defaults to 0 (the router's first iteration),
+    so `make signoff` gives a layout that still holds the router's
+    violations; set empty, the router runs until it converges, which on this
+    floorplan it does not approach. A stage's hash includes the value, so
+    later targets on a build need the value it was routed with, or the route
+    runs again.
   - The detailed router peaks at 40 to 45 GB of the machine's 47; a swap
     file was added on the build machine for it.
   - The route stage repairs setup at its worst endpoint only
