@@ -262,8 +262,9 @@ and the router's own capacity, and the row was changed.
        change has run.
      - run r18 (``make drc-map``: 4,435 to 7,531 violations in each 27 um
        column over and beside the descriptor SRAMs against 293 to 2,084
-       elsewhere), listed under ``rotondo_hqs:routing`` in the sign-off
-       pending list
+       elsewhere), run r19 (after the first iteration 4,019 to 6,329 a
+       column from x = 162 to 297 um against 908 to 2,561 elsewhere), listed
+       under ``rotondo_hqs:routing`` in the sign-off pending list
 
 Clock tree after the first tree on the full netlist
 ---------------------------------------------------
