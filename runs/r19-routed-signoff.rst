@@ -109,8 +109,14 @@ build/signoff/base --record`` on the final database, GDS and netlist: 4,688 s
 
 Every failed group failed only on its pending row, written before a routed
 layout existed: nothing else failed under it, and the tool asks for the row
-to go. Those rows are removed from ``signoff/pending``; the run was not made
-again with the new list in this pass (its groups took 78 minutes together).
+to go. Those rows are removed from ``signoff/pending``, and the full run was
+made again on the same layout with the new list (``--out
+build/signoff/base-rerun``, without ``--record``, 80 minutes)::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN rotondo_hqs-base (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every miss of the layout is now on the pending list, with the same figures.
 ``runs/signoff.csv`` holds the 22 figures that ``--record`` wrote.
 
 Passed: lock, design (14 items), size (92,890 logic cells, bar 141,000),

@@ -23,7 +23,9 @@ picture is `runs/layout_placed.png` (r16), the violation map
 GDS on the full-size base revision, and the full `signoff run` has been made
 on that routed layout in both modes at SS, TT and FF with extracted
 parasitics (run r19, commit 839ab82, figures below and in
-`runs/r19-routed-signoff.rst`). The layout is far from clean: global routing
+`runs/r19-routed-signoff.rst`). Its verdict with the current pending list
+is SIGNOFF OPEN: 22 groups pass, and routing, ir, drc, lvs, slack, clocks
+and electrical are open, each with its row in `signoff/pending`. The layout is far from clean: global routing
 ends without overflow (13 iterations, all of M4 and 80% of M2 for the
 router), but detailed routing does not converge. Its first iteration takes
 about 50 minutes at 12 threads and 40 GB and leaves 100,775 violations; in
