@@ -197,7 +197,7 @@ placement parasitics, unless the record says otherwise.
      - -9.0 (FF, func and shift)
      - 0 after 13 iterations
      - 100,775 after the first iteration; LVS 4,109 shorts; DRC 4,687 markers
-     - 16,841 um2 of cells, 79.0 mW, IR drop 7.87%; sign-off FAIL on stale pending rows, open routing, ir, drc, lvs, slack, clocks, electrical
+     - 16,841 um2 of cells, 79.0 mW, IR drop 7.87%; sign-off FAIL on stale pending rows, then OPEN with the list updated (routing, ir, drc, lvs, slack, clocks, electrical)
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
