@@ -66,7 +66,8 @@ scheme = "synchroniser"
 from = ["u_timer.tick_bit"]
 reason = "Specification, Reset and clock domains: the timer's tick bit on ref_clk crosses into clk through a two-flop synchronizer and an edge detector; it holds each value for more than 900 core cycles"
 
-# Supply points at the middle of each M9 strap, the block's supply pins
+# Supply points on the middle of the strip, 24 um apart for each net, on the M9 straps that are the
+# block's supply pins; with the straps 8 um apart, on every third strap of each net.
 [power]
 sources.VDD = [
   ["M9", 9.08, 40.50],
