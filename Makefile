@@ -38,7 +38,7 @@ signoff: finish
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-shift clock-report SCAN_SHIFT_DB=$(FINAL_ODB) CLOCK_REPORT_DB=$(FINAL_ODB) \
-	  CLOCK_REPORT_SPEF=$(BUILD_DIR)/route/5_route.spef || status=1; \
+	  CLOCK_REPORT_SPEF=$(BUILD_DIR)/route/5_3_eco.spef || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --out build/signoff/$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 

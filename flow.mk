@@ -148,25 +148,25 @@ $(BUILD_DIR)/route/route.sha256: $(GLOBAL_ROUTE_ODB) FORCE
 $(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
 	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/detail_route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
 
-# ECO on the routed database: timing repair on extracted parasitics and an incremental route of the
-# nets it changed; with no miss the database passes unchanged. It is not yet in the chain to GDS:
-# finishing reads the detailed route's database.
+# ECO on the routed database: timing and electrical repair on extracted parasitics and an
+# incremental route of the nets it changed; with no miss the database passes unchanged. Its detailed
+# route ends with the same iteration as the route stage's.
 ECO_ODB = $(BUILD_DIR)/route/5_3_eco.odb
 eco: $(ECO_ODB)
 
 $(BUILD_DIR)/route/eco.sha256: $(ROUTED_ODB) FORCE
-	$(call input_hash,$(ROUTED_ODB) flow/eco.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES))
+	$(call input_hash,$(ROUTED_ODB) flow/eco.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES) $(DETAIL_ROUTE_END_ITER))
 
 $(ECO_ODB): $(BUILD_DIR)/route/eco.sha256
-	$(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/eco.tcl > $(BUILD_DIR)/logs/5_3_eco.log 2>&1
+	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/eco.tcl > $(BUILD_DIR)/logs/5_3_eco.log 2>&1
 
 # Fill, final database, netlist, DEF and GDS
 FINAL_ODB = $(BUILD_DIR)/final/final.odb
 FINAL_GDS = $(BUILD_DIR)/final/final.gds
 finish: $(FINAL_GDS)
 
-$(BUILD_DIR)/final/finish.sha256: $(ROUTED_ODB) FORCE
-	$(call input_hash,$(ROUTED_ODB) flow/finish.tcl flow/libs.tcl flow/settings.tcl,$(NUM_CORES))
+$(BUILD_DIR)/final/finish.sha256: $(ECO_ODB) FORCE
+	$(call input_hash,$(ECO_ODB) flow/finish.tcl flow/libs.tcl flow/settings.tcl,$(NUM_CORES))
 
 $(FINAL_GDS): $(BUILD_DIR)/final/finish.sha256
 	$(TIME) $(RUN_OPENROAD) flow/finish.tcl > $(BUILD_DIR)/logs/6_finish.log 2>&1

@@ -86,7 +86,7 @@ puts "signatures taken of [dict size $before] signal nets and [dict size $cells_
 
 global_route -start_incremental
 repair_design_all_nets
-repair_timing -setup -skip_last_gasp -repair_tns 0
+repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalisation: every other cell is locked meanwhile.
@@ -133,8 +133,15 @@ foreach inst [$block getInsts] {
 puts "ECO: $added cells added, $resized resized, $changed nets changed, wires of $destroyed destroyed"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
+# The same last iteration as the route stage's, from DETAIL_ROUTE_END_ITER; unset or empty, the router
+# runs until it converges.
+set end_iter {}
+if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
+  puts "detailed route ends with iteration $::env(DETAIL_ROUTE_END_ITER)"
+}
 set started [clock seconds]
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$end_iter
 puts "ECO detailed route took [expr {[clock seconds] - $started}] s"
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO's detailed route"

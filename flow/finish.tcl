@@ -5,7 +5,7 @@ set platform $::env(PLATFORM_DIR)
 set final_dir $build/final
 file mkdir $final_dir
 
-read_db $build/route/5_route.odb
+read_db $build/route/5_3_eco.odb
 source flow/libs.tcl
 source flow/settings.tcl
 
