@@ -532,9 +532,9 @@ clocks, resets and test pins on the west edge with ``clk`` first.
 The SRAMs block M1 to M4, so over them only M6 carries signals along the strip,
 and beside them M2 and M4 have only the band that the SRAM leaves (31 um beside
 a descriptor SRAM). The grid therefore keeps M6 free over the SRAMs. They have
-their own M5 straps, 0.408 um wide at 1.35 um, joined straight to the M8 mesh,
-and the core's M6 straps stand at 10.8 um. The M8 and M9 straps are 2 um wide,
-the deck's widest, M8 at 9.6 um and M9 at 8 um. M4 and M6 carry no cell pins, so the global router
+their own M5 straps at 2.7 um, joined straight to the M8 mesh, and the core's
+M6 straps stand at 10.8 um. The M8 and M9 straps, which carry no signal, are
+2 um wide, the deck's widest, M8 at 12.8 um and M9 at 8 um. M4 and M6 carry no cell pins, so the global router
 keeps 95% and all of their tracks, and 75% of M2's. With the earlier settings
 (90% of M4, 95% of M6 and half of M2) a column through a descriptor SRAM
 offered about 2,100 horizontal tracks (8 per 0.57 um cell of the router's grid

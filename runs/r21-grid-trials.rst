@@ -102,9 +102,13 @@ Worst static drop on VDD (on VSS where given), from each trial's report:
      - 2.07%
      -
    * - v10
-     - v8 with the SRAM straps' offset kept at 1.0 um: ``flow/pdn.tcl`` as committed
+     - v8 with the SRAM straps' offset kept at 1.0 um (commit 016bdc6)
      - 2.46% (17.2 mV)
      - 2.24% (15.7 mV)
+   * - v11
+     - M8 and M9 only: M9 2 um wide at 8 um, M8 2 um wide at 12.8 um; no signal layer changed (commit after r22)
+     - 4.60% (32.2 mV)
+     -
 
 In v4 the worst point moved from the register files to a row of cells at
 (154.0, 31.05) um, between the register files and ``desc_lo``, at 21.5 mV;
@@ -115,14 +119,21 @@ north edge stand at 0.6830 V.
 Choice
 ------
 
-v10 goes into the flow. M8 at 6.4 um (v5, v9) gains another 0.4 to 0.7
-points but doubles the M5-to-M8 via stacks, whose M6 landings take about five
-M6 tracks under each M8 strap: over an SRAM, M6 is the only layer that runs
-along the strip, and r18 and r19 showed the routing violations gathered
-there. v10 has a third more of those stacks than r19 (M8 at 9.6 against 12.8 um); over the SRAMs its wider M5 straps take about two thirds of the M5
-tracks, leaving M7 and the rest of M5 for signals across the strip.
+v10 went into the flow first (commit 016bdc6). M8 at 6.4 um (v5, v9) gains
+another 0.4 to 0.7 points but doubles the M5-to-M8 via stacks, whose M6
+landings take about five M6 tracks under each M8 strap: over an SRAM, M6 is
+the only layer that runs along the strip, and r18 and r19 showed the
+routing violations gathered there. v10 has a third more of those stacks than
+r19 (M8 at 9.6 against 12.8 um); over the SRAMs its wider M5 straps take
+about two thirds of the M5 tracks.
 
-These figures rest on r19's placement and power; the new grid changes the
-floorplan stage, so the base revision is built again from it, and the figure
-that counts is the next full sign-off run's ``ir`` item. No run has yet
-routed with this grid.
+r22 then took v10 through global routing, which ended with 138 of overflow
+after 50 iterations where r19's grid had none after 13, all of it at the
+SRAMs' corners and pin faces (``r22-grid-global-route.rst``). The flow
+therefore keeps v11, which changes only M8 and M9, the layers that carry no
+signal: 4.60% on r19's database against 7.87%. The rest of the drop lies in
+the SRAM grid's M5 and the via stacks, and its cure waits for a floorplan
+that leaves the corners room.
+
+These figures rest on r19's placement and power; the figure that counts is
+the next full sign-off run's ``ir`` item. No run has yet routed with v11.

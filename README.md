@@ -80,7 +80,7 @@ Each figure names the commit and the run that produced it. Run records are in
 | port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout (each failed only on its stale pending row) and in CI (`signoff --early`) | r19 sign-off run, 839ab82; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
 | routing, DRC, LVS | no overflow, no DRC | global route: no overflow after 13 iterations; detailed route stopped after its first iteration with 100,775 violations (51,308 after three in r18); sign-off routing check 84,321 violations and 19,959 shorts, no open; DRC 4,687 markers in 25 rules on 89 of 441 windows; LVS 4,109 shorts, no open (missed) | r19 sign-off run, 839ab82; r18 |
-| static IR drop, power, antenna | at most 3% per rail | 7.87% on VDD (55.1 mV) and 7.26% on VSS at the staging SRAM `u_engine/u_stage_1` (missed); power 79.01 mW for the workload at TT, 58.97 mW of it in the SRAMs; antenna: no violation, but the kit has no antenna rules | r19 sign-off run, 839ab82 |
+| static IR drop, power, antenna | at most 3% per rail | 7.87% on VDD (55.1 mV) and 7.26% on VSS at the staging SRAM `u_engine/u_stage_1` (missed); power 79.01 mW for the workload at TT, 58.97 mW of it in the SRAMs; antenna: no violation, but the kit has no antenna rules. The grid's M8 and M9 have since been widened and M9 tripled: rebuilt on r19's database with the same feed points and powers, that gives 4.60% on VDD by OpenROAD's analysis (a design aid, not the sign-off item); wider M5 straps reached 2.46% but left global routing with overflow (r22); no routed layout has the new grid yet | r19 sign-off run, 839ab82; grid trials r21 and global route r22, afe5923 |
 | coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | r19 sign-off run, 839ab82 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r19 sign-off run, 839ab82 |
 | four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r19, 839ab82 |
@@ -159,7 +159,15 @@ Signed-off items: none. The open items, with the run that measured them:
   to a routed layout. Two region-mux outputs are over the capacitance limit.
 - **IR drop** (r19): 7.87% on VDD and 7.26% on VSS at the staging SRAM
   `u_engine/u_stage_1`, against 3%; the SRAMs draw 59.0 of the workload's
-  79.0 mW, by their Liberty. The grid has not been sized for them.
+  79.0 mW, by their Liberty with the specification's 23.4 mW added, and
+  most of the drop lay along the M9 straps from the feed points. M8 and M9,
+  which carry no signal, are now 2 um wide and M9 stands at 8 um: rebuilt
+  on r19's database with the same feed points and powers, that gives 4.60%
+  on VDD by OpenROAD's analysis (`scripts/grid_trial.tcl`, run record r21).
+  Wider M5 straps over the SRAMs and in the core and M8 at 9.6 um gave 2.46%
+  on VDD and 2.24% on VSS, but global routing with them ended with 138 of
+  overflow at the SRAMs' corners (r22), so they wait for a floorplan that
+  leaves the corners room. The sign-off item stays open.
 - **Region density** (r19): `centre_north` reaches 67.6% in the final
   layout, 73.0% with the final revision's 8% against 70%; the tree's clock,
   balancing and hold buffers add 6.3 points there after placement.
