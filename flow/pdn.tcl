@@ -18,8 +18,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # With 1.6 um straps the static drop reached 7.9% at the staging register files in r19, most of it
 # along the M9 straps from the supply points at the middle of the strip; rebuilt on r19's database
 # with these straps it was 4.6% (grid trials, v11). Wider SRAM and core M5 straps and M8 at 9.6 um
-# took it to 2.5% (v10), but cost global routing the room it had at the SRAMs' corners: r22 ended
-# with 138 of overflow where r19 had none. M8 keeps the pitch, and so the via stacks, of r19.
+# took it to 2.5% (v10), but global routing with them ended with 138 of overflow at the SRAMs'
+# corners, where they changed the grid most (r22; r19 had none). M8 keeps r19's pitch and stacks.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.4 -pitch 12.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

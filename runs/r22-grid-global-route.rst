@@ -64,7 +64,11 @@ M5 straps, and SRAM M5 straps that cover two thirds of M5 over and beside
 each SRAM within its halo, which is where the nets that jog between the
 bands climb from M4 to M5. The router's M6 lost 0.4% of its resources, but
 the vertical layers at those corners lost more, and the jogs had nowhere
-else to go. Which part of the grid costs the most was not measured here.
+else to go. r22 also differs from r19 in the place stage's repair of
+``test_mode``'s net (its placement and tree came out within 0.1 ps of r19's
+slack, with one more hold buffer); no trial separated the two changes, and
+which part of the grid costs the most was not measured. The markers' places,
+at the SRAM edges where the grid changed most, point to the grid.
 
 Result
 ------
