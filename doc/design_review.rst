@@ -256,15 +256,23 @@ and the router's own capacity, and the row was changed.
        above the descriptor SRAMs and the centre between them, where only M2,
        M4 and M6 run along the strip, and only M6 over the SRAMs, whose views
        obstruct M1 to M4.
+       Run r20 let the router go on from the same global route: the fourth
+       iteration halved the count to 25,684, and the next three removed 21%,
+       14% and 8% (16,113 after iteration 6, 4 h 45 min in all), so more
+       iterations do not close it either.
      - serious
      - None yet. The traffic along the strip needs more room at the descriptor
-       SRAMs' columns, or less of it has to pass them; no trial of such a
-       change has run.
+       SRAMs' columns, or less of it has to pass them. Global routes without
+       the tree put the overflow at the corner between the staging pair
+       (north) and ``desc_lo`` (south) and on ``desc_hi``'s west face (r22,
+       r23); both descriptor SRAMs in the north row made it worse (2,759
+       against 66 after ten iterations, r23), so that change is rejected.
      - run r18 (``make drc-map``: 4,435 to 7,531 violations in each 27 um
        column over and beside the descriptor SRAMs against 293 to 2,084
        elsewhere), run r19 (after the first iteration 4,019 to 6,329 a
-       column from x = 162 to 297 um against 908 to 2,561 elsewhere), listed
-       under ``rotondo_hqs:routing`` in the sign-off pending list
+       column from x = 162 to 297 um against 908 to 2,561 elsewhere), run
+       r20 (iterations 3 to 6), listed under ``rotondo_hqs:routing`` in the
+       sign-off pending list
 
 Clock tree after the first tree on the full netlist
 ---------------------------------------------------

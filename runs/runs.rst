@@ -198,6 +198,42 @@ placement parasitics, unless the record says otherwise.
      - 0 after 13 iterations
      - 100,775 after the first iteration; LVS 4,109 shorts; DRC 4,687 markers
      - 16,841 um2 of cells, 79.0 mW, IR drop 7.87%; sign-off FAIL on stale pending rows, then OPEN with the list updated (routing, ir, drc, lvs, slack, clocks, electrical)
+   * - r20
+     - 74f5455 (r19's global route)
+     - detailed route, iterations 0 to 6 (stopped in 7; no layout written)
+     -
+     -
+     -
+     - 0 (r19)
+     - 100,775, 52,221, 51,308, 25,684, 20,259, 17,481, 16,113
+     - 4 h 45 min at 14 threads, peak 43.2 GB; each iteration after the fourth removes less (8% in the last)
+   * - r21
+     - 016bdc6
+     - grid trials on r19's final database (design aid, not sign-off)
+     -
+     -
+     -
+     -
+     -
+     - static drop on VDD 7.87% (r19's grid), 4.60% (M8 and M9 2 um wide, M9 at 8 um), 2.46% (with wider M5 straps and M8 at 9.6 um; VSS 2.24%)
+   * - r22
+     - afe5923
+     - global route with r21's wider grid (stopped with overflow)
+     - +4.8 after the tree
+     - 0.0
+     - 8.0 (FF)
+     - 138 after 50 iterations (r19: 0 after 13)
+     - not run
+     - overflow at the SRAMs' corners and pin faces; the wider M5 straps left the flow
+   * - r23
+     - afe5923 (trial copies)
+     - global route without the tree, 10 iterations: baseline and descriptor SRAMs in the north row
+     - +4.7 / -2.4 placed
+     - 0.0 / -0.003
+     - 6.2 / 9.2 (FF)
+     - 66 (baseline), 2,759 (north row)
+     - not run
+     - north row rejected
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
