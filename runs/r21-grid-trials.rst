@@ -108,7 +108,7 @@ Worst static drop on VDD (on VSS where given), from each trial's report:
    * - v11
      - M8 and M9 only: M9 2 um wide at 8 um, M8 2 um wide at 12.8 um; no signal layer changed (commit after r22)
      - 4.60% (32.2 mV)
-     -
+     - 3.84% (26.8 mV)
 
 In v4 the worst point moved from the register files to a row of cells at
 (154.0, 31.05) um, between the register files and ``desc_lo``, at 21.5 mV;
@@ -131,7 +131,8 @@ r22 then took v10 through global routing, which ended with 138 of overflow
 after 50 iterations where r19's grid had none after 13, all of it at the
 SRAMs' corners and pin faces (``r22-grid-global-route.rst``). The flow
 therefore keeps v11, which changes only M8 and M9, the layers that carry no
-signal: 4.60% on r19's database against 7.87%. The rest of the drop lies in
+signal: 4.60% on VDD and 3.84% on VSS on r19's database against 7.87% and
+7.26%. The rest of the drop lies in
 the SRAM grid's M5 and the via stacks, and its cure waits for a floorplan
 that leaves the corners room.
 

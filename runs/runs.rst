@@ -234,6 +234,15 @@ placement parasitics, unless the record says otherwise.
      - 66 (baseline), 2,759 (north row)
      - not run
      - north row rejected
+   * - r24
+     - 47cd9e8 (r19's routed database)
+     - ECO stage's repair (ended in its incremental route; no database)
+     - -180.2 before (extracted)
+     - -26.18 before
+     - -9.0 before (FF); +5.0 after the hold repair, estimated
+     -
+     -
+     - 535 buffers for slew on 524 nets, 49 hold buffers, 259 resized; changed nets had no parasitics (EST-0027), so the setup figure after repair is not valid
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

@@ -40,7 +40,8 @@ now the flow's default, so that `make signoff` ends; set empty, the router
 runs until it converges, which on this floorplan it does not: in r20, from
 r19's global route, seven iterations in 4 h 45 min left 16,113 violations,
 the last removing 8%. The scripted ECO stage (`make eco`) is now in the chain
-to GDS but has not run on a routed database. Since r19 the grid's M8 and M9
+to GDS; its repair has run once on r19's routed database (r24), not its
+incremental route. Since r19 the grid's M8 and M9
 have been widened and M9 tripled for the static drop (r21); no routed layout
 has that grid yet.
 
@@ -83,7 +84,7 @@ Each figure names the commit and the run that produced it. Run records are in
 | port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout (each failed only on its stale pending row) and in CI (`signoff --early`) | r19 sign-off run, 839ab82; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
 | routing, DRC, LVS | no overflow, no DRC | global route: no overflow after 13 iterations; detailed route stopped after its first iteration with 100,775 violations (51,308 after three in r18, 16,113 after seven in r20, no layout written); sign-off routing check 84,321 violations and 19,959 shorts, no open; DRC 4,687 markers in 25 rules on 89 of 441 windows; LVS 4,109 shorts, no open (missed) | r19 sign-off run, 839ab82; r18; r20, 74f5455 |
-| static IR drop, power, antenna | at most 3% per rail | 7.87% on VDD (55.1 mV) and 7.26% on VSS at the staging SRAM `u_engine/u_stage_1` (missed); power 79.01 mW for the workload at TT, 58.97 mW of it in the SRAMs; antenna: no violation, but the kit has no antenna rules. The grid's M8 and M9 have since been widened and M9 tripled: rebuilt on r19's database with the same feed points and powers, that gives 4.60% on VDD by OpenROAD's analysis (a design aid, not the sign-off item); wider M5 straps reached 2.46% but left global routing with overflow (r22); no routed layout has the new grid yet | r19 sign-off run, 839ab82; grid trials r21 and global route r22, afe5923 |
+| static IR drop, power, antenna | at most 3% per rail | 7.87% on VDD (55.1 mV) and 7.26% on VSS at the staging SRAM `u_engine/u_stage_1` (missed); power 79.01 mW for the workload at TT, 58.97 mW of it in the SRAMs; antenna: no violation, but the kit has no antenna rules. The grid's M8 and M9 have since been widened and M9 tripled: rebuilt on r19's database with the same feed points and powers, that gives 4.60% on VDD and 3.84% on VSS by OpenROAD's analysis (a design aid, not the sign-off item); wider M5 straps reached 2.46% but left global routing with overflow (r22); no routed layout has the new grid yet | r19 sign-off run, 839ab82; grid trials r21 and global route r22, afe5923 |
 | coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | r19 sign-off run, 839ab82 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r19 sign-off run, 839ab82 |
 | four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r19, 839ab82 |
@@ -123,7 +124,7 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 0, empty to run it until it converges) |
-| `make eco` | the ECO stage on the routed database: electrical, setup and hold repair on extracted parasitics and an incremental route of the changed nets (its last detailed-route iteration is `DETAIL_ROUTE_END_ITER`'s); finishing reads its database; not yet run on a routed database |
+| `make eco` | the ECO stage on the routed database: electrical, setup and hold repair on extracted parasitics and an incremental route of the changed nets (its last detailed-route iteration is `DETAIL_ROUTE_END_ITER`'s); finishing reads its database; its repair ran once on r19's routed database (r24), its route not yet |
 | `make drc-map` | the detailed router's violations drawn over the macro outlines and counted by layer and in 27 um columns along the strip (`DRC_RPT`, `DRC_DB`, `DRC_PNG`); fails on a report line it cannot parse or an empty report |
 | `make congestion-map` | the global router's overflow drawn over the macro outlines (`CONGESTION_RPT`, `CONGESTION_DB`, `CONGESTION_PNG`) |
 | `make signoff` | every stage to GDS, the own checks on the final database, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
@@ -159,8 +160,13 @@ Signed-off items: none. The open items, with the run that measured them:
 - **Timing on the routed layout** (r19): setup -180.2 ps at SS in the grant
   loop (436 endpoints), hold -9.0 ps at FF in both modes (a scan path in
   `u_bank_7`) and -3.2 to -3.8 ps at TT. The scripted ECO stage (`make
-  eco`) is in the chain to GDS since r19 but has not run on a routed
-  database.
+  eco`) is in the chain to GDS since r19. Its repair ran once on r19's
+  routed database (r24): 535 buffers for slew on 524 nets and 49 hold
+  buffers for the 43 hold misses; but the nets it
+  changes have no parasitics in the stage (`EST-0027`), so its setup
+  repair judged the worst path at -20.9 ps where the SPEF had -180.2 ps.
+  The stage needs an estimate for those nets before its timing repair; its
+  incremental route has not run to the end.
 - **Electrical** (r19): 2,610 pins over the slew limit at SS, 173 of them
   by more than 1 ns, on `test_mode`'s net and the reset stages behind it:
   the flow's electrical repair skipped that net because case analysis fixes
@@ -173,7 +179,7 @@ Signed-off items: none. The open items, with the run that measured them:
   most of the drop lay along the M9 straps from the feed points. M8 and M9,
   which carry no signal, are now 2 um wide and M9 stands at 8 um: rebuilt
   on r19's database with the same feed points and powers, that gives 4.60%
-  on VDD by OpenROAD's analysis (`scripts/grid_trial.tcl`, run record r21).
+  on VDD and 3.84% on VSS by OpenROAD's analysis (`scripts/grid_trial.tcl`, run record r21).
   Wider M5 straps over the SRAMs and in the core and M8 at 9.6 um gave 2.46%
   on VDD and 2.24% on VSS, but global routing with them ended with 138 of
   overflow at the SRAMs' corners (r22), so they wait for a floorplan that
