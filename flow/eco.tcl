@@ -18,6 +18,11 @@ read_sdc constraints/rotondo_hqs_flow.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route/5_route.spef
 }
+# The resizer times a net that it changes on a placement estimate; every other net keeps the
+# extracted parasitics. Without a source it warns EST-0027 and times the whole design on wire load
+# models, which put the worst setup path at -20.9 ps where the SPEF had -180.2 ps (run record r24).
+# The source is set without estimate_parasitics, which would replace the SPEF on every net.
+est::set_parasitics_src placement
 
 proc report_corners {label} {
   foreach corner {slow fast} {
@@ -38,6 +43,14 @@ proc count_misses {} {
       }
     }
   }
+  # Hold again with test_mode free, as the hold repair below sees it
+  unset_case_analysis [get_ports test_mode]
+  foreach corner {slow fast} {
+    if {[sta::worst_slack_scene $corner min] < 0} {
+      incr misses
+    }
+  }
+  set_case_analysis 0 [get_ports test_mode]
   # The fanout count is left out: sta::max_fanout_violation_count crashes this OpenROAD build, and the
   # constraints set no fanout limit.
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -87,7 +100,14 @@ puts "signatures taken of [dict size $before] signal nets and [dict size $cells_
 global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup -skip_last_gasp -repair_tns 100
+# Hold is repaired with test_mode's case analysis lifted, so that the paths of the shift mode's reset
+# bypass are seen with the functional ones. On r19's routed layout the sign-off run's shift mode missed
+# hold at FF by 7.5 ps on the rst_n paths into the slot reset stages, which the functional view, with
+# test_mode at 0, times as met (run record r25). The setup repair above keeps the case analysis, since
+# test_mode is static in the functional mode.
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports test_mode]
 
 # Only new and resized cells move in legalisation: every other cell is locked meanwhile.
 set locked {}
@@ -156,5 +176,12 @@ foreach corner {slow fast} {
 }
 report_corners "after ECO, extracted"
 count_misses
+unset_case_analysis [get_ports test_mode]
+foreach corner {slow fast} {
+  puts [format "after ECO, extracted, test_mode free, corner %s: hold WNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+}
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/5_3_eco_hold_test_mode_free.rpt
+set_case_analysis 0 [get_ports test_mode]
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report_dir/5_3_eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/5_3_eco_hold.rpt
