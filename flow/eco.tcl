@@ -43,8 +43,8 @@ proc count_misses {} {
       }
     }
   }
-  # Hold again with test_mode free, as the hold repair below sees it
-  unset_case_analysis [get_ports test_mode]
+  # Hold again with test_mode at 1, as the second hold repair below sees it
+  set_case_analysis 1 [get_ports test_mode]
   foreach corner {slow fast} {
     if {[sta::worst_slack_scene $corner min] < 0} {
       incr misses
@@ -100,14 +100,18 @@ puts "signatures taken of [dict size $before] signal nets and [dict size $cells_
 global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup -skip_last_gasp -repair_tns 100
-# Hold is repaired with test_mode's case analysis lifted, so that the paths of the shift mode's reset
-# bypass are seen with the functional ones. On r19's routed layout the sign-off run's shift mode missed
-# hold at FF by 7.5 ps on the rst_n paths into the slot reset stages, which the functional view, with
-# test_mode at 0, times as met (run record r25). The setup repair above keeps the case analysis, since
-# test_mode is static in the functional mode.
-unset_case_analysis [get_ports test_mode]
+# Hold is repaired twice. First in the functional view, where the resizer sees every path's setup
+# slack. Then with test_mode at 1, the shift mode's value, so that the paths of the reset bypass are
+# seen: on r19's routed layout the sign-off run's shift mode missed hold at FF by 7.5 ps on the rst_n
+# paths into the slot reset stages, which the functional view, with test_mode at 0, times as met (run
+# record r25). That view keeps the functional clocks, so its setup check times the bypass at the
+# functional period, which no mode does; the second repair therefore does not weigh setup. Its buffers
+# sit on paths that only the bypass opens; the functional setup after them is reported below.
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports test_mode]
+report_corners "after repair, functional view, placement estimate on changed nets"
 
 # Only new and resized cells move in legalisation: every other cell is locked meanwhile.
 set locked {}
@@ -151,7 +155,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $added cells added, $resized resized, $changed nets changed, wires of $destroyed destroyed"
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+# On r19's routed database the incremental route was still in the global router's maze routing
+# (FastRouteCore::run under endIncremental, on about one core) 25 minutes after the repair, with the
+# default of 50 congestion iterations (run record r25). Ten iterations bound it; overflow left after
+# them is allowed and reported, since the detailed router works from these guides on a layout that
+# already carries its own violations.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
 # The same last iteration as the route stage's, from DETAIL_ROUTE_END_ITER; unset or empty, the router
 # runs until it converges.
@@ -176,12 +186,12 @@ foreach corner {slow fast} {
 }
 report_corners "after ECO, extracted"
 count_misses
-unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
 foreach corner {slow fast} {
-  puts [format "after ECO, extracted, test_mode free, corner %s: hold WNS %.1f ps" $corner \
+  puts [format "after ECO, extracted, test_mode at 1, corner %s: hold WNS %.1f ps" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
 }
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/5_3_eco_hold_test_mode_free.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/5_3_eco_hold_test_mode_1.rpt
 set_case_analysis 0 [get_ports test_mode]
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report_dir/5_3_eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/5_3_eco_hold.rpt
