@@ -157,10 +157,12 @@ foreach inst [$block getInsts] {
 puts "ECO: $added cells added, $resized resized, $changed nets changed, wires of $destroyed destroyed"
 # On r19's routed database the incremental route was still in the global router's maze routing
 # (FastRouteCore::run under endIncremental, on about one core) 25 minutes after the repair, with the
-# default of 50 congestion iterations (run record r25). Ten iterations bound it; overflow left after
-# them is allowed and reported, since the detailed router works from these guides on a layout that
-# already carries its own violations.
-global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+# default of 50 congestion iterations (run record r25). Ten iterations bound it, and overflow left
+# after them is allowed, since the detailed router works from these guides on a layout that already
+# carries its own violations: the router then warns GRT-0115 in the log. In that trial the bounded
+# route took about 9 minutes, ended with GRT-0115 and wrote no congestion report, so -verbose asks for
+# the router's own figures in the log.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
 # The same last iteration as the route stage's, from DETAIL_ROUTE_END_ITER; unset or empty, the router

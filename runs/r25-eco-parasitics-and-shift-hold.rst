@@ -1,15 +1,16 @@
 r25: the ECO stage's repair with estimates for changed nets, and shift-mode hold
 ================================================================================
 
-Five trials of the ECO stage on r19's routed database and SPEF (commit
+Six trials of the ECO stage on r19's routed database and SPEF (commit
 839ab82, the detailed router's first iteration), in build folders of their
 own at 4 to 7 threads: (1) the repair with the parasitics source set, (2) a
 timing view of (1)'s repaired database with test_mode free, (3) the whole
 stage with one hold repair with test_mode free, ended in its incremental
-global route, (4) two hold repairs, the second with test_mode free, and (5)
-two hold repairs, the second with test_mode at 1. Trials (1), (4) and (5)
-are the stage's own ``flow/eco.tcl`` of the time cut before its incremental
-route, with reports added. They decided the changes to the stage in this
+global route, (4) two hold repairs, the second with test_mode free, (5) two hold
+repairs, the second with test_mode at 1, and (6) trial (5) run on through
+the incremental global route. Trials (1), (4), (5) and (6) are the stage's
+own ``flow/eco.tcl`` of the time cut before its incremental
+route (before its detailed route for (6)), with reports added. They decided the changes to the stage in this
 commit; none of them reached detailed routing, so no figure here is a
 routed result.
 
@@ -121,8 +122,19 @@ showed it in the global router's maze routing
 on about one core, with the default of 50 congestion iterations. The
 process was ended there, before its detailed route. The stage now bounds the
 incremental route to ten congestion iterations and allows the overflow left
-(``-allow_congestion``), which its congestion report records; how long that
-takes and what overflow it leaves are measured on the next routed database.
+(``-allow_congestion``). Trial (6), the stage cut before its detailed
+route (4 threads, beside the base revision's global route stage), measured
+it: the repair as in trial (5), then::
+
+   ECO: 618 cells added, 224 resized, 1704 nets changed, wires of 1086 destroyed
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   incremental global route done
+   elapsed 1189.64 s, peak 5138964 kB
+
+The bounded incremental route took about 9 minutes of the 20 and left
+overflow, how much it does not say: in incremental mode the router wrote no
+congestion report and no congestion table. The stage now asks for its
+verbose output.
 
 Changes
 -------
