@@ -99,7 +99,10 @@ puts "signatures taken of [dict size $before] signal nets and [dict size $cells_
 
 global_route -start_incremental
 repair_design_all_nets
-repair_timing -setup -skip_last_gasp -repair_tns 100
+# No buffer removal: removing a buffer merges two nets, and the global router, which in incremental
+# mode holds each net's route as the detailed router left it, stopped the stage with GRT-0703 (no
+# segment connects to the pin position) in the setup repair on the routed database of commit 498b618.
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
 # Hold is repaired twice. First in the functional view, where the resizer sees every path's setup
 # slack. Then with test_mode at 1, the shift mode's value, so that the paths of the reset bypass are
 # seen: on r19's routed layout the sign-off run's shift mode missed hold at FF by 7.5 ps on the rst_n
