@@ -175,6 +175,17 @@ if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) 
   set end_iter [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
   puts "detailed route ends with iteration $::env(DETAIL_ROUTE_END_ITER)"
 }
+# Pin access again for every instance. The routed database keeps the detailed router's access
+# point for each pin and marks each instance's pin access as done; a pin that the repair connects to
+# another net loses its access point, and the router stopped with DRT-1231 (pin does not have access
+# point) on two scan inputs behind new hold buffers in the first ECO run on the base revision's routed
+# database (commit 008a3bf). Cleared, the database is as the global route left it for the router.
+foreach inst [$block getInsts] {
+  $inst setPinAccessIdx -1
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
 set started [clock seconds]
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$end_iter
 puts "ECO detailed route took [expr {[clock seconds] - $started}] s"
