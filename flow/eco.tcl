@@ -175,11 +175,23 @@ if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) 
   set end_iter [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
   puts "detailed route ends with iteration $::env(DETAIL_ROUTE_END_ITER)"
 }
-# Pin access again for every instance. The routed database keeps the detailed router's access
-# point for each pin and marks each instance's pin access as done; a pin that the repair connects to
-# another net loses its access point, and the router stopped with DRT-1231 (pin does not have access
-# point) on two scan inputs behind new hold buffers in the first ECO run on the base revision's routed
-# database (commit 008a3bf). Cleared, the database is as the global route left it for the router.
+# The detailed route starts from the guides alone. Two ECO runs on the base revision's routed database
+# stopped in the router's first iteration with DRT-1231 (pin does not have access point) on two scan
+# inputs behind new hold buffers: first with the database's pin access kept (commit 008a3bf), then with
+# every instance's pin access cleared and computed again (commit 585905a), so the stored access points
+# were not the cause. What remains different from the route stage is the wires kept around those
+# pins, which carry the route stage's violations. So every signal wire goes, pin access is cleared,
+# and the router starts as in the route stage. In those runs its track assignment had already taken
+# every guide (1,119,320 wires against the route stage's 1,075,941), so little is lost.
+set wires 0
+foreach net [signal_nets $block] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "signal wires destroyed before the detailed route: $wires"
 foreach inst [$block getInsts] {
   $inst setPinAccessIdx -1
   foreach iterm [$inst getITerms] {
