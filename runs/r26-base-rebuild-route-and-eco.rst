@@ -117,3 +117,23 @@ on it. Commit 585905a clears every
 instance's index and every pin's chosen point before the ECO's detailed
 route, which puts the database in the state that the route stage's router
 starts from.
+
+*Fourth run (commit b912848).* Every signal wire removed (117,563) and pin
+access cleared before the detailed route, which then ran its first
+iteration without DRT-1231 and ended with 113,740 violations (3,159 s).
+The stage's own extraction afterwards::
+
+   after ECO, extracted, corner slow: setup WNS -387.2 ps, TNS -105430.0 ps, hold WNS 18.7 ps
+   after ECO, extracted, corner fast: setup WNS -169.8 ps, TNS -10628.4 ps, hold WNS 2.7 ps
+   timing misses (corner and check): 2, slew and capacitance violators: 496
+   after ECO, extracted, test_mode at 1, corner fast: hold WNS 2.7 ps
+   elapsed 4806.86 s, peak 44746816 kB
+
+Hold is met at both corners in the functional view and with test_mode at 1
+(+2.7 ps at FF), and slew and capacitance violators fell from 2,205 to 496.
+Setup is far worse (-387.2 ps at SS against -173.4 ps before): the ECO's
+repair was judged on the route stage's wires, and the full reroute from the
+guides gave new detours on a layout that still holds its router's
+violations. So an ECO that reroutes everything does not converge setup on
+this floorplan. Finishing ran on this database (``make finish``); no
+sign-off run was made on it, so the sign-off figures stay r19's.

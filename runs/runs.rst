@@ -244,6 +244,25 @@ placement parasitics, unless the record says otherwise.
      -
      - 535 buffers for slew on 524 nets, 49 hold buffers, 259 resized; changed nets had no parasitics (EST-0027), so the setup figure after repair is not valid
 
+   * - r25
+     - 21fd688 to 498b618 (r19's routed database)
+     - ECO stage trials, repair and incremental global route
+     - +0.4 after repair (estimate)
+     -
+     - +5.0 after repair, shift view met with 4 buffers
+     -
+     -
+     - parasitics source for changed nets; two hold repairs; bounded incremental route
+   * - r26
+     - fb58f16 to b912848
+     - route, ECO (full reroute), finish
+     - -173.4 route; -387.2 after ECO (extracted)
+     - -27.59; -105.43
+     - -29.9 route; +2.7 after ECO (FF)
+     - 0 after 19 iterations
+     - 103,056; 113,740 after ECO
+     - hold met by the ECO, setup lost in its reroute; no sign-off run
+
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
 100.00% over a 2,402-cycle window (2,669 ns) with 24 saves and 25 fetches; latency 8

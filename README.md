@@ -41,7 +41,14 @@ runs until it converges, which on this floorplan it does not: in r20, from
 r19's global route, seven iterations in 4 h 45 min left 16,113 violations,
 the last removing 8%. The scripted ECO stage (`make eco`) is now in the chain
 to GDS; its repair has run once on r19's routed database (r24), not its
-incremental route. Since r19 the grid's M8 and M9
+incremental route. In r26 (commits fb58f16 to b912848) the base revision
+was rebuilt through routing with the current grid (103,056 violations after
+the first detailed iteration; flow STA -173.4 ps setup at SS, -29.9 ps hold
+at FF) and the ECO stage ran to its end: hold met at SS and FF in both the
+functional view and with test_mode at 1 (+2.7 ps at FF, flow STA on its own
+extraction), but its detailed route reroutes every net and setup fell to
+-387.2 ps at SS (113,740 violations); no sign-off run was made on it
+(`runs/r26-base-rebuild-route-and-eco.rst`). Since r19 the grid's M8 and M9
 have been widened and M9 tripled for the static drop (r21); no routed layout
 has that grid yet.
 
