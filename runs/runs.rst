@@ -262,6 +262,24 @@ placement parasitics, unless the record says otherwise.
      - 0 after 19 iterations
      - 103,056; 113,740 after ECO
      - hold met by the ECO, setup lost in its reroute; no sign-off run
+   * - r27
+     - 093c323
+     - final revision placed
+     - +1.5 placed
+     - 0.0
+     - 7.1 (FF)
+     -
+     -
+     - 58.84% utilization in the base outline; centre_north 70.4%
+   * - r28
+     - 093c323
+     - full rebuild to GDS, ECO, sign-off
+     - -201.2 route; -477.5 sign-off (extracted)
+     - -30.33; -84.22
+     - -39.8 route; +4.2 sign-off (FF, both modes)
+     - 0 after 13 iterations
+     - 103,741; 117,554 after ECO; 4,874 DRC markers
+     - 117,416 cells placed; IR 4.40%; clock slew met
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
