@@ -280,6 +280,15 @@ placement parasitics, unless the record says otherwise.
      - 0 after 13 iterations
      - 103,741; 117,554 after ECO; 4,874 DRC markers
      - 117,416 cells placed; IR 4.40%; clock slew met
+   * - r29
+     - 3ab5393 (r28's clock tree)
+     - global route without repair and first detailed iteration: baseline and single-cut via stacks
+     - -312.6 / -307.4 (extracted)
+     - -35.37 / -37.41
+     - -65.7 / -129.2 (FF)
+     - 0 / 0
+     - 91,389 / 93,320
+     - single-cut stacks rejected
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

@@ -12,53 +12,53 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 
 ![routed layout](runs/layout_routed.png)
 
-*The routed base revision on its outline of 486 x 81 um (run r19, commit
-839ab82), drawn with its signal wires from the final DEF by `make
-layout-picture-routed` in KLayout's default layer colours. Detailed routing
-stopped after its first iteration, with 100,775 violations. The placed
-picture is `runs/layout_placed.png` (r16), the violation map
-`runs/r19-route-violations.png`.*
+*The routed base revision on its outline of 486 x 81 um (run r28, commit
+093c323), drawn with its signal wires from the final DEF by `make
+layout-picture-routed` in KLayout's default layer colours. Its detailed
+route, in the ECO stage, stopped after its first iteration with 117,554
+violations. The placed picture is `runs/layout_placed.png` (r16), the
+violation maps `runs/r19-route-violations.png` and
+`runs/r26-route-violations.png`.*
 
-**Status: not signed off.** The RTL is frozen (below). Every stage has run to
+**Status: not signed off.** The RTL is frozen (below). Every stage runs to
 GDS on the full-size base revision, and the full `signoff run` has been made
-on that routed layout in both modes at SS, TT and FF with extracted
-parasitics (run r19, commit 839ab82, figures below and in
-`runs/r19-routed-signoff.rst`). Its verdict with the current pending list
-is SIGNOFF OPEN: 22 groups pass, and routing, ir, drc, lvs, slack, clocks
-and electrical are open, each with its row in `signoff/pending`. The layout is far from clean: global routing
-ends without overflow (13 iterations, all of M4 and 80% of M2 for the
-router), but detailed routing does not converge. Its first iteration takes
-about 50 minutes at 12 threads and 40 GB and leaves 100,775 violations; in
-r18 two more iterations left 51,308, the last removing 913 in an hour. The
-violations crowd over and between the descriptor SRAMs, where only M2, M4
-and M6 run along the strip (design review P3). They are the source of the
-4,109 LVS shorts and the DRC markers, and timing lost ground on the routed
-wire: setup -180.2 ps at SS and hold -9.0 ps at FF, against +4.8 and +8.0
-ps after the tree on placement parasitics. The layout of r19 was routed
-with `DETAIL_ROUTE_END_ITER=0`, the router's first iteration only, which is
-now the flow's default, so that `make signoff` ends; set empty, the router
-runs until it converges, which on this floorplan it does not: in r20, from
-r19's global route, seven iterations in 4 h 45 min left 16,113 violations,
-the last removing 8%. The scripted ECO stage (`make eco`) is now in the chain
-to GDS; its repair has run once on r19's routed database (r24), not its
-incremental route. In r26 (commits fb58f16 to b912848) the base revision
-was rebuilt through routing with the current grid (103,056 violations after
-the first detailed iteration; flow STA -173.4 ps setup at SS, -29.9 ps hold
-at FF) and the ECO stage ran to its end: hold met at SS and FF in both the
-functional view and with test_mode at 1 (+2.7 ps at FF, flow STA on its own
-extraction), but its detailed route reroutes every net and setup fell to
--387.2 ps at SS (113,740 violations); no sign-off run was made on it
-(`runs/r26-base-rebuild-route-and-eco.rst`). Since r19 the grid's M8 and M9
-have been widened and M9 tripled for the static drop (r21); no routed layout
-has that grid yet.
+on the routed layout in both modes at SS, TT and FF with extracted
+parasitics, last in run r28 (commit 093c323, a rebuild from an empty build
+folder, `runs/r28-rebuild-eco-signoff.rst`). With its stale `clocks` row
+removed, its verdict is open on routing, ir, drc, lvs, slack and
+electrical, each with its row in `signoff/pending`, and every other group
+passes. Hold is met at every corner in both modes (+4.2 ps at FF, design
+review B4 included), the clock slew limit is met (53.8 ps at TT) and the
+static drop is 4.40% on VDD with the widened M8 and M9.
+
+The layout is far from clean. Global routing ends without overflow (13
+iterations, all of M4 and M6 and 80% of M2 for the router), but detailed
+routing does not converge. Its first iteration leaves about 100,000
+violations (103,741 in r28, 24 minutes at 12 threads and 42 GB on the
+current build machine); in r20 seven iterations left 16,113, the last
+removing 8%. The violations crowd over and between the descriptor SRAMs,
+where only M2, M4 and M6 run along the strip (design review P3), and are
+the source of the 4,222 LVS shorts and the DRC markers. About 16% of them
+lie at the via stacks from the M2 follow-pins to the core's M5 straps
+(r28). `DETAIL_ROUTE_END_ITER=0`, the router's first iteration only, is the
+flow's default, so that `make signoff` ends. The ECO stage (`make eco`)
+repairs slew, setup and hold on extracted parasitics and then routes from
+the guides with every signal wire removed, because the router stopped with
+DRT-1231 when the routed wires were kept (r26). On this floorplan that
+reroute costs setup: -201.2 ps at SS before the ECO and -477.5 ps at
+sign-off after it, with the clock skew at 220.7 ps against 96.2 ps in r19.
+Single-cut via stacks at the straps moved those violations from M4 to M3
+and left the total 2% higher (r29), so the grid is unchanged.
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
 the frozen base files, its design description, and bench scenarios written from
 the interface, apart from its RTL. All twelve of its bench runs pass
 (`signoff --only design,bench` with `revision=final`, about 35 s together at a
 machine load of 8), and `make pin-identity` finds its floorplan's pins equal to
-the base's. It has not been placed: its synthesis measured 119,910 cells, 20%
-over the base instead of the 8% estimate.
+the base's. Its first placement (r27) meets timing at placement (+1.5 ps
+setup at SS, +7.1 ps hold at FF) at 58.8% utilization in the base outline,
+with `centre_north` at 70.4% and `centre_south` at 69.9%; it has not been
+routed.
 
 ## RTL freeze
 
@@ -76,32 +76,32 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics: func -180.2 ps at SS (TNS -26.16 ns over 436 endpoints, missed), +77.7 ps at TT, +126.8 ps at FF; shift +953.8, +1,005.5 and +1,033.0 ps (TNS 0); earlier +4.8 ps after the tree on placement parasitics (r16) and -98.6 ps at global route (r17) | r19 sign-off run, 839ab82 |
-| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | func +10.0 ps at SS, -3.2 ps at TT (2 endpoints), -9.0 ps at FF (12 endpoints, -45.9 ps in all); shift +1.5 ps at SS, -3.8 ps at TT (5 endpoints), -9.0 ps at FF (18 endpoints, -75.1 ps in all) (missed); +8.0 ps at FF after the tree (r16) | r19 sign-off run, 839ab82 |
-| grant loop slack | at least 80 ps (base) | -180.2 ps at SS on extracted parasitics, the worst path of the block (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
+| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics: func -477.5 ps at SS (TNS -84.22 ns over 599 endpoints, missed), -220.8 ps at TT (142 endpoints), -134.6 ps at FF (122); shift +952.7, +1,004.8 and +1,032.5 ps (TNS 0); -201.2 ps at SS by the route stage's own extraction before the ECO's reroute, -180.2 ps at SS in r19, +4.8 ps after the tree on placement parasitics | r28 sign-off run, 093c323; r19, 839ab82 |
+| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | +17.4 ps at SS, +10.7 ps at TT and +4.2 ps at FF in both func and shift (met); r19, before the ECO stage existed, missed by 9.0 ps at FF | r28 sign-off run, 093c323 |
+| grant loop slack | at least 80 ps (base) | not read separately in r28, whose worst path (-477.5 ps at SS) runs from `slot_upd_here` to a slot's clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
 | doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; r19 sign-off run, 839ab82 (same figures, 24 saves and 24 fetches in the window) |
 | dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; r19 sign-off run, 839ab82 |
 | doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; r19 sign-off run, 839ab82 |
-| cells after scan | about 47,000 (estimate) | 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 116,675 placed cells in the final layout with the flow's buffers, plus 4,512 taps and 393,694 fill cells | r19 sign-off run, 839ab82 |
-| utilization, area | 50% on the base netlist | 50.26%: 14,502 um2 of netlist cells over 28,854 um2 of core outside the macros (58.4% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,841 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r19, 839ab82 |
-| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 67.6%, 73.0% with 8% (missed; 60.5% after placement, 66.8% after the tree), other regions 55.0% to 63.1% | `make own-checks`, r19, 839ab82 |
-| Vt mix | SLVT at most 32% of cells | 24.16% of 116,675 cells (18.43% of cell area) in the final layout | `make own-checks`, r19, 839ab82 |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics: clock slew 74.0 ps at TT (missed, 2 of 15,588 clock pins), skew 96.2 / 77.7 / 68.5 ps at SS / TT / FF (own bound 40 ps, missed), mean insertion 620.1 ps at SS (own bound 330 ps, missed); 4,639 tree buffers; on placement parasitics after the tree slew 45.9 ps and skew 64.6 ps (r16) | `make clock-report`, sign-off clocks, r19, 839ab82 |
-| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (324 s) | `make scan-shift`, r19, 839ab82 |
-| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout (each failed only on its stale pending row) and in CI (`signoff --early`) | r19 sign-off run, 839ab82; CI |
+| cells after scan | about 47,000 (estimate) | 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 117,416 placed cells in the final layout with the flow's buffers (99,999 netlist, 17,417 added), plus 4,512 taps and 389,907 fill cells | r28 sign-off run and `make utilization`, 093c323 |
+| utilization, area | 50% on the base netlist | 50.27%: 14,505 um2 of netlist cells over 28,854 um2 of core outside the macros (58.8% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,953 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r28, 093c323 |
+| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 68.1%, 73.6% with 8% (missed), other regions 55.2% to 63.6%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r28, 093c323; r27 |
+| Vt mix | SLVT at most 32% of cells | 23.98% of the final layout's cells (18.29% of cell area) | `make own-checks`, r28, 093c323 |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics: clock slew 53.8 ps at TT (met), skew 220.7 / 174.0 / 150.1 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 59.8 ps at SS), mean insertion 642.8 ps at SS (own bound 330 ps, missed), port registers within 36.8 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew passes); 4,640 tree buffers; r19, whose routes the ECO had not redone, had 96.2 ps of skew | `make clock-report`, sign-off clocks, r28, 093c323 |
+| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (279 s) | `make scan-shift`, r28, 093c323 |
+| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[11]` by 97.1 ps at SS in func | r28 sign-off run, 093c323; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing, DRC, LVS | no overflow, no DRC | global route: no overflow after 13 iterations; detailed route stopped after its first iteration with 100,775 violations (51,308 after three in r18, 16,113 after seven in r20, no layout written); sign-off routing check 84,321 violations and 19,959 shorts, no open; DRC 4,687 markers in 25 rules on 89 of 441 windows; LVS 4,109 shorts, no open (missed) | r19 sign-off run, 839ab82; r18; r20, 74f5455 |
-| static IR drop, power, antenna | at most 3% per rail | 7.87% on VDD (55.1 mV) and 7.26% on VSS at the staging SRAM `u_engine/u_stage_1` (missed); power 79.01 mW for the workload at TT, 58.97 mW of it in the SRAMs; antenna: no violation, but the kit has no antenna rules. The grid's M8 and M9 have since been widened and M9 tripled: rebuilt on r19's database with the same feed points and powers, that gives 4.60% on VDD and 3.84% on VSS by OpenROAD's analysis (a design aid, not the sign-off item); wider M5 straps reached 2.46% but left global routing with overflow (r22); no routed layout has the new grid yet | r19 sign-off run, 839ab82; grid trials r21 and global route r22, afe5923 |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | r19 sign-off run, 839ab82 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r19 sign-off run, 839ab82 |
-| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r19, 839ab82 |
-| final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,910 cells at synthesis, 58.8% in the base outline (missed); pin identity check passes on the floorplan databases | final bench 503f9a9, synthesis 6be85ed |
+| routing, DRC, LVS | no overflow, no DRC | global route: no overflow after 13 iterations; detailed route stopped after its first iteration with 103,741 violations in the route stage and 117,554 after the ECO's reroute (16,113 after seven iterations in r20, no layout written); sign-off routing check 86,340 violations and 22,942 shorts, no open; DRC 4,874 markers in 26 rules on 89 of 441 windows; LVS 4,222 shorts, no open (missed) | r28 sign-off run, 093c323; r20, 74f5455 |
+| static IR drop, power, antenna | at most 3% per rail | 4.40% on VDD (30.8 mV) and 3.82% on VSS (26.8 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 79.25 mW for the workload at TT, most of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r28 sign-off run, 093c323; grid trials r21 and global route r22, afe5923 |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches (CI runs it on every change) | r28 sign-off run, 093c323 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r28 sign-off run, 093c323 |
+| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r28, 093c323 |
+| final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
 
-Timing figures are on the parasitics extracted from run r19's routed layout
+Timing figures are on the parasitics extracted from run r28's routed layout
 unless a row says otherwise, and rest on the SRAMs' typical-only views
 (derated 10%), so they are estimates; that layout still holds the detailed
-router's violations. The figures that `signoff run --record` wrote are in
-`runs/signoff.csv`.
+router's violations. The figures that `signoff run --record` wrote in r28
+are in `runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -131,7 +131,7 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 0, empty to run it until it converges) |
-| `make eco` | the ECO stage on the routed database: electrical, setup and hold repair on extracted parasitics and an incremental route of the changed nets (its last detailed-route iteration is `DETAIL_ROUTE_END_ITER`'s); finishing reads its database; its repair ran once on r19's routed database (r24), its route not yet |
+| `make eco` | the ECO stage on the routed database: electrical, setup and hold repair on extracted parasitics (hold also with `test_mode` at 1), an incremental global route of the changed nets, and a detailed route from the guides with every signal wire removed (its last iteration is `DETAIL_ROUTE_END_ITER`'s); finishing reads its database |
 | `make drc-map` | the detailed router's violations drawn over the macro outlines and counted by layer and in 27 um columns along the strip (`DRC_RPT`, `DRC_DB`, `DRC_PNG`); fails on a report line it cannot parse or an empty report |
 | `make congestion-map` | the global router's overflow drawn over the macro outlines (`CONGESTION_RPT`, `CONGESTION_DB`, `CONGESTION_PNG`) |
 | `make signoff` | every stage to GDS, the own checks on the final database, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
@@ -147,61 +147,66 @@ CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 Signed-off items: none. The open items, with the run that measured them:
 
 - **Routing.** Global routing ends without overflow since r17 (M2 0.20 and
-  M4 0 in the route stage; 13 iterations). Detailed routing does not
-  converge: its first iteration (about 50 minutes at 12 threads, 40 GB)
-  leaves 100,775 violations, and in r18 two more iterations of an hour each
-  left 51,308; in r20 the costlier iterations from the fourth on took that
-  to 25,684, 20,259, 17,481 and 16,113, each removing less (8% in the last,
-  21 minutes). They crowd over and between the descriptor SRAMs, where only
-  M2, M4 and M6 run along the strip, and only M6 over the SRAMs, whose views
-  obstruct M1 to M4 (design review P3). The routed layout of r19, from the
-  first iteration only, carries 4,109 LVS shorts, 4,687 DRC markers on the
-  deck's 89 windows and the sign-off routing check's 84,321 violations. The
-  next pass has to change the floorplan for capacity along the strip at
-  those columns, judged at global route and on the first detailed
-  iteration's map (`make drc-map`). Global routes without the tree put the
-  overflow at the corner between the staging pair (north) and `desc_lo`
-  (south) and on `desc_hi`'s west face; the one floorplan change tried, both
-  descriptor SRAMs in the north row, made it worse (2,759 against 66 after
-  ten iterations, r23) and is not in the flow.
-- **Timing on the routed layout** (r19): setup -180.2 ps at SS in the grant
-  loop (436 endpoints), hold -9.0 ps at FF in both modes (a scan path in
-  `u_bank_7`) and -3.2 to -3.8 ps at TT. The scripted ECO stage (`make
-  eco`) is in the chain to GDS since r19. Its repair ran once on r19's
-  routed database (r24): 535 buffers for slew on 524 nets and 49 hold
-  buffers for the 43 hold misses; but the nets it
-  changes have no parasitics in the stage (`EST-0027`), so its setup
-  repair judged the worst path at -20.9 ps where the SPEF had -180.2 ps.
-  The stage needs an estimate for those nets before its timing repair; its
-  incremental route has not run to the end.
-- **Electrical** (r19): 2,610 pins over the slew limit at SS, 173 of them
-  by more than 1 ns, on `test_mode`'s net and the reset stages behind it:
-  the flow's electrical repair skipped that net because case analysis fixes
-  its value. The flow now lifts the case analysis for the repair (commit
-  after r19; none of those pins over on the placed database), not yet taken
-  to a routed layout. Two region-mux outputs are over the capacitance limit.
-- **IR drop** (r19): 7.87% on VDD and 7.26% on VSS at the staging SRAM
-  `u_engine/u_stage_1`, against 3%; the SRAMs draw 59.0 of the workload's
-  79.0 mW, by their Liberty with the specification's 23.4 mW added, and
-  most of the drop lay along the M9 straps from the feed points. M8 and M9,
-  which carry no signal, are now 2 um wide and M9 stands at 8 um: rebuilt
-  on r19's database with the same feed points and powers, that gives 4.60%
-  on VDD and 3.84% on VSS by OpenROAD's analysis (`scripts/grid_trial.tcl`, run record r21).
-  Wider M5 straps over the SRAMs and in the core and M8 at 9.6 um gave 2.46%
-  on VDD and 2.24% on VSS, but global routing with them ended with 138 of
-  overflow at the SRAMs' corners (r22), so they wait for a floorplan that
-  leaves the corners room. The sign-off item stays open.
-- **Region density** (r19): `centre_north` reaches 67.6% in the final
-  layout, 73.0% with the final revision's 8% against 70%; the tree's clock,
-  balancing and hold buffers add 6.3 points there after placement.
-- **Clock tree.** On extracted parasitics (r19) the skew is 96.2 ps at SS,
-  77.7 at TT and 68.5 at FF against the own bound of 40 ps (64.6 ps at SS on
-  placement parasitics in r16), the mean insertion 620.1 ps at SS against
-  the architecture's target of about 300 ps (design review C1; the trunk from
-  the west-end pin reaches the middle at 206 ps and the tap at 380 ps), and
-  the clock slew 74.0 ps at TT on 2 of 15,588 clock pins against 60 ps. Its
-  stage takes about 40 minutes. The input ports' registers need about 60 ps
-  of hold delay at FF, because their budgets count from the reference
+  M4 and M6 0 in the route stage; 13 iterations in r28). Detailed routing
+  does not converge: its first iteration leaves about 100,000 violations
+  (103,741 in r28), and in r20 iterations four to seven took that to
+  25,684, 20,259, 17,481 and 16,113, each removing less (8% in the last).
+  They crowd over and between the descriptor SRAMs, where only M2, M4 and
+  M6 run along the strip, and only M6 over the SRAMs, whose views obstruct
+  M1 to M4 (design review P3): 5,071 to 6,793 a 27 um column there against
+  926 to 2,744 elsewhere (r28). Across the whole strip, about 16% of them
+  lie at the via stacks from the M2 follow-pins up to the core's M5 straps,
+  on M3 and M4, and the largest group, M2 net-to-net violations, lies in
+  the cells' pin rows. Single-cut stacks on the routing tracks moved the
+  stacks' share from M4 to M3 and raised the total by 2% (r29). The layout
+  of r28 carries 4,222 LVS shorts, 4,874
+  DRC markers on the deck's 89 windows and the sign-off routing check's
+  86,340 violations. The next pass has to change the floorplan for capacity
+  along the strip at those columns, judged at global route and on the first
+  detailed iteration's map (`make drc-map`). The one floorplan change tried,
+  both descriptor SRAMs in the north row, made global routing worse (2,759
+  against 66 of overflow after ten iterations, r23) and is not in the flow.
+- **Timing on the routed layout** (r28): setup -477.5 ps at SS, -220.8 ps at
+  TT and -134.6 ps at FF in func (599 endpoints at SS), and output setup on
+  `scan_out[11]` 97.1 ps short at SS. Hold is met at every corner in both
+  modes. The route stage's own extraction gave -201.2 ps at SS and -39.8 ps
+  of hold at FF; the ECO stage met hold (161 buffers in the functional view,
+  6 more with `test_mode` at 1) and repaired setup on the routed wires, but
+  its detailed route starts from the guides with every signal wire removed,
+  and on this floorplan the new routes detour: an inverter on the worst path
+  takes 538.6 ps behind a rerouted net with 1.28 ns of slew, and the clock
+  skew rose from about 96 to 220.7 ps at SS. With the routed wires kept, the
+  router stopped with DRT-1231 on scan inputs behind new hold buffers (r26),
+  so an ECO that keeps the routes needs that cause found first.
+- **Electrical** (r28): 612 pins over the slew limit at SS, 378 at TT and 331
+  at FF, worst 1.28 ns, on nets that the ECO's reroute took round the
+  congested bands; r19's 2,610, led by `test_mode`'s net at 11.07 ns, are
+  gone since the flow's electrical repair lifts that net's case analysis.
+  Fifteen pins at SS and sixteen at TT and FF are over the capacitance
+  limit, worst a region-mux output at 72.1 fF against 46.08 fF.
+- **IR drop** (r28): 4.40% on VDD (30.8 mV) and 3.82% on VSS at the staging
+  SRAM `u_engine/u_stage_1`, against 3%, with M8 and M9 at 2 um and M9 at
+  8 um (7.87% and 7.26% in r19 with the narrower grid); the SRAMs draw most
+  of the workload's 79.2 mW, by their Liberty with the specification's
+  23.4 mW added. Wider M5 straps over the SRAMs and in the core and M8 at
+  9.6 um gave 2.46% on VDD by OpenROAD's analysis on r19's database
+  (`scripts/grid_trial.tcl`, r21), but global routing with them ended with
+  138 of overflow at the SRAMs' corners (r22), so they wait for a floorplan
+  that leaves the corners room.
+- **Region density** (r28): `centre_north` reaches 68.1% in the final
+  layout, 73.6% with the final revision's 8% against 70%; the tree's
+  buffers and the repairs add about 7 points there after placement. The
+  final revision's own placement reaches 70.4% there (r27).
+- **Clock tree.** On the extracted parasitics of r28's ECO layout the skew
+  is 220.7 ps at SS, 174.0 at TT and 150.1 at FF against the own bound of
+  40 ps (96.2 ps at SS on r19's layout, 64.6 ps on placement parasitics in
+  r16), though the middle 98% of the registers lie within 59.8 ps at SS; the
+  mean insertion is 642.8 ps at SS against the architecture's target of
+  about 300 ps (design review C1; the trunk from the west-end pin reaches the
+  middle at 206 ps and the tap at 380 ps), and the port registers lie up to
+  36.8 ps from the mean at SS against the own 30 ps. The clock slew, 53.8 ps
+  at TT, now meets the 60 ps limit. The input ports' registers need about
+  60 ps of hold delay at FF, because their budgets count from the reference
   register's early arrival with no common-path credit.
 - **Cell count** is about twice the specification's estimate: 100,014 cells
   at synthesis of the frozen RTL with 48 slots, the lowest count that the
@@ -214,8 +219,10 @@ Signed-off items: none. The open items, with the run that measured them:
   utilization in the base outline against the requirement's "about 54%"; the
   extra logic sits mostly in the banks' due-time arithmetic and the slots'
   countdowns. D8's scenario (`+test=deadline_wrap`, about 100 s) runs only
-  stand-alone, outside the twelve runs. The revision has not been placed, and
-  coverage, mutants and gate-level runs have not been made on it.
+  stand-alone, outside the twelve runs. Its first placement (r27) meets
+  timing at placement but puts `centre_north` at 70.4% and `centre_south` at
+  69.9%; it has not been routed, and coverage, mutants and gate-level runs
+  have not been made on it.
 - **Known weaknesses**:
   - The reset epoch has no reset by design. The four-state reset simulation of
     the RTL shows no unknown control output, but the same bench on the placed
@@ -255,7 +262,8 @@ Signed-off items: none. The open items, with the run that measured them:
     later targets on a build need the value it was routed with, or the route
     runs again.
   - The detailed router peaks at 40 to 45 GB of the machine's 47; a swap
-    file was added on the build machine for it.
+    file was added on the build machine for it, and no other large run may
+    go beside it.
   - The route stage repairs setup at its worst endpoint only
     (`-repair_tns 0`), and its hold buffers and legalisation then cost setup
     again (-29.8 to -98.6 ps at SS in r17).
