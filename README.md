@@ -79,9 +79,9 @@ Each figure names the commit and the run that produced it. Run records are in
 | core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics: func -477.5 ps at SS (TNS -84.22 ns over 599 endpoints, missed), -220.8 ps at TT (142 endpoints), -134.6 ps at FF (122); shift +952.7, +1,004.8 and +1,032.5 ps (TNS 0); -201.2 ps at SS by the route stage's own extraction before the ECO's reroute, -180.2 ps at SS in r19, +4.8 ps after the tree on placement parasitics | r28 sign-off run, 093c323; r19, 839ab82 |
 | hold | met at every corner, FF included, in both modes; 8 ps uncertainty | +17.4 ps at SS, +10.7 ps at TT and +4.2 ps at FF in both func and shift (met); r19, before the ECO stage existed, missed by 9.0 ps at FF | r28 sign-off run, 093c323 |
 | grant loop slack | at least 80 ps (base) | not read separately in r28, whose worst path (-477.5 ps at SS) runs from `slot_upd_here` to a slot's clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
-| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; r19 sign-off run, 839ab82 (same figures, 24 saves and 24 fetches in the window) |
-| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; r19 sign-off run, 839ab82 |
-| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; r19 sign-off run, 839ab82 |
+| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; r19 sign-off run, 839ab82, and r28, 093c323 (same figures, 24 saves and 24 fetches in the window) |
+| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; r19 sign-off run, 839ab82, and r28, 093c323 |
+| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; r19 sign-off run, 839ab82, and r28, 093c323 |
 | cells after scan | about 47,000 (estimate) | 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 117,416 placed cells in the final layout with the flow's buffers (99,999 netlist, 17,417 added), plus 4,512 taps and 389,907 fill cells | r28 sign-off run and `make utilization`, 093c323 |
 | utilization, area | 50% on the base netlist | 50.27%: 14,505 um2 of netlist cells over 28,854 um2 of core outside the macros (58.8% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,953 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r28, 093c323 |
 | region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 68.1%, 73.6% with 8% (missed), other regions 55.2% to 63.6%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r28, 093c323; r27 |
