@@ -289,6 +289,15 @@ placement parasitics, unless the record says otherwise.
      - 0 / 0
      - 91,389 / 93,320
      - single-cut stacks rejected
+   * - r30
+     - 8c034c3 (r28's floorplan)
+     - routability-driven placement, with and without padding (t1 to t3), to global route
+     - -0.7 / +5.2 / -3.3 (after the tree)
+     - 0 / 0 / 0
+     - +8.3 / +4.2 / +8.3 (FF)
+     - t1: 71 after 50 iterations; t2, t3: overflow, stopped
+     -
+     - not adopted
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
