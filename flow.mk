@@ -51,7 +51,7 @@ GLOBAL_PLACE_ODB = $(BUILD_DIR)/place/3_1_global_place.odb
 PLACED_ODB = $(BUILD_DIR)/place/3_place.odb
 CTS_ODB = $(BUILD_DIR)/cts/4_cts.odb
 
-.PHONY: synth floorplan global_place place cts global_route route eco finish region-density floorplan-check final-rtl FORCE
+.PHONY: synth floorplan global_place place cts global_route route eco finish handoff region-density floorplan-check final-rtl FORCE
 FORCE:
 
 # A stage reruns only when the hash of its inputs and settings changes.
@@ -135,10 +135,12 @@ $(GLOBAL_ROUTE_ODB): $(BUILD_DIR)/route/global_route.sha256
 # The detailed router runs alone at the end of the flow, so it gets more threads, pinned like the rest.
 DETAIL_ROUTE_CORES := 12
 # A number is the router's last iteration, counted from 0; empty, the router runs until it converges.
-# On the base floorplan it does not converge (51,308 violations after three iterations of an hour each,
-# run r18), so the default is its first iteration, the layout that the sign-off run of r19 judged, and
-# make signoff ends in a few hours with a layout that still holds the router's violations.
-DETAIL_ROUTE_END_ITER ?= 0
+# On the base floorplan it does not converge: 100,775 violations after the first iteration, 51,308
+# after the third and 25,684 after the fourth, whose costlier rip-up halves the count, then 8 to 21%
+# less an iteration (runs r18 and r20). The default stops after that fourth iteration (about 85
+# minutes at 12 threads), so that make signoff ends in a working day with a layout that still holds
+# the router's violations.
+DETAIL_ROUTE_END_ITER ?= 3
 ROUTED_ODB = $(BUILD_DIR)/route/5_route.odb
 route: $(ROUTED_ODB)
 
@@ -179,3 +181,25 @@ region-density: $(PLACED_ODB)
 floorplan-check: $(PLACED_ODB)
 	CHECK_DB=$(PLACED_ODB) NETLIST_DB=$(FLOORPLAN_ODB) $(RUN_OPENROAD) scripts/floorplan_check.tcl > $(BUILD_DIR)/reports/floorplan_check.txt; \
 	  status=$$?; cat $(BUILD_DIR)/reports/floorplan_check.txt; exit $$status
+
+# Hand-off views of the finished layout: GDS, netlist, DEF, SPEF, the sign-off SDC of each mode, an
+# abstract LEF, the pin placement and a timing model for each corner
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = SS TT FF
+handoff: $(FINAL_GDS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/rotondo_hqs.gds
+	cp $(BUILD_DIR)/final/final.v $(HANDOFF_DIR)/rotondo_hqs.v
+	cp $(BUILD_DIR)/final/final.def $(HANDOFF_DIR)/rotondo_hqs.def
+	cp $(BUILD_DIR)/route/5_3_eco.spef $(HANDOFF_DIR)/rotondo_hqs.spef
+	cp constraints/rotondo_hqs_func.sdc constraints/rotondo_hqs_shift.sdc constraints/rotondo_hqs_ports.sdc \
+	  constraints/rotondo_hqs_crossings.sdc $(HANDOFF_DIR)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(TIME) $(RUN_OPENROAD) flow/handoff.tcl > $(BUILD_DIR)/logs/7_handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(HANDOFF_DIR)/rotondo_hqs_`echo $$corner | tr A-Z a-z`.lib || { echo "no timing model for $$corner"; exit 1; }; \
+	done
+	test -s $(HANDOFF_DIR)/rotondo_hqs.lef && test -s $(HANDOFF_DIR)/rotondo_hqs_pins.tcl
+	ls -l $(HANDOFF_DIR)
