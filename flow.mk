@@ -154,13 +154,15 @@ $(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
 # incremental route of the nets it changed; with no miss the database passes unchanged. Its detailed
 # route ends with the same iteration as the route stage's.
 ECO_ODB = $(BUILD_DIR)/route/5_3_eco.odb
+# 0 writes the routed database unchanged, so that sign-off judges the route stage's layout
+ECO_REPAIR ?= 1
 eco: $(ECO_ODB)
 
 $(BUILD_DIR)/route/eco.sha256: $(ROUTED_ODB) FORCE
-	$(call input_hash,$(ROUTED_ODB) flow/eco.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES) $(DETAIL_ROUTE_END_ITER))
+	$(call input_hash,$(ROUTED_ODB) flow/eco.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES) $(DETAIL_ROUTE_END_ITER) $(ECO_REPAIR))
 
 $(ECO_ODB): $(BUILD_DIR)/route/eco.sha256
-	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/eco.tcl > $(BUILD_DIR)/logs/5_3_eco.log 2>&1
+	ECO_REPAIR=$(ECO_REPAIR) DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/eco.tcl > $(BUILD_DIR)/logs/5_3_eco.log 2>&1
 
 # Fill, final database, netlist, DEF and GDS
 FINAL_ODB = $(BUILD_DIR)/final/final.odb

@@ -3,7 +3,8 @@
 # The routed database is timed at both corners on the detailed router's extraction. With no miss at
 # either corner (setup, hold, slew, capacitance) it is written unchanged. Otherwise the
 # resizer repairs it, only new and resized cells are legalised, the wires of every net whose pins
-# changed or moved are destroyed, and the global and detailed routers route those nets again.
+# changed or moved, and of the nets over those pins, are destroyed, and the global and detailed
+# routers route those nets again while every other wire stays.
 
 set build $::env(BUILD_DIR)
 set report_dir $build/reports
@@ -61,8 +62,10 @@ proc count_misses {} {
 report_corners "detailed route, extracted"
 set block [ord::get_db_block]
 
-if {[count_misses] == 0} {
-  puts "no miss on the routed database: written unchanged"
+# ECO_REPAIR=0 takes the route stage's layout to sign-off as it is.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {[count_misses] == 0 || !$repair} {
+  puts [expr {$repair ? "no miss on the routed database: written unchanged" : "ECO repair off: written unchanged"}]
   write_db $build/route/5_3_eco.odb
   file copy -force $build/route/5_route.spef $build/route/5_3_eco.spef
   exit
@@ -147,6 +150,69 @@ foreach net [signal_nets $block] {
     }
   }
 }
+# Wires over the changed pins
+# The detailed router stopped with DRT-1231 (pin does not have access point) at scan inputs behind new
+# hold buffers while every other wire was kept (run record r26). Every net with an M1, V1 or M2 shape
+# over a pin of a changed net therefore loses its wires as well, and is routed again with the rest.
+set bin 1000
+set pin_boxes [dict create]
+foreach net [signal_nets $block] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} continue
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend pin_boxes $bx,$by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set near_nets {}
+foreach net [signal_nets $block] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} continue
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set hit 0
+  while {!$hit && [$iterator getNextPath $path]} {
+    while {!$hit && [$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 V1 M2}} continue
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set bx [expr {$x1 / $bin}]} {!$hit && $bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {!$hit && $by <= $y2 / $bin} {incr by} {
+          if {![dict exists $pin_boxes $bx,$by]} continue
+          foreach pin_box [dict get $pin_boxes $bx,$by] {
+            lassign $pin_box px1 py1 px2 py2
+            if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    lappend near_nets $net
+  }
+}
+foreach net $near_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "wires of [llength $near_nets] unchanged nets over changed pins destroyed"
+
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -175,23 +241,7 @@ if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) 
   set end_iter [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
   puts "detailed route ends with iteration $::env(DETAIL_ROUTE_END_ITER)"
 }
-# The detailed route starts from the guides alone. Two ECO runs on the base revision's routed database
-# stopped in the router's first iteration with DRT-1231 (pin does not have access point) on two scan
-# inputs behind new hold buffers: first with the database's pin access kept (commit 008a3bf), then with
-# every instance's pin access cleared and computed again (commit 585905a), so the stored access points
-# were not the cause. What remains different from the route stage is the wires kept around those
-# pins, which carry the route stage's violations. So every signal wire goes, pin access is cleared,
-# and the router starts as in the route stage. In those runs its track assignment had already taken
-# every guide (1,119,320 wires against the route stage's 1,075,941), so little is lost.
-set wires 0
-foreach net [signal_nets $block] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
-}
-puts "signal wires destroyed before the detailed route: $wires"
+# Pin access is computed again for every instance, since new and resized cells sit beside kept ones.
 foreach inst [$block getInsts] {
   $inst setPinAccessIdx -1
   foreach iterm [$inst getITerms] {
@@ -199,7 +249,28 @@ foreach inst [$block getInsts] {
   }
 }
 set started [clock seconds]
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$end_iter
+if {[catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$end_iter} message]} {
+  # Should the router still stop, every signal wire goes and it starts from the guides, as the route
+  # stage does. On this floorplan that costs setup, because the new routes detour (run record r28).
+  puts "ECO detailed route stopped after [expr {[clock seconds] - $started}] s: $message"
+  set wires 0
+  foreach net [signal_nets $block] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  puts "signal wires destroyed before a second detailed route: $wires"
+  foreach inst [$block getInsts] {
+    $inst setPinAccessIdx -1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  set started [clock seconds]
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$end_iter
+}
 puts "ECO detailed route took [expr {[clock seconds] - $started}] s"
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO's detailed route"
