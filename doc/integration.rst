@@ -34,7 +34,9 @@ into ``build/base/handoff/`` (``build/final/handoff/`` with
      - timing models at SS, TT and FF, in ps and fF
    * - ``rotondo_hqs_func.sdc``, ``rotondo_hqs_shift.sdc``
      - the block's constraints in each mode, with the port and crossing files
-       that they source
+       that they source; their port budgets use the procedures of the
+       ``signoff`` command's ``sdc.tcl``, which they source from its
+       installation
 
 Pins and supplies
 -----------------
@@ -56,8 +58,8 @@ clock-to-output at the fast one. The models are taken in the functional mode
 derate (10% on the SRAMs) and a 5 fF load on every output. The ports get no
 driving cell in the model, since it would be counted into every arc, and no
 budget, since the level above applies its own. Clock-to-output times
-therefore include the block's clock insertion (642.8 ps mean at SS in run
-r28), which the level above balances against its own tree.
+therefore include the block's clock insertion (639.0 ps mean at SS in run
+r31), which the level above balances against its own tree.
 
 The SRAM views are typical only, so every model is an estimate. The scan
 ports are in the models but shift timing is not: the shift mode is timed with

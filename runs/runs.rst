@@ -298,6 +298,15 @@ placement parasitics, unless the record says otherwise.
      - t1: 71 after 50 iterations; t2, t3: overflow, stopped
      -
      - not adopted
+   * - r31
+     - 5d37c77 (r28's global route)
+     - four detailed-route iterations; ECO keeping the routes (stopped by DRT-1231); sign-off of the route stage's layout
+     - -223.9 sign-off (extracted)
+     - -41.48
+     - -42.8 (FF, both modes)
+     - 0 after 13 iterations
+     - 27,185 after four iterations; 1,254 DRC markers; 883 LVS shorts
+     - gate-level bench 12 of 24
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

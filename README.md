@@ -12,43 +12,57 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 
 ![routed layout](runs/layout_routed.png)
 
-*The routed base revision on its outline of 486 x 81 um (run r28, commit
-093c323), drawn with its signal wires from the final DEF by `make
-layout-picture-routed` in KLayout's default layer colours. Its detailed
-route, in the ECO stage, stopped after its first iteration with 117,554
-violations. The placed picture is `runs/layout_placed.png` (r16), the
-violation maps `runs/r19-route-violations.png` and
-`runs/r26-route-violations.png`.*
+*The routed base revision on its outline of 486 x 81 um (run r31, commit
+5d37c77), drawn with its signal wires from the final DEF by `make
+layout-picture-routed` in KLayout's default layer colours. It is the route
+stage's layout after four detailed-route iterations, with 27,185
+violations left, taken to sign-off without the ECO stage. The placed
+picture is `runs/layout_placed.png` (r16), the violation maps
+`runs/r31-route-violations.png` (after four iterations) and
+`runs/r26-route-violations.png` (after one).*
 
 **Status: not signed off.** The RTL is frozen (below). Every stage runs to
-GDS on the full-size base revision, and the full `signoff run` has been made
-on the routed layout in both modes at SS, TT and FF with extracted
-parasitics, last in run r28 (commit 093c323, a rebuild from an empty build
-folder, `runs/r28-rebuild-eco-signoff.rst`). With its stale `clocks` row
-removed, its verdict is open on routing, ir, drc, lvs, slack and
-electrical, each with its row in `signoff/pending`, and every other group
-passes. Hold is met at every corner in both modes (+4.2 ps at FF, design
-review B4 included), the clock slew limit is met (53.8 ps at TT) and the
-static drop is 4.40% on VDD with the widened M8 and M9.
+GDS on the full-size base revision, and the full `signoff run` has been
+made on routed layouts in both modes at SS, TT and FF with extracted
+parasitics: last in run r31 (commit 5d37c77,
+`runs/r31-four-route-iterations.rst`) on the route stage's layout after
+four detailed-route iterations, and before it in r28 (commit 093c323) on
+the ECO stage's layout after one. r31's verdict fails on gatesim and is
+open on routing, ir, drc, lvs, slack and electrical, each with its row in
+`signoff/pending`, and every other group passes. Against r28 it halved the
+setup miss (-223.9 against -477.5 ps at SS) and cut the LVS shorts from
+4,222 to 883 and the judged DRC markers from 4,874 to 1,254, but without
+the ECO's repair hold misses by 42.8 ps at FF in both modes, 2,423 pins
+are over the slew limit at SS, and the bench on the final netlist failed
+from one of its three random starts (12 of 24 runs), which r28's ECO
+netlist passed. That failure is not yet explained. The static drop is 4.39%
+on VDD against 3%.
 
-The layout is far from clean. Global routing ends without overflow (13
-iterations, all of M4 and M6 and 80% of M2 for the router), but detailed
-routing does not converge. Its first iteration leaves about 100,000
-violations (103,741 in r28, 24 minutes at 12 threads and 42 GB on the
-current build machine); in r20 seven iterations left 16,113, the last
-removing 8%. The violations crowd over and between the descriptor SRAMs,
-where only M2, M4 and M6 run along the strip (design review P3), and are
-the source of the 4,222 LVS shorts and the DRC markers. About 16% of them
-lie at the via stacks from the M2 follow-pins to the core's M5 straps
-(r28). `DETAIL_ROUTE_END_ITER=0`, the router's first iteration only, is the
-flow's default, so that `make signoff` ends. The ECO stage (`make eco`)
-repairs slew, setup and hold on extracted parasitics and then routes from
-the guides with every signal wire removed, because the router stopped with
-DRT-1231 when the routed wires were kept (r26). On this floorplan that
-reroute costs setup: -201.2 ps at SS before the ECO and -477.5 ps at
-sign-off after it, with the clock skew at 220.7 ps against 96.2 ps in r19.
-Single-cut via stacks at the straps moved those violations from M4 to M3
-and left the total 2% higher (r29), so the grid is unchanged.
+Routing is the block's open problem. Global routing ends without overflow
+(13 iterations, all of M4 and M6 and 80% of M2 for the router), but
+detailed routing does not converge: 103,741 violations after its first
+iteration, 52,594, 52,036 and 27,185 after the next three (r31, about 90
+minutes at 12 threads and 44 GB on the current build machine), and in r20
+seven iterations left 16,113. After four iterations the strip's ends and
+flanks are nearly clean and 79% of what is left lies in the band north of
+the two descriptor SRAMs, where only M2, M4 and M6 run along the strip
+above the SRAMs and only M6 over them (design review P3). Three kinds of
+attempt have not cleared it: the floorplan (the staging pair out of the
+centre r12 and r13, layer settings across the descriptor SRAMs' columns
+r15 and r16, both descriptor SRAMs in the north row r23), the grid (wider
+straps r21 and r22, single-cut via stacks r29) and
+placement (routability-driven global placement and legalisation padding,
+r30, after which global routing itself kept overflow). As the
+specification's sign-off rules allow for a target missed after three
+attempts, the item stays listed with its best figure (r31), and hand-off
+views are built from the current layout (`make handoff`); the next
+floorplan change has to give the descriptor SRAMs' band capacity along the
+strip. `DETAIL_ROUTE_END_ITER=3`, the router's fourth iteration, is the
+flow's default. The ECO stage (`make eco`) repairs slew, setup and hold on
+extracted parasitics and now keeps the routes of the nets that it does not
+touch, but in r31 its router stopped in the third iteration with DRT-1231
+on a pin of an unchanged flop, and its fallback, a reroute of every net
+from the guides, cost 276 ps of setup in r28.
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
 the frozen base files, its design description, and bench scenarios written from
@@ -76,31 +90,31 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics: func -477.5 ps at SS (TNS -84.22 ns over 599 endpoints, missed), -220.8 ps at TT (142 endpoints), -134.6 ps at FF (122); shift +952.7, +1,004.8 and +1,032.5 ps (TNS 0); -201.2 ps at SS by the route stage's own extraction before the ECO's reroute, -180.2 ps at SS in r19, +4.8 ps after the tree on placement parasitics | r28 sign-off run, 093c323; r19, 839ab82 |
-| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | +17.4 ps at SS, +10.7 ps at TT and +4.2 ps at FF in both func and shift (met); r19, before the ECO stage existed, missed by 9.0 ps at FF | r28 sign-off run, 093c323 |
-| grant loop slack | at least 80 ps (base) | not read separately in r28, whose worst path (-477.5 ps at SS) runs from `slot_upd_here` to a slot's clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
-| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; r19 sign-off run, 839ab82, and r28, 093c323 (same figures, 24 saves and 24 fetches in the window) |
-| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; r19 sign-off run, 839ab82, and r28, 093c323 |
-| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; r19 sign-off run, 839ab82, and r28, 093c323 |
-| cells after scan | about 47,000 (estimate) | 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 117,416 placed cells in the final layout with the flow's buffers (99,999 netlist, 17,417 added), plus 4,512 taps and 389,907 fill cells | r28 sign-off run and `make utilization`, 093c323 |
-| utilization, area | 50% on the base netlist | 50.27%: 14,505 um2 of netlist cells over 28,854 um2 of core outside the macros (58.8% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,953 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r28, 093c323 |
-| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 68.1%, 73.6% with 8% (missed), other regions 55.2% to 63.6%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r28, 093c323; r27 |
-| Vt mix | SLVT at most 32% of cells | 23.98% of the final layout's cells (18.29% of cell area) | `make own-checks`, r28, 093c323 |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics: clock slew 53.8 ps at TT (met), skew 220.7 / 174.0 / 150.1 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 59.8 ps at SS), mean insertion 642.8 ps at SS (own bound 330 ps, missed), port registers within 36.8 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew passes); 4,640 tree buffers; r19, whose routes the ECO had not redone, had 96.2 ps of skew | `make clock-report`, sign-off clocks, r28, 093c323 |
-| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (279 s) | `make scan-shift`, r28, 093c323 |
-| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[11]` by 97.1 ps at SS in func | r28 sign-off run, 093c323; CI |
+| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -223.9 ps at SS (TNS -41.48 ns over 445 endpoints, missed), -88.3 ps at TT (68 endpoints), -17.5 ps at FF (8); shift met at every corner (+953 ps at SS); r28's ECO layout, rerouted from the guides in one iteration: -477.5 ps at SS; +4.8 ps after the tree on placement parasitics | r31 sign-off run, 5d37c77; r28, 093c323 |
+| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -42.8 ps at FF in func and shift (39 and 45 endpoints), -29.8 ps at TT, -2.7 ps at SS in func and -15.4 ps at SS in shift (missed); r28's ECO layout met it everywhere, +4.2 ps at FF in both modes (design review B4) | r31 sign-off run, 5d37c77; r28, 093c323 |
+| grant loop slack | at least 80 ps (base) | not read separately in r31, whose worst path (-223.9 ps at SS) runs from a bank SRAM's read data to a refresh clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
+| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28 and r31 (same figures, 24 saves and 24 fetches in the window) |
+| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28 and r31 |
+| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28 and r31 |
+| cells after scan | about 47,000 (estimate) | 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 116,700 placed cells in the final layout with the flow's buffers (99,999 netlist, 16,701 added), plus 4,512 taps and 393,402 fill cells | r31 sign-off run and `make utilization`, 5d37c77 |
+| utilization, area | 50% on the base netlist | 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.4% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,850 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r31, 5d37c77 |
+| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 67.7%, 73.1% with 8% (missed), other regions 55.1% to 63.1%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r31, 5d37c77; r27 |
+| Vt mix | SLVT at most 32% of cells | 24.08% of the final layout's cells (18.37% of cell area) | `make own-checks`, r31, 5d37c77 |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 51.3 ps at TT (met), skew 213.4 / 169.0 / 146.1 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 61.5 ps at SS), mean insertion 639.0 ps at SS (own bound 330 ps, missed), port registers within 36.7 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew passes at 36.1 ps against 55.55); 4,640 tree buffers; r19's first-iteration layout had 96.2 ps of skew | `make clock-report`, sign-off clocks, r31, 5d37c77 |
+| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (163 s) | `make scan-shift`, r31, 5d37c77 |
+| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[11]` by 104.6 ps at SS in func | r31 sign-off run, 5d37c77; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing, DRC, LVS | no overflow, no DRC | global route: no overflow after 13 iterations; detailed route stopped after its first iteration with 103,741 violations in the route stage and 117,554 after the ECO's reroute (16,113 after seven iterations in r20, no layout written); sign-off routing check 86,340 violations and 22,942 shorts, no open; DRC 4,874 markers in 26 rules on 89 of 441 windows; LVS 4,222 shorts, no open (missed) | r28 sign-off run, 093c323; r20, 74f5455 |
-| static IR drop, power, antenna | at most 3% per rail | 4.40% on VDD (30.8 mV) and 3.82% on VSS (26.8 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 79.25 mW for the workload at TT, most of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r28 sign-off run, 093c323; grid trials r21 and global route r22, afe5923 |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches (CI runs it on every change) | r28 sign-off run, 093c323 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r28 sign-off run, 093c323 |
-| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r28, 093c323 |
+| routing, DRC, LVS | no overflow, no DRC | global route: no overflow after 13 iterations; detailed route: 103,741 violations after the first iteration and 27,185 after the fourth, 79% of them north of the descriptor SRAMs; sign-off routing check 26,976 violations and 8,313 shorts, no open; DRC 1,254 markers in 17 rules on 89 of 441 windows; LVS 883 shorts, no open (missed); r28's ECO layout: 86,340, 4,874 and 4,222 | r31 sign-off run, 5d37c77; r28, 093c323 |
+| static IR drop, power, antenna | at most 3% per rail | 4.39% on VDD (30.8 mV) and 3.82% on VSS (26.8 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 79.07 mW for the workload at TT, most of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r31 sign-off run, 5d37c77; grid trials r21 and global route r22, afe5923 |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches (CI runs it on every change) | r31 sign-off run, 5d37c77 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r31 sign-off run, 5d37c77 |
+| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r31, 5d37c77 |
 | final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
 
-Timing figures are on the parasitics extracted from run r28's routed layout
+Timing figures are on the parasitics extracted from run r31's routed layout
 unless a row says otherwise, and rest on the SRAMs' typical-only views
 (derated 10%), so they are estimates; that layout still holds the detailed
-router's violations. The figures that `signoff run --record` wrote in r28
+router's violations. The figures that `signoff run --record` wrote in r31
 are in `runs/signoff.csv`.
 
 ## Layout of the repository
@@ -116,7 +130,7 @@ are in `runs/signoff.csv`.
 | `scripts/`, `checks.mk`, `checks_scan.mk` | the project's own checks: floorplan, utilization, region density, Vt mix, four-state reset, scan shift, clock skew and insertion (see `doc/own_checks.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `designs/` | the design description for each revision |
-| `doc/` | specification (the plan), interface, design review |
+| `doc/` | specification (the plan), interface, design review, integration notes (the hand-off views) |
 | `runs/` | table of runs, run records and the layout picture |
 
 ## Building and testing
@@ -130,8 +144,9 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 |---|---|
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 0, empty to run it until it converges) |
-| `make eco` | the ECO stage on the routed database: electrical, setup and hold repair on extracted parasitics (hold also with `test_mode` at 1), an incremental global route of the changed nets, and a detailed route from the guides with every signal wire removed (its last iteration is `DETAIL_ROUTE_END_ITER`'s); finishing reads its database |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 3, empty to run it until it converges) |
+| `make eco` | the ECO stage on the routed database: electrical, setup and hold repair on extracted parasitics (hold also with `test_mode` at 1), an incremental global route of the changed nets, and a detailed route that keeps every other wire (its last iteration is `DETAIL_ROUTE_END_ITER`'s); should the router stop, it routes again from the guides with every signal wire removed; finishing reads its database |
+| `make handoff` | the hand-off views in `build/base/handoff/`: GDS, netlist, DEF, SPEF, the SDC of each mode, an abstract LEF, the pin placement and a timing model (Liberty) at SS, TT and FF, each corner in a session of its own |
 | `make drc-map` | the detailed router's violations drawn over the macro outlines and counted by layer and in 27 um columns along the strip (`DRC_RPT`, `DRC_DB`, `DRC_PNG`); fails on a report line it cannot parse or an empty report |
 | `make congestion-map` | the global router's overflow drawn over the macro outlines (`CONGESTION_RPT`, `CONGESTION_DB`, `CONGESTION_PNG`) |
 | `make signoff` | every stage to GDS, the own checks on the final database, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
@@ -147,66 +162,70 @@ CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 Signed-off items: none. The open items, with the run that measured them:
 
 - **Routing.** Global routing ends without overflow since r17 (M2 0.20 and
-  M4 and M6 0 in the route stage; 13 iterations in r28). Detailed routing
-  does not converge: its first iteration leaves about 100,000 violations
-  (103,741 in r28), and in r20 iterations four to seven took that to
-  25,684, 20,259, 17,481 and 16,113, each removing less (8% in the last).
-  They crowd over and between the descriptor SRAMs, where only M2, M4 and
-  M6 run along the strip, and only M6 over the SRAMs, whose views obstruct
-  M1 to M4 (design review P3): 5,071 to 6,793 a 27 um column there against
-  926 to 2,744 elsewhere (r28). Across the whole strip, about 16% of them
-  lie at the via stacks from the M2 follow-pins up to the core's M5 straps,
-  on M3 and M4, and the largest group, M2 net-to-net violations, lies in
-  the cells' pin rows. Single-cut stacks on the routing tracks moved the
-  stacks' share from M4 to M3 and raised the total by 2% (r29). The layout
-  of r28 carries 4,222 LVS shorts, 4,874
-  DRC markers on the deck's 89 windows and the sign-off routing check's
-  86,340 violations. The next pass has to change the floorplan for capacity
-  along the strip at those columns, judged at global route and on the first
-  detailed iteration's map (`make drc-map`). The one floorplan change tried,
-  both descriptor SRAMs in the north row, made global routing worse (2,759
-  against 66 of overflow after ten iterations, r23) and is not in the flow.
-- **Timing on the routed layout** (r28): setup -477.5 ps at SS, -220.8 ps at
-  TT and -134.6 ps at FF in func (599 endpoints at SS), and output setup on
-  `scan_out[11]` 97.1 ps short at SS. Hold is met at every corner in both
-  modes. The route stage's own extraction gave -201.2 ps at SS and -39.8 ps
-  of hold at FF; the ECO stage met hold (161 buffers in the functional view,
-  6 more with `test_mode` at 1) and repaired setup on the routed wires, but
-  its detailed route starts from the guides with every signal wire removed,
-  and on this floorplan the new routes detour: an inverter on the worst path
-  takes 538.6 ps behind a rerouted net with 1.28 ns of slew, and the clock
-  skew rose from about 96 to 220.7 ps at SS. With the routed wires kept, the
-  router stopped with DRT-1231 on scan inputs behind new hold buffers (r26),
-  so an ECO that keeps the routes needs that cause found first.
-- **Electrical** (r28): 612 pins over the slew limit at SS, 378 at TT and 331
-  at FF, worst 1.28 ns, on nets that the ECO's reroute took round the
-  congested bands; r19's 2,610, led by `test_mode`'s net at 11.07 ns, are
-  gone since the flow's electrical repair lifts that net's case analysis.
-  Fifteen pins at SS and sixteen at TT and FF are over the capacitance
-  limit, worst a region-mux output at 72.1 fF against 46.08 fF.
-- **IR drop** (r28): 4.40% on VDD (30.8 mV) and 3.82% on VSS at the staging
-  SRAM `u_engine/u_stage_1`, against 3%, with M8 and M9 at 2 um and M9 at
-  8 um (7.87% and 7.26% in r19 with the narrower grid); the SRAMs draw most
-  of the workload's 79.2 mW, by their Liberty with the specification's
+  M4 and M6 0 in the route stage; 13 iterations in r28 and r31). Detailed
+  routing does not converge: 103,741 violations after the first iteration,
+  52,594, 52,036 and 27,185 after the next three (r31), and in r20 seven
+  iterations left 16,113, the last removing 8%. After four iterations 79%
+  of them lie in the band north of the descriptor SRAMs (x = 162 to 216 and
+  270 to 297 um), where only M2, M4 and M6 run along the strip above the
+  SRAMs and only M6 over them, whose views obstruct M1 to M4 (design review
+  P3); the strip's ends hold 7 to 186 a 27 um column. The sign-off routing
+  check counts 26,976 violations (8,313 shorts), the deck 1,254 judged DRC
+  markers on its 89 windows, and LVS 883 shorts (r31). Single-cut via
+  stacks at the straps (r29), routability-driven placement and padding of
+  the pin-dense cells (r30, after which global routing kept overflow) and
+  both descriptor SRAMs in the north row (r23, 2,759 against 66 of overflow
+  after ten iterations) did not help. The next pass has to give that band
+  capacity along the strip, judged at global route and on the map after
+  four detailed iterations (`make drc-map`).
+- **Timing on the routed layout** (r31, route stage without the ECO): setup
+  -223.9 ps at SS, -88.3 ps at TT and -17.5 ps at FF in func (445 endpoints
+  at SS), output setup on `scan_out[11]` 104.6 ps short at SS, and hold
+  -42.8 ps at FF in both modes, on the sequencer's scan path whose capture
+  clock arrives 137 ps after its launch. r28's ECO layout met hold
+  everywhere (+4.2 ps at FF) but, routed again from the guides in one
+  iteration, missed setup by 477.5 ps at SS. The ECO stage now keeps the
+  routes of the nets that its repair leaves alone (the changed nets and the
+  nets over their pins lose theirs, 8,883 in r31), but its router stopped
+  in the third iteration with DRT-1231 on the scan enable pin of an
+  unchanged flop, after pin access had found a point for every pin; its
+  fallback reroutes every net from the guides. An ECO that keeps the routes
+  needs that cause found first.
+- **Gate-level bench** (r31): the bench fails on the final netlist of the
+  route stage's layout in all 12 tests from the third random start (one
+  return still owed at the drain) and passes from the other two starts and
+  from all ones; the synthesised netlist passes, equivalence passes, and
+  r28's ECO netlist passed all 24 runs. The cause has not been found.
+- **Electrical** (r31): 2,423 pins over the slew limit at SS, 239 at TT and
+  192 at FF, worst 0.85 ns, and 6 pins over the capacitance limit, worst a
+  region-mux output at 57.3 fF against 46.08 fF, on the route stage's
+  layout, which the ECO's repair on extracted parasitics has not seen
+  (r28's ECO layout had 612 slew pins at SS).
+- **IR drop** (r31, as r28): 4.39% on VDD (30.8 mV) and 3.82% on VSS at the
+  staging SRAM `u_engine/u_stage_1`, against 3%, with M8 and M9 at 2 um and
+  M9 at 8 um (7.87% and 7.26% in r19 with the narrower grid); the SRAMs draw
+  most of the workload's 79.1 mW, by their Liberty with the specification's
   23.4 mW added. Wider M5 straps over the SRAMs and in the core and M8 at
   9.6 um gave 2.46% on VDD by OpenROAD's analysis on r19's database
   (`scripts/grid_trial.tcl`, r21), but global routing with them ended with
   138 of overflow at the SRAMs' corners (r22), so they wait for a floorplan
   that leaves the corners room.
-- **Region density** (r28): `centre_north` reaches 68.1% in the final
-  layout, 73.6% with the final revision's 8% against 70%; the tree's
+- **Region density** (r31): `centre_north` reaches 67.7% in the final
+  layout, 73.1% with the final revision's 8% against 70%; the tree's
   buffers and the repairs add about 7 points there after placement. The
   final revision's own placement reaches 70.4% there (r27).
-- **Clock tree.** On the extracted parasitics of r28's ECO layout the skew
-  is 220.7 ps at SS, 174.0 at TT and 150.1 at FF against the own bound of
-  40 ps (96.2 ps at SS on r19's layout, 64.6 ps on placement parasitics in
-  r16), though the middle 98% of the registers lie within 59.8 ps at SS; the
-  mean insertion is 642.8 ps at SS against the architecture's target of
-  about 300 ps (design review C1; the trunk from the west-end pin reaches the
-  middle at 206 ps and the tap at 380 ps), and the port registers lie up to
-  36.8 ps from the mean at SS against the own 30 ps. The clock slew, 53.8 ps
-  at TT, now meets the 60 ps limit. The input ports' registers need about
-  60 ps of hold delay at FF, because their budgets count from the reference
+- **Clock tree.** On the extracted parasitics of r31's layout the skew is
+  213.4 ps at SS, 169.0 at TT and 146.1 at FF against the own bound of
+  40 ps (96.2 ps at SS on r19's first-iteration layout, 64.6 ps on
+  placement parasitics in r16), though the middle 98% of the registers lie
+  within 61.5 ps at SS; the latest registers, the sequencer's, hang on a
+  leaf net that the detailed router lengthened. The mean insertion is
+  639.0 ps at SS against the architecture's target of about 300 ps (design
+  review C1; the trunk from the west-end pin reaches the middle at 206 ps
+  and the tap at 380 ps), and the port registers lie up to 36.7 ps from
+  the mean at SS against the own 30 ps. The clock slew, 51.3 ps at TT,
+  meets the 60 ps limit. The input ports' registers need about 60 ps of
+  hold delay at FF, because their budgets count from the reference
   register's early arrival with no common-path credit.
 - **Cell count** is about twice the specification's estimate: 100,014 cells
   at synthesis of the frozen RTL with 48 slots, the lowest count that the
@@ -255,8 +274,9 @@ Signed-off items: none. The open items, with the run that measured them:
     commit ded40e1. The region density check counts every cell in a region,
     the flow's buffers included, so it passes after placement and fails on
     the final layout.
-  - `DETAIL_ROUTE_END_ITER` defaults to 0 (the router's first iteration),
-    so `make signoff` gives a layout that still holds the router's
+  - `DETAIL_ROUTE_END_ITER` defaults to 3 (the router's fourth iteration,
+    about 90 minutes at 12 threads in the route stage and again in the ECO
+    stage), so `make signoff` gives a layout that still holds the router's
     violations; set empty, the router runs until it converges, which on this
     floorplan it does not approach. A stage's hash includes the value, so
     later targets on a build need the value it was routed with, or the route
