@@ -119,11 +119,18 @@ random start, each with one return that the bench still owed at its drain::
    BENCH FAIL: [drain] cycle 2654 time 2951000: 1 returns never sent
 
 The synthesised netlist passes all twelve from that start, equivalence
-passes on the final netlist, and r28's ECO netlist passed all 24 runs. The
-cause was not found in this run. A state that the random start gives and
-the resets do not clear would fit, since the two final netlists differ in
-their cells and hold buffers, and the run is listed as a miss until it is
-found.
+passes on the final netlist, and r28's ECO netlist passed all 24 runs. Run
+by hand with the command's own bench binaries on the ``config`` test, the
+synthesised netlist failed the same way from the fifth random start (and
+passed from starts 4 and 6 to 11), and the RTL passed from starts 3 to 8::
+
+   BENCH FAIL: [drain] cycle 2652 time 2948000: 1 returns never sent
+
+So the failure follows the random start of the netlist's flops, not the
+layout. Its cause was not found in this run: a state that the resets do not
+clear in the netlist would fit, and so would the bench counting a transfer
+that the port registers show before the reset reaches them. It is listed as
+a miss until it is found.
 
 What this decided
 -----------------

@@ -35,7 +35,9 @@ setup miss (-223.9 against -477.5 ps at SS) and cut the LVS shorts from
 the ECO's repair hold misses by 42.8 ps at FF in both modes, 2,423 pins
 are over the slew limit at SS, and the bench on the final netlist failed
 from one of its three random starts (12 of 24 runs), which r28's ECO
-netlist passed. That failure is not yet explained. The static drop is 4.39%
+netlist passed. The synthesised netlist fails the same way from another
+random start, so the failure is not the layout's; its cause is not yet
+found. The static drop is 4.39%
 on VDD against 3%.
 
 Routing is the block's open problem. Global routing ends without overflow
@@ -194,8 +196,13 @@ Signed-off items: none. The open items, with the run that measured them:
 - **Gate-level bench** (r31): the bench fails on the final netlist of the
   route stage's layout in all 12 tests from the third random start (one
   return still owed at the drain) and passes from the other two starts and
-  from all ones; the synthesised netlist passes, equivalence passes, and
-  r28's ECO netlist passed all 24 runs. The cause has not been found.
+  from all ones. The synthesised netlist, which passes from the command's
+  three starts, fails the same way from a fifth (run by hand), while the
+  RTL passes from starts 3 to 8, so the failure follows the random start
+  and not the layout; equivalence passes, and r28's ECO netlist passed all
+  24 runs. The cause has not been found; the known weakness below, a slot
+  register's reset that synthesis folds into logic reading registers that
+  have none, would fit but has not been shown to be it.
 - **Electrical** (r31): 2,423 pins over the slew limit at SS, 239 at TT and
   192 at FF, worst 0.85 ns, and 6 pins over the capacitance limit, worst a
   region-mux output at 57.3 fF against 46.08 fF, on the route stage's
