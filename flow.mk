@@ -154,8 +154,12 @@ $(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
 # incremental route of the nets it changed; with no miss the database passes unchanged. Its detailed
 # route ends with the same iteration as the route stage's.
 ECO_ODB = $(BUILD_DIR)/route/5_3_eco.odb
-# 0 writes the routed database unchanged, so that sign-off judges the route stage's layout
-ECO_REPAIR ?= 1
+# 0 writes the routed database unchanged, so that sign-off judges the route stage's layout; 1 repairs
+# slew, setup and hold and routes the changed nets. The default is 0 because that route has not finished
+# on the current layout: in r31 it stopped with DRT-1231 in its third iteration, and its fallback, a
+# reroute of every net from the guides, takes as long as the route stage again (r28's reroute, one
+# iteration, cost 276 ps of setup at SS). Hold at FF is then left to the global-route stage's repair.
+ECO_REPAIR ?= 0
 eco: $(ECO_ODB)
 
 $(BUILD_DIR)/route/eco.sha256: $(ROUTED_ODB) FORCE

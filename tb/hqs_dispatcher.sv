@@ -66,8 +66,9 @@ module hqs_dispatcher
         disp_data[95:64] == watch_index)
       watch_cycle = cycle;
 
-    // request transfer
-    if (disp_valid && disp_ready) begin
+    // request transfer, from the first reset on: before it the port registers hold their power-up
+    // values, which a random start can make a valid request to a slot that does not exist
+    if (disp_valid && disp_ready && core_reset_acted) begin
       requests_seen++;
       if (!core_reset_pin_low)
         model::on_request(disp_data);

@@ -252,6 +252,8 @@ module hqs_tb;
       if (core_low_edges >= 3 && (db_ready || cfg_req_ready || disp_valid || cfg_rsp_valid))
         model::fail("reset_ports", $sformatf("%0d edges into rst_n: db_ready %0d cfg_req_ready %0d disp_valid %0d cfg_rsp_valid %0d",
                                       core_low_edges, db_ready, cfg_req_ready, disp_valid, cfg_rsp_valid));
+      if (core_low_edges >= 3)
+        core_reset_acted = 1;
       core_low_edges <= core_low_edges + 1;
       core_high_edges <= 0;
       core_wait_ready <= 1;

@@ -46,6 +46,9 @@ package hqs_tb_pkg;
   bit        core_reset_pin_low;
   bit        core_in_reset;
   bit        reset_bypass;
+  // Set once the first core reset has had three edges to reach the port registers. Before that the
+  // flops hold whatever they powered up with, so no output is judged and no transfer is recorded.
+  bit        core_reset_acted;
 
   // doorbells, each queued one transferred no earlier than its due cycle
   typedef struct {
@@ -140,6 +143,7 @@ package hqs_tb_pkg;
     error_resp = 2'b10;
     core_reset_pin_low = 0;
     core_in_reset = 0;
+    core_reset_acted = 0;
     reset_bypass = 0;
     doorbell_queue.delete();
     stream_enable = 0;
