@@ -31,6 +31,17 @@ proc report_corners {label} {
   }
 }
 
+# Hold in the shift view: test_mode at 1 opens the reset bypass, which the functional view's case
+# analysis (test_mode at 0) closes.
+proc report_bypass_hold {label} {
+  set_case_analysis 1 [get_ports test_mode]
+  foreach corner {slow fast} {
+    puts [format "%s, test_mode 1, corner %s: hold WNS %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+  }
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Clock rules
 # Only the trunk keeps its double width and spacing. The tree builder gives the root net of each of
 # its trees double spacing as well, which on 1,296 nets across the strip cost the descriptor SRAMs'
@@ -101,6 +112,50 @@ if {$::clock_tree_built} {
   global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing
   report_corners "global route after repair"
+  report_bypass_hold "global route after repair"
+
+  # Second repair on the rerouted parasitics
+  # The first repair sees the changed nets with placement estimates, and legalisation after it moves
+  # cells by up to 18 um, clock buffers and flops among them. On the database of commit 70c8e70 its
+  # own view ended hold at +10.0 ps at FF, but after the incremental route 36 endpoints missed, worst
+  # -37.6 ps on u_engine/u_sequencer/load_quantum's scan path: the leaf buffer
+  # clkbuf_3_6_0_u_engine/u_sequencer/fields_clk, east of desc_lo, is fed across the SRAM from
+  # clkbuf_0 40 um away and arrives 135 ps after its sibling at FF, which r31 carried to sign-off
+  # (-42.8 ps at FF after detailed routing). This round repairs again on the global router's own
+  # parasitics, and also in the shift view (test_mode at 1), whose reset bypass paths the
+  # functional view times as met (r31: -15.4 ps at SS in shift on rst_n into g_slot_rst[27]); that
+  # view keeps the functional clocks, so its setup is not weighed, as in the ECO stage. Only new and
+  # resized cells move in legalisation, so that the first round's clock routes stay.
+  set ::cells_before_second [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::cells_before_second [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+  }
+  global_route -start_incremental
+  repair_design_all_nets
+  repair_timing -setup -skip_last_gasp -repair_tns 0
+  repair_timing -hold -hold_margin 10
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  set_case_analysis 0 [get_ports test_mode]
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before_second [$inst getName]] &&
+        [dict get $::cells_before_second [$inst getName]] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "second repair: cells locked for legalisation: [llength $locked] of [llength [$block getInsts]]"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair2.rpt
+  estimate_parasitics -global_routing
+  report_corners "global route after second repair"
+  report_bypass_hold "global route after second repair"
 }
 
 # The guides follow the repair, so they are written last, with the database.
