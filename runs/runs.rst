@@ -307,6 +307,15 @@ placement parasitics, unless the record says otherwise.
      - 0 after 13 iterations
      - 27,185 after four iterations; 1,254 DRC markers; 883 LVS shorts
      - gate-level bench 12 of 24
+   * - r32
+     - 87aebef (rebuilt from an empty build folder)
+     - second repair at global route on its own parasitics and in the shift view; four detailed-route iterations; sign-off of the route stage's layout
+     - -203.4 sign-off (extracted); -22.1 at global route
+     - -19.63
+     - -1.5 (FF, both modes, 2 endpoints)
+     - 0
+     - 29,100 after four iterations; 1,266 DRC markers; 901 LVS shorts
+     - gate-level bench 48 of 48 on each netlist
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

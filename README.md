@@ -12,59 +12,62 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 
 ![routed layout](runs/layout_routed.png)
 
-*The routed base revision on its outline of 486 x 81 um (run r31, commit
-5d37c77), drawn with its signal wires from the final DEF by `make
+*The routed base revision on its outline of 486 x 81 um (run r32, commit
+87aebef), drawn with its signal wires from the final DEF by `make
 layout-picture-routed` in KLayout's default layer colours. It is the route
-stage's layout after four detailed-route iterations, with 27,185
+stage's layout after four detailed-route iterations, with 29,100
 violations left, taken to sign-off without the ECO stage. The placed
 picture is `runs/layout_placed.png` (r16), the violation maps
-`runs/r31-route-violations.png` (after four iterations) and
+`runs/r32-route-violations.png` (after four iterations) and
 `runs/r26-route-violations.png` (after one).*
 
 **Status: not signed off.** The RTL is frozen (below). Every stage runs to
 GDS on the full-size base revision, and the full `signoff run` has been
 made on routed layouts in both modes at SS, TT and FF with extracted
-parasitics: last in run r31 (commit 5d37c77,
-`runs/r31-four-route-iterations.rst`) on the route stage's layout after
-four detailed-route iterations, and before it in r28 (commit 093c323) on
-the ECO stage's layout after one. r31's verdict fails on gatesim and is
-open on routing, ir, drc, lvs, slack and electrical, each with its row in
-`signoff/pending`, and every other group passes. Against r28 it halved the
-setup miss (-223.9 against -477.5 ps at SS) and cut the LVS shorts from
-4,222 to 883 and the judged DRC markers from 4,874 to 1,254, but without
-the ECO's repair hold misses by 42.8 ps at FF in both modes, 2,423 pins
-are over the slew limit at SS, and the bench on the final netlist failed
-from one of its three random starts (12 of 24 runs), which r28's ECO
-netlist passed. The synthesised netlist fails the same way from another
-random start, so the failure is not the layout's; its cause is not yet
-found. The static drop is 4.39%
-on VDD against 3%.
+parasitics: last in run r32 (commit 87aebef,
+`runs/r32-second-repair.rst`), rebuilt from an empty build folder by
+`make signoff`, on the route stage's layout after four detailed-route
+iterations. r32's verdict is open on routing, ir, drc, lvs, slack and
+electrical, each with its row in `signoff/pending`; gatesim, whose row
+r32 showed to be stale, fails only on that row, which is now removed, and
+every other group passes. Against r31 the global-route stage now repairs a
+second time on the global router's own parasitics, also in the shift view:
+hold at FF went from -42.8 ps to -1.5 ps (2 endpoints, in both modes; met
+at SS and TT), setup at SS from -223.9 to -203.4 ps (TNS from -41.48 to
+-19.63 ns), slew misses at SS from 2,423 pins to 2,024, and no pin is over
+its capacitance limit. The gate-level failure of r31 was the bench's: from
+a random start the port registers offered a request before the reset had
+reached them, for a slot that does not exist, and the bench queued a
+return for it; the bench now records transfers only after the first reset
+has acted, and r32's gate-level runs pass on both netlists from every
+start. The static drop is 4.39% on VDD against 3%.
 
 Routing is the block's open problem. Global routing ends without overflow
-(13 iterations, all of M4 and M6 and 80% of M2 for the router), but
-detailed routing does not converge: 103,741 violations after its first
-iteration, 52,594, 52,036 and 27,185 after the next three (r31, about 90
-minutes at 12 threads and 44 GB on the current build machine), and in r20
-seven iterations left 16,113. After four iterations the strip's ends and
-flanks are nearly clean and 79% of what is left lies in the band north of
-the two descriptor SRAMs, where only M2, M4 and M6 run along the strip
-above the SRAMs and only M6 over them (design review P3). Three kinds of
-attempt have not cleared it: the floorplan (the staging pair out of the
-centre r12 and r13, layer settings across the descriptor SRAMs' columns
-r15 and r16, both descriptor SRAMs in the north row r23), the grid (wider
-straps r21 and r22, single-cut via stacks r29) and
-placement (routability-driven global placement and legalisation padding,
-r30, after which global routing itself kept overflow). As the
-specification's sign-off rules allow for a target missed after three
-attempts, the item stays listed with its best figure (r31), and hand-off
-views are built from the current layout (`make handoff`); the next
-floorplan change has to give the descriptor SRAMs' band capacity along the
-strip. `DETAIL_ROUTE_END_ITER=3`, the router's fourth iteration, is the
-flow's default. The ECO stage (`make eco`) repairs slew, setup and hold on
-extracted parasitics and now keeps the routes of the nets that it does not
-touch, but in r31 its router stopped in the third iteration with DRT-1231
-on a pin of an unchanged flop, and its fallback, a reroute of every net
-from the guides, cost 276 ps of setup in r28.
+(M2 61.7%, M4 55.7%, M6 54.2% in r32), but detailed routing does not
+converge: 106,968 violations after its first iteration, 55,078, 56,113
+and 29,100 after the next three (r32, 85 minutes at 12 threads and 45 GB
+on the current build machine; r31 27,185), and in r20 seven iterations
+left 16,113. After four iterations the strip's ends and flanks are nearly
+clean and 82% of what is left lies in the band north of the two descriptor
+SRAMs, where only M2, M4 and M6 run along the strip above the SRAMs and
+only M6 over them (design review P3). Three kinds of attempt have not
+cleared it: the floorplan (the staging pair out of the centre r12 and r13,
+layer settings across the descriptor SRAMs' columns r15 and r16, both
+descriptor SRAMs in the north row r23), the grid (wider straps r21 and
+r22, single-cut via stacks r29) and placement (routability-driven global
+placement and legalisation padding, r30, after which global routing itself
+kept overflow). As the specification's sign-off rules allow for a target
+missed after three attempts, the item stays listed with its figure (r32),
+and hand-off views are built from the current layout (`make handoff`); the
+next floorplan change has to give the descriptor SRAMs' band capacity
+along the strip. `DETAIL_ROUTE_END_ITER=3`, the router's fourth iteration,
+is the flow's default. The ECO stage (`make eco ECO_REPAIR=1`) repairs
+slew, setup and hold on extracted parasitics and keeps the routes of the
+nets that it does not touch, but in r31 its router stopped in the third
+iteration with DRT-1231 on a pin of an unchanged flop, and its fallback, a
+reroute of every net from the guides, cost 276 ps of setup in r28; its
+repair is therefore off by default (`ECO_REPAIR=0` writes the routed
+database through unchanged).
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
 the frozen base files, its design description, and bench scenarios written from
@@ -92,31 +95,31 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -223.9 ps at SS (TNS -41.48 ns over 445 endpoints, missed), -88.3 ps at TT (68 endpoints), -17.5 ps at FF (8); shift met at every corner (+953 ps at SS); r28's ECO layout, rerouted from the guides in one iteration: -477.5 ps at SS; +4.8 ps after the tree on placement parasitics | r31 sign-off run, 5d37c77; r28, 093c323 |
-| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -42.8 ps at FF in func and shift (39 and 45 endpoints), -29.8 ps at TT, -2.7 ps at SS in func and -15.4 ps at SS in shift (missed); r28's ECO layout met it everywhere, +4.2 ps at FF in both modes (design review B4) | r31 sign-off run, 5d37c77; r28, 093c323 |
-| grant loop slack | at least 80 ps (base) | not read separately in r31, whose worst path (-223.9 ps at SS) runs from a bank SRAM's read data to a refresh clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
-| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28 and r31 (same figures, 24 saves and 24 fetches in the window) |
-| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28 and r31 |
-| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28 and r31 |
-| cells after scan | about 47,000 (estimate) | 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 116,700 placed cells in the final layout with the flow's buffers (99,999 netlist, 16,701 added), plus 4,512 taps and 393,402 fill cells | r31 sign-off run and `make utilization`, 5d37c77 |
-| utilization, area | 50% on the base netlist | 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.4% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,850 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r31, 5d37c77 |
-| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 67.7%, 73.1% with 8% (missed), other regions 55.1% to 63.1%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r31, 5d37c77; r27 |
-| Vt mix | SLVT at most 32% of cells | 24.08% of the final layout's cells (18.37% of cell area) | `make own-checks`, r31, 5d37c77 |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 51.3 ps at TT (met), skew 213.4 / 169.0 / 146.1 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 61.5 ps at SS), mean insertion 639.0 ps at SS (own bound 330 ps, missed), port registers within 36.7 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew passes at 36.1 ps against 55.55); 4,640 tree buffers; r19's first-iteration layout had 96.2 ps of skew | `make clock-report`, sign-off clocks, r31, 5d37c77 |
-| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (163 s) | `make scan-shift`, r31, 5d37c77 |
-| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[11]` by 104.6 ps at SS in func | r31 sign-off run, 5d37c77; CI |
+| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -203.4 ps at SS (TNS -19.63 ns over 373 endpoints, missed), -68.3 ps at TT (26 endpoints), met at FF; shift met at every corner; -22.1 ps at SS at global route after the second repair; r31 -223.9 ps at SS; +4.8 ps after the tree on placement parasitics | r32 sign-off run, 87aebef; r31, 5d37c77 |
+| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -1.5 ps at FF in func and shift (2 endpoints, `u_intake/region_valid[1]` and `upd_queue[2]`; missed), met at SS and TT in both modes (design review B4: shift-mode hold at FF misses by the same 1.5 ps); r31, before the second repair at global route, -42.8 ps at FF | r32 sign-off run, 87aebef; r31, 5d37c77 |
+| grant loop slack | at least 80 ps (base) | not read separately in r31 and r32, whose worst path (-203.4 ps at SS in r32) runs from a bank SRAM's read data to a refresh clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
+| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28, r31 and r32 (same figures, 24 saves and 24 fetches in the window) |
+| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28, r31 and r32 |
+| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28, r31 and r32 |
+| cells after scan | about 47,000 (estimate) | 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 117,219 placed cells in the final layout with the flow's buffers (99,999 netlist, 17,220 added, 5,444 of them hold buffers), plus 4,512 taps and 391,389 fill cells | r32 sign-off run and `make utilization`, 87aebef |
+| utilization, area | 50% on the base netlist | 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.6% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,909 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r32, 87aebef |
+| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 68.2%, 73.6% with 8% (missed), other regions 55.1% to 63.4%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r32, 87aebef; r27 |
+| Vt mix | SLVT at most 32% of cells | 24.09% of the final layout's cells (18.42% of cell area) | `make own-checks`, r32, 87aebef |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 51.5 ps at TT (met), skew 220.0 / 175.6 / 152.9 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 60.4 ps at SS), mean insertion 639.5 ps at SS (own bound 330 ps, missed), port registers within 36.0 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew passes at 35.4 ps against 55.55); 4,640 tree buffers; r19's first-iteration layout had 96.2 ps of skew | `make clock-report`, sign-off clocks, r32, 87aebef |
+| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (161 s) | `make scan-shift`, r32, 87aebef |
+| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[11]` by 95.2 ps at SS and 13.4 ps at TT in func | r32 sign-off run, 87aebef; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing, DRC, LVS | no overflow, no DRC | global route: no overflow after 13 iterations; detailed route: 103,741 violations after the first iteration and 27,185 after the fourth, 79% of them north of the descriptor SRAMs; sign-off routing check 26,976 violations and 8,313 shorts, no open; DRC 1,254 markers in 17 rules on 89 of 441 windows; LVS 883 shorts, no open (missed); r28's ECO layout: 86,340, 4,874 and 4,222 | r31 sign-off run, 5d37c77; r28, 093c323 |
-| static IR drop, power, antenna | at most 3% per rail | 4.39% on VDD (30.8 mV) and 3.82% on VSS (26.8 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 79.07 mW for the workload at TT, most of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r31 sign-off run, 5d37c77; grid trials r21 and global route r22, afe5923 |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches (CI runs it on every change) | r31 sign-off run, 5d37c77 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r31 sign-off run, 5d37c77 |
-| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r31, 5d37c77 |
+| routing, DRC, LVS | no overflow, no DRC | global route: no overflow; detailed route: 106,968 violations after the first iteration and 29,100 after the fourth, 82% of them north of the descriptor SRAMs; sign-off routing check 28,874 violations and 8,729 shorts, no open net; DRC 1,266 markers in 18 rules on 89 of 441 windows; LVS 901 shorts, no open (missed); r31: 26,976, 1,254 and 883 | r32 sign-off run, 87aebef; r31, 5d37c77 |
+| static IR drop, power, antenna | at most 3% per rail | 4.39% on VDD (30.8 mV) and 3.82% on VSS (26.8 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 79.1 mW for the workload at TT, most of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r32 sign-off run, 87aebef; grid trials r21 and global route r22, afe5923 |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches (CI runs it on every change) | r32 sign-off run, 87aebef |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r32 sign-off run, 87aebef |
+| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r32, 87aebef |
 | final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
 
-Timing figures are on the parasitics extracted from run r31's routed layout
+Timing figures are on the parasitics extracted from run r32's routed layout
 unless a row says otherwise, and rest on the SRAMs' typical-only views
 (derated 10%), so they are estimates; that layout still holds the detailed
-router's violations. The figures that `signoff run --record` wrote in r31
+router's violations. The figures that `signoff run --record` wrote in r32
 are in `runs/signoff.csv`.
 
 ## Layout of the repository
@@ -164,76 +167,72 @@ CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 Signed-off items: none. The open items, with the run that measured them:
 
 - **Routing.** Global routing ends without overflow since r17 (M2 0.20 and
-  M4 and M6 0 in the route stage; 13 iterations in r28 and r31). Detailed
-  routing does not converge: 103,741 violations after the first iteration,
-  52,594, 52,036 and 27,185 after the next three (r31), and in r20 seven
-  iterations left 16,113, the last removing 8%. After four iterations 79%
-  of them lie in the band north of the descriptor SRAMs (x = 162 to 216 and
-  270 to 297 um), where only M2, M4 and M6 run along the strip above the
-  SRAMs and only M6 over them, whose views obstruct M1 to M4 (design review
-  P3); the strip's ends hold 7 to 186 a 27 um column. The sign-off routing
-  check counts 26,976 violations (8,313 shorts), the deck 1,254 judged DRC
-  markers on its 89 windows, and LVS 883 shorts (r31). Single-cut via
-  stacks at the straps (r29), routability-driven placement and padding of
-  the pin-dense cells (r30, after which global routing kept overflow) and
-  both descriptor SRAMs in the north row (r23, 2,759 against 66 of overflow
-  after ten iterations) did not help. The next pass has to give that band
-  capacity along the strip, judged at global route and on the map after
-  four detailed iterations (`make drc-map`).
-- **Timing on the routed layout** (r31, route stage without the ECO): setup
-  -223.9 ps at SS, -88.3 ps at TT and -17.5 ps at FF in func (445 endpoints
-  at SS), output setup on `scan_out[11]` 104.6 ps short at SS, and hold
-  -42.8 ps at FF in both modes, on the sequencer's scan path whose capture
-  clock arrives 137 ps after its launch. r28's ECO layout met hold
-  everywhere (+4.2 ps at FF) but, routed again from the guides in one
-  iteration, missed setup by 477.5 ps at SS. The ECO stage now keeps the
-  routes of the nets that its repair leaves alone (the changed nets and the
-  nets over their pins lose theirs, 8,883 in r31), but its router stopped
-  in the third iteration with DRT-1231 on the scan enable pin of an
-  unchanged flop, after pin access had found a point for every pin; its
-  fallback reroutes every net from the guides. An ECO that keeps the routes
-  needs that cause found first.
-- **Gate-level bench** (r31): the bench fails on the final netlist of the
-  route stage's layout in all 12 tests from the third random start (one
-  return still owed at the drain) and passes from the other two starts and
-  from all ones. The synthesised netlist, which passes from the command's
-  three starts, fails the same way from a fifth (run by hand), while the
-  RTL passes from starts 3 to 8, so the failure follows the random start
-  and not the layout; equivalence passes, and r28's ECO netlist passed all
-  24 runs. The cause has not been found; the known weakness below, a slot
-  register's reset that synthesis folds into logic reading registers that
-  have none, would fit but has not been shown to be it.
-- **Electrical** (r31): 2,423 pins over the slew limit at SS, 239 at TT and
-  192 at FF, worst 0.85 ns, and 6 pins over the capacitance limit, worst a
-  region-mux output at 57.3 fF against 46.08 fF, on the route stage's
-  layout, which the ECO's repair on extracted parasitics has not seen
-  (r28's ECO layout had 612 slew pins at SS).
-- **IR drop** (r31, as r28): 4.39% on VDD (30.8 mV) and 3.82% on VSS at the
-  staging SRAM `u_engine/u_stage_1`, against 3%, with M8 and M9 at 2 um and
-  M9 at 8 um (7.87% and 7.26% in r19 with the narrower grid); the SRAMs draw
-  most of the workload's 79.1 mW, by their Liberty with the specification's
-  23.4 mW added. Wider M5 straps over the SRAMs and in the core and M8 at
-  9.6 um gave 2.46% on VDD by OpenROAD's analysis on r19's database
-  (`scripts/grid_trial.tcl`, r21), but global routing with them ended with
-  138 of overflow at the SRAMs' corners (r22), so they wait for a floorplan
-  that leaves the corners room.
-- **Region density** (r31): `centre_north` reaches 67.7% in the final
-  layout, 73.1% with the final revision's 8% against 70%; the tree's
+  M4 and M6 0 in the route stage). Detailed routing does not converge:
+  106,968 violations after the first iteration, 55,078, 56,113 and 29,100
+  after the next three (r32; r31 27,185 before the second repair's 518
+  cells), and in r20 seven iterations left 16,113, the last removing 8%.
+  After four iterations 82% of them lie in the band north of the
+  descriptor SRAMs (x = 162 to 216 and 270 to 297 um), where only M2, M4
+  and M6 run along the strip above the SRAMs and only M6 over them, whose
+  views obstruct M1 to M4 (design review P3); the strip's ends hold 6 to
+  124 a 27 um column. The sign-off routing check counts 28,874 violations (8,729 shorts, no open net),
+  the deck 1,266 judged DRC markers in 18 rules on its 89 windows, and LVS
+  901 shorts (r32). Single-cut via stacks at the straps (r29),
+  routability-driven placement and padding of the pin-dense cells (r30,
+  after which global routing kept overflow) and both descriptor SRAMs in
+  the north row (r23, 2,759 against 66 of overflow after ten iterations)
+  did not help. The next pass has to give that band capacity along the
+  strip, judged at global route and on the map after four detailed
+  iterations (`make drc-map`).
+- **Timing on the routed layout** (r32, route stage without the ECO): setup
+  -203.4 ps at SS (373 endpoints, TNS -19.63 ns) and -68.3 ps at TT (26) in
+  func, met at FF, the worst from a bank SRAM's read data to a refresh
+  clock gate's enable on the detoured wires of the descriptor SRAMs' band;
+  output setup on `scan_out[11]` 95.2 ps short at SS and 13.4 ps at TT; hold
+  -1.5 ps at FF in both modes on 2 endpoints (`u_intake/upd_valid[1]` to
+  `region_valid[1]` through a hold buffer and a NOR2, all LVT, and -0.1 ps
+  at `u_intake/upd_queue[2]`), met at SS and TT. The global-route stage's second repair, on the global router's
+  own parasitics and in the shift view too, took hold at global route from
+  -37.6 ps to +9.6 ps at FF: the first repair's legalisation and
+  incremental route left the sequencer's scan path 135 ps late on its
+  capture clock, from a leaf buffer east of `desc_lo` fed across the SRAM,
+  which r31 took to sign-off as -42.8 ps. The ECO stage keeps the routes of
+  the nets that its repair leaves alone, but in r31 its router stopped in
+  the third iteration with DRT-1231 on the scan enable pin of an unchanged
+  flop, after pin access had found a point for every pin; its fallback
+  reroutes every net from the guides. An ECO that keeps the routes needs
+  that cause found first, and its repair is off by default.
+- **Electrical** (r32): 2,024 pins over the slew limit at SS, 87 at TT and
+  79 at FF, worst 0.507 ns, on the route stage's layout, which no repair
+  on extracted parasitics has seen; no pin over its capacitance limit
+  (r31: 2,423 slew pins at SS and 6 capacitance pins).
+- **IR drop** (r32, as r28 and r31): 4.39% on VDD (30.8 mV) and 3.82% on
+  VSS at the staging SRAM `u_engine/u_stage_1`, against 3%, with M8 and M9
+  at 2 um and M9 at 8 um (7.87% and 7.26% in r19 with the narrower grid);
+  the SRAMs draw most of the workload's power, by their Liberty with the
+  specification's 23.4 mW added. Wider M5 straps over the SRAMs and in the
+  core and M8 at 9.6 um gave 2.46% on VDD by OpenROAD's analysis on r19's
+  database (`scripts/grid_trial.tcl`, r21), but global routing with them
+  ended with 138 of overflow at the SRAMs' corners (r22), so they wait for
+  a floorplan that leaves the corners room.
+- **Region density** (r32): `centre_north` reaches 68.2% in the final
+  layout, 73.6% with the final revision's 8% against 70%; the tree's
   buffers and the repairs add about 7 points there after placement. The
   final revision's own placement reaches 70.4% there (r27).
-- **Clock tree.** On the extracted parasitics of r31's layout the skew is
-  213.4 ps at SS, 169.0 at TT and 146.1 at FF against the own bound of
+- **Clock tree.** On the extracted parasitics of r32's layout the skew is
+  220.0 ps at SS, 175.6 at TT and 152.9 at FF against the own bound of
   40 ps (96.2 ps at SS on r19's first-iteration layout, 64.6 ps on
   placement parasitics in r16), though the middle 98% of the registers lie
-  within 61.5 ps at SS; the latest registers, the sequencer's, hang on a
-  leaf net that the detailed router lengthened. The mean insertion is
-  639.0 ps at SS against the architecture's target of about 300 ps (design
-  review C1; the trunk from the west-end pin reaches the middle at 206 ps
-  and the tap at 380 ps), and the port registers lie up to 36.7 ps from
-  the mean at SS against the own 30 ps. The clock slew, 51.3 ps at TT,
-  meets the 60 ps limit. The input ports' registers need about 60 ps of
-  hold delay at FF, because their budgets count from the reference
-  register's early arrival with no common-path credit.
+  within 60.4 ps at SS; the latest registers, the sequencer's, hang on leaf
+  buffers east of `desc_lo` that the tree feeds across the SRAM from its
+  west side. The mean insertion is 639.5 ps at SS against the
+  architecture's target of about 300 ps (design review C1; the trunk from
+  the west-end pin reaches the middle at 206 ps and the tap at 380 ps), and
+  the port registers lie up to 36.0 ps from the mean at SS against the own
+  30 ps. The clock slew, 51.5 ps at TT, meets the 60 ps limit. The input
+  ports' registers need about 60 ps of hold delay at FF, because their
+  budgets count from the reference register's early arrival with no
+  common-path credit.
 - **Cell count** is about twice the specification's estimate: 100,014 cells
   at synthesis of the frozen RTL with 48 slots, the lowest count that the
   specification accepts. Every ASAP7 flop has only an inverted output, which
@@ -269,6 +268,11 @@ Signed-off items: none. The open items, with the run that measured them:
     must wait on the regions' bus copies.
   - The bench does not check that a return to a free slot is dropped or that
     the first tick after a reset is ignored.
+  - The bench's dispatcher records no transfer before the first core reset
+    has had three edges to act, because a netlist's random start can offer
+    a request there; a design that offered a real request in those edges
+    of the first reset would not be counted by it, though the bench's reset
+    table requires the ports quiet from the fourth edge.
   - Two `make` commands started at once in one build folder race on the stage
     hash files; start them one after another.
   - The ECO stage routes the changed nets with the global router's
@@ -282,8 +286,8 @@ Signed-off items: none. The open items, with the run that measured them:
     the flow's buffers included, so it passes after placement and fails on
     the final layout.
   - `DETAIL_ROUTE_END_ITER` defaults to 3 (the router's fourth iteration,
-    about 90 minutes at 12 threads in the route stage and again in the ECO
-    stage), so `make signoff` gives a layout that still holds the router's
+    about 90 minutes at 12 threads in the route stage, and again in the ECO
+    stage when its repair is on), so `make signoff` gives a layout that still holds the router's
     violations; set empty, the router runs until it converges, which on this
     floorplan it does not approach. A stage's hash includes the value, so
     later targets on a build need the value it was routed with, or the route
