@@ -95,8 +95,8 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -203.4 ps at SS (TNS -19.63 ns over 373 endpoints, missed), -68.3 ps at TT (26 endpoints), met at FF; shift met at every corner; -22.1 ps at SS at global route after the second repair; r31 -223.9 ps at SS; +4.8 ps after the tree on placement parasitics | r32 sign-off run, 87aebef; r31, 5d37c77 |
-| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -1.5 ps at FF in func and shift (2 endpoints, `u_intake/region_valid[1]` and `upd_queue[2]`; missed), met at SS and TT in both modes (design review B4: shift-mode hold at FF misses by the same 1.5 ps); r31, before the second repair at global route, -42.8 ps at FF | r32 sign-off run, 87aebef; r31, 5d37c77 |
+| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -203.4 ps at SS (TNS -19.63 ns over 373 endpoints, missed), -68.3 ps at TT (TNS -0.64 ns over 26 endpoints), met at FF (TNS 0); shift met at SS, TT and FF (TNS 0); -22.1 ps at SS at global route after the second repair; r31 -223.9 ps at SS; +4.8 ps after the tree on placement parasitics | r32 sign-off run, 87aebef; r31, 5d37c77 |
+| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -1.5 ps at FF in func and shift (TNS -1.6 ps over 2 endpoints, `u_intake/region_valid[1]` and `upd_queue[2]`; missed), met at SS and TT in both modes (design review B4: shift-mode hold at FF misses by the same 1.5 ps); r31, before the second repair at global route, -42.8 ps at FF | r32 sign-off run, 87aebef; r31, 5d37c77 |
 | grant loop slack | at least 80 ps (base) | not read separately in r31 and r32, whose worst path (-203.4 ps at SS in r32) runs from a bank SRAM's read data to a refresh clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
 | doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28, r31 and r32 (same figures, 24 saves and 24 fetches in the window) |
 | dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28, r31 and r32 |
