@@ -58,8 +58,8 @@ clock-to-output at the fast one. The models are taken in the functional mode
 derate (10% on the SRAMs) and a 5 fF load on every output. The ports get no
 driving cell in the model, since it would be counted into every arc, and no
 budget, since the level above applies its own. Clock-to-output times
-therefore include the block's clock insertion (639.0 ps mean at SS in run
-r31), which the level above balances against its own tree.
+therefore include the block's clock insertion (639.5 ps mean at SS in run
+r32), which the level above balances against its own tree.
 
 The SRAM views are typical only, so every model is an estimate. The scan
 ports are in the models but shift timing is not: the shift mode is timed with
