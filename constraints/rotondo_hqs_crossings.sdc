@@ -1,6 +1,6 @@
 # Clock crossings, shared by the modes
 
-# The reference timer's tick bit toggles once a microsecond and enters clk through a two-flop
+# The reference timer's tick bit rises once a microsecond and enters clk through a two-flop
 # synchronizer. Its first stage gets one core cycle of wire and logic, and no hold relation to ref_clk.
 set tick_first_stage [get_pins -quiet u_timer/u_tick_sync/meta*/D]
 if {[llength $tick_first_stage] != 1} {

@@ -46,7 +46,7 @@ Units
        sequencer, staging SRAMs, AXI4 master on ``axi_aresetn``
    * - reference timer
      - ``hqs_ref_timer``
-     - ``ref_clk`` divider that toggles a tick bit every 1 us
+     - ``ref_clk`` divider that raises a tick bit every 1 us
    * - wrappers
      - ``hqs_sram_256x64``, ``hqs_sram_64x256``, ``hqs_sram_2p_128x64``,
        ``hqs_clock_gate``, ``hqs_sync``, ``hqs_reset_sync``
@@ -87,10 +87,12 @@ reset directly, so scan capture controls the resets. The reset epoch
 (2 bits, in ``rotondo_hqs``) has no reset. It advances once on the first cycle
 of each ``core_rst`` pulse.
 
-The timer's tick bit crosses into ``clk`` through a two-flop synchronizer and
-an edge detector, which gives one ``tick`` pulse a microsecond. The first tick
-after ``core_rst`` is ignored. At 1 us a tick bit holds each value for 100
-``ref_clk`` periods, more than 900 core cycles, so no toggle is missed.
+The timer's tick bit rises once a microsecond and falls half a microsecond
+later. It crosses into ``clk`` through a two-flop synchronizer and a rising-edge
+detector, which gives one ``tick`` pulse a microsecond. The first tick after
+``core_rst`` is ignored. The bit holds each value for 50 ``ref_clk`` periods,
+more than 450 core cycles, so no edge is missed. The timer's reset only lowers
+the bit, so its assertion gives no tick.
 
 Doorbell to dispatch
 --------------------

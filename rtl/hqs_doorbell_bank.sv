@@ -76,6 +76,8 @@ module hqs_doorbell_bank
   logic                                    db_issue;
   logic [TABLE_ADDR_W-1:0]                 read_addr;
   logic [INDEX_W-1:0]                      read_windex;
+  logic [INDEX_W-1:0]                      tail_windex;
+  logic [INDEX_W-1:0]                      merge_windex;
 
   logic [INDEX_W-1:0]                      table_windex;
   logic                                    table_wvalid;
@@ -128,6 +130,10 @@ module hqs_doorbell_bank
   assign read_addr   = fifo_empty ? db_addr : fifo_addr[fifo_head];
   assign read_windex = fifo_empty ? db_windex : fifo_windex[fifo_head];
 
+  // A merge keeps the later write index, since two producers can deliver their doorbells out of order.
+  assign tail_windex  = fifo_windex[fifo_tail];
+  assign merge_windex = later(db_windex, tail_windex) ? db_windex : tail_windex;
+
   // FIFO entries, a clock gate each for the address and for the write index a merge replaces
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
     logic                    fill;
@@ -159,7 +165,7 @@ module hqs_doorbell_bank
     end
 
     always_ff @(posedge refresh_clk) begin
-      windex_r <= db_windex;
+      windex_r <= fill ? db_windex : merge_windex;
     end
 
     assign fifo_addr[entry]   = addr_r;

@@ -1,4 +1,4 @@
-// Reference timer: a ref_clk divider whose tick bit toggles every microsecond, and its crossing into clk
+// Reference timer: a ref_clk divider whose tick bit rises every microsecond, and its crossing into clk
 module hqs_ref_timer
   import hqs_pkg::*;
 (
@@ -16,18 +16,25 @@ module hqs_ref_timer
   logic                 tick_bit_sync;
   logic                 tick_bit_seen;
   logic                 armed;
-  logic                 toggled;
+  logic                 rising;
 
   // ref_clk divider
+  // The tick is the rising edge of tick_bit, which stays high for half a microsecond after it. The
+  // timer's reset only ever lowers the bit, so its assertion is never taken for a tick.
   always_ff @(posedge ref_clk) begin
     if (ref_rst) begin
       divider  <= '0;
       tick_bit <= 1'b0;
-    end else if (divider == DIVIDER_W'(REF_TICK_DIV - 1)) begin
-      divider  <= '0;
-      tick_bit <= !tick_bit;
     end else begin
-      divider  <= divider + 1'b1;
+      if (divider == DIVIDER_W'(REF_TICK_DIV - 1)) begin
+        divider  <= '0;
+        tick_bit <= 1'b1;
+      end else begin
+        divider  <= divider + 1'b1;
+      end
+      if (divider == DIVIDER_W'(REF_TICK_DIV / 2 - 1)) begin
+        tick_bit <= 1'b0;
+      end
     end
   end
 
@@ -40,8 +47,8 @@ module hqs_ref_timer
   );
 
   // edge detect
-  // The first toggle after core_rst only arms the detector, so a partial microsecond is never counted.
-  assign toggled = tick_bit_sync != tick_bit_seen;
+  // The first rising edge after core_rst only arms the detector, so a partial microsecond is never counted.
+  assign rising = tick_bit_sync && !tick_bit_seen;
 
   always_ff @(posedge clk) begin
     tick_bit_seen <= tick_bit_sync;
@@ -52,8 +59,8 @@ module hqs_ref_timer
       armed <= 1'b0;
       tick  <= 1'b0;
     end else begin
-      armed <= armed || toggled;
-      tick  <= armed && toggled;
+      armed <= armed || rising;
+      tick  <= armed && rising;
     end
   end
 

@@ -160,6 +160,8 @@ module hqs_swap_sequencer
   logic [QUEUE_W-1:0]  save_queue;
   logic [3:0]          status;
   logic                axi_error;
+  logic                rd_error_seen;
+  logic                wr_error_seen;
   logic                stop_on;
   logic [2:0]          delay;
 
@@ -192,6 +194,10 @@ module hqs_swap_sequencer
 
   // The table's response word holds until the next response, so the check and
   // read status take its fields from there.
+  // Both trackers can finish on one edge, so their errors are gathered into one assignment.
+  assign rd_error_seen = read_state == X_WAIT && rd_done && rd_error;
+  assign wr_error_seen = write_state == X_WAIT && wr_done && wr_error;
+
   assign rsp_mapped     = tbl_rsp_word[TW_MAPPED_BIT];
   assign rsp_registered = tbl_rsp_word[TW_REG_BIT];
   assign mover_idle     = !mover_busy && !save_start && !restore_start;
@@ -418,6 +424,8 @@ module hqs_swap_sequencer
       end
 
       // transaction trackers
+      axi_error <= axi_error || rd_error_seen || wr_error_seen;
+
       case (read_state)
         X_PUSH: begin
           if (ar_push) begin
@@ -427,7 +435,6 @@ module hqs_swap_sequencer
         X_WAIT: begin
           if (rd_done) begin
             read_state <= X_DONE;
-            axi_error  <= axi_error || rd_error;
           end else if (axi_rst) begin
             read_state <= X_PUSH;
           end
@@ -445,7 +452,6 @@ module hqs_swap_sequencer
         X_WAIT: begin
           if (wr_done) begin
             write_state <= X_DONE;
-            axi_error   <= axi_error || wr_error;
           end else if (axi_rst) begin
             write_state <= X_PUSH;
           end

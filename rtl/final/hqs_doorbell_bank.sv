@@ -84,6 +84,8 @@ module hqs_doorbell_bank
   logic                                    db_issue;
   logic [TABLE_ADDR_W-1:0]                 read_addr;
   logic [INDEX_W-1:0]                      read_windex;
+  logic [INDEX_W-1:0]                      tail_windex;
+  logic [INDEX_W-1:0]                      merge_windex;
   logic [DEADLINE_W-1:0]                   read_deadline;
   logic [DEADLINE_W-1:0]                   tail_deadline;
   logic                                    merge_earlier;
@@ -149,6 +151,10 @@ module hqs_doorbell_bank
   assign read_windex   = fifo_empty ? db_windex : fifo_windex[fifo_head];
   assign read_deadline = fifo_empty ? db_deadline : fifo_deadline[fifo_head];
 
+  // A merge keeps the later write index, since two producers can deliver their doorbells out of order.
+  assign tail_windex  = fifo_windex[fifo_tail];
+  assign merge_windex = later(db_windex, tail_windex) ? db_windex : tail_windex;
+
   // A merge keeps the smaller nonzero deadline, because zero means none.
   assign tail_deadline  = fifo_deadline[fifo_tail];
   assign merge_earlier  = tail_deadline == '0 || (db_deadline != '0 && db_deadline < tail_deadline);
@@ -186,7 +192,7 @@ module hqs_doorbell_bank
     end
 
     always_ff @(posedge refresh_clk) begin
-      windex_r   <= db_windex;
+      windex_r   <= fill ? db_windex : merge_windex;
       deadline_r <= fill ? db_deadline : merge_deadline;
     end
 

@@ -20,7 +20,6 @@ module hqs_region_mux
   input  logic [REGION_SLOTS-1:0][QUANTUM_W-1:0]  slot_quantum_n,
   input  logic [REGION_SLOTS-1:0][DEADLINE_W-1:0] slot_countdown_n,
   input  logic [REGION_SLOTS-1:0]                 slot_armed,
-  input  logic [REGION_SLOTS-1:0]                 slot_deadline,
 
   output logic [QUEUE_W-1:0]                      sel_queue,
   output logic [INDEX_W-1:0]                      sel_windex,
@@ -28,7 +27,6 @@ module hqs_region_mux
   output logic [QUANTUM_W-1:0]                    sel_quantum,
   output logic [DEADLINE_W-1:0]                   sel_countdown,
   output logic                                    sel_armed,
-  output logic                                    sel_deadline,
   output logic [INDEX_W-1:0]                      grant_dindex,
   output logic [QUEUE_W-1:0]                      grant_queue,
   output logic [INDEX_W-1:0]                      rtn_dindex
@@ -55,7 +53,6 @@ module hqs_region_mux
     sel_quantum = '0;
     sel_countdown = '0;
     sel_armed = 1'b0;
-    sel_deadline = 1'b0;
     grant_dindex = '0;
     grant_queue = '0;
     for (int member = 0; member < REGION_SLOTS; member++) begin
@@ -65,7 +62,6 @@ module hqs_region_mux
       sel_quantum = sel_quantum | ({QUANTUM_W{chosen_q[member]}} & ~slot_quantum_n[member]);
       sel_countdown = sel_countdown | ({DEADLINE_W{chosen_q[member]}} & ~slot_countdown_n[member]);
       sel_armed = sel_armed | (chosen_q[member] & slot_armed[member]);
-      sel_deadline = sel_deadline | (chosen_q[member] & slot_deadline[member]);
       grant_dindex = grant_dindex | ({INDEX_W{granted_q[member]}} & ~slot_dindex_n[member]);
       grant_queue = grant_queue | ({QUEUE_W{granted_q[member]}} & ~slot_queue_n[member]);
     end

@@ -9,14 +9,12 @@ module hqs_slot_select
   input  logic [NUM_REGIONS-1:0][QUANTUM_W-1:0]   region_quantum,
   input  logic [NUM_REGIONS-1:0][DEADLINE_W-1:0]  region_countdown,
   input  logic [NUM_REGIONS-1:0]                  region_armed,
-  input  logic [NUM_REGIONS-1:0]                  region_deadline,
   output logic [QUEUE_W-1:0]                      sel_queue,
   output logic [INDEX_W-1:0]                      sel_windex,
   output logic [INDEX_W-1:0]                      sel_rindex,
   output logic [QUANTUM_W-1:0]                    sel_quantum,
   output logic [DEADLINE_W-1:0]                   sel_countdown,
-  output logic                                    sel_armed,
-  output logic                                    sel_deadline
+  output logic                                    sel_armed
 );
 
   logic [QUEUE_W-1:0]    queue_or;
@@ -25,7 +23,6 @@ module hqs_slot_select
   logic [QUANTUM_W-1:0]  quantum_or;
   logic [DEADLINE_W-1:0] countdown_or;
   logic                  armed_or;
-  logic                  deadline_or;
 
   always_comb begin
     queue_or = '0;
@@ -34,7 +31,6 @@ module hqs_slot_select
     quantum_or = '0;
     countdown_or = '0;
     armed_or = 1'b0;
-    deadline_or = 1'b0;
     for (int region = 0; region < NUM_REGIONS; region++) begin
       queue_or = queue_or | region_queue[region];
       windex_or = windex_or | region_windex[region];
@@ -42,7 +38,6 @@ module hqs_slot_select
       quantum_or = quantum_or | region_quantum[region];
       countdown_or = countdown_or | region_countdown[region];
       armed_or = armed_or | region_armed[region];
-      deadline_or = deadline_or | region_deadline[region];
     end
   end
 
@@ -53,7 +48,6 @@ module hqs_slot_select
     sel_quantum <= quantum_or;
     sel_countdown <= countdown_or;
     sel_armed <= armed_or;
-    sel_deadline <= deadline_or;
   end
 
 endmodule

@@ -79,7 +79,6 @@ module hqs_swap_sequencer
   input  logic [QUANTUM_W-1:0]         sel_quantum,
   input  logic [DEADLINE_W-1:0]        sel_countdown,
   input  logic                         sel_armed,
-  input  logic                         sel_deadline,
   output logic [QUANTUM_W-1:0]         quantum_reload,
   output logic [DEADLINE_W-1:0]        threshold,
   output logic                         threshold_on,
@@ -176,6 +175,8 @@ module hqs_swap_sequencer
   logic [QUEUE_W-1:0]  save_queue;
   logic [3:0]          status;
   logic                axi_error;
+  logic                rd_error_seen;
+  logic                wr_error_seen;
   logic                stop_on;
   logic [2:0]          delay;
 
@@ -208,6 +209,10 @@ module hqs_swap_sequencer
 
   // The table's response word holds until the next response, so the check and
   // read status take its fields from there.
+  // Both trackers can finish on one edge, so their errors are gathered into one assignment.
+  assign rd_error_seen = read_state == X_WAIT && rd_done && rd_error;
+  assign wr_error_seen = write_state == X_WAIT && wr_done && wr_error;
+
   assign rsp_mapped     = tbl_rsp_word[TW_MAPPED_BIT];
   assign rsp_registered = tbl_rsp_word[TW_REG_BIT];
   assign mover_idle     = !mover_busy && !save_start && !restore_start;
@@ -322,10 +327,15 @@ module hqs_swap_sequencer
   logic                  rsp_due_valid;
   logic [DEADLINE_W-1:0] rsp_due_left;
   logic [DEADLINE_W-1:0] rsp_countdown;
+  logic                  rsp_past;
 
   assign rsp_due_valid = tbl_rsp_word[TW_DVALID_BIT];
   assign rsp_due_left  = rsp_due_valid ? time_left(tbl_rsp_word[TW_DUE_LSB +: TIME_W], deadline_time) : '0;
   assign rsp_countdown = sel_armed ? sel_countdown : '0;
+
+  // The slots register their past-threshold flag a cycle after the count, so the report derives it from
+  // the same armed bit and count that it carries.
+  assign rsp_past = sel_armed && sel_countdown < threshold;
 
   always_comb begin
     rsp_beat_1 = {1'b0, rsp_due_valid, rsp_due_left, tbl_rsp_word[TW_PROC_LSB +: PROC_W], tbl_rsp_word[TW_PRIO_LSB +: PRIO_W],
@@ -334,7 +344,7 @@ module hqs_swap_sequencer
     if (rsp_mapped) begin
       rsp_beat_1 = {1'b0, rsp_due_valid, rsp_due_left, tbl_rsp_word[TW_PROC_LSB +: PROC_W], tbl_rsp_word[TW_PRIO_LSB +: PRIO_W],
                     rsp_registered, 1'b1, job_slot, sel_windex};
-      rsp_beat_2 = {sel_deadline, sel_armed, rsp_countdown, sel_quantum, sel_rindex};
+      rsp_beat_2 = {rsp_past, sel_armed, rsp_countdown, sel_quantum, sel_rindex};
     end
   end
 
@@ -452,6 +462,8 @@ module hqs_swap_sequencer
       end
 
       // transaction trackers
+      axi_error <= axi_error || rd_error_seen || wr_error_seen;
+
       case (read_state)
         X_PUSH: begin
           if (ar_push) begin
@@ -461,7 +473,6 @@ module hqs_swap_sequencer
         X_WAIT: begin
           if (rd_done) begin
             read_state <= X_DONE;
-            axi_error  <= axi_error || rd_error;
           end else if (axi_rst) begin
             read_state <= X_PUSH;
           end
@@ -479,7 +490,6 @@ module hqs_swap_sequencer
         X_WAIT: begin
           if (wr_done) begin
             write_state <= X_DONE;
-            axi_error   <= axi_error || wr_error;
           end else if (axi_rst) begin
             write_state <= X_PUSH;
           end

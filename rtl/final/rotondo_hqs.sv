@@ -149,7 +149,6 @@ module rotondo_hqs (
   logic [QUANTUM_W-1:0]                   sel_quantum;
   logic [DEADLINE_W-1:0]                  sel_countdown;
   logic                                   sel_armed;
-  logic                                   sel_deadline;
   logic [DEADLINE_W-1:0]                  threshold;
   logic                                   threshold_on;
 
@@ -665,7 +664,6 @@ module rotondo_hqs (
   logic [NUM_REGIONS-1:0][QUANTUM_W-1:0]       region_sel_quantum;
   logic [NUM_REGIONS-1:0][DEADLINE_W-1:0]      region_sel_countdown;
   logic [NUM_REGIONS-1:0]                      region_sel_armed;
-  logic [NUM_REGIONS-1:0]                      region_sel_deadline;
   logic [NUM_REGIONS-1:0][INDEX_W-1:0]         region_grant_dindex;
   logic [NUM_REGIONS-1:0][QUEUE_W-1:0]         region_grant_queue;
   logic [NUM_REGIONS-1:0][INDEX_W-1:0]         region_rtn_dindex;
@@ -755,14 +753,12 @@ module rotondo_hqs (
       .slot_quantum_n   (slot_quantum_n[FIRST +: REGION_SLOTS]),
       .slot_countdown_n (slot_countdown_n[FIRST +: REGION_SLOTS]),
       .slot_armed       (slot_armed[FIRST +: REGION_SLOTS]),
-      .slot_deadline    (slot_deadline[FIRST +: REGION_SLOTS]),
       .sel_queue        (region_sel_queue[region]),
       .sel_windex       (region_sel_windex[region]),
       .sel_rindex       (region_sel_rindex[region]),
       .sel_quantum      (region_sel_quantum[region]),
       .sel_countdown    (region_sel_countdown[region]),
       .sel_armed        (region_sel_armed[region]),
-      .sel_deadline     (region_sel_deadline[region]),
       .grant_dindex     (region_grant_dindex[region]),
       .grant_queue      (region_grant_queue[region]),
       .rtn_dindex       (region_rtn_dindex[region])
@@ -826,14 +822,12 @@ module rotondo_hqs (
     .region_quantum   (region_sel_quantum),
     .region_countdown (region_sel_countdown),
     .region_armed     (region_sel_armed),
-    .region_deadline  (region_sel_deadline),
     .sel_queue        (sel_queue),
     .sel_windex       (sel_windex),
     .sel_rindex       (sel_rindex),
     .sel_quantum      (sel_quantum),
     .sel_countdown    (sel_countdown),
-    .sel_armed        (sel_armed),
-    .sel_deadline     (sel_deadline)
+    .sel_armed        (sel_armed)
   );
 
   // dispatch pick
@@ -985,7 +979,6 @@ module rotondo_hqs (
     .sel_quantum        (sel_quantum),
     .sel_countdown      (sel_countdown),
     .sel_armed          (sel_armed),
-    .sel_deadline       (sel_deadline),
     .slot_mapped        (slot_mapped),
     .slot_idle          (slot_idle),
     .slot_expired       (slot_expired),
