@@ -191,8 +191,8 @@ bank.
 A doorbell to a mapped queue reaches the dispatcher: the first request for its
 new packets has ``disp_valid`` high at most 9 cycles after the doorbell's
 transfer edge, when ``disp_ready`` is high, no earlier doorbell or table access
-is queued in that bank and the slot has no higher-priority competition. A
-doorbell to a registered queue that is not mapped is recorded in the doorbell
+is queued in that bank and no other slot of the same or higher priority has
+packets pending. A doorbell to a registered queue that is not mapped is recorded in the doorbell
 table, and the queue becomes a candidate for mapping. A doorbell to a queue
 that is not registered is recorded (its write index is kept) but starts nothing.
 
@@ -231,8 +231,10 @@ packet is requested twice, including across an unmap, a preemption and a remap.
 Each cycle the block requests a packet of the highest-priority slot that has
 packets between its dispatch index and its write index (priority 15 is the
 highest). Slots of one priority are served round-robin, so that two busy slots
-of one level alternate. In the final revision a slot past its deadline
-threshold goes ahead of every priority (see Deadline class). Because the pick sees a slot's work two cycles late, a
+of one level alternate. After a slot joins or leaves a priority level, the
+first grant at that level can skip ahead in slot order, and from then on the
+order holds while the set of slots stays. In the final revision a slot past
+its deadline threshold goes ahead of every priority (see Deadline class). Because the pick sees a slot's work two cycles late, a
 slot that has just received its first doorbell can be passed over for up to
 three cycles by slots of the same or lower priority.
 
@@ -308,8 +310,10 @@ swap that it started on its own.
      - register queue
      - 1
      - Sets the queue's priority and process, marks it registered and unmapped,
-       and forgets its recorded write index. Refused with status 5 if the queue
-       is mapped.
+       and forgets its recorded write index, which then reads as zero in read
+       status. A queue waiting to be mapped (for example one preempted with
+       packets left) stops waiting, and its packets then wait for its next
+       doorbell or a map packet. Refused with status 5 if the queue is mapped.
    * - 2
      - set descriptor base
      - 2
@@ -347,8 +351,9 @@ swap that it started on its own.
      - Status 1, no action.
 
 A packet whose length differs from the table, or in which a beat after the
-first has bit 63 set, is malformed: it gets status 2 and no action. A packet
-with an opcode outside the table gets status 1 whatever its length.
+first has bit 63 set, is malformed. It gets status 2 and no action, also when
+its opcode is unsupported. For an opcode outside the table only the length is
+not checked, so such a packet gets status 1 whatever its length.
 
 The response of a map comes after the descriptor's last read beat has arrived,
 and the response of an unmap after the write response of its save, so that an
@@ -394,7 +399,9 @@ including its ``cfg_req_last``.
    * - 5
      - queue already mapped (map, register)
    * - 6
-     - done, but an AXI4 response carried SLVERR or DECERR
+     - done, but an AXI4 response of the packet's own transactions, the save
+       of a victim included, carried SLVERR or DECERR. An AXI4 error in a swap
+       that the block starts on its own is not reported.
 
 Read status answers with three beats: the header, then two data beats with bit
 63 clear.
@@ -410,7 +417,7 @@ Read status answers with three beats: the header, then two data beats with bit
      - write index (the slot's if mapped, else the table's)
    * - 1
      - 37:32
-     - slot (if mapped)
+     - slot (if mapped, else zero)
    * - 1
      - 38
      - mapped
@@ -444,10 +451,10 @@ Read status answers with three beats: the header, then two data beats with bit
      - deadline countdown (if mapped and armed, else zero)
    * - 2
      - 60
-     - countdown armed (if mapped)
+     - countdown armed (if mapped, else zero)
    * - 2
      - 61
-     - past the deadline threshold (if mapped)
+     - past the deadline threshold (if mapped, else zero)
    * - 2
      - 63:62
      - zero
@@ -540,8 +547,8 @@ preemption is off. The block looks for waiting queues in a rotating order over
 the banks.
 
 A mapped slot's quantum counts down one tick (1 us of the reference clock) at a
-time while the slot has packets pending or outstanding. At zero the slot has
-expired. It keeps dispatching until it is chosen as a victim.
+time while the slot has packets pending or outstanding and the quantum reload
+value is not zero. At zero the slot has expired. It keeps dispatching until it is chosen as a victim.
 
 A victim with a queue in it is saved in a fixed order, because a grant, a
 doorbell and a return can meet on it in one cycle:
@@ -718,7 +725,7 @@ or the order is said to be free. The deadline rows apply to the final revision.
      - The save waits for it (step 3). The saved read index includes it.
    * - two doorbells to one queue in a bank FIFO
      - When they are next to each other they are merged into one entry with the
-       newer write index. Otherwise both are kept. Slots and the table always
+       later write index. Otherwise both are kept. Slots and the table always
        keep the later index, so the order of delivery changes nothing.
    * - an engine table access and a doorbell on one bank
      - The engine's access goes first, and the doorbell waits in the bank's FIFO.
@@ -792,9 +799,12 @@ must be held low for at least four cycles of its clock.
        times come no nearer. Nothing else changes.
    * - ``axi_aresetn``
      - Drops the port's outstanding transactions, as the fabric does. The AXI4
-       valids are low while it is asserted. The swap in progress is not lost: its
-       transactions are issued again once the port is out of reset. Countdowns,
-       due times and the threshold are not affected.
+       valids, ``axi_bready`` and ``axi_rready`` are low from the third rising
+       edge after ``axi_aresetn`` is first sampled low until the third rising
+       edge after it is first sampled high, from which the two readies are
+       high again. The swap in progress is not lost: its transactions are
+       issued again once the port is out of reset. Countdowns, due times and
+       the threshold are not affected.
 
 Clocks and modes
 ----------------

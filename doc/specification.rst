@@ -408,9 +408,11 @@ Map engine
 
 The engine takes one configuration packet at a time, and between packets
 starts swaps of its own when a queue waits with work and a victim exists. A
-swap is the save of the victim (if it holds a queue) followed by the fetch and
-restore of the new queue, in the order given in the interface's *Map and
-unmap*. The two staging SRAMs are used side by side as 128 entries of 128 bits,
+swap is the save of the victim (if it holds a queue), in the order given in the
+interface's *Map and unmap*, and the fetch and restore of the new queue. The
+read of the new descriptor can be issued before the victim's save, and the
+restore follows the save's write response. The two staging SRAMs are used side
+by side as 128 entries of 128 bits,
 32 four-beat descriptor buffers. A save reads both descriptor rows and the
 slot's fields, and writes the staged beats with the slot's write index, read
 index and quantum remaining merged in through the staging write mask. A fetch
@@ -537,7 +539,7 @@ a descriptor SRAM). The grid therefore keeps M6 free over the SRAMs. They have
 their own M5 straps at 2.7 um, joined straight to the M8 mesh, and the core's
 M6 straps stand at 10.8 um. The M8 and M9 straps, which carry no signal, are
 2 um wide, the deck's widest, M8 at 12.8 um and M9 at 8 um. M4 and M6 carry no cell pins, so the global router
-keeps 95% and all of their tracks, and 75% of M2's. With the earlier settings
+keeps all of their tracks, and 80% of M2's. With the earlier settings
 (90% of M4, 95% of M6 and half of M2) a column through a descriptor SRAM
 offered about 2,100 horizontal tracks (8 per 0.57 um cell of the router's grid
 over the SRAM, about 26 in the band), and a column with no SRAM about 3,600.
