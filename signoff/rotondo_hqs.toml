@@ -1,4 +1,5 @@
-include = "signoff/rotondo_hqs.limits.toml"
+# The revision file lists what only that revision ties or leaves unread
+include = ["signoff/rotondo_hqs.limits.toml", "signoff/rotondo_hqs-$revision.ports.toml"]
 name = "rotondo_hqs-$revision"
 design = "designs/rotondo_hqs-$revision.json"
 patience = 4
@@ -47,13 +48,13 @@ reason = "Interface, Queue descriptors: a descriptor is 64 bytes at a 64-byte al
 
 [[allow]]
 what = "constant_output"
-names = ["disp_data[0]", "disp_data[1]", "disp_data[2]", "disp_data[3]", "disp_data[4]", "disp_data[5]", "disp_data[59]", "disp_data[60]", "disp_data[61]", "disp_data[62]", "disp_data[63]", "disp_data[112]", "disp_data[113]", "disp_data[114]", "disp_data[115]", "disp_data[116]", "disp_data[117]", "disp_data[118]", "disp_data[119]", "disp_data[120]", "disp_data[121]", "disp_data[122]", "disp_data[123]", "disp_data[124]", "disp_data[125]", "disp_data[126]", "disp_data[127]"]
-reason = "Interface, Dispatch requests: the packet address is ring_base plus a multiple of 64 with ring_base bits 5:0 zero, bits 63:59 and 127:113 are zero, and bit 112 (deadline) is zero in the base revision"
+names = ["disp_data[0]", "disp_data[1]", "disp_data[2]", "disp_data[3]", "disp_data[4]", "disp_data[5]", "disp_data[59]", "disp_data[60]", "disp_data[61]", "disp_data[62]", "disp_data[63]", "disp_data[113]", "disp_data[114]", "disp_data[115]", "disp_data[116]", "disp_data[117]", "disp_data[118]", "disp_data[119]", "disp_data[120]", "disp_data[121]", "disp_data[122]", "disp_data[123]", "disp_data[124]", "disp_data[125]", "disp_data[126]", "disp_data[127]"]
+reason = "Interface, Dispatch requests: the packet address is ring_base plus a multiple of 64 with ring_base bits 5:0 zero, and bits 63:59 and 127:113 are zero"
 
 [[allow]]
 what = "unread_input"
-names = ["db_data[43]", "db_data[44]", "db_data[45]", "db_data[46]", "db_data[47]", "db_data[48]", "db_data[49]", "db_data[50]", "db_data[51]", "db_data[52]", "db_data[53]", "db_data[54]", "db_data[55]", "db_data[56]", "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]"]
-reason = "Interface, Doorbell word: bits 54:43 (deadline) are ignored in the base revision and bits 63:55 are reserved and ignored"
+names = ["db_data[55]", "db_data[56]", "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]"]
+reason = "Interface, Doorbell word: bits 63:55 are reserved and ignored"
 
 [[allow]]
 what = "unread_input"
