@@ -84,6 +84,9 @@ package hqs_model_pkg;
   longint     responses;
   bit         verbose;
 
+  // queue rung by two producers, whose doorbells may arrive out of order
+  int         unordered_queue;
+
   // deadline class: on in the final revision, with the threshold as the last response set it
   bit         deadline_class;
   bit [11:0]  threshold;
@@ -274,6 +277,7 @@ package hqs_model_pkg;
       returns_sent = 0;
       responses = 0;
       verbose = 0;
+      unordered_queue = -1;
       threshold = 0;
       threshold_open = 0;
       threshold_cycle = -1000;
@@ -367,8 +371,11 @@ package hqs_model_pkg;
 
     // doorbell transferred
     static function void on_doorbell(int queue, bit [31:0] windex, bit [11:0] field = 0);
-      if (q_host_valid[queue] && !later_eq(windex, q_host_windex[queue]))
-        fail("scenario", $sformatf("queue %0d doorbell %h before %h", queue, windex, q_host_windex[queue]));
+      if (q_host_valid[queue] && !later_eq(windex, q_host_windex[queue])) begin
+        if (queue != unordered_queue)
+          fail("scenario", $sformatf("queue %0d doorbell %h before %h", queue, windex, q_host_windex[queue]));
+        windex = q_host_windex[queue];
+      end
       q_host_valid[queue] = 1;
       q_host_windex[queue] = windex;
       q_hist_cycle[queue][q_hist_count[queue] % HISTORY] = cycle;

@@ -57,6 +57,8 @@ module hqs_axi_memory
     longint     due;
     longint     issued;
     bit [1:0]   resp;
+    int         error_beat;
+    bit         align;
     bit [511:0] data;
   } read_t;
 
@@ -92,6 +94,9 @@ module hqs_axi_memory
   read_t      read_burst;
   response_t  b_current;
   bit         b_active;
+  bit         align_open;
+  bit         last_held;
+  bit         paired;
   int         outstanding_reads;
   int         outstanding_writes;
   bit         enabled;
@@ -123,6 +128,9 @@ module hqs_axi_memory
     read_beat = 0;
     read_data = '0;
     b_active = 0;
+    align_open = 0;
+    last_held = 0;
+    paired = 0;
     outstanding_reads = 0;
     outstanding_writes = 0;
     enabled = 0;
@@ -150,6 +158,7 @@ module hqs_axi_memory
     read_active = 0;
     read_beat = 0;
     b_active = 0;
+    align_open = 0;
     outstanding_reads = 0;
     outstanding_writes = 0;
     aw_waiting = 0;
@@ -266,6 +275,8 @@ module hqs_axi_memory
           entry.due = cycle + random_range(read_latency_min, read_latency_max);
           entry.issued = cycle;
           entry.resp = 2'b00;
+          entry.error_beat = -1;
+          entry.align = 0;
 
           // AXI4 orders a read after a write only once the write's response has been given, so the read
           // returns memory as it stands when its address is taken, and writes land with their response.
@@ -274,7 +285,14 @@ module hqs_axi_memory
             int queue;
             if (model::queue_of_address(araddr, queue) && queue == error_read_queue) begin
               entry.resp = error_resp;
+              entry.error_beat = error_read_beat;
               error_read_queue = -1;
+              error_read_beat = -1;
+            end
+            if (model::queue_of_address(araddr, queue) && queue == align_queue) begin
+              entry.align = 1;
+              align_queue = -1;
+              align_open = 1;
             end
           end
           model::on_fetch_issue(araddr, entry.stale);
@@ -336,6 +354,8 @@ module hqs_axi_memory
 
         // read data, one burst at a time
         if (rvalid_q && rready) begin
+          if (read_beat == 3 && read_burst.align && bvalid_q && bready)
+            aligned_edges++;
           if (read_beat == 3) begin
             if (stale_now(read_burst.stale, read_burst.resets))
               stale_reads++;
@@ -356,16 +376,31 @@ module hqs_axi_memory
             read_data = read_burst.data;
           end
         end
-        if (!read_active)
+
+        // An aligned burst holds its last beat until a write response is due, then both go out together.
+        last_held = read_active && read_burst.align && read_beat == 3 && !(rvalid_q && !rready);
+        paired = 0;
+        if (last_held && !b_active && !hold_bresp) begin
+          pick = pick_write();
+          if (pick >= 0) begin
+            b_current = write_responses[pick];
+            write_responses.delete(pick);
+            b_active = 1;
+            last_held = 0;
+            paired = 1;
+            align_open = 0;
+          end
+        end
+        if (!read_active || last_held)
           rvalid_q <= 0;
         else if (!(rvalid_q && !rready)) begin
-          if (($urandom % 100) < rvalid_gap_pct)
+          if (!paired && ($urandom % 100) < rvalid_gap_pct)
             rvalid_q <= 0;
           else begin
             rvalid_q <= 1;
             rid <= 4'(read_burst.id);
             rdata <= read_data[read_beat*128 +: 128];
-            rresp <= read_burst.resp;
+            rresp <= (read_burst.error_beat < 0 || read_burst.error_beat == read_beat) ? read_burst.resp : 2'b00;
             rlast <= read_beat == 3;
           end
         end
@@ -378,7 +413,7 @@ module hqs_axi_memory
           outstanding_writes--;
           b_active = 0;
         end
-        if (!b_active && !hold_bresp && ($urandom % 100) >= bvalid_gap_pct) begin
+        if (!b_active && !hold_bresp && !align_open && ($urandom % 100) >= bvalid_gap_pct) begin
           pick = pick_write();
           if (pick >= 0) begin
             b_current = write_responses[pick];

@@ -60,6 +60,7 @@ module hqs_config_port
       return;
     e = beat.expectation;
     e.accepted = cycle;
+    tag_accepted[e.tag] = cycle;
     e.accepted_ref = ref_cycles;
     cfg_expect.push_back(e);
     if (e.kind == RSP_REGISTER)
@@ -151,6 +152,11 @@ module hqs_config_port
       if (count_checked && (data[59:48] < count_low || data[59:48] > count_high))
         model::fail("cfg_status_countdown", $sformatf("queue %0d countdown %0d, expected %0d to %0d", rsp_expect.queue,
                                                       data[59:48], count_low, count_high));
+
+      // past threshold as the armed bit and count of the same beat give it
+      if (tag_beat1[rsp_expect.tag][38] && data[61] != (data[60] && data[59:48] < threshold))
+        model::fail("cfg_status_past", $sformatf("queue %0d armed %0d countdown %0d past %0d at threshold %0d", rsp_expect.queue,
+                                                 data[60], data[59:48], data[61], threshold));
       tag_done[rsp_expect.tag] = 1;
       rsp_beat = 0;
     end

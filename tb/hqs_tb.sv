@@ -1816,10 +1816,93 @@ module hqs_tb;
       model::fail("ref_reset_quantum", "the waiting queue was never mapped after the timer reset");
     disp_ready_mode = READY_ALWAYS;
     wait_drained(20000);
+    reset_ref_after_tick();
 `ifdef HQS_FINAL
     deadline_reset_ref();
 `endif
     finish_run();
+  endtask
+
+  // The timer's reset must not count as a tick. One queue dispatches 200,000 packets with the dispatcher
+  // taking every request. Each trial polls read status until the quantum has just dropped, so that no tick is
+  // on its way, asserts ref_rst_n and reads the quantum again 3 us later, before the release. In the final
+  // revision the countdown, armed far above the threshold, must hold the same way.
+  localparam int REF_RESET_TRIALS = 10;
+
+  task automatic reset_ref_after_tick();
+    int list [$];
+    int queue;
+    int tag;
+    int hold_cycles;
+    longint sent;
+    longint gap;
+    longint worst_gap;
+    bit [63:0] previous1;
+    bit [63:0] previous2;
+    bit [63:0] current1;
+    bit [63:0] current2;
+    bit [63:0] held1;
+    bit [63:0] held2;
+    host::bank_queues(2, 1, 1960, list);
+    queue = list[0];
+    set_quantum(16'd2000);
+    host::new_queue(queue, 4'd9, 12, $urandom, 0, 16'd2000);
+    void'(host::cfg_register(queue, 4'd9, 4'd1));
+    tag = host::cfg_map(queue);
+    wait_tag(tag);
+    if (FINAL_REVISION)
+      set_threshold(12'd100);
+    disp_ready_mode = READY_ALWAYS;
+    host::ring_add(queue, 200000, 0, FINAL_REVISION ? 12'd4000 : 12'd0);
+    wait_doorbells();
+    wait_cycles(100);
+    hold_cycles = int'(3000.0 / period_ns);
+    worst_gap = 0;
+
+    for (int trial = 0; trial < REF_RESET_TRIALS; trial++) begin
+      sent = cycle;
+      read_status(queue, previous1, previous2, 0);
+      for (int i = 0; i < 200; i++) begin
+        longint asked;
+        asked = cycle;
+        read_status(queue, current1, current2, 0);
+        if (current2[47:32] != previous2[47:32])
+          break;
+        sent = asked;
+        previous1 = current1;
+        previous2 = current2;
+      end
+      if (current2[47:32] != previous2[47:32] - 16'd1 || !current1[38])
+        model::fail("ref_reset_scenario", $sformatf("trial %0d: queue %0d quantum went from %0d to %0d, mapped %0d", trial, queue,
+                                                    previous2[47:32], current2[47:32], current1[38]));
+
+      @(negedge ref_clk);
+      ref_rst_n = 0;
+      gap = cycle - sent;
+      worst_gap = gap > worst_gap ? gap : worst_gap;
+      wait_cycles(hold_cycles);
+      read_status(queue, held1, held2, 0);
+      @(negedge ref_clk);
+      ref_rst_n = 1;
+
+      if (held2[47:32] != current2[47:32])
+        model::fail("ref_reset_tick", $sformatf("trial %0d: queue %0d quantum %0d after a tick, %0d after 3 us of ref_rst_n asserted within %0d cycles of it",
+                                                trial, queue, current2[47:32], held2[47:32], gap));
+      if (FINAL_REVISION && (held2[60] != 1 || current2[60] != 1 || held2[59:48] != current2[59:48]))
+        model::fail("ref_reset_tick", $sformatf("trial %0d: queue %0d countdown %0d armed %0d after a tick, %0d armed %0d after 3 us of ref_rst_n",
+                                                trial, queue, current2[59:48], current2[60], held2[59:48], held2[60]));
+    end
+    $display("timer reset after a tick: %0d trials, ref_rst_n asserted at most %0d cycles after the last status that showed the old quantum",
+             REF_RESET_TRIALS, worst_gap);
+    if (worst_gap > 400)
+      model::fail("ref_reset_scenario", $sformatf("ref_rst_n asserted up to %0d cycles after a tick", worst_gap));
+
+    // The queue still holds most of its packets, so it is unmapped and left out of the drain check.
+    tag = host::cfg_unmap(queue);
+    wait_tag(tag);
+    q_active[queue] = 0;
+    if (FINAL_REVISION)
+      set_threshold(12'd0);
   endtask
 
   // the fabric's holds end with its reset
@@ -1918,7 +2001,9 @@ module hqs_tb;
     int slot;
     int owners [NUM_SLOTS];
     int owner_saves [NUM_SLOTS];
+    int errored [$];
     longint writes;
+    longint edges;
     bit [63:0] beats [$];
     expect_t e;
     memory_timing_t kept;
@@ -2074,14 +2159,45 @@ module hqs_tb;
     if (owners[slot] < 0 || q_saves[owners[slot]] == owner_saves[slot])
       model::fail("map_victim", $sformatf("slot %0d given to queue %0d before its queue %0d was saved", slot,
                                           fill[NUM_SLOTS - 1], owners[slot]));
+
+    // Every slot still idle, and a map whose victim is saved. Beat 2 of the new descriptor carries the error,
+    // and its last beat comes on the edge of the victim's write response.
+    for (int k = 0; k < 2; k++) begin
+      int queue;
+      queue = fill[NUM_SLOTS + k];
+      void'(host::cfg_register(queue, 4'd1, 4'd1));
+      wait_cfg_idle();
+      kept = memory_timing_fast();
+      writes = axi_writes;
+      edges = aligned_edges;
+      error_resp = k ? 2'b11 : 2'b10;
+      error_read_queue = queue;
+      error_read_beat = 2;
+      align_queue = queue;
+      tag = host::cfg_map(queue, host::status_set(ST_AXI_ERROR));
+      wait_tag(tag);
+      memory_timing_restore(kept);
+      if (axi_writes == writes || aligned_edges == edges)
+        model::fail("map_error_scenario", $sformatf("map of queue %0d: %0d saves, last read beat %s the write response",
+                                                    queue, axi_writes - writes, aligned_edges == edges ? "not on the edge of" : "with"));
+      if (tag_status[tag] != ST_AXI_ERROR || tag_slot[tag] != 0)
+        model::fail("map_read_error", $sformatf("map of queue %0d, %s on read beat 2, last beat with the victim's write response: status %0d slot %0d, expected 6 and 0",
+                                                queue, k ? "DECERR" : "SLVERR", tag_status[tag], tag_slot[tag]));
+      errored.push_back(queue);
+    end
+    error_resp = 2'b10;
+
     foreach (fill[i])
       if (q_phase[fill[i]] == MAPPED && q_slot[fill[i]] >= 0)
         void'(host::cfg_unmap(fill[i]));
+    foreach (errored[i])
+      void'(host::cfg_unmap(errored[i], host::status_set(ST_DONE, ST_NOT_MAPPED)));
     void'(host::cfg_unmap(q3));
     wait_cfg_idle();
     wait_drained(5000);
 `ifdef HQS_FINAL
     deadline_config();
+    deadline_status_moment();
 `endif
     finish_run();
   endtask
@@ -2210,6 +2326,51 @@ module hqs_tb;
       for (int lead = 0; lead < 4; lead++)
         fifo_merge_round(bank, lead, 1100 + lead * 64, 0);
     fifo_merge_round(3, 0, 1400, 1);
+    fifo_merge_reordered();
+  endtask
+
+  // Queue 90 is rung by two producers, to 1020 and then to 1008, behind doorbells to queues 0 and 9 of its
+  // bank. Neither of those is registered, so each costs the bank a write-back, and the two doorbells to 90
+  // are merged in the FIFO. The slot must keep 1020.
+  task automatic fifo_merge_reordered();
+    int queue;
+    int tag;
+    queue = 90;
+    if (q_active[queue] || q_registered[0] || q_registered[9] || bank_of(0) != bank_of(queue) || bank_of(9) != bank_of(queue))
+      model::fail("bench", $sformatf("queue %0d in use, or queues 0 and 9 registered or not of its bank", queue));
+    host::new_queue(queue, 4'd4, 10, 32'd1000);
+    void'(host::cfg_register(queue, 4'd4, 4'd2));
+    void'(host::cfg_map(queue));
+    wait_cfg_idle();
+    return_delay_min = 2;
+    return_delay_max = 4;
+    unordered_queue = queue;
+    wait_cycles(20);
+
+    db_watch_queue = queue;
+    db_watch_cycles.delete();
+    host::ring(0, host_written[0] + 32'd1);
+    host::ring(9, host_written[9] + 32'd1);
+    host::ring(queue, 32'd1020);
+    host::ring(queue, 32'd1008);
+    wait_doorbells();
+    wait_cycles(2);
+    db_watch_queue = -1;
+    if (db_watch_cycles.size() != 2 || last_doorbell_cycle[9] != last_doorbell_cycle[0] + 1 ||
+        db_watch_cycles[0] != last_doorbell_cycle[9] + 1 || db_watch_cycles[1] != db_watch_cycles[0] + 1)
+      model::fail("protocol_scenario", $sformatf("doorbells to queues 0, 9 and %0d not on consecutive edges", queue));
+
+    for (int i = 0; i < 300 && q_next[queue] != 32'd1020; i++)
+      @(posedge clk);
+    if (q_next[queue] != 32'd1020)
+      model::fail("protocol_fifo_reordered", $sformatf("queue %0d rung to 1020 and then 1008 in one bank FIFO: packets 1000 to %0d requested, expected 1000 to 1019",
+                                                       queue, q_next[queue] - 32'd1));
+    wait_drained(3000);
+    tag = host::cfg_unmap(queue);
+    wait_tag(tag);
+    unordered_queue = -1;
+    return_delay_min = 2;
+    return_delay_max = 24;
   endtask
 
   // Unmap and at once map again, with the write response of the save held back. The fetch must wait for it,
@@ -3330,6 +3491,109 @@ module hqs_tb;
     request_logging = 0;
     set_threshold(12'd0);
     set_ref_period(NORMAL_REF_NS);
+  endtask
+
+  // A read status whose header is transferred about offset cycles before a doorbell that brings count packets
+  // with a deadline of 191 us. The measured distance comes back, with the second data beat.
+  task automatic status_beside_doorbell(int queue, int offset, int count, output bit [63:0] beat2, output int measured);
+    longint header;
+    int tag;
+    header = cycle + 16;
+    host::ring_add(queue, count, header + offset, 12'd191);
+    while (cycle < header - 2)
+      @(posedge clk);
+    tag = host::cfg_read_status(queue, 0);
+    wait_doorbells();
+    wait_tag(tag);
+    beat2 = tag_beat2[tag];
+    measured = int'(last_doorbell_cycle[queue] - tag_accepted[tag]);
+  endtask
+
+  typedef struct {
+    string name;
+    int    misses;
+    int    armed;
+    int    clear;
+    string first;
+    string pattern;
+  } moment_tally_t;
+
+  function automatic void moment_note(ref moment_tally_t tally, input bit [63:0] beat2, input int count, input int measured);
+    tally.pattern = {tally.pattern, $sformatf(" %0d:%0d", measured, beat2[60])};
+    if (beat2[60])
+      tally.armed++;
+    else
+      tally.clear++;
+    if (beat2[61] != (beat2[60] && beat2[59:48] < 12'd400)) begin
+      string side;
+      side = measured < 0 ? $sformatf("%0d cycles before", -measured) : $sformatf("%0d cycles after", measured);
+      if (tally.misses == 0)
+        tally.first = $sformatf("%0d packets, doorbell %s the header: armed %0d countdown %0d past %0d", count, side,
+                                beat2[60], beat2[59:48], beat2[61]);
+      tally.misses++;
+    end
+  endfunction
+
+  function automatic void moment_verdict(moment_tally_t tally);
+    $display("deadline status moment, %s: doorbell cycles after the header and armed bit:%s", tally.name, tally.pattern);
+    if (tally.misses > 0)
+      model::fail("deadline_status_moment", $sformatf("%s: %0d reports whose past bit is not armed with countdown below 400, first with %s",
+                                                      tally.name, tally.misses, tally.first));
+    if (tally.armed == 0 || tally.clear == 0)
+      model::fail("deadline_status_scenario", $sformatf("%s: %0d reports armed and %0d not, the sweep missed the edge",
+                                                        tally.name, tally.armed, tally.clear));
+  endfunction
+
+  // The past bit of read status must belong to the moment of the armed bit and count beside it. Q of priority
+  // 0 waits behind H of priority 12 until a doorbell of 191 us at threshold 400 puts it past the threshold. The
+  // doorbell that arms Q, and the last grant that disarms it, are swept over the packet's sampling edge, one
+  // cycle a trial, so that one trial of each sweep samples the edge itself.
+  task automatic deadline_status_moment();
+    int list [$];
+    int h;
+    int q;
+    int measured;
+    bit [63:0] beat2;
+    moment_tally_t tally;
+    watchdog_cycles += 20000;
+    deadline_queues('{0, 5}, 1700, '{4'd12, 4'd0}, list);
+    h = list[0];
+    q = list[1];
+    set_threshold(12'd400);
+    disp_ready_mode = READY_ALWAYS;
+    busy_start(h);
+    wait_cycles(30);
+
+    // armed while it waits with packets
+    tally = '{"arming doorbell", 0, 0, 0, "", ""};
+    for (int offset = -2; offset <= 10; offset++) begin
+      host::ring_add(q, 8);
+      wait_doorbells();
+      wait_cycles(30);
+      status_beside_doorbell(q, offset, 2, beat2, measured);
+      moment_note(tally, beat2, 2, measured);
+      wait_requested(q, 500, "deadline_status_scenario");
+      wait_cycles(10);
+    end
+    moment_verdict(tally);
+
+    // disarmed by the grant of its last packet
+    tally = '{"last grant", 0, 0, 0, "", ""};
+    for (int count = 2; count <= 6; count++)
+      for (int offset = -10; offset <= 0; offset++) begin
+        status_beside_doorbell(q, offset, count, beat2, measured);
+        moment_note(tally, beat2, count, measured);
+        wait_requested(q, 500, "deadline_status_scenario");
+        wait_cycles(10);
+      end
+    moment_verdict(tally);
+
+    busy_stop();
+    wait_requested(h, 4000, "deadline_status_scenario");
+    void'(host::cfg_unmap(h));
+    void'(host::cfg_unmap(q));
+    wait_cfg_idle();
+    set_threshold(12'd0);
   endtask
 
   // first logged request of a queue, with bit 112 if asked

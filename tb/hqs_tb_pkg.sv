@@ -37,10 +37,15 @@ package hqs_tb_pkg;
   int        hold_queue;
   bit [31:0] hold_index;
 
-  // error responses
+  // error responses, on every beat of the read unless a beat is named
   int        error_read_queue;
+  int        error_read_beat;
   int        error_write_queue;
   bit [1:0]  error_resp;
+
+  // the fetch of this queue gives its last beat on the edge of a write response
+  int        align_queue;
+  longint    aligned_edges;
 
   // reset state seen at the pins, and test mode, in which a reset acts from the first edge
   bit        core_reset_pin_low;
@@ -90,6 +95,7 @@ package hqs_tb_pkg;
   bit [63:0] tag_beat1  [256];
   bit [63:0] tag_beat2  [256];
   longint    tag_cycle  [256];
+  longint    tag_accepted [256];
 
   // dispatcher
   longint    requests_seen;
@@ -139,8 +145,11 @@ package hqs_tb_pkg;
     hold_queue = -1;
     hold_index = 0;
     error_read_queue = -1;
+    error_read_beat = -1;
     error_write_queue = -1;
     error_resp = 2'b10;
+    align_queue = -1;
+    aligned_edges = 0;
     core_reset_pin_low = 0;
     core_in_reset = 0;
     core_reset_acted = 0;
@@ -174,6 +183,7 @@ package hqs_tb_pkg;
       tag_beat1[t] = 0;
       tag_beat2[t] = 0;
       tag_cycle[t] = -1;
+      tag_accepted[t] = -1;
     end
     requests_seen = 0;
     watch_queue = -1;
