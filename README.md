@@ -263,6 +263,12 @@ Signed-off items: none. The open items, with the run that measured them:
   - The trials that catch a configuration response taken for the wrong job
     depend on the design's internal timing: an RTL change could move the
     window and leave them passing without testing the case.
+  - The checks of a map whose last read beat meets the victim's write
+    response on one edge, and of the past-threshold bit while a countdown is
+    armed or disarmed, reach their case by cycle timing. Each also checks
+    that its case occurred, so an RTL change that moves the timing fails
+    them instead of leaving them untested. In the map check the victim is
+    slot 0, so only the status field tells a lost read error apart.
   - The pipeline model keeps at most two packets outstanding for its second
     queue, to fit its time limit, and the model cannot show that the drain
     must wait on the regions' bus copies.
