@@ -77,7 +77,7 @@ module hqs_doorbell_bank
   logic [TABLE_ADDR_W-1:0]                 read_addr;
   logic [INDEX_W-1:0]                      read_windex;
   logic [INDEX_W-1:0]                      tail_windex;
-  logic [INDEX_W-1:0]                      merge_windex;
+  logic                                    merge_later;
 
   logic [INDEX_W-1:0]                      table_windex;
   logic                                    table_wvalid;
@@ -131,10 +131,10 @@ module hqs_doorbell_bank
   assign read_windex = fifo_empty ? db_windex : fifo_windex[fifo_head];
 
   // A merge keeps the later write index, since two producers can deliver their doorbells out of order.
-  assign tail_windex  = fifo_windex[fifo_tail];
-  assign merge_windex = later(db_windex, tail_windex) ? db_windex : tail_windex;
+  assign tail_windex = fifo_windex[fifo_tail];
+  assign merge_later = merge && later(db_windex, tail_windex);
 
-  // FIFO entries, a clock gate each for the address and for the write index a merge replaces
+  // FIFO entries, a clock gate each for the address and the later write index
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
     logic                    fill;
     logic                    refresh;
@@ -144,7 +144,7 @@ module hqs_doorbell_bank
     logic [INDEX_W-1:0]      windex_r;
 
     assign fill    = push && fifo_free == PTR_W'(entry);
-    assign refresh = fill || (merge && fifo_tail == PTR_W'(entry));
+    assign refresh = fill || (merge_later && fifo_tail == PTR_W'(entry));
 
     hqs_clock_gate u_fill_gate (
       .clk         (clk),
@@ -165,7 +165,7 @@ module hqs_doorbell_bank
     end
 
     always_ff @(posedge refresh_clk) begin
-      windex_r <= fill ? db_windex : merge_windex;
+      windex_r <= db_windex;
     end
 
     assign fifo_addr[entry]   = addr_r;

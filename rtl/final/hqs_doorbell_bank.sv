@@ -85,7 +85,7 @@ module hqs_doorbell_bank
   logic [TABLE_ADDR_W-1:0]                 read_addr;
   logic [INDEX_W-1:0]                      read_windex;
   logic [INDEX_W-1:0]                      tail_windex;
-  logic [INDEX_W-1:0]                      merge_windex;
+  logic                                    merge_later;
   logic [DEADLINE_W-1:0]                   read_deadline;
   logic [DEADLINE_W-1:0]                   tail_deadline;
   logic                                    merge_earlier;
@@ -152,26 +152,29 @@ module hqs_doorbell_bank
   assign read_deadline = fifo_empty ? db_deadline : fifo_deadline[fifo_head];
 
   // A merge keeps the later write index, since two producers can deliver their doorbells out of order.
-  assign tail_windex  = fifo_windex[fifo_tail];
-  assign merge_windex = later(db_windex, tail_windex) ? db_windex : tail_windex;
+  assign tail_windex = fifo_windex[fifo_tail];
+  assign merge_later = merge && later(db_windex, tail_windex);
 
   // A merge keeps the smaller nonzero deadline, because zero means none.
   assign tail_deadline  = fifo_deadline[fifo_tail];
   assign merge_earlier  = tail_deadline == '0 || (db_deadline != '0 && db_deadline < tail_deadline);
   assign merge_deadline = merge_earlier ? db_deadline : tail_deadline;
 
-  // FIFO entries, a clock gate each for the address and for the write index a merge replaces
+  // FIFO entries, a clock gate each for the address, the merged deadline and the later write index
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
     logic                    fill;
     logic                    refresh;
+    logic                    renew;
     logic                    fill_clk;
     logic                    refresh_clk;
+    logic                    renew_clk;
     logic [TABLE_ADDR_W-1:0] addr_r;
     logic [INDEX_W-1:0]      windex_r;
     logic [DEADLINE_W-1:0]   deadline_r;
 
     assign fill    = push && fifo_free == PTR_W'(entry);
     assign refresh = fill || (merge && fifo_tail == PTR_W'(entry));
+    assign renew   = fill || (merge_later && fifo_tail == PTR_W'(entry));
 
     hqs_clock_gate u_fill_gate (
       .clk         (clk),
@@ -187,13 +190,23 @@ module hqs_doorbell_bank
       .gated_clk   (refresh_clk)
     );
 
+    hqs_clock_gate u_renew_gate (
+      .clk         (clk),
+      .enable      (renew),
+      .test_enable (scan_en),
+      .gated_clk   (renew_clk)
+    );
+
     always_ff @(posedge fill_clk) begin
       addr_r <= db_addr;
     end
 
     always_ff @(posedge refresh_clk) begin
-      windex_r   <= fill ? db_windex : merge_windex;
       deadline_r <= fill ? db_deadline : merge_deadline;
+    end
+
+    always_ff @(posedge renew_clk) begin
+      windex_r <= db_windex;
     end
 
     assign fifo_addr[entry]     = addr_r;
