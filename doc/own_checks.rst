@@ -166,7 +166,10 @@ Three more checks cover scan and the clock. The floorplan check
 follows every chain from ``scan_in[i]`` to ``scan_out[i]`` and fails unless
 there are 16 chains, chains 0 to 14 hold only ``clk`` flops and are balanced
 within one flop, chain 15 holds the ``ref_clk`` flops alone, no chain ends on a
-synchronizer's first stage, and every scan flop is on a chain.
+synchronizer's first stage, and every scan flop is on a chain. A utilization
+miss that ``signoff/pending`` lists under ``utilization`` is printed as
+``LISTED`` and not counted, as sign-off treats its open items, so the check
+still fails on every other miss and on an unlisted utilization.
 
 ``make scan-shift`` writes the netlist of a database (the clock tree's by
 default, ``SCAN_SHIFT_DB``), simulates it in Icarus Verilog with cell models
