@@ -316,6 +316,15 @@ placement parasitics, unless the record says otherwise.
      - 0
      - 29,100 after four iterations; 1,266 DRC markers; 901 LVS shorts
      - gate-level bench 48 of 48 on each netlist
+   * - r33
+     - d08908a (repaired RTL, from an empty build folder)
+     - global route with overflow after two rounds of 50 iterations; not routed in detail
+     - -13.3 after the tree
+     - -0.07 after the tree
+     - +8.2 (FF, after the tree)
+     - not cleared
+     -
+     - 109,013 cells at synthesis; 53.6% after scan
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

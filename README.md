@@ -21,7 +21,15 @@ picture is `runs/layout_placed.png` (r16), the violation maps
 `runs/r32-route-violations.png` (after four iterations) and
 `runs/r26-route-violations.png` (after one).*
 
-**Status: not signed off.** The RTL is frozen (below). Every stage runs to
+**Status: not signed off.** The RTL is frozen (below), and four faults seen
+at the ports have since been repaired in both revisions. The repaired base
+netlist has not been routed yet: its rebuild (run r33, commit d08908a,
+`runs/r33-repaired-rtl.rst`) kept overflow in global routing after two rounds of 50
+iterations at the repaired netlist's 53.6% utilization, so nothing of it was
+routed in detail or signed off. The layout and sign-off
+figures in this README are therefore r32's, of the RTL before the repairs,
+apart from the bench, coverage, mutant, structure and size figures, which
+are of the repaired RTL. Every stage runs to
 GDS on the full-size base revision, and the full `signoff run` has been
 made on routed layouts in both modes at SS, TT and FF with extracted
 parasitics: last in run r32 (commit 87aebef,
@@ -88,6 +96,16 @@ inside it, at 50.2% (`make utilization`, run r11). After freeze an RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
+Four faults seen at the ports were repaired after freeze, in both revisions
+(commits fc46a88 and 93ea29d), each with a bench check that fails on the RTL
+before it (af49a11): a bank FIFO merge now keeps the later write index, a
+read error in a swap is no longer lost when the victim's write response
+completes on the same edge, asserting `ref_rst_n` no longer gives a tick, and
+the final revision's read status takes its past-threshold bit from the armed
+bit and count that it reports. The repaired base netlist is 109,013 cells at
+synthesis and 15,472 um2 after scan, 53.6% in the frozen outline (listed in
+`signoff/pending` under `utilization`; run r33 gives the breakdown).
+
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Run records are in
@@ -101,8 +119,8 @@ Each figure names the commit and the run that produced it. Run records are in
 | doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28, r31 and r32 (same figures, 24 saves and 24 fetches in the window) |
 | dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28, r31 and r32 |
 | doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28, r31 and r32 |
-| cells after scan | about 47,000 (estimate) | 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 117,219 placed cells in the final layout with the flow's buffers (99,999 netlist, 17,220 added, 5,444 of them hold buffers), plus 4,512 taps and 391,389 fill cells | r32 sign-off run and `make utilization`, 87aebef |
-| utilization, area | 50% on the base netlist | 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.6% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,909 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r32, 87aebef |
+| cells after scan | about 47,000 (estimate) | repaired RTL: 109,013 at synthesis (r33, d08908a); before the repairs: 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 117,219 placed cells in the final layout with the flow's buffers (99,999 netlist, 17,220 added, 5,444 of them hold buffers), plus 4,512 taps and 391,389 fill cells | r32 sign-off run and `make utilization`, 87aebef |
+| utilization, area | 50% on the base netlist | repaired RTL: 53.6%, 15,472 um2 of netlist cells after scan (missed, listed; floorplan check on the global placement, r33, d08908a); before the repairs: 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.6% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,909 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r32, 87aebef |
 | region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 68.2%, 73.6% with 8% (missed), other regions 55.1% to 63.4%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r32, 87aebef; r27 |
 | Vt mix | SLVT at most 32% of cells | 24.09% of the final layout's cells (18.42% of cell area) | `make own-checks`, r32, 87aebef |
 | clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 51.5 ps at TT (met), skew 220.0 / 175.6 / 152.9 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 60.4 ps at SS), mean insertion 639.5 ps at SS (own bound 330 ps, missed), port registers within 36.0 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew passes at 35.4 ps against 55.55); 4,640 tree buffers; r19's first-iteration layout had 96.2 ps of skew | `make clock-report`, sign-off clocks, r32, 87aebef |
@@ -111,9 +129,9 @@ Each figure names the commit and the run that produced it. Run records are in
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
 | routing, DRC, LVS | no overflow, no DRC | global route: no overflow; detailed route: 106,968 violations after the first iteration and 29,100 after the fourth, 82% of them north of the descriptor SRAMs; sign-off routing check 28,874 violations and 8,729 shorts, no open net; DRC 1,266 markers in 18 rules on 89 of 441 windows; LVS 901 shorts, no open (missed); r31: 26,976, 1,254 and 883 | r32 sign-off run, 87aebef; r31, 5d37c77 |
 | static IR drop, power, antenna | at most 3% per rail | 4.39% on VDD (30.8 mV) and 3.82% on VSS (26.8 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 79.1 mW for the workload at TT, most of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r32 sign-off run, 87aebef; grid trials r21 and global route r22, afe5923 |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches (CI runs it on every change) | r32 sign-off run, 87aebef |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | r32 sign-off run, 87aebef |
-| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r32, 87aebef |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches (CI runs it on every change) | CI's checks on 93ea29d, repaired RTL; r32 sign-off run, 87aebef, the same |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | CI's checks on 93ea29d, repaired RTL; r32 sign-off run, 87aebef, the same |
+| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make reset-x` in CI's checks on 93ea29d, repaired RTL; `make own-checks`, r32, 87aebef |
 | final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
 
 Timing figures are on the parasitics extracted from run r32's routed layout
@@ -166,8 +184,11 @@ CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 
 Signed-off items: none. The open items, with the run that measured them:
 
-- **Routing.** Global routing ends without overflow since r17 (M2 0.20 and
-  M4 and M6 0 in the route stage). Detailed routing does not converge:
+- **Routing.** On the frozen RTL's netlist global routing ends without
+  overflow since r17 (M2 0.20 and M4 and M6 0 in the route stage); on the
+  repaired netlist, 3.3 points fuller, it kept overflow after two rounds of
+  50 iterations (r33), so that layout waits for the area to come back (see
+  Utilization after the repairs). Detailed routing does not converge:
   106,968 violations after the first iteration, 55,078, 56,113 and 29,100
   after the next three (r32; r31 27,185 before the second repair's 518
   cells), and in r20 seven iterations left 16,113, the last removing 8%.
@@ -233,9 +254,17 @@ Signed-off items: none. The open items, with the run that measured them:
   ports' registers need about 60 ps of hold delay at FF, because their
   budgets count from the reference register's early arrival with no
   common-path credit.
+- **Utilization after the repairs** (r33): the repaired base netlist is
+  15,472 um2 after scan, 53.6% of the frozen outline against 50% (the
+  frozen RTL gave 50.26%). The bank FIFOs' later-index compare adds 517
+  um2, and the 48 unchanged slots map 442 um2 larger once the timer's RTL
+  changes, as a synthesis of the frozen RTL with that repair alone shows.
+  The final revision's netlist goes from 58.84% to 61.1% against 54%.
+  Synthesizing only the changed modules and keeping the frozen netlist of
+  the others, as an ECO would, is the way to keep the slots' mapping.
 - **Cell count** is about twice the specification's estimate: 100,014 cells
   at synthesis of the frozen RTL with 48 slots, the lowest count that the
-  specification accepts. Every ASAP7 flop has only an inverted output, which
+  specification accepts, and 109,013 with the repairs (r33). Every ASAP7 flop has only an inverted output, which
   costs most flops an inverter. The sign-off size bar (1.5 times the
   specification's ceiling of 94,000) is not exceeded. The outline is
   therefore 486 x 81 um instead of the plan's 384 x 64 um.
