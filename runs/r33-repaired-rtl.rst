@@ -93,7 +93,7 @@ Global routing did not end. The first 50 iterations left overflow (on the
 frozen RTL's placements r31 and r32 ended without overflow, r31 after 13),
 after which the router
 dropped the non-default rule of one clock net and began again, and after
-50 more it dropped the rule of a second::
+50 more it dropped the rule of a second and began a third round::
 
    [INFO GRT-0101] Running extra iterations to remove overflow.
    [INFO GRT-0102] Start extra iteration 50/50
@@ -101,12 +101,24 @@ dropped the non-default rule of one clock net and began again, and after
    ...
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: net5303
 
-The two rounds took 108 minutes, and a third had begun when the run was
-stopped. The router writes its congestion report only when it gives up, so
-where the overflow lies was not measured. The cell area is 3.3 points above
-r32's in the same outline, mostly in the eight banks and the 48 slots.
-Nothing was routed in detail and sign-off was not run, so no layout figure
-of the repaired RTL exists yet.
+The third round ended with overflow after 9,621 s in all, and the stage
+stopped with its congestion report::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              779762        486185           62.35%            10 /  0 / 437
+   M4             1075863        646824           60.12%            25 /  1 / 938
+   M6             1021418        553129           54.15%            33 /  0 / 2661
+   Total          5618516       2563554           45.63%            72 / 19 / 4332
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+``make congestion-map`` draws its 1,144 markers in ``r33-congestion.png``.
+Nearly all lie in one column, from the north edge down through the west
+third of ``desc_hi`` (x = 282 to 300 um), most of the overflow on M6, which
+is the only layer along the strip over a descriptor SRAM. That is the
+column where r32's detailed router left most of its violations (x = 270 to
+297 um). The cell area is 3.3 points above r32's in the same outline, mostly
+in the eight banks and the 48 slots. Nothing was routed in detail and
+sign-off was not run, so no layout figure of the repaired RTL exists yet.
 
 What follows
 ------------

@@ -318,11 +318,11 @@ placement parasitics, unless the record says otherwise.
      - gate-level bench 48 of 48 on each netlist
    * - r33
      - d08908a (repaired RTL, from an empty build folder)
-     - global route with overflow after two rounds of 50 iterations; not routed in detail
+     - global route with overflow after three rounds of 50 iterations (4,332, 2,661 of it on M6, in desc_hi's west column); not routed in detail
      - -13.3 after the tree
      - -0.07 after the tree
      - +8.2 (FF, after the tree)
-     - not cleared
+     - 4,332
      -
      - 109,013 cells at synthesis; 53.6% after scan
 

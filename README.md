@@ -24,9 +24,10 @@ picture is `runs/layout_placed.png` (r16), the violation maps
 **Status: not signed off.** The RTL is frozen (below), and four faults seen
 at the ports have since been repaired in both revisions. The repaired base
 netlist has not been routed yet: its rebuild (run r33, commit d08908a,
-`runs/r33-repaired-rtl.rst`) kept overflow in global routing after two rounds of 50
-iterations at the repaired netlist's 53.6% utilization, so nothing of it was
-routed in detail or signed off. The layout and sign-off
+`runs/r33-repaired-rtl.rst`) ended global routing with 4,332 of overflow
+after three rounds of 50 iterations at the repaired netlist's 53.6%
+utilization, nearly all in the column through the west third of `desc_hi`,
+so nothing of it was routed in detail or signed off. The layout and sign-off
 figures in this README are therefore r32's, of the RTL before the repairs,
 apart from the bench, coverage, mutant, structure and size figures, which
 are of the repaired RTL. Every stage runs to
@@ -186,8 +187,10 @@ Signed-off items: none. The open items, with the run that measured them:
 
 - **Routing.** On the frozen RTL's netlist global routing ends without
   overflow since r17 (M2 0.20 and M4 and M6 0 in the route stage); on the
-  repaired netlist, 3.3 points fuller, it kept overflow after two rounds of
-  50 iterations (r33), so that layout waits for the area to come back (see
+  repaired netlist, 3.3 points fuller, it ended with 4,332 of overflow
+  after three rounds of 50 iterations, 2,661 of it on M6 in the column
+  through the west third of `desc_hi` (r33, `runs/r33-congestion.png`), so
+  that layout waits for the area to come back (see
   Utilization after the repairs). Detailed routing does not converge:
   106,968 violations after the first iteration, 55,078, 56,113 and 29,100
   after the next three (r32; r31 27,185 before the second repair's 518
