@@ -89,7 +89,7 @@ Placement and the clock tree ran as before::
    clock tree, corner slow: setup WNS -13.3 ps, TNS -71.1 ps, hold WNS 21.5 ps
    clock tree, corner fast: setup WNS 182.4 ps, TNS 0.0 ps, hold WNS 8.2 ps
 
-Global routing did not end. The first 50 iterations left overflow (on the
+Global routing did not clear its overflow. The first 50 iterations left it (on the
 frozen RTL's placements r31 and r32 ended without overflow, r31 after 13),
 after which the router
 dropped the non-default rule of one clock net and began again, and after
