@@ -261,8 +261,15 @@ and the router's own capacity, and the row was changed.
        14% and 8% (16,113 after iteration 6, 4 h 45 min in all), so more
        iterations do not close it either.
      - serious
-     - None yet. The traffic along the strip needs more room at the descriptor
-       SRAMs' columns, or less of it has to pass them. Global routes without
+     - Soft blockages keep global placement out of the 18 um north of each
+       descriptor SRAM's pin face (``flow/macros.tcl``), so that those
+       tracks serve the nets that cross there and the SRAMs' own pins. On
+       the repaired netlist, five iterations of global routing on the placed
+       database left 844 of overflow without them and 20 with them, and
+       global routing in the route stage ended without overflow after 38
+       iterations (r34). Whether they relieve detailed routing in the band
+       is not known yet: r34 was stopped before detailed routing. Global
+       routes without
        the tree put the overflow at the corner between the staging pair
        (north) and ``desc_lo`` (south) and on ``desc_hi``'s west face (r22,
        r23); both descriptor SRAMs in the north row made it worse (2,759
@@ -271,8 +278,8 @@ and the router's own capacity, and the row was changed.
        column over and beside the descriptor SRAMs against 293 to 2,084
        elsewhere), run r19 (after the first iteration 4,019 to 6,329 a
        column from x = 162 to 297 um against 908 to 2,561 elsewhere), run
-       r20 (iterations 3 to 6), listed under ``rotondo_hqs:routing`` in the
-       sign-off pending list
+       r20 (iterations 3 to 6), run r34 (the blockages), listed under
+       ``rotondo_hqs:routing`` in the sign-off pending list
 
 Clock tree after the first tree on the full netlist
 ---------------------------------------------------

@@ -325,6 +325,15 @@ placement parasitics, unless the record says otherwise.
      - 4,332
      -
      - 109,013 cells at synthesis; 53.6% after scan
+   * - r34
+     - 89e826c (band blockages north of the descriptor SRAMs' pin faces; r33's netlist)
+     - global route without overflow after 38 iterations, two repairs; stopped in the incremental route after the second repair; not routed in detail
+     - -229.9 at global route after the first repair; -50.6 in the second repair's own view
+     - -3.31 at global route after the first repair
+     - -50.2 (FF) after the first repair; -5.9 in the second repair's own view
+     - 0 after 38 iterations (844 and 20 after five on the placed database without and with the blockages)
+     -
+     - 109,013 cells at synthesis; 53.6% after scan
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

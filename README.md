@@ -23,14 +23,18 @@ picture is `runs/layout_placed.png` (r16), the violation maps
 
 **Status: not signed off.** The RTL is frozen (below), and four faults seen
 at the ports have since been repaired in both revisions. The repaired base
-netlist has not been routed yet: its rebuild (run r33, commit d08908a,
-`runs/r33-repaired-rtl.rst`) ended global routing with 4,332 of overflow
-after three rounds of 50 iterations at the repaired netlist's 53.6%
-utilization, nearly all in the column through the west third of `desc_hi`,
-so nothing of it was routed in detail or signed off. The layout and sign-off
-figures in this README are therefore r32's, of the RTL before the repairs,
-apart from the bench, coverage, mutant, structure and size figures, which
-are of the repaired RTL. Every stage runs to
+netlist (53.6% utilization) left global routing with 4,332 of overflow in
+r33, in the column north of and over `desc_hi`'s pin face, where the pick's
+arbiter had been placed. Since commit 89e826c soft blockages keep global
+placement out of the 18 um north of each descriptor SRAM's pin face, and in
+run r34 (`runs/r34-band-blockages.rst`) global routing of the repaired
+netlist ended without overflow after 38 iterations. The run was stopped
+in that stage's last incremental route (after its second timing repair),
+which had run for over an hour, so nothing of r34 was routed in detail or
+signed off. The sign-off run has not been made on r34's layout yet, so the layout and
+sign-off figures in this README are still r32's, of the RTL before the
+repairs, unless a figure names r34; the bench, coverage, mutant, structure
+and size figures are of the repaired RTL. Every stage runs to
 GDS on the full-size base revision, and the full `signoff run` has been
 made on routed layouts in both modes at SS, TT and FF with extracted
 parasitics: last in run r32 (commit 87aebef,
@@ -68,8 +72,8 @@ placement and legalisation padding, r30, after which global routing itself
 kept overflow). As the specification's sign-off rules allow for a target
 missed after three attempts, the item stays listed with its figure (r32),
 and hand-off views are built from the current layout (`make handoff`); the
-next floorplan change has to give the descriptor SRAMs' band capacity
-along the strip. `DETAIL_ROUTE_END_ITER=3`, the router's fourth iteration,
+band blockages of commit 89e826c, which give the descriptor SRAMs' band
+its tracks back at global route, wait for a detailed route (r34). `DETAIL_ROUTE_END_ITER=3`, the router's fourth iteration,
 is the flow's default. The ECO stage (`make eco ECO_REPAIR=1`) repairs
 slew, setup and hold on extracted parasitics and keeps the routes of the
 nets that it does not touch, but in r31 its router stopped in the third
@@ -122,7 +126,7 @@ Each figure names the commit and the run that produced it. Run records are in
 | doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28, r31 and r32 |
 | cells after scan | about 47,000 (estimate) | repaired RTL: 109,013 at synthesis (r33, d08908a); before the repairs: 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 117,219 placed cells in the final layout with the flow's buffers (99,999 netlist, 17,220 added, 5,444 of them hold buffers), plus 4,512 taps and 391,389 fill cells | r32 sign-off run and `make utilization`, 87aebef |
 | utilization, area | 50% on the base netlist | repaired RTL: 53.6%, 15,472 um2 of netlist cells after scan (missed, listed; floorplan check on the global placement, r33, d08908a); before the repairs: 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.6% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,909 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r32, 87aebef |
-| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 68.2%, 73.6% with 8% (missed), other regions 55.1% to 63.4%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r32, 87aebef; r27 |
+| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 68.2%, 73.6% with 8% (missed), other regions 55.1% to 63.4%; the final revision's own placement: centre_north 70.4%, centre_south 69.9%; repaired RTL with the band blockages: at most 64.8% after placement (centre_south, 69.9% with 8%), and after the tree centre_south 70.0% (75.5% with 8%, missed), centre_north 57.7% | `make own-checks`, r32, 87aebef; r27; `flow/region_density.tcl` on r34's placed and clock-tree databases, 89e826c |
 | Vt mix | SLVT at most 32% of cells | 24.09% of the final layout's cells (18.42% of cell area) | `make own-checks`, r32, 87aebef |
 | clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 51.5 ps at TT (met), skew 220.0 / 175.6 / 152.9 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 60.4 ps at SS), mean insertion 639.5 ps at SS (own bound 330 ps, missed), port registers within 36.0 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew passes at 35.4 ps against 55.55); 4,640 tree buffers; r19's first-iteration layout had 96.2 ps of skew | `make clock-report`, sign-off clocks, r32, 87aebef |
 | scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (161 s) | `make scan-shift`, r32, 87aebef |
@@ -189,9 +193,13 @@ Signed-off items: none. The open items, with the run that measured them:
   overflow since r17 (M2 0.20 and M4 and M6 0 in the route stage); on the
   repaired netlist, 3.3 points fuller, it ended with 4,332 of overflow
   after three rounds of 50 iterations, 2,661 of it on M6 in the column
-  through the west third of `desc_hi` (r33, `runs/r33-congestion.png`), so
-  that layout waits for the area to come back (see
-  Utilization after the repairs). Detailed routing does not converge:
+  through the west third of `desc_hi` (r33, `runs/r33-congestion.png`),
+  where the pick's arbiter had been placed. With soft blockages over the
+  18 um north of each descriptor SRAM's pin face (commit 89e826c) it ends
+  without overflow after 38 iterations (r34; M2 64.1%, M4 59.3%, M6
+  56.4%). r34 was stopped in the global-route stage's last incremental
+  route, so its detailed routing has not been judged. Detailed routing of
+  the frozen RTL's layout did not converge:
   106,968 violations after the first iteration, 55,078, 56,113 and 29,100
   after the next three (r32; r31 27,185 before the second repair's 518
   cells), and in r20 seven iterations left 16,113, the last removing 8%.
@@ -242,7 +250,9 @@ Signed-off items: none. The open items, with the run that measured them:
 - **Region density** (r32): `centre_north` reaches 68.2% in the final
   layout, 73.6% with the final revision's 8% against 70%; the tree's
   buffers and the repairs add about 7 points there after placement. The
-  final revision's own placement reaches 70.4% there (r27).
+  final revision's own placement reaches 70.4% there (r27). With the band
+  blockages (r34, repaired RTL) the logic moves south: after the tree
+  `centre_north` is at 57.7% and `centre_south` at 70.0%, 75.5% with 8%.
 - **Clock tree.** On the extracted parasitics of r32's layout the skew is
   220.0 ps at SS, 175.6 at TT and 152.9 at FF against the own bound of
   40 ps (96.2 ps at SS on r19's first-iteration layout, 64.6 ps on
@@ -264,7 +274,9 @@ Signed-off items: none. The open items, with the run that measured them:
   changes, as a synthesis of the frozen RTL with that repair alone shows.
   The final revision's netlist goes from 58.84% to 61.1% against 54%.
   Synthesizing only the changed modules and keeping the frozen netlist of
-  the others, as an ECO would, is the way to keep the slots' mapping.
+  the others, as an ECO would, would keep the slots' mapping. At this
+  utilization, with the band blockages of commit 89e826c, global routing
+  ends without overflow (r34).
 - **Cell count** is about twice the specification's estimate: 100,014 cells
   at synthesis of the frozen RTL with 48 slots, the lowest count that the
   specification accepts, and 109,013 with the repairs (r33). Every ASAP7 flop has only an inverted output, which
