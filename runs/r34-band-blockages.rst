@@ -106,9 +106,10 @@ Run time
 
 Each hold repair at this stage took 20 to 45 minutes at one thread
 (1,304 and 1,650 endpoints), and the incremental route after the second
-repair was still routing after more than an hour, in the maze router's
-rip-up and reroute (read by a backtrace of the running process), against
-32 minutes for the whole stage in r32. The one hold path read above ends
+repair was still routing after about two hours, in the maze router's
+rip-up and reroute (read by backtraces of the running process at one and
+at two hours), against 32 minutes for the whole stage in r32. The whole
+stage had run for about four and a half hours when the run was stopped. The one hold path read above ends
 on a leaf net of the tree with 159 ps of slew on the global router's
 parasitics; whether the 38 congestion iterations lengthened the tree's
 leaf nets, and whether that is where most hold endpoints come from, was

@@ -30,7 +30,7 @@ placement out of the 18 um north of each descriptor SRAM's pin face, and in
 run r34 (`runs/r34-band-blockages.rst`) global routing of the repaired
 netlist ended without overflow after 38 iterations. The run was stopped
 in that stage's last incremental route (after its second timing repair),
-which had run for over an hour, so nothing of r34 was routed in detail or
+which had run for about two hours, so nothing of r34 was routed in detail or
 signed off. The sign-off run has not been made on r34's layout yet, so the layout and
 sign-off figures in this README are still r32's, of the RTL before the
 repairs, unless a figure names r34; the bench, coverage, mutant, structure
