@@ -180,7 +180,7 @@ foreach inst [$block getInsts] {
 # descriptor SRAM, the 18 um next to its pin face gets a soft blockage, so that global placement
 # leaves those tracks to the crossing nets and to the SRAM's own pins. On the repaired netlist's
 # placement the pick's arbiter sat north of desc_hi's pin face, and five iterations of global routing
-# on the placed database left 844 of overflow, all at x = 280 to 300 um; with these two blockages they
+# on the placed database left 844 of overflow, nearly all at x = 280 to 300 um; with these two blockages they
 # left 20, and with one over the whole band north of desc_hi 1,015 (run r34).
 set band_depth 18.0
 foreach inst [$block getInsts] {

@@ -1,36 +1,39 @@
-r34: the repaired RTL routed and signed off with band blockages north of the descriptor SRAMs
-==============================================================================================
+r34: band blockages north of the descriptor SRAMs let the repaired RTL route globally
+======================================================================================
 
 The repaired RTL of r33 (commit d08908a, the four port faults mended in
 both revisions) left global routing with 4,332 of overflow in r33, nearly
 all in the column at x = 282 to 300 um, from the north edge down through
 the west third of ``desc_hi``. r34 finds the cause at placement, changes the
-floorplan there (commit 89e826c) and takes the base revision from the
-floorplan to sign-off with ``make signoff``. Synthesis was not rerun: its
-inputs are r33's, and its netlist (109,013 cells) is r33's.
+floorplan there (commit 89e826c) and runs ``make signoff`` on the base
+revision from the floorplan on; the run was stopped in the global-route
+stage. Synthesis was not rerun: its inputs are r33's, and its netlist
+(109,013 cells) is r33's.
 
 Cause
 -----
 
 Five iterations of global routing on a placed database (about two minutes
-each; no clock tree, the stage's layer adjustments, every clock net
+for the five; no clock tree, the stage's layer adjustments, every clock net
 without its non-default rule but the trunk) compare floorplans long before
-the clock tree. On r33's placed database they left 844 of overflow, every
-marker at x = 280 to 300 um (379 of them north of ``desc_hi``'s top edge,
-224 over it). The congestion report names the nets in those cells: most
+the clock tree. On r33's placed database they left 844 of overflow, 603 of
+its 651 markers at x = 280 to 300 um (379 of them north of ``desc_hi``'s
+top edge, 224 over it). The congestion report names the nets in those cells: most
 are internal nets of ``u_pick/u_arbiter``, with the banks' table words,
 ``axi_rdata`` and the region buses. The median of ``u_pick``'s 8,473 cells
 lay at x = 281.7 um, right at ``desc_hi``'s pin face, with regions 0, 1
 and 4 east of it and regions 2 and 3 west, so the arbiter sat in the band
 north of ``desc_hi``, where only M2, M4 and M6 run along the strip and every
-net between the centre and the east flank crosses. On the placed database 1,525 nets had pins both west of x = 280 um and east
-of x = 300 um, 157 of them inside ``u_pick`` alone.
+net between the centre and the east flank crosses. On the placed database
+1,525 nets had pins both west of x = 280 um and east of x = 300 um, 157 of
+them inside ``u_pick`` alone.
 
 Trials
 ------
 
-Each trial ran the floorplan, global placement and placement stages at
-four threads in a scratch copy of the tree, then the same five iterations:
+The first row is r33's own placed database. Each other trial ran the
+floorplan, global placement and placement stages at four threads in a
+scratch copy of the tree, then the same five iterations:
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +44,7 @@ four threads in a scratch copy of the tree, then the same five iterations:
      - setup WNS after placement, SS
    * - as r33
      - repaired RTL (r33)
-     - 844 (all at x = 280 to 300 um)
+     - 844 (603 of 651 markers at x = 280 to 300 um)
      - -8.5 ps
    * - as r33
      - frozen RTL of 8c119e3 (100,014 cells)
@@ -62,8 +65,10 @@ to 300.4 um north of ``desc_hi`` empty, so those tracks serve the crossing
 nets and the SRAMs' own pins. Blocking the whole band north of ``desc_hi``
 pushed the same logic to both sides of it and spread the overflow along
 the strip. With the change, region density after placement is at most
-64.8% (centre_south) and 69.9% with the final revision's 8%, and the floorplan check
-has no miss; utilization stays 53.6%, listed.
+64.8% (centre_south) and 69.9% with the final revision's 8%, and the
+floorplan check has no miss; utilization stays 53.6%, listed. The run's
+own placement at eight threads gave the same slack and region densities
+as the trial at four.
 
 Clock tree and global route
 ---------------------------
