@@ -71,16 +71,45 @@ set_global_routing_layer_adjustment M6 0.00
 set_global_routing_layer_adjustment M7 0.15
 
 # Global route
-# A stage with overflow left stops here with its congestion report, since detailed routing of it
-# would not converge. The database is kept beside it for the congestion map.
+# Congestion iterations reroute nets round the overflow, and clock leaf nets with them. On the tree of
+# commit 89e826c (run r34), 38 iterations cleared the overflow in 39 minutes, but the detours left
+# hold at -334.3 ps at SS before repair (the leaf net of g_region[0].u_load_gate at 159 ps of slew),
+# 1,304 endpoints for the hold repair, and a second incremental route still running after two hours.
+# Ten iterations on the same database left 34 of overflow in 18 gcells, one or two tracks over in
+# each, with hold at +32.0 ps at SS and +7.2 ps at FF. So each route of this stage stops after
+# $::route_iterations iterations, and the detailed router takes what overflow is left, up to
+# $::overflow_limit; above that the stage stops, since detailed routing would not converge. A full
+# route prints its final congestion table to the log, and the overflow is read from that table, so a
+# route whose table is missing stops the stage too.
+set ::route_iterations 10
+set ::overflow_limit 200
+proc route_overflow {label output report} {
+  set total {}
+  foreach line [split $output "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> overflow]} {
+      set total $overflow
+    }
+  }
+  if {$total eq {}} {
+    write_db $::build/route/5_1_global_route_overflow.odb
+    error "$label: the router printed no congestion table, so its overflow is not known"
+  }
+  puts "$label: overflow $total after at most $::route_iterations iterations"
+  if {$total > $::overflow_limit} {
+    write_db $::build/route/5_1_global_route_overflow.odb
+    error "$label left $total of overflow, over the limit of $::overflow_limit; see $report"
+  }
+  return $total
+}
 set congestion_report $report_dir/5_1_congestion.rpt
+file delete $congestion_report
 set started [clock seconds]
-if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
-  puts "global route failed after [expr {[clock seconds] - $started}] s: $message"
-  write_db $build/route/5_1_global_route_overflow.odb
-  error "global route left overflow, see $congestion_report"
+tee -variable route_output {
+  global_route -congestion_iterations $::route_iterations -allow_congestion \
+    -congestion_report_file $congestion_report -verbose
 }
 puts "global route took [expr {[clock seconds] - $started}] s"
+route_overflow "global route" $route_output $congestion_report
 estimate_parasitics -global_routing
 report_corners "global route"
 
@@ -109,7 +138,8 @@ if {$::clock_tree_built} {
   repair_timing -hold -hold_margin 10
   detailed_placement
   check_placement
-  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+  global_route -end_incremental -congestion_iterations $::route_iterations -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing
   report_corners "global route after repair"
   report_bypass_hold "global route after repair"
@@ -152,10 +182,29 @@ if {$::clock_tree_built} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair2.rpt
+  global_route -end_incremental -congestion_iterations $::route_iterations -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion_repair2.rpt
   estimate_parasitics -global_routing
   report_corners "global route after second repair"
   report_bypass_hold "global route after second repair"
+}
+
+# Final route
+# The incremental routes' overflow is not read, so the repaired netlist is routed once more in full,
+# with the same iterations, and that route's congestion table decides whether the stage goes on.
+if {$::clock_tree_built} {
+  set congestion_report $report_dir/5_1_congestion_final.rpt
+  file delete $congestion_report
+  set started [clock seconds]
+  tee -variable route_output {
+    global_route -congestion_iterations $::route_iterations -allow_congestion \
+      -congestion_report_file $congestion_report -verbose
+  }
+  puts "final global route took [expr {[clock seconds] - $started}] s"
+  route_overflow "final global route" $route_output $congestion_report
+  estimate_parasitics -global_routing
+  report_corners "final global route"
+  report_bypass_hold "final global route"
 }
 
 # The guides follow the repair, so they are written last, with the database.
