@@ -104,10 +104,8 @@ proc route_overflow {label output report} {
 set congestion_report $report_dir/5_1_congestion.rpt
 file delete $congestion_report
 set started [clock seconds]
-tee -variable route_output {
-  global_route -congestion_iterations $::route_iterations -allow_congestion \
-    -congestion_report_file $congestion_report -verbose
-}
+tee -variable route_output [list global_route -congestion_iterations $::route_iterations -allow_congestion \
+  -congestion_report_file $congestion_report -verbose]
 puts "global route took [expr {[clock seconds] - $started}] s"
 route_overflow "global route" $route_output $congestion_report
 estimate_parasitics -global_routing
@@ -196,10 +194,8 @@ if {$::clock_tree_built} {
   set congestion_report $report_dir/5_1_congestion_final.rpt
   file delete $congestion_report
   set started [clock seconds]
-  tee -variable route_output {
-    global_route -congestion_iterations $::route_iterations -allow_congestion \
-      -congestion_report_file $congestion_report -verbose
-  }
+  tee -variable route_output [list global_route -congestion_iterations $::route_iterations -allow_congestion \
+    -congestion_report_file $congestion_report -verbose]
   puts "final global route took [expr {[clock seconds] - $started}] s"
   route_overflow "final global route" $route_output $congestion_report
   estimate_parasitics -global_routing
