@@ -81,7 +81,14 @@ set_global_routing_layer_adjustment M7 0.15
 # $::overflow_limit; above that the stage stops, since detailed routing would not converge. A full
 # route prints its final congestion table to the log, and the overflow is read from that table, so a
 # route whose table is missing stops the stage too.
+# During the repairs the router reroutes each changed net as the resizer asks for its parasitics, and
+# with overflow left on the grid every such update ran the maze router's iterations again: the first
+# repair_design of commit 0cc8a48's stage was still in one after 35 minutes (a backtrace of the
+# running process), and r34's last incremental route ran for over two hours. So the incremental
+# routes get one congestion iteration, and the final full route below gives the repaired netlist its
+# ten.
 set ::route_iterations 10
+set ::repair_route_iterations 1
 set ::overflow_limit 200
 proc route_overflow {label output report} {
   set total {}
@@ -130,13 +137,14 @@ if {$antenna_rules} {
 # Slew and capacitance are repaired on global-route parasitics, and hold at both corners with the
 # margin that the SRAM inputs need. Cells move only within legal sites, and their nets are rerouted.
 if {$::clock_tree_built} {
+  grt::set_congestion_iterations $::repair_route_iterations
   global_route -start_incremental
   repair_design_all_nets
   repair_timing -setup -skip_last_gasp -repair_tns 0
   repair_timing -hold -hold_margin 10
   detailed_placement
   check_placement
-  global_route -end_incremental -congestion_iterations $::route_iterations -allow_congestion \
+  global_route -end_incremental -congestion_iterations $::repair_route_iterations -allow_congestion \
     -congestion_report_file $report_dir/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing
   report_corners "global route after repair"
@@ -158,6 +166,7 @@ if {$::clock_tree_built} {
   foreach inst [[ord::get_db_block] getInsts] {
     dict set ::cells_before_second [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
   }
+  grt::set_congestion_iterations $::repair_route_iterations
   global_route -start_incremental
   repair_design_all_nets
   repair_timing -setup -skip_last_gasp -repair_tns 0
@@ -180,7 +189,7 @@ if {$::clock_tree_built} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  global_route -end_incremental -congestion_iterations $::route_iterations -allow_congestion \
+  global_route -end_incremental -congestion_iterations $::repair_route_iterations -allow_congestion \
     -congestion_report_file $report_dir/5_1_congestion_repair2.rpt
   estimate_parasitics -global_routing
   report_corners "global route after second repair"
