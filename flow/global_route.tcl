@@ -75,20 +75,15 @@ set_global_routing_layer_adjustment M7 0.15
 # commit 89e826c (run r34), 38 iterations cleared the overflow in 39 minutes, but the detours left
 # hold at -334.3 ps at SS before repair (the leaf net of g_region[0].u_load_gate at 159 ps of slew),
 # 1,304 endpoints for the hold repair, and a second incremental route still running after two hours.
-# Ten iterations on the same database left 34 of overflow in 18 gcells, one or two tracks over in
-# each, with hold at +32.0 ps at SS and +7.2 ps at FF. So each route of this stage stops after
+# On the same database, at four threads, ten iterations left 34 of overflow in 18 gcells, one or two
+# tracks over in each, with hold at +32.0 ps at SS and +7.2 ps at FF, and twenty cleared it in 33
+# minutes with hold at +32.0 and +8.0 ps; at the stage's eight threads ten left 36, with hold at
+# -48.4 ps at SS and -70.7 ps at FF (commit 8511db1). So each route of this stage stops after
 # $::route_iterations iterations, and the detailed router takes what overflow is left, up to
 # $::overflow_limit; above that the stage stops, since detailed routing would not converge. A full
 # route prints its final congestion table to the log, and the overflow is read from that table, so a
 # route whose table is missing stops the stage too.
-# During the repairs the router reroutes each changed net as the resizer asks for its parasitics, and
-# with overflow left on the grid every such update ran the maze router's iterations again: the first
-# repair_design of commit 0cc8a48's stage was still in one after 35 minutes (a backtrace of the
-# running process), and r34's last incremental route ran for over two hours. So the incremental
-# routes get one congestion iteration, and the final full route below gives the repaired netlist its
-# ten.
 set ::route_iterations 10
-set ::repair_route_iterations 1
 set ::overflow_limit 200
 proc route_overflow {label output report} {
   set total {}
@@ -134,71 +129,50 @@ if {$antenna_rules} {
 }
 
 # Timing repair at global route
-# Slew and capacitance are repaired on global-route parasitics, and hold at both corners with the
-# margin that the SRAM inputs need. Cells move only within legal sites, and their nets are rerouted.
+# Slew and capacitance are repaired, and hold at both corners with the margin that the SRAM inputs
+# need, in the functional view and then in the shift view (test_mode at 1), whose reset bypass paths
+# the functional view times as met (r31: -15.4 ps at SS in shift on rst_n into g_slot_rst[27]). The
+# shift view keeps the functional clocks, so its setup is not weighed, as in the ECO stage.
+# Every net keeps the global router's parasitics, and a net that the resizer changes is timed on a
+# placement estimate, as in the ECO stage: with the global router as the source, each changed net was
+# rerouted at once, and with overflow on the grid every such reroute ran the maze router again (the
+# first repair_design of commit f7f904d's stage had not finished one pass in 20 minutes, read by
+# backtraces of the running process in updateDirtyRoutes and mazeRouteMSMD; r34's stage ran for over
+# four hours). Only new and resized cells move in legalisation, so that the tree's routes stay, and the
+# final route below routes the repaired netlist.
 if {$::clock_tree_built} {
-  grt::set_congestion_iterations $::repair_route_iterations
-  global_route -start_incremental
-  repair_design_all_nets
-  repair_timing -setup -skip_last_gasp -repair_tns 0
-  repair_timing -hold -hold_margin 10
-  detailed_placement
-  check_placement
-  global_route -end_incremental -congestion_iterations $::repair_route_iterations -allow_congestion \
-    -congestion_report_file $report_dir/5_1_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_corners "global route after repair"
-  report_bypass_hold "global route after repair"
-
-  # Second repair on the rerouted parasitics
-  # The first repair sees the changed nets with placement estimates, and legalisation after it moves
-  # cells by up to 18 um, clock buffers and flops among them. On the database of commit 70c8e70 its
-  # own view ended hold at +10.0 ps at FF, but after the incremental route 36 endpoints missed, worst
-  # -37.6 ps on u_engine/u_sequencer/load_quantum's scan path: the leaf buffer
-  # clkbuf_3_6_0_u_engine/u_sequencer/fields_clk, east of desc_lo, is fed across the SRAM from
-  # clkbuf_0 40 um away and arrives 135 ps after its sibling at FF, which r31 carried to sign-off
-  # (-42.8 ps at FF after detailed routing). This round repairs again on the global router's own
-  # parasitics, and also in the shift view (test_mode at 1), whose reset bypass paths the
-  # functional view times as met (r31: -15.4 ps at SS in shift on rst_n into g_slot_rst[27]); that
-  # view keeps the functional clocks, so its setup is not weighed, as in the ECO stage. Only new and
-  # resized cells move in legalisation, so that the first round's clock routes stay.
-  set ::cells_before_second [dict create]
+  est::set_parasitics_src placement
+  set ::cells_before_repair [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::cells_before_second [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+    dict set ::cells_before_repair [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
   }
-  grt::set_congestion_iterations $::repair_route_iterations
-  global_route -start_incremental
   repair_design_all_nets
   repair_timing -setup -skip_last_gasp -repair_tns 0
   repair_timing -hold -hold_margin 10
   set_case_analysis 1 [get_ports test_mode]
   repair_timing -hold -hold_margin 10 -allow_setup_violations
   set_case_analysis 0 [get_ports test_mode]
+  report_corners "global route, repair's own view"
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before_second [$inst getName]] &&
-        [dict get $::cells_before_second [$inst getName]] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before_repair [$inst getName]] &&
+        [dict get $::cells_before_repair [$inst getName]] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "second repair: cells locked for legalisation: [llength $locked] of [llength [$block getInsts]]"
+  puts "repair: cells locked for legalisation: [llength $locked] of [llength [$block getInsts]]"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  global_route -end_incremental -congestion_iterations $::repair_route_iterations -allow_congestion \
-    -congestion_report_file $report_dir/5_1_congestion_repair2.rpt
-  estimate_parasitics -global_routing
-  report_corners "global route after second repair"
-  report_bypass_hold "global route after second repair"
 }
 
 # Final route
-# The incremental routes' overflow is not read, so the repaired netlist is routed once more in full,
-# with the same iterations, and that route's congestion table decides whether the stage goes on.
+# The repaired netlist is routed in full with the same iterations, and that route's congestion table
+# decides whether the stage goes on.
 if {$::clock_tree_built} {
   set congestion_report $report_dir/5_1_congestion_final.rpt
   file delete $congestion_report
