@@ -6,7 +6,7 @@ SIGNOFF  ?= signoff
 SIGNOFF_FLAGS ?=
 BUILD    := build/$(REVISION)
 
-.PHONY: all ci bench early global-place-check signoff model clean layout-picture layout-picture-routed congestion-map drc-map
+.PHONY: all ci bench early global-place-check route-overflow-test signoff model clean layout-picture layout-picture-routed congestion-map drc-map
 
 all: finish
 
@@ -16,7 +16,7 @@ include checks_scan.mk
 -include murphi/model.mk
 
 # Checks that run on every landing: the bench, then the flow through global placement
-ci: bench reset-x global_place early global-place-check
+ci: bench reset-x route-overflow-test global_place early global-place-check
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
@@ -25,6 +25,10 @@ bench:
 early: $(GLOBAL_PLACE_ODB)
 	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --early $(GLOBAL_PLACE_ODB) \
 	  --out build/signoff/$(REVISION)-early
+
+# The global-route stage's overflow check, fed tables within and over its limit and outputs without one
+route-overflow-test:
+	tclsh scripts/test_route_overflow.tcl
 
 global-place-check: $(GLOBAL_PLACE_ODB)
 	CHECK_STAGE=global CHECK_DB=$(GLOBAL_PLACE_ODB) NETLIST_DB=$(FLOORPLAN_ODB) $(RUN_OPENROAD) scripts/floorplan_check.tcl \
