@@ -134,12 +134,12 @@ if {$antenna_rules} {
 # the functional view times as met (r31: -15.4 ps at SS in shift on rst_n into g_slot_rst[27]). The
 # shift view keeps the functional clocks, so its setup is not weighed, as in the ECO stage.
 # Every net keeps the global router's parasitics, and a net that the resizer changes is timed on a
-# placement estimate, as in the ECO stage: with the global router as the source, each changed net was
-# rerouted at once, and with overflow on the grid every such reroute ran the maze router again (the
-# first repair_design of commit f7f904d's stage had not finished one pass in 20 minutes, read by
-# backtraces of the running process in updateDirtyRoutes and mazeRouteMSMD; r34's stage ran for over
-# four hours). Only new and resized cells move in legalisation, so that the tree's routes stay, and the
-# final route below routes the repaired netlist.
+# placement estimate, as in the ECO stage. With the global router as the source, each changed net was
+# rerouted at once, and with overflow on the grid every such reroute ran the maze router again: the
+# first repair_design of commit 8511db1's stage had printed no pass after about 19 minutes, and
+# backtraces of the running process found it in updateDirtyRoutes and mazeRouteMSMD; r34's stage ran
+# for over four hours. Only new and resized cells move in legalisation, so that the tree's routes
+# stay, and the final route below routes the repaired netlist.
 if {$::clock_tree_built} {
   est::set_parasitics_src placement
   set ::cells_before_repair [dict create]
