@@ -267,9 +267,12 @@ and the router's own capacity, and the row was changed.
        the repaired netlist, five iterations of global routing on the placed
        database left 844 of overflow without them and 20 with them, and
        global routing in the route stage ended without overflow after 38
-       iterations (r34). Whether they relieve detailed routing in the band
-       is not known yet: r34 was stopped before detailed routing. Global
-       routes without
+       iterations (r34). They do not relieve detailed routing: after four
+       iterations 35,845 violations remained (r32, without them and on the
+       frozen RTL: 29,100), and 32% of the router's markers lay north of
+       ``desc_hi`` between the blockage's east edge and the SRAM's, with
+       175 inside the blockage (r35), so the crowding moved about 15 um
+       east. Global routes without
        the tree put the overflow at the corner between the staging pair
        (north) and ``desc_lo`` (south) and on ``desc_hi``'s west face (r22,
        r23); both descriptor SRAMs in the north row made it worse (2,759
@@ -278,7 +281,7 @@ and the router's own capacity, and the row was changed.
        column over and beside the descriptor SRAMs against 293 to 2,084
        elsewhere), run r19 (after the first iteration 4,019 to 6,329 a
        column from x = 162 to 297 um against 908 to 2,561 elsewhere), run
-       r20 (iterations 3 to 6), run r34 (the blockages), listed under
+       r20 (iterations 3 to 6), runs r34 and r35 (the blockages), listed under
        ``rotondo_hqs:routing`` in the sign-off pending list
 
 Clock tree after the first tree on the full netlist

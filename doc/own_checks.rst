@@ -192,6 +192,21 @@ shift simulation failed on chain 3. The clock report reports four misses on
 the first tree (run r11). The insertion bound fails on the tree of run r16
 (612.7 ps at SS).
 
+Global-route overflow
+---------------------
+
+The global-route stage (``flow/global_route.tcl``) reads the total overflow
+from the congestion table that the router prints after each full route, and
+stops the stage when the total is over its limit of 200 or when no table can
+be read. ``make route-overflow-test`` (``scripts/test_route_overflow.tcl``,
+run by ``make ci``) takes that procedure from the stage script and feeds it a
+table within the limit, one over it, a table with a garbled total and an
+output with no table; it passes only if the first is returned and the other
+three stop the stage. It failed on two altered copies of the stage script
+(run r35): one that read a missing table as no overflow (the garbled and
+missing cases passed) and one that allowed ten times the limit (the case over
+the limit passed).
+
 How each was seen to fail
 -------------------------
 

@@ -334,6 +334,15 @@ placement parasitics, unless the record says otherwise.
      - 0 after 38 iterations (844 and 20 after five on the placed database without and with the blockages)
      -
      - 109,013 cells at synthesis; 53.6% after scan
+   * - r35
+     - 029c9a1 (r34's tree; global-route stage of ten iterations a route, one repair on kept parasitics, a final full route)
+     - four detailed-route iterations; sign-off of the route stage's layout
+     - -278.3 (extracted, SS); -71.7 at global route
+     - -57.83 (extracted)
+     - -15.4 (FF, extracted); -19.9 at global route
+     - 35 left to the detailed router
+     - 35,845 after four iterations
+     - 53.68% by the utilization check on the final layout
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

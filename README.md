@@ -12,69 +12,59 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 
 ![routed layout](runs/layout_routed.png)
 
-*The routed base revision on its outline of 486 x 81 um (run r32, commit
-87aebef), drawn with its signal wires from the final DEF by `make
-layout-picture-routed` in KLayout's default layer colours. It is the route
-stage's layout after four detailed-route iterations, with 29,100
-violations left, taken to sign-off without the ECO stage. The placed
-picture is `runs/layout_placed.png` (r16), the violation maps
-`runs/r32-route-violations.png` (after four iterations) and
-`runs/r26-route-violations.png` (after one).*
+*The routed base revision of the repaired RTL on its outline of 486 x 81
+um (run r35, commit 029c9a1), drawn with its signal wires from the final
+DEF by `make layout-picture-routed` in KLayout's default layer colours. It
+is the route stage's layout after four detailed-route iterations, with
+35,845 violations left, taken to sign-off without the ECO stage. The
+placed picture is `runs/layout_placed.png` (r16), the violation maps
+`runs/r35-route-violations.png` and `runs/r32-route-violations.png`
+(after four iterations) and `runs/r26-route-violations.png` (after one).*
 
 **Status: not signed off.** The RTL is frozen (below), and four faults seen
 at the ports have since been repaired in both revisions. The repaired base
-netlist (53.6% utilization) left global routing with 4,332 of overflow in
-r33, in the column north of and over `desc_hi`'s pin face, where the pick's
-arbiter had been placed. Since commit 89e826c soft blockages keep global
-placement out of the 18 um north of each descriptor SRAM's pin face, and in
-run r34 (`runs/r34-band-blockages.rst`) global routing of the repaired
-netlist ended without overflow after 38 iterations. The run was stopped
-in that stage's last incremental route (after its second timing repair),
-which had run for about two hours, so nothing of r34 was routed in detail or
-signed off. The sign-off run has not been made on r34's layout yet, so the layout and
-sign-off figures in this README are still r32's, of the RTL before the
-repairs, unless a figure names r34; the bench, coverage, mutant, structure
-and size figures are of the repaired RTL. Every stage runs to
-GDS on the full-size base revision, and the full `signoff run` has been
-made on routed layouts in both modes at SS, TT and FF with extracted
-parasitics: last in run r32 (commit 87aebef,
-`runs/r32-second-repair.rst`), rebuilt from an empty build folder by
-`make signoff`, on the route stage's layout after four detailed-route
-iterations. r32's verdict is open on routing, ir, drc, lvs, slack and
-electrical, each with its row in `signoff/pending`; gatesim, whose row
-r32 showed to be stale, fails only on that row, which is now removed, and
-every other group passes. Against r31 the global-route stage now repairs a
-second time on the global router's own parasitics, also in the shift view:
-hold at FF went from -42.8 ps to -1.5 ps (2 endpoints, in both modes; met
-at SS and TT), setup at SS from -223.9 to -203.4 ps (TNS from -41.48 to
--19.63 ns), slew misses at SS from 2,423 pins to 2,024, and no pin is over
-its capacitance limit. The gate-level failure of r31 was the bench's: from
-a random start the port registers offered a request before the reset had
-reached them, for a slot that does not exist, and the bench queued a
-return for it; the bench now records transfers only after the first reset
-has acted, and r32's gate-level runs pass on both netlists from every
-start. The static drop is 4.39% on VDD against 3%.
+netlist (53.6% utilization) has been built to GDS and taken through the
+full `signoff run` in run r35 (commit 029c9a1,
+`runs/r35-bounded-global-route.rst`), by `make signoff` from r34's clock
+tree: `SIGNOFF FAIL` on clocks (clock slew at TT and the port registers' skew, which r32's layout met, not yet listed when it ran; `rotondo_hqs:clocks` now lists them), open on routing, ir, drc, lvs, slack and electrical, with 21 groups passed. The layout,
+timing, clock and sign-off figures below are r35's unless a row names
+another run; the bench, coverage, mutant, structure and size figures are
+of the repaired RTL. Since commit 89e826c soft blockages keep global
+placement out of the 18 um north of each descriptor SRAM's pin face; with
+them global routing of the repaired netlist clears its overflow (r34), but
+the 38 congestion iterations that took detoured the clock leaf nets, and
+r34's global-route stage ran for over four hours in the resizer's reroutes
+through the maze router and was stopped. The stage now stops each full
+route after ten iterations and leaves the overflow (35 in r35, limit 200)
+to the detailed router, repairs once with the global router's parasitics
+kept on the nets that the repair leaves alone, and routes the repaired
+netlist again in full; it ran in 32 minutes in r35, ending at -71.7 ps of
+setup at SS and -19.9 ps of hold at FF. The previous sign-off runs, r31
+and r32 (`runs/r32-second-repair.rst`), were of the RTL before the
+repairs.
 
-Routing is the block's open problem. Global routing ends without overflow
-(M2 61.7%, M4 55.7%, M6 54.2% in r32), but detailed routing does not
-converge: 106,968 violations after its first iteration, 55,078, 56,113
-and 29,100 after the next three (r32, 85 minutes at 12 threads and 45 GB
-on the current build machine; r31 27,185), and in r20 seven iterations
-left 16,113. After four iterations the strip's ends and flanks are nearly
-clean and 82% of what is left lies in the band north of the two descriptor
-SRAMs, where only M2, M4 and M6 run along the strip above the SRAMs and
-only M6 over them (design review P3). Three kinds of attempt have not
-cleared it: the floorplan (the staging pair out of the centre r12 and r13,
-layer settings across the descriptor SRAMs' columns r15 and r16, both
-descriptor SRAMs in the north row r23), the grid (wider straps r21 and
-r22, single-cut via stacks r29) and placement (routability-driven global
-placement and legalisation padding, r30, after which global routing itself
-kept overflow). As the specification's sign-off rules allow for a target
-missed after three attempts, the item stays listed with its figure (r32),
-and hand-off views are built from the current layout (`make handoff`); the
-band blockages of commit 89e826c, which give the descriptor SRAMs' band
-its tracks back at global route, wait for a detailed route (r34). `DETAIL_ROUTE_END_ITER=3`, the router's fourth iteration,
-is the flow's default. The ECO stage (`make eco ECO_REPAIR=1`) repairs
+Routing is the block's open problem. Global routing of the repaired
+netlist leaves 35 of overflow, in single gcells at the descriptor SRAMs'
+corners, to the detailed router (r35; M2 62.3%, M4 60.6%, M6 55.6%), and
+detailed routing does not converge: 123,920 violations after its first
+iteration, 70,896, 71,088 and 35,845 after the next three (r35, 109
+minutes at 12 threads and a peak of 48 GB with the swap file; r32, on the
+frozen RTL without the blockages, 29,100, and in r20 seven iterations left
+16,113). 32% of the markers lie north of `desc_hi` between the east edge
+of its band blockage and the SRAM's east edge, and 40% north of the two
+descriptor SRAMs, where only M2, M4 and M6 run along the strip above the
+SRAMs and only M6 over them (design review P3): the blockages moved
+r32's crowding about 15 um east rather than removing it. Three kinds of
+attempt before them have not cleared it: the floorplan (the staging pair
+out of the centre r12 and r13, layer settings across the descriptor SRAMs'
+columns r15 and r16, both descriptor SRAMs in the north row r23), the grid
+(wider straps r21 and r22, single-cut via stacks r29) and placement
+(routability-driven global placement and legalisation padding, r30, after
+which global routing itself kept overflow). As the specification's
+sign-off rules allow for a target missed after three attempts, the item
+stays listed with its figure (r35), and hand-off views are built from the
+current layout (`make handoff`). `DETAIL_ROUTE_END_ITER=3`, the router's
+fourth iteration, is the flow's default. The ECO stage (`make eco ECO_REPAIR=1`) repairs
 slew, setup and hold on extracted parasitics and keeps the routes of the
 nets that it does not touch, but in r31 its router stopped in the third
 iteration with DRT-1231 on a pin of an unchanged flop, and its fallback, a
@@ -118,31 +108,31 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -203.4 ps at SS (TNS -19.63 ns over 373 endpoints, missed), -68.3 ps at TT (TNS -0.64 ns over 26 endpoints), met at FF (TNS 0); shift met at SS, TT and FF (TNS 0); -22.1 ps at SS at global route after the second repair; r31 -223.9 ps at SS; +4.8 ps after the tree on placement parasitics | r32 sign-off run, 87aebef; r31, 5d37c77 |
-| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -1.5 ps at FF in func and shift (TNS -1.6 ps over 2 endpoints, `u_intake/region_valid[1]` and `upd_queue[2]`; missed), met at SS and TT in both modes (design review B4: shift-mode hold at FF misses by the same 1.5 ps); r31, before the second repair at global route, -42.8 ps at FF | r32 sign-off run, 87aebef; r31, 5d37c77 |
+| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -278.3 ps at SS (TNS -57.69 ns over 688 endpoints, missed), -13.5 ps at TT (2 endpoints), met at FF; shift met at SS, TT and FF; -71.7 ps at SS at global route after the repair; r32 (frozen RTL) -203.4 ps at SS | r35 sign-off run, 029c9a1; r32, 87aebef |
+| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -15.4 ps at FF in func and shift (196 endpoints, TNS -0.86 ns, worst `region_load_rindex[11]` to `g_slot[3]`'s `rindex_q[11]`; missed), -5.8 ps at TT (4 endpoints), met at SS; -19.9 ps at FF at global route after the repair; r32 -1.5 ps at FF | r35 sign-off run, 029c9a1; r32, 87aebef |
 | grant loop slack | at least 80 ps (base) | not read separately in r31 and r32, whose worst path (-203.4 ps at SS in r32) runs from a bank SRAM's read data to a refresh clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
-| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28, r31 and r32 (same figures, 24 saves and 24 fetches in the window) |
-| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28, r31 and r32 |
-| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28, r31 and r32 |
-| cells after scan | about 47,000 (estimate) | repaired RTL: 109,013 at synthesis (r33, d08908a); before the repairs: 100,002 at synthesis (92,890 logic cells by the size check, bar 141,000), 15,588 scan flops; 117,219 placed cells in the final layout with the flow's buffers (99,999 netlist, 17,220 added, 5,444 of them hold buffers), plus 4,512 taps and 391,389 fill cells | r32 sign-off run and `make utilization`, 87aebef |
+| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28, r31, r32 and r35 (same figures, 24 saves and 24 fetches in the window) |
+| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28, r31, r32 and r35 |
+| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28, r31, r32 and r35 |
+| cells after scan | about 47,000 (estimate) | repaired RTL: 109,013 at synthesis (109,001 by the sign-off size check, 101,101 logic cells, bar 141,000), 15,588 scan flops; 126,613 placed cells in the final layout with the flow's buffers | r35 sign-off run, 029c9a1; synthesis r33, d08908a |
 | utilization, area | 50% on the base netlist | repaired RTL: 53.6%, 15,472 um2 of netlist cells after scan (missed, listed; floorplan check on the global placement, r33, d08908a); before the repairs: 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.6% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,909 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r32, 87aebef |
-| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 68.2%, 73.6% with 8% (missed), other regions 55.1% to 63.4%; the final revision's own placement: centre_north 70.4%, centre_south 69.9%; repaired RTL with the band blockages: at most 64.8% after placement (centre_south, 69.9% with 8%), and after the tree centre_south 70.0% (75.5% with 8%, missed), centre_north 57.7% | `make own-checks`, r32, 87aebef; r27; `flow/region_density.tcl` on r34's placed and clock-tree databases, 89e826c |
-| Vt mix | SLVT at most 32% of cells | 24.09% of the final layout's cells (18.42% of cell area) | `make own-checks`, r32, 87aebef |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 51.5 ps at TT (met), skew 220.0 / 175.6 / 152.9 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 60.4 ps at SS), mean insertion 639.5 ps at SS (own bound 330 ps, missed), port registers within 36.0 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew passes at 35.4 ps against 55.55); 4,640 tree buffers; r19's first-iteration layout had 96.2 ps of skew | `make clock-report`, sign-off clocks, r32, 87aebef |
-| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of 1,038 to 1,039 `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (161 s) | `make scan-shift`, r32, 87aebef |
-| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[11]` by 95.2 ps at SS and 13.4 ps at TT in func | r32 sign-off run, 87aebef; CI |
+| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_south 71.3% (77.0% with 8%) and east_flank 65.7% (70.9% with 8%), missed; other regions 58.3% to 64.4%; after placement at most 64.8% (centre_south); the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r35, 029c9a1; r27 |
+| Vt mix | SLVT at most 32% of cells | 24.99% of the final layout's cells (19.57% of cell area) | `make own-checks`, r35, 029c9a1 |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 133.8 ps at TT (missed; r32 51.5 ps), skew 155.6 / 136.3 / 130.3 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 113.8 ps at SS), mean insertion 704.1 ps at SS (own bound 330 ps, missed), port registers within 37.3 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew 85.5 ps against 55.55, missed); 5,089 tree buffers | `make clock-report`, sign-off clocks, r35, 029c9a1 |
+| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (162 s) | `make scan-shift`, r35, 029c9a1 |
+| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[11]` by 54.0 ps at SS in func | r35 sign-off run, 029c9a1; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing, DRC, LVS | no overflow, no DRC | global route: no overflow; detailed route: 106,968 violations after the first iteration and 29,100 after the fourth, 82% of them north of the descriptor SRAMs; sign-off routing check 28,874 violations and 8,729 shorts, no open net; DRC 1,266 markers in 18 rules on 89 of 441 windows; LVS 901 shorts, no open (missed); r31: 26,976, 1,254 and 883 | r32 sign-off run, 87aebef; r31, 5d37c77 |
-| static IR drop, power, antenna | at most 3% per rail | 4.39% on VDD (30.8 mV) and 3.82% on VSS (26.8 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 79.1 mW for the workload at TT, most of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r32 sign-off run, 87aebef; grid trials r21 and global route r22, afe5923 |
+| routing, DRC, LVS | no overflow, no DRC | global route: 35 of overflow left to the detailed router; detailed route: 123,920 violations after the first iteration and 35,845 after the fourth, 40% of them north of the descriptor SRAMs; sign-off routing check 35,510 violations and 9,617 shorts, no open net; DRC 1,280 markers in 19 rules on 89 of 441 windows; LVS 1,169 shorts, no open (missed); r32: 28,874, 1,266 and 901 | r35 sign-off run, 029c9a1; r32, 87aebef |
+| static IR drop, power, antenna | at most 3% per rail | 4.40% on VDD (30.8 mV) and 3.82% on VSS (26.7 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 81.0 mW for the workload at TT, 59.0 mW of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r35 sign-off run, 029c9a1; grid trials r21 and global route r22, afe5923 |
 | coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches (CI runs it on every change) | CI's checks on 93ea29d, repaired RTL; r32 sign-off run, 87aebef, the same |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | CI's checks on 93ea29d, repaired RTL; r32 sign-off run, 87aebef, the same |
 | four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make reset-x` in CI's checks on 93ea29d, repaired RTL; `make own-checks`, r32, 87aebef |
 | final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
 
-Timing figures are on the parasitics extracted from run r32's routed layout
+Timing figures are on the parasitics extracted from run r35's routed layout
 unless a row says otherwise, and rest on the SRAMs' typical-only views
 (derated 10%), so they are estimates; that layout still holds the detailed
-router's violations. The figures that `signoff run --record` wrote in r32
+router's violations. The figures that `signoff run --record` wrote in r35
 are in `runs/signoff.csv`.
 
 ## Layout of the repository
@@ -170,7 +160,7 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; the test of the global-route stage's overflow check (`make route-overflow-test`); synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 3, empty to run it until it converges) |
 | `make eco` | the ECO stage on the routed database: electrical, setup and hold repair on extracted parasitics (hold also with `test_mode` at 1), an incremental global route of the changed nets, and a detailed route that keeps every other wire (its last iteration is `DETAIL_ROUTE_END_ITER`'s); should the router stop, it routes again from the guides with every signal wire removed; finishing reads its database |
@@ -192,81 +182,71 @@ Signed-off items: none. The open items, with the run that measured them:
 - **Routing.** On the frozen RTL's netlist global routing ends without
   overflow since r17 (M2 0.20 and M4 and M6 0 in the route stage); on the
   repaired netlist, 3.3 points fuller, it ended with 4,332 of overflow
-  after three rounds of 50 iterations, 2,661 of it on M6 in the column
-  through the west third of `desc_hi` (r33, `runs/r33-congestion.png`),
-  where the pick's arbiter had been placed. With soft blockages over the
-  18 um north of each descriptor SRAM's pin face (commit 89e826c) it ends
-  without overflow after 38 iterations (r34; M2 64.1%, M4 59.3%, M6
-  56.4%). r34 was stopped in the global-route stage's last incremental
-  route, so its detailed routing has not been judged. Detailed routing of
-  the frozen RTL's layout did not converge:
-  106,968 violations after the first iteration, 55,078, 56,113 and 29,100
-  after the next three (r32; r31 27,185 before the second repair's 518
-  cells), and in r20 seven iterations left 16,113, the last removing 8%.
-  After four iterations 82% of them lie in the band north of the
-  descriptor SRAMs (x = 162 to 216 and 270 to 297 um), where only M2, M4
-  and M6 run along the strip above the SRAMs and only M6 over them, whose
-  views obstruct M1 to M4 (design review P3); the strip's ends hold 6 to
-  124 a 27 um column. The sign-off routing check counts 28,874 violations (8,729 shorts, no open net),
-  the deck 1,266 judged DRC markers in 18 rules on its 89 windows, and LVS
-  901 shorts (r32). Single-cut via stacks at the straps (r29),
-  routability-driven placement and padding of the pin-dense cells (r30,
-  after which global routing kept overflow) and both descriptor SRAMs in
-  the north row (r23, 2,759 against 66 of overflow after ten iterations)
-  did not help. The next pass has to give that band capacity along the
-  strip, judged at global route and on the map after four detailed
-  iterations (`make drc-map`).
-- **Timing on the routed layout** (r32, route stage without the ECO): setup
-  -203.4 ps at SS (373 endpoints, TNS -19.63 ns) and -68.3 ps at TT (26) in
-  func, met at FF, the worst from a bank SRAM's read data to a refresh
-  clock gate's enable on the detoured wires of the descriptor SRAMs' band;
-  output setup on `scan_out[11]` 95.2 ps short at SS and 13.4 ps at TT; hold
-  -1.5 ps at FF in both modes on 2 endpoints (`u_intake/upd_valid[1]` to
-  `region_valid[1]` through a hold buffer and a NOR2, all LVT, and -0.1 ps
-  at `u_intake/upd_queue[2]`), met at SS and TT. The global-route stage's second repair, on the global router's
-  own parasitics and in the shift view too, took hold at global route from
-  -37.6 ps to +9.6 ps at FF: the first repair's legalisation and
-  incremental route left the sequencer's scan path 135 ps late on its
-  capture clock, from a leaf buffer east of `desc_lo` fed across the SRAM,
-  which r31 took to sign-off as -42.8 ps. The ECO stage keeps the routes of
-  the nets that its repair leaves alone, but in r31 its router stopped in
-  the third iteration with DRT-1231 on the scan enable pin of an unchanged
-  flop, after pin access had found a point for every pin; its fallback
-  reroutes every net from the guides. An ECO that keeps the routes needs
-  that cause found first, and its repair is off by default.
-- **Electrical** (r32): 2,024 pins over the slew limit at SS, 87 at TT and
-  79 at FF, worst 0.507 ns, on the route stage's layout, which no repair
-  on extracted parasitics has seen; no pin over its capacitance limit
-  (r31: 2,423 slew pins at SS and 6 capacitance pins).
-- **IR drop** (r32, as r28 and r31): 4.39% on VDD (30.8 mV) and 3.82% on
-  VSS at the staging SRAM `u_engine/u_stage_1`, against 3%, with M8 and M9
-  at 2 um and M9 at 8 um (7.87% and 7.26% in r19 with the narrower grid);
-  the SRAMs draw most of the workload's power, by their Liberty with the
-  specification's 23.4 mW added. Wider M5 straps over the SRAMs and in the
-  core and M8 at 9.6 um gave 2.46% on VDD by OpenROAD's analysis on r19's
-  database (`scripts/grid_trial.tcl`, r21), but global routing with them
-  ended with 138 of overflow at the SRAMs' corners (r22), so they wait for
-  a floorplan that leaves the corners room.
-- **Region density** (r32): `centre_north` reaches 68.2% in the final
-  layout, 73.6% with the final revision's 8% against 70%; the tree's
-  buffers and the repairs add about 7 points there after placement. The
-  final revision's own placement reaches 70.4% there (r27). With the band
-  blockages (r34, repaired RTL) the logic moves south: after the tree
-  `centre_north` is at 57.7% and `centre_south` at 70.0%, 75.5% with 8%.
-- **Clock tree.** On the extracted parasitics of r32's layout the skew is
-  220.0 ps at SS, 175.6 at TT and 152.9 at FF against the own bound of
-  40 ps (96.2 ps at SS on r19's first-iteration layout, 64.6 ps on
-  placement parasitics in r16), though the middle 98% of the registers lie
-  within 60.4 ps at SS; the latest registers, the sequencer's, hang on leaf
-  buffers east of `desc_lo` that the tree feeds across the SRAM from its
-  west side. The mean insertion is 639.5 ps at SS against the
-  architecture's target of about 300 ps (design review C1; the trunk from
-  the west-end pin reaches the middle at 206 ps and the tap at 380 ps), and
-  the port registers lie up to 36.0 ps from the mean at SS against the own
-  30 ps. The clock slew, 51.5 ps at TT, meets the 60 ps limit. The input
-  ports' registers need about 60 ps of hold delay at FF, because their
-  budgets count from the reference register's early arrival with no
-  common-path credit.
+  after three rounds of 50 iterations (r33, `runs/r33-congestion.png`),
+  in the column through the west third of `desc_hi`, where the pick's
+  arbiter had been placed. With soft blockages over the 18 um north of
+  each descriptor SRAM's pin face (commit 89e826c) 38 iterations clear it
+  (r34), but they detour the clock leaf nets (hold -334.3 ps at SS before
+  repair); the global-route stage therefore stops each route after ten
+  iterations and leaves up to 200 of overflow to the detailed router (35
+  in r35, in single gcells at the SRAMs' corners). Detailed routing does
+  not converge: 35,845 violations after four iterations (r35; r32, on the
+  frozen RTL without the blockages, 29,100; in r20 seven iterations left
+  16,113, the last removing 8%). 40% of r35's markers lie north of the
+  descriptor SRAMs, 32% of them north of `desc_hi` between the blockage's
+  east edge and the SRAM's, where only M2, M4 and M6 run along the strip
+  above the SRAMs and only M6 over them, whose views obstruct M1 to M4
+  (design review P3); the strip's ends hold 1 to 92 a 27 um column
+  (`runs/r35-route-violations.png`). The sign-off routing check counts 35,510 violations (9,617 shorts, no open net), the deck 1,280 judged DRC markers in 19 rules on its 89 windows, and LVS 1,169 shorts (r35; r32: 28,874, 1,266 and 901). Single-cut via
+  stacks at the straps (r29), routability-driven placement and padding of
+  the pin-dense cells (r30, after which global routing kept overflow),
+  both descriptor SRAMs in the north row (r23, 2,759 against 66 of
+  overflow after ten iterations) and the band blockages (r35) did not
+  clear it. The next pass has to give the whole of both SRAMs' north band
+  capacity along the strip, judged at global route and on the map after
+  four detailed iterations (`make drc-map`).
+- **Timing on the routed layout** (r35, route stage without the ECO):
+  setup -278.3 ps at SS (688 endpoints, TNS -57.69 ns) and -13.5 ps at TT
+  (2) in func, met at FF, the worst from the sequencer's `drain_slot` to a
+  top-level slot load register, across the congested band; output setup
+  on `scan_out[11]` 54.0 ps short at SS; hold -15.4 ps at FF on 196
+  endpoints and -5.8 ps at TT on 4, in both modes, met at SS. The
+  global-route stage ended at -71.7 ps and -19.9 ps; the rest comes with
+  the detailed router's detours, which no repair on extracted parasitics
+  has seen. The ECO stage keeps the routes of the nets that its repair
+  leaves alone, but in r31 its router stopped in the third iteration with
+  DRT-1231 on the scan enable pin of an unchanged flop; its fallback
+  reroutes every net from the guides, so its repair is off by default.
+- **Electrical** (r35): 2,908 pins over the slew limit at SS, 258 at TT and
+  187 at FF, worst 0.727 ns, and 2 pins over their capacitance limit at
+  each corner, on the route stage's layout (r32: 2,024 slew pins at SS).
+- **IR drop** (r35, as r28, r31 and r32): 4.40% on VDD (30.8 mV) and 3.82%
+  on VSS at the staging SRAM `u_engine/u_stage_1`, against 3%, with M8 and
+  M9 at 2 um and M9 at 8 um (7.87% and 7.26% in r19 with the narrower
+  grid); the SRAMs draw most of the workload's power, by their Liberty
+  with the specification's 23.4 mW added. Wider M5 straps over the SRAMs
+  and in the core and M8 at 9.6 um gave 2.46% on VDD by OpenROAD's
+  analysis on r19's database (`scripts/grid_trial.tcl`, r21), but global
+  routing with them ended with 138 of overflow at the SRAMs' corners
+  (r22), so they wait for a floorplan that leaves the corners room.
+- **Region density** (r35): with the band blockages the logic moves south
+  and east: `centre_south` reaches 71.3% in the final layout (77.0% with
+  the final revision's 8%) and `east_flank` 65.7% (70.9%) against 70%
+  with the 8%; after placement the same layout was at most 64.8%, so the
+  tree's buffers and the repairs add about 7 points. The final revision's
+  own placement reaches 70.4% in `centre_north` (r27).
+- **Clock tree** (r35, extracted parasitics of the route stage's layout):
+  clock slew 133.8 ps at TT against 60 ps on 27 register clock pins (r32's
+  layout met it at 51.5 ps), skew 155.6 ps at SS, 136.3 at TT and 130.3 at
+  FF against the own bound of 40 ps (r32 220.0 ps at SS), the middle 98%
+  within 113.8 ps at SS; mean insertion 704.1 ps at SS against the
+  architecture's target of about 300 ps (design review C1); port registers
+  up to 37.3 ps from the mean at SS against the own 30 ps, and the
+  sign-off port skew 85.5 ps against 55.55 ps (2 registers). The leaf nets
+  run through the detailed router's unconverged band north of the
+  descriptor SRAMs. The input ports' registers need about 60 ps of hold
+  delay at FF, because their budgets count from the reference register's
+  early arrival with no common-path credit.
 - **Utilization after the repairs** (r33): the repaired base netlist is
   15,472 um2 after scan, 53.6% of the frozen outline against 50% (the
   frozen RTL gave 50.26%). The bank FIFOs' later-index compare adds 517
@@ -276,7 +256,8 @@ Signed-off items: none. The open items, with the run that measured them:
   Synthesizing only the changed modules and keeping the frozen netlist of
   the others, as an ECO would, would keep the slots' mapping. At this
   utilization, with the band blockages of commit 89e826c, global routing
-  ends without overflow (r34).
+  clears its overflow after 38 iterations (r34) and leaves 35 after ten
+  (r35).
 - **Cell count** is about twice the specification's estimate: 100,014 cells
   at synthesis of the frozen RTL with 48 slots, the lowest count that the
   specification accepts, and 109,013 with the repairs (r33). Every ASAP7 flop has only an inverted output, which
@@ -345,6 +326,12 @@ Signed-off items: none. The open items, with the run that measured them:
   - The detailed router peaks at 40 to 45 GB of the machine's 47; a swap
     file was added on the build machine for it, and no other large run may
     go beside it.
+  - The global-route stage stops each route after ten congestion
+    iterations and passes up to 200 of overflow to the detailed router,
+    and its repair times the nets it changes on placement estimates; the
+    global router's result also differs with the thread count (ten
+    iterations gave 34 of overflow and +7.2 ps of hold at FF at four
+    threads, 36 and -70.7 ps at eight, r35), so `NUM_CORES` stays 8.
   - The route stage repairs setup at its worst endpoint only
     (`-repair_tns 0`), and its hold buffers and legalisation then cost setup
     again (-29.8 to -98.6 ps at SS in r17).
