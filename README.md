@@ -26,15 +26,18 @@ at the ports have since been repaired in both revisions. The repaired base
 netlist (53.6% utilization) has been built to GDS and taken through the
 full `signoff run` in run r35 (commit 029c9a1,
 `runs/r35-bounded-global-route.rst`), by `make signoff` from r34's clock
-tree: `SIGNOFF FAIL` on clocks (clock slew at TT and the port registers' skew, which r32's layout met, not yet listed when it ran; `rotondo_hqs:clocks` now lists them), open on routing, ir, drc, lvs, slack and electrical, with 21 groups passed. The layout,
+tree: `SIGNOFF FAIL` on clocks (clock slew at TT and the port
+registers' skew, which r32's layout met, not yet listed when it ran;
+`rotondo_hqs:clocks` now lists them), open on routing, ir, drc, lvs,
+slack and electrical, with 21 groups passed. The layout,
 timing, clock and sign-off figures below are r35's unless a row names
 another run; the bench, coverage, mutant, structure and size figures are
 of the repaired RTL. Since commit 89e826c soft blockages keep global
 placement out of the 18 um north of each descriptor SRAM's pin face; with
 them global routing of the repaired netlist clears its overflow (r34), but
 the 38 congestion iterations that took detoured the clock leaf nets, and
-r34's global-route stage ran for over four hours in the resizer's reroutes
-through the maze router and was stopped. The stage now stops each full
+r34's global-route stage ran for over four hours, its last incremental
+route in the maze router, and was stopped. The stage now stops each full
 route after ten iterations and leaves the overflow (35 in r35, limit 200)
 to the detailed router, repairs once with the global router's parasitics
 kept on the nets that the repair leaves alone, and routes the repaired
