@@ -117,8 +117,9 @@ module hqs_swap_sequencer
   input  logic                         rd_error
 );
 
-  // Cycles after a load or free before the victim, quiet and work inputs are
-  // trusted again. They come from registers in the slots, pick and banks.
+  // Cycles after a load, a free or a table write that clears a work bit
+  // (register, stale candidate, map) before the victim, quiet and work inputs
+  // are trusted again. They come from registers in the slots, pick and banks.
   localparam logic [2:0] SETTLE_CYCLES = 3'd7;
 
   // Cycles from a change of the selected slot until its fields are valid, and
@@ -603,6 +604,7 @@ module hqs_swap_sequencer
 
         S_REGISTER: begin
           if (tbl_rsp_valid) begin
+            delay <= SETTLE_CYCLES;
             state <= S_RESPOND;
           end
         end
