@@ -781,30 +781,30 @@ must be held low for at least four cycles of its clock.
    * - ``rst_n``
      - Clears the slots, banks, pick and engine, then clears the doorbell table
        (256 cycles). ``db_ready``, ``cfg_req_ready``, ``disp_valid`` and
-       ``cfg_rsp_valid`` are low from the third rising edge after ``rst_n`` is
-       first sampled low until the table is clear; ``db_ready`` and
-       ``cfg_req_ready`` rise between 256 and 270 cycles after ``rst_n`` is
-       sampled high. Transfers before the outputs fall may be discarded, and no
-       transfer is accepted while the logic behind a port is in reset. The AXI4
-       port finishes any write burst that it owes, and drops the responses of
-       transactions issued before the reset. The reset epoch, which no reset
-       clears, advances by one, and returns of an older epoch are dropped. The
-       descriptor base and the quantum reload value return to their reset values
-       (zero and 100). The first tick after the reset is ignored. In the final
-       revision the deadline threshold returns to zero, which turns the
-       deadline class off, and every countdown and recorded due time is
-       cleared.
+       ``cfg_rsp_valid`` are low from the second rising edge after the edge at
+       which ``rst_n`` is first sampled low until the table is clear;
+       ``db_ready`` and ``cfg_req_ready`` rise between 256 and 270 cycles after
+       ``rst_n`` is sampled high. Transfers before the outputs fall may be
+       discarded, and no transfer is accepted while the logic behind a port is
+       in reset. The AXI4 port finishes any write burst that it owes, and drops
+       the responses of transactions issued before the reset. The reset epoch,
+       which no reset clears, advances by one, and returns of an older epoch
+       are dropped. The descriptor base and the quantum reload value return to
+       their reset values (zero and 100). The first tick after the reset is
+       ignored. In the final revision the deadline threshold returns to zero,
+       which turns the deadline class off, and every countdown and recorded due
+       time is cleared.
    * - ``ref_rst_n``
      - Stops the ticks, so quanta and deadline countdowns hold and recorded due
        times come no nearer. Nothing else changes.
    * - ``axi_aresetn``
      - Drops the port's outstanding transactions, as the fabric does. The AXI4
-       valids, ``axi_bready`` and ``axi_rready`` are low from the third rising
-       edge after ``axi_aresetn`` is first sampled low until the third rising
-       edge after it is first sampled high, from which the two readies are
-       high again. The swap in progress is not lost: its transactions are
-       issued again once the port is out of reset. Countdowns, due times and
-       the threshold are not affected.
+       valids, ``axi_bready`` and ``axi_rready`` are low from the second rising
+       edge after the edge at which ``axi_aresetn`` is first sampled low until
+       the second rising edge after the edge at which it is first sampled high,
+       from which the two readies are high again. The swap in progress is not
+       lost: its transactions are issued again once the port is out of reset.
+       Countdowns, due times and the threshold are not affected.
 
 Clocks and modes
 ----------------

@@ -54,15 +54,16 @@ minimum in *Rotondo-HQS interface*, Resets. The inputs stay idle throughout: eve
 valid low, every ready high, and every data input unknown, which the interface
 allows while its valid is low.
 
-The control outputs are judged at each falling edge from the third rising edge
-after ``rst_n`` is first sampled low, where the interface defines them, for 603
-cycles. They are ``db_ready``, ``cfg_req_ready``, ``cfg_rsp_valid``,
-``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_rready``, ``axi_bready``
-and ``disp_valid``. Any X or Z on one of them is a miss. So is a data output that
-is unknown while its valid is high, and so is ``db_ready`` or ``cfg_req_ready``
-rising outside 256 to 270 cycles after ``rst_n`` is sampled high, because a run
-in which they never rise shows nothing of the block out of reset. Data outputs
-that are unknown while their valid is low are counted and listed apart.
+The control outputs are judged at each falling edge from the second rising edge
+after the edge at which ``rst_n`` is first sampled low, where the interface
+defines them, for 603 cycles. They are ``db_ready``, ``cfg_req_ready``,
+``cfg_rsp_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
+``axi_rready``, ``axi_bready`` and ``disp_valid``. Any X or Z on one of them is
+a miss. So is a data output that is unknown while its valid is high, and so is
+``db_ready`` or ``cfg_req_ready`` rising outside 256 to 270 cycles after
+``rst_n`` is sampled high, because a run in which they never rise shows nothing
+of the block out of reset. Data outputs that are unknown while their valid is
+low are counted and listed apart.
 
 The RTL's own assertions fire on unknown operands in the first three cycles,
 before the units' copies of the core reset are known. Those are listed and
