@@ -13,6 +13,10 @@ package hqs_model_pkg;
   // wait for returns with the slowest responses the bench gives.
   localparam longint SAVE_MARGIN = 600;
 
+  // A doorbell older than this, counted back from a register packet's acceptance, has reached the table
+  // ahead of the register's write and is forgotten with it.
+  localparam longint REGISTER_MARGIN = 200;
+
   // opcodes
   localparam bit [3:0] OP_REGISTER      = 4'd1;
   localparam bit [3:0] OP_SET_BASE      = 4'd2;
@@ -101,6 +105,9 @@ package hqs_model_pkg;
   bit         q_active        [NUM_QUEUES];
   bit         q_registered    [NUM_QUEUES];
   int         q_register_open [NUM_QUEUES];
+  int         q_map_open      [NUM_QUEUES];
+  bit         q_wait_ended    [NUM_QUEUES];
+  longint     q_last_doorbell [NUM_QUEUES];
   bit [3:0]   q_reg_priority  [NUM_QUEUES];
   bit [3:0]   q_reg_process   [NUM_QUEUES];
   bit         q_table_valid   [NUM_QUEUES];
@@ -290,6 +297,9 @@ package hqs_model_pkg;
         q_active[q] = 0;
         q_registered[q] = 0;
         q_register_open[q] = 0;
+        q_map_open[q] = 0;
+        q_wait_ended[q] = 0;
+        q_last_doorbell[q] = -1000000;
         q_reg_priority[q] = 0;
         q_reg_process[q] = 0;
         q_table_valid[q] = 0;
@@ -378,6 +388,8 @@ package hqs_model_pkg;
       end
       q_host_valid[queue] = 1;
       q_host_windex[queue] = windex;
+      q_last_doorbell[queue] = cycle;
+      q_wait_ended[queue] = 0;
       q_hist_cycle[queue][q_hist_count[queue] % HISTORY] = cycle;
       q_hist_value[queue][q_hist_count[queue] % HISTORY] = windex;
       q_hist_count[queue]++;
@@ -389,9 +401,11 @@ package hqs_model_pkg;
         dl_arm(queue, field, threshold == 0 || threshold_open > 0);
     endfunction
 
-    // register packet takes effect
-    static function void on_register(int queue, bit [3:0] priority_level, bit [3:0] process_id);
+    // A register packet takes effect, and the queue no longer waits for a slot. A doorbell within the margin
+    // may still have been in its bank's FIFO at the table write, so the queue may wait again after it.
+    static function void on_register(int queue, bit [3:0] priority_level, bit [3:0] process_id, longint accepted);
       q_registered[queue] = 1;
+      q_wait_ended[queue] = q_last_doorbell[queue] + REGISTER_MARGIN < accepted;
       q_reg_priority[queue] = priority_level;
       q_reg_process[queue] = process_id;
       q_table_valid[queue] = 0;
@@ -455,6 +469,10 @@ package hqs_model_pkg;
       q_fetch_issue[queue] = cycle;
       if (!q_registered[queue] && q_register_open[queue] == 0)
         fail("axi_fetch", $sformatf("fetch of queue %0d, which is not registered", queue));
+      if (q_wait_ended[queue] && q_map_open[queue] == 0)
+        fail("axi_fetch_unrung", $sformatf("fetch of queue %0d with neither a doorbell nor a map packet since its register",
+                                           queue));
+      q_wait_ended[queue] = 0;
       if (q_phase[queue] != UNMAPPED)
         fail("axi_fetch", $sformatf("fetch of queue %0d while it is %s", queue,
                                     q_phase[queue] == MAPPED ? "mapped" : "not yet saved"));
@@ -706,6 +724,8 @@ package hqs_model_pkg;
           p_valid[q] = 0;
         q_registered[q] = 0;
         q_register_open[q] = 0;
+        q_map_open[q] = 0;
+        q_wait_ended[q] = 0;
         q_reg_priority[q] = 0;
         q_reg_process[q] = 0;
         q_table_valid[q] = 0;

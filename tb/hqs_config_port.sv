@@ -65,6 +65,8 @@ module hqs_config_port
     cfg_expect.push_back(e);
     if (e.kind == RSP_REGISTER)
       q_register_open[e.queue]++;
+    if (e.kind == RSP_MAP)
+      q_map_open[e.queue]++;
     if (e.kind == RSP_THRESHOLD)
       model::on_threshold_accept();
   endfunction
@@ -119,8 +121,11 @@ module hqs_config_port
     if (rsp_expect.kind == RSP_REGISTER) begin
       q_register_open[rsp_expect.queue]--;
       if (status == ST_DONE)
-        model::on_register(rsp_expect.queue, rsp_expect.attributes[7:4], rsp_expect.attributes[3:0]);
+        model::on_register(rsp_expect.queue, rsp_expect.attributes[7:4], rsp_expect.attributes[3:0],
+                           rsp_expect.accepted);
     end
+    if (rsp_expect.kind == RSP_MAP)
+      q_map_open[rsp_expect.queue]--;
     if (rsp_expect.kind == RSP_THRESHOLD)
       model::on_threshold_response(status == ST_DONE, rsp_expect.argument[11:0]);
     if (rsp_expect.kind == RSP_UNMAP && (status == ST_DONE || status == ST_AXI_ERROR))

@@ -37,9 +37,12 @@ module hqs_dispatcher
     reset_marker = 0;
   end
 
-  // returns of an older epoch, or past a queue's hold point, wait while newer ones pass
+  // returns of an older epoch, past a queue's hold point, or of any queue but the released one while all
+  // are held, wait while others pass
   function automatic bit held(return_t entry);
     if (hold_stale_returns && (!epoch_known || entry.epoch != epoch))
+      return 1;
+    if (hold_returns && entry.queue != released_queue)
       return 1;
     return entry.queue == hold_queue && later(entry.rindex, hold_index);
   endfunction

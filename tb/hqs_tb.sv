@@ -1988,6 +1988,163 @@ module hqs_tb;
 
   // configuration run
 
+  // first cycle at which a read of one descriptor is offered
+  bit        read_watch_on;
+  bit [47:0] read_watch_address;
+  longint    read_watch_cycle;
+
+  initial begin
+    read_watch_on = 0;
+    read_watch_address = 0;
+    read_watch_cycle = -1;
+  end
+
+  always @(posedge clk)
+    if (read_watch_on && read_watch_cycle < 0 && axi_arvalid && axi_araddr == read_watch_address)
+      read_watch_cycle = cycle;
+
+  // Queue R waits for a slot while all of them hold packets whose returns are held back, with preemption off.
+  // An unmap frees one slot, and a register of R goes in behind it while the unmap waits for those returns.
+  // The register ends R's wait, so nothing may be fetched into the freed slot until R is rung again or mapped
+  // by a packet. Each round frees another slot, and the rounds end the wait by doorbell and by map in turn.
+  localparam int REGISTER_ROUNDS = 4;
+  localparam int REGISTER_QUIET = 2000;
+
+  task automatic register_ends_wait();
+    int fill [$];
+    int queue;
+    int victim;
+    int slot;
+    int unmap_tag;
+    int register_tag;
+    int tag;
+    int requests;
+    longint sent;
+    longint reads;
+    bit [31:0] start;
+    bit [31:0] written;
+    bit [63:0] beat1;
+    bit [63:0] beat2;
+    memory_timing_t kept;
+    watchdog_cycles += 30000;
+    queue = 2000;
+    if (q_active[queue] || host::mapped_count() != 0)
+      model::fail("bench", $sformatf("queue %0d in use, or %0d queues mapped", queue, host::mapped_count()));
+
+    // every slot mapped, R registered and not mapped
+    set_quantum(16'd0);
+    disp_ready_mode = READY_ALWAYS;
+    spread_queues(NUM_SLOTS, 1300, fill);
+    foreach (fill[i])
+      host::new_queue(fill[i], 4'd5, 8, $urandom);
+    host::new_queue(queue, 4'd3, 8, 32'd999);
+    void'(host::cfg_register(queue, 4'd3, 4'd3));
+    register_and_map(fill);
+    if (host::mapped_count() != NUM_SLOTS)
+      model::fail("register_wait_scenario", $sformatf("%0d of %0d slots mapped", host::mapped_count(), NUM_SLOTS));
+    return_delay_min = 2;
+    return_delay_max = 4;
+    read_watch_address = model::desc_address(queue);
+
+    for (int round = 0; round < REGISTER_ROUNDS; round++) begin
+      slot = 2 + round * 15;
+      victim = slot_owner[slot];
+      start = host_written[queue];
+      written = start + 32'd5;
+
+      // two packets requested in every slot, none returned
+      hold_returns = 1;
+      released_queue = -1;
+      foreach (fill[i])
+        host::ring_add(fill[i], 2);
+      wait_doorbells();
+      for (int i = 0; i < 2000 && pending_returns < 2 * NUM_SLOTS; i++)
+        @(posedge clk);
+      if (pending_returns != 2 * NUM_SLOTS || victim < 0)
+        model::fail("register_wait_scenario", $sformatf("round %0d: %0d returns held, slot %0d holds queue %0d", round,
+                                                        pending_returns, slot, victim));
+
+      // R rung, with no slot free, idle or expired
+      read_watch_cycle = -1;
+      read_watch_on = 1;
+      host::ring(queue, written);
+      wait_doorbells();
+      wait_cycles(REGISTER_QUIET);
+      if (read_watch_cycle >= 0)
+        model::fail("register_wait_victim", $sformatf("round %0d: queue %0d fetched at cycle %0d with returns outstanding in every slot and preemption off",
+                                                      round, queue, read_watch_cycle));
+
+      // the unmap waits for the victim's returns while the register is taken in behind it
+      sent = cycle;
+      reads = axi_reads;
+      read_watch_cycle = -1;
+      unmap_tag = host::cfg_unmap(victim);
+      register_tag = host::cfg_register(queue, 4'd3, 4'd3, host::status_set(ST_DONE, ST_ALREADY_MAPPED));
+      wait_cycles(100);
+      if (tag_done[unmap_tag] || tag_accepted[register_tag] < sent)
+        model::fail("register_wait_scenario", $sformatf("round %0d: unmap of queue %0d %s, register of queue %0d %s", round,
+                                                        victim, tag_done[unmap_tag] ? "answered" : "waiting", queue,
+                                                        tag_accepted[register_tag] < sent ? "not taken" : "taken"));
+      released_queue = victim;
+      wait_tag(register_tag);
+      wait_cycles(REGISTER_QUIET);
+      if (tag_status[register_tag] != ST_DONE)
+        model::fail("register_wait_scenario", $sformatf("round %0d: queue %0d mapped before its register ran (status %0d)",
+                                                        round, queue, tag_status[register_tag]));
+      if (read_watch_cycle >= 0)
+        model::fail("register_wait", $sformatf("round %0d: queue %0d rung to %h, then registered behind the unmap of queue %0d from slot %0d: descriptor read at cycle %0d, %0d cycles after the register's response, with no doorbell or map since",
+                                               round, queue, written, victim, slot, read_watch_cycle,
+                                               read_watch_cycle - tag_cycle[register_tag]));
+      if (axi_reads != reads)
+        model::fail("register_wait_slot", $sformatf("round %0d: %0d descriptors read within %0d cycles of the unmap that freed slot %0d, with no queue waiting",
+                                                    round, axi_reads - reads, cycle - sent, slot));
+      read_status(queue, beat1, beat2);
+      if (beat1[38] || !beat1[39] || beat1[31:0] != 0)
+        model::fail("register_wait_status", $sformatf("round %0d: queue %0d after its register: mapped %0d registered %0d write index %h, expected 0, 1 and 0",
+                                                      round, queue, beat1[38], beat1[39], beat1[31:0]));
+      read_watch_on = 0;
+
+      // R rung again, or mapped by packet with nothing to request until it is rung
+      requests = q_requests[queue];
+      if (round % 2 == 1) begin
+        tag = host::cfg_map(queue);
+        wait_tag(tag);
+        if (tag_slot[tag] != slot)
+          model::fail("register_wait_map", $sformatf("round %0d: queue %0d mapped into slot %0d, slot %0d was the free one",
+                                                     round, queue, tag_slot[tag], slot));
+        wait_cycles(200);
+        if (q_requests[queue] != requests)
+          model::fail("register_wait_map", $sformatf("round %0d: queue %0d mapped by packet made %0d requests, its write index forgotten by the register",
+                                                     round, queue, q_requests[queue] - requests));
+      end
+      host::ring(queue, written);
+      wait_doorbells();
+      for (int i = 0; i < 2000 && q_next[queue] != written; i++)
+        @(posedge clk);
+      if (q_next[queue] != written)
+        model::fail("register_wait_rung", $sformatf("round %0d: queue %0d rung again to %h, requested up to %h",
+                                                    round, queue, written, q_next[queue]));
+      read_status(queue, beat1, beat2, 0);
+      if (!beat1[38] || beat1[37:32] != 6'(slot))
+        model::fail("register_wait_rung", $sformatf("round %0d: queue %0d rung again: mapped %0d in slot %0d, expected slot %0d",
+                                                    round, queue, beat1[38], beat1[37:32], slot));
+
+      // R leaves and the victim comes back to its slot
+      hold_returns = 0;
+      released_queue = -1;
+      wait_drained(3000);
+      kept = memory_timing_fast();
+      tag = host::cfg_unmap(queue);
+      wait_tag(tag);
+      tag = host::cfg_map(victim);
+      wait_tag(tag);
+      memory_timing_restore(kept);
+    end
+    return_delay_min = 2;
+    return_delay_max = 24;
+    clear_slots();
+  endtask
+
   task automatic test_config();
     int list [$];
     int fill [$];
@@ -2195,6 +2352,7 @@ module hqs_tb;
     void'(host::cfg_unmap(q3));
     wait_cfg_idle();
     wait_drained(5000);
+    register_ends_wait();
 `ifdef HQS_FINAL
     deadline_config();
     deadline_status_moment();

@@ -37,6 +37,10 @@ package hqs_tb_pkg;
   int        hold_queue;
   bit [31:0] hold_index;
 
+  // returns of every queue but one held back
+  bit        hold_returns;
+  int        released_queue;
+
   // error responses, on every beat of the read unless a beat is named
   int        error_read_queue;
   int        error_read_beat;
@@ -144,6 +148,8 @@ package hqs_tb_pkg;
     stale_reads_only = 0;
     hold_queue = -1;
     hold_index = 0;
+    hold_returns = 0;
+    released_queue = -1;
     error_read_queue = -1;
     error_read_beat = -1;
     error_write_queue = -1;
