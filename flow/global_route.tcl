@@ -77,12 +77,12 @@ set_global_routing_layer_adjustment M7 0.15
 # 1,304 endpoints for the hold repair, and a second incremental route still running after two hours.
 # On the same database, at four threads, ten iterations left 34 of overflow in 18 gcells, one or two
 # tracks over in each, with hold at +32.0 ps at SS and +7.2 ps at FF, and twenty cleared it in 33
-# minutes with hold at +32.0 and +8.0 ps; at the stage's eight threads ten left 36, with hold at
-# -48.4 ps at SS and -70.7 ps at FF (commit 8511db1). So each route of this stage stops after
-# $::route_iterations iterations, and the detailed router takes what overflow is left, up to
-# $::overflow_limit; above that the stage stops, since detailed routing would not converge. A full
-# route prints its final congestion table to the log, and the overflow is read from that table, so a
-# route whose table is missing stops the stage too.
+# minutes with hold at +32.0 and +8.0 ps; at eight threads ten left 36, with hold at -48.4 ps at SS
+# and -70.7 ps at FF (commit 8511db1), which is why the stage runs at four threads (flow.mk). So each
+# route of this stage stops after $::route_iterations iterations, and the detailed router takes what
+# overflow is left, up to $::overflow_limit; above that the stage stops, since detailed routing would
+# not converge. A full route prints its final congestion table to the log, and the overflow is read
+# from that table, so a route whose table is missing stops the stage too.
 set ::route_iterations 10
 set ::overflow_limit 200
 proc route_overflow {label output report} {
