@@ -122,21 +122,14 @@ $(CTS_ODB): $(BUILD_DIR)/cts/inputs.sha256
 # Global routing with antenna and timing repair, from the clock tree's database unless ROUTE_INPUT
 # names another (a placed database can be routed while the tree is not built yet)
 ROUTE_INPUT ?= $(CTS_ODB)
-# The global router's result depends on its thread count. On the clock-tree databases of runs r34 and
-# r36, ten congestion iterations at eight threads left hold at -48.4 and -62.4 ps at SS (-70.7 and
-# -91.9 at FF) and setup at -288.2 and -308.6 ps, and the hold repair that followed took 608 and 2,527
-# buffers; at four threads the same routes left hold at +32.0 and +40.5 ps (+7.2 and +14.8 at FF)
-# and setup at -148.6 and -88.8 ps, with about the same overflow. So the stage runs at four.
-GLOBAL_ROUTE_CORES := 4
 GLOBAL_ROUTE_ODB = $(BUILD_DIR)/route/5_1_global_route.odb
 global_route: $(GLOBAL_ROUTE_ODB)
 
 $(BUILD_DIR)/route/global_route.sha256: $(ROUTE_INPUT) FORCE
-	$(call input_hash,$(ROUTE_INPUT) flow/global_route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(ROUTE_INPUT) $(GLOBAL_ROUTE_CORES))
+	$(call input_hash,$(ROUTE_INPUT) flow/global_route.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(ROUTE_INPUT) $(NUM_CORES))
 
 $(GLOBAL_ROUTE_ODB): $(BUILD_DIR)/route/global_route.sha256
-	ROUTE_INPUT=$(ROUTE_INPUT) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(GLOBAL_ROUTE_CORES) flow/global_route.tcl \
-	  > $(BUILD_DIR)/logs/5_1_global_route.log 2>&1
+	ROUTE_INPUT=$(ROUTE_INPUT) $(TIME) $(RUN_OPENROAD) flow/global_route.tcl > $(BUILD_DIR)/logs/5_1_global_route.log 2>&1
 
 # Detailed routing and extraction
 # The detailed router runs alone at the end of the flow, so it gets more threads, pinned like the rest.
