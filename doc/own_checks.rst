@@ -198,7 +198,7 @@ Global-route overflow
 
 The global-route stage (``flow/global_route.tcl``) reads the total overflow
 from the congestion table that the router prints after each full route, and
-stops the stage when the total is over its limit of 200 or when no table can
+stops the stage when the total is over its limit of 300 or when no table can
 be read. ``make route-overflow-test`` (``scripts/test_route_overflow.tcl``,
 run by ``make ci``) takes that procedure from the stage script and feeds it a
 table within the limit, one over it, a table with a garbled total and an

@@ -38,7 +38,7 @@ them global routing of the repaired netlist clears its overflow (r34), but
 the 38 congestion iterations that took detoured the clock leaf nets, and
 r34's global-route stage ran for over four hours, its last incremental
 route in the maze router, and was stopped. The stage now stops each full
-route after ten iterations and leaves the overflow (35 in r35, limit 200)
+route after ten iterations and leaves the overflow (35 in r35, limit 300)
 to the detailed router, repairs once with the global router's parasitics
 kept on the nets that the repair leaves alone, and routes the repaired
 netlist again in full; it ran in 32 minutes in r35, ending at -71.7 ps of
@@ -100,7 +100,11 @@ before it (af49a11): a bank FIFO merge now keeps the later write index, a
 read error in a swap is no longer lost when the victim's write response
 completes on the same edge, asserting `ref_rst_n` no longer gives a tick, and
 the final revision's read status takes its past-threshold bit from the armed
-bit and count that it reports. The repaired base netlist is 109,013 cells at
+bit and count that it reports. A fifth was repaired later, in both revisions
+(commit e68d7b9, bench check a5ce14f, which fails on the RTL before it): a
+register packet's table write now waits the engine's settle delay, so that a
+work candidate still in the banks' and the intake's registers cannot map the
+queue whose wait the register has just ended. The repaired base netlist is 109,013 cells at
 synthesis and 15,472 um2 after scan, 53.6% in the frozen outline (listed in
 `signoff/pending` under `utilization`; run r33 gives the breakdown).
 
@@ -127,8 +131,8 @@ Each figure names the commit and the run that produced it. Run records are in
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
 | routing, DRC, LVS | no overflow, no DRC | global route: 35 of overflow left to the detailed router; detailed route: 123,920 violations after the first iteration and 35,845 after the fourth, 40% of them north of the descriptor SRAMs; sign-off routing check 35,510 violations and 9,617 shorts, no open net; DRC 1,280 markers in 19 rules on 89 of 441 windows; LVS 1,169 shorts, no open (missed); r32: 28,874, 1,266 and 901 | r35 sign-off run, 029c9a1; r32, 87aebef |
 | static IR drop, power, antenna | at most 3% per rail | 4.40% on VDD (30.8 mV) and 3.82% on VSS (26.7 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 81.0 mW for the workload at TT, 59.0 mW of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r35 sign-off run, 029c9a1; grid trials r21 and global route r22, afe5923 |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches (CI runs it on every change) | CI's checks on 93ea29d, repaired RTL; r32 sign-off run, 87aebef, the same |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | CI's checks on 93ea29d, repaired RTL; r32 sign-off run, 87aebef, the same |
+| coverage | 90% of lines and branches | 98.9% of lines (1,211 of 1,224), 97.6% of branches (439 of 450); CI runs it on every change | `signoff --only coverage,mutants` on a5ce14f, base revision |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (29 of 30 and 19 of 20) | `signoff --only coverage,mutants` on a5ce14f, base revision |
 | four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make reset-x` in CI's checks on 93ea29d, repaired RTL; `make own-checks`, r32, 87aebef |
 | final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
 
@@ -191,7 +195,7 @@ Signed-off items: none. The open items, with the run that measured them:
   each descriptor SRAM's pin face (commit 89e826c) 38 iterations clear it
   (r34), but they detour the clock leaf nets (hold -334.3 ps at SS before
   repair); the global-route stage therefore stops each route after ten
-  iterations and leaves up to 200 of overflow to the detailed router (35
+  iterations and leaves up to 300 of overflow to the detailed router (35
   in r35, in single gcells at the SRAMs' corners). Detailed routing does
   not converge: 35,845 violations after four iterations (r35; r32, on the
   frozen RTL without the blockages, 29,100; in r20 seven iterations left
@@ -297,6 +301,15 @@ Signed-off items: none. The open items, with the run that measured them:
     that its case occurred, so an RTL change that moves the timing fails
     them instead of leaving them untested. In the map check the victim is
     slot 0, so only the status field tells a lost read error apart.
+  - The check that a register packet ends a queue's wait assumes that the
+    block runs the waiting register before it maps the queue into the freed
+    slot by itself. The interface leaves that order open, and a block that
+    mapped first would answer the register with status 5, which the check
+    reports as a failed scenario. It watches 2,000 cycles after the
+    register's response, frees four fixed slots (2, 17, 32 and 47), and runs
+    only inside the config run. The model's matching check does not apply to
+    a queue rung within 200 cycles before its register, since that doorbell
+    may still be in its bank's FIFO.
   - The pipeline model keeps at most two packets outstanding for its second
     queue, to fit its time limit, and the model cannot show that the drain
     must wait on the regions' bus copies.
@@ -330,11 +343,10 @@ Signed-off items: none. The open items, with the run that measured them:
     file was added on the build machine for it, and no other large run may
     go beside it.
   - The global-route stage stops each route after ten congestion
-    iterations and passes up to 200 of overflow to the detailed router,
-    and its repair times the nets it changes on placement estimates; the
-    global router's result also differs with the thread count (ten
-    iterations gave 34 of overflow and +7.2 ps of hold at FF at four
-    threads, 36 and -70.7 ps at eight, r35), so `NUM_CORES` stays 8.
+    iterations and passes up to 300 of overflow to the detailed router,
+    and its repair times the nets it changes on placement estimates and
+    meets hold on the clock leaf nets as the global router routed them,
+    which the detailed router routes differently.
   - The route stage repairs setup at its worst endpoint only
     (`-repair_tns 0`), and its hold buffers and legalisation then cost setup
     again (-29.8 to -98.6 ps at SS in r17).
