@@ -272,7 +272,13 @@ and the router's own capacity, and the row was changed.
        frozen RTL: 29,100), and 32% of the router's markers lay north of
        ``desc_hi`` between the blockage's east edge and the SRAM's, with
        175 inside the blockage (r35), so the crowding moved about 15 um
-       east. Global routes without
+       east. With the fifth repair the same flow left 46,582 after four
+       iterations, 46% of the markers in the column from x = 297 to 324 um
+       under the ``axi_rdata`` pins (r36). Capping the density of the rest
+       of each band during global placement, or of the whole band without
+       the blockages, raised the first global route's overflow from 109 to
+       574 and from 118 to 1,127 (trials of r36), so the cells in the band
+       belong there. Global routes without
        the tree put the overflow at the corner between the staging pair
        (north) and ``desc_lo`` (south) and on ``desc_hi``'s west face (r22,
        r23); both descriptor SRAMs in the north row made it worse (2,759
@@ -281,7 +287,7 @@ and the router's own capacity, and the row was changed.
        column over and beside the descriptor SRAMs against 293 to 2,084
        elsewhere), run r19 (after the first iteration 4,019 to 6,329 a
        column from x = 162 to 297 um against 908 to 2,561 elsewhere), run
-       r20 (iterations 3 to 6), runs r34 and r35 (the blockages), listed under
+       r20 (iterations 3 to 6), runs r34, r35 and r36 (the blockages), listed under
        ``rotondo_hqs:routing`` in the sign-off pending list
 
 Clock tree after the first tree on the full netlist
