@@ -343,6 +343,15 @@ placement parasitics, unless the record says otherwise.
      - 35 left to the detailed router
      - 35,845 after four iterations
      - 53.68% by the utilization check on the final layout
+   * - r36
+     - 02b4118 (RTL of e68d7b9 with all five repairs, from synthesis; global-route limit 300)
+     - four detailed-route iterations; sign-off of the route stage's layout
+     - -330.8 (extracted, SS); -149.9 at global route
+     - -62.49 (extracted)
+     - -23.1 (FF, extracted); -23.0 at global route
+     - 223 left to the detailed router
+     - 46,582 after four iterations
+     - 53.66% by the utilization check on the final layout
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

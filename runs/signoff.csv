@@ -1,23 +1,23 @@
 name,figure,value
-rotondo_hqs-base,bench_cycles,12876
+rotondo_hqs-base,bench_cycles,13339
 rotondo_hqs-base,bench_dispatch_rate_pct,100
 rotondo_hqs-base,bench_doorbell_rate_pct,100
 rotondo_hqs-base,bench_latency_cycles,9
 rotondo_hqs-base,bench_lone_dispatch_rate_pct,100
-rotondo_hqs-base,bench_window_end_ns,7555.5
-rotondo_hqs-base,bench_window_fetches,24
-rotondo_hqs-base,bench_window_saves,24
-rotondo_hqs-base,bench_window_start_ns,4886.7
-rotondo_hqs-base,cell_area_um2,17927.2
+rotondo_hqs-base,bench_window_end_ns,8070.3
+rotondo_hqs-base,bench_window_fetches,26
+rotondo_hqs-base,bench_window_saves,25
+rotondo_hqs-base,bench_window_start_ns,5401.5
+rotondo_hqs-base,cell_area_um2,17952.2
 rotondo_hqs-base,core_area_um2,38145.9
 rotondo_hqs-base,die_area_um2,39366
 rotondo_hqs-base,excepted_endpoints,4
 rotondo_hqs-base,exceptions,6
-rotondo_hqs-base,hold_slack_ns,-0.015394
+rotondo_hqs-base,hold_slack_ns,-0.02311
 rotondo_hqs-base,max_delays_ns,1.111
 rotondo_hqs-base,period_ns,1.111
-rotondo_hqs-base,power_mw,80.9537
-rotondo_hqs-base,setup_slack_ns,-0.278325
-rotondo_hqs-base,synth_cells,109001
+rotondo_hqs-base,power_mw,79.2795
+rotondo_hqs-base,setup_slack_ns,-0.330766
+rotondo_hqs-base,synth_cells,108935
 rotondo_hqs-base,timed_endpoints,66636
-rotondo_hqs-base,wire_length_um,1.49582e+06
+rotondo_hqs-base,wire_length_um,1.50222e+06

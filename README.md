@@ -12,60 +12,56 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 
 ![routed layout](runs/layout_routed.png)
 
-*The routed base revision of the repaired RTL on its outline of 486 x 81
-um (run r35, commit 029c9a1), drawn with its signal wires from the final
-DEF by `make layout-picture-routed` in KLayout's default layer colours. It
-is the route stage's layout after four detailed-route iterations, with
-35,845 violations left, taken to sign-off without the ECO stage. The
-placed picture is `runs/layout_placed.png` (r16), the violation maps
+*The routed base revision of the RTL with all five repairs on its outline
+of 486 x 81 um (run r36, commit 02b4118), drawn with its signal wires from
+the final DEF by `make layout-picture-routed` in KLayout's default layer
+colours. It is the route stage's layout after four detailed-route
+iterations, with 46,582 violations left, taken to sign-off without the
+ECO stage. The placed picture is `runs/layout_placed.png` (r16), the
+violation maps `runs/r36-route-violations.png`,
 `runs/r35-route-violations.png` and `runs/r32-route-violations.png`
-(after four iterations) and `runs/r26-route-violations.png` (after one).*
+(after four iterations) and `runs/r26-route-violations.png` (after one),
+and r36's global-route overflow `runs/r36-congestion.png`.*
 
-**Status: not signed off.** The RTL is frozen (below), and four faults seen
-at the ports have since been repaired in both revisions. The repaired base
-netlist (53.6% utilization) has been built to GDS and taken through the
-full `signoff run` in run r35 (commit 029c9a1,
-`runs/r35-bounded-global-route.rst`), by `make signoff` from r34's clock
-tree: `SIGNOFF FAIL` on clocks (clock slew at TT and the port
-registers' skew, which r32's layout met, not yet listed when it ran;
-`rotondo_hqs:clocks` now lists them), open on routing, ir, drc, lvs,
-slack and electrical, with 21 groups passed. The layout,
-timing, clock and sign-off figures below are r35's unless a row names
-another run; the bench, coverage, mutant, structure and size figures are
-of the repaired RTL. Since commit 89e826c soft blockages keep global
-placement out of the 18 um north of each descriptor SRAM's pin face; with
-them global routing of the repaired netlist clears its overflow (r34), but
-the 38 congestion iterations that took detoured the clock leaf nets, and
-r34's global-route stage ran for over four hours, its last incremental
-route in the maze router, and was stopped. The stage now stops each full
-route after ten iterations and leaves the overflow (35 in r35, limit 300)
-to the detailed router, repairs once with the global router's parasitics
+**Status: not signed off.** The RTL is frozen (below), and five faults seen
+at the ports have since been repaired in both revisions. The base netlist
+with all five repairs (53.66% utilization) has been built from synthesis
+to GDS and taken through the full `signoff run` in run r36 (commit
+02b4118, `runs/r36-register-repair.rst`) by `make signoff`:
+`SIGNOFF OPEN` (not signed off), open on routing, ir, drc, lvs, slack, clocks and electrical, every one of them listed in `signoff/pending`, with 21 groups passed and none failed. The layout, timing, clock and sign-off figures below are r36's
+unless a row names another run; the bench, coverage and mutant figures
+are of the repaired RTL. Since commit 89e826c soft blockages keep global
+placement out of the 18 um north of each descriptor SRAM's pin face. The
+global-route stage stops each full route after ten congestion iterations
+and leaves the overflow to the detailed router (limit 300 since commit
+02b4118; 223 in r36), repairs once with the global router's parasitics
 kept on the nets that the repair leaves alone, and routes the repaired
-netlist again in full; it ran in 32 minutes in r35, ending at -71.7 ps of
-setup at SS and -19.9 ps of hold at FF. The previous sign-off runs, r31
-and r32 (`runs/r32-second-repair.rst`), were of the RTL before the
-repairs.
+netlist again in full; in r36 it ran in 41 minutes, inserted 2,527 hold
+buffers against the global router's clock detours, and ended at -149.9 ps
+of setup at SS and -23.0 ps of hold at FF. The earlier sign-off runs r35
+(four repairs), r31 and r32 (before the repairs) are recorded in `runs/`.
 
 Routing is the block's open problem. Global routing of the repaired
-netlist leaves 35 of overflow, in single gcells at the descriptor SRAMs'
-corners, to the detailed router (r35; M2 62.3%, M4 60.6%, M6 55.6%), and
-detailed routing does not converge: 123,920 violations after its first
-iteration, 70,896, 71,088 and 35,845 after the next three (r35, 109
-minutes at 12 threads and a peak of 48 GB with the swap file; r32, on the
-frozen RTL without the blockages, 29,100, and in r20 seven iterations left
-16,113). 32% of the markers lie north of `desc_hi` between the east edge
-of its band blockage and the SRAM's east edge, and 40% north of the two
-descriptor SRAMs, where only M2, M4 and M6 run along the strip above the
-SRAMs and only M6 over them (design review P3): the blockages moved
-r32's crowding about 15 um east rather than removing it. Three kinds of
-attempt before them have not cleared it: the floorplan (the staging pair
+netlist leaves 223 of overflow to the detailed router, in a column at x =
+300 to 304 um north of `desc_hi` under the `axi_rdata` pins (r36; M2
+63.1%, M4 60.4%, M6 54.9%; 35 in r35 with four repairs), and detailed
+routing does not converge: 133,077 violations after its first iteration,
+81,846, 82,498 and 46,582 after the next three (r36, 139 minutes at 12
+threads and a peak of 48.7 GB with the swap file; r35 35,845; r32, on the
+frozen RTL without the blockages, 29,100; in r20 seven iterations left
+16,113). 46% of r36's markers lie in the 27 um column from x = 297 to 324
+um, north of `desc_hi`, where only M2, M4 and M6 run along the strip
+above the SRAMs and only M6 over them (design review P3). Capping the
+cell density of those bands during global placement made global routing
+five to ten times worse (trials in r36's record). Three kinds of
+attempt before the band blockages have not cleared it: the floorplan (the staging pair
 out of the centre r12 and r13, layer settings across the descriptor SRAMs'
 columns r15 and r16, both descriptor SRAMs in the north row r23), the grid
 (wider straps r21 and r22, single-cut via stacks r29) and placement
 (routability-driven global placement and legalisation padding, r30, after
 which global routing itself kept overflow). As the specification's
 sign-off rules allow for a target missed after three attempts, the item
-stays listed with its figure (r35), and hand-off views are built from the
+stays listed with its figure (r36), and hand-off views are built from the
 current layout (`make handoff`). `DETAIL_ROUTE_END_ITER=3`, the router's
 fourth iteration, is the flow's default. The ECO stage (`make eco ECO_REPAIR=1`) repairs
 slew, setup and hold on extracted parasitics and keeps the routes of the
@@ -115,31 +111,31 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -278.3 ps at SS (TNS -57.69 ns over 688 endpoints, missed), -13.5 ps at TT (2 endpoints), met at FF; shift met at SS, TT and FF; -71.7 ps at SS at global route after the repair; r32 (frozen RTL) -203.4 ps at SS | r35 sign-off run, 029c9a1; r32, 87aebef |
-| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -15.4 ps at FF in func and shift (196 endpoints, TNS -0.86 ns, worst `region_load_rindex[11]` to `g_slot[3]`'s `rindex_q[11]`; missed), -5.8 ps at TT (4 endpoints), met at SS; -19.9 ps at FF at global route after the repair; r32 -1.5 ps at FF | r35 sign-off run, 029c9a1; r32, 87aebef |
+| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -330.8 ps at SS (TNS -62.41 ns over 623 endpoints, missed), -123.3 ps at TT (18 endpoints) and -95.6 ps at FF (2), missed; shift met; -149.9 ps at SS at global route after the repair; r35 (four repairs) -278.3 ps at SS | r36 sign-off run, 02b4118; r35, 029c9a1 |
+| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -23.1 ps at FF (15 endpoints), -19.8 ps at TT (2) and -10.9 ps at SS (1) in func and shift, all on the scan path from `region_load_rindex[12]` to `region_load_rindex[28]` (missed); -23.0 ps at FF at global route after the repair; r35 -15.4 ps at FF on 196 endpoints | r36 sign-off run, 02b4118; r35, 029c9a1 |
 | grant loop slack | at least 80 ps (base) | not read separately in r31 and r32, whose worst path (-203.4 ps at SS in r32) runs from a bank SRAM's read data to a refresh clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
 | doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28, r31, r32 and r35 (same figures, 24 saves and 24 fetches in the window) |
 | dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28, r31, r32 and r35 |
 | doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28, r31, r32 and r35 |
-| cells after scan | about 47,000 (estimate) | repaired RTL: 109,013 at synthesis (109,001 by the sign-off size check, 101,101 logic cells, bar 141,000), 15,588 scan flops; 126,613 placed cells in the final layout with the flow's buffers | r35 sign-off run, 029c9a1; synthesis r33, d08908a |
-| utilization, area | 50% on the base netlist | repaired RTL: 53.6%, 15,472 um2 of netlist cells after scan (missed, listed; floorplan check on the global placement, r33, d08908a); before the repairs: 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.6% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,909 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r32, 87aebef |
-| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_south 71.3% (77.0% with 8%) and east_flank 65.7% (70.9% with 8%), missed; other regions 58.3% to 64.4%; after placement at most 64.8% (centre_south); the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r35, 029c9a1; r27 |
-| Vt mix | SLVT at most 32% of cells | 24.99% of the final layout's cells (19.57% of cell area) | `make own-checks`, r35, 029c9a1 |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 133.8 ps at TT (missed; r32 51.5 ps), skew 155.6 / 136.3 / 130.3 ps at SS / TT / FF (own bound 40 ps, missed; middle 98% within 113.8 ps at SS), mean insertion 704.1 ps at SS (own bound 330 ps, missed), port registers within 37.3 ps of the mean at SS (own bound 30 ps, missed; sign-off port skew 85.5 ps against 55.55, missed); 5,089 tree buffers | `make clock-report`, sign-off clocks, r35, 029c9a1 |
-| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (162 s) | `make scan-shift`, r35, 029c9a1 |
-| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[11]` by 54.0 ps at SS in func | r35 sign-off run, 029c9a1; CI |
+| cells after scan | about 47,000 (estimate) | RTL with all five repairs: 108,935 by the sign-off size check (101,038 logic cells, bar 141,000), 15,588 scan flops; 127,397 placed cells in the final layout with the flow's buffers | r36 sign-off run, 02b4118; synthesis r33, d08908a |
+| utilization, area | 50% on the base netlist | repaired RTL: 53.66%, 15,483 um2 of netlist cells after scan over 28,854 um2 (missed, listed; `make own-checks`, r36, 02b4118), 62.2% with the flow's cells; before the repairs: 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.6% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,909 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r32, 87aebef |
+| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_south 72.7% (78.5% with 8%) and east_flank 66.3% (71.6% with 8%), missed; other regions 58.6% to 64.4%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r36, 02b4118; r27 |
+| Vt mix | SLVT at most 32% of cells | 24.64% of the final layout's cells (19.35% of cell area) | `make own-checks`, r36, 02b4118 |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 132.0 ps at TT (missed; r32 51.5 ps), skew 146.6 / 125.1 / 119.1 ps at SS / TT / FF (own bound 40 ps, missed), mean insertion 714.6 ps at SS (own bound 330 ps, missed), port registers within 45.9 ps of the mean at SS (own bound 30 ps, missed); 4,508 tree buffers | `make clock-report`, r36, 02b4118 |
+| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (274 s) | `make scan-shift`, r36, 02b4118 |
+| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[14]` by 44.1 ps at SS in func (4 outputs) | r36 sign-off run, 02b4118; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing, DRC, LVS | no overflow, no DRC | global route: 35 of overflow left to the detailed router; detailed route: 123,920 violations after the first iteration and 35,845 after the fourth, 40% of them north of the descriptor SRAMs; sign-off routing check 35,510 violations and 9,617 shorts, no open net; DRC 1,280 markers in 19 rules on 89 of 441 windows; LVS 1,169 shorts, no open (missed); r32: 28,874, 1,266 and 901 | r35 sign-off run, 029c9a1; r32, 87aebef |
-| static IR drop, power, antenna | at most 3% per rail | 4.40% on VDD (30.8 mV) and 3.82% on VSS (26.7 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power 81.0 mW for the workload at TT, 59.0 mW of it in the SRAMs; antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r35 sign-off run, 029c9a1; grid trials r21 and global route r22, afe5923 |
+| routing, DRC, LVS | no overflow, no DRC | global route: 223 of overflow left to the detailed router; detailed route: 133,077 violations after the first iteration and 46,582 after the fourth, 46% of them in the column from x = 297 to 324 um; sign-off routing check 46,175 violations, no open net of 128,884; DRC: 1,149 judged markers, 18 of 21 judged rules failing, on the deck's 89 windows; LVS 1,115 shorts, no open (missed); r35: 35,510, 1,280 markers and 1,169 | r36 sign-off run, 02b4118; r35, 029c9a1 |
+| static IR drop, power, antenna | at most 3% per rail | 4.38% on VDD (30.7 mV) and 3.81% on VSS (26.7 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power passes (figure in `runs/signoff.csv`); antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r36 sign-off run, 02b4118; grid trials r21 and global route r22, afe5923 |
 | coverage | 90% of lines and branches | 98.9% of lines (1,211 of 1,224), 97.6% of branches (439 of 450); CI runs it on every change | `signoff --only coverage,mutants` on a5ce14f, base revision |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (29 of 30 and 19 of 20) | `signoff --only coverage,mutants` on a5ce14f, base revision |
-| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make reset-x` in CI's checks on 93ea29d, repaired RTL; `make own-checks`, r32, 87aebef |
+| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r36, 02b4118 (RTL of e68d7b9); `make reset-x` in CI |
 | final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
 
-Timing figures are on the parasitics extracted from run r35's routed layout
+Timing figures are on the parasitics extracted from run r36's routed layout
 unless a row says otherwise, and rest on the SRAMs' typical-only views
 (derated 10%), so they are estimates; that layout still holds the detailed
-router's violations. The figures that `signoff run --record` wrote in r35
+router's violations. The figures that `signoff run --record` wrote in r36
 are in `runs/signoff.csv`.
 
 ## Layout of the repository
@@ -195,65 +191,68 @@ Signed-off items: none. The open items, with the run that measured them:
   each descriptor SRAM's pin face (commit 89e826c) 38 iterations clear it
   (r34), but they detour the clock leaf nets (hold -334.3 ps at SS before
   repair); the global-route stage therefore stops each route after ten
-  iterations and leaves up to 300 of overflow to the detailed router (35
-  in r35, in single gcells at the SRAMs' corners). Detailed routing does
-  not converge: 35,845 violations after four iterations (r35; r32, on the
+  iterations and leaves up to 300 of overflow to the detailed router (223
+  in r36, in a column north of `desc_hi` under the `axi_rdata` pins, after
+  a repair of 2,527 hold buffers). Detailed routing does not converge:
+  46,582 violations after four iterations (r36; r35 35,845; r32, on the
   frozen RTL without the blockages, 29,100; in r20 seven iterations left
-  16,113, the last removing 8%). 40% of r35's markers lie north of the
-  descriptor SRAMs, 32% of them north of `desc_hi` between the blockage's
-  east edge and the SRAM's, where only M2, M4 and M6 run along the strip
-  above the SRAMs and only M6 over them, whose views obstruct M1 to M4
-  (design review P3); the strip's ends hold 1 to 92 a 27 um column
-  (`runs/r35-route-violations.png`). The sign-off routing check counts 35,510 violations (9,617 shorts, no open net), the deck 1,280 judged DRC markers in 19 rules on its 89 windows, and LVS 1,169 shorts (r35; r32: 28,874, 1,266 and 901). Single-cut via
-  stacks at the straps (r29), routability-driven placement and padding of
-  the pin-dense cells (r30, after which global routing kept overflow),
-  both descriptor SRAMs in the north row (r23, 2,759 against 66 of
-  overflow after ten iterations) and the band blockages (r35) did not
-  clear it. The next pass has to give the whole of both SRAMs' north band
-  capacity along the strip, judged at global route and on the map after
+  16,113, the last removing 8%). 46% of r36's markers lie in the 27 um
+  column from x = 297 to 324 um, north of `desc_hi`, where only M2, M4 and
+  M6 run along the strip above the SRAMs and only M6 over them, whose
+  views obstruct M1 to M4 (design review P3); the strip's ends hold 4 to
+  287 a 27 um column (`runs/r36-route-violations.png`). The sign-off routing check counts 46,175 violations and no open net (r36; r35 35,510). The
+  deck finds 1,149 judged markers on its 89 windows, and LVS counts 1,115
+  shorts (r36). Single-cut via stacks at the straps (r29),
+  routability-driven placement and padding of the pin-dense cells (r30),
+  both descriptor SRAMs in the north row (r23), the band blockages (r35)
+  and capped density in the bands (trials of r36, five to ten times the
+  overflow) did not clear it. The next pass has to look at the global
+  route's hold repair, which answers the global router's clock detours,
+  and at the read data's input nets and hold buffers in that column,
+  judged at global route with the stage's own script and on the map after
   four detailed iterations (`make drc-map`).
-- **Timing on the routed layout** (r35, route stage without the ECO):
-  setup -278.3 ps at SS (688 endpoints, TNS -57.69 ns) and -13.5 ps at TT
-  (2) in func, met at FF, the worst from the sequencer's `drain_slot` to a
-  top-level slot load register, across the congested band; output setup
-  on `scan_out[11]` 54.0 ps short at SS; hold -15.4 ps at FF on 196
-  endpoints and -5.8 ps at TT on 4, in both modes, met at SS. The
-  global-route stage ended at -71.7 ps and -19.9 ps; the rest comes with
+- **Timing on the routed layout** (r36, route stage without the ECO):
+  setup -330.8 ps at SS (623 endpoints, TNS -62.41 ns), -123.3 ps at TT
+  (18) and -95.6 ps at FF (2) in func, the worst at SS from the
+  sequencer's `drain_slot` to a region's `chosen_q` and at TT and FF from
+  a bank SRAM's read data into the intake; output setup on `scan_out[14]`
+  44.1 ps short at SS; hold -23.1 ps at FF on 15 endpoints, -19.8 ps at TT
+  and -10.9 ps at SS, in both modes, all on one scan path. The
+  global-route stage ended at -149.9 ps and -23.0 ps; the rest comes with
   the detailed router's detours, which no repair on extracted parasitics
   has seen. The ECO stage keeps the routes of the nets that its repair
   leaves alone, but in r31 its router stopped in the third iteration with
   DRT-1231 on the scan enable pin of an unchanged flop; its fallback
   reroutes every net from the guides, so its repair is off by default.
-- **Electrical** (r35): 2,908 pins over the slew limit at SS, 258 at TT and
-  187 at FF, worst 0.727 ns, and 2 pins over their capacitance limit at
-  each corner, on the route stage's layout (r32: 2,024 slew pins at SS).
-- **IR drop** (r35, as r28, r31 and r32): 4.40% on VDD (30.8 mV) and 3.82%
-  on VSS at the staging SRAM `u_engine/u_stage_1`, against 3%, with M8 and
-  M9 at 2 um and M9 at 8 um (7.87% and 7.26% in r19 with the narrower
-  grid); the SRAMs draw most of the workload's power, by their Liberty
-  with the specification's 23.4 mW added. Wider M5 straps over the SRAMs
-  and in the core and M8 at 9.6 um gave 2.46% on VDD by OpenROAD's
+- **Electrical** (r36): 2,913 pins over the slew limit at SS, 423 at TT and
+  338 at FF, worst 0.835 ns, and 7 to 9 pins over their capacitance limit
+  at each corner, on the route stage's layout (r35: 2,908 slew pins at
+  SS).
+- **IR drop** (r36, as r28, r31, r32 and r35): 4.38% on VDD (30.7 mV) and
+  3.81% on VSS at the staging SRAM `u_engine/u_stage_1`, against 3%, with
+  M8 and M9 at 2 um and M9 at 8 um (7.87% and 7.26% in r19 with the
+  narrower grid); the SRAMs draw most of the workload's power, by their
+  Liberty with the specification's 23.4 mW added. Wider M5 straps over the
+  SRAMs and in the core and M8 at 9.6 um gave 2.46% on VDD by OpenROAD's
   analysis on r19's database (`scripts/grid_trial.tcl`, r21), but global
   routing with them ended with 138 of overflow at the SRAMs' corners
   (r22), so they wait for a floorplan that leaves the corners room.
-- **Region density** (r35): with the band blockages the logic moves south
-  and east: `centre_south` reaches 71.3% in the final layout (77.0% with
-  the final revision's 8%) and `east_flank` 65.7% (70.9%) against 70%
-  with the 8%; after placement the same layout was at most 64.8%, so the
-  tree's buffers and the repairs add about 7 points. The final revision's
-  own placement reaches 70.4% in `centre_north` (r27).
-- **Clock tree** (r35, extracted parasitics of the route stage's layout):
-  clock slew 133.8 ps at TT against 60 ps on 27 register clock pins (r32's
-  layout met it at 51.5 ps), skew 155.6 ps at SS, 136.3 at TT and 130.3 at
-  FF against the own bound of 40 ps (r32 220.0 ps at SS), the middle 98%
-  within 113.8 ps at SS; mean insertion 704.1 ps at SS against the
-  architecture's target of about 300 ps (design review C1); port registers
-  up to 37.3 ps from the mean at SS against the own 30 ps, and the
-  sign-off port skew 85.5 ps against 55.55 ps (2 registers). The leaf nets
-  run through the detailed router's unconverged band north of the
-  descriptor SRAMs. The input ports' registers need about 60 ps of hold
-  delay at FF, because their budgets count from the reference register's
-  early arrival with no common-path credit.
+- **Region density** (r36): with the band blockages the logic moves south
+  and east: `centre_south` reaches 72.7% in the final layout (78.5% with
+  the final revision's 8%) and `east_flank` 66.3% (71.6%) against 70%
+  with the 8%; the tree's buffers and the repairs add 7 points or more
+  after placement (r35). The final revision's own placement reaches
+  70.4% in `centre_north` (r27).
+- **Clock tree** (r36, extracted parasitics of the route stage's layout):
+  clock slew 132.0 ps at TT against 60 ps (r32's layout met it at 51.5
+  ps), skew 146.6 ps at SS, 125.1 at TT and 119.1 at FF against the own
+  bound of 40 ps, mean insertion 714.6 ps at SS against the
+  architecture's target of about 300 ps (design review C1), and port
+  registers up to 45.9 ps from the mean at SS against the own 30 ps. The
+  leaf nets run through the detailed router's unconverged band north of
+  the descriptor SRAMs. The input ports' registers need about 60 ps of
+  hold delay at FF, because their budgets count from the reference
+  register's early arrival with no common-path credit.
 - **Utilization after the repairs** (r33): the repaired base netlist is
   15,472 um2 after scan, 53.6% of the frozen outline against 50% (the
   frozen RTL gave 50.26%). The bank FIFOs' later-index compare adds 517
