@@ -6,7 +6,7 @@ SIGNOFF  ?= signoff
 SIGNOFF_FLAGS ?=
 BUILD    := build/$(REVISION)
 
-.PHONY: all ci bench early global-place-check route-overflow-test signoff model clean layout-picture layout-picture-routed congestion-map drc-map
+.PHONY: all ci bench bench-final early global-place-check route-overflow-test signoff model clean layout-picture layout-picture-routed congestion-map drc-map
 
 all: finish
 
@@ -15,12 +15,17 @@ include checks.mk
 include checks_scan.mk
 -include murphi/model.mk
 
-# Checks that run on every landing: the bench, then the flow through global placement
-ci: bench reset-x route-overflow-test global_place early global-place-check
+# Checks that run on every landing: the bench of each revision, then the flow through global placement
+ci: bench bench-final reset-x route-overflow-test global_place early global-place-check
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/$(REVISION)-bench
+
+# The final revision's bench, coverage and mutants, whatever REVISION is
+bench-final:
+	$(SIGNOFF) run $(CONFIG) -D revision=final -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/final-bench
 
 early: $(GLOBAL_PLACE_ODB)
 	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --early $(GLOBAL_PLACE_ODB) \

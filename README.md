@@ -130,7 +130,7 @@ Each figure names the commit and the run that produced it. Run records are in
 | coverage | 90% of lines and branches | 98.9% of lines (1,211 of 1,224), 97.6% of branches (439 of 450); CI runs it on every change | `signoff --only coverage,mutants` on a5ce14f, base revision |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (29 of 30 and 19 of 20) | `signoff --only coverage,mutants` on a5ce14f, base revision |
 | four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r36, 02b4118 (RTL of e68d7b9); `make reset-x` in CI |
-| final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 35 s together); 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
+| final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 45 s together), in CI (`make bench-final`); coverage 99.0% of lines and 97.8% of branches, mutants 93.3% (28 of 30) and 85% (17 of 20) on 582339b, four survivors listed under Known weaknesses; 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
 
 Timing figures are on the parasitics extracted from run r36's routed layout
 unless a row says otherwise, and rest on the SRAMs' typical-only views
@@ -163,8 +163,9 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the four-state reset simulation; the test of the global-route stage's overflow check (`make route-overflow-test`); synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants of the base revision and of the final one; the four-state reset simulation; the test of the global-route stage's overflow check (`make route-overflow-test`); synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
+| `make bench-final` | the same for the final revision (`-D revision=final`), whatever `REVISION` is |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 3, empty to run it until it converges) |
 | `make eco` | the ECO stage on the routed database: electrical, setup and hold repair on extracted parasitics (hold also with `test_mode` at 1), an incremental global route of the changed nets, and a detailed route that keeps every other wire (its last iteration is `DETAIL_ROUTE_END_ITER`'s); should the router stop, it routes again from the guides with every signal wire removed; finishing reads its database |
 | `make handoff` | the hand-off views in `build/base/handoff/`: GDS, netlist, DEF, SPEF, the SDC of each mode, an abstract LEF, the pin placement and a timing model (Liberty) at SS, TT and FF, each corner in a session of its own |
@@ -277,8 +278,8 @@ Signed-off items: none. The open items, with the run that measured them:
   countdowns. D8's scenario (`+test=deadline_wrap`, about 100 s) runs only
   stand-alone, outside the twelve runs. Its first placement (r27) meets
   timing at placement but puts `centre_north` at 70.4% and `centre_south` at
-  69.9%; it has not been routed, and coverage, mutants and gate-level runs
-  have not been made on it.
+  69.9%; it has not been routed, and no gate-level run has been made on it.
+  Its bench, coverage and mutants run in CI (`make bench-final`).
 - **Known weaknesses**:
   - The reset epoch has no reset by design. The four-state reset simulation of
     the RTL shows no unknown control output, but the same bench on the placed
@@ -291,6 +292,14 @@ Signed-off items: none. The open items, with the run that measured them:
   - Two mutants survive with no port-visible change: a work-vector slice clock
     gate clocked on the other edge, and an AXI4 ID assignment repeated in the
     cycle its wait ends.
+  - Four of the final revision's mutants survive its bench (sign-off's draw on
+    582339b): the same two kinds as in the base (a bank's work-slice clock
+    gate clocked on the other edge; the AXI4 ID wait's condition stuck at 1 in
+    `hqs_swap_sequencer`), and two of its own that no test has been written
+    for yet: bit 3 of the victim search's sweep level inverted in
+    `hqs_victim_select` (line 75), and `countdown_q != '0` inverted in one
+    slot's countdown step (`hqs_slot`, line 155, slot 29). Whether they can
+    be seen at the ports has not been worked out.
   - The trials that catch a configuration response taken for the wrong job
     depend on the design's internal timing: an RTL change could move the
     window and leave them passing without testing the case.
