@@ -1,11 +1,12 @@
-# Own checks: reset simulation, Vt mix, utilization and region density
+# Own checks: reset simulation, Vt mix, utilization, region density and metal spacing
 
 # The database defaults to the revision's final one, with no fallback: a missing database fails.
 CHECK_DB ?= build/$(REVISION)/final/final.odb
+CHECK_GDS ?= build/$(REVISION)/final/final.gds
 CHECK_DIR = $(BUILD_DIR)/checks
 CHECK_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads 1
 RESET_X_RTL ?= $(RTL_DIR)
-OWN_CHECKS = reset-x vt-mix utilization own-region-density
+OWN_CHECKS = reset-x vt-mix utilization own-region-density metal-spacing
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -27,11 +28,16 @@ utilization:
 own-region-density:
 	$(call own_check,env CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) flow/region_density.tcl,region_density)
 
+# The whole die's metal against each layer's smallest spacing, on the GDS (sign-off's DRC judges sampled
+# windows of it)
+metal-spacing:
+	$(call own_check,python3 scripts/metal_spacing/run.py $(CHECK_GDS) $(CHECK_DIR)/metal_spacing $(NUM_CORES),metal_spacing)
+
 # Every check runs even after a miss, and the last line counts them.
 own-checks:
 	@passed=0; failed=0; missed=""; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECK_DB=$(CHECK_DB); then \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECK_DB=$(CHECK_DB) CHECK_GDS=$(CHECK_GDS); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); missed="$$missed $$check"; \

@@ -1,17 +1,18 @@
 Own checks
 ==========
 
-Sign-off measures most of the targets, but five of them fall to short scripts
+Sign-off measures most of the targets, but six of them fall to short scripts
 of our own: a four-state reset simulation, the Vt mix, the utilization with the
-outline it implies, the density of each floorplan region, and the identity of
-the pins between the two revisions. Each prints what it checked with its
+outline it implies, the density of each floorplan region, the identity of
+the pins between the two revisions, and the metal spacing of the whole die. Each prints what it checked with its
 figures, ends on a line with PASS or FAIL, and exits non-zero on a miss. A
 missing tool, file or database, a script error and a line that the script
 cannot read all count as a miss.
 
 ``make own-checks`` runs the first four on the database in ``CHECK_DB``, which
 defaults to the revision's final database (``build/$(REVISION)/final/final.odb``)
-and falls back to nothing. Each check also has its own target. The pin identity
+and falls back to nothing, and the metal spacing check on the GDS in
+``CHECK_GDS`` (``build/$(REVISION)/final/final.gds``, no fallback either). Each check also has its own target. The pin identity
 check reads one database of each revision, so it runs only from its own target,
 ``make pin-identity``. Reports are kept in ``build/$(REVISION)/checks/``.
 
@@ -43,6 +44,10 @@ check reads one database of each revision, so it runs only from its own target,
      - ``scripts/pin_identity.tcl``
      - ``PIN_BASE_DB``, ``PIN_FINAL_DB`` (the floorplan databases by default)
      - the same ports, directions, layers and pin boxes
+   * - ``metal-spacing``
+     - ``scripts/metal_spacing/``
+     - ``CHECK_GDS``
+     - no gap under each metal layer's smallest spacing, over the whole die
 
 Reset simulation
 ----------------
@@ -207,6 +212,45 @@ three stop the stage. It failed on two altered copies of the stage script
 (run r35): one that read a missing table as no overflow (the garbled and
 missing cases passed) and one that allowed ten times the limit (the case over
 the limit passed).
+
+Metal spacing
+-------------
+
+Sign-off's DRC runs the flow's KLayout deck for ASAP7 on sampled windows of
+the die (89 of 441 windows of 10 um on this outline in run r36), so most of
+the layout is not read by it. The check here measures metal spacing over the
+whole die, short edges included, and nothing more: it is no DRC deck.
+
+``scripts/metal_spacing/spacing.drc`` measures, in KLayout, flat and in tiles
+of 40 um over the whole die, every gap in the drawn metal (datatype 0 of the
+flow's layer map) under the smallest spacing that the kit's rules allow on
+that layer, whatever the lengths of the facing edges: 18 nm on M1 to M3, in
+all directions (Euclidean, as the kit's rules for those layers), 24 nm on
+M4 and M5, 32 nm on M6 and M7 and 40 nm on M8 and M9, between facing edges
+(projection, as the kit's rules for those layers; the across-track rule S.1
+is the smallest of each). A gap under that floor breaks one of the kit's
+rules whichever edges face it, so every marker is a violation. A gap that
+only a longer-edge rule forbids, such as 20 nm between two line ends on M1,
+is not looked for.
+
+``scripts/metal_spacing/run.py`` counts the drawn shapes on each layer, runs
+the deck, and reads its report database: for each layer the number of
+markers (a pair found from two tiles counts once) and the first eight places
+in um, then ``PASS`` or ``FAIL``. It exits 1 on any marker, and 2 when it
+cannot judge: a missing GDS or KLayout, a KLayout error, a missing report, a
+category or marker it cannot read, a layout with more than one top cell or
+with no drawn shape on one of the nine layers.
+
+``make metal-spacing-test`` (``scripts/metal_spacing/test.py``, run by
+``make ci``) draws small layouts with a shape on each of the nine layers:
+one with, on every layer, a long wire and a square stub at the floor, two long
+wires at the floor and two line ends at the floor, which must pass; one per
+layer with the stub 3 nm nearer than the floor, and on M1 to M3 also the two
+long wires and the two line ends 3 nm nearer, each of which must give
+exactly one marker on that layer within 10 nm of the gap's middle; and a
+missing GDS and a layout without M9, which must give status 2. A copy of the
+deck with the M1 floor at 15 nm made the three M1 cases pass unseen, and the
+test failed on them.
 
 How each was seen to fail
 -------------------------

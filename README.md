@@ -148,7 +148,7 @@ are in `runs/signoff.csv`.
 | `murphi/` | Murphi models of the doorbell, map, unmap and return protocol |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own copy |
 | `flow/`, `flow.mk` | synthesis set-up (ORFS) and the Tcl stages: floorplan, macros, pins, taps, grid, scan swap, global placement with scan stitching, placement, clock tree, routing, finishing |
-| `scripts/`, `checks.mk`, `checks_scan.mk` | the project's own checks: floorplan, utilization, region density, Vt mix, four-state reset, scan shift, clock skew and insertion (see `doc/own_checks.rst`) |
+| `scripts/`, `checks.mk`, `checks_scan.mk` | the project's own checks: floorplan, utilization, region density, Vt mix, four-state reset, scan shift, clock skew and insertion, metal spacing (see `doc/own_checks.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `designs/` | the design description for each revision |
 | `doc/` | specification (the plan), interface, design review, integration notes (the hand-off views) |
@@ -158,12 +158,12 @@ are in `runs/signoff.csv`.
 
 The machine needs the EDA tools of the ASAP7 flow image: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog and the `signoff` command, which is the project's sign-off and
+Icarus Verilog, KLayout with its Python module and the `signoff` command, which is the project's sign-off and
 must be installed. `rumur` (Debian package) is needed for `make model` only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants of the base revision and of the final one; the four-state reset simulation; the test of the global-route stage's overflow check (`make route-overflow-test`); synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants of the base revision and of the final one; the four-state reset simulation; the test of the global-route stage's overflow check (`make route-overflow-test`); the test of the own metal spacing check (`make metal-spacing-test`); synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
 | `make bench-final` | the same for the final revision (`-D revision=final`), whatever `REVISION` is |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 3, empty to run it until it converges) |
@@ -172,7 +172,7 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 | `make drc-map` | the detailed router's violations drawn over the macro outlines and counted by layer and in 27 um columns along the strip (`DRC_RPT`, `DRC_DB`, `DRC_PNG`); fails on a report line it cannot parse or an empty report |
 | `make congestion-map` | the global router's overflow drawn over the macro outlines (`CONGESTION_RPT`, `CONGESTION_DB`, `CONGESTION_PNG`) |
 | `make signoff` | every stage to GDS, the own checks on the final database, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make own-checks CHECK_DB=...` | utilization, region density, Vt mix and the four-state reset simulation |
+| `make own-checks CHECK_DB=... CHECK_GDS=...` | utilization, region density, Vt mix, the four-state reset simulation, and the metal spacing of the whole die on the GDS (`make metal-spacing`) |
 | `make scan-shift`, `make clock-report` | scan shift through every chain, and skew and insertion at each corner with the earliest and latest registers, on the clock tree's database by default (`CLOCK_REPORT_SPEF` for a routed one) |
 | `make model` | the Murphi models (about 6 minutes, outside CI) |
 | `make REVISION=final ...` | the final revision: RTL in `rtl/final/` over the base files, same floorplan and pin scripts; `make pin-identity` compares its pins with the base's |
