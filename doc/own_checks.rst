@@ -248,7 +248,11 @@ wires at the floor and two line ends at the floor, which must pass; one per
 layer with the stub 3 nm nearer than the floor, and on M1 to M3 also the two
 long wires and the two line ends 3 nm nearer, each of which must give
 exactly one marker on that layer within 10 nm of the gap's middle; and a
-missing GDS and a layout without M9, which must give status 2. A copy of the
+missing GDS and a layout without M9, which must give status 2. The M1 stub
+case runs a second time with paths relative to the folder above the
+layout's, as the make targets give them: KLayout takes a relative report
+path from the layout's folder, so the check makes both paths absolute, and
+without that the case fails with status 2 (no report where the check looks). A copy of the
 deck with the M1 floor at 15 nm made the three M1 cases pass unseen, and the
 test failed on them.
 

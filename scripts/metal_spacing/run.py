@@ -59,8 +59,9 @@ def count_shapes(gds):
 def main():
     if len(sys.argv) not in (3, 4):
         cannot_run("usage: run.py GDS REPORT_DIR [THREADS]")
-    gds = Path(sys.argv[1])
-    out = Path(sys.argv[2])
+    # KLayout takes a relative report path from the GDS file's folder, so both paths are made absolute
+    gds = Path(sys.argv[1]).resolve()
+    out = Path(sys.argv[2]).resolve()
     threads = sys.argv[3] if len(sys.argv) == 4 else "8"
     deck = Path(__file__).with_name("spacing.drc")
     if not gds.is_file():
@@ -117,7 +118,7 @@ def main():
     for name in LAYERS:
         found = sorted(places[f"{name}.space"])
         total += len(found)
-        line = f"metal spacing: {name} {len(found)} gaps under the floor"
+        line = f"metal spacing: {name} {len(found)} markers under the floor"
         if found:
             shown = "; ".join(f"({(p[0] + p[2] + p[4] + p[6]) / 4:.3f}, {(p[1] + p[3] + p[5] + p[7]) / 4:.3f})"
                               for p in found[:SHOWN])
@@ -125,7 +126,7 @@ def main():
         print(line)
     if empty:
         cannot_run(f"no drawn shape on {', '.join(empty)}, so the GDS is not a whole layout")
-    print(f"metal spacing: {total} gaps in all, whole die read")
+    print(f"metal spacing: {total} markers in all, whole die read")
     print("metal spacing: " + ("PASS" if total == 0 else "FAIL"))
     sys.exit(0 if total == 0 else 1)
 

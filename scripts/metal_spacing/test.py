@@ -6,7 +6,8 @@ Each layout has a shape on every metal layer, so that the check reads it as whol
 - a miss case: the same stub 3 nm nearer than the floor (the gap between a short and a long edge);
 - on M1 to M3 also two long wires 3 nm nearer than the floor, and two line ends facing each other.
 The check must pass the first, find exactly one marker on the right layer at the right place in each
-of the others, and fail with status 2 on a missing GDS and on a layout without M9.
+of the others (the M1 stub also with paths relative to the working folder), and fail with status 2
+on a missing GDS and on a layout without M9.
 """
 import subprocess
 import sys
@@ -68,8 +69,9 @@ def near(text, layer, place):
     return False
 
 
-def run(gds, out):
-    result = subprocess.run([sys.executable, str(RUN), str(gds), str(out), "2"], capture_output=True, text=True)
+def run(gds, out, cwd=None):
+    result = subprocess.run([sys.executable, str(RUN), str(gds), str(out), "2"], capture_output=True, text=True,
+                            cwd=cwd)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -79,10 +81,16 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         folder = Path(folder)
 
-        def expect(label, gds, status, layer=None, place=None):
+        def expect(label, gds, status, layer=None, place=None, relative=False):
             nonlocal cases_run
             cases_run += 1
-            code, text = run(gds, folder / f"out_{label}")
+            if relative:
+                # paths as the make targets give them, relative to the working folder
+                # the folder above the layout's, as the make targets run from the project's root
+                code, text = run(Path(gds.parent.name) / gds.name, Path(gds.parent.name) / f"out_{label}",
+                                 cwd=gds.parent.parent)
+            else:
+                code, text = run(gds, folder / f"out_{label}")
             ok = code == status
             if ok and status == 1:
                 counts = {n: int(l.split()[3]) for l in text.splitlines() for n in LAYERS
@@ -111,6 +119,8 @@ def main():
                 else:
                     place = (1.0 + width / 1000.0 + gap / 2, base_y + (0.4 + width / 2000.0 if kind == "stub" else 0.5))
                 expect(f"{name} {kind} {floor - 3} nm", gds, 1, name, place)
+                if name == "M1" and kind == "stub":
+                    expect(f"{name} {kind} {floor - 3} nm, relative paths", gds, 1, name, place, relative=True)
 
         expect("missing GDS", folder / "none.gds", 2)
         no_m9 = folder / "no_m9.gds"
