@@ -217,9 +217,14 @@ Metal spacing
 -------------
 
 Sign-off's DRC runs the flow's KLayout deck for ASAP7 on sampled windows of
-the die (89 of 441 windows of 10 um on this outline in run r36), so most of
-the layout is not read by it. The check here measures metal spacing over the
-whole die, short edges included, and nothing more: it is no DRC deck.
+the die (89 of 441 windows of 10 um on this outline), so most of the layout
+is not read by it, and it leaves out gaps at short edges inside its windows:
+on run r37's GDS its second draw (``--seed 1``) listed no M1.S.1, M2.S.1,
+M3.S.1 or M5.S.1 marker, though one of its windows holds a 17 nm M1 gap
+between two 7 nm edges and another a 15 nm M3 gap next to a 28 nm edge. The
+check here measures metal spacing over the whole die, short edges included,
+and nothing more: it is no DRC deck. On r37's GDS it finds 6,268 markers
+(``runs/r37-metal-spacing.rst``).
 
 ``scripts/metal_spacing/spacing.drc`` measures, in KLayout, flat and in tiles
 of 40 um over the whole die, every gap in the drawn metal (datatype 0 of the

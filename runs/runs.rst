@@ -352,6 +352,15 @@ placement parasitics, unless the record says otherwise.
      - 223 left to the detailed router
      - 46,582 after four iterations
      - 53.66% by the utilization check on the final layout
+   * - r37
+     - 582339b (r36's RTL and flow, built again); spacing check 6ccdfb7
+     - GDS; own metal spacing check and sign-off DRC with ``--seed 1``, no sign-off run
+     - -149.9 at global route
+     - -10.77 at global route
+     - -23.0 (FF) at global route
+     - 223 left to the detailed router
+     - 46,969 after four iterations; 6,268 metal spacing markers over the whole die
+     -
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

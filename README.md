@@ -28,7 +28,13 @@ at the ports have since been repaired in both revisions. The base netlist
 with all five repairs (53.66% utilization) has been built from synthesis
 to GDS and taken through the full `signoff run` in run r36 (commit
 02b4118, `runs/r36-register-repair.rst`) by `make signoff`:
-`SIGNOFF OPEN` (not signed off), open on routing, ir, drc, lvs, slack, clocks and electrical, every one of them listed in `signoff/pending`, with 21 groups passed and none failed. The layout, timing, clock and sign-off figures below are r36's
+`SIGNOFF OPEN` (not signed off), open on routing, ir, drc, lvs, slack, clocks and electrical, every one of them listed in `signoff/pending`, with 21 groups passed and none failed. Sign-off's DRC reads sampled windows and leaves out some gaps at short
+edges, so the project's own metal spacing check stands in over the whole die
+(`make metal-spacing`, in `make own-checks`): on r36's layout built again
+(run r37, commit 582339b's RTL and flow, `runs/r37-metal-spacing.rst`) it
+finds 6,268 gaps under the layers' smallest spacings (M1 146, M2 1,290, M3
+2,967, M4 1,374, M5 192, M6 287, M7 12), listed in `signoff/pending` under
+`metal_spacing`, with a 'tool:' reason on `rotondo_hqs:drc`. The layout, timing, clock and sign-off figures below are r36's
 unless a row names another run; the bench, coverage and mutant figures
 are of the repaired RTL. Since commit 89e826c soft blockages keep global
 placement out of the 18 um north of each descriptor SRAM's pin face. The
@@ -125,7 +131,7 @@ Each figure names the commit and the run that produced it. Run records are in
 | scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (274 s) | `make scan-shift`, r36, 02b4118 |
 | port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[14]` by 44.1 ps at SS in func (4 outputs) | r36 sign-off run, 02b4118; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing, DRC, LVS | no overflow, no DRC | global route: 223 of overflow left to the detailed router; detailed route: 133,077 violations after the first iteration and 46,582 after the fourth, 46% of them in the column from x = 297 to 324 um; sign-off routing check 46,175 violations, no open net of 128,884; DRC: 1,149 judged markers, 18 of 21 judged rules failing, on the deck's 89 windows; LVS 1,115 shorts, no open (missed); r35: 35,510, 1,280 markers and 1,169 | r36 sign-off run, 02b4118; r35, 029c9a1 |
+| routing, DRC, LVS | no overflow, no DRC | global route: 223 of overflow left to the detailed router; detailed route: 133,077 violations after the first iteration and 46,582 after the fourth, 46% of them in the column from x = 297 to 324 um; sign-off routing check 46,175 violations, no open net of 128,884; DRC: 1,149 judged markers, 18 of 21 judged rules failing, on the deck's 89 windows; LVS 1,115 shorts, no open (missed); r35: 35,510, 1,280 markers and 1,169; own metal spacing check over the whole die: 6,268 markers (r37, the same RTL and flow built again: 46,969 detailed-route violations after four iterations) (missed) | r36 sign-off run, 02b4118; r35, 029c9a1; `make metal-spacing` (6ccdfb7) on r37 |
 | static IR drop, power, antenna | at most 3% per rail | 4.38% on VDD (30.7 mV) and 3.81% on VSS (26.7 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power passes (figure in `runs/signoff.csv`); antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r36 sign-off run, 02b4118; grid trials r21 and global route r22, afe5923 |
 | coverage | 90% of lines and branches | 98.9% of lines (1,211 of 1,224), 97.6% of branches (439 of 450); CI runs it on every change | `signoff --only coverage,mutants` on a5ce14f, base revision |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (29 of 30 and 19 of 20) | `signoff --only coverage,mutants` on a5ce14f, base revision |
@@ -212,6 +218,18 @@ Signed-off items: none. The open items, with the run that measured them:
   and at the read data's input nets and hold buffers in that column,
   judged at global route with the stage's own script and on the map after
   four detailed iterations (`make drc-map`).
+- **Metal spacing** (r37, r36's RTL and flow built again; the detailed
+  route differs from run to run, 46,969 violations after four iterations
+  against r36's 46,582): the own check over the whole die finds 6,268
+  markers under the layers' smallest spacings, M1 146, M2 1,290, M3 2,967,
+  M4 1,374, M5 192, M6 287, M7 12, none on M8 and M9. The M1 ones lie
+  between cell pin shapes and the M1 that the detailed router drew over a
+  neighbouring pin, 17 nm or 9 nm apart, which the router's own report
+  does not list; about half of the others lie at violations that the
+  router left. Sign-off's DRC on a second draw of windows (`--seed 1`)
+  listed none of the M1.S.1, M2.S.1, M3.S.1 and M5.S.1 kind, though two of
+  its windows held such gaps at short edges; that is the 'tool:' reason on
+  `rotondo_hqs:drc` in `signoff/pending`, and the own check stands in.
 - **Timing on the routed layout** (r36, route stage without the ECO):
   setup -330.8 ps at SS (623 endpoints, TNS -62.41 ns), -123.3 ps at TT
   (18) and -95.6 ps at FF (2) in func, the worst at SS from the
@@ -292,6 +310,15 @@ Signed-off items: none. The open items, with the run that measured them:
   - Two mutants survive with no port-visible change: a work-vector slice clock
     gate clocked on the other edge, and an AXI4 ID assignment repeated in the
     cycle its wait ends.
+  - The own metal spacing check looks only for gaps under each layer's
+    smallest spacing (18, 24, 32 and 40 nm); a gap that only a rule for
+    shorter edges forbids (25 to 31 nm on M1 to M3) or a tip-to-tip rule
+    (40 nm on M4 to M7) is not looked for, nor is any rule but spacing. It
+    reads drawn metal (datatype 0) only.
+  - The detailed router's result is not repeatable at a fixed thread count
+    here: r37 built r36's commit again and ended with 46,969 violations
+    against 46,582, so a spacing fault seen in one build's GDS may sit
+    elsewhere in another's.
   - Four of the final revision's mutants survive its bench (sign-off's draw on
     582339b): the same two kinds as in the base (a bank's work-slice clock
     gate clocked on the other edge; the AXI4 ID wait's condition stuck at 1 in
