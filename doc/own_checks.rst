@@ -264,10 +264,13 @@ test failed on them.
 How each was seen to fail
 -------------------------
 
-Every check but the pin identity passes on run r05's placed database. Each bad
-input below was made from a copy of it, or of the RTL, except the pin identity
-check's, which was made from the base revision's floorplan database of the
-frozen RTL.
+Every check but the pin identity and the metal spacing passes on run r05's
+placed database. Each bad input below was made from a copy of it, or of the
+RTL, except the pin identity check's, which was made from the base revision's
+floorplan database of the frozen RTL, and the metal spacing check's, which are
+the test's drawn layouts and a routed GDS. The metal spacing check passes on
+the test's layout with every gap at the floor; it has not passed on a routed
+GDS of this block.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +303,8 @@ frozen RTL.
        base revision's own
      - ``db_data[5]`` differs, M5 at (171.456 80.808) against
        (171.504 80.808), 1 miss
+   * - ``metal-spacing``
+     - the layouts of ``make metal-spacing-test`` with a gap 3 nm under
+       the floor (above), and run r37's GDS
+     - one marker on the layer within 10 nm of the gap in each test
+       layout; 6,268 markers on r37's GDS
