@@ -235,8 +235,8 @@ M4 and M5, 32 nm on M6 and M7 and 40 nm on M8 and M9, between facing edges
 (projection, as the kit's rules for those layers; the across-track rule S.1
 is the smallest of each). A gap under that floor breaks one of the kit's
 rules whichever edges face it, so every marker is a violation. A gap that
-only a longer-edge rule forbids, such as 20 nm between two line ends on M1,
-is not looked for.
+only a rule for shorter edges forbids, such as 20 nm between two line ends
+on M1, is not looked for.
 
 ``scripts/metal_spacing/run.py`` counts the drawn shapes on each layer, runs
 the deck, and reads its report database: for each layer the number of

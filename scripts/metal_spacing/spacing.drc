@@ -4,7 +4,7 @@
 # lengths of the two facing edges: 18 nm on M1 to M3 (the rules S.1 to S.5 ask 18, 25, 27 or 31 nm by
 # edge length), 24 nm on M4 and M5, 32 nm on M6 and M7 and 40 nm on M8 and M9 (the rules S.1 across
 # the tracks; along them the kit asks more). A gap under that floor breaks a rule of the kit whichever
-# edges face it, so every marker here is a violation; gaps that only a longer-edge rule forbids are not
+# edges face it, so every marker here is a violation; gaps that only a rule for shorter edges forbids are not
 # looked for. M1 to M3 are measured in all directions (Euclidean, as the kit's M1 to M3 rules are),
 # M4 to M9 between facing edges (projection, as the kit's rules for them are). Drawn metal is
 # datatype 0, as in the flow's layer map.
