@@ -96,10 +96,12 @@ package hqs_pkg;
   localparam int DS_COPY_LSB    = 448;
 
   // index arithmetic, modulo 2^32
+  // a is later than b when a - b is nonzero with its top bit clear. That bit is a[31] ^ b[31] ^ borrow
+  // of the lower bits, so only a compare and an equality are built, not the difference.
   function automatic logic later(input logic [INDEX_W-1:0] a, input logic [INDEX_W-1:0] b);
-    logic [INDEX_W-1:0] diff;
-    diff = a - b;
-    return (diff != '0) && !diff[INDEX_W-1];
+    logic borrow;
+    borrow = a[INDEX_W-2:0] < b[INDEX_W-2:0];
+    return (a != b) && !(a[INDEX_W-1] ^ b[INDEX_W-1] ^ borrow);
   endfunction
 
   function automatic logic [BANK_W-1:0] bank_of(input logic [QUEUE_W-1:0] q);
