@@ -69,18 +69,27 @@ final-rtl:
 	cp rtl/final/*.sv $(FINAL_RTL_DIR)/
 
 # Synthesis
+# ABC maps a module differently when other modules change, even with its own RTL unchanged (the 48
+# slots grew 7% with the reference timer's repair). Each module that yosys proves equivalent to the
+# same module of the revision's reference netlist, the synthesis of its RTL before the repairs made
+# after the freeze, keeps that reference mapping.
+REFERENCE_NETLIST = netlist/rotondo_hqs-$(REVISION).v.gz
+KEEP_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 synth: $(SYNTH_NETLIST)
 
 $(BUILD_DIR)/synth/inputs.sha256: $(RTL_COMPOSE) FORCE
-	$(call input_hash,$(RTL_FILES) flow/config.mk,$(REVISION) $(REVISION_DEFINES) $(SYNTH_DONT_USE) $(NUM_CORES))
+	$(call input_hash,$(RTL_FILES) flow/config.mk scripts/netlist_keep.py $(REFERENCE_NETLIST),$(REVISION) $(REVISION_DEFINES) $(SYNTH_DONT_USE) $(KEEP_LIBS) $(NUM_CORES))
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	rm -rf $(ORFS_WORK)
 	$(TIME) $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) REVISION_DEFINES="$(REVISION_DEFINES)" \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(ORFS_NETLIST) > $(BUILD_DIR)/logs/1_synth.log 2>&1
-	cp $(ORFS_NETLIST) $@
 	cp $(ORFS_WORK)/reports/asap7/rotondo_hqs/base/synth_stat.txt $(BUILD_DIR)/reports/1_synth_stat.txt
+	$(TIME) python3 scripts/netlist_keep.py $(ORFS_NETLIST) $(REFERENCE_NETLIST) $@.new \
+	  $(BUILD_DIR)/reports/1_synth_keep.txt $(BUILD_DIR)/synth/keep $(KEEP_LIBS) > $(BUILD_DIR)/logs/1_synth_keep.log 2>&1
+	mv $@.new $@
 
 # Floorplan: outline, macros, pins, taps, grid, scan swap
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libs.tcl flow/settings.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
