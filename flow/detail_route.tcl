@@ -40,8 +40,14 @@ if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) 
   set end_iter [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
   puts "detailed route ends with iteration $::env(DETAIL_ROUTE_END_ITER)"
 }
+
+# Pin access on M1
+# A via lands on an M1 pin only where its M1 lies inside the pin. Left free, the router put VIA12 on the
+# M2 track at the edge of a pin bar, with 11 nm of its M1 past the bar, and then patched that M1 out to
+# 1 nm past the neighbouring pin's edge, 17 or 9 nm from it (all 146 M1 gaps of run r37).
+set pin_access [list -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
 set started [clock seconds]
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1 {*}$end_iter
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1 {*}$pin_access {*}$end_iter
 puts "detailed route took [expr {[clock seconds] - $started}] s"
 check_antennas -report_file $report_dir/5_2_antenna.rpt
 

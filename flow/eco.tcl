@@ -248,8 +248,10 @@ foreach inst [$block getInsts] {
     $iterm clearPrefAccessPoints
   }
 }
+# M1 pins take vias inside the pin only, as in the route stage.
+set pin_access [list -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
 set started [clock seconds]
-if {[catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$end_iter} message]} {
+if {[catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$pin_access {*}$end_iter} message]} {
   # Should the router still stop, every signal wire goes and it starts from the guides, as the route
   # stage does. On this floorplan that costs setup, because the new routes detour (run record r28).
   puts "ECO detailed route stopped after [expr {[clock seconds] - $started}] s: $message"
@@ -269,7 +271,7 @@ if {[catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*
     }
   }
   set started [clock seconds]
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$end_iter
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$pin_access {*}$end_iter
 }
 puts "ECO detailed route took [expr {[clock seconds] - $started}] s"
 if {![design_is_routed]} {
