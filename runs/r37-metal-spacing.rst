@@ -72,17 +72,22 @@ block of the flow the same deck finds no marker on M1 to M6.
 
 Where they are:
 
-- M1: each of the 146 lies between a cell's M1 shape and an M1 shape that
-  the detailed router drew over a pin of a cell (a via's M1 enclosure or a
-  short patch), 17 nm apart (138 of them) or 9 nm (8), mostly at
-  ``OAI22x1`` cells, the others at ``AOI22x1`` and ``NAND3x1`` cells (the
-  first in ``g_region[3].u_mux``). The router's own report lists one M1
-  violation in all.
-- M2 to M7: 3,189 of the 6,139 markers (before two tiles' copies of a pair
-  are counted once) lie within 50 nm of a violation on the same layer in
-  the detailed router's report (M2 1,184 of 1,290, M3 1,001 of 2,983, M4
-  681 of 1,375, M5 188 of 192, M6 126 of 287, M7 9 of 12); the rest are
-  gaps that the router's report does not list.
+- M1: each of the 146 lies between a cell's M1 pin or obstruction and an
+  M1 patch of the detailed router's, 17 nm apart (138 of them) or 9 nm
+  (8). The router put VIA12 on the M2 track at the long edge of a pin bar
+  (``OAI22x1`` Y, A2 and B2, ``AOI22x1`` Y and A2, ``NAND3x1`` Y), with
+  11 nm of the via's M1 past the bar, and extended that M1 to 1 nm past
+  the neighbouring pin's edge. The router's report lists all 146 as M1
+  Metal Spacing. The cells' GDS M1 equals their LEF pin and obstruction
+  M1 for every L and SL cell.
+- M2 to M7: every marker lies within 2 nm of a Metal Spacing violation on
+  the same layer in the detailed router's report (all 6,268 matched by
+  gap box, and a second sample of 60 markers by their centres within
+  5 nm), so these are violations that the router reported and left after
+  its fourth iteration. 2,016 of the M3 markers and 912 of the M4 ones
+  face the grid's via arrays and stacks, the rest mostly signal wires
+  and via enclosures of other nets. No marker involves an SRAM's metal,
+  which the SRAMs' empty GDS cells do not hold.
 
 Of ten places at which a GDS of the same commit was reported to break
 M1.S.1, M2.S.1, M3.S.1, M5.S.1 and M7.S.1, five hold a marker of this
