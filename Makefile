@@ -6,7 +6,7 @@ SIGNOFF  ?= signoff
 SIGNOFF_FLAGS ?=
 BUILD    := build/$(REVISION)
 
-.PHONY: all ci bench bench-final metal-spacing-test early global-place-check route-overflow-test signoff model clean layout-picture layout-picture-routed congestion-map drc-map
+.PHONY: all ci bench bench-final metal-spacing-test netlist-keep-test early global-place-check route-overflow-test signoff model clean layout-picture layout-picture-routed congestion-map drc-map
 
 all: finish
 
@@ -16,7 +16,7 @@ include checks_scan.mk
 -include murphi/model.mk
 
 # Checks that run on every landing: the bench of each revision, then the flow through global placement
-ci: bench bench-final reset-x route-overflow-test metal-spacing-test global_place early global-place-check
+ci: bench bench-final reset-x route-overflow-test metal-spacing-test netlist-keep-test global_place early global-place-check
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
@@ -30,6 +30,10 @@ bench-final:
 # The own metal spacing check, fed small layouts with gaps at and under each layer's floor
 metal-spacing-test:
 	python3 scripts/metal_spacing/test.py
+
+# Synthesis's keep step, fed a remapped module that it must keep and a changed one that it must not
+netlist-keep-test:
+	python3 scripts/netlist_keep_test.py
 
 early: $(GLOBAL_PLACE_ODB)
 	$(SIGNOFF) run $(CONFIG) -D revision=$(REVISION) -j $(NUM_CORES) --early $(GLOBAL_PLACE_ODB) \
