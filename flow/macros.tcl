@@ -173,28 +173,3 @@ foreach inst [$block getInsts] {
   set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
   $blockage setSoft
 }
-
-# Band blockages north of the descriptor SRAMs
-# Across each descriptor SRAM only M2, M4 and M6 run along the strip north of it, and only M6 over
-# it, so every net between the centre and a flank crosses there (design review P3). North of each
-# descriptor SRAM, the 18 um next to its pin face gets a soft blockage, so that global placement
-# leaves those tracks to the crossing nets and to the SRAM's own pins. On the repaired netlist's
-# placement the pick's arbiter sat north of desc_hi's pin face, and five iterations of global routing
-# on the placed database left 844 of overflow, nearly all at x = 280 to 300 um; with these two blockages they
-# left 20, and with one over the whole band north of desc_hi 1,015 (run r34).
-set band_depth 18.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-  set box [$inst getBBox]
-  set depth [expr {round($band_depth * $dbu)}]
-  if {[$inst getOrient] eq "R0"} {
-    set x1 [$box xMin]
-    set x2 [expr {[$box xMin] + $depth}]
-  } else {
-    set x1 [expr {[$box xMax] - $depth}]
-    set x2 [$box xMax]
-  }
-  set blockage [odb::dbBlockage_create $block $x1 [expr {[$box yMax] + round($macro_halo * $dbu)}] $x2 [$core yMax]]
-  $blockage setSoft
-  puts [format "band blockage north of %s: x = %.2f to %.2f um" [$inst getName] [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}]]
-}
