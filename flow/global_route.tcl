@@ -72,20 +72,17 @@ set_global_routing_layer_adjustment M7 0.15
 
 # Global route
 # Congestion iterations reroute nets round the overflow, and clock leaf nets with them. On the tree of
-# commit 89e826c (run r34), 38 iterations cleared the overflow in 39 minutes, but the detours left
-# hold at -334.3 ps at SS before repair (the leaf net of g_region[0].u_load_gate at 159 ps of slew),
-# 1,304 endpoints for the hold repair, and a second incremental route still running after two hours.
-# Ten iterations on the same database left 36 of overflow with hold at -48.4 ps at SS and -70.7 ps
-# at FF (commit 8511db1). So each route of this stage stops after $::route_iterations iterations,
-# and the detailed router takes what overflow is left, up to $::overflow_limit; above that the stage
-# stops. The limit is there to stop a route that has gone wrong by an order of magnitude, as the
-# repaired netlist's first routes did (4,332 in run r33), since the detailed router's first iteration
-# starts from about a thousand times the overflow (123,920 violations from 35 in r35). In r36 the
-# final route, after 2,527 hold buffers, left 223 in one column north of desc_hi. A full route
-# prints its final congestion table to the log, and the overflow is read from that table, so a route
-# whose table is missing stops the stage too.
+# run r34, 38 iterations cleared the overflow in 39 minutes, but the detours left hold at -334.3 ps
+# at SS before repair (the leaf net of g_region[0].u_load_gate at 159 ps of slew), 1,304 endpoints
+# for the hold repair, and a second incremental route still running after two hours. Ten iterations
+# on the same database left 36 of overflow with hold at -48.4 ps at SS and -70.7 ps at FF. So each
+# route of this stage stops after $::route_iterations iterations, and the detailed router takes what
+# overflow is left, up to $::overflow_limit; above that the stage stops, since the detailed router's
+# first iteration starts from about a thousand times the overflow (123,920 violations from 35 in
+# r35). A full route prints its final congestion table to the log, and the overflow is read from that
+# table, so a route whose table is missing stops the stage too.
 set ::route_iterations 10
-set ::overflow_limit 300
+set ::overflow_limit 200
 proc route_overflow {label output report} {
   set total {}
   foreach line [split $output "\n"] {
