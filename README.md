@@ -106,9 +106,19 @@ bit and count that it reports. A fifth was repaired later, in both revisions
 (commit e68d7b9, bench check a5ce14f, which fails on the RTL before it): a
 register packet's table write now waits the engine's settle delay, so that a
 work candidate still in the banks' and the intake's registers cannot map the
-queue whose wait the register has just ended. The repaired base netlist is 109,013 cells at
-synthesis and 15,472 um2 after scan, 53.6% in the frozen outline (listed in
-`signoff/pending` under `utilization`; run r33 gives the breakdown).
+queue whose wait the register has just ended.
+
+Synthesis maps a module differently when other modules change, even with its
+own RTL unchanged, so `make synth` gives every module that yosys proves
+equivalent to the same module of the revision's reference netlist
+(`netlist/`, the synthesis of its RTL before the repairs) the reference
+mapping (`scripts/netlist_keep.py`; 57 of 69 differing base modules are
+proven, the 48 slots among them). With that and the banks' cheaper
+later-index compare, the repaired base netlist is 102,379 cells at
+synthesis and 14,728 um2 after scan, 51.04% of the frozen outline (50.26%
+before the repairs); the rest is the merge's compare and the tail entry's
+read in each bank. The final revision's netlist is 59.75% of the same
+outline (58.84% before the repairs).
 
 ## Targets and measured results
 
@@ -153,6 +163,7 @@ are in `runs/signoff.csv`.
 | `model/`, `tb/` | reference model and the self-checking testbench (top `hqs_tb`) |
 | `murphi/` | Murphi models of the doorbell, map, unmap and return protocol |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own copy |
+| `netlist/` | reference netlists: each revision's synthesis before the repairs, whose proven modules synthesis keeps |
 | `flow/`, `flow.mk` | synthesis set-up (ORFS) and the Tcl stages: floorplan, macros, pins, taps, grid, scan swap, global placement with scan stitching, placement, clock tree, routing, finishing |
 | `scripts/`, `checks.mk`, `checks_scan.mk` | the project's own checks: floorplan, utilization, region density, Vt mix, four-state reset, scan shift, clock skew and insertion, metal spacing (see `doc/own_checks.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
@@ -169,10 +180,10 @@ must be installed. `rumur` (Debian package) is needed for `make model` only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants of the base revision and of the final one; the four-state reset simulation; the test of the global-route stage's overflow check (`make route-overflow-test`); the test of the own metal spacing check (`make metal-spacing-test`); synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants of the base revision and of the final one; the four-state reset simulation; the test of the global-route stage's overflow check (`make route-overflow-test`); the test of the own metal spacing check (`make metal-spacing-test`); the test of synthesis's keep step (`make netlist-keep-test`); synthesis, floorplan and global placement with scan stitching; `signoff --early` on the placed database; the floorplan check with the scan chains |
 | `make bench` | `signoff run signoff/rotondo_hqs.toml --only lock,design,bench,coverage,mutants` |
 | `make bench-final` | the same for the final revision (`-D revision=final`), whatever `REVISION` is |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 3, empty to run it until it converges) |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `finish` | flow stages into `build/base/`, each rerun only when the content of its inputs changes; synthesis ends with the keep step, which lists proven and remapped modules in `reports/1_synth_keep.txt`; `DETAIL_ROUTE_END_ITER` sets the detailed router's last iteration (from 0; default 3, empty to run it until it converges) |
 | `make eco` | the ECO stage on the routed database: electrical, setup and hold repair on extracted parasitics (hold also with `test_mode` at 1), an incremental global route of the changed nets, and a detailed route that keeps every other wire (its last iteration is `DETAIL_ROUTE_END_ITER`'s); should the router stop, it routes again from the guides with every signal wire removed; finishing reads its database |
 | `make handoff` | the hand-off views in `build/base/handoff/`: GDS, netlist, DEF, SPEF, the SDC of each mode, an abstract LEF, the pin placement and a timing model (Liberty) at SS, TT and FF, each corner in a session of its own |
 | `make drc-map` | the detailed router's violations drawn over the macro outlines and counted by layer and in 27 um columns along the strip (`DRC_RPT`, `DRC_DB`, `DRC_PNG`); fails on a report line it cannot parse or an empty report |
