@@ -144,6 +144,10 @@ lies in the column at ``desc_hi``'s pin face and north of it
 (``runs/r39b-congestion.png``). The stage's overflow limit went back
 from 300 to 200 (commit 1494f38). Since r39b ran from a worktree in
 which the blockage loop was skipped instead of removed, the floorplan
-stage was run again with the committed script: it wrote a database byte
-for byte equal to r39b's, and the global-route stage was run again with
-the committed limit to compare its database and guides with r39b's.
+stage was run again with the committed script (``make global_route`` at
+commit 1494f38 on a copy of r39b's build): it wrote a floorplan database
+byte for byte equal to r39b's, skipped the unchanged placement and tree,
+and ran the global-route stage again with the limit at 200, which wrote a
+database and guides byte for byte equal to r39b's (61 and 49 of overflow,
+911 hold buffers). r39b's detailed route therefore stands for the
+committed flow, and its build carries the committed scripts' stage hashes.
