@@ -151,3 +151,153 @@ and ran the global-route stage again with the limit at 200, which wrote a
 database and guides byte for byte equal to r39b's (61 and 49 of overflow,
 911 hold buffers). r39b's detailed route therefore stands for the
 committed flow, and its build carries the committed scripts' stage hashes.
+
+Detailed route and finishing
+----------------------------
+
+Four iterations at twelve threads (``DETAIL_ROUTE_END_ITER=3``), with
+vias on M1 pins only where their M1 lies inside the pin (commit
+c7f35e3): 5,705 s of routing, peak 46.5 GB with the swap file. On the
+extracted parasitics of the route stage's layout::
+
+   detailed route, extracted, corner slow: setup WNS -369.5 ps, TNS -42002.6 ps, hold WNS -23.8 ps
+   detailed route, extracted, corner fast: setup WNS 29.0 ps, TNS 0.0 ps, hold WNS -27.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed router's violations after iteration
+     - 1
+     - 2
+     - 3
+     - 4
+   * - r39b
+     - 114,950
+     - 63,243
+     - 62,796
+     - 36,642
+   * - r36
+     - 133,077
+     - 81,846
+     - 82,498
+     - 46,582
+
+The worst setup path at SS starts, as in r36, at the sequencer's
+``drain_slot[3]``: its register's inverter (``INVx1``) takes 218 ps on a
+long net to the repair's wire buffers, and the capture register's clock
+arrives 92 ps before the launch's (700.4 against 608.1 ps). The router's
+report lists 30,181 of its violations (``make drc-map``; a report holds
+at most 10,000 of a type): 12,614 in the 27 um columns from x = 162 to
+216 um and 10,618 from 270 to 297 um, north of ``desc_lo`` and
+``desc_hi``, the bands that the blockages had kept free of cells
+(``runs/r39b-route-violations.png``). M2 shorts (4,979) and M2 and M4
+end-of-line keep-outs (3,641 and 3,588) lead. The ECO stage passed the
+database through (``ECO_REPAIR=0``) and finishing wrote the GDS.
+
+Own checks and sign-off
+-----------------------
+
+``make own-checks`` on the final database: reset-x, vt-mix (SLVT 24.05%
+of cells) and utilization (51.10%) pass; region density misses
+(``centre_north`` 70.0%, 75.6% with the final revision's 8%;
+``centre_south`` 65.2%, 70.5%); the metal spacing check finds 4,541
+markers (M1 0, M2 986, M3 2,091, M4 1,162, M5 129, M6 166, M7 7).
+``make scan-shift`` passes all 16 chains. ``make clock-report`` misses 5
+items: skew 205.3 / 160.5 / 137.6 ps at SS / TT / FF, mean insertion
+693.0 ps at SS and clock slew 136.9 ps at TT; the port registers lie
+within 27.4 ps of the mean at SS and pass.
+
+The sign-off run (``signoff run ... --record`` at eight
+jobs beside the own checks and a CI dry run, 37 minutes in all) ended::
+
+   SIGNOFF OPEN rotondo_hqs-base (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``equiv`` passes on the netlist that the keep step wrote. Against the
+figures of r32 (frozen RTL) and r36 (all five repairs, before these
+mends):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r32
+     - r36
+     - r39b
+   * - setup in func at SS
+     - -203.4 ps, 373 endpoints, TNS -19.63 ns
+     - -330.8 ps, 623, -62.41 ns
+     - -369.5 ps, 494, -41.86 ns
+   * - setup in func at TT / FF
+     - -68.3 ps / met
+     - -123.3 / -95.6 ps
+     - -20.6 ps (4 endpoints) / met
+   * - hold at FF / TT / SS
+     - -1.5 ps / met / met
+     - -23.1 / -19.8 / -10.9 ps
+     - -27.0 / -20.6 / -23.8 ps
+   * - clock slew at TT (at most 60 ps)
+     - 51.5 ps
+     - 132.0 ps
+     - 136.9 ps
+   * - sign-off port skew (at most 55.55 ps)
+     - passes
+     - 72.0 ps
+     - passes (50.0 ps)
+   * - global route
+     - no overflow
+     - 223, limit 300
+     - 49, limit 200
+   * - sign-off routing check
+     - 28,874
+     - 46,175
+     - 36,313
+   * - DRC, judged markers on 89 windows
+     -
+     - 1,149
+     - 1,633
+   * - LVS shorts
+     - 901
+     - 1,115
+     - 680
+   * - slew pins at SS / TT; capacitance pins
+     - 2,024 / 87; none
+     - 2,913 / 423; 7 to 9
+     - 2,540 / 320; 2
+   * - logic cells by the size check
+     - 92,890
+     - 101,038
+     - 95,018
+   * - utilization of the base netlist
+     - 50.26%
+     - 53.66%
+     - 51.10%
+   * - region density with the final revision's 8%
+     - ``centre_north`` 73.6%
+     - ``centre_south`` 78.5%
+     - ``centre_north`` 75.6%
+   * - final revision's netlist in the base outline
+     - 58.84%
+     - 61.1%
+     - 59.75%
+   * - metal spacing markers (own check)
+     -
+     - 6,268 (r37)
+     - 4,541, none on M1
+
+The mends bring back most of the area, the routing and the timing at TT
+and FF, and pass port skew again, but r39b is still worse than r32 in
+setup at SS, hold, clock slew, global-route overflow, the routing check,
+DRC, region density and area. The worst setup path and most hold misses
+run through the bands north of the descriptor SRAMs, where the detailed
+router's violations and detours now sit; the blockages had moved them
+east, not removed them. The next step is the placement in those bands
+(how many cells, and which, may sit north of a descriptor SRAM's pin
+face), judged at global route and after four detailed iterations, and the
+ECO stage's repair once the route converges further. No ECO repair was
+run on r39b, and nothing was checked on the final revision's layout.
+
+Sign-off's DRC was tried again on this GDS for its 'tool:' row: inside
+86 of its 89 windows the own measurement on each window's GDS finds 427
+M2 and 833 M3 gaps under 18 nm, and sign-off's violations list has no M2
+spacing marker and no M3.S.1 to M3.S.5 marker; three windows hold no M7
+shape, so the own measurement could not run on them.

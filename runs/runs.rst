@@ -361,6 +361,33 @@ placement parasitics, unless the record says otherwise.
      - 223 left to the detailed router
      - 46,969 after four iterations; 6,268 metal spacing markers over the whole die
      -
+   * - r38
+     - 7dc2193 (cheaper later-index compare; band blockages)
+     - global route, stopped by the stage's overflow limit
+     - +2.7 after the clock tree
+     - 0.0 after the clock tree
+     - +7.6 (FF) after the clock tree
+     - 3,660 after the first route (2,397 on M6 over ``desc_hi``)
+     -
+     - 52.62% after scan
+   * - r39
+     - a69f5dd (keep step; band blockages)
+     - global route
+     - -84.8 at global route
+     - -2.11 at global route
+     - -28.3 (FF) at global route
+     - 94 left to the detailed router (72 after the first route)
+     -
+     - 51.04% after scan
+   * - r39b
+     - 7f4e808 with the band blockages skipped (databases rebuilt byte for byte by 1494f38's scripts)
+     - four detailed-route iterations; full sign-off of the route stage's layout
+     - -369.5 (extracted, SS); -101.7 at global route
+     - -41.86 (sign-off, 494 endpoints)
+     - -27.0 (FF, extracted, 238 endpoints); -11.8 at global route
+     - 49 left to the detailed router (61 after the first route)
+     - 36,642 after four iterations; 4,541 metal spacing markers over the whole die
+     - 51.10% by the utilization check on the final layout
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates

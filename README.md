@@ -12,80 +12,60 @@ queues are mapped, unmapped or preempted. The block is built flat in ASAP7 at
 
 ![routed layout](runs/layout_routed.png)
 
-*The routed base revision of the RTL with all five repairs on its outline
-of 486 x 81 um (run r36, commit 02b4118), drawn with its signal wires from
-the final DEF by `make layout-picture-routed` in KLayout's default layer
-colours. It is the route stage's layout after four detailed-route
-iterations, with 46,582 violations left, taken to sign-off without the
-ECO stage. The placed picture is `runs/layout_placed.png` (r16), the
-violation maps `runs/r36-route-violations.png`,
-`runs/r35-route-violations.png` and `runs/r32-route-violations.png`
-(after four iterations) and `runs/r26-route-violations.png` (after one),
-and r36's global-route overflow `runs/r36-congestion.png`.*
+*The routed base revision with all five repairs on its outline of 486 x 81
+um (run r39b, commit 7f4e808's flow with the band blockages skipped, whose
+databases the committed scripts of commit 1494f38 rebuild byte for byte),
+drawn with its signal wires from the final DEF by `make layout-picture-routed`
+in KLayout's default layer colours. It is the route stage's layout after
+four detailed-route iterations, with 36,642 violations left, taken to
+sign-off without the ECO stage's repair. The map of those violations is
+`runs/r39b-route-violations.png` and the global route's overflow
+`runs/r39b-congestion.png`.*
 
 **Status: not signed off.** The RTL is frozen (below), and five faults seen
-at the ports have since been repaired in both revisions. The base netlist
-with all five repairs (53.66% utilization) has been built from synthesis
-to GDS and taken through the full `signoff run` in run r36 (commit
-02b4118, `runs/r36-register-repair.rst`) by `make signoff`:
-`SIGNOFF OPEN` (not signed off), open on routing, ir, drc, lvs, slack, clocks and electrical, every one of them listed in `signoff/pending`, with 21 groups passed and none failed. Sign-off's DRC reads sampled windows and leaves out some gaps at short
-edges, so the project's own metal spacing check stands in over the whole die
-(`make metal-spacing`, in `make own-checks`): on r36's layout built again
-(run r37, commit 582339b's RTL and flow, `runs/r37-metal-spacing.rst`) it
-finds 6,268 gaps under the layers' smallest spacings (M1 146, M2 1,290, M3
-2,967, M4 1,374, M5 192, M6 287, M7 12), listed in `signoff/pending` under
-`metal_spacing`, with a 'tool:' reason on `rotondo_hqs:drc`. The layout, timing, clock and sign-off figures below are r36's
-unless a row names another run; the bench, coverage and mutant figures
-are of the repaired RTL. Since commit 89e826c soft blockages keep global
-placement out of the 18 um north of each descriptor SRAM's pin face. The
-global-route stage stops each full route after ten congestion iterations
-and leaves the overflow to the detailed router (limit 300 since commit
-02b4118; 223 in r36), repairs once with the global router's parasitics
-kept on the nets that the repair leaves alone, and routes the repaired
-netlist again in full; in r36 it ran in 41 minutes, inserted 2,527 hold
-buffers against the global router's clock detours, and ended at -149.9 ps
-of setup at SS and -23.0 ps of hold at FF. The earlier sign-off runs r35
-(four repairs), r31 and r32 (before the repairs) are recorded in `runs/`.
+at the ports have since been repaired in both revisions. The base revision
+with all five repairs was built from synthesis to GDS in run r39b and taken
+through the full `signoff run` (`runs/r39-netlist-keep.rst`): `SIGNOFF OPEN`
+(not signed off), 21 groups passed and none failed, open on routing, ir,
+drc, lvs, slack, clocks and electrical, every one of them listed in
+`signoff/pending`. Its netlist fills 51.10% of the outline (own check on the final layout),
+within the target of 50% and 0.84 points above the frozen RTL's, which
+is the merge's compare and tail read in each bank. Against the frozen RTL's layout (r32) it
+is better in LVS shorts and setup at TT and again meets port skew and
+setup at FF, but worse in setup at SS, hold, clock slew, global-route
+overflow, the routing check, DRC and region density (the comparison is
+in the run record). Figures below are r39b's unless a row names another
+run.
 
-Routing is the block's open problem. Global routing of the repaired
-netlist leaves 223 of overflow to the detailed router, in a column at x =
-300 to 304 um north of `desc_hi` under the `axi_rdata` pins (r36; M2
-63.1%, M4 60.4%, M6 54.9%; 35 in r35 with four repairs), and detailed
-routing does not converge: 133,077 violations after its first iteration,
-81,846, 82,498 and 46,582 after the next three (r36, 139 minutes at 12
-threads and a peak of 48.7 GB with the swap file; r35 35,845; r32, on the
-frozen RTL without the blockages, 29,100; in r20 seven iterations left
-16,113). 46% of r36's markers lie in the 27 um column from x = 297 to 324
-um, north of `desc_hi`, where only M2, M4 and M6 run along the strip
-above the SRAMs and only M6 over them (design review P3). Capping the
-cell density of those bands during global placement made global routing
-five to ten times worse (trials in r36's record). Three kinds of
-attempt before the band blockages have not cleared it: the floorplan (the staging pair
-out of the centre r12 and r13, layer settings across the descriptor SRAMs'
-columns r15 and r16, both descriptor SRAMs in the north row r23), the grid
-(wider straps r21 and r22, single-cut via stacks r29) and placement
-(routability-driven global placement and legalisation padding, r30, after
-which global routing itself kept overflow). As the specification's
-sign-off rules allow for a target missed after three attempts, the item
-stays listed with its figure (r36), and hand-off views are built from the
-current layout (`make handoff`). `DETAIL_ROUTE_END_ITER=3`, the router's
-fourth iteration, is the flow's default. The ECO stage (`make eco ECO_REPAIR=1`) repairs
-slew, setup and hold on extracted parasitics and keeps the routes of the
-nets that it does not touch, but in r31 its router stopped in the third
-iteration with DRT-1231 on a pin of an unchanged flop, and its fallback, a
-reroute of every net from the guides, cost 276 ps of setup in r28; its
-repair is therefore off by default (`ECO_REPAIR=0` writes the routed
-database through unchanged).
+Routing is the block's open problem. The global-route stage stops each
+route after ten congestion iterations and passes what overflow is left to
+the detailed router, up to 200; r39b's final global route left 49 (M2 10,
+M4 18, M6 20), in the column at `desc_hi`'s pin face, after 911 hold
+buffers. Detailed routing does not converge: 114,950 violations after its
+first iteration, 63,243, 62,796 and 36,642 after the next three (95
+minutes at 12 threads, peak 46.5 GB with the swap file). Most of them lie
+in the bands north of the two descriptor SRAMs (10,618 of the 30,181 that
+the router's report lists in the 27 um column from x = 270 to 297 um, and
+12,614 in the two from 162 to 216 um), where only M2, M4 and M6 run along
+the strip above the SRAMs and only M6 over them (design review P3). Soft
+blockages over those bands (r34 to r37) moved the congestion east of them;
+capping the bands' density made global routing five to ten times worse
+(r36); floorplan, grid and placement trials before them are recorded in
+`runs/` (r12 to r30). `DETAIL_ROUTE_END_ITER=3`, the router's fourth
+iteration, is the flow's default. The ECO stage (`make eco ECO_REPAIR=1`)
+repairs slew, setup and hold on extracted parasitics and keeps the routes
+of the nets that it does not touch, but in r31 its router stopped with
+DRT-1231 on a pin of an unchanged flop and its fallback, a reroute of
+every net from the guides, cost 276 ps of setup in r28, so its repair is
+off by default.
 
 The final revision (deadline class) is written: its RTL in `rtl/final/` over
-the frozen base files, its design description, and bench scenarios written from
-the interface, apart from its RTL. All twelve of its bench runs pass
-(`signoff --only design,bench` with `revision=final`, about 35 s together at a
-machine load of 8), and `make pin-identity` finds its floorplan's pins equal to
-the base's. Its first placement (r27) meets timing at placement (+1.5 ps
-setup at SS, +7.1 ps hold at FF) at 58.8% utilization in the base outline,
-with `centre_north` at 70.4% and `centre_south` at 69.9%; it has not been
-routed.
+the frozen base files, its design description, and bench scenarios written
+from the interface, apart from its RTL. All twelve of its bench runs pass,
+and `make pin-identity` finds its floorplan's pins equal to the base's. Its
+netlist with the five repairs fills 59.75% of the base outline (58.84%
+before them, against about 54%); it has been placed once (r27) and
+never routed.
 
 ## RTL freeze
 
@@ -127,31 +107,31 @@ Each figure names the commit and the run that produced it. Run records are in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -330.8 ps at SS (TNS -62.41 ns over 623 endpoints, missed), -123.3 ps at TT (18 endpoints) and -95.6 ps at FF (2), missed; shift met; -149.9 ps at SS at global route after the repair; r35 (four repairs) -278.3 ps at SS | r36 sign-off run, 02b4118; r35, 029c9a1 |
-| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -23.1 ps at FF (15 endpoints), -19.8 ps at TT (2) and -10.9 ps at SS (1) in func and shift, all on the scan path from `region_load_rindex[12]` to `region_load_rindex[28]` (missed); -23.0 ps at FF at global route after the repair; r35 -15.4 ps at FF on 196 endpoints | r36 sign-off run, 02b4118; r35, 029c9a1 |
+| core clock | 1.111 ns, 33 ps setup uncertainty, 5% OCV; SS, TT, FF in `func` and `shift` | setup WNS on extracted parasitics of the route stage's layout: func -369.5 ps at SS (TNS -41.86 ns over 494 endpoints, missed), -20.6 ps at TT (4 endpoints, missed), +13.8 ps at FF; shift met; -101.7 ps at SS at global route after the repair; before the repairs (r32) -203.4 ps at SS, -68.3 ps at TT | r39b sign-off run; r32, 87aebef |
+| hold | met at every corner, FF included, in both modes; 8 ps uncertainty | route stage's layout without the ECO: -27.0 ps at FF (238 endpoints), -20.6 ps at TT (59) and -23.8 ps at SS (16) in func and shift, on the configuration decoder's `record_beat` registers (missed); -11.8 ps at FF at global route after the repair; r32 -1.5 ps at FF | r39b sign-off run; r32, 87aebef |
 | grant loop slack | at least 80 ps (base) | not read separately in r31 and r32, whose worst path (-203.4 ps at SS in r32) runs from a bank SRAM's read data to a refresh clock gate; -180.2 ps at SS in r19, where the grant loop held the worst path (missed); +518.4 ps after placement in r06 | r19 sign-off run, 839ab82; r06, 7b5cd6a |
-| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28, r31, r32 and r35 (same figures, 24 saves and 24 fetches in the window) |
-| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28, r31, r32 and r35 |
-| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28, r31, r32 and r35 |
-| cells after scan | about 47,000 (estimate) | RTL with all five repairs: 108,935 by the sign-off size check (101,038 logic cells, bar 141,000), 15,588 scan flops; 127,397 placed cells in the final layout with the flow's buffers | r36 sign-off run, 02b4118; synthesis r33, d08908a |
-| utilization, area | 50% on the base netlist | repaired RTL: 53.66%, 15,483 um2 of netlist cells after scan over 28,854 um2 (missed, listed; `make own-checks`, r36, 02b4118), 62.2% with the flow's cells; before the repairs: 50.26%: 14,503 um2 of netlist cells over 28,854 um2 of core outside the macros (58.6% with the flow's cells); die 486 x 81 um = 39,366 um2, core 38,146 um2, cell area 16,909 um2, macros 9,292 um2 | `make utilization` and sign-off figures, r32, 87aebef |
-| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_south 72.7% (78.5% with 8%) and east_flank 66.3% (71.6% with 8%), missed; other regions 58.6% to 64.4%; the final revision's own placement: centre_north 70.4%, centre_south 69.9% | `make own-checks`, r36, 02b4118; r27 |
-| Vt mix | SLVT at most 32% of cells | 24.64% of the final layout's cells (19.35% of cell area) | `make own-checks`, r36, 02b4118 |
-| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 132.0 ps at TT (missed; r32 51.5 ps), skew 146.6 / 125.1 / 119.1 ps at SS / TT / FF (own bound 40 ps, missed), mean insertion 714.6 ps at SS (own bound 330 ps, missed), port registers within 45.9 ps of the mean at SS (own bound 30 ps, missed); 4,508 tree buffers | `make clock-report`, r36, 02b4118 |
-| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist (274 s) | `make scan-shift`, r36, 02b4118 |
-| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[14]` by 44.1 ps at SS in func (4 outputs) | r36 sign-off run, 02b4118; CI |
+| doorbell rate, sustained | 100% | 100.00% over 2,402 cycles with swaps running | bench workload, 75ca427; sign-off runs r19, r28, r31, r32, r35 and r39b (the same rates; 25 saves and 26 fetches in r39b's window) |
+| dispatch rate, sustained | 100% | 100.00% over the same window; 100% for a lone queue in each of the 48 slots | bench workload and latency, 75ca427; sign-off runs r19, r28, r31, r32, r35 and r39b |
+| doorbell to first request | at most 9 cycles | 9 cycles | bench latency, 75ca427; sign-off runs r19, r28, r31, r32, r35 and r39b |
+| cells after scan | about 47,000 (estimate) | RTL with all five repairs: 102,379 cells at synthesis with the keep step (100,014 for the frozen RTL), 15,588 scan flops; within the sign-off size bar of 141,000 | r39b |
+| utilization, area | 50% on the base netlist | 51.10%: 14,744 um2 of netlist cells after scan over 28,854 um2 of core outside the macros (`make own-checks` on the final layout), 59.4% with the flow's cells; before the repairs 50.26% (r32); die 486 x 81 um = 39,366 um2, core 38,146 um2, macros 9,292 um2 | r39b |
+| region density | room for the final revision's 8% (at most 70% with it) | final layout: centre_north 70.0% (75.6% with 8%) and centre_south 65.2% (70.5%), missed; other regions 57.5% to 59.5%; r32 had centre_north at 73.6% with 8% | `make own-checks`, r39b |
+| Vt mix | SLVT at most 32% of cells | 24.05% of the final layout's cells (18.46% of cell area) | `make own-checks`, r39b |
+| clock tree | trunk to the middle, balanced branches, leaf trees; clock slew at most 60 ps at TT; under 40 ps of skew and about 300 ps of insertion at SS | on extracted parasitics of the route stage's layout: clock slew 136.9 ps at TT on 6 register pins (missed; r32 51.5 ps), skew 205.3 / 160.5 / 137.6 ps at SS / TT / FF (own bound 40 ps, missed), mean insertion 693.0 ps at SS (own bound 330 ps, missed), port registers within 27.4 ps of the mean at SS (own bound 30 ps, met), sign-off's port skew met; 4,895 tree buffers | `make clock-report` and sign-off, r39b |
+| scan | 16 chains by location, chain 15 on `ref_clk` alone | 15 chains of `clk` flops and 10 `ref_clk` flops; the shift simulation passes 256 bits through every chain of the final netlist | `make scan-shift`, r39b |
+| port budgets, drivers, loads | as the specification's table | sdc, constrained and exceptions pass on the final layout and in CI (`signoff --early`); output setup misses on `scan_out[14]` by 114.3 ps at SS and 37.4 ps at TT in func (3 outputs at SS) | r39b sign-off run; CI |
 | layers | signals M2 to M7, M8 and M9 power | flow settings and grid held by the floorplan check | r13, 8e21cfc |
-| routing, DRC, LVS | no overflow, no DRC | global route: 223 of overflow left to the detailed router; detailed route: 133,077 violations after the first iteration and 46,582 after the fourth, 46% of them in the column from x = 297 to 324 um; sign-off routing check 46,175 violations, no open net of 128,884; DRC: 1,149 judged markers, 18 of 21 judged rules failing, on the deck's 89 windows; LVS 1,115 shorts, no open (missed); r35: 35,510, 1,280 markers and 1,169; own metal spacing check over the whole die: 6,268 markers (r37, the same RTL and flow built again: 46,969 detailed-route violations after four iterations) (missed) | r36 sign-off run, 02b4118; r35, 029c9a1; `make metal-spacing` (6ccdfb7) on r37 |
-| static IR drop, power, antenna | at most 3% per rail | 4.38% on VDD (30.7 mV) and 3.81% on VSS (26.7 mV) at the staging SRAM `u_engine/u_stage_1` (missed; 7.87% and 7.26% in r19, before M8 and M9 were widened); power passes (figure in `runs/signoff.csv`); antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r36 sign-off run, 02b4118; grid trials r21 and global route r22, afe5923 |
-| coverage | 90% of lines and branches | 98.9% of lines (1,211 of 1,224), 97.6% of branches (439 of 450); CI runs it on every change | `signoff --only coverage,mutants` on a5ce14f, base revision |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (29 of 30 and 19 of 20) | `signoff --only coverage,mutants` on a5ce14f, base revision |
-| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r36, 02b4118 (RTL of e68d7b9); `make reset-x` in CI |
-| final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 45 s together), in CI (`make bench-final`); coverage 99.0% of lines and 97.8% of branches, mutants 93.3% (28 of 30) and 85% (17 of 20) on 582339b, four survivors listed under Known weaknesses; 119,897 cells after scan, 58.84% in the base outline (missed); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323 |
+| routing, DRC, LVS | no overflow, no DRC | global route: 49 of overflow left to the detailed router (r32: none); detailed route: 114,950 violations after the first iteration and 36,642 after the fourth; sign-off routing check 36,313 violations (r32 28,874, r36 46,175); DRC: 1,633 judged markers, 20 of 23 judged rules failing, on the deck's 89 windows (r36 1,149); LVS 680 shorts, no open (r32 901); own metal spacing check over the whole die: 4,541 markers, none on M1 (missed) | r39b sign-off run; `make metal-spacing` on r39b |
+| static IR drop, power, antenna | at most 3% per rail | 4.39% on VDD (30.7 mV) and 3.82% on VSS (26.8 mV) at the staging SRAM `u_engine/u_stage_1` (missed, as in r28 to r36); power passes (figure in `runs/signoff.csv`); antenna: no violation, but the kit has no antenna rules; wider M5 straps reached 2.46% by OpenROAD's analysis but left global routing with overflow (r22) | r39b sign-off run; grid trials r21 and r22 |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.6% of branches; CI runs it on every change | r39b sign-off run |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (29 of 30 and 19 of 20) | r39b sign-off run |
+| four-state reset | no control output unknown after reset | no unknown on the 9 control outputs over 603 cycles (RTL) | `make own-checks`, r39b; `make reset-x` in CI |
+| final revision | same outline and pins, about 54% | RTL written, 12 of 12 bench runs pass (about 45 s together), in CI (`make bench-final`); coverage 99.0% of lines and 97.8% of branches, mutants 93.3% (28 of 30) and 85% (17 of 20) on 582339b, four survivors listed under Known weaknesses; 59.75% in the base outline with the repairs (missed; 58.84% before them); placed with +1.5 ps setup at SS and +7.1 ps hold at FF; pin identity check passes on the floorplan databases | final bench 503f9a9, placement r27, 093c323; utilization on the global placement of a69f5dd's flow (r39) |
 
-Timing figures are on the parasitics extracted from run r36's routed layout
+Timing figures are on the parasitics extracted from run r39b's routed layout
 unless a row says otherwise, and rest on the SRAMs' typical-only views
 (derated 10%), so they are estimates; that layout still holds the detailed
-router's violations. The figures that `signoff run --record` wrote in r36
+router's violations. The figures that `signoff run --record` wrote in r39b
 are in `runs/signoff.csv`.
 
 ## Layout of the repository
@@ -200,115 +180,67 @@ CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 
 Signed-off items: none. The open items, with the run that measured them:
 
-- **Routing.** On the frozen RTL's netlist global routing ends without
-  overflow since r17 (M2 0.20 and M4 and M6 0 in the route stage); on the
-  repaired netlist, 3.3 points fuller, it ended with 4,332 of overflow
-  after three rounds of 50 iterations (r33, `runs/r33-congestion.png`),
-  in the column through the west third of `desc_hi`, where the pick's
-  arbiter had been placed. With soft blockages over the 18 um north of
-  each descriptor SRAM's pin face (commit 89e826c) 38 iterations clear it
-  (r34), but they detour the clock leaf nets (hold -334.3 ps at SS before
-  repair); the global-route stage therefore stops each route after ten
-  iterations and leaves up to 300 of overflow to the detailed router (223
-  in r36, in a column north of `desc_hi` under the `axi_rdata` pins, after
-  a repair of 2,527 hold buffers). Detailed routing does not converge:
-  46,582 violations after four iterations (r36; r35 35,845; r32, on the
-  frozen RTL without the blockages, 29,100; in r20 seven iterations left
-  16,113, the last removing 8%). 46% of r36's markers lie in the 27 um
-  column from x = 297 to 324 um, north of `desc_hi`, where only M2, M4 and
-  M6 run along the strip above the SRAMs and only M6 over them, whose
-  views obstruct M1 to M4 (design review P3); the strip's ends hold 4 to
-  287 a 27 um column (`runs/r36-route-violations.png`). The sign-off routing check counts 46,175 violations and no open net (r36; r35 35,510). The
-  deck finds 1,149 judged markers on its 89 windows, and LVS counts 1,115
-  shorts (r36). Single-cut via stacks at the straps (r29),
-  routability-driven placement and padding of the pin-dense cells (r30),
-  both descriptor SRAMs in the north row (r23), the band blockages (r35)
-  and capped density in the bands (trials of r36, five to ten times the
-  overflow) did not clear it. The next pass has to look at the global
-  route's hold repair, which answers the global router's clock detours,
-  and at the read data's input nets and hold buffers in that column,
-  judged at global route with the stage's own script and on the map after
-  four detailed iterations (`make drc-map`).
-- **Metal spacing** (r37, r36's RTL and flow built again; the detailed
-  route differs from run to run, 46,969 violations after four iterations
-  against r36's 46,582): the own check over the whole die finds 6,268
-  markers under the layers' smallest spacings, M1 146, M2 1,290, M3 2,967,
-  M4 1,374, M5 192, M6 287, M7 12, none on M8 and M9. The M1 ones lie
-  between cell pin shapes and the M1 that the detailed router drew over a
-  neighbouring pin, 17 nm or 9 nm apart, which the router's own report
-  does not list; about half of the others lie at violations that the
-  router left. Sign-off's DRC on a second draw of windows (`--seed 1`)
-  listed none of the M1.S.1, M2.S.1, M3.S.1 and M5.S.1 kind, though two of
-  its windows held such gaps at short edges; that is the 'tool:' reason on
-  `rotondo_hqs:drc` in `signoff/pending`, and the own check stands in.
-- **Timing on the routed layout** (r36, route stage without the ECO):
-  setup -330.8 ps at SS (623 endpoints, TNS -62.41 ns), -123.3 ps at TT
-  (18) and -95.6 ps at FF (2) in func, the worst at SS from the
-  sequencer's `drain_slot` to a region's `chosen_q` and at TT and FF from
-  a bank SRAM's read data into the intake; output setup on `scan_out[14]`
-  44.1 ps short at SS; hold -23.1 ps at FF on 15 endpoints, -19.8 ps at TT
-  and -10.9 ps at SS, in both modes, all on one scan path. The
-  global-route stage ended at -149.9 ps and -23.0 ps; the rest comes with
-  the detailed router's detours, which no repair on extracted parasitics
-  has seen. The ECO stage keeps the routes of the nets that its repair
-  leaves alone, but in r31 its router stopped in the third iteration with
-  DRT-1231 on the scan enable pin of an unchanged flop; its fallback
-  reroutes every net from the guides, so its repair is off by default.
-- **Electrical** (r36): 2,913 pins over the slew limit at SS, 423 at TT and
-  338 at FF, worst 0.835 ns, and 7 to 9 pins over their capacitance limit
-  at each corner, on the route stage's layout (r35: 2,908 slew pins at
-  SS).
-- **IR drop** (r36, as r28, r31, r32 and r35): 4.38% on VDD (30.7 mV) and
-  3.81% on VSS at the staging SRAM `u_engine/u_stage_1`, against 3%, with
-  M8 and M9 at 2 um and M9 at 8 um (7.87% and 7.26% in r19 with the
-  narrower grid); the SRAMs draw most of the workload's power, by their
-  Liberty with the specification's 23.4 mW added. Wider M5 straps over the
-  SRAMs and in the core and M8 at 9.6 um gave 2.46% on VDD by OpenROAD's
-  analysis on r19's database (`scripts/grid_trial.tcl`, r21), but global
-  routing with them ended with 138 of overflow at the SRAMs' corners
-  (r22), so they wait for a floorplan that leaves the corners room.
-- **Region density** (r36): with the band blockages the logic moves south
-  and east: `centre_south` reaches 72.7% in the final layout (78.5% with
-  the final revision's 8%) and `east_flank` 66.3% (71.6%) against 70%
-  with the 8%; the tree's buffers and the repairs add 7 points or more
-  after placement (r35). The final revision's own placement reaches
-  70.4% in `centre_north` (r27).
-- **Clock tree** (r36, extracted parasitics of the route stage's layout):
-  clock slew 132.0 ps at TT against 60 ps (r32's layout met it at 51.5
-  ps), skew 146.6 ps at SS, 125.1 at TT and 119.1 at FF against the own
-  bound of 40 ps, mean insertion 714.6 ps at SS against the
-  architecture's target of about 300 ps (design review C1), and port
-  registers up to 45.9 ps from the mean at SS against the own 30 ps. The
-  leaf nets run through the detailed router's unconverged band north of
-  the descriptor SRAMs. The input ports' registers need about 60 ps of
-  hold delay at FF, because their budgets count from the reference
-  register's early arrival with no common-path credit.
-- **Utilization after the repairs** (r33): the repaired base netlist is
-  15,472 um2 after scan, 53.6% of the frozen outline against 50% (the
-  frozen RTL gave 50.26%). The bank FIFOs' later-index compare adds 517
-  um2, and the 48 unchanged slots map 442 um2 larger once the timer's RTL
-  changes, as a synthesis of the frozen RTL with that repair alone shows.
-  The final revision's netlist goes from 58.84% to 61.1% against 54%.
-  Synthesizing only the changed modules and keeping the frozen netlist of
-  the others, as an ECO would, would keep the slots' mapping. At this
-  utilization, with the band blockages of commit 89e826c, global routing
-  clears its overflow after 38 iterations (r34) and leaves 35 after ten
-  (r35).
+- **Routing** (r39b). Global routing passes 49 of overflow to the detailed
+  router, which leaves 36,642 violations after four iterations, most of
+  them in the bands north of the two descriptor SRAMs (see the status
+  above and `runs/r39b-route-violations.png`). The sign-off routing check
+  counts 36,313 violations; LVS counts 680 shorts, no open; the deck finds
+  1,633 judged markers on its 89 windows, in 20 of its 23 judged rules. Keeping cells out of those
+  bands (soft blockages, r34 to r37) or capping their density (r36)
+  moved the congestion or made global routing worse.
+- **Metal spacing** (r39b): the own check over the whole die finds 4,541
+  gaps under the layers' smallest spacings (M2 986, M3 2,091, M4 1,162,
+  M5 129, M6 166, M7 7, none on M1, M8 and M9). Each is a violation that
+  the detailed router reported and did not repair (all 6,268 of r37's
+  matched its report). Sign-off's DRC reads 89 of the die's 441 windows
+  and, inside the 86 of them that the own measurement could read, lists
+  no M2 or M3 spacing marker where that measurement finds 427 and 833
+  gaps under 18 nm; that is the 'tool:' reason on `rotondo_hqs:drc`, and
+  the own check stands in.
+- **Timing on the routed layout** (r39b, route stage without the ECO's
+  repair): setup -369.5 ps at SS on 494 endpoints and -20.6 ps at TT on 4,
+  met at FF; hold -27.0 ps at FF on 238 endpoints, -20.6 ps at TT and
+  -23.8 ps at SS. The worst setup path starts at the sequencer's
+  `drain_slot[3]`, whose inverter drives a long net, with the capture
+  clock 92 ps early. The global-route stage ended at -101.7 ps and -11.8
+  ps; the rest comes with the detailed router's detours, which no repair
+  on extracted parasitics has seen.
+- **Electrical** (r39b): 2,540 pins over the slew limit at SS, 320 at TT
+  and 218 at FF, worst 0.610 ns, and 2 pins over their capacitance limit
+  at each corner.
+- **IR drop** (r39b, as in every routed run since r28): 4.39% on VDD and
+  3.82% on VSS at the staging SRAM `u_engine/u_stage_1`, against 3%. The
+  SRAMs draw most of the workload's power. Wider M5 straps over the SRAMs
+  gave 2.46% by OpenROAD's analysis (r21) but left global routing with
+  overflow at the SRAMs' corners (r22).
+- **Region density** (r39b): `centre_north` 70.0% (75.6% with the final
+  revision's 8%) and `centre_south` 65.2% (70.5%) against 70% with the
+  8%; the tree's buffers and the repairs add 7 points or more after
+  placement.
+- **Clock tree** (r39b, extracted parasitics of the route stage's layout):
+  clock slew 136.9 ps at TT against 60 ps, skew 205.3 ps at SS against the
+  own bound of 40 ps, mean insertion 693.0 ps at SS against the
+  architecture's target of about 300 ps (design review C1). The leaf nets
+  run through the detailed router's unconverged bands. The input ports'
+  registers need about 60 ps of hold delay at FF, because their budgets
+  count from the reference register's early arrival with no common-path
+  credit.
 - **Cell count** is about twice the specification's estimate: 100,014 cells
   at synthesis of the frozen RTL with 48 slots, the lowest count that the
-  specification accepts, and 109,013 with the repairs (r33). Every ASAP7 flop has only an inverted output, which
-  costs most flops an inverter. The sign-off size bar (1.5 times the
-  specification's ceiling of 94,000) is not exceeded. The outline is
-  therefore 486 x 81 um instead of the plan's 384 x 64 um.
-- **Final revision.** Its synthesis measured 119,910 cells (+20% over the
-  base, against the specification's estimate of about 8%), which is 58.8%
-  utilization in the base outline against the requirement's "about 54%"; the
-  extra logic sits mostly in the banks' due-time arithmetic and the slots'
-  countdowns. D8's scenario (`+test=deadline_wrap`, about 100 s) runs only
-  stand-alone, outside the twelve runs. Its first placement (r27) meets
-  timing at placement but puts `centre_north` at 70.4% and `centre_south` at
-  69.9%; it has not been routed, and no gate-level run has been made on it.
-  Its bench, coverage and mutants run in CI (`make bench-final`).
+  specification accepts, and 102,379 with the repairs. Every ASAP7 flop has
+  only an inverted output, which costs most flops an inverter. The
+  sign-off size bar (1.5 times the specification's ceiling of 94,000) is
+  not exceeded. The outline is therefore 486 x 81 um instead of the plan's
+  384 x 64 um.
+- **Final revision.** Its netlist with the repairs fills 59.75% of the base
+  outline against the requirement's "about 54%" (58.84% before the
+  repairs); the extra logic sits mostly in the banks' due-time arithmetic
+  and the slots' countdowns. D8's scenario (`+test=deadline_wrap`, about
+  100 s) runs only stand-alone, outside the twelve runs. Its first
+  placement (r27) met timing at placement but put `centre_north` at 70.4%
+  and `centre_south` at 69.9%; it has not been routed, and no gate-level
+  run has been made on it. Its bench, coverage and mutants run in CI
+  (`make bench-final`).
 - **Known weaknesses**:
   - The reset epoch has no reset by design. The four-state reset simulation of
     the RTL shows no unknown control output, but the same bench on the placed
@@ -326,6 +258,12 @@ Signed-off items: none. The open items, with the run that measured them:
     shorter edges forbids (25 to 31 nm on M1 to M3) or a tip-to-tip rule
     (40 nm on M4 to M7) is not looked for, nor is any rule but spacing. It
     reads drawn metal (datatype 0) only.
+  - Synthesis's keep step proves a module only with its registers matched
+    by name and only if it holds no other module, so the banks, timer,
+    engine, pick and top always keep their new mapping, and a module whose
+    proof fails by induction alone is remapped though it may be
+    equivalent. The reference netlists stay as they are until the RTL is
+    frozen anew.
   - The detailed router's result is not repeatable at a fixed thread count
     here: r37 built r36's commit again and ended with 46,969 violations
     against 46,582, so a spacing fault seen in one build's GDS may sit
@@ -389,7 +327,7 @@ Signed-off items: none. The open items, with the run that measured them:
     file was added on the build machine for it, and no other large run may
     go beside it.
   - The global-route stage stops each route after ten congestion
-    iterations and passes up to 300 of overflow to the detailed router,
+    iterations and passes up to 200 of overflow to the detailed router,
     and its repair times the nets it changes on placement estimates and
     meets hold on the clock leaf nets as the global router routed them,
     which the detailed router routes differently.
