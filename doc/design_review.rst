@@ -261,33 +261,29 @@ and the router's own capacity, and the row was changed.
        14% and 8% (16,113 after iteration 6, 4 h 45 min in all), so more
        iterations do not close it either.
      - serious
-     - Soft blockages keep global placement out of the 18 um north of each
-       descriptor SRAM's pin face (``flow/macros.tcl``), so that those
-       tracks serve the nets that cross there and the SRAMs' own pins. On
-       the repaired netlist, five iterations of global routing on the placed
-       database left 844 of overflow without them and 20 with them, and
-       global routing in the route stage ended without overflow after 38
-       iterations (r34). They do not relieve detailed routing: after four
-       iterations 35,845 violations remained (r32, without them and on the
-       frozen RTL: 29,100), and 32% of the router's markers lay north of
-       ``desc_hi`` between the blockage's east edge and the SRAM's, with
-       175 inside the blockage (r35), so the crowding moved about 15 um
-       east. With the fifth repair the same flow left 46,582 after four
-       iterations, 46% of the markers in the column from x = 297 to 324 um
-       under the ``axi_rdata`` pins (r36). Capping the density of the rest
-       of each band during global placement, or of the whole band without
-       the blockages, raised the first global route's overflow from 109 to
-       574 and from 118 to 1,127 (trials of r36), so the cells in the band
-       belong there. Global routes without
-       the tree put the overflow at the corner between the staging pair
-       (north) and ``desc_lo`` (south) and on ``desc_hi``'s west face (r22,
-       r23); both descriptor SRAMs in the north row made it worse (2,759
-       against 66 after ten iterations, r23), so that change is rejected.
+     - Open. Soft blockages over the 18 um north of each descriptor SRAM's
+       pin face (r34 to r37) kept global placement out of those bands, and
+       the crowding moved about 15 um east of them: with all five repairs
+       46,582 violations remained after four iterations, 46% of the markers
+       in the column from x = 297 to 324 um under the ``axi_rdata`` pins
+       (r36). Capping the density of the bands during global placement
+       raised the first global route's overflow five to ten times (trials
+       of r36). With the netlist back at 51.1%, the same route without the
+       blockages needed less of every layer and fewer hold buffers (49
+       against 94 of overflow, r39 and r39b), so they were taken out; four
+       detailed iterations then left 36,642 violations, most of them in the
+       bands north of both descriptor SRAMs (r39b; 29,100 for the frozen
+       RTL in r32). Global routes without the tree put the overflow at the
+       corner between the staging pair (north) and ``desc_lo`` (south) and
+       on ``desc_hi``'s west face (r22, r23); both descriptor SRAMs in the
+       north row made it worse (2,759 against 66 after ten iterations, r23),
+       so that change is rejected.
      - run r18 (``make drc-map``: 4,435 to 7,531 violations in each 27 um
        column over and beside the descriptor SRAMs against 293 to 2,084
        elsewhere), run r19 (after the first iteration 4,019 to 6,329 a
        column from x = 162 to 297 um against 908 to 2,561 elsewhere), run
-       r20 (iterations 3 to 6), runs r34, r35 and r36 (the blockages), listed under
+       r20 (iterations 3 to 6), runs r34 to r37 (the blockages) and r39b (without
+       them), listed under
        ``rotondo_hqs:routing`` in the sign-off pending list
 
 Clock tree after the first tree on the full netlist

@@ -219,12 +219,12 @@ Metal spacing
 Sign-off's DRC runs the flow's KLayout deck for ASAP7 on sampled windows of
 the die (89 of 441 windows of 10 um on this outline), so most of the layout
 is not read by it, and it leaves out gaps at short edges inside its windows:
-on run r37's GDS its second draw (``--seed 1``) listed no M1.S.1, M2.S.1,
-M3.S.1 or M5.S.1 marker, though one of its windows holds a 17 nm M1 gap
-between two 7 nm edges and another a 15 nm M3 gap next to a 28 nm edge. The
-check here measures metal spacing over the whole die, short edges included,
-and nothing more: it is no DRC deck. On r37's GDS it finds 6,268 markers
-(``runs/r37-metal-spacing.rst``).
+on run r39b's GDS the same measurement on each of its windows finds 427 M2
+and 833 M3 gaps under 18 nm, and sign-off's list holds no M2 spacing marker
+and no M3.S.1 to M3.S.5 marker. The check here measures metal spacing over
+the whole die, short edges included, and nothing more: it is no DRC deck.
+On r39b's GDS it finds 4,541 markers, each a violation that the detailed
+router reported and left (``runs/r39-netlist-keep.rst``).
 
 ``scripts/metal_spacing/spacing.drc`` measures, in KLayout, flat and in tiles
 of 40 um over the whole die, every gap in the drawn metal (datatype 0 of the
@@ -260,6 +260,22 @@ path from the layout's folder, so the check makes both paths absolute, and
 without that the case fails with status 2 (no report where the check looks). A copy of the
 deck with the M1 floor at 15 nm made the three M1 cases pass unseen, and the
 test failed on them.
+
+Synthesis keep step
+-------------------
+
+Synthesis ends with ``scripts/netlist_keep.py``, which gives each module
+that yosys proves equivalent to the same module of the revision's reference
+netlist (``netlist/``) the reference mapping, so that one module's change
+does not remap the others. It is a flow step, not a target, but its proof
+decides what goes into the netlist, so ``make netlist-keep-test`` (in CI)
+feeds it two small modules, one mapped another way (AND2 against NAND2 and
+an inverter), which it must keep, and one with another function (AND2
+against OR2), which it must not. The test failed on a copy of the step that
+keeps every module whose proof prints a status, whatever the status
+(``OR not kept: FAIL``, exit 1). A proof run that fails, or a module whose
+status cannot be read, stops synthesis. Sign-off's ``equiv`` then compares
+the kept netlist with the RTL (it passed in r39b).
 
 How each was seen to fail
 -------------------------
