@@ -293,8 +293,20 @@ router's violations and detours now sit; the blockages had moved them
 east, not removed them. The next step is the placement in those bands
 (how many cells, and which, may sit north of a descriptor SRAM's pin
 face), judged at global route and after four detailed iterations, and the
-ECO stage's repair once the route converges further. No ECO repair was
-run on r39b, and nothing was checked on the final revision's layout.
+ECO stage's repair once the route converges further. Nothing was checked
+on the final revision's layout.
+
+After sign-off, the ECO stage with its repair (``make eco ECO_REPAIR=1``)
+was tried on a copy of r39b's routed database. On the extracted parasitics
+with a placement estimate on the nets it changed, the repair inserted 496
+buffers for slew and setup and 428 hold buffers and ended at +0.9 ps of
+setup at SS and +16.0 / +5.0 ps of hold at SS / FF. Its detailed route
+then stopped after 527 s with DRT-1231 on ``g_slot[7]``'s
+``windex_q[7]`` scan input, a pin of an unchanged flop, as in r31, and
+the stage fell back to routing every net from the guides; that fallback
+was stopped, since it takes as long as the route stage. The flow's
+ECO_REPAIR therefore stays 0, and the routed database went to sign-off
+unrepaired.
 
 Sign-off's DRC was tried again on this GDS for its 'tool:' row: inside
 86 of its 89 windows the own measurement on each window's GDS finds 427

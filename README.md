@@ -54,8 +54,10 @@ capping the bands' density made global routing five to ten times worse
 `runs/` (r12 to r30). `DETAIL_ROUTE_END_ITER=3`, the router's fourth
 iteration, is the flow's default. The ECO stage (`make eco ECO_REPAIR=1`)
 repairs slew, setup and hold on extracted parasitics and keeps the routes
-of the nets that it does not touch, but in r31 its router stopped with
-DRT-1231 on a pin of an unchanged flop and its fallback, a reroute of
+of the nets that it does not touch, but in r31, and again on a copy of
+r39b (after a repair that reached +0.9 ps of setup at SS and met hold on
+its own estimates), its router stopped with DRT-1231 on a pin of an
+unchanged flop, and its fallback, a reroute of
 every net from the guides, cost 276 ps of setup in r28, so its repair is
 off by default.
 
