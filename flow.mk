@@ -159,20 +159,24 @@ $(BUILD_DIR)/route/route.sha256: $(GLOBAL_ROUTE_ODB) FORCE
 $(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
 	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/detail_route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
 
-# ECO on the routed database: timing and electrical repair on extracted parasitics and an
-# incremental route of the nets it changed; with no miss the database passes unchanged. Its detailed
-# route ends with the same iteration as the route stage's.
+# ECO on the routed database: clock leaves split where a register's clock pin is over 50 ps of slew
+# (flow/clock_split.tcl), timing and electrical repair on extracted parasitics, and an incremental
+# route of the nets it changed; with no miss the database passes unchanged. Its detailed route ends
+# with the same iteration as the route stage's; when the router stops with DRT-1231 (a pin without an
+# access point), the named cells' nets lose their wires and the route starts again, four attempts at
+# most, before it falls back to routing every net from the guides.
 ECO_ODB = $(BUILD_DIR)/route/5_3_eco.odb
-# 0 writes the routed database unchanged, so that sign-off judges the route stage's layout; 1 repairs
-# slew, setup and hold and routes the changed nets. The default is 0 because that route has not finished
-# on the current layout: in r31 it stopped with DRT-1231 in its third iteration, and its fallback, a
-# reroute of every net from the guides, takes as long as the route stage again (r28's reroute, one
-# iteration, cost 276 ps of setup at SS). Hold at FF is then left to the global-route stage's repair.
+# 1 repairs and routes the changed nets; 0 writes the routed database unchanged, so that sign-off
+# judges the route stage's layout. The default is 0: on r39b's routed database (r41) the repair met
+# setup and hold in its own view and the route finished after one DRT-1231 restart, but the
+# incremental global route gave the 1,769 changed nets routes at least 2.5 times their pin spans, on a
+# grid whose other nets leave little room, and on the extracted result setup at SS fell from -369.5 ps
+# to -536.9 ps.
 ECO_REPAIR ?= 0
 eco: $(ECO_ODB)
 
 $(BUILD_DIR)/route/eco.sha256: $(ROUTED_ODB) FORCE
-	$(call input_hash,$(ROUTED_ODB) flow/eco.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES) $(DETAIL_ROUTE_END_ITER) $(ECO_REPAIR))
+	$(call input_hash,$(ROUTED_ODB) flow/eco.tcl flow/clock_split.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES) $(DETAIL_ROUTE_END_ITER) $(ECO_REPAIR))
 
 $(ECO_ODB): $(BUILD_DIR)/route/eco.sha256
 	ECO_REPAIR=$(ECO_REPAIR) DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/eco.tcl > $(BUILD_DIR)/logs/5_3_eco.log 2>&1

@@ -55,12 +55,26 @@ proc count_misses {} {
   # The fanout count is left out: sta::max_fanout_violation_count crashes this OpenROAD build, and the
   # constraints set no fanout limit.
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "timing misses (corner and check): $misses, slew and capacitance violators: $electrical"
-  return [expr {$misses + $electrical}]
+  set clock [clock_slew_misses]
+  puts "timing misses (corner and check): $misses, slew and capacitance violators: $electrical, register clock pins over $::clock_slew_limit ps: $clock"
+  return [expr {$misses + $electrical + $clock}]
 }
 
 report_corners "detailed route, extracted"
 set block [ord::get_db_block]
+source flow/clock_split.tcl
+# Register clock pins over the split limit (ps, at the worst loaded corner); the specification's clock
+# slew limit is 60 ps at TT, and the slow corner reads a few ps more on these wires.
+set clock_slew_limit 50.0
+proc clock_slew_misses {} {
+  set misses 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      incr misses
+    }
+  }
+  return $misses
+}
 
 # ECO_REPAIR=0 takes the route stage's layout to sign-off as it is.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
@@ -101,6 +115,8 @@ foreach inst [$block getInsts] {
 puts "signatures taken of [dict size $before] signal nets and [dict size $cells_before] cells"
 
 global_route -start_incremental
+# Clock leaves first, so that the repairs below time the registers on their new clock arrivals
+puts "clock leaves split: [split_clock_leaves $clock_slew_limit 20.0 BUFx6f_ASAP7_75t_L] buffers"
 repair_design_all_nets
 # No buffer removal: removing a buffer merges two nets, and the global router, which in incremental
 # mode holds each net's route as the detailed router left it, stopped the stage with GRT-0703 (no
@@ -241,6 +257,8 @@ if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) 
   set end_iter [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
   puts "detailed route ends with iteration $::env(DETAIL_ROUTE_END_ITER)"
 }
+# The repaired, legalised and globally routed database, from which the detailed route can be rerun
+write_db $build/route/5_3_eco_repaired.odb
 # Pin access is computed again for every instance, since new and resized cells sit beside kept ones.
 foreach inst [$block getInsts] {
   $inst setPinAccessIdx -1
@@ -250,11 +268,98 @@ foreach inst [$block getInsts] {
 }
 # M1 pins take vias inside the pin only, as in the route stage.
 set pin_access [list -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
+# Nets whose M1, V1 or M2 shapes overlap any of the boxes ({x1 y1 x2 y2} in database units) lose
+# their wires; returns their number.
+proc destroy_wires_near {boxes} {
+  set destroyed 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [signal_nets [ord::get_db_block]] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {!$hit && [$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set layer [[[$shape getTechVia] getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 V1 M2}} continue
+        foreach box $boxes {
+          lassign $box bx1 by1 bx2 by2
+          if {[$shape xMin] < $bx2 && $bx1 < [$shape xMax] && [$shape yMin] < $by2 && $by1 < [$shape yMax]} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# The router can stop with DRT-1231 (a pin without an access point) on a pin of an unchanged cell
+# beside the changed ones, although pin access before the route found a point for every pin (r31,
+# and the trial on r39b's routed database, where it stopped at g_slot[7]'s windex_q[7] scan input).
+# Its database is then as before the route. Each named cell loses the wires of the nets on its pins
+# and of every net with an M1, V1 or M2 shape within a micron of it, its pin access is computed again,
+# and the route starts over, up to $route_attempts times.
+set route_attempts 4
+set attempt 0
+set routed 0
 set started [clock seconds]
-if {[catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$pin_access {*}$end_iter} message]} {
+while {!$routed} {
+  incr attempt
+  set attempt_started [clock seconds]
+  if {![catch {tee -variable route_output [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 \
+      {*}$pin_access {*}$end_iter]} message]} {
+    set routed 1
+    break
+  }
+  puts "ECO detailed route, attempt $attempt, stopped after [expr {[clock seconds] - $attempt_started}] s: $message"
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_output]
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $route_attempts} {
+    break
+  }
+  set boxes {}
+  set wires 0
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO detailed route: no cell for the pin $pin that DRT-1231 names"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+        incr wires
+      }
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+    $inst setPinAccessIdx -1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    puts "ECO detailed route: $pin has no access point; its cell's nets lose their wires"
+  }
+  set near [destroy_wires_near $boxes]
+  puts "ECO detailed route: wires of [expr {$wires + $near}] nets destroyed before attempt [expr {$attempt + 1}]"
+}
+if {!$routed} {
   # Should the router still stop, every signal wire goes and it starts from the guides, as the route
   # stage does. On this floorplan that costs setup, because the new routes detour (run record r28).
-  puts "ECO detailed route stopped after [expr {[clock seconds] - $started}] s: $message"
   set wires 0
   foreach net [signal_nets $block] {
     set wire [$net getWire]
@@ -263,7 +368,7 @@ if {[catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*
       incr wires
     }
   }
-  puts "signal wires destroyed before a second detailed route: $wires"
+  puts "signal wires destroyed before a full detailed route: $wires"
   foreach inst [$block getInsts] {
     $inst setPinAccessIdx -1
     foreach iterm [$inst getITerms] {
