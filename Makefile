@@ -6,7 +6,7 @@ SIGNOFF  ?= signoff
 SIGNOFF_FLAGS ?=
 BUILD    := build/$(REVISION)
 
-.PHONY: all ci bench bench-final metal-spacing-test netlist-keep-test early global-place-check route-overflow-test signoff model clean layout-picture layout-picture-routed congestion-map drc-map
+.PHONY: all ci bench bench-final metal-spacing-test metal-spacing-match netlist-keep-test early global-place-check route-overflow-test signoff model clean layout-picture layout-picture-routed congestion-map drc-map
 
 all: finish
 
@@ -27,9 +27,17 @@ bench-final:
 	$(SIGNOFF) run $(CONFIG) -D revision=final -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/final-bench
 
-# The own metal spacing check, fed small layouts with gaps at and under each layer's floor
+# The own metal spacing check, fed small layouts with gaps at and under each layer's floor, and the
+# match of its markers against the router's report, fed markers with and without a violation
 metal-spacing-test:
 	python3 scripts/metal_spacing/test.py
+	python3 scripts/metal_spacing/router_match_test.py
+
+# Each marker of the own metal spacing check against the last detailed route's violation report: the
+# ECO stage's when it routed, else set SPACING_ROUTER_RPT to the route stage's
+SPACING_ROUTER_RPT ?= $(BUILD_DIR)/reports/5_3_eco_drc.rpt
+metal-spacing-match:
+	python3 scripts/metal_spacing/router_match.py $(CHECK_DIR)/metal_spacing/metal_spacing.lyrdb $(SPACING_ROUTER_RPT)
 
 # Synthesis's keep step, fed a remapped module that it must keep and a changed one that it must not
 netlist-keep-test:
