@@ -159,20 +159,22 @@ $(BUILD_DIR)/route/route.sha256: $(GLOBAL_ROUTE_ODB) FORCE
 $(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
 	DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/detail_route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
 
-# ECO on the routed database: clock leaves split where a register's clock pin is over 50 ps of slew
-# (flow/clock_split.tcl), timing and electrical repair on extracted parasitics, and an incremental
-# route of the nets it changed; with no miss the database passes unchanged. Its detailed route ends
-# with the same iteration as the route stage's; when the router stops with DRT-1231 (a pin without an
-# access point), the named cells' nets lose their wires and the route starts again, four attempts at
-# most, before it falls back to routing every net from the guides.
+# ECO on the routed database, in one of three modes (ECO_REPAIR below). The full repair (1) splits
+# clock leaves where a register's clock pin is over 50 ps of slew (flow/clock_split.tcl), repairs
+# timing and slew on extracted parasitics and routes the nets it changed, or passes the database on
+# unchanged when nothing misses. Its detailed route ends with the same iteration as the route stage's;
+# when the router stops with DRT-1231 (a pin without an access point), the named cells' nets lose
+# their wires and the route starts again, four attempts at most, before it falls back to routing
+# every net from the guides.
 ECO_ODB = $(BUILD_DIR)/route/5_3_eco.odb
-# 1 repairs and routes the changed nets; 0 writes the routed database unchanged, so that sign-off
-# judges the route stage's layout. The default is 0: on r39b's routed database (r41) the repair met
-# setup and hold in its own view and the route finished after one DRT-1231 restart, but the
-# incremental global route gave the 1,769 changed nets routes at least 2.5 times their pin spans, on a
-# grid whose other nets leave little room, and on the extracted result setup at SS fell from -369.5 ps
-# to -536.9 ps.
-ECO_REPAIR ?= 0
+# inplace (the default) repairs setup by Vt swaps and sizes that keep every pin in place and every
+# wire as routed (r42); 1 repairs slew, setup and hold with new cells and routes the changed nets;
+# 0 writes the routed database unchanged, so that sign-off judges the route stage's layout. On
+# r39b's routed database (r41) the full repair met setup and hold in its own view and its route
+# finished after one DRT-1231 restart, but the incremental global route gave the 1,769 changed nets
+# routes at least 2.5 times their pin spans, on a grid whose other nets leave little room, and on the
+# extracted result setup at SS fell from -369.5 ps to -536.9 ps.
+ECO_REPAIR ?= inplace
 eco: $(ECO_ODB)
 
 $(BUILD_DIR)/route/eco.sha256: $(ROUTED_ODB) FORCE

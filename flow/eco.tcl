@@ -78,6 +78,149 @@ proc clock_slew_misses {} {
 
 # ECO_REPAIR=0 takes the route stage's layout to sign-off as it is.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+
+# ECO_REPAIR=inplace repairs setup without touching a wire. The resizer may only swap a cell's Vt or
+# size it up within its footprint, and a change is kept only where the new master has the old one's
+# height and signal pin shapes, every signal pin of the cell keeps its place, and the cell, grown,
+# overlaps no other; a grown cell mirrored in x moves left by its growth, so that its pins stay put.
+# INVx1's Vt flavours have equal outlines and pins in the LEF; some sizes share their pins and only
+# grow to the right (INVx1 to INVx2: 162 to 216 nm), others do not (BUFx2 to BUFx3 moves the output
+# pin). Every other change is undone. The routes stay as the detailed router left them, so the
+# database goes on with the route stage's extraction, which times the result.
+proc master_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [lsort $boxes]]
+  }
+  return [lsort $pins]
+}
+proc pin_boxes {inst} {
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend boxes [list [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $boxes]
+}
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "inplace"} {
+  set inplace_bin 2000
+  set cells [dict create]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient] [pin_boxes $inst]]
+    for {set bx [expr {[$box xMin] / $inplace_bin}]} {$bx <= [$box xMax] / $inplace_bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $inplace_bin}]} {$by <= [$box yMax] / $inplace_bin} {incr by} {
+        dict lappend bins $bx,$by $inst
+      }
+    }
+  }
+  # The resizer's callbacks need the global router's incremental state; it is never ended, so no net
+  # is routed again.
+  global_route -start_incremental
+  # A cell whose change is undone is held (dont_touch) in the next round, so that the resizer looks for
+  # another move on its paths; rounds end when one keeps nothing, or after four.
+  set kept_vt 0
+  set kept_size 0
+  set undone 0
+  set held {}
+  for {set round 1} {$round <= 4} {incr round} {
+    # The wires do not change, so each round times every net on the route stage's extraction again.
+    if {$round > 1} {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $build/route/5_route.spef
+      }
+    }
+    repair_timing -setup -match_cell_footprint -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down \
+      -skip_buffer_removal -skip_last_gasp -repair_tns 100
+    set round_kept 0
+    set round_undone 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells $name]} {
+        error "in-place ECO: the resizer added $name"
+      }
+      lassign [dict get $cells $name] old_master old_location old_orient old_pins
+      set new_master [$inst getMaster]
+      if {$new_master eq $old_master} continue
+      set grow [expr {[$new_master getWidth] - [$old_master getWidth]}]
+      set ok [expr {[$new_master getHeight] == [$old_master getHeight] && $grow >= 0 &&
+                    [master_pins $new_master] eq [master_pins $old_master]}]
+      if {$ok && $grow > 0 && $old_orient in {MY R180}} {
+        lassign $old_location x y
+        $inst setLocation [expr {$x - $grow}] $y
+      }
+      if {$ok && [pin_boxes $inst] ne $old_pins} {
+        set ok 0
+      }
+      if {$ok && $grow > 0} {
+        set box [$inst getBBox]
+        for {set bx [expr {[$box xMin] / $inplace_bin}]} {$ok && $bx <= [$box xMax] / $inplace_bin} {incr bx} {
+          for {set by [expr {[$box yMin] / $inplace_bin}]} {$ok && $by <= [$box yMax] / $inplace_bin} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach other [dict get $bins $bx,$by] {
+              if {$other eq $inst} continue
+              set o [$other getBBox]
+              if {[$box xMin] < [$o xMax] && [$o xMin] < [$box xMax] && [$box yMin] < [$o yMax] && [$o yMin] < [$box yMax]} {
+                set ok 0
+                break
+              }
+            }
+          }
+        }
+      }
+      if {$ok} {
+        # The kept change becomes the cell's new reference.
+        dict set cells $name [list $new_master [$inst getLocation] [$inst getOrient] $old_pins]
+        incr round_kept
+        if {$grow > 0} {
+          incr kept_size
+          set box [$inst getBBox]
+          for {set bx [expr {[$box xMin] / $inplace_bin}]} {$bx <= [$box xMax] / $inplace_bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $inplace_bin}]} {$by <= [$box yMax] / $inplace_bin} {incr by} {
+              if {![dict exists $bins $bx,$by] || $inst ni [dict get $bins $bx,$by]} {
+                dict lappend bins $bx,$by $inst
+              }
+            }
+          }
+        } else {
+          incr kept_vt
+        }
+      } else {
+        $inst swapMaster $old_master
+        $inst setLocation {*}$old_location
+        $inst setDoNotTouch 1
+        lappend held $inst
+        incr round_undone
+        incr undone
+      }
+    }
+    puts "in-place ECO, round $round: $round_kept changes kept, $round_undone undone"
+    if {$round_kept == 0} break
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  puts "in-place ECO: $kept_vt Vt swaps and $kept_size size-ups kept, $undone changes undone"
+  check_placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/route/5_route.spef
+  }
+  report_corners "after in-place ECO, route stage's extraction"
+  count_misses
+  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report_dir/5_3_eco_setup.rpt
+  write_db $build/route/5_3_eco.odb
+  file copy -force $build/route/5_route.spef $build/route/5_3_eco.spef
+  exit
+}
 if {[count_misses] == 0 || !$repair} {
   puts [expr {$repair ? "no miss on the routed database: written unchanged" : "ECO repair off: written unchanged"}]
   write_db $build/route/5_3_eco.odb
