@@ -167,8 +167,8 @@ $(ROUTED_ODB): $(BUILD_DIR)/route/route.sha256
 # their wires and the route starts again, four attempts at most, before it falls back to routing
 # every net from the guides.
 ECO_ODB = $(BUILD_DIR)/route/5_3_eco.odb
-# inplace (the default) repairs setup by Vt swaps and sizes that keep every pin in place and every
-# wire as routed (r42); 1 repairs slew, setup and hold with new cells and routes the changed nets;
+# inplace (the default) repairs setup by Vt swaps and sizes that keep every pin in place, and makes
+# them on the routed database in a second session so that every wire stays (r42); 1 repairs slew, setup and hold with new cells and routes the changed nets;
 # 0 writes the routed database unchanged, so that sign-off judges the route stage's layout. On
 # r39b's routed database (r41) the full repair met setup and hold in its own view and its route
 # finished after one DRT-1231 restart, but the incremental global route gave the 1,769 changed nets
@@ -178,10 +178,16 @@ ECO_REPAIR ?= inplace
 eco: $(ECO_ODB)
 
 $(BUILD_DIR)/route/eco.sha256: $(ROUTED_ODB) FORCE
-	$(call input_hash,$(ROUTED_ODB) flow/eco.tcl flow/clock_split.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES) $(DETAIL_ROUTE_END_ITER) $(ECO_REPAIR))
+	$(call input_hash,$(ROUTED_ODB) flow/eco.tcl flow/eco_apply.tcl flow/clock_split.tcl flow/libs.tcl flow/settings.tcl $(SDC_FILES),$(DETAIL_ROUTE_CORES) $(DETAIL_ROUTE_END_ITER) $(ECO_REPAIR))
 
+# In the in-place mode a second session makes the kept changes on the routed database.
 $(ECO_ODB): $(BUILD_DIR)/route/eco.sha256
+	rm -f $(BUILD_DIR)/route/5_3_eco_changes.txt $@
 	ECO_REPAIR=$(ECO_REPAIR) DETAIL_ROUTE_END_ITER=$(DETAIL_ROUTE_END_ITER) $(TIME) $(OPENROAD) -exit -no_init -no_splash -threads $(DETAIL_ROUTE_CORES) flow/eco.tcl > $(BUILD_DIR)/logs/5_3_eco.log 2>&1
+	if [ "$(ECO_REPAIR)" = inplace ]; then \
+	  $(TIME) $(RUN_OPENROAD) flow/eco_apply.tcl > $(BUILD_DIR)/logs/5_3_eco_apply.log 2>&1; \
+	fi
+	test -s $@
 
 # Fill, final database, netlist, DEF and GDS
 FINAL_ODB = $(BUILD_DIR)/final/final.odb

@@ -85,7 +85,8 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}
 # overlaps no other; a grown cell mirrored in x moves left by its growth, so that its pins stay put.
 # INVx1's Vt flavours have equal outlines and pins in the LEF; some sizes share their pins and only
 # grow to the right (INVx1 to INVx2: 162 to 216 nm), others do not (BUFx2 to BUFx3 moves the output
-# pin). Every other change is undone. The routes stay as the detailed router left them, so the
+# pin). Every other change is undone. The kept changes are written to a list, and flow/eco_apply.tcl
+# makes them on the routed database, whose routes stay as the detailed router left them, so the
 # database goes on with the route stage's extraction, which times the result.
 proc master_pins {master} {
   set pins {}
@@ -112,6 +113,10 @@ proc pin_boxes {inst} {
 }
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "inplace"} {
   set inplace_bin 2000
+  set original [dict create]
+  foreach inst [$block getInsts] {
+    dict set original [$inst getName] [list [$inst getMaster]]
+  }
   set cells [dict create]
   set bins [dict create]
   foreach inst [$block getInsts] {
@@ -215,10 +220,19 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "inplace"} {
     read_spef -corner $corner $build/route/5_route.spef
   }
   report_corners "after in-place ECO, route stage's extraction"
-  count_misses
-  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report_dir/5_3_eco_setup.rpt
-  write_db $build/route/5_3_eco.odb
-  file copy -force $build/route/5_route.spef $build/route/5_3_eco.spef
+  # The resizer destroys the wires of the nets on every cell that it changes (3,291 nets on r39b's
+  # database, found after a first run wrote this session's database), so this session's database is not
+  # written. The kept changes go to a list, which flow/eco_apply.tcl applies with plain master swaps to
+  # the routed database, whose wires those keep.
+  set changes [open $build/route/5_3_eco_changes.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getMaster] ne [lindex [dict get $original $name] 0]} {
+      lassign [$inst getLocation] x y
+      puts $changes [join [list $name [[$inst getMaster] getName] $x $y] "\t"]
+    }
+  }
+  close $changes
   exit
 }
 if {[count_misses] == 0 || !$repair} {
