@@ -85,9 +85,10 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}
 # overlaps no other; a grown cell mirrored in x moves left by its growth, so that its pins stay put.
 # INVx1's Vt flavours have equal outlines and pins in the LEF; some sizes share their pins and only
 # grow to the right (INVx1 to INVx2: 162 to 216 nm), others do not (BUFx2 to BUFx3 moves the output
-# pin). Every other change is undone. The kept changes are written to a list, and flow/eco_apply.tcl
-# makes them on the routed database, whose routes stay as the detailed router left them, so the
-# database goes on with the route stage's extraction, which times the result.
+# pin). Every other change is undone, and a cell whose size-up is undone takes its old size's SLVT
+# flavour where that keeps its outline and pins. The kept changes are written to a list, and
+# flow/eco_apply.tcl makes them on the routed database, whose routes stay as the detailed router left
+# them, so the database goes on with the route stage's extraction, which times the result.
 proc master_pins {master} {
   set pins {}
   foreach mterm [$master getMTerms] {
@@ -113,6 +114,7 @@ proc pin_boxes {inst} {
 }
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "inplace"} {
   set inplace_bin 2000
+  set ::db_handle [ord::get_db]
   set original [dict create]
   foreach inst [$block getInsts] {
     dict set original [$inst getName] [list [$inst getMaster]]
@@ -202,6 +204,15 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "inplace"} {
       } else {
         $inst swapMaster $old_master
         $inst setLocation {*}$old_location
+        # Where a size-up does not fit, the old size's SLVT flavour does, if its outline and pins are
+        # the old master's: the cell is on a path that the resizer chose to speed up.
+        set fast [$::db_handle findMaster [regsub {_ASAP7_75t_(L|R)$} [$old_master getName] {_ASAP7_75t_SL}]]
+        if {$fast ne "NULL" && $fast ne $old_master && [$fast getWidth] == [$old_master getWidth] &&
+            [$fast getHeight] == [$old_master getHeight] && [master_pins $fast] eq [master_pins $old_master]} {
+          $inst swapMaster $fast
+          dict set cells $name [list $fast $old_location $old_orient $old_pins]
+          incr kept_vt
+        }
         $inst setDoNotTouch 1
         lappend held $inst
         incr round_undone
