@@ -34,8 +34,8 @@ metal-spacing-test:
 	python3 scripts/metal_spacing/router_match_test.py
 
 # Each marker of the own metal spacing check against the last detailed route's violation report: the
-# ECO stage's when it routed, else set SPACING_ROUTER_RPT to the route stage's
-SPACING_ROUTER_RPT ?= $(BUILD_DIR)/reports/5_3_eco_drc.rpt
+# ECO stage's when its full repair (ECO_REPAIR=1) routes, else the route stage's
+SPACING_ROUTER_RPT ?= $(if $(filter 1,$(ECO_REPAIR)),$(BUILD_DIR)/reports/5_3_eco_drc.rpt,$(BUILD_DIR)/reports/5_2_route_drc.rpt)
 metal-spacing-match:
 	python3 scripts/metal_spacing/router_match.py $(CHECK_DIR)/metal_spacing/metal_spacing.lyrdb $(SPACING_ROUTER_RPT)
 

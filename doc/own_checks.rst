@@ -261,6 +261,21 @@ without that the case fails with status 2 (no report where the check looks). A c
 deck with the M1 floor at 15 nm made the three M1 cases pass unseen, and the
 test failed on them.
 
+``make metal-spacing-match`` (``scripts/metal_spacing/router_match.py``)
+reads the check's markers and the last detailed route's violation report
+(the ECO stage's when its full repair routes, the route stage's otherwise,
+``SPACING_ROUTER_RPT`` for another) and counts, layer by
+layer, the markers that lie within 2 nm of a Metal Spacing violation on the
+same layer, those that lie only on another type, and those at none; any of
+the last fails it, and a missing file, an unreadable line or an empty report
+stops it with status 2. The router writes at most 10,000 violations of a type
+to its report, which the script names when a type reaches that count. On run
+r39b's GDS and route report all 4,541 markers lie on Metal Spacing
+violations. Its test (``scripts/metal_spacing/router_match_test.py``, part
+of ``make metal-spacing-test``) feeds a marker on a violation, one beside
+none, one whose violation lies on another layer, one on another type, and
+the three inputs that stop it; a copy that ignored the layer failed it.
+
 Synthesis keep step
 -------------------
 
