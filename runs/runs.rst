@@ -388,6 +388,42 @@ placement parasitics, unless the record says otherwise.
      - 49 left to the detailed router (61 after the first route)
      - 36,642 after four iterations; 4,541 metal spacing markers over the whole die
      - 51.10% by the utilization check on the final layout
+   * - r40
+     - 34be29d's flow with 30 iterations in the final global route (r39b's tree)
+     - global route; not routed in detail
+     - -133.4 at global route
+     - -3.16 at global route
+     - -91.9 (FF) and -78.4 (SS) at global route
+     - 23 left to the detailed router
+     -
+     - not adopted
+   * - r41
+     - eb14c01 (ECO stage with clock split and DRT-1231 restart, ECO_REPAIR=1, on r39b's routed database)
+     - ECO repair and incremental route, four detailed iterations; full sign-off
+     - -536.9 (sign-off, SS, 464 endpoints); +0.9 in the repair's own view
+     - -100.1 (sign-off)
+     - -48.0 (FF, sign-off, 286 endpoints)
+     - 4,222 in the incremental global route of the changed nets
+     - 29,642 after four iterations; sign-off routing check 29,694 and 2 open trunk nets
+     - not adopted
+   * - r42
+     - 7196b15 (ECO stage, in-place mode, on r39b's routed database)
+     - Vt swaps and pin-keeping size-ups, no wire changed; sign-off run stopped
+     - -328.6 (route stage's extraction, SS)
+     - -32.04
+     - -27.0 (FF, unchanged)
+     - 49 (r39b's global route)
+     - r39b's route
+     - not adopted
+   * - r43
+     - b77e02d (in-place mode with the SLVT flavour where a size-up does not fit)
+     - 1,055 cells changed, no wire changed; full sign-off
+     - -203.8 (sign-off, SS, 275 endpoints); met at TT and FF
+     - -15.61 (sign-off)
+     - -27.0 (FF, sign-off, 238 endpoints, unchanged)
+     - 49 (r39b's global route)
+     - r39b's route: 36,642 after four iterations; sign-off routing check 36,313; 1,633 DRC markers; 680 LVS shorts
+     - 51.10% by the utilization check on the final layout
 
 Verification runs (``signoff run --only lock,design,bench,coverage,mutants``)
 on commit 13db0a6: all twelve bench runs pass; doorbell and dispatch rates
